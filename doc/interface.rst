@@ -1,0 +1,214 @@
+Interface of ipred
+==================
+
+Every transfer is valid/ready. A beat moves on a rising edge of its clock on
+which both are high. Ready never depends combinationally on valid, and no
+output depends combinationally on an input. Prediction arithmetic is defined
+in ``plan.rst``.
+
+Ports
+-----
+
+==================  =====  =====  ============  =====  ==========================================
+Port                Dir    Width  Clock         Edge   Function
+==================  =====  =====  ============  =====  ==========================================
+clk                 in     1      core          north  909 ps core clock
+rst_n               in     1      async         north  core reset, active low
+ed_clk              in     1      entropy dec.  north  1667 ps mode-stream clock
+ed_rst_n            in     1      async         north  entropy-decoder reset, active low
+mode_valid          in     1      ed_clk        north  record valid
+mode_data           in     64     ed_clk        north  record
+mode_ready          out    1      ed_clk        north  record accepted
+fill_valid          in     1      clk           north  fill beat valid
+fill_data           in     160    clk           north  sixteen 10-bit samples
+fill_ready          out    1      clk           north  fill beat accepted
+recon_valid         in     1      clk           east   reconstructed beat valid
+recon_data          in     96     clk           east   eight samples and tag
+recon_ready         out    1      clk           east   reconstructed beat accepted
+pred_valid          out    1      clk           east   predicted beat valid
+pred_data           out    96     clk           east   eight samples and tag
+pred_ready          in     1      clk           east   predicted beat accepted
+scan_en             in     1      static        south  scan shift enable
+test_mode           in     1      static        south  test mode
+scan_in             in     16     clk, ed_clk   south  scan chain inputs
+scan_out            out    16     clk, ed_clk   south  scan chain outputs, 0 unless test_mode
+==================  =====  =====  ============  =====  ==========================================
+
+In functional mode ``scan_en`` and ``test_mode`` are 0 and ``scan_out`` is 0.
+
+Records
+-------
+
+``mode_data[63:62]`` gives the record kind. Fields are unsigned. A record with
+an illegal field is discarded whole and changes nothing.
+
+====  ======================  ==============================================
+Kind  Record                  Notes
+====  ======================  ==============================================
+0     configuration
+1     superblock start
+2     block
+3     none                    illegal
+====  ======================  ==============================================
+
+Configuration
+~~~~~~~~~~~~~
+
+=========  ===============================  =====================================
+Bits       Field                            Legal values
+=========  ===============================  =====================================
+61:48      picture width in luma minus 1    any (1 to 16384 samples)
+47:46      bit depth                        0 = 8 bits, 1 = 10 bits
+45:44      chroma format                    1 = 4:2:0
+43         multiple reference lines enable  any
+42         classifier enable                any
+41         wide-angle enable                any
+40:0       reserved                         ignored
+=========  ===============================  =====================================
+
+The picture width gives the number of superblocks in a row,
+``ceil(width / 256)``, which decides whether a superblock's fill carries an
+extension. A configuration packet takes effect for the blocks after it.
+
+Superblock start
+~~~~~~~~~~~~~~~~
+
+=========  ===============================  =====================================
+Bits       Field                            Legal values
+=========  ===============================  =====================================
+61:56      superblock column ``sb_x``       below the superblocks in a row
+55         left available                   0 at a row or tile start; 1 needs
+                                            ``sb_x > 0``
+54:0       reserved                         ignored
+=========  ===============================  =====================================
+
+Block
+~~~~~
+
+=========  ===============================  =====================================
+Bits       Field                            Legal values
+=========  ===============================  =====================================
+61:60      component                        0 luma, 1 Cb, 2 Cr
+59:52      ``y0`` in the superblock         multiple of 4; ``y0 + H`` at most 256
+                                            (chroma 128)
+51:46      ``x0 / 4`` in the superblock     ``x0 + W`` at most 256 (chroma 128)
+45:43      ``log2(W) - 2``                  0 to 4
+42:40      ``log2(H) - 2``                  0 to 4, aspect ratio at most 4
+39:38      mode                             0 directional, 1 DC, 2 smooth
+37:30      angle index                      0 to 128 (checked only when
+                                            directional)
+29:28      reference line                   any
+27         above available                  any
+26         left available                   any
+25:23      above-right count, 4-sample      0 to 4
+           units
+22:20      below-left count, 4-sample       0 to 4
+           units
+19         save right                       any
+18         save lower                       any
+17:0       reserved                         ignored
+=========  ===============================  =====================================
+
+The availability bits, counts and save bits come from the entropy decoder's
+knowledge of the partition. Above available is 0 at the picture top, left
+available 0 at the picture's or a tile's left edge. The counts give how many
+decoded samples exist beyond the block along the above row and the left
+column. ``plan.rst`` defines the save bits.
+
+Records are taken in order. Blocks are predicted one after another in record
+order. A block record before the first configuration packet or the first
+superblock start after a restart is discarded.
+
+Fill beats
+----------
+
+``fill_data[10n+9:10n]`` is sample ``n``. Samples ``4r`` to ``4r+3`` are
+columns ``4g`` to ``4g+3`` of the row ``r + 1`` above the superblock. The beat
+order after each superblock start is given in ``plan.rst`` (Fill). Values of 8-bit
+video are in the low bits. ``fill_ready`` is low while no fill is open, until
+the unit can write the next beat, and during a core reset.
+
+Predicted and reconstructed beats
+---------------------------------
+
+``pred_data`` and ``recon_data`` share one layout. Bits ``10l+9:10l`` hold
+sample ``l`` (0 to 7) of the beat, and bits 95:80 the position tag.
+
+=========  ==================  ============================================================
+Tag bits   Luma                Chroma
+=========  ==================  ============================================================
+15         orientation: 0 row, 1 column
+14         0                   1
+13:6       line (8 bits)       13: 0 Cb, 1 Cr; 12:6 line (7 bits)
+5:0        start / 4 (6 bits)  5: 0; 4:0 start / 4 (5 bits)
+=========  ==================  ============================================================
+
+For a row beat the line is the row ``y0 + y`` and the start is the column
+``x0 + 8g`` of sample 0. For a column beat the line is the column ``x0 + y``
+and the start is the row ``y0 + 8g`` of sample 0. Samples past the end of
+a 4-sample line are 0.
+
+The reconstruction adder returns exactly one recon beat for each pred beat, in
+the same order and with the same tag, its samples being the predicted samples
+plus the residual, clipped to the bit depth. The unit takes the position of a
+recon beat from its order, not from its tag. A recon beat that arrives with no
+pred beat outstanding is taken and dropped.
+
+``recon_ready`` is low only while the recon input buffer is full and during a
+core reset. ``pred_valid`` stays high until the beat transfers, and the beat
+does not change meanwhile.
+
+Throughput and latency
+----------------------
+
+Counting transfer edges, the first pred beat of a block up to 8 x 8 transfers
+at most 13 edges after the last recon beat of the block before it, when
+``pred_ready`` is high, the records are in the FIFO and the fill needed is
+present. Back-to-back 8 x 8 blocks take 20 cycles each with an adder that
+returns each beat one cycle after it transfers.
+
+Where requests meet
+-------------------
+
+==========================================  ============================================================
+Case                                        Outcome
+==========================================  ============================================================
+recon write and a gather read of one bank   cannot occur: a block gathers only after the previous
+                                            block's last recon write
+recon write and a fill write of one bank    recon write first; the fill beat waits (``fill_ready`` low)
+gather, save or corner read and a fill      the read first; the fill beat waits
+write of one bank
+save of an entry and corner read of the     the save comes after the block's own corner read; the next
+same entry                                  block's corner read comes after the save
+FIFO full                                   ``mode_ready`` low; the record waits
+FIFO empty                                  the front end idles; no partial record is ever read
+``pred_ready`` low                          the beat holds; the pipeline stalls within two beats, which
+                                            the skid buffer takes; nothing is lost or repeated
+recon beats late                            the next block waits for the previous block's last recon
+                                            write
+fill beats late                             only a block at the superblock's top row that reads an
+                                            unfilled word waits
+==========================================  ============================================================
+
+Resets
+------
+
+======================  ====================================================================
+Event                   Outcome
+======================  ====================================================================
+``rst_n`` low           every output port of the core side is idle: ``pred_valid``,
+                        ``recon_ready`` and ``fill_ready`` low; ``mode_ready`` low; the
+                        FIFO empties on both sides; stored edges, configuration and blocks in
+                        flight are lost
+``rst_n`` high again    after the synchronizers, the unit discards records until a
+                        configuration packet and then a superblock start with left available
+                        0. ``mode_ready`` rises only when both sides are out of reset
+``ed_rst_n`` low        ``mode_ready`` low; the FIFO empties on both sides; records in
+                        flight are lost; blocks already in the command queue finish, with
+                        their pred beats and recon writes
+``ed_rst_n`` high       the unit waits for the restart point above; ``mode_ready`` rises
+again                   once both FIFO sides are out of reset
+======================  ====================================================================
+
+No port accepts a transfer while the logic behind it is in reset. A transfer
+in the first cycle in which a ready output is high again is taken normally.

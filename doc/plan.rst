@@ -1,0 +1,457 @@
+Directional intra prediction unit
+=================================
+
+The unit predicts intra samples for an AV2-class video decoder. It takes
+per-block mode records from the entropy decoder, keeps four reference lines of
+reconstructed edge samples in eight SRAM banks, and returns one row (or, for
+horizontal-class modes, one column) of up to eight predicted samples per cycle
+to the reconstruction adder. It is one hardened level, ``ipred``, laid out flat
+on ASAP7 with the metal stack cut to M1 to M7, with a 909 ps core clock
+(1.1 GHz).
+
+This document is the specification. The port-level behaviour, with every
+record and beat, is in ``interface.rst``. Integration facts are in
+``integration.rst``. Two facts come from outside documents and nothing else
+does. The reference line is one of four above rows and left columns (the
+slides "AV2 Video Codec Architecture", section "Intra: MRLS and AIMC"). A
+sample projects onto the reference at a position in 1/32 sample whose integer
+part selects the base sample and whose low five bits select the phase (the
+paper on the dual-mode directional intra architecture for AV1, section 2,
+equations 1 to 3). Here the phase selects a 6-tap coefficient row instead of
+that paper's two-tap weights.
+
+Prediction
+----------
+
+Geometry
+~~~~~~~~
+
+Video is 4:2:0 with 8-bit or 10-bit samples. A superblock is 256 x 256 luma
+samples and 128 x 128 samples of each chroma component. A block lies inside
+one superblock, has a width ``W`` and a height ``H`` of 4, 8, 16, 32 or 64
+samples with ``max(W,H) / min(W,H)`` at most 4, and sits at a position
+``(x0, y0)`` that is a multiple of 4 within its superblock, in samples of its
+own component.
+
+Reference lines
+~~~~~~~~~~~~~~~
+
+Line ``r`` (0 to 3) is the row ``y0 - 1 - r`` above the block and the column
+``x0 - 1 - r`` to its left. Line 0 touches the block. When multiple reference
+lines are disabled in the configuration, ``r`` is 0 whatever the record says.
+
+Angles and classes
+~~~~~~~~~~~~~~~~~~
+
+The angle index ``a`` runs from 0 to 128 and sweeps from the bottom-left
+diagonal through horizontal, the top-left diagonal and vertical to the
+top-right diagonal. Each index gives a class and a step ``s`` in 1/32 sample
+per line.
+
+================  ==========  ==============
+Index             Class       Step ``s``
+================  ==========  ==============
+0 to 63           horizontal  ``32 - a``
+64 to 128         vertical    ``a - 96``
+================  ==========  ==============
+
+Index 32 is pure horizontal, 96 pure vertical and 64 the top-left diagonal.
+
+Wide angles replace the angles nearest the diagonal that points past the short
+side of a non-square block, when wide angles are enabled in the
+configuration. With ``N = 8`` for an aspect ratio of 2 and ``N = 16`` for 4:
+
+* a wide block (``W > H``) maps index ``a < N`` to the vertical class with
+  ``s = 32 + 4 (a + 1)``;
+* a tall block (``H > W``) maps index ``a > 128 - N`` to the horizontal class
+  with ``s = 32 + 4 (129 - a)``.
+
+Steps therefore range from -32 to 96.
+
+Prediction frame
+~~~~~~~~~~~~~~~~
+
+Every mode is computed in a frame of ``Hm`` lines of ``Wm`` samples, each line
+predicted from one main reference array ``M`` extended by one side array
+``S``.
+
+================  ==========  ==========  ===============  ============  ==================
+Class             ``Wm``      ``Hm``      Main line        Side line     Output beat
+================  ==========  ==========  ===============  ============  ==================
+vertical          ``W``       ``H``       above row r      left col r    row segment
+horizontal        ``H``       ``W``       left column r    above row r   column segment
+================  ==========  ==========  ===============  ============  ==================
+
+DC and smooth use the vertical frame. Horizontal-class modes run transposed:
+the frame's line ``y`` is the block's column ``y`` and the frame's position
+``x`` is the block's row ``x``.
+
+Along the main line, ``M[k]`` is the sample at position ``p0 - 1 - r + k``,
+where ``p0`` is ``x0`` for the vertical class and ``y0`` for the horizontal
+class. ``M[0]`` to ``M[r]`` lie in the block's above-left corner region,
+``M[r+1]`` to ``M[r+Wm]`` span the block, and ``M[r+Wm+1]`` to ``M[Kend]``
+are the extension beyond it, with ``Kend = r + Wm + E``. The extension length
+``E`` is the smaller of four times the record's extension count (above-right
+for the vertical class, below-left for the horizontal class) and a cap of 8
+samples for ``Wm = 4``, 4 for ``Wm = 8`` and 16 otherwise. Past ``Kend`` the
+array repeats ``M[Kend]``.
+
+Along the side line, ``S[j]`` is the sample at position ``q0 - 1 - r + j``,
+with ``q0`` the other coordinate, for ``0 <= j <= Jend = r + Hm``. Past
+``Jend`` the array repeats ``S[Jend]``. ``S[0]`` and ``M[0]`` are the same
+sample.
+
+Negative indices take side samples placed by the inverse angle::
+
+    M[-k] = S[min((k * inv + 128) >> 8, Jend)]        k >= 1
+    inv   = round(8192 / -s)    for s < 0
+    inv   = 256                 for s >= 0
+
+``inv`` is a 32-entry table for ``s`` from -1 to -32 (8192 down to 256,
+halves rounded up).
+
+Availability
+~~~~~~~~~~~~
+
+The record states whether the above and left neighbours exist. With
+``base = 2^(bd-1)``:
+
+* both available: the corner samples ``M[0..r]`` and ``S[0..r]`` come from the
+  corner table (see Edge store);
+* main line unavailable, side available: every ``M[k]`` with ``k >= 0``, and
+  ``S[0..r]``, equal ``S[r+1]``;
+* side line unavailable, main available: every ``S[j]``, and ``M[0..r]``,
+  equal ``M[r+1]``;
+* neither available: every sample equals ``base``.
+
+An unavailable line is never read from the banks. The extension count is taken
+as zero when the main line is unavailable.
+
+Directional modes
+~~~~~~~~~~~~~~~~~
+
+Sample ``x`` of frame line ``y`` projects to::
+
+    pos = 32 (x + 1 + r) + (y + 1 + r) s
+    idx = pos >> 5          (arithmetic shift)
+    f   = pos & 31
+
+and is predicted as::
+
+    sum  = c[set][f][0] M[idx-2] + ... + c[set][f][5] M[idx+3]
+    pred = clip((sum + 64) >> 7, 0, 2^bd - 1)
+
+Because ``32 x`` is a multiple of 32, all samples of a line share ``f`` and so
+one coefficient row.
+
+The two coefficient sets of 32 phases x 6 taps are generated by
+``scripts/gen_tables.py`` into ``rtl/ipred_tables_pkg.sv``. Each row sums to
+128. The sharp set is a three-lobe Lanczos kernel and the smoothing set a
+Gaussian of standard deviation 0.75 sample, both sampled at the tap distances
+``-2 - f/32`` to ``3 - f/32``, scaled to 128 and rounded, with the rounding
+error added to the largest tap. Phase 0 of the sharp set is
+``0 0 128 0 0 0``.
+
+Classifier
+~~~~~~~~~~
+
+When the classifier is enabled, the block's set is chosen from the second
+differences of the eight samples after the corner on each side::
+
+    D = sum over i = 1..6 of |M[r+i] - 2 M[r+i+1] + M[r+i+2]|
+      + sum over i = 1..6 of |S[r+i] - 2 S[r+i+1] + S[r+i+2]|
+
+The smoothing set is used when ``D < 48 << (bd - 8)`` and the sharp set
+otherwise. With the classifier disabled the sharp set is always used. Both
+arrays are read with their repeats, so a 4-sample side uses ``S[Jend]`` for
+the rest.
+
+DC
+~~
+
+The DC value is the rounded mean of the above samples ``A[x] = M[r+1+x]`` and
+the left samples ``L[y] = S[r+1+y]`` of line ``r``. A square block averages
+both, ``(sum + W) >> log2(2W)``. A wide block averages only ``A``, a tall block
+only ``L``, each as ``(sum + n/2) >> log2(n)`` over ``n`` samples. Every
+predicted sample equals the DC value.
+
+Smooth
+~~~~~~
+
+With the weights ``w_n[i] = 32 + round(223 (n - i)^2 / n^2)`` for block sizes
+``n`` of 4 to 64 (generated into the same package), the bottom-left sample
+``BL = L[H-1]`` and the top-right sample ``AR = A[W-1]``::
+
+    pred(x, y) = (w_H[y] A[x] + (256 - w_H[y]) BL
+                + w_W[x] L[y] + (256 - w_W[x]) AR + 256) >> 9
+
+Output order
+~~~~~~~~~~~~
+
+A block is sent as ``Hm`` frame lines, each cut into segments of eight
+samples: a line of 4 is one segment whose upper four samples are 0. Beats go
+out line by line, segments left to right (top to bottom for columns). An 8 x 8
+block is eight beats.
+
+Units
+-----
+
+=================  =====================================================================================
+Unit               Function
+=================  =====================================================================================
+mode FIFO          8 x 64, written on ``ed_clk``, read on ``clk``, Gray pointers through two-flop
+                   synchronizers
+front end          record decode, configuration registers, restart control, legality checks, angle
+                   remap and frame set-up, a two-entry command queue
+edge store         eight banks, fill writes and watermark, recon write assembly, corner table saves and
+                   reads, gather of the block's reference into the reference buffer, inverse-angle
+                   extension
+datapath           classifier, DC and smooth sums, line sequencer, window shifter, coefficient tables,
+                   eight lanes of 6-tap multiply, add, round and clip
+ports              recon input buffer, output skid buffer, registered stall
+=================  =====================================================================================
+
+The lane count is 8. The lanes compute one row of an 8-wide block per cycle,
+which matches the 8-sample port. Nine lanes would leave one idle on 8-wide
+rows, ten cannot be fed through an 8-sample port, and six or seven lanes
+working row by row would take 29 cycles per 8 x 8 block.
+
+Reference buffer
+~~~~~~~~~~~~~~~~
+
+The gather copies the block's whole reference into registers before its first
+line is predicted, so a block never reads the banks while its own
+reconstructed samples are written. The main buffer holds 176 samples
+``B[t]``, with ``B[t] = M[t - 71 + r]``, so that ``B[72 + x]`` is frame
+position ``x`` whatever the line. Positions past ``Kend`` hold ``M[Kend]``,
+and positions left of ``M[0]`` hold the inverse-angle extension. The side
+buffer holds 68 samples ``C[u] = S[u - 3 + r]``, with positions past ``Jend``
+holding ``S[Jend]``. Both are in 4-sample words that line up with the bank
+words, so the gather writes whole words.
+
+A frame line's window starts at ``t0 = (pos(8g) >> 5) - 2 + 71 - r`` for
+segment ``g``, clamped to the position of ``M[Kend]``. Lane ``l`` takes
+``B[t0 + l]`` to ``B[t0 + l + 5]``. The shifter picks the four words that hold
+the 13-sample window and then shifts by ``t0 mod 4``.
+
+This buffer replaces the planned write-back buffer and per-segment reads for
+blocks larger than 8 x 8; see ``design_review.rst``, item 11.
+
+Pipeline and reconstruction loop
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Cycle 0 is the edge on which the last recon beat of block N transfers. The
+first pred beat of block N+1 must transfer by edge 13.
+
+======  ================================================================================
+Edge    Stage
+======  ================================================================================
+0       recon beat in the input buffer
+1       write assembly: bank, address, data and enables registered at the SRAM pins
+2       SRAM write
+3       SRAM read of block N+1's main and side words (corner read earlier)
+4       reference buffer loaded, with corner, repeats and the inverse-angle extension
+5, 6    shifter in two stages; classifier second differences, DC partial sums
+7       classifier decision; coefficient row registered for broadcast
+8       lane-local coefficient and window registers
+9       products and adder tree
+10      round and clip
+11      output register loaded, ``pred_valid`` high
+12      first pred beat transfers
+======  ================================================================================
+
+One cycle of the 13 is spare. With an adder that returns each row one cycle
+after it transfers, back-to-back 8 x 8 blocks take 8 + 12 = 20 cycles, or
+3.52 G samples/s at 1.1 GHz. A block larger than 8 x 8 gathers its main and
+side words four at a time and builds its extension one sample a cycle, up to
+70 cycles, before its first line.
+
+Edge store
+----------
+
+Each bank is one ``fakeram_256x64`` (16.72 x 42.0 um, one port, 218 ps clock
+to output, typical Liberty only and so derated 10% in timing). A word holds
+four 10-bit samples in bits 39:0. Bits 63:40 are written as zero and never
+read. Each bank's clock runs only on that bank's accesses.
+
+Above group
+~~~~~~~~~~~
+
+The above group holds four lines of 512 luma columns and 256 columns of each
+chroma component. Word ``w`` (four columns) of line ``r`` sits in bank
+``(w + r) mod 4``, so any four consecutive words of one line, and the same word
+of all four lines, lie in four different banks.
+
+=========  ==============  =====================================================
+Component  Words per line  Address in bank
+=========  ==============  =====================================================
+luma       128             ``32 r + w / 4``
+Cb         64              ``128 + 16 r + w / 4``
+Cr         64              ``192 + 16 r + w / 4``
+=========  ==============  =====================================================
+
+Columns are addressed modulo 512 (chroma 256). Each superblock has a half bit
+that toggles at every superblock start and is 0 after a restart. Superblock
+column ``x`` (which may run past 255 into the extension) is stored at
+``(x + 256 half) mod 512`` for luma and ``(x + 128 half) mod 256`` for
+chroma. A superblock's extension is therefore the next superblock's own
+columns. Line ``r`` of a column holds the sample ``r`` rows above the bottom of
+the last block that covered the column, or the fill.
+
+Left group
+~~~~~~~~~~
+
+The left group holds four lines of the superblock's 256 luma rows and 128 rows
+of each chroma component, by the same bank map with ``w`` the 4-row word. Luma
+uses addresses ``16 r + w / 4``, Cb ``64 + 8 r + w / 4`` and Cr
+``96 + 8 r + w / 4``. Line ``r`` of a row holds the sample ``r`` columns left
+of the right edge of the last block that covered the row.
+
+Writes from reconstructed samples
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The bottom four rows of each block go to the above group (row ``H-1-r`` as
+line ``r``) and its right four columns to the left group (column ``W-1-r`` as
+line ``r``). A beat along the stored direction (a row beat of a bottom row, a
+column beat of a right column) writes two words directly. A beat across it
+carries one sample per line, so four beats are collected in a 4 x 4 assembly
+register and written as four words. Every beat of a block lands in distinct
+banks, so each is written in one cycle.
+
+Corner table
+~~~~~~~~~~~~
+
+A block's above-left 4 x 4 region is overwritten in both groups before later
+blocks use it. The left banks' upper halves (addresses 128 to 255) hold a
+corner table of 128 entries of four words, keyed by component and 4-column
+position ``X / 4`` within the superblock (luma 0 to 63, Cb 64 to 95, Cr 96 to
+127). Word ``j`` of an entry sits in left bank ``j`` and holds the row
+``Y - 1 - j`` at columns ``X - 4`` to ``X - 1`` for the block at ``(X, Y)``.
+
+A block reads its corner from the entry of its own ``x0``. The entries are
+written by the fill (the corner of each superblock's first block) and by two
+saves, each made right after a block's gather and before any of its own recon
+writes:
+
+* save right (record bit): the old above-group words of lines 0 to 3 at the
+  block's rightmost four columns go to entry ``(x0 + W) / 4``;
+* save lower (record bit): the old left-group words of lines 0 to 3 at the
+  block's bottom four rows go, transposed, to entry ``x0 / 4``.
+
+The entropy decoder sets save right when the point ``(x0 + W, y0)`` lies
+inside the superblock, the 4 x 4 unit above it has been decoded (or
+``y0 = 0``) and the unit at it has not. It sets save lower when
+``(x0, y0 + H)`` lies inside the superblock, the unit left of it has been
+decoded (or ``x0 = 0``) and the unit at it has not. These are the inner corners
+of the decoded region, which have distinct columns, so no entry is needed by
+two blocks at once. A save whose point lies outside the superblock is ignored.
+
+Fill
+~~~~
+
+A superblock start record opens that superblock's fill from the line buffer.
+Its beats, 16 samples each, carry four columns of the four rows above the
+superblock (line ``r`` in samples ``4r`` to ``4r+3``) in this order:
+
+1. the above-left 4 x 4 of luma, Cb and Cr, which go to corner entries 0, 64
+   and 96;
+2. luma 4-column groups in column order: the superblock's own 64 groups if it
+   starts a row (its left edge unavailable), then the 64 groups of its
+   extension unless it is the last superblock of the row;
+3. Cb and then Cr groups in the same way, 32 and 32 each.
+
+That is 131 beats for a superblock inside a row, 259 for the first of a row
+and 3 for the last. The corner beats are taken once the previous block has
+made its saves. Own groups of a row start go to the half that the previous
+superblock used only as an unfilled extension, so they are taken at once.
+Extension groups go to the half that the previous superblock used for its own
+columns, so they are taken only after that superblock's last recon write.
+
+A block at the superblock's top row waits until every above-group word that its
+gather reads has been filled, and the first block at ``(0, 0)`` also waits for
+its component's corner beat. Fill writes yield to recon writes and to gather,
+save and corner reads.
+
+Bank access order
+~~~~~~~~~~~~~~~~~
+
+Block N+1 gathers only after block N's last recon write, so no block reads
+words that an earlier block has still to write. In a cycle where several
+requests want one bank, the order is: recon write, gather read, save or corner
+access, fill write. A block's corner entry is read after the previous block's
+saves and before its own gather.
+
+Front end and restart
+---------------------
+
+The front end takes records from the FIFO, keeps the configuration and checks
+each record. A record with an illegal field is discarded whole (interface.rst
+lists the fields). A discarded block leaves the stored edges as they were, so
+the entropy decoder must restart before sending blocks that depend on it.
+
+A core reset alone (``rst_n``) is a restart. Stored edges and configuration are
+lost, and the front end discards records until a configuration packet and then
+a superblock start whose left edge is unavailable. The fill source and the
+reconstruction adder share ``rst_n``. An entropy-decoder reset alone
+(``ed_rst_n``) empties the FIFO and loses the records in flight. The front end
+finishes the blocks already in its command queue and then waits for the same
+restart point.
+
+Clocks, resets and modes
+------------------------
+
+=====================  ===========  ================================================
+Clock                  Period       Domain
+=====================  ===========  ================================================
+``clk``                909 ps       everything except the FIFO write side
+``ed_clk``             1667 ps      mode FIFO write side only
+both, scan shift       10 ns        scan shift
+=====================  ===========  ================================================
+
+The mode FIFO carries the only data crossing. Each reset is asserted
+asynchronously and released through a synchronizer in its own domain, and is
+also synchronized into the other domain, where it holds that side of the FIFO
+in reset. All other registers reset synchronously. Either reset therefore
+empties the FIFO on both sides, and ``mode_ready`` stays low until both sides
+are out of reset.
+
+The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and
+``test_mode`` are 1 and both clocks run at 100 MHz. There are 16 chains:
+chains 0 to 14 on ``clk`` and chain 15 on ``ed_clk``, so no chain crosses a
+domain. The reset synchronizer flops are the only unscanned flops. Clock
+gates sit on the pipeline stages, the lanes, the FIFO entries, the
+configuration registers and each SRAM, and ``scan_en`` opens them.
+
+Floorplan
+---------
+
+The die is a 1.4:1 rectangle, wider than tall, whose core the standard cells
+and the eight macros fill to 56% at the first placement. The eight macros take
+8 x 702 = 5,618 um2. With the planned 6,600 um2 of cells the core is near
+175 x 125 um; the script sizes it from the synthesized area until RTL freeze.
+
+The above banks form a row of four along the north edge in the west part of
+the die and the left banks a mirrored row along the south edge. In each row
+the banks stand in two pairs, MY and R0, so that both macros of a pair face one
+north-south pin channel of about 12 um, which also holds their hold buffers.
+The gather, shifter and classifier sit in the band between the two rows, where
+both groups' read data meet. The lanes lie east of the shifter, so each
+window enters from the west and each result leaves toward the east edge. The
+recon input buffer and the output registers sit along the east edge. The front
+end and FIFO sit in the north-east under the mode pins, and the fill pins
+above the north channels.
+
+Signal pins are on M5 on the north and south edges and on M4 on the east and
+west edges. Mode, fill, clocks and resets are on the north edge, recon and
+pred on the east edge, and scan on the south edge.
+
+Power
+-----
+
+M1 and M2 carry the standard-cell rails. M5 straps cross the SRAMs' M4 supply
+pins and the core. M6 straps use at most 20% of M6 tracks and M7 straps at
+most 30% of M7 tracks. VDD and VSS are fed at points on the M7 straps on a
+40 um grid, which sign-off takes as the power sources. The static drop limit
+is 3% of the supply on each rail, with each SRAM at its Liberty power plus
+2 mW. The SRAM clock pin alone costs 2.7 pJ a cycle, so each bank's clock is
+gated by its accesses.
