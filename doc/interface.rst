@@ -116,8 +116,11 @@ decoded samples exist beyond the block along the above row and the left
 column. ``plan.rst`` defines the save bits.
 
 Records are taken in order. Blocks are predicted one after another in record
-order. A block record before the first configuration packet or the first
-superblock start after a restart is discarded.
+order. After a restart, every record is discarded until a configuration packet,
+and then every record but a configuration packet until a superblock start with
+left available 0. The entropy decoder must not send a superblock start that
+will be discarded, because its fill would be taken by the next superblock
+(``plan.rst``, Front end and restart).
 
 Fill beats
 ----------
@@ -204,11 +207,17 @@ Event                   Outcome
                         configuration packet and then a superblock start with left available
                         0. ``mode_ready`` rises only when both sides are out of reset
 ``ed_rst_n`` low        ``mode_ready`` low; the FIFO empties on both sides; records in
-                        flight are lost; blocks already in the command queue finish, with
-                        their pred beats and recon writes
+                        flight and in the command queue are lost; the block held by the
+                        edge store finishes with its pred beats and recon writes, unless
+                        it waits on a fill that has taken no beat, which is then closed;
+                        the fill source drops every fill not yet begun
 ``ed_rst_n`` high       the unit waits for the restart point above; ``mode_ready`` rises
 again                   once both FIFO sides are out of reset
 ======================  ====================================================================
 
-No port accepts a transfer while the logic behind it is in reset. A transfer
-in the first cycle in which a ready output is high again is taken normally.
+No port accepts a transfer while the logic behind it is in reset. Each ready
+output is its register ANDed with the synchronized reset of its side, which is
+asserted asynchronously, so a ready output falls as soon as a reset is
+asserted. A transfer in the first cycle in which a ready output is high again
+is taken normally. Each reset must be held low for at least four cycles of the
+slower clock.

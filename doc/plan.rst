@@ -270,7 +270,10 @@ Edge store
 ----------
 
 Each bank is one ``fakeram_256x64`` (16.72 x 42.0 um, one port, 218 ps clock
-to output, typical Liberty only and so derated 10% in timing). A word holds
+to output). Its Liberty is typical only. The kit's own flip-flop is 1.47 times
+slower at SS than at TT and 0.72 times as fast at FF, so the SRAM's delays and
+checks are derated by 45% late and 28% early, which covers the 10% that
+sign-off asks for. SRAM timing figures are estimates. A word holds
 four 10-bit samples in bits 39:0. Bits 63:40 are written as zero and never
 read. Each bank's clock runs only on that bank's accesses.
 
@@ -355,17 +358,22 @@ superblock (line ``r`` in samples ``4r`` to ``4r+3``) in this order:
 
 1. the above-left 4 x 4 of luma, Cb and Cr, which go to corner entries 0, 64
    and 96;
-2. luma 4-column groups in column order: the superblock's own 64 groups if it
-   starts a row (its left edge unavailable), then the 64 groups of its
-   extension unless it is the last superblock of the row;
-3. Cb and then Cr groups in the same way, 32 and 32 each.
+2. if the superblock starts a row (its left edge unavailable), its own column
+   groups, interleaved by column: for ``g`` from 0 to 31, luma groups ``2g``
+   and ``2g+1``, then Cb group ``g``, then Cr group ``g`` (128 beats);
+3. unless it is the last superblock of the row, the groups of its extension
+   (superblock columns 256 to 511, chroma 128 to 255), interleaved in the same
+   way (128 beats).
 
-That is 131 beats for a superblock inside a row, 259 for the first of a row
-and 3 for the last. The corner beats are taken once the previous block has
-made its saves. Own groups of a row start go to the half that the previous
-superblock used only as an unfilled extension, so they are taken at once.
-Extension groups go to the half that the previous superblock used for its own
-columns, so they are taken only after that superblock's last recon write.
+That is 131 beats for a superblock inside a row, 259 for the first of a row,
+3 for the last, and 131 for one that is both first and last. The interleaving
+lets the first luma and chroma blocks of a row start within the loop budget.
+The corner beats are taken once the previous block has made its saves. Own
+groups of a row start go to the half that the previous superblock used only as
+an unfilled extension, so they are taken at once. Extension groups go to the
+half that the previous superblock used for its own columns, so they are taken
+only after that superblock's last recon write. After a restart there is no
+previous block or superblock, and these gates are open.
 
 A block at the superblock's top row waits until every above-group word that its
 gather reads has been filled, and the first block at ``(0, 0)`` also waits for
@@ -392,10 +400,24 @@ the entropy decoder must restart before sending blocks that depend on it.
 A core reset alone (``rst_n``) is a restart. Stored edges and configuration are
 lost, and the front end discards records until a configuration packet and then
 a superblock start whose left edge is unavailable. The fill source and the
-reconstruction adder share ``rst_n``. An entropy-decoder reset alone
-(``ed_rst_n``) empties the FIFO and loses the records in flight. The front end
-finishes the blocks already in its command queue and then waits for the same
-restart point.
+reconstruction adder share ``rst_n``.
+
+An entropy-decoder reset alone (``ed_rst_n``) empties the FIFO and loses the
+records in flight, including the two in the front end's command queue. The
+edge store finishes the block it holds, with its pred beats and recon writes,
+and the front end then waits for the same restart point. The fill source
+restarts with the entropy decoder: from the first ``clk`` edge at which it sees
+``ed_rst_n`` low it sends no first beat of a fill, drops every fill whose first
+beat has not transferred, and finishes the one in progress. When the reset
+reaches the core side, the edge store closes an open fill that has taken no
+beat and drops its block if that block waits on the fill. ``ed_rst_n`` must be
+held low for at least four ``ed_clk`` cycles so that both sides see it.
+
+Because fill beats carry no superblock number, the fill stays aligned only if
+every superblock start that the entropy decoder sends is taken. A superblock
+start that the front end discards (an illegal one, or one sent before the
+restart point) leaves its fill unclaimed, and the stream must then be
+restarted with a core reset.
 
 Clocks, resets and modes
 ------------------------

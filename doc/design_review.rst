@@ -1,0 +1,187 @@
+Design review
+=============
+
+The plan was reviewed against the statement of work alone, by reads that each
+hunted one kind of failure (ordinary operation; limits, errors and mode
+changes; budgets) and kept only faults shown by a worked case. The plan in
+``plan.rst`` carries every fix below. Bench runs are named by their
+``+test`` argument.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 34 24
+
+   * - #
+     - Failing case
+     - Severity
+     - Fix or reason for none
+     - Covered by
+   * - 1
+     - The above-left corner region is overwritten before use. 8 x 8 blocks
+       A(0,0) then B(8,0): A's bottom row replaces (7,-1) before B reads its
+       corner; after a 4 x 4 split, D(4,4) on line 3 needs samples that B
+       and C have replaced; the first block of a superblock needs
+       (-4..-1, -4..-1), outside both groups.
+     - critical
+     - Corner table of 128 entries of four words in the left banks' upper
+       halves, keyed by component and 4-column position. Two saves, marked in
+       the block record at the inner corners of the decoded region, copy the
+       old words before the block's own writes. Each superblock's fill brings
+       its above-left 4 x 4 of every component.
+     - ``partitions`` (random trees with 4 x 4 splits, all lines, zone-2
+       angles, checked against the whole-picture model)
+   * - 2
+     - A block larger than 8 x 8 overwrites its own reference before its later
+       segments read it: 16 x 16 at 132 degrees on line 0, beat 15 writes
+       left rows 4..7 before row 15's segment 0 reads them.
+     - critical
+     - A block gathers its whole reference into the reference buffer before
+       its first line, so it never reads the banks after its own writes begin
+       (item 11).
+     - ``large`` (16 x 16 to 64 x 64, both classes, lines 0 and 3, zone-2)
+   * - 3
+     - The superblock fill sits inside the loop: a 256-beat fill after the
+       last block of superblock k puts the first pred beat of k+1 near edge
+       250.
+     - critical
+     - The above group is addressed modulo 512 with a half bit that toggles
+       per superblock. The fill brings three corner beats and the next
+       superblock's columns into the released half in the background; own
+       columns of a row start go to the half the previous row left unfilled.
+       Only top-row blocks that read unfilled words wait.
+     - ``workload`` (loop figure over superblock boundaries and a new
+       superblock row; goal ``bench_loop_cycles`` at most 13)
+   * - 4
+     - Neither reset reaches the other side of the FIFO: ``ed_rst_n`` alone
+       with write pointer 5 and read pointer 3 sends the Gray pointer through
+       three bit changes and the read side may pop a stale record.
+     - major
+     - Each reset is synchronized into both domains and holds both FIFO sides;
+       ``mode_ready`` stays low until both are out of reset.
+     - ``resets`` (each reset alone in mid-traffic, short resets in both
+       orders, a transfer in the first cycle after each reset)
+   * - 5
+     - Recovery after a core reset alone is undefined: records held until a
+       superblock start deadlock, and a half-done fill misaligns.
+     - major
+     - A core reset is a restart: records are discarded until a configuration
+       packet and a superblock start with the left edge unavailable. The fill
+       source and adder share ``rst_n``. An entropy-decoder reset finishes the
+       queued blocks and waits for the same point.
+     - ``resets``
+   * - 6
+     - The loop count left out the output register's cycle, giving 14 with the
+       two planned spare stages.
+     - major
+     - The loop is counted at transfer edges: 12 cycles with one spare;
+       back-to-back 8 x 8 blocks take 20 cycles.
+     - ``workload`` (``FIGURE loop_cycles`` and ``FIGURE cycles_8x8``;
+       goals at most 13 and 21)
+   * - 7
+     - One coefficient row per line cannot express smooth mode, where lane
+       ``x`` weights ``L[y]`` by its own ``w[x]``.
+     - major
+     - Smooth lines broadcast the row weight and its side samples; each lane
+       takes its own column weight and window sample.
+     - ``dc_smooth`` (every block size, 8 and 10 bits)
+   * - 8
+     - The 16-bit position tag cannot hold component, orientation and a
+       4-sample position plainly (17 bits).
+     - minor
+     - Packed tag: orientation, plane, then luma line (8) and start/4 (6), or
+       chroma Cb/Cr, line (7) and start/4 (5).
+     - every run checks the tag of every pred beat
+   * - 9
+     - The SRAM's Liberty charges 2.7 pJ for every clock edge whatever
+       ``ce_in`` does: 3 mW per bank clocked every cycle, before the 2 mW of
+       the requirement.
+     - minor
+     - Each bank's clock is gated by its accesses. Drop is judged at Liberty
+       power plus 2 mW per SRAM, marked as an estimate.
+     - sign-off ``power`` and ``ir`` on the routed block
+   * - 10
+     - The argument that only 8 lanes work was wrong for 9 and 10 lanes.
+     - minor
+     - 8 lanes stated as this design's choice, with the reasons for the
+       others.
+     - first synthesis cell count, ``runs/``
+   * - 11
+     - Change after the review: per-segment reads and a write-back buffer for
+       large blocks need read scheduling interleaved with recon writes and a
+       side gather for every segment whose window reaches negative indices.
+     - change
+     - The gather into a reference buffer of 176 main and 68 side samples
+       replaces both. Blocks up to 8 x 8 keep the one-cycle read in the loop;
+       larger blocks spend up to about 70 cycles before their first line.
+     - ``large``, ``angles``
+   * - 12
+     - Review of the changed plan. The fill loses its place after an
+       entropy-decoder reset: with a superblock start Q in the FIFO when
+       ``ed_rst_n`` pulses, Q is lost but its 131 beats are taken by the
+       restart superblock R, and every later fill is offset. A discarded
+       superblock start does the same.
+     - critical
+     - The fill source restarts with the entropy decoder: it sends no first
+       beat while ``ed_rst_n`` is low and drops fills not begun. The unit
+       closes an open fill that has taken no beat and drops the block waiting
+       on it. A superblock start must never be discarded; the documents say
+       that such a stream needs a core reset.
+     - ``resets`` (``ed_rst_n`` with a superblock start in the FIFO, and with a
+       fill partly taken)
+   * - 13
+     - At a row start the fill sent all luma groups before any Cb group, so a
+       4 x 4 Cb block at (0,0) after the first luma block waited about 57
+       cycles for its above words, against the loop of 13.
+     - major
+     - Own and extension groups are interleaved by column: two luma groups,
+       one Cb, one Cr.
+     - ``workload`` (row start followed by luma, Cb and Cr blocks up to
+       8 x 8 inside the loop figure)
+   * - 14
+     - A ready output could take a transfer while its side is in reset:
+       ``rst_n`` falling just before an ``ed_clk`` edge leaves ``mode_ready``
+       high at that edge, and the record is lost in the reset FIFO.
+     - major
+     - Every ready output is its register ANDed with the asynchronously
+       asserted synchronized reset of its side. Resets are held for at least
+       four cycles of the slower clock.
+     - ``resets`` (a reset asserted just before a valid beat on every port)
+   * - 15
+     - The SRAM's 10% derate is below the kit's own SS/TT slowdown (1.47 for
+       its flip-flop), so clock to output would be taken as 240 ps instead of
+       about 320 ps.
+     - minor
+     - SRAM delays and checks are derated by 45% late and 28% early, and SRAM
+       timing figures are marked as estimates.
+     - ``constraints/ipred_func.sdc``; sign-off ``sdc`` and ``slack``
+   * - 16
+     - The power grid's strap widths and pitches and the drop at the macros
+       were not derived.
+     - minor
+     - Derived in ``plan.rst`` (Power) from the flow's grid script, with the
+       drop estimate per rail.
+     - grid track-share report and sign-off ``ir``
+   * - 17
+     - Chain 15 on ``ed_clk`` holds the FIFO's 512 storage flops and about 13
+       more, against about 400 on each ``clk`` chain, so it sets the shift
+       time.
+     - minor
+     - No change. The plan fixes one chain on ``ed_clk`` so that no chain
+       crosses a domain, and shift time has no target; the longest chain adds
+       about 30% to the shift time.
+     - scan shift simulation of the final netlist
+   * - 18
+     - The fill rules left out the 131-beat case of a superblock that is both
+       first and last of its row, and the gates on the previous block and
+       superblock had no meaning after a restart.
+     - minor
+     - Both stated in ``plan.rst`` (Fill): the gates are open after a restart.
+     - ``config`` (one-superblock picture), ``resets``
+   * - 19
+     - The two documents gave different restart points for records after a
+       restart.
+     - minor
+     - One rule in both: a configuration packet, then a superblock start with
+       left available 0.
+     - ``resets`` (a superblock start with left available 1 and its blocks
+       after a restart are discarded)

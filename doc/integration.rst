@@ -1,0 +1,83 @@
+Integration notes
+=================
+
+These notes are for the team that places ``ipred`` in the decode pipe. The
+port behaviour is in ``interface.rst`` and the timing views come from the
+hand-off targets of the Makefile.
+
+Views
+-----
+
+``make handoff`` writes the views of the routed block under
+``build/handoff/``: GDS on the seven-layer stack, an abstract LEF, Liberty
+at the SS, TT and FF corners, the final netlist, SPEF and the functional
+SDC. The LEF and GDS use only M1 to M7, V1 to V6 and the cell layers.
+
+Clocks
+------
+
+``clk`` (909 ps) and ``ed_clk`` (1667 ps) are asynchronous. ``ed_clk`` is
+the entropy decoder's own clock and reaches only the write side of the mode
+FIFO. Port budgets count from the mean arrival of each clock at the block's
+registers, so the parent's clock tree should deliver both clocks to the pins
+without a skew budget of its own. In scan shift both clocks run at 100 MHz.
+
+Resets
+------
+
+``rst_n`` resets the core and is shared with the line-buffer fill source and
+the reconstruction adder. A fill in progress is lost with it, and the fill
+source must restart at the next superblock start that the stream carries
+after the restart point. ``ed_rst_n`` belongs to the entropy decoder. Both
+are asynchronous and may be asserted in any order. After either reset the
+entropy decoder must send a configuration packet and then a superblock start
+whose left edge is unavailable, and ``mode_ready`` stays low until both
+sides of the FIFO are out of reset.
+
+Line-buffer fill
+----------------
+
+After each superblock start the fill source sends the four rows above the
+superblock in the order of ``plan.rst`` (Fill): three corner beats, then the
+luma, Cb and Cr column groups. It may stall at any point. The unit lowers
+``fill_ready`` while it cannot write the next beat. Columns past the picture's
+right edge and the rows above the picture's top may carry any value, because
+the block records mark them unavailable.
+
+Reconstruction adder
+--------------------
+
+The adder returns every predicted beat with the residual added, in order and
+with its tag. The loop of 13 cycles holds when the adder returns a beat one
+cycle after it takes it. Each extra cycle in the adder adds one cycle to each
+block.
+
+Pins
+----
+
+=========  ======  ====================================================
+Edge       Layer   Ports
+=========  ======  ====================================================
+north      M5      clocks, resets, ``mode_*``, ``fill_*``
+east       M4      ``recon_*``, ``pred_*``
+south      M5      ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+=========  ======  ====================================================
+
+The reconstruction adder abuts the east edge. The mode pins lie in the
+north-east and the fill pins above the two north-south macro channels.
+
+Power
+-----
+
+VDD and VSS enter on the M7 straps. The parent's grid should land on them at
+points no more than 40 um apart, which is how the block's static drop was
+judged. The straps use at most 30% of the M7 tracks, so the parent can route
+over the block on M7 between them.
+
+Scan
+----
+
+There are 16 chains. Chains 0 to 14 shift on ``clk`` and chain 15 on
+``ed_clk``. ``scan_en`` and ``test_mode`` are static in each mode, and
+``scan_out`` is 0 while ``test_mode`` is 0. The reset synchronizer flops are
+not scanned.
