@@ -183,5 +183,5 @@ changes; budgets) and kept only faults shown by a worked case. The plan in
      - minor
      - One rule in both: a configuration packet, then a superblock start with
        left available 0.
-     - ``resets`` (a superblock start with left available 1 and its blocks
-       after a restart are discarded)
+     - ``resets`` (block records before the configuration packet and between
+       it and the restart superblock start are discarded)
