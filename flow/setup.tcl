@@ -1,0 +1,34 @@
+set platform $::env(PLATFORM_DIR)
+set kit $::env(KIT_DIR)
+set pnr $::env(PNR_DIR)
+
+# technology and cells
+read_lef $kit/asap7_tech_7m.lef
+foreach vt {R L} {
+  read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
+}
+read_lef $platform/lef/fakeram_256x64.lef
+
+# timing views, slow and fast
+define_corners ss ff
+foreach corner {ss ff} {
+  foreach vt {RVT LVT} {
+    foreach group {AO INVBUF OA SEQ SIMPLE} {
+      read_liberty -corner $corner [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_[string toupper $corner]_nldm_2\[12\]*.lib*]
+    }
+  }
+  read_liberty -corner $corner $platform/lib/NLDM/fakeram_256x64.lib
+}
+
+# design, with routing layers once the floorplan has made tracks
+if {[info exists input]} {
+  read_db $pnr/$input
+  set_routing_layers -signal M2-M7 -clock M4-M7
+} else {
+  read_verilog $::env(NETLIST)
+  link_design ipred
+}
+read_sdc $::env(FUNC_SDC)
+source $kit/setRC.tcl
+
+set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DHL* DLL*}
