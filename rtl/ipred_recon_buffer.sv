@@ -1,0 +1,79 @@
+module ipred_recon_buffer (
+  input  logic        clk,
+  input  logic        rst_n,
+
+  input  logic        recon_valid,
+  input  logic [79:0] recon_data,
+  output logic        recon_ready,
+
+  output logic        beat_valid,
+  output logic [79:0] beat_data,
+  input  logic        beat_ready
+);
+
+  localparam int DEPTH = 4;
+
+  // occupancy as a thermometer, entry 0 is the head
+  logic [DEPTH-1:0] filled;
+  logic [DEPTH-1:0] filled_next;
+  logic [79:0]      entries [DEPTH];
+  logic             push;
+  logic             pop;
+
+  assign push = recon_valid && recon_ready;
+  assign pop = filled[0] && beat_ready;
+
+  always_comb begin
+    filled_next = filled;
+    if (push && !pop) begin
+      filled_next = {filled[DEPTH-2:0], 1'b1};
+    end else if (pop && !push) begin
+      filled_next = filled >> 1;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      filled <= '0;
+      recon_ready <= 1'b0;
+    end else begin
+      filled <= filled_next;
+      recon_ready <= !filled_next[DEPTH-1];
+    end
+  end
+
+  // recon_data goes straight into the entry that the push fills
+  for (genvar index = 0; index < DEPTH; index++) begin : g_entry
+    logic        tail;
+    logic        shift;
+    logic [79:0] following;
+
+    if (index == DEPTH - 1) begin : g_last
+      assign shift = 1'b0;
+      assign following = '0;
+    end else begin : g_inner
+      assign shift = pop && filled[index + 1];
+      assign following = entries[index + 1];
+    end
+
+    if (index == 0) begin : g_head
+      assign tail = !filled[0];
+    end else begin : g_body
+      assign tail = filled[index - 1] && !filled[index];
+    end
+
+    always_ff @(posedge clk) begin
+      if (!rst_n) begin
+        entries[index] <= '0;
+      end else if (shift) begin
+        entries[index] <= following;
+      end else if (push && (pop ? filled[index] && !shift : tail)) begin
+        entries[index] <= recon_data;
+      end
+    end
+  end
+
+  assign beat_valid = filled[0];
+  assign beat_data = entries[0];
+
+endmodule

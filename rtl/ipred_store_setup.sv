@@ -1,0 +1,429 @@
+module ipred_store_setup (
+  input  logic                clk,
+  input  logic                rst_n,
+
+  input  logic                command_valid,
+  input  ipred_pkg::command_t command,
+  output logic                command_ready,
+
+  input  logic                save_busy,
+  input  logic                block_done,
+  input  logic                gather_finish,
+  input  logic                fill_complete,
+  input  logic [8:0]          fill_count,
+
+  output logic                superblock_open,
+  output logic                superblock_row_start,
+  output logic                superblock_last_in_row,
+  output logic                superblock_released,
+  output logic                half,
+
+  output logic                corner_request,
+  output logic [7:0]          corner_address,
+  input  logic                corner_grant,
+  input  logic [3:0][39:0]    left_data,
+
+  output logic                gather_start,
+  output ipred_pkg::command_t slot,
+  output logic                small_block,
+  output logic                corner_available,
+  output logic [6:0]          main_start,
+  output logic [6:0]          side_start,
+  output logic [1:0]          main_rotation,
+  output logic [1:0]          side_rotation,
+  output logic [3:0][7:0]     main_select,
+  output logic [3:0][7:0]     side_select,
+  output logic [4:0]          main_words,
+  output logic [4:0]          side_words,
+  output logic [2:0]          reads,
+  output logic [19:0]         main_mask,
+  output logic [15:0]         side_mask,
+  output logic [2:0]          main_repeat_read,
+  output logic [2:0]          side_repeat_read,
+  output logic [16:0]         main_repeat_select,
+  output logic [16:0]         side_repeat_select,
+  output logic [16:0]         substitute_select,
+  output logic [9:0]          base,
+  output logic [6:0]          side_last,
+  output logic [6:0]          extension_count,
+  output logic [3:0]          corner_positions,
+  output logic [3:0][9:0]     corner_main,
+  output logic [3:0][9:0]     corner_side,
+  output logic [11:0][3:0]    extension_select
+);
+
+  typedef enum logic [2:0] {
+    IDLE,
+    SUPERBLOCK,
+    PREPARE,
+    WORK,
+    GATHER
+  } state_t;
+
+  state_t state;
+  logic   outstanding;
+  logic   row_start;
+  logic   last_in_row;
+  logic   side_available;
+
+  // command slot
+  assign command_ready = state == IDLE;
+
+  always_ff @(posedge clk) begin
+    if (command_valid && command_ready) begin
+      slot <= command;
+    end
+  end
+
+  // superblock start
+  assign superblock_open = state == SUPERBLOCK && !save_busy && fill_complete;
+  assign superblock_row_start = slot.row_start;
+  assign superblock_last_in_row = slot.last_in_row;
+  assign superblock_released = !outstanding || block_done;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      half <= 1'b0;
+      row_start <= 1'b0;
+      last_in_row <= 1'b0;
+    end else if (superblock_open) begin
+      half <= !half;
+      row_start <= slot.row_start;
+      last_in_row <= slot.last_in_row;
+    end
+  end
+
+  // frame geometry
+  logic [6:0] block_width;
+  logic [6:0] block_height;
+  logic [6:0] frame_width;
+  logic [6:0] frame_height;
+  logic       main_line_available;
+  logic       side_line_available;
+  logic       small_next;
+
+  assign small_next = slot.log2_width <= 3'd3 && slot.log2_height <= 3'd3;
+  assign block_width = 7'd1 << slot.log2_width;
+  assign block_height = 7'd1 << slot.log2_height;
+  assign frame_width = slot.horizontal ? block_height : block_width;
+  assign frame_height = slot.horizontal ? block_width : block_height;
+  assign main_line_available = slot.horizontal ? slot.left_available : slot.above_available;
+  assign side_line_available = slot.horizontal ? slot.above_available : slot.left_available;
+
+  // words to gather, the extension being a multiple of four samples
+  logic [4:0] main_word_count;
+  logic [4:0] side_word_count;
+  logic [2:0] main_reads;
+  logic [2:0] side_reads;
+  logic [4:0] main_last_word;
+  logic [4:0] side_last_word;
+
+  assign main_word_count = main_line_available ? 5'(frame_width >> 2) + {2'd0, slot.extension[4:2]} : 5'd0;
+  assign side_word_count = side_line_available ? frame_height[6:2] : 5'd0;
+  assign main_reads = main_word_count[4:2] + {2'd0, main_word_count[1:0] != 2'd0};
+  assign side_reads = side_word_count[4:2] + {2'd0, side_word_count[1:0] != 2'd0};
+  assign main_last_word = main_word_count - 5'd1;
+  assign side_last_word = side_word_count - 5'd1;
+
+  // first word of each line in its group
+  logic [6:0] above_start;
+  logic [6:0] left_start;
+
+  assign above_start = {1'b0, slot.x0[7:2]} + (slot.component == 2'd0 ? {half, 6'd0} : {1'b0, half, 5'd0});
+  assign left_start = {1'b0, slot.y0[7:2]};
+
+  // bank that holds the first word of each line
+  logic [1:0] main_bank;
+  logic [1:0] side_bank;
+
+  assign main_bank = (slot.horizontal ? left_start[1:0] : above_start[1:0]) + slot.line;
+  assign side_bank = (slot.horizontal ? above_start[1:0] : left_start[1:0]) + slot.line;
+
+  // one-hot source of a single sample, with sample 3 of bank b at bit b, sample 0 of bank b at bit 8 + b
+  // and base at bit 16
+  function automatic logic [16:0] last_sample_select(logic above, logic [1:0] bank);
+    return 17'd1 << {!above, bank};
+  endfunction
+
+  function automatic logic [16:0] first_sample_select(logic above, logic [1:0] bank);
+    return 17'd1 << {2'b01, !above, bank};
+  endfunction
+
+  // a missing line is replaced by the first sample of the other line, or base when both are missing
+  logic [16:0] substitute_next;
+
+  always_comb begin
+    if (main_line_available && !side_line_available) begin
+      substitute_next = first_sample_select(!slot.horizontal, main_bank);
+    end else if (side_line_available && !main_line_available) begin
+      substitute_next = first_sample_select(slot.horizontal, side_bank);
+    end else begin
+      substitute_next = 17'h10000;
+    end
+  end
+
+  // lowest main index that a window reaches is 1 + r - ceil((Hm + r) |s| / 32) for s < 0, and at least 1 + r
+  // otherwise, so the extension needs 1 - r + ceil((Hm + r) |s| / 32) samples, never more than Hm + 1
+  logic [5:0]  slope;
+  logic [2:0]  depth_log2;
+  logic [11:0] depth_slope;
+  logic [7:0]  line_slope;
+  logic [6:0]  reach;
+  logic [7:0]  needed;
+
+  assign depth_slope = {6'd0, slope} << depth_log2;
+  assign line_slope = (slot.line[0] ? {2'd0, slope} : 8'd0) + (slot.line[1] ? {1'b0, slope, 1'b0} : 8'd0);
+  assign needed = {1'b0, reach} + 8'd1 - {6'd0, slot.line};
+
+  // fill watermark for blocks on the superblock's top row, which read the above line when it is available
+  logic [6:0] span_end_next;
+  logic [6:0] first_group_next;
+  logic [7:0] luma_beats;
+  logic [7:0] chroma_beats;
+  logic [8:0] earlier_beats;
+
+  assign span_end_next = {1'b0, slot.x0[7:2]} + 7'(block_width >> 2)
+                       + (slot.horizontal ? 7'd0 : {4'd0, slot.extension[4:2]});
+  assign first_group_next = row_start ? 7'd0 : (slot.component == 2'd0 ? 7'd64 : 7'd32);
+  assign luma_beats = (row_start ? 8'd64 : 8'd0) + (last_in_row ? 8'd0 : 8'd64);
+  assign chroma_beats = {1'b0, luma_beats[7:1]};
+  assign earlier_beats = 9'd3 + (slot.component != 2'd0 ? {1'b0, luma_beats} : 9'd0)
+                       + (slot.component == 2'd2 ? {1'b0, chroma_beats} : 9'd0);
+
+  // per-block settings
+  logic       top_wait;
+  logic [8:0] required;
+  logic       corner_at_origin;
+  logic       slope_negative;
+  logic       near_vertical;
+  logic [6:0] span_end;
+  logic [6:0] first_group;
+  logic [9:0] beat_base;
+  logic [1:0] settle;
+
+  always_ff @(posedge clk) begin
+    if (state == PREPARE) begin
+      small_block <= small_next;
+      side_available <= side_line_available;
+      corner_available <= main_line_available && side_line_available;
+      main_start <= slot.horizontal ? left_start : above_start;
+      side_start <= slot.horizontal ? above_start : left_start;
+      main_rotation <= main_bank;
+      side_rotation <= side_bank;
+      for (int index = 0; index < 4; index++) begin
+        for (int bank = 0; bank < 4; bank++) begin
+          main_select[index][bank] <= !slot.horizontal && main_bank + 2'(index) == 2'(bank);
+          main_select[index][4+bank] <= slot.horizontal && main_bank + 2'(index) == 2'(bank);
+          side_select[index][bank] <= slot.horizontal && side_bank + 2'(index) == 2'(bank);
+          side_select[index][4+bank] <= !slot.horizontal && side_bank + 2'(index) == 2'(bank);
+        end
+      end
+      main_words <= main_word_count;
+      side_words <= side_word_count;
+      reads <= main_reads > side_reads ? main_reads : (side_reads != 3'd0 ? side_reads : 3'd1);
+      for (int index = 0; index < 20; index++) begin
+        main_mask[index] <= 5'(index) < main_word_count;
+      end
+      for (int index = 0; index < 16; index++) begin
+        side_mask[index] <= 5'(index) < side_word_count;
+      end
+      main_repeat_read <= main_line_available ? main_last_word[4:2] : 3'd0;
+      side_repeat_read <= side_line_available ? side_last_word[4:2] : 3'd0;
+      if (main_line_available) begin
+        main_repeat_select <= last_sample_select(!slot.horizontal, main_bank + main_last_word[1:0]);
+      end else begin
+        main_repeat_select <= substitute_next;
+      end
+      if (side_line_available) begin
+        side_repeat_select <= last_sample_select(slot.horizontal, side_bank + side_last_word[1:0]);
+      end else begin
+        side_repeat_select <= substitute_next;
+      end
+      substitute_select <= substitute_next;
+      base <= slot.ten_bit ? 10'd512 : 10'd128;
+      side_last <= 7'(slot.line) + frame_height;
+      slope_negative <= slot.step[7];
+      near_vertical <= slot.line == 2'd0 && slot.step < 8'sd32;
+      slope <= 6'(-slot.step);
+      depth_log2 <= slot.horizontal ? slot.log2_width : slot.log2_height;
+      top_wait <= slot.y0 == 8'd0 && slot.above_available;
+      span_end <= span_end_next;
+      first_group <= first_group_next;
+      beat_base <= {1'b0, earlier_beats} - {3'd0, first_group_next};
+      corner_at_origin <= slot.x0 == 8'd0 && slot.y0 == 8'd0;
+      for (int sample = 0; sample < 4; sample++) begin
+        corner_positions[sample] <= 2'(sample) >= 2'd3 - slot.line;
+      end
+    end
+  end
+
+  // the rest of the arithmetic in the first two cycles of WORK
+  always_ff @(posedge clk) begin
+    if (state == WORK && settle == 2'd0) begin
+      reach <= 7'((depth_slope + {4'd0, line_slope} + 12'd31) >> 5);
+    end
+    if (state == WORK && settle == 2'd1) begin
+      if (slope_negative) begin
+        extension_count <= needed[7] ? 7'd0 : needed[6:0];
+      end else begin
+        extension_count <= {6'd0, near_vertical};
+      end
+      required <= span_end <= first_group ? 9'd0 : 9'(beat_base + {3'd0, span_end});
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n || state != WORK) begin
+      settle <= 2'd0;
+    end else if (settle != 2'd2) begin
+      settle <= settle + 2'd1;
+    end
+  end
+
+  // extension sources of blocks up to 8 x 8, B[59] to B[70], with 12 standing for the substitute
+  logic       engine_running;
+  logic [3:0] engine_step;
+  logic [3:0] engine_index;
+  logic [3:0] engine_position;
+
+  ipred_store_inverse #(
+    .INDEX_BITS (4)
+  ) u_inverse (
+    .clk       (clk),
+    .start     (state == PREPARE),
+    .step      (engine_running),
+    .inverse   (slot.inverse),
+    .line      (slot.line),
+    .side_last (4'(slot.line) + frame_height[3:0]),
+    .index     (engine_index)
+  );
+
+  assign engine_position = 4'd12 - 4'(slot.line) - engine_step;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      engine_running <= 1'b0;
+    end else if (state == PREPARE) begin
+      engine_running <= small_next;
+    end else if (engine_running && engine_step == frame_height[3:0] + 4'd1) begin
+      engine_running <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (state == PREPARE) begin
+      engine_step <= 4'd1;
+      extension_select <= '0;
+    end else if (engine_running) begin
+      engine_step <= engine_step + 4'd1;
+      if (!side_available || (!corner_available && engine_index < 4'd4)) begin
+        extension_select[engine_position] <= 4'd12;
+      end else begin
+        extension_select[engine_position] <= engine_index;
+      end
+    end
+  end
+
+  // corner entry read
+  logic       corner_done;
+  logic       corner_issued;
+  logic       corner_arrived;
+  logic [6:0] corner_entry;
+
+  always_comb begin
+    case (slot.component)
+      2'd0:    corner_entry = {1'b0, slot.x0[7:2]};
+      2'd1:    corner_entry = {2'b10, slot.x0[6:2]};
+      default: corner_entry = {2'b11, slot.x0[6:2]};
+    endcase
+  end
+
+  assign corner_address = {1'b1, corner_entry};
+  assign corner_request = state == WORK && !corner_done && !corner_issued && !corner_arrived && !save_busy
+                       && (!corner_at_origin || fill_count > {7'd0, slot.component});
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      corner_done <= 1'b0;
+      corner_issued <= 1'b0;
+      corner_arrived <= 1'b0;
+    end else begin
+      corner_issued <= corner_request && corner_grant;
+      corner_arrived <= corner_issued;
+      if (state == PREPARE) begin
+        corner_done <= !(main_line_available && side_line_available);
+      end else if (corner_arrived) begin
+        corner_done <= 1'b1;
+      end
+    end
+  end
+
+  // word j of an entry is row Y-1-j, sample i is column X-4+i
+  logic [3:0][9:0] corner_row;
+  logic [3:0][9:0] corner_column;
+  logic [1:0]      corner_sample;
+
+  assign corner_sample = 2'd3 - slot.line;
+
+  for (genvar sample = 0; sample < 4; sample++) begin : g_corner
+    assign corner_row[sample] = left_data[slot.line][10*sample +: 10];
+    assign corner_column[sample] = left_data[3-sample][10*corner_sample +: 10];
+  end
+
+  always_ff @(posedge clk) begin
+    if (corner_arrived) begin
+      corner_main <= slot.horizontal ? corner_column : corner_row;
+      corner_side <= slot.horizontal ? corner_row : corner_column;
+    end
+  end
+
+  // hand-over to the gather
+  logic watermark_ok;
+
+  assign watermark_ok = !top_wait || fill_count >= required;
+  assign gather_start = state == WORK && settle == 2'd2 && !engine_running && (corner_done || corner_arrived)
+                     && watermark_ok && (!outstanding || block_done);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      outstanding <= 1'b0;
+    end else if (gather_start) begin
+      outstanding <= 1'b1;
+    end else if (block_done) begin
+      outstanding <= 1'b0;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      state <= IDLE;
+    end else begin
+      case (state)
+        IDLE: begin
+          if (command_valid) begin
+            state <= command.superblock ? SUPERBLOCK : PREPARE;
+          end
+        end
+        SUPERBLOCK: begin
+          if (superblock_open) begin
+            state <= IDLE;
+          end
+        end
+        PREPARE: begin
+          state <= WORK;
+        end
+        WORK: begin
+          if (gather_start) begin
+            state <= GATHER;
+          end
+        end
+        default: begin
+          if (gather_finish) begin
+            state <= IDLE;
+          end
+        end
+      endcase
+    end
+  end
+
+endmodule
