@@ -12,7 +12,7 @@ TIME := /usr/bin/time -a
 
 export PLATFORM_DIR KIT_DIR SYN_DIR PNR_DIR NETLIST FUNC_SDC
 
-.PHONY: all kit syn floorplan place report check-floorplan clean-flow FORCE
+.PHONY: all kit syn floorplan place report checks check-floorplan equiv clean-flow FORCE
 
 all: report
 
@@ -81,12 +81,29 @@ $(PNR_DIR)/1_floorplan.odb: $(call stamp,$(PNR_DIR),flow/scan_swap.tcl $(PNR_DIR
 	$(run_stage)
 	@grep -E '^scan flops' $(PNR_DIR)/logs/1_floorplan.log
 
-$(PNR_DIR)/2_place.odb $(PNR_DIR)/2_place.def &: $(call stamp,$(PNR_DIR),flow/place.tcl $(PNR_DIR)/1_floorplan.odb $(PNR_SETUP))
+$(PNR_DIR)/2_1_gplace.odb: $(call stamp,$(PNR_DIR),flow/place.tcl $(PNR_DIR)/1_floorplan.odb $(PNR_SETUP))
 	$(run_stage)
+
+# scan chains by location, then repair and legal rows
+$(PNR_DIR)/2_place.odb $(PNR_DIR)/2_place.def &: $(call stamp,$(PNR_DIR),flow/scan_stitch.tcl $(PNR_DIR)/2_1_gplace.odb $(PNR_SETUP))
+	$(run_stage)
+	@grep -E '^(chain|scan)' $(PNR_DIR)/logs/2_place.log
+
+$(PNR_DIR)/scan_chains.txt: $(PNR_DIR)/2_place.odb ;
 
 $(PNR_DIR)/reports/2_place_summary.rpt: $(call stamp,$(PNR_DIR),flow/report.tcl $(PNR_DIR)/2_place.odb $(PNR_SETUP))
 	$(run_stage)
 	@cat $@
+
+# the placed design against both modes' constraints, the macros and the supplies
+$(PNR_DIR)/reports/2_place_checks_%.rpt: $(call stamp,$(PNR_DIR),flow/checks.tcl $(PNR_DIR)/2_place.odb $(PNR_SETUP)) constraints/ipred_%.sdc
+	@mkdir -p $(@D)
+	CHECK_SDC=constraints/ipred_$*.sdc $(call pnr_stage,flow/checks.tcl,$(PNR_DIR)/logs/2_place_checks_$*.log) \
+	  || { grep -E '^FAIL|^checks' $(PNR_DIR)/logs/2_place_checks_$*.log; exit 1; }
+	grep -E '^(FAIL|checks|macros|unconnected)' $(PNR_DIR)/logs/2_place_checks_$*.log > $@
+	@cat $@
+
+checks: $(PNR_DIR)/reports/2_place_checks_func.rpt $(PNR_DIR)/reports/2_place_checks_shift.rpt
 
 floorplan: $(PNR_DIR)/1_floorplan.odb
 place: $(PNR_DIR)/2_place.def
@@ -101,3 +118,4 @@ clean-flow:
 	rm -rf $(KIT_DIR) $(SYN_DIR) $(PNR_DIR)
 
 include tools/tools.mk
+include tools/equiv.mk

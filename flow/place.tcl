@@ -3,5 +3,4 @@ source [file dirname [info script]]/setup.tcl
 
 global_placement -timing_driven -routability_driven -density 0.6
 
-write_db $pnr/2_place.odb
-write_def $pnr/2_place.def
+write_db $pnr/2_1_gplace.odb
