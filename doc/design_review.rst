@@ -166,9 +166,9 @@ changes; budgets) and kept only faults shown by a worked case. The plan in
        more, against about 400 on each ``clk`` chain, so it sets the shift
        time.
      - minor
-     - No change. The plan fixes one chain on ``ed_clk`` so that no chain
-       crosses a domain, and shift time has no target; the longest chain adds
-       about 30% to the shift time.
+     - No change. The FIFO stores only the 46 record bits that the front end
+       reads, so the stitched chain 15 holds 387 flops against 490 on each
+       ``clk`` chain and does not set the shift time.
      - scan shift simulation of the final netlist
    * - 18
      - The fill rules left out the 131-beat case of a superblock that is both
