@@ -375,9 +375,13 @@ half that the previous superblock used for its own columns, so they are taken
 only after that superblock's last recon write. After a restart there is no
 previous block or superblock, and these gates are open.
 
-A block at the superblock's top row waits until every above-group word that its
-gather reads has been filled, and the first block at ``(0, 0)`` also waits for
-its component's corner beat. Fill writes yield to recon writes and to gather,
+Every block waits until the fill has written the own groups of its columns,
+so that no late fill beat overwrites its bottom rows (this matters only in a
+row start, whose own groups come in its fill). A block at the superblock's top
+row also waits until every above-group word that its gather reads has been
+filled, and the first block at ``(0, 0)`` waits for its component's corner beat
+when it reads its corner. A superblock start waits until the previous
+superblock's fill is complete. Fill writes yield to recon writes and to gather,
 save and corner reads.
 
 Bank access order
