@@ -1,0 +1,1576 @@
+module ipred_tb;
+
+  import ipred_model_pkg::*;
+  import ipred_tb_pkg::*;
+
+  localparam int WAIT_CONFIG = 0;
+  localparam int WAIT_SUPERBLOCK = 1;
+  localparam int RUNNING = 2;
+
+  localparam int READY_HIGH = 0;
+  localparam int READY_RANDOM = 1;
+  localparam int READY_STRETCHES = 2;
+  localparam int READY_LOW = 3;
+
+  localparam longint CYCLE_LIMIT = 3000000;
+  localparam longint PROGRESS_LIMIT = 20000;
+
+  typedef struct {
+    logic [63:0] data;
+    bit legal;
+    block_t block;
+    int sb_y;
+    int residual;
+  } item_t;
+
+  typedef struct {
+    block_t block;
+    int serial;
+    int residual;
+    bit uncertain;
+    longint accepted_cycle;
+  } expected_t;
+
+  typedef struct {
+    logic [95:0] data;
+    longint release_cycle;
+    longint pred_cycle;
+    int serial;
+    bit last;
+    bit junk;
+  } recon_t;
+
+  typedef struct {
+    int sb_x;
+    int sb_y;
+    bit row_start;
+    bit last_in_row;
+  } fill_job_t;
+
+  logic         clk = 1'b0;
+  logic         ed_clk = 1'b0;
+  logic         rst_n = 1'b0;
+  logic         ed_rst_n = 1'b0;
+  logic         mode_valid = 1'b0;
+  logic [63:0]  mode_data = '0;
+  logic         mode_ready;
+  logic         fill_valid = 1'b0;
+  logic [159:0] fill_data = '0;
+  logic         fill_ready;
+  logic         recon_valid = 1'b0;
+  logic [95:0]  recon_data = '0;
+  logic         recon_ready;
+  logic         pred_valid;
+  logic [95:0]  pred_data;
+  logic         pred_ready = 1'b0;
+  logic [15:0]  scan_out;
+
+  ipred dut (
+    .clk        (clk),
+    .rst_n      (rst_n),
+    .ed_clk     (ed_clk),
+    .ed_rst_n   (ed_rst_n),
+    .mode_valid (mode_valid),
+    .mode_data  (mode_data),
+    .mode_ready (mode_ready),
+    .fill_valid (fill_valid),
+    .fill_data  (fill_data),
+    .fill_ready (fill_ready),
+    .recon_valid(recon_valid),
+    .recon_data (recon_data),
+    .recon_ready(recon_ready),
+    .pred_valid (pred_valid),
+    .pred_data  (pred_data),
+    .pred_ready (pred_ready),
+    .scan_en    (1'b0),
+    .test_mode  (1'b0),
+    .scan_in    (16'h0000),
+    .scan_out   (scan_out)
+  );
+
+  // run settings
+  string  test_name = "workload";
+  int     seed = 1;
+  random_t random;
+  random_t residual_random;
+  random_t port_random;
+  int     pred_ready_mode = READY_HIGH;
+  int     recon_delay_percent = 0;
+  int     recon_delay_max = 0;
+  int     fill_delay_percent = 0;
+  int     fill_delay_max = 0;
+  int     mode_gap_percent = 0;
+  int     mode_gap_max = 0;
+  int     residual_weight[4] = '{10, 40, 40, 10};
+  bit     content_8bit = 0;
+  bit     outside_saves = 0;
+  bit     random_reserved = 0;
+  bit     measure_loop = 0;
+
+  // picture and decoding state
+  picture_t    picture;
+  decode_map_t map;
+  config_t     stream_config;
+  leaf_queue_t plan_luma;
+  leaf_queue_t plan_cb;
+  leaf_queue_t plan_cr;
+
+  // mode stream
+  item_t  record_queue[$];
+  item_t  mode_item;
+  bit     mode_flush = 0;
+  int     mode_gap = 0;
+  int     records_sent = 0;
+  int     records_discarded = 0;
+  int     frontend_state = WAIT_CONFIG;
+  config_t current_config;
+  int     current_sb_x = -1;
+  int     current_sb_y = -1;
+  int     next_serial = 0;
+
+  // prediction check and reconstruction
+  expected_t   expected[$];
+  expected_t   active;
+  beat_queue_t active_beats;
+  bit          block_active = 0;
+  int          beat_index = 0;
+  recon_t      recon_queue[$];
+  recon_t      recon_current;
+  bit          recon_junk = 0;
+  int          blocks_done = 0;
+  int          beats_done = 0;
+
+  // fill source
+  fill_job_t fill_jobs[$];
+  int        fill_index = 0;
+  int        fill_gap = 0;
+  int        fill_beats_done = 0;
+
+  // cycle counts and figures
+  longint cycle = 0;
+  longint last_progress = 0;
+  longint core_reset_edges = 0;
+  longint ed_reset_edges = 0;
+  longint core_reset_ed_edges = 0;
+  bit     released_once = 0;
+  longint last_recon_cycle = -1;
+  int     last_recon_serial = -1;
+  bit     recon_prompt = 1;
+  bit     previous_prompt = 0;
+  int     previous_serial = -1;
+  block_t previous_block;
+  longint previous_first_cycle = 0;
+  int     loop_cycles = -1;
+  int     loop_count = 0;
+  int     boundary_loop = -1;
+  int     bounded_serial = -1;
+  longint bounded_start = 0;
+  bit     ready_dropped = 0;
+  int     bounded_count = 0;
+  int     bounded_worst = 0;
+  longint pair_cycles = 0;
+  int     pair_count = 0;
+  int     first_cycle_mode = 0;
+  int     first_cycle_fill = 0;
+  int     first_cycle_recon = 0;
+  bit     mode_after_reset = 0;
+  bit     fill_after_reset = 0;
+  bit     recon_after_reset = 0;
+  bit     stall_valid = 0;
+  logic [95:0] stall_data;
+  bit     angle_line_seen[129][4] = '{default: '{default: 1'b0}};
+  bit     size_angle_seen[25][129] = '{default: '{default: 1'b0}};
+  int     luma_angles[$];
+
+  function automatic void fail(string message);
+    $display("%s", message);
+    $display("time %0t, clk cycle %0d, blocks checked %0d", $time, cycle, blocks_done);
+    $display("BENCH FAIL");
+    $finish;
+  endfunction
+
+  function automatic string describe(block_t block);
+    frame_t frame = frame_of(block);
+    return $sformatf("component %0d superblock (%0d,%0d) at (%0d,%0d) %0dx%0d mode %0d angle %0d line %0d (r %0d, %s, step %0d) above %0d left %0d counts %0d/%0d saves %0d/%0d ten_bit %0d classifier %0d",
+                     block.component, block.sb_x, block.sb_y, block.x0, block.y0, 1 << block.log2_width,
+                     1 << block.log2_height, block.mode, block.angle, block.line, frame.line,
+                     frame.horizontal ? "horizontal" : "vertical", frame.step, block.above_available,
+                     block.left_available, block.above_right, block.below_left, block.save_right,
+                     block.save_lower, block.settings.ten_bit, block.settings.classifier);
+  endfunction
+
+  // clocks
+  real period_ns = 0.909;
+
+  initial begin
+    int total_ps;
+    void'($value$plusargs("period_ns=%f", period_ns));
+    total_ps = $rtoi(period_ns * 1000.0 + 0.5);
+    forever begin
+      #((total_ps - total_ps / 2) / 1000.0);
+      clk = 1'b1;
+      #((total_ps / 2) / 1000.0);
+      clk = 1'b0;
+    end
+  end
+
+  // the entropy decoder clock starts at an odd offset to stay clear of clk edges
+  initial begin
+    #0.313;
+    forever begin
+      #0.834;
+      ed_clk = 1'b1;
+      #0.833;
+      ed_clk = 1'b0;
+    end
+  end
+
+  // mode-stream driver and front-end model
+
+  function automatic void accept_record(item_t item);
+    logic [63:0] record = item.data;
+    bit legal = record_legal(record, current_config.picture_width > 0 ? current_config.picture_width : 16384);
+    records_sent++;
+    if (legal != item.legal)
+      fail($sformatf("bench error: record %h legality %0d, generator said %0d", record, legal, item.legal));
+    if (!legal) begin
+      records_discarded++;
+      return;
+    end
+
+    case (record[63:62])
+      2'd0: begin
+        current_config = decode_config(record);
+        if (frontend_state == WAIT_CONFIG)
+          frontend_state = WAIT_SUPERBLOCK;
+      end
+      2'd1: begin
+        fill_job_t job;
+        if (frontend_state == WAIT_CONFIG || (frontend_state == WAIT_SUPERBLOCK && record[55])) begin
+          records_discarded++;
+          return;
+        end
+        frontend_state = RUNNING;
+        current_sb_x = int'(record[61:56]);
+        current_sb_y = item.sb_y;
+        job.sb_x = current_sb_x;
+        job.sb_y = current_sb_y;
+        job.row_start = !record[55];
+        job.last_in_row = current_sb_x + 1 == superblocks_in_row(current_config.picture_width);
+        fill_jobs.push_back(job);
+      end
+      default: begin
+        expected_t entry;
+        if (frontend_state != RUNNING) begin
+          records_discarded++;
+          return;
+        end
+        if (item.block.sb_x != current_sb_x || item.block.sb_y != current_sb_y)
+          fail($sformatf("bench error: block for superblock (%0d,%0d) sent in (%0d,%0d)", item.block.sb_x,
+                         item.block.sb_y, current_sb_x, current_sb_y));
+        entry.block = item.block;
+        entry.block.settings = current_config;
+        entry.serial = next_serial++;
+        entry.residual = item.residual;
+        entry.uncertain = 0;
+        entry.accepted_cycle = cycle;
+        expected.push_back(entry);
+      end
+    endcase
+  endfunction
+
+  always @(posedge ed_clk) begin
+    bit fire;
+    fire = mode_valid && mode_ready;
+    ed_reset_edges = ed_rst_n ? 0 : ed_reset_edges + 1;
+    core_reset_ed_edges = rst_n ? 0 : core_reset_ed_edges + 1;
+
+    if (released_once && $isunknown(mode_ready))
+      fail("mode_ready is unknown");
+    if (mode_ready && (ed_reset_edges >= 3 || core_reset_ed_edges >= 4))
+      fail($sformatf("mode_ready high in reset (ed_rst_n %0d, rst_n %0d)", ed_rst_n, rst_n));
+    if (!rst_n || !ed_rst_n)
+      mode_after_reset = 1;
+    else if (mode_ready && mode_after_reset) begin
+      mode_after_reset = 0;
+      if (mode_valid && released_once)
+        first_cycle_mode++;
+    end
+
+    if (fire) begin
+      if (rst_n && ed_rst_n)
+        accept_record(mode_item);
+      last_progress = cycle;
+    end
+
+    if (mode_flush) begin
+      mode_flush = 0;
+      mode_valid <= 1'b0;
+      mode_gap = 0;
+    end else if (fire || !mode_valid) begin
+      if (fire && mode_gap_percent > 0 && port_random.chance(mode_gap_percent))
+        mode_gap = port_random.range(1, mode_gap_max);
+      if (mode_gap > 0) begin
+        mode_gap--;
+        mode_valid <= 1'b0;
+      end else if (record_queue.size() > 0) begin
+        mode_item = record_queue.pop_front();
+        mode_data <= mode_item.data;
+        mode_valid <= 1'b1;
+      end else begin
+        mode_valid <= 1'b0;
+      end
+    end
+  end
+
+  // fill source
+
+  function automatic int fill_total(fill_job_t job);
+    int total = 3;
+    for (int c = 0; c < 3; c++)
+      total += (superblock_size(c) / 4) * ((job.row_start ? 1 : 0) + (job.last_in_row ? 0 : 1));
+    return total;
+  endfunction
+
+  function automatic void fill_place(fill_job_t job, int index, output int component, output int column);
+    component = 0;
+    column = 0;
+    if (index < 3) begin
+      component = index;
+      column = job.sb_x * superblock_size(index) - 4;
+      return;
+    end
+    index -= 3;
+    for (int c = 0; c < 3; c++) begin
+      int size = superblock_size(c);
+      int groups = size / 4;
+      if (job.row_start) begin
+        if (index < groups) begin
+          component = c;
+          column = job.sb_x * size + 4 * index;
+          return;
+        end
+        index -= groups;
+      end
+      if (!job.last_in_row) begin
+        if (index < groups) begin
+          component = c;
+          column = (job.sb_x + 1) * size + 4 * index;
+          return;
+        end
+        index -= groups;
+      end
+    end
+  endfunction
+
+  function automatic bit overlaps(block_t block, int component, int column, int row_top);
+    int size = superblock_size(block.component);
+    int x = block.sb_x * size + block.x0;
+    int y = block.sb_y * size + block.y0;
+    if (block.component != component)
+      return 0;
+    if (x >= column + 4 || x + (1 << block.log2_width) <= column)
+      return 0;
+    return y < row_top && y + (1 << block.log2_height) > row_top - 4;
+  endfunction
+
+  // a line-buffer word is sent only once every block that writes it has been reconstructed
+  function automatic bit fill_final(int component, int column, int row_top);
+    if (block_active && overlaps(active.block, component, column, row_top))
+      return 0;
+    foreach (expected[i])
+      if (overlaps(expected[i].block, component, column, row_top))
+        return 0;
+    return 1;
+  endfunction
+
+  function automatic logic [159:0] fill_beat(fill_job_t job, int index, output bit ready);
+    logic [159:0] beat = '0;
+    int component;
+    int column;
+    int row_top;
+    fill_place(job, index, component, column);
+    row_top = job.sb_y * superblock_size(component);
+    ready = fill_final(component, column, row_top);
+    for (int r = 0; r < 4; r++)
+      for (int i = 0; i < 4; i++)
+        beat[10 * (4 * r + i) +: 10] = 10'(picture.read(component, column + i, row_top - 1 - r));
+    return beat;
+  endfunction
+
+  // index of the fill beat that carries a group, or -1 when an earlier fill carried it
+  function automatic int fill_index_of(fill_job_t job, int component, int group);
+    int index = 3;
+    int groups = superblock_size(component) / 4;
+    for (int c = 0; c < component; c++)
+      index += (superblock_size(c) / 4) * ((job.row_start ? 1 : 0) + (job.last_in_row ? 0 : 1));
+    if (group < groups)
+      return job.row_start ? index + group : -1;
+    return index + (job.row_start ? groups : 0) + group - groups;
+  endfunction
+
+  // whether the fill beats that a block's gather waits for have all been taken
+  function automatic bit fill_present(block_t block);
+    frame_t frame = frame_of(block);
+    int position = -1;
+    int needed = -1;
+    int last_column;
+    if (block.y0 != 0)
+      return 1;
+    foreach (fill_jobs[i])
+      if (position < 0 && fill_jobs[i].sb_x == block.sb_x && fill_jobs[i].sb_y == block.sb_y)
+        position = i;
+    if (position < 0)
+      return 1;
+    if (position > 0)
+      return 0;
+    if (block.x0 == 0)
+      needed = block.component;
+    if (block.above_available) begin
+      if (frame.horizontal)
+        last_column = block.x0 + (1 << block.log2_width) - 1;
+      else
+        last_column = block.x0 + frame.main_size + extension_of(block) - 1;
+      for (int group = block.x0 / 4; group <= last_column / 4; group++) begin
+        int index = fill_index_of(fill_jobs[0], block.component, group);
+        if (index > needed)
+          needed = index;
+      end
+    end
+    return fill_index > needed;
+  endfunction
+
+  function automatic int extension_of(block_t block);
+    frame_t frame = frame_of(block);
+    int cap = (frame.main_size == 4) ? 8 : (frame.main_size == 8) ? 4 : 16;
+    return (4 * block.above_right < cap) ? 4 * block.above_right : cap;
+  endfunction
+
+  // prediction check and reconstruction adder
+
+  function automatic int draw_residual(int profile, int sample_max);
+    case (profile)
+      0: return 0;
+      1: return residual_random.range(-2, 2);
+      2: return residual_random.range(-24, 24);
+      default: return residual_random.range(-sample_max, sample_max);
+    endcase
+  endfunction
+
+  function automatic int pick_residual();
+    int total = 0;
+    int choice;
+    foreach (residual_weight[i])
+      total += residual_weight[i];
+    choice = random.range(0, total - 1);
+    for (int i = 0; i < 4; i++) begin
+      if (choice < residual_weight[i])
+        return i;
+      choice -= residual_weight[i];
+    end
+    return 0;
+  endfunction
+
+  function automatic void start_block();
+    frame_t frame;
+    if (recon_queue.size() > 0)
+      fail($sformatf("block %0d started before the last recon beat of block %0d was returned", expected[0].serial,
+                     recon_queue[$].serial));
+    active = expected.pop_front();
+    active_beats = predict(picture, active.block);
+    block_active = 1;
+    beat_index = 0;
+    frame = frame_of(active.block);
+    if (active.block.mode == MODE_DIRECTIONAL && active.block.component == 0) begin
+      angle_line_seen[active.block.angle][frame.line] = 1;
+      size_angle_seen[5 * (active.block.log2_width - 2) + active.block.log2_height - 2][active.block.angle] = 1;
+    end
+
+    // loop latency and sustained rate
+    if (measure_loop && previous_serial == active.serial - 1 && previous_prompt && last_recon_serial == previous_serial
+        && active.block.log2_width <= 3 && active.block.log2_height <= 3) begin
+      int loop = int'(cycle - last_recon_cycle);
+      loop_count++;
+      if (loop > loop_cycles)
+        loop_cycles = loop;
+      if (active.block.x0 == 0 && active.block.y0 == 0 && loop > boundary_loop)
+        boundary_loop = loop;
+    end
+    if (measure_loop && previous_serial == active.serial - 1 && active.block.component == 0
+        && previous_block.component == 0 && active.block.log2_width == 3 && active.block.log2_height == 3
+        && previous_block.log2_width == 3 && previous_block.log2_height == 3) begin
+      pair_cycles += cycle - previous_first_cycle;
+      pair_count++;
+    end
+    previous_first_cycle = cycle;
+    recon_prompt = 1;
+
+    // the 13-edge bound holds with the record queued, the fill present and nothing held back
+    if (bounded_serial == active.serial && !ready_dropped) begin
+      int loop = int'(cycle - bounded_start);
+      bounded_count++;
+      if (loop > bounded_worst)
+        bounded_worst = loop;
+      if (loop > 13)
+        fail($sformatf("block %0d (%s) took %0d edges from the last recon beat of block %0d to its first pred beat",
+                       active.serial, describe(active.block), loop, active.serial - 1));
+    end
+    bounded_serial = -1;
+  endfunction
+
+  function automatic void take_pred();
+    logic [95:0] expected_beat;
+    logic [95:0] recon_beat;
+    int sample_max;
+    recon_t entry;
+
+    if (!block_active) begin
+      if (expected.size() == 0) begin
+        fail($sformatf("pred beat %h with no block expected", pred_data));
+        return;
+      end
+      start_block();
+    end
+
+    expected_beat = active_beats[beat_index];
+    if (pred_data !== expected_beat) begin
+      string lanes = "";
+      for (int lane = 0; lane < 8; lane++)
+        lanes = {lanes, $sformatf(" %0d/%0d", expected_beat[10 * lane +: 10], pred_data[10 * lane +: 10])};
+      fail($sformatf("mismatch in block %0d (%s), beat %0d of %0d\n  expected %h\n  got      %h\n  tag expected %h got %h, samples expected/got:%s\n%s",
+                     active.serial, describe(active.block), beat_index, active_beats.size(), expected_beat, pred_data,
+                     expected_beat[95:80], pred_data[95:80], lanes, describe_references(picture, active.block)));
+    end
+
+    // residual, clip and write-back
+    sample_max = active.block.settings.ten_bit ? 1023 : 255;
+    recon_beat = expected_beat;
+    for (int lane = 0; lane < 8; lane++) begin
+      int x;
+      int y;
+      if (beat_position(active.block, beat_index, lane, x, y)) begin
+        int value = int'(expected_beat[10 * lane +: 10]) + draw_residual(active.residual, sample_max);
+        value = clip(value, 0, content_8bit ? 255 : sample_max);
+        recon_beat[10 * lane +: 10] = 10'(value);
+        picture.write(active.block.component, x, y, value);
+      end
+    end
+
+    entry.data = recon_beat;
+    entry.pred_cycle = cycle;
+    entry.release_cycle = cycle + 1;
+    if (recon_delay_percent > 0 && port_random.chance(recon_delay_percent))
+      entry.release_cycle += port_random.range(1, recon_delay_max);
+    if (recon_queue.size() > 0 && recon_queue[$].release_cycle > entry.release_cycle)
+      entry.release_cycle = recon_queue[$].release_cycle;
+    entry.serial = active.serial;
+    entry.junk = 0;
+    beat_index++;
+    beats_done++;
+    entry.last = beat_index == active_beats.size();
+    recon_queue.push_back(entry);
+
+    if (entry.last) begin
+      block_active = 0;
+      blocks_done++;
+      previous_serial = active.serial;
+      previous_block = active.block;
+    end
+  endfunction
+
+  always @(posedge clk) begin
+    bit pred_fire;
+    bit fill_fire;
+    bit recon_fire;
+    pred_fire = pred_valid && pred_ready;
+    fill_fire = fill_valid && fill_ready;
+    recon_fire = recon_valid && recon_ready;
+    cycle++;
+    core_reset_edges = rst_n ? 0 : core_reset_edges + 1;
+
+    // port checks
+    if (released_once && $isunknown({pred_valid, fill_ready, recon_ready}))
+      fail($sformatf("control output unknown: pred_valid %b fill_ready %b recon_ready %b", pred_valid, fill_ready, recon_ready));
+    if (core_reset_edges >= 3 && (pred_valid || fill_ready || recon_ready))
+      fail($sformatf("core side active in reset: pred_valid %b fill_ready %b recon_ready %b", pred_valid, fill_ready, recon_ready));
+    if (released_once && rst_n && fill_ready && fill_jobs.size() == 0)
+      fail("fill_ready high with no fill open");
+    if (released_once && scan_out !== 16'h0000)
+      fail($sformatf("scan_out %h in functional mode", scan_out));
+    if (stall_valid && rst_n && core_reset_edges == 0 && (!pred_valid || pred_data !== stall_data))
+      fail($sformatf("pred beat changed while stalled: held %h, now valid %b data %h", stall_data, pred_valid, pred_data));
+    if (!rst_n) begin
+      fill_after_reset = 1;
+      recon_after_reset = 1;
+    end else begin
+      if (fill_ready && fill_after_reset) begin
+        fill_after_reset = 0;
+        if (fill_valid && released_once)
+          first_cycle_fill++;
+      end
+      if (recon_ready && recon_after_reset) begin
+        recon_after_reset = 0;
+        if (recon_valid && released_once)
+          first_cycle_recon++;
+      end
+    end
+    stall_valid = pred_valid && !pred_ready && rst_n;
+    if (!pred_ready)
+      ready_dropped = 1;
+    stall_data = pred_data;
+
+    if (rst_n) begin
+      if (pred_fire) begin
+        take_pred();
+        last_progress = cycle;
+      end
+
+      if (fill_fire) begin
+        fill_index++;
+        fill_beats_done++;
+        last_progress = cycle;
+        if (fill_index == fill_total(fill_jobs[0])) begin
+          void'(fill_jobs.pop_front());
+          fill_index = 0;
+        end
+        if (fill_delay_percent > 0 && port_random.chance(fill_delay_percent))
+          fill_gap = port_random.range(1, fill_delay_max);
+      end
+
+      if (recon_fire) begin
+        if (recon_current.junk) begin
+          recon_junk = 0;
+        end else begin
+          void'(recon_queue.pop_front());
+          if (recon_current.release_cycle != recon_current.pred_cycle + 1 || cycle != recon_current.pred_cycle + 1)
+            recon_prompt = 0;
+          if (recon_current.last) begin
+            last_recon_cycle = cycle;
+            last_recon_serial = recon_current.serial;
+            previous_prompt = recon_prompt && pred_ready_mode == READY_HIGH;
+            bounded_serial = -1;
+            if (previous_prompt && !block_active && expected.size() > 0 && expected[0].serial == recon_current.serial + 1
+                && expected[0].block.log2_width <= 3 && expected[0].block.log2_height <= 3
+                && cycle - expected[0].accepted_cycle >= 16 && fill_present(expected[0].block)) begin
+              bounded_serial = expected[0].serial;
+              bounded_start = cycle;
+              ready_dropped = 0;
+            end
+          end
+        end
+        last_progress = cycle;
+      end
+    end
+
+    // drivers
+    if (!rst_n) begin
+      fill_valid <= 1'b0;
+      if (recon_junk && core_reset_edges >= 3) begin
+        if (!recon_valid || !recon_current.junk) begin
+          recon_current.junk = 1;
+          recon_current.data = {16'hffff, 80'(port_random.next())};
+          recon_data <= recon_current.data;
+          recon_valid <= 1'b1;
+        end
+      end else begin
+        recon_valid <= 1'b0;
+      end
+    end else begin
+      if (!fill_valid || fill_fire) begin
+        bit ready;
+        logic [159:0] beat;
+        if (fill_gap > 0) begin
+          fill_gap--;
+          fill_valid <= 1'b0;
+        end else if (fill_jobs.size() > 0) begin
+          beat = fill_beat(fill_jobs[0], fill_index, ready);
+          fill_data <= beat;
+          fill_valid <= ready;
+        end else begin
+          fill_valid <= 1'b0;
+        end
+      end
+
+      if (!recon_valid || recon_fire) begin
+        if (recon_junk && !recon_fire && recon_queue.size() == 0 && !block_active) begin
+          recon_current.junk = 1;
+          recon_current.data = {16'hffff, 80'(port_random.next())};
+          recon_data <= recon_current.data;
+          recon_valid <= 1'b1;
+        end else if (recon_queue.size() > 0 && recon_queue[0].release_cycle <= cycle + 1) begin
+          recon_current = recon_queue[0];
+          recon_data <= recon_current.data;
+          recon_valid <= 1'b1;
+        end else begin
+          recon_valid <= 1'b0;
+        end
+      end
+    end
+
+    case (pred_ready_mode)
+      READY_RANDOM:
+        pred_ready <= port_random.chance(60);
+      READY_STRETCHES:
+        if (port_random.chance(pred_ready ? 2 : 1))
+          pred_ready <= !pred_ready;
+      READY_LOW:
+        pred_ready <= 1'b0;
+      default:
+        pred_ready <= 1'b1;
+    endcase
+
+    // watchdog
+    if (cycle > CYCLE_LIMIT)
+      fail("watchdog: run too long");
+    if (cycle - last_progress > PROGRESS_LIMIT)
+      fail($sformatf("watchdog: no transfer for %0d cycles, %0d blocks expected, block active %0d, %0d records queued, %0d fill jobs, %0d recon beats queued",
+                     PROGRESS_LIMIT, expected.size(), block_active, record_queue.size(), fill_jobs.size(), recon_queue.size()));
+  end
+
+  // stream generation
+
+  task automatic push_item(item_t item);
+    while (record_queue.size() >= 16)
+      @(posedge ed_clk);
+    record_queue.push_back(item);
+  endtask
+
+  task automatic send_config(config_t settings);
+    item_t item;
+    stream_config = settings;
+    item.data = config_record(settings, random_reserved ? 41'(random.next()) : '0);
+    item.legal = 1;
+    push_item(item);
+  endtask
+
+  task automatic send_superblock(int sb_x, int sb_y, bit left_available);
+    item_t item;
+    map.set_tile_left(sb_x, sb_y, !left_available);
+    item.data = superblock_record(sb_x, left_available, random_reserved ? 55'(random.next()) : '0);
+    item.legal = 1;
+    item.sb_y = sb_y;
+    push_item(item);
+  endtask
+
+  task automatic send_block(block_t block);
+    item_t item;
+    map.place(block, outside_saves, random);
+    item.block = block;
+    item.data = block_record(block, random_reserved ? 18'(random.next()) : '0);
+    item.legal = 1;
+    item.sb_y = block.sb_y;
+    item.residual = pick_residual();
+    push_item(item);
+  endtask
+
+  task automatic send_raw(logic [63:0] data, bit legal);
+    item_t item;
+    item.data = data;
+    item.legal = legal;
+    push_item(item);
+  endtask
+
+  function automatic block_t new_block(int component, int sb_x, int sb_y, leaf_t leaf);
+    block_t block;
+    block.component = component;
+    block.sb_x = sb_x;
+    block.sb_y = sb_y;
+    block.x0 = leaf.x;
+    block.y0 = leaf.y;
+    block.log2_width = log2_of(leaf.width);
+    block.log2_height = log2_of(leaf.height);
+    block.mode = MODE_DIRECTIONAL;
+    block.angle = 96;
+    block.line = 0;
+    block.above_available = 0;
+    block.left_available = 0;
+    block.above_right = 0;
+    block.below_left = 0;
+    block.save_right = 0;
+    block.save_lower = 0;
+    block.settings = stream_config;
+    return block;
+  endfunction
+
+  // zone-2 angles of either class
+  function automatic int zone2_angle(bit horizontal);
+    return horizontal ? random.range(33, 63) : random.range(64, 95);
+  endfunction
+
+  int sweep = 0;
+
+  function automatic void choose_mode(ref block_t block);
+    int choice = random.range(0, 99);
+    block.line = random.range(0, 3);
+    block.mode = MODE_DIRECTIONAL;
+    block.angle = random.range(0, 128);
+    case (test_name)
+      "angles": begin
+        // planned sweep for luma
+        if (block.component == 0 && luma_angles.size() > 0) begin
+          int angle = luma_angles.pop_front();
+          if (angle >= 0) begin
+            block.angle = angle;
+            block.line = (angle + 5 * block.log2_width + block.log2_height) % 4;
+          end
+        end
+      end
+      "partitions": begin
+        if (choice < 75)
+          block.angle = zone2_angle(random.chance(50));
+        else if (choice < 85)
+          block.mode = MODE_DC;
+        else if (choice < 92)
+          block.mode = MODE_SMOOTH;
+      end
+      "large": begin
+        block.angle = zone2_angle(sweep % 2 == 1);
+        block.line = random.chance(50) ? 3 : 0;
+        sweep++;
+      end
+      "dc_smooth": begin
+        // DC and smooth alternate
+        block.mode = ((block.x0 >> block.log2_width) + (block.y0 >> block.log2_height)) % 2 == 0 ? MODE_DC : MODE_SMOOTH;
+        block.angle = random.range(0, 255);
+      end
+      default: begin
+        if (choice < 12)
+          block.mode = MODE_DC;
+        else if (choice < 22)
+          block.mode = MODE_SMOOTH;
+        else if (choice < 50)
+          block.angle = zone2_angle(random.chance(50));
+        if (block.mode != MODE_DIRECTIONAL && test_name == "config")
+          block.angle = random.range(0, 255);
+      end
+    endcase
+  endfunction
+
+  // one superblock, components interleaved
+  task automatic decode_superblock(int sb_x, int sb_y, bit left_available, int config_percent = 0,
+                                   int illegal_percent = 0);
+    send_superblock(sb_x, sb_y, left_available);
+    while (plan_luma.size() + plan_cb.size() + plan_cr.size() > 0) begin
+      int component;
+      block_t block;
+      int pick = random.range(0, 3 * plan_luma.size() + plan_cb.size() + plan_cr.size() - 1);
+      if (pick < 3 * plan_luma.size())
+        component = 0;
+      else if (pick < 3 * plan_luma.size() + plan_cb.size())
+        component = 1;
+      else
+        component = 2;
+      if (config_percent > 0 && random.chance(config_percent))
+        change_config();
+      if (illegal_percent > 0 && random.chance(illegal_percent))
+        send_illegal(random.range(0, 18), sb_x);
+      block = new_block(component, sb_x, sb_y, plan_pop(component));
+      choose_mode(block);
+      send_block(block);
+    end
+  endtask
+
+  function automatic void clear_plan();
+    plan_luma.delete();
+    plan_cb.delete();
+    plan_cr.delete();
+  endfunction
+
+  function automatic void plan_push(int component, leaf_t leaf);
+    case (component)
+      0: plan_luma.push_back(leaf);
+      1: plan_cb.push_back(leaf);
+      default: plan_cr.push_back(leaf);
+    endcase
+  endfunction
+
+  function automatic leaf_t plan_pop(int component);
+    case (component)
+      0: return plan_luma.pop_front();
+      1: return plan_cb.pop_front();
+      default: return plan_cr.pop_front();
+    endcase
+  endfunction
+
+  // z-order prefix of a random tree
+  function automatic void plan_tree(int component, policy_t policy, int percent, int limit_x = 1 << 16);
+    partition_t partition = new(random, policy, limit_x);
+    leaf_queue_t leaves;
+    int size = superblock_size(component);
+    int area = 0;
+    int covered = 0;
+    partition.tree(0, 0, size, size, leaves);
+    foreach (leaves[i]) begin
+      if (covered * 100 >= percent * size * size)
+        break;
+      covered += leaves[i].width * leaves[i].height;
+      plan_push(component, leaves[i]);
+    end
+  endfunction
+
+  function automatic policy_t make_policy(int leaf4, int leaf8, int leaf16, int leaf32, int leaf64, int quad,
+                                          int binary, int four_way);
+    policy_t policy;
+    policy.leaf_percent = '{0, 0, leaf4, leaf8, leaf16, leaf32, leaf64};
+    policy.quad_weight = quad;
+    policy.binary_weight = binary;
+    policy.four_way_weight = four_way;
+    return policy;
+  endfunction
+
+  // the row above the first decoded superblock row stands for content decoded before a restart
+  task automatic mark_row_decoded(int sb_y);
+    for (int c = 0; c < 3; c++) begin
+      int size = superblock_size(c);
+      map.mark(c, 0, sb_y * size, component_width(c, map.picture_width), size, 1);
+    end
+  endtask
+
+  task automatic new_picture(int width, int height, int sample_max);
+    picture = new(width, height, sample_max, seed);
+    map = new(width, height);
+  endtask
+
+  function automatic config_t base_config(int width, bit ten_bit);
+    config_t settings;
+    settings.picture_width = width;
+    settings.ten_bit = ten_bit;
+    settings.multiple_lines = 1;
+    settings.classifier = 1;
+    settings.wide_angles = 1;
+    return settings;
+  endfunction
+
+  task automatic change_config();
+    config_t settings = stream_config;
+    case (random.range(0, 3))
+      0: settings.multiple_lines = !settings.multiple_lines;
+      1: settings.classifier = !settings.classifier;
+      2: settings.wide_angles = !settings.wide_angles;
+      default: settings.ten_bit = !settings.ten_bit;
+    endcase
+    send_config(settings);
+  endtask
+
+  // record with one illegal field
+  task automatic send_illegal(int kind, int sb_x);
+    logic [63:0] record;
+    block_t block;
+    leaf_t leaf = '{8, 8, 8, 8};
+    block = new_block(random.range(0, 2), sb_x, 0, leaf);
+    block.angle = random.range(0, 128);
+    record = block_record(block, 18'(random.next()));
+    case (kind)
+      0: record = {2'd3, 62'(random.next())};
+      1: record = config_record(stream_config) | (64'd2 << 46);
+      2: record = config_record(stream_config) | (64'd3 << 46);
+      3: begin
+        record = config_record(stream_config);
+        record[45:44] = random.chance(50) ? 2'd0 : 2'(random.range(2, 3));
+      end
+      4: record = superblock_record(random.range(superblocks_in_row(stream_config.picture_width), 63), random.chance(50));
+      5: record = superblock_record(0, 1);
+      6: record[61:60] = 2'd3;
+      7: record[53:52] = 2'(random.range(1, 3));
+      8: begin
+        record[42:40] = 3'd3;
+        record[59:52] = 8'(superblock_size(int'(record[61:60])) - 16);
+      end
+      9: begin
+        record[45:43] = 3'd2;
+        record[51:46] = 6'(superblock_size(int'(record[61:60])) / 4 - 2);
+      end
+      10: record[45:43] = 3'(random.range(5, 7));
+      11: record[42:40] = 3'(random.range(5, 7));
+      12: begin
+        record[45:43] = 3'd4;
+        record[42:40] = 3'(random.range(0, 1));
+        record[51:46] = 6'd0;
+      end
+      13: record[39:38] = 2'd3;
+      14: begin
+        record[39:38] = 2'd0;
+        record[37:30] = 8'(random.range(129, 255));
+      end
+      15: record[25:23] = 3'(random.range(5, 7));
+      16: record[22:20] = 3'(random.range(5, 7));
+      17: begin
+        record[61:60] = 2'(random.range(1, 2));
+        record[42:40] = 3'd2;
+        record[59:52] = 8'(random.range(31, 60) * 4);
+      end
+      default: begin
+        record[61:60] = 2'(random.range(1, 2));
+        record[45:43] = 3'd2;
+        record[51:46] = 6'(random.range(29, 63));
+      end
+    endcase
+    send_raw(record, 0);
+  endtask
+
+  // waits
+
+  task automatic wait_cycles(int count);
+    repeat (count) @(posedge clk);
+  endtask
+
+  function automatic bit stream_idle();
+    return record_queue.size() == 0 && !mode_valid && expected.size() == 0 && !block_active && recon_queue.size() == 0
+           && !recon_valid && fill_jobs.size() == 0;
+  endfunction
+
+  task automatic wait_idle();
+    while (!stream_idle())
+      @(posedge clk);
+  endtask
+
+  task automatic wait_fill_done();
+    while (fill_jobs.size() > 0 || record_queue.size() > 0)
+      @(posedge clk);
+  endtask
+
+  // resets
+
+  task automatic core_reset_assert(bit junk_recon);
+    @(posedge clk);
+    #(port_random.range(50, 800) / 1000.0);
+    rst_n = 1'b0;
+    expected.delete();
+    block_active = 0;
+    recon_queue.delete();
+    fill_jobs.delete();
+    fill_index = 0;
+    fill_gap = 0;
+    record_queue.delete();
+    mode_flush = 1;
+    frontend_state = WAIT_CONFIG;
+    previous_serial = -1;
+    bounded_serial = -1;
+    recon_junk = junk_recon;
+    repeat (5) @(posedge ed_clk);
+  endtask
+
+  task automatic core_reset_release(int length);
+    wait_cycles(length);
+    #(port_random.range(50, 800) / 1000.0);
+    rst_n = 1'b1;
+  endtask
+
+  task automatic ed_reset_assert();
+    @(posedge ed_clk);
+    #(port_random.range(50, 1500) / 1000.0);
+    ed_rst_n = 1'b0;
+    record_queue.delete();
+    mode_flush = 1;
+    frontend_state = WAIT_CONFIG;
+    foreach (expected[i])
+      expected[i].uncertain = 1;
+    repeat (3) @(posedge ed_clk);
+  endtask
+
+  task automatic ed_reset_release(int length);
+    repeat (length) @(posedge ed_clk);
+    #(port_random.range(50, 1500) / 1000.0);
+    ed_rst_n = 1'b1;
+  endtask
+
+  // blocks already queued in the unit finish after an entropy-decoder reset; the rest are lost
+  task automatic drain_after_ed_reset(int finished_before);
+    longint quiet_since = cycle;
+    while (cycle - quiet_since < 400) begin
+      @(posedge clk);
+      if (block_active || recon_queue.size() > 0 || pred_valid)
+        quiet_since = cycle;
+    end
+    foreach (expected[i])
+      if (!expected[i].uncertain)
+        fail("bench error: a block sent after the reset is still expected");
+    $display("entropy-decoder reset: %0d queued blocks finished, %0d lost", blocks_done - finished_before, expected.size());
+    expected.delete();
+    previous_serial = -1;
+  endtask
+
+  // runs
+
+  task automatic run_workload();
+    measure_loop = 1;
+    residual_weight = '{5, 45, 45, 5};
+    new_picture(768, 512, 1023);
+    send_config(base_config(768, 1));
+    for (int sb_y = 0; sb_y < 2; sb_y++) begin
+      for (int sb_x = 0; sb_x < 3; sb_x++) begin
+        int nodes = (sb_x == 0 && sb_y == 0) ? 16 : 6;
+        clear_plan();
+        // 8x8 blocks in the corner nodes
+        for (int node = 0; node < nodes; node++) begin
+          int x = 64 * ((node % 2) + 2 * ((node / 4) % 2));
+          int y = 64 * (((node / 2) % 2) + 2 * (node / 8));
+          if (node == 0 || node == 5 || node == 10 || node == 15)
+            quad_fill(0, x, y, 64, 8);
+          else
+            plan_push(0, '{x, y, 64, 64});
+        end
+        decode_superblock(sb_x, sb_y, sb_x > 0);
+      end
+    end
+  endtask
+
+  // angles still to try per size
+  int next_angle[25] = '{default: 0};
+
+  function automatic bit angle_wanted(int size, int angle);
+    int width_log = size / 5;
+    int height_log = size % 5;
+    int count = (width_log - height_log == 1 || height_log - width_log == 1) ? 8 : 16;
+    if (width_log + height_log <= 6 || angle % 3 == size % 3)
+      return 1;
+    return (width_log > height_log && angle < count) || (height_log > width_log && angle > 128 - count);
+  endfunction
+
+  function automatic int take_angle(int size);
+    while (next_angle[size] <= 128 && !angle_wanted(size, next_angle[size]))
+      next_angle[size]++;
+    if (next_angle[size] > 128)
+      return -1;
+    return next_angle[size]++;
+  endfunction
+
+  function automatic bit size_pending(int size);
+    int width_log = size / 5;
+    int height_log = size % 5;
+    if (width_log - height_log > 2 || height_log - width_log > 2)
+      return 0;
+    for (int angle = next_angle[size]; angle <= 128; angle++)
+      if (angle_wanted(size, angle))
+        return 1;
+    return 0;
+  endfunction
+
+  // one block size per 64x64 node
+  task automatic run_angles();
+    int cursor = 0;
+    bit pending = 1;
+    residual_weight = '{30, 30, 30, 10};
+    new_picture(1280, 1536, 1023);
+    mark_row_decoded(0);
+    send_config(base_config(1280, 1));
+    for (int sb_y = 1; sb_y < 6 && pending; sb_y++) begin
+      for (int sb_x = 0; sb_x < 5 && pending; sb_x++) begin
+        clear_plan();
+        luma_angles.delete();
+        for (int node = 0; node < 16; node++) begin
+          int x = 64 * ((node % 2) + 2 * ((node / 4) % 2));
+          int y = 64 * (((node / 2) % 2) + 2 * (node / 8));
+          int size = -1;
+          int first;
+          for (int step = 0; step < 25 && size < 0; step++)
+            if (size_pending((cursor + step) % 25))
+              size = (cursor + step) % 25;
+          if (size < 0) begin
+            pending = 0;
+            break;
+          end
+          cursor = size + 1;
+          first = plan_luma.size();
+          tile(0, x, y, 64, 64, 4 << (size / 5), 4 << (size % 5));
+          for (int leaf = first; leaf < plan_luma.size(); leaf++)
+            luma_angles.push_back(take_angle(size));
+        end
+        plan_tree(1, make_policy(30, 30, 40, 60, 50, 5, 3, 2), 100);
+        plan_tree(2, make_policy(30, 30, 40, 60, 50, 5, 3, 2), 100);
+        decode_superblock(sb_x, sb_y, sb_x > 0);
+      end
+    end
+  endtask
+
+  function automatic void report_angles();
+    int pairs = 0;
+    int sizes = 0;
+    int least = 129;
+    for (int angle = 0; angle <= 128; angle++)
+      for (int line = 0; line < 4; line++)
+        pairs += angle_line_seen[angle][line];
+    for (int size = 0; size < 25; size++) begin
+      int count = 0;
+      if (size / 5 - size % 5 > 2 || size % 5 - size / 5 > 2)
+        continue;
+      for (int angle = 0; angle <= 128; angle++)
+        count += size_angle_seen[size][angle];
+      sizes++;
+      if (count < least)
+        least = count;
+    end
+    $display("angle and line pairs covered %0d of 516; %0d block sizes, each at %0d or more angles", pairs, sizes, least);
+  endfunction
+
+  task automatic run_partitions();
+    residual_weight = '{10, 30, 40, 20};
+    new_picture(768, 768, 1023);
+    mark_row_decoded(0);
+    send_config(base_config(768, 1));
+    for (int sb_y = 1; sb_y < 3; sb_y++) begin
+      for (int sb_x = 0; sb_x < 3; sb_x++) begin
+        policy_t policy = make_policy(60, 30, 20, 10, 10, 5, 3, 2);
+        int percent = (sb_y == 1) ? 100 : (sb_x == 0) ? 30 : 0;
+        if (percent == 0)
+          break;
+        clear_plan();
+        plan_tree(0, policy, percent);
+        plan_tree(1, policy, percent);
+        plan_tree(2, policy, percent);
+        decode_superblock(sb_x, sb_y, sb_x > 0);
+      end
+    end
+  endtask
+
+  // blocks of 16 to 64 samples a side
+  function automatic void plan_large(int component, int nodes, int limit_x = 256);
+    int size = superblock_size(component);
+    for (int node = 0; node < nodes; node++) begin
+      int x = (size == 256) ? 64 * ((node % 2) + 2 * ((node / 4) % 2)) : 64 * (node % 2);
+      int y = (size == 256) ? 64 * (((node / 2) % 2) + 2 * (node / 8)) : 64 * (node / 2);
+      if (x >= limit_x)
+        continue;
+      case (random.range(0, 4))
+        0: plan_push(component, '{x, y, 64, 64});
+        1: begin
+          plan_push(component, '{x, y, 64, 32});
+          plan_push(component, '{x, y + 32, 64, 32});
+        end
+        2: begin
+          plan_push(component, '{x, y, 32, 64});
+          plan_push(component, '{x + 32, y, 32, 64});
+        end
+        3: quad_fill(component, x, y, 64, 16);
+        default:
+          for (int quarter = 0; quarter < 4; quarter++) begin
+            int qx = x + 32 * (quarter % 2);
+            int qy = y + 32 * (quarter / 2);
+            case (random.range(0, 3))
+              0: plan_push(component, '{qx, qy, 32, 32});
+              1: begin
+                plan_push(component, '{qx, qy, 32, 16});
+                plan_push(component, '{qx, qy + 16, 32, 16});
+              end
+              2: begin
+                plan_push(component, '{qx, qy, 16, 32});
+                plan_push(component, '{qx + 16, qy, 16, 32});
+              end
+              default: quad_fill(component, qx, qy, 32, 16);
+            endcase
+          end
+      endcase
+    end
+  endfunction
+
+  task automatic run_large();
+    residual_weight = '{10, 30, 40, 20};
+    new_picture(768, 512, 1023);
+    mark_row_decoded(0);
+    send_config(base_config(768, 1));
+    for (int sb_x = 0; sb_x < 3; sb_x++) begin
+      clear_plan();
+      plan_large(0, 5);
+      plan_large(sb_x == 1 ? 1 : 2, 2);
+      decode_superblock(sb_x, 1, sb_x > 0);
+    end
+    wait_idle();
+
+    // far end of a row of 63 superblocks, the last one cut to 128 columns
+    new_picture(16000, 512, 1023);
+    mark_row_decoded(0);
+    send_config(base_config(16000, 1));
+    for (int index = 0; index < 3; index++) begin
+      int sb_x = (index == 2) ? 62 : 40 + index;
+      clear_plan();
+      plan_large(0, 4, sb_x == 62 ? 128 : 256);
+      plan_large(1, 2, sb_x == 62 ? 64 : 128);
+      plan_large(2, 1);
+      decode_superblock(sb_x, 1, index == 1);
+    end
+  endtask
+
+  // 8-bit content for the 8-bit tile
+  task automatic limit_content(int luma_column);
+    for (int c = 0; c < 3; c++) begin
+      int from = (c == 0) ? luma_column : luma_column / 2;
+      for (int y = 0; y < picture.height[c]; y++)
+        for (int x = from; x < picture.width[c]; x++)
+          picture.write(c, x, y, picture.read(c, x, y) & 255);
+    end
+  endtask
+
+  // each size tiled over its own node
+  task automatic run_dc_smooth();
+    int sizes[20][2] = '{'{6, 6}, '{6, 6}, '{6, 5}, '{5, 6}, '{6, 4}, '{4, 6}, '{5, 5}, '{2, 2}, '{2, 3}, '{2, 4},
+                         '{3, 2}, '{3, 3}, '{3, 4}, '{3, 5}, '{4, 2}, '{4, 3}, '{4, 4}, '{4, 5}, '{5, 3}, '{5, 4}};
+    residual_weight = '{10, 40, 40, 10};
+    new_picture(512, 512, 1023);
+    mark_row_decoded(0);
+    for (int sb_x = 0; sb_x < 2; sb_x++) begin
+      int node = 0;
+      if (sb_x == 1)
+        limit_content(256 - 8);
+      send_config(base_config(512, sb_x == 0));
+      clear_plan();
+      for (int index = 0; index < 20; index++) begin
+        int width = 1 << sizes[index][0];
+        int height = 1 << sizes[index][1];
+        int span = (index < 7) ? 64 : 32;
+        // 64x64 nodes in raster order, from four-way splits
+        int x = 64 * ((node / 4) % 4) + 32 * (node % 2);
+        int y = 64 * (node / 16) + 32 * ((node / 2) % 2);
+        tile(0, x, y, span, span, width, height);
+        node += (span == 64) ? 4 : 1;
+      end
+      decode_superblock(sb_x, 1, 0);
+      wait_idle();
+    end
+  endtask
+
+  function automatic void quad_fill(int component, int x, int y, int size, int leaf_size);
+    tile(component, x, y, size, size, leaf_size, leaf_size);
+  endfunction
+
+  // quads first, then halves
+  function automatic void tile(int component, int x, int y, int width, int height, int leaf_width, int leaf_height);
+    leaf_t stack[$];
+    stack.push_back('{x, y, width, height});
+    while (stack.size() > 0) begin
+      leaf_t node = stack.pop_back();
+      int half_width = node.width / 2;
+      int half_height = node.height / 2;
+      if (node.width == leaf_width && node.height == leaf_height) begin
+        plan_push(component, node);
+      end else if (node.width > leaf_width && node.height > leaf_height) begin
+        stack.push_back('{node.x + half_width, node.y + half_height, half_width, half_height});
+        stack.push_back('{node.x, node.y + half_height, half_width, half_height});
+        stack.push_back('{node.x + half_width, node.y, half_width, half_height});
+        stack.push_back('{node.x, node.y, half_width, half_height});
+      end else if (node.width > leaf_width) begin
+        stack.push_back('{node.x + half_width, node.y, half_width, node.height});
+        stack.push_back('{node.x, node.y, half_width, node.height});
+      end else begin
+        stack.push_back('{node.x, node.y + half_height, node.width, half_height});
+        stack.push_back('{node.x, node.y, node.width, half_height});
+      end
+    end
+  endfunction
+
+  task automatic run_stalls();
+    pred_ready_mode = READY_STRETCHES;
+    recon_delay_percent = 20;
+    recon_delay_max = 12;
+    fill_delay_percent = 30;
+    fill_delay_max = 20;
+    mode_gap_percent = 20;
+    mode_gap_max = 8;
+    new_picture(768, 512, 1023);
+    mark_row_decoded(0);
+    send_config(base_config(768, 1));
+    for (int sb_x = 0; sb_x < 3; sb_x++) begin
+      policy_t policy = make_policy(40, 40, 40, 40, 50, 5, 3, 2);
+      clear_plan();
+      plan_tree(0, policy, 15);
+      plan_tree(1, policy, 15);
+      plan_tree(2, policy, 15);
+      if (sb_x == 1)
+        pred_ready_mode = READY_RANDOM;
+      decode_superblock(sb_x, 1, sb_x > 0);
+    end
+  endtask
+
+  task automatic run_config();
+    config_t settings = base_config(600, 1);
+    content_8bit = 1;
+    outside_saves = 1;
+    random_reserved = 1;
+    residual_weight = '{10, 40, 40, 10};
+    new_picture(600, 512, 255);
+    settings.multiple_lines = 0;
+    send_config(settings);
+    for (int sb_y = 0; sb_y < 2; sb_y++) begin
+      for (int sb_x = 0; sb_x < 3; sb_x++) begin
+        policy_t policy = make_policy(40, 40, 40, 40, 40, 5, 3, 2);
+        clear_plan();
+        // the last superblock of a row is cut by the picture's right edge
+        plan_tree(0, policy, sb_x == 2 ? 100 : 20, sb_x == 2 ? 600 - 512 : 256);
+        plan_tree(1, policy, sb_x == 2 ? 100 : 20, sb_x == 2 ? 300 - 256 : 128);
+        plan_tree(2, policy, sb_x == 2 ? 100 : 20, sb_x == 2 ? 300 - 256 : 128);
+        if (sb_y == 0 && sb_x == 0)
+          for (int kind = 0; kind <= 18; kind++)
+            send_illegal(kind, 0);
+        decode_superblock(sb_x, sb_y, sb_x > 0, 8, 6);
+      end
+    end
+  endtask
+
+  // fresh plan after a restart
+  task automatic restart_superblock(int sb_x, int sb_y, int percent);
+    policy_t policy = make_policy(40, 40, 40, 40, 40, 5, 3, 2);
+    map.clear_superblock(sb_x, sb_y);
+    clear_plan();
+    plan_tree(0, policy, percent);
+    plan_tree(1, policy, percent);
+    plan_tree(2, policy, percent);
+  endtask
+
+  task automatic run_resets();
+    config_t settings = base_config(512, 1);
+    block_t spare;
+    leaf_t leaf = '{0, 0, 8, 8};
+    int finished_before;
+    new_picture(512, 512, 1023);
+    mark_row_decoded(0);
+    send_config(settings);
+
+    // core reset in mid-superblock, with the mode FIFO partly full
+    restart_superblock(0, 1, 40);
+    fork
+      decode_superblock(0, 1, 0);
+    join_none
+    while (blocks_done < 12)
+      @(posedge clk);
+    pred_ready_mode = READY_LOW;
+    wait_cycles(80);
+    disable fork;
+    $display("core reset with %0d records sent and %0d blocks expected", records_sent, expected.size());
+    core_reset_assert(1);
+    pred_ready_mode = READY_HIGH;
+
+    // records before a configuration and then a row-start superblock are discarded
+    send_config(settings);
+    spare = new_block(0, 0, 1, leaf);
+    send_raw(block_record(spare), 1);
+    send_raw(superblock_record(1, 1), 1);
+    send_raw(block_record(spare), 1);
+    core_reset_release(12);
+    restart_superblock(0, 1, 30);
+    decode_superblock(0, 1, 0);
+    wait_idle();
+    if (first_cycle_mode == 0 || first_cycle_recon == 0)
+      fail($sformatf("no transfer in the first cycle after the core reset (mode %0d, recon %0d)", first_cycle_mode,
+                     first_cycle_recon));
+
+    // entropy-decoder reset in mid-stream, once the superblock's fill is in
+    restart_superblock(1, 1, 40);
+    finished_before = blocks_done;
+    fork
+      decode_superblock(1, 1, 1);
+    join_none
+    while (blocks_done < finished_before + 20 || fill_jobs.size() > 0)
+      @(posedge clk);
+    pred_ready_mode = READY_LOW;
+    wait_cycles(port_random.range(20, 60));
+    disable fork;
+    $display("entropy-decoder reset with %0d blocks expected", expected.size());
+    finished_before = blocks_done;
+    ed_reset_assert();
+    pred_ready_mode = READY_HIGH;
+    spare = new_block(0, 1, 1, leaf);
+    send_raw(block_record(spare), 1);
+    send_raw(superblock_record(1, 0), 1);
+    send_config(settings);
+    ed_reset_release(3);
+    drain_after_ed_reset(finished_before);
+    restart_superblock(1, 1, 30);
+    decode_superblock(1, 1, 0);
+    wait_idle();
+
+    // a recon beat with no pred beat outstanding is taken and dropped
+    recon_junk = 1;
+    while (recon_junk)
+      @(posedge clk);
+
+    // short resets in both orders, each followed by a restart
+    for (int order = 0; order < 2; order++) begin
+      if (order == 0) begin
+        core_reset_assert(0);
+        core_reset_release(1);
+        #(port_random.range(0, 3000) / 1000.0);
+        ed_reset_assert();
+        ed_reset_release(0);
+      end else begin
+        ed_reset_assert();
+        #(port_random.range(0, 1000) / 1000.0);
+        core_reset_assert(1);
+        ed_reset_release(0);
+        core_reset_release(2);
+      end
+      send_config(settings);
+      restart_superblock(order, 1, 10);
+      decode_superblock(order, 1, 0);
+      wait_idle();
+    end
+    $display("first-cycle transfers after resets: mode %0d, fill %0d, recon %0d", first_cycle_mode, first_cycle_fill,
+             first_cycle_recon);
+    if (first_cycle_fill == 0)
+      fail("no fill beat was taken in the first cycle that fill_ready rose");
+  endtask
+
+  initial begin
+    void'($value$plusargs("test=%s", test_name));
+    case (test_name)
+      "workload": seed = 1;
+      "angles": seed = 2;
+      "partitions": seed = 3;
+      "large": seed = 4;
+      "dc_smooth": seed = 5;
+      "stalls": seed = 6;
+      "config": seed = 7;
+      "resets": seed = 8;
+      default: fail($sformatf("unknown test %s", test_name));
+    endcase
+    void'($value$plusargs("seed=%d", seed));
+    random = new(seed);
+    residual_random = new(seed + 1000);
+    port_random = new(seed + 2000);
+    current_config.picture_width = 0;
+
+    // both resets asserted at start, released apart
+    rst_n = 1'b0;
+    ed_rst_n = 1'b0;
+    #20.3;
+    ed_rst_n = 1'b1;
+    #7.1;
+    rst_n = 1'b1;
+    released_once = 1;
+    pred_ready <= 1'b1;
+    last_progress = cycle;
+
+    case (test_name)
+      "workload": run_workload();
+      "angles": run_angles();
+      "partitions": run_partitions();
+      "large": run_large();
+      "dc_smooth": run_dc_smooth();
+      "stalls": run_stalls();
+      "config": run_config();
+      default: run_resets();
+    endcase
+
+    wait_idle();
+    wait_cycles(300);
+    if (!stream_idle())
+      fail("stream not idle at the end");
+
+    if (test_name == "angles")
+      report_angles();
+    $display("run %s seed %0d: blocks %0d, beats %0d, cycles %0d, records %0d (%0d discarded), fill beats %0d",
+             test_name, seed, blocks_done, beats_done, cycle, records_sent, records_discarded, fill_beats_done);
+    $display("loop bound checked on %0d blocks, longest %0d edges", bounded_count, bounded_worst);
+    $display("directional blocks %0d smoothing set, %0d sharp set; %0d samples clipped", smoothing_blocks, sharp_blocks,
+             clipped_samples);
+    if (measure_loop) begin
+      if (loop_count == 0 || pair_count == 0)
+        fail("no block pairs measured");
+      $display("loop measured over %0d blocks, rate over %0d pairs; loop at superblock starts %0d", loop_count, pair_count,
+               boundary_loop);
+      $display("FIGURE loop_cycles %0d", loop_cycles);
+      $display("FIGURE cycles_8x8 %0.2f", real'(pair_cycles) / pair_count);
+    end
+    $display("BENCH PASS");
+    $finish;
+  end
+
+endmodule
