@@ -119,3 +119,18 @@ clean-flow:
 
 include tools/tools.mk
 include tools/equiv.mk
+
+# continuous integration, as README.md describes
+SIGNOFF := signoff
+SIGNOFF_CONFIG := signoff/ipred.toml
+CI_CHECKS ?= lock,design,bench,mutants
+
+.PHONY: bench ci early
+
+bench:
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff/ci
+
+early: $(PNR_DIR)/2_place.def
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/2_place.def --out $(BUILD)/signoff/early
+
+ci: report checks check-floorplan equiv early bench
