@@ -137,14 +137,14 @@ Predicted and reconstructed beats
 ``pred_data`` and ``recon_data`` share one layout. Bits ``10l+9:10l`` hold
 sample ``l`` (0 to 7) of the beat, and bits 95:80 the position tag.
 
-=========  ==================  ============================================================
-Tag bits   Luma                Chroma
-=========  ==================  ============================================================
-15         orientation: 0 row, 1 column
-14         0                   1
-13:6       line (8 bits)       13: 0 Cb, 1 Cr; 12:6 line (7 bits)
-5:0        start / 4 (6 bits)  5: 0; 4:0 start / 4 (5 bits)
-=========  ==================  ============================================================
+=========  ==============================  ======================================
+Tag bits   Luma                            Chroma
+=========  ==============================  ======================================
+15         orientation (0 row, 1 column)   orientation (0 row, 1 column)
+14         0                               1
+13:6       line (8 bits)                   13: 0 Cb, 1 Cr; 12:6 line (7 bits)
+5:0        start / 4 (6 bits)              5: 0; 4:0 start / 4 (5 bits)
+=========  ==============================  ======================================
 
 For a row beat the line is the row ``y0 + y`` and the start is the column
 ``x0 + 8g`` of sample 0. For a column beat the line is the column ``x0 + y``
@@ -208,9 +208,11 @@ Event                   Outcome
                         0. ``mode_ready`` rises only when both sides are out of reset
 ``ed_rst_n`` low        ``mode_ready`` low; the FIFO empties on both sides; records in
                         flight and in the command queue are lost; the block held by the
-                        edge store finishes with its pred beats and recon writes, unless
-                        it waits on a fill that has taken no beat, which is then closed;
-                        the fill source drops every fill not yet begun
+                        edge store finishes with its pred beats and recon writes if it
+                        has gathered, and is dropped otherwise; a held superblock start
+                        whose fill has not opened is dropped; ``fill_ready`` stays low for
+                        an open fill that has taken no beat, which is then closed; the
+                        fill source drops every fill not yet begun
 ``ed_rst_n`` high       the unit waits for the restart point above; ``mode_ready`` rises
 again                   once both FIFO sides are out of reset
 ======================  ====================================================================

@@ -373,14 +373,17 @@ groups of a row start go to the half that the previous superblock used only as
 an unfilled extension, so they are taken at once. Extension groups go to the
 half that the previous superblock used for its own columns, so they are taken
 only after that superblock's last recon write. After a restart there is no
-previous block or superblock, and these gates are open.
+previous block or superblock, and these gates are open, except that the recon
+writes and saves of a block that was still finishing when an entropy-decoder
+reset arrived are still waited for.
 
 Every block waits until the fill has written the own groups of its columns,
 so that no late fill beat overwrites its bottom rows (this matters only in a
 row start, whose own groups come in its fill). A block at the superblock's top
 row also waits until every above-group word that its gather reads has been
-filled, and the first block at ``(0, 0)`` waits for its component's corner beat
-when it reads its corner. A superblock start waits until the previous
+filled. The first block at ``(0, 0)`` waits for its component's corner beat
+in every case, because its own save lower writes the same corner entry and a
+later corner beat would overwrite it. A superblock start waits until the previous
 superblock's fill is complete. Fill writes yield to recon writes and to gather,
 save and corner reads.
 
@@ -413,8 +416,10 @@ and the front end then waits for the same restart point. The fill source
 restarts with the entropy decoder: from the first ``clk`` edge at which it sees
 ``ed_rst_n`` low it sends no first beat of a fill, drops every fill whose first
 beat has not transferred, and finishes the one in progress. When the reset
-reaches the core side, the edge store closes an open fill that has taken no
-beat and drops its block if that block waits on the fill. ``ed_rst_n`` must be
+reaches the core side, the edge store takes no command while it lasts, drops a
+held superblock start whose fill has not opened, keeps ``fill_ready`` low for
+an open fill that has taken no beat and then closes that fill, and drops a
+held block that has not gathered. ``ed_rst_n`` must be
 held low for at least four ``ed_clk`` cycles so that both sides see it.
 
 Because fill beats carry no superblock number, the fill stays aligned only if
