@@ -126,6 +126,7 @@ module ipred (
     .fill_valid       (fill_valid),
     .fill_data        (fill_data),
     .fill_ready       (store_fill_ready),
+    .entropy_reset    (!fifo_read_rst_n),
     .command_valid    (command_valid),
     .command          (command),
     .command_ready    (command_ready),

@@ -1,6 +1,7 @@
 module ipred_edge_store (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                entropy_reset,
   input  logic                scan_en,
 
   input  logic                fill_valid,
@@ -35,12 +36,14 @@ module ipred_edge_store (
   logic                gather_reading;
   logic                fill_complete;
   logic [8:0]          fill_count;
+  logic                fill_closed;
 
   logic                superblock_open;
   logic                superblock_row_start;
   logic                superblock_last_in_row;
-  logic                superblock_released;
   logic                half;
+  logic                writing;
+  logic                writing_half;
 
   logic                corner_request;
   logic [7:0]          corner_address;
@@ -88,9 +91,21 @@ module ipred_edge_store (
   logic [7:0][39:0]    fill_bank_data;
   logic                fill_grant;
 
+  // asserted asynchronously, so it is registered once for setup and fill to see it in the same cycle
+  logic entropy_reset_held;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      entropy_reset_held <= 1'b0;
+    end else begin
+      entropy_reset_held <= entropy_reset;
+    end
+  end
+
   ipred_store_setup u_setup (
     .clk                    (clk),
     .rst_n                  (rst_n),
+    .entropy_reset          (entropy_reset_held),
     .command_valid          (command_valid),
     .command                (command),
     .command_ready          (command_ready),
@@ -99,11 +114,13 @@ module ipred_edge_store (
     .gather_finish          (gather_finish),
     .fill_complete          (fill_complete),
     .fill_count             (fill_count),
+    .fill_closed            (fill_closed),
     .superblock_open        (superblock_open),
     .superblock_row_start   (superblock_row_start),
     .superblock_last_in_row (superblock_last_in_row),
-    .superblock_released    (superblock_released),
     .half                   (half),
+    .writing                (writing),
+    .writing_half           (writing_half),
     .corner_request         (corner_request),
     .corner_address         (corner_address),
     .corner_grant           (corner_grant),
@@ -217,21 +234,24 @@ module ipred_edge_store (
     .clk              (clk),
     .rst_n            (rst_n),
     .scan_en          (scan_en),
+    .entropy_reset    (entropy_reset_held),
     .fill_valid       (fill_valid),
     .fill_data        (fill_data),
     .fill_ready       (fill_ready),
     .open             (superblock_open),
     .open_row_start   (superblock_row_start),
     .open_last_in_row (superblock_last_in_row),
-    .open_released    (superblock_released),
     .half             (half),
+    .writing          (writing),
+    .writing_half     (writing_half),
     .block_done       (block_done),
     .write_enable     (fill_enable),
     .write_address    (fill_address),
     .write_data       (fill_bank_data),
     .grant            (fill_grant),
     .count            (fill_count),
-    .complete         (fill_complete)
+    .complete         (fill_complete),
+    .closed           (fill_closed)
   );
 
   ipred_store_arbiter u_arbiter (

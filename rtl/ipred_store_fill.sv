@@ -2,6 +2,7 @@ module ipred_store_fill (
   input  logic              clk,
   input  logic              rst_n,
   input  logic              scan_en,
+  input  logic              entropy_reset,
 
   input  logic              fill_valid,
   input  logic [159:0]      fill_data,
@@ -10,8 +11,9 @@ module ipred_store_fill (
   input  logic              open,
   input  logic              open_row_start,
   input  logic              open_last_in_row,
-  input  logic              open_released,
   input  logic              half,
+  input  logic              writing,
+  input  logic              writing_half,
   input  logic              block_done,
 
   output logic [7:0]        write_enable,
@@ -20,7 +22,8 @@ module ipred_store_fill (
   input  logic              grant,
 
   output logic [8:0]        count,
-  output logic              complete
+  output logic              complete,
+  output logic              closed
 );
 
   // two-entry queue, so that a beat can arrive in every cycle
@@ -60,17 +63,23 @@ module ipred_store_fill (
   logic [8:0] accepted_base;
   logic [8:0] total_next;
   logic [1:0] held_base;
+  logic       starved;
   logic       ready_after_transfer;
   logic       ready_after_idle;
 
+  // during an entropy-decoder reset no first beat is taken, and a fill without one is closed once ready is
+  // low, because the source drops every fill that has not begun
+  assign starved = entropy_reset && accepted_base == 9'd0;
+  assign closed = entropy_reset && !fill_ready && accepted == 9'd0 && total != 9'd0;
+
   assign open_total = 9'd3 + (open_row_start ? 9'd128 : 9'd0) + (open_last_in_row ? 9'd0 : 9'd128);
   assign accepted_base = open ? 9'd0 : accepted;
-  assign total_next = open ? open_total : total;
+  assign total_next = open ? open_total : (closed ? 9'd0 : total);
   assign held_base = held - {1'b0, grant};
 
   // fill_valid arrives late, so it only selects between the two precomputed outcomes
   assign ready_after_transfer = accepted_base + 9'd1 != total_next && held_base != 2'd1;
-  assign ready_after_idle = accepted_base != total_next && held_base != 2'd2;
+  assign ready_after_idle = accepted_base != total_next && held_base != 2'd2 && !starved;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -103,56 +112,74 @@ module ipred_store_fill (
     end
   end
 
-  // beat sequence: three corners, then luma, Cb and Cr groups in column order
-  logic       row_start;
-  logic       last_in_row;
+  // beat sequence, corners then columns
   logic       corner;
+  logic       extension;
+  logic [6:0] position;
   logic [1:0] component;
-  logic [6:0] group;
-  logic       released;
-  logic [6:0] group_count;
-  logic [6:0] last_group;
+  logic       target_half;
+  logic       corner_next;
+  logic [6:0] position_next;
 
-  assign group_count = component == 2'd0 ? 7'd64 : 7'd32;
-  assign last_group = (last_in_row ? group_count : {group_count[5:0], 1'b0}) - 7'd1;
+  function automatic logic [1:0] beat_component(logic corner_beat, logic [1:0] beat);
+    if (corner_beat) begin
+      return beat;
+    end else if (beat[1]) begin
+      return {beat[0], !beat[0]};
+    end
+    return 2'd0;
+  endfunction
+
+  assign corner_next = corner && !position[1];
+  assign position_next = corner && position[1] ? 7'd0 : position + 7'd1;
+
+  // the component is registered to keep its decode off the bank address path
+  always_ff @(posedge clk) begin
+    if (open) begin
+      corner <= 1'b1;
+      extension <= !open_row_start;
+      position <= 7'd0;
+      component <= 2'd0;
+    end else if (grant) begin
+      corner <= corner_next;
+      position <= position_next;
+      component <= beat_component(corner_next, position_next[1:0]);
+      if (!corner && position == 7'd127) begin
+        extension <= 1'b1;
+      end
+    end
+  end
+
+  assign target_half = half ^ extension;
+
+  // hold groups bound for the half that a block of an earlier superblock still writes
+  logic earlier_writing;
+  logic earlier_half;
+  logic allowed;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      released <= 1'b1;
+      earlier_writing <= 1'b0;
     end else if (open) begin
-      released <= open_released;
+      earlier_writing <= writing && !block_done;
     end else if (block_done) begin
-      released <= 1'b1;
+      earlier_writing <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
     if (open) begin
-      row_start <= open_row_start;
-      last_in_row <= open_last_in_row;
-      corner <= 1'b1;
-      component <= 2'd0;
-    end else if (grant) begin
-      if (corner) begin
-        component <= component == 2'd2 ? 2'd0 : component + 2'd1;
-        corner <= component != 2'd2;
-        group <= row_start ? 7'd0 : 7'd64;
-      end else if (group == last_group) begin
-        component <= component + 2'd1;
-        group <= row_start ? 7'd0 : 7'd32;
-      end else begin
-        group <= group + 7'd1;
-      end
+      earlier_half <= writing_half;
     end
   end
 
-  // own groups of a row start are free, extension groups wait for the previous superblock
-  logic       allowed;
+  assign allowed = !earlier_writing || earlier_half != target_half;
+
+  // above-group word of the group
   logic [6:0] word;
   logic [6:0] corner_entry;
 
-  assign allowed = corner || group < group_count || released;
-  assign word = group + (component == 2'd0 ? {half, 6'd0} : {1'b0, half, 5'd0});
+  assign word = component == 2'd0 ? {target_half, position[6:2], position[0]} : {1'b0, target_half, position[6:2]};
 
   always_comb begin
     case (component)

@@ -1,6 +1,7 @@
 module ipred_store_setup (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                entropy_reset,
 
   input  logic                command_valid,
   input  ipred_pkg::command_t command,
@@ -11,12 +12,14 @@ module ipred_store_setup (
   input  logic                gather_finish,
   input  logic                fill_complete,
   input  logic [8:0]          fill_count,
+  input  logic                fill_closed,
 
   output logic                superblock_open,
   output logic                superblock_row_start,
   output logic                superblock_last_in_row,
-  output logic                superblock_released,
   output logic                half,
+  output logic                writing,
+  output logic                writing_half,
 
   output logic                corner_request,
   output logic [7:0]          corner_address,
@@ -66,8 +69,8 @@ module ipred_store_setup (
   logic   last_in_row;
   logic   side_available;
 
-  // command slot
-  assign command_ready = state == IDLE;
+  // command slot, closed while the entropy decoder is in reset
+  assign command_ready = state == IDLE && !entropy_reset;
 
   always_ff @(posedge clk) begin
     if (command_valid && command_ready) begin
@@ -75,21 +78,26 @@ module ipred_store_setup (
     end
   end
 
-  // superblock start
-  assign superblock_open = state == SUPERBLOCK && !save_busy && fill_complete;
+  // superblock start, dropped when the entropy decoder resets before its fill opens
+  assign superblock_open = state == SUPERBLOCK && !save_busy && fill_complete && !entropy_reset;
   assign superblock_row_start = slot.row_start;
   assign superblock_last_in_row = slot.last_in_row;
-  assign superblock_released = !outstanding || block_done;
 
+  // undo the toggle of a closed fill to keep the restart superblock's own columns off the half that a
+  // finishing block still writes
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       half <= 1'b0;
       row_start <= 1'b0;
       last_in_row <= 1'b0;
-    end else if (superblock_open) begin
-      half <= !half;
-      row_start <= slot.row_start;
-      last_in_row <= slot.last_in_row;
+    end else begin
+      if (superblock_open || fill_closed) begin
+        half <= !half;
+      end
+      if (superblock_open) begin
+        row_start <= slot.row_start;
+        last_in_row <= slot.last_in_row;
+      end
     end
   end
 
@@ -175,30 +183,21 @@ module ipred_store_setup (
   assign line_slope = (slot.line[0] ? {2'd0, slope} : 8'd0) + (slot.line[1] ? {1'b0, slope, 1'b0} : 8'd0);
   assign needed = {1'b0, reach} + 8'd1 - {6'd0, slot.line};
 
-  // fill watermark for blocks on the superblock's top row, which read the above line when it is available
+  // fill watermark over the block's own columns, and on the top row the extension that it reads
   logic [6:0] span_end_next;
   logic [6:0] first_group_next;
-  logic [7:0] luma_beats;
-  logic [7:0] chroma_beats;
-  logic [8:0] earlier_beats;
 
   assign span_end_next = {1'b0, slot.x0[7:2]} + 7'(block_width >> 2)
-                       + (slot.horizontal ? 7'd0 : {4'd0, slot.extension[4:2]});
+                       + (slot.y0 == 8'd0 && !slot.horizontal ? {4'd0, slot.extension[4:2]} : 7'd0);
   assign first_group_next = row_start ? 7'd0 : (slot.component == 2'd0 ? 7'd64 : 7'd32);
-  assign luma_beats = (row_start ? 8'd64 : 8'd0) + (last_in_row ? 8'd0 : 8'd64);
-  assign chroma_beats = {1'b0, luma_beats[7:1]};
-  assign earlier_beats = 9'd3 + (slot.component != 2'd0 ? {1'b0, luma_beats} : 9'd0)
-                       + (slot.component == 2'd2 ? {1'b0, chroma_beats} : 9'd0);
 
   // per-block settings
-  logic       top_wait;
   logic [8:0] required;
   logic       corner_at_origin;
   logic       slope_negative;
   logic       near_vertical;
   logic [6:0] span_end;
   logic [6:0] first_group;
-  logic [9:0] beat_base;
   logic [1:0] settle;
 
   always_ff @(posedge clk) begin
@@ -246,14 +245,32 @@ module ipred_store_setup (
       near_vertical <= slot.line == 2'd0 && slot.step < 8'sd32;
       slope <= 6'(-slot.step);
       depth_log2 <= slot.horizontal ? slot.log2_width : slot.log2_height;
-      top_wait <= slot.y0 == 8'd0 && slot.above_available;
       span_end <= span_end_next;
       first_group <= first_group_next;
-      beat_base <= {1'b0, earlier_beats} - {3'd0, first_group_next};
       corner_at_origin <= slot.x0 == 8'd0 && slot.y0 == 8'd0;
       for (int sample = 0; sample < 4; sample++) begin
         corner_positions[sample] <= 2'(sample) >= 2'd3 - slot.line;
       end
+    end
+  end
+
+  // beats up to the span's last group
+  logic [6:0] last_group;
+  logic       beyond;
+  logic [6:0] interleaved;
+  logic [8:0] required_next;
+
+  assign last_group = span_end - 7'd1;
+  assign beyond = slot.component == 2'd0 ? last_group[6] : last_group[5];
+  assign interleaved = slot.component == 2'd0 ? {last_group[5:1], 1'b0, last_group[0]}
+                                               : {last_group[4:0], 1'b1, slot.component[1]};
+
+  // the last superblock of a row has no extension in its fill
+  always_comb begin
+    if (beyond && last_in_row) begin
+      required_next = row_start ? 9'd131 : 9'd3;
+    end else begin
+      required_next = {2'd0, interleaved} + (beyond && row_start ? 9'd132 : 9'd4);
     end
   end
 
@@ -268,7 +285,7 @@ module ipred_store_setup (
       end else begin
         extension_count <= {6'd0, near_vertical};
       end
-      required <= span_end <= first_group ? 9'd0 : 9'(beat_base + {3'd0, span_end});
+      required <= span_end <= first_group ? 9'd0 : required_next;
     end
   end
 
@@ -338,9 +355,14 @@ module ipred_store_setup (
     endcase
   end
 
+  // the first block of a component also waits for its corner beat when it does not read the corner,
+  // because its own save lower goes to the same entry
+  logic corner_filled;
+
+  assign corner_filled = !corner_at_origin || fill_count > {7'd0, slot.component};
   assign corner_address = {1'b1, corner_entry};
   assign corner_request = state == WORK && !corner_done && !corner_issued && !corner_arrived && !save_busy
-                       && (!corner_at_origin || fill_count > {7'd0, slot.component});
+                       && corner_filled;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -380,9 +402,9 @@ module ipred_store_setup (
   // hand-over to the gather
   logic watermark_ok;
 
-  assign watermark_ok = !top_wait || fill_count >= required;
+  assign watermark_ok = fill_count >= required;
   assign gather_start = state == WORK && settle == 2'd2 && !engine_running && (corner_done || corner_arrived)
-                     && watermark_ok && (!outstanding || block_done);
+                     && corner_filled && watermark_ok && (!outstanding || block_done);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -395,26 +417,37 @@ module ipred_store_setup (
   end
 
   always_ff @(posedge clk) begin
+    if (gather_start) begin
+      writing_half <= half;
+    end
+  end
+
+  assign writing = outstanding;
+
+  always_ff @(posedge clk) begin
     if (!rst_n) begin
       state <= IDLE;
     end else begin
       case (state)
         IDLE: begin
-          if (command_valid) begin
+          if (command_valid && command_ready) begin
             state <= command.superblock ? SUPERBLOCK : PREPARE;
           end
         end
         SUPERBLOCK: begin
-          if (superblock_open) begin
+          if (superblock_open || entropy_reset) begin
             state <= IDLE;
           end
         end
+        // a block that has not gathered is dropped with the closed fill of its superblock
         PREPARE: begin
-          state <= WORK;
+          state <= fill_closed ? IDLE : WORK;
         end
         WORK: begin
           if (gather_start) begin
             state <= GATHER;
+          end else if (fill_closed) begin
+            state <= IDLE;
           end
         end
         default: begin
