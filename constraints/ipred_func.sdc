@@ -55,22 +55,23 @@ set_input_delay {*}$entropy -min 0 [get_ports {mode_valid mode_data[*]}]
 set_output_delay {*}$entropy -max 750 [get_ports mode_ready]
 set_output_delay {*}$entropy -min 0 [get_ports mode_ready]
 
-# scan ports, south edge, at the shift share of each period
-# chains 0 to 14 run on clk and chain 15 on ed_clk
+# scan ports, south edge; chains 0 to 14 run on clk and chain 15 on ed_clk
 set core_scan_in {}
 set core_scan_out {}
 for {set chain 0} {$chain < 15} {incr chain} {
   lappend core_scan_in "scan_in\[$chain\]"
   lappend core_scan_out "scan_out\[$chain\]"
 }
-set_input_delay {*}$core -max 272.7 [get_ports $core_scan_in]
-set_input_delay {*}$core -min 0 [get_ports $core_scan_in]
+set_input_delay {*}$core 0 [get_ports $core_scan_in]
+set_input_delay {*}$entropy 0 [get_ports {scan_in[15]}]
 set_output_delay {*}$core -max 272.7 [get_ports $core_scan_out]
 set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
-set_input_delay {*}$entropy -max 500.1 [get_ports {scan_in[15]}]
-set_input_delay {*}$entropy -min 0 [get_ports {scan_in[15]}]
 set_output_delay {*}$entropy -max 500.1 [get_ports {scan_out[15]}]
 set_output_delay {*}$entropy -min 0 [get_ports {scan_out[15]}]
+# scan_in reaches only scan inputs, which scan_en deselects in this mode, so it has no budget here and a core period bounds it
+set_max_delay 909 -ignore_clock_latency -from [get_ports scan_in*]
+# hold from scan_in is timed in the shift mode; here the equivalence proof with scan_en at 0 shows it reaches no register's function
+set_false_path -hold -from [get_ports scan_in*]
 
 # resets, north edge
 set_input_delay {*}$core 0 [get_ports rst_n]
