@@ -64,7 +64,7 @@
     ],
     "inc": [],
     "data": null,
-    "seconds": 12,
+    "seconds": 18,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

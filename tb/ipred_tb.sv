@@ -12,15 +12,24 @@ module ipred_tb;
   localparam int READY_STRETCHES = 2;
   localparam int READY_LOW = 3;
 
+  localparam int PORT_MODE = 0;
+  localparam int PORT_FILL = 1;
+  localparam int PORT_RECON = 2;
+  localparam int PORT_PRED = 3;
+
   localparam longint CYCLE_LIMIT = 3000000;
   localparam longint PROGRESS_LIMIT = 20000;
 
+  // a superblock start may hold its fill back for pause cycles before beat pause_at
   typedef struct {
     logic [63:0] data;
     bit legal;
     block_t block;
     int sb_y;
     int residual;
+    int pause_at;
+    int pause;
+    bit unclaimed;
   } item_t;
 
   typedef struct {
@@ -29,6 +38,8 @@ module ipred_tb;
     int residual;
     bit uncertain;
     longint accepted_cycle;
+    int fill_id;
+    bit row_start;
   } expected_t;
 
   typedef struct {
@@ -41,11 +52,21 @@ module ipred_tb;
   } recon_t;
 
   typedef struct {
+    int id;
     int sb_x;
     int sb_y;
     bit row_start;
     bit last_in_row;
+    int pause_at;
+    int pause;
+    bit unclaimed;
   } fill_job_t;
+
+  // a component of -1 stands for a configuration packet that flips the bit depth
+  typedef struct {
+    int component;
+    leaf_t leaf;
+  } planned_t;
 
   logic         clk = 1'b0;
   logic         ed_clk = 1'b0;
@@ -114,6 +135,9 @@ module ipred_tb;
   leaf_queue_t plan_luma;
   leaf_queue_t plan_cb;
   leaf_queue_t plan_cr;
+  planned_t    plan_head[$];
+  int          next_pause_at = -1;
+  int          next_pause = 0;
 
   // mode stream
   item_t  record_queue[$];
@@ -127,6 +151,8 @@ module ipred_tb;
   int     current_sb_x = -1;
   int     current_sb_y = -1;
   int     next_serial = 0;
+  int     current_fill_id = -1;
+  bit     current_row_start = 0;
 
   // prediction check and reconstruction
   expected_t   expected[$];
@@ -142,17 +168,23 @@ module ipred_tb;
 
   // fill source
   fill_job_t fill_jobs[$];
+  int        fill_ids = 0;
   int        fill_index = 0;
   int        fill_gap = 0;
   int        fill_beats_done = 0;
+  bit        fill_restarted = 0;
+  int        fills_dropped = 0;
+  int        fills_finished = 0;
+  int        finishing_fill_id = -1;
 
   // cycle counts and figures
   longint cycle = 0;
+  longint ed_cycle = 0;
   longint last_progress = 0;
   longint core_reset_edges = 0;
-  longint ed_reset_edges = 0;
-  longint core_reset_ed_edges = 0;
+  longint ed_reset_clk_edges = 0;
   bit     released_once = 0;
+  int     late_resets = 0;
   longint last_recon_cycle = -1;
   int     last_recon_serial = -1;
   bit     recon_prompt = 1;
@@ -163,6 +195,8 @@ module ipred_tb;
   int     loop_cycles = -1;
   int     loop_count = 0;
   int     boundary_loop = -1;
+  int     chroma_start_loop = -1;
+  int     chroma_start_count = 0;
   int     bounded_serial = -1;
   longint bounded_start = 0;
   bit     ready_dropped = 0;
@@ -201,15 +235,18 @@ module ipred_tb;
 
   // clocks
   real period_ns = 0.909;
+  int  clk_ps = 909;
+
+  localparam int ED_FIRST_PS = 1147;
+  localparam int ED_PERIOD_PS = 1667;
 
   initial begin
-    int total_ps;
     void'($value$plusargs("period_ns=%f", period_ns));
-    total_ps = $rtoi(period_ns * 1000.0 + 0.5);
+    clk_ps = $rtoi(period_ns * 1000.0 + 0.5);
     forever begin
-      #((total_ps - total_ps / 2) / 1000.0);
+      #((clk_ps - clk_ps / 2) / 1000.0);
       clk = 1'b1;
-      #((total_ps / 2) / 1000.0);
+      #((clk_ps / 2) / 1000.0);
       clk = 1'b0;
     end
   end
@@ -225,6 +262,24 @@ module ipred_tb;
     end
   end
 
+  function automatic bit near_edge(longint now_ps, int first_ps, int period_ps);
+    longint phase;
+    if (now_ps + 10 < first_ps)
+      return 0;
+    phase = (now_ps - first_ps + period_ps) % period_ps;
+    return phase <= 10 || phase >= period_ps - 10;
+  endfunction
+
+  // reset inputs stay 10 ps clear of both clocks' rising edges, where a port check would race them
+  task automatic clear_of_edges();
+    forever begin
+      longint now_ps = longint'($realtime * 1000.0 + 0.5);
+      if (!near_edge(now_ps, clk_ps - clk_ps / 2, clk_ps) && !near_edge(now_ps, ED_FIRST_PS, ED_PERIOD_PS))
+        return;
+      #0.007;
+    end
+  endtask
+
   // mode-stream driver and front-end model
 
   function automatic void accept_record(item_t item);
@@ -233,6 +288,24 @@ module ipred_tb;
     records_sent++;
     if (legal != item.legal)
       fail($sformatf("bench error: record %h legality %0d, generator said %0d", record, legal, item.legal));
+    // a discarded superblock start leaves its fill unclaimed, which only a core reset clears
+    if (record[63:62] == 2'd1 && (!legal || frontend_state == WAIT_CONFIG || (frontend_state == WAIT_SUPERBLOCK && record[55]))) begin
+      fill_job_t job;
+      if (!item.unclaimed)
+        fail($sformatf("bench error: superblock start %h would be discarded and leave its fill unclaimed", record));
+      job.id = fill_ids++;
+      job.sb_x = int'(record[61:56]);
+      job.sb_y = item.sb_y;
+      job.row_start = !record[55];
+      job.last_in_row = 0;
+      job.pause_at = -1;
+      job.unclaimed = 1;
+      fill_jobs.push_back(job);
+      records_discarded++;
+      return;
+    end
+    if (item.unclaimed)
+      fail($sformatf("bench error: superblock start %h was meant to be discarded", record));
     if (!legal) begin
       records_discarded++;
       return;
@@ -246,17 +319,19 @@ module ipred_tb;
       end
       2'd1: begin
         fill_job_t job;
-        if (frontend_state == WAIT_CONFIG || (frontend_state == WAIT_SUPERBLOCK && record[55])) begin
-          records_discarded++;
-          return;
-        end
         frontend_state = RUNNING;
         current_sb_x = int'(record[61:56]);
         current_sb_y = item.sb_y;
+        job.id = fill_ids++;
         job.sb_x = current_sb_x;
         job.sb_y = current_sb_y;
         job.row_start = !record[55];
         job.last_in_row = current_sb_x + 1 == superblocks_in_row(current_config.picture_width);
+        job.pause_at = item.pause_at;
+        job.pause = item.pause;
+        job.unclaimed = 0;
+        current_fill_id = job.id;
+        current_row_start = job.row_start;
         fill_jobs.push_back(job);
       end
       default: begin
@@ -274,6 +349,8 @@ module ipred_tb;
         entry.residual = item.residual;
         entry.uncertain = 0;
         entry.accepted_cycle = cycle;
+        entry.fill_id = current_fill_id;
+        entry.row_start = current_row_start;
         expected.push_back(entry);
       end
     endcase
@@ -282,13 +359,14 @@ module ipred_tb;
   always @(posedge ed_clk) begin
     bit fire;
     fire = mode_valid && mode_ready;
-    ed_reset_edges = ed_rst_n ? 0 : ed_reset_edges + 1;
-    core_reset_ed_edges = rst_n ? 0 : core_reset_ed_edges + 1;
+    ed_cycle++;
 
+    // mode_ready falls with either reset, before the next edge
     if (released_once && $isunknown(mode_ready))
       fail("mode_ready is unknown");
-    if (mode_ready && (ed_reset_edges >= 3 || core_reset_ed_edges >= 4))
-      fail($sformatf("mode_ready high in reset (ed_rst_n %0d, rst_n %0d)", ed_rst_n, rst_n));
+    if ((!rst_n || !ed_rst_n) && (fire || (mode_ready && ed_cycle > 2)))
+      fail($sformatf("mode_ready high at an ed_clk edge in reset (ed_rst_n %0d, rst_n %0d, mode_valid %0d)", ed_rst_n,
+                     rst_n, mode_valid));
     if (!rst_n || !ed_rst_n)
       mode_after_reset = 1;
     else if (mode_ready && mode_after_reset) begin
@@ -298,8 +376,7 @@ module ipred_tb;
     end
 
     if (fire) begin
-      if (rst_n && ed_rst_n)
-        accept_record(mode_item);
+      accept_record(mode_item);
       last_progress = cycle;
     end
 
@@ -325,42 +402,28 @@ module ipred_tb;
 
   // fill source
 
+  // three corner beats, then 128 beats for the own columns of a row start and 128 for the extension
   function automatic int fill_total(fill_job_t job);
-    int total = 3;
-    for (int c = 0; c < 3; c++)
-      total += (superblock_size(c) / 4) * ((job.row_start ? 1 : 0) + (job.last_in_row ? 0 : 1));
-    return total;
+    return 3 + 128 * ((job.row_start ? 1 : 0) + (job.last_in_row ? 0 : 1));
   endfunction
 
+  // columns interleaved in fours: luma groups 2g and 2g+1, Cb group g, Cr group g
   function automatic void fill_place(fill_job_t job, int index, output int component, output int column);
-    component = 0;
-    column = 0;
+    int slot;
+    int group;
+    bit extension;
     if (index < 3) begin
       component = index;
       column = job.sb_x * superblock_size(index) - 4;
       return;
     end
     index -= 3;
-    for (int c = 0; c < 3; c++) begin
-      int size = superblock_size(c);
-      int groups = size / 4;
-      if (job.row_start) begin
-        if (index < groups) begin
-          component = c;
-          column = job.sb_x * size + 4 * index;
-          return;
-        end
-        index -= groups;
-      end
-      if (!job.last_in_row) begin
-        if (index < groups) begin
-          component = c;
-          column = (job.sb_x + 1) * size + 4 * index;
-          return;
-        end
-        index -= groups;
-      end
-    end
+    extension = !job.row_start || index >= 128;
+    index = index % 128;
+    slot = index % 4;
+    component = (slot < 2) ? 0 : slot - 1;
+    group = (slot < 2) ? 2 * (index / 4) + slot : index / 4;
+    column = (job.sb_x + (extension ? 1 : 0)) * superblock_size(component) + 4 * group;
   endfunction
 
   function automatic bit overlaps(block_t block, int component, int column, int row_top);
@@ -398,46 +461,59 @@ module ipred_tb;
     return beat;
   endfunction
 
-  // index of the fill beat that carries a group, or -1 when an earlier fill carried it
+  // index of the fill beat that carries a group of the superblock's columns (past its size for the extension),
+  // or -1 when this fill does not carry it
   function automatic int fill_index_of(fill_job_t job, int component, int group);
-    int index = 3;
     int groups = superblock_size(component) / 4;
-    for (int c = 0; c < component; c++)
-      index += (superblock_size(c) / 4) * ((job.row_start ? 1 : 0) + (job.last_in_row ? 0 : 1));
-    if (group < groups)
-      return job.row_start ? index + group : -1;
-    return index + (job.row_start ? groups : 0) + group - groups;
+    bit extension = group >= groups;
+    int own_group = extension ? group - groups : group;
+    int index;
+    if (extension ? job.last_in_row : !job.row_start)
+      return -1;
+    index = 3 + ((extension && job.row_start) ? 128 : 0);
+    if (component == 0)
+      return index + 4 * (own_group / 2) + own_group % 2;
+    return index + 4 * own_group + component + 1;
   endfunction
 
-  // whether the fill beats that a block's gather waits for have all been taken
-  function automatic bit fill_present(block_t block);
+  // whether every fill beat that the block waits for has been taken
+  function automatic bit fill_present(block_t block, int fill_id);
     frame_t frame = frame_of(block);
     int position = -1;
     int needed = -1;
-    int last_column;
-    if (block.y0 != 0)
-      return 1;
+    fill_job_t job;
     foreach (fill_jobs[i])
-      if (position < 0 && fill_jobs[i].sb_x == block.sb_x && fill_jobs[i].sb_y == block.sb_y)
+      if (fill_jobs[i].id == fill_id)
         position = i;
     if (position < 0)
       return 1;
     if (position > 0)
       return 0;
+    job = fill_jobs[0];
+
+    // corner beat of the component
     if (block.x0 == 0)
       needed = block.component;
-    if (block.above_available) begin
+
+    // own groups of the block's columns at a row start
+    for (int group = block.x0 / 4; group < (block.x0 + (1 << block.log2_width)) / 4; group++)
+      needed = max_of(needed, fill_index_of(job, block.component, group));
+
+    // above words of a top-row block, extension included
+    if (block.y0 == 0 && block.above_available) begin
+      int last_column;
       if (frame.horizontal)
         last_column = block.x0 + (1 << block.log2_width) - 1;
       else
         last_column = block.x0 + frame.main_size + extension_of(block) - 1;
-      for (int group = block.x0 / 4; group <= last_column / 4; group++) begin
-        int index = fill_index_of(fill_jobs[0], block.component, group);
-        if (index > needed)
-          needed = index;
-      end
+      for (int group = block.x0 / 4; group <= last_column / 4; group++)
+        needed = max_of(needed, fill_index_of(job, block.component, group));
     end
     return fill_index > needed;
+  endfunction
+
+  function automatic int max_of(int a, int b);
+    return (a > b) ? a : b;
   endfunction
 
   function automatic int extension_of(block_t block);
@@ -495,6 +571,11 @@ module ipred_tb;
         loop_cycles = loop;
       if (active.block.x0 == 0 && active.block.y0 == 0 && loop > boundary_loop)
         boundary_loop = loop;
+      if (active.row_start && active.block.component != 0) begin
+        chroma_start_count++;
+        if (loop > chroma_start_loop)
+          chroma_start_loop = loop;
+      end
     end
     if (measure_loop && previous_serial == active.serial - 1 && active.block.component == 0
         && previous_block.component == 0 && active.block.log2_width == 3 && active.block.log2_height == 3
@@ -587,13 +668,18 @@ module ipred_tb;
     recon_fire = recon_valid && recon_ready;
     cycle++;
     core_reset_edges = rst_n ? 0 : core_reset_edges + 1;
+    ed_reset_clk_edges = ed_rst_n ? 0 : ed_reset_clk_edges + 1;
 
     // port checks
     if (released_once && $isunknown({pred_valid, fill_ready, recon_ready}))
       fail($sformatf("control output unknown: pred_valid %b fill_ready %b recon_ready %b", pred_valid, fill_ready, recon_ready));
-    if (core_reset_edges >= 3 && (pred_valid || fill_ready || recon_ready))
-      fail($sformatf("core side active in reset: pred_valid %b fill_ready %b recon_ready %b", pred_valid, fill_ready, recon_ready));
-    if (released_once && rst_n && fill_ready && fill_jobs.size() == 0)
+    // ready outputs and pred_valid fall as soon as rst_n does
+    if (!rst_n && (pred_fire || fill_fire || recon_fire || (cycle > 2 && (pred_valid || fill_ready || recon_ready))))
+      fail($sformatf("core side active at a clk edge in reset: pred_valid %b fill_ready %b recon_ready %b (valid in: fill %b recon %b, pred_ready %b)",
+                     pred_valid, fill_ready, recon_ready, fill_valid, recon_valid, pred_ready));
+    // the edge store may see an entropy-decoder reset a few edges after the fill source has dropped a fill
+    if (released_once && rst_n && (ed_reset_clk_edges == 0 || ed_reset_clk_edges > 4) && fill_ready
+        && fill_jobs.size() == 0)
       fail("fill_ready high with no fill open");
     if (released_once && scan_out !== 16'h0000)
       fail($sformatf("scan_out %h in functional mode", scan_out));
@@ -625,11 +711,16 @@ module ipred_tb;
         last_progress = cycle;
       end
 
+      if (fill_fire && fill_jobs[0].unclaimed)
+        fail($sformatf("fill beat taken for superblock start (%0d,%0d), which was discarded", fill_jobs[0].sb_x,
+                       fill_jobs[0].sb_y));
       if (fill_fire) begin
         fill_index++;
         fill_beats_done++;
         last_progress = cycle;
         if (fill_index == fill_total(fill_jobs[0])) begin
+          if (fill_jobs[0].id == finishing_fill_id)
+            fills_finished++;
           void'(fill_jobs.pop_front());
           fill_index = 0;
         end
@@ -651,7 +742,7 @@ module ipred_tb;
             bounded_serial = -1;
             if (previous_prompt && !block_active && expected.size() > 0 && expected[0].serial == recon_current.serial + 1
                 && expected[0].block.log2_width <= 3 && expected[0].block.log2_height <= 3
-                && cycle - expected[0].accepted_cycle >= 16 && fill_present(expected[0].block)) begin
+                && cycle - expected[0].accepted_cycle >= 16 && fill_present(expected[0].block, expected[0].fill_id)) begin
               bounded_serial = expected[0].serial;
               bounded_start = cycle;
               ready_dropped = 0;
@@ -662,10 +753,28 @@ module ipred_tb;
       end
     end
 
+    // the fill source restarts with the entropy decoder and finishes only a fill that has begun
+    if (ed_rst_n) begin
+      fill_restarted = 0;
+    end else if (!fill_restarted) begin
+      fill_restarted = 1;
+      while (fill_jobs.size() > (fill_index > 0 ? 1 : 0)) begin
+        void'(fill_jobs.pop_back());
+        fills_dropped++;
+      end
+      if (fill_jobs.size() > 0)
+        finishing_fill_id = fill_jobs[0].id;
+      else begin
+        fill_index = 0;
+        fill_gap = 0;
+        fill_valid <= 1'b0;
+      end
+    end
+
     // drivers
     if (!rst_n) begin
       fill_valid <= 1'b0;
-      if (recon_junk && core_reset_edges >= 3) begin
+      if (recon_junk) begin
         if (!recon_valid || !recon_current.junk) begin
           recon_current.junk = 1;
           recon_current.data = {16'hffff, 80'(port_random.next())};
@@ -682,7 +791,10 @@ module ipred_tb;
         if (fill_gap > 0) begin
           fill_gap--;
           fill_valid <= 1'b0;
-        end else if (fill_jobs.size() > 0) begin
+        end else if (fill_jobs.size() > 0 && fill_index == fill_jobs[0].pause_at && fill_jobs[0].pause > 0) begin
+          fill_jobs[0].pause--;
+          fill_valid <= 1'b0;
+        end else if (fill_jobs.size() > 0 && (ed_rst_n || fill_index > 0)) begin
           beat = fill_beat(fill_jobs[0], fill_index, ready);
           fill_data <= beat;
           fill_valid <= ready;
@@ -740,6 +852,8 @@ module ipred_tb;
     stream_config = settings;
     item.data = config_record(settings, random_reserved ? 41'(random.next()) : '0);
     item.legal = 1;
+    item.pause_at = -1;
+    item.unclaimed = 0;
     push_item(item);
   endtask
 
@@ -749,6 +863,11 @@ module ipred_tb;
     item.data = superblock_record(sb_x, left_available, random_reserved ? 55'(random.next()) : '0);
     item.legal = 1;
     item.sb_y = sb_y;
+    item.pause_at = next_pause_at;
+    item.pause = next_pause;
+    item.unclaimed = 0;
+    next_pause_at = -1;
+    next_pause = 0;
     push_item(item);
   endtask
 
@@ -760,6 +879,8 @@ module ipred_tb;
     item.legal = 1;
     item.sb_y = block.sb_y;
     item.residual = pick_residual();
+    item.pause_at = -1;
+    item.unclaimed = 0;
     push_item(item);
   endtask
 
@@ -767,6 +888,8 @@ module ipred_tb;
     item_t item;
     item.data = data;
     item.legal = legal;
+    item.pause_at = -1;
+    item.unclaimed = 0;
     push_item(item);
   endtask
 
@@ -850,6 +973,18 @@ module ipred_tb;
   task automatic decode_superblock(int sb_x, int sb_y, bit left_available, int config_percent = 0,
                                    int illegal_percent = 0);
     send_superblock(sb_x, sb_y, left_available);
+    while (plan_head.size() > 0) begin
+      planned_t planned = plan_head.pop_front();
+      if (planned.component < 0) begin
+        config_t settings = stream_config;
+        settings.ten_bit = !settings.ten_bit;
+        send_config(settings);
+      end else begin
+        block_t block = new_block(planned.component, sb_x, sb_y, planned.leaf);
+        choose_mode(block);
+        send_block(block);
+      end
+    end
     while (plan_luma.size() + plan_cb.size() + plan_cr.size() > 0) begin
       int component;
       block_t block;
@@ -863,7 +998,7 @@ module ipred_tb;
       if (config_percent > 0 && random.chance(config_percent))
         change_config();
       if (illegal_percent > 0 && random.chance(illegal_percent))
-        send_illegal(random.range(0, 18), sb_x);
+        send_illegal(random.range(0, 16), sb_x);
       block = new_block(component, sb_x, sb_y, plan_pop(component));
       choose_mode(block);
       send_block(block);
@@ -874,6 +1009,15 @@ module ipred_tb;
     plan_luma.delete();
     plan_cb.delete();
     plan_cr.delete();
+    plan_head.delete();
+  endfunction
+
+  // blocks sent first, in this order
+  function automatic void head_push(int component, int x, int y, int width, int height);
+    planned_t planned;
+    planned.component = component;
+    planned.leaf = '{x, y, width, height};
+    plan_head.push_back(planned);
   endfunction
 
   function automatic void plan_push(int component, leaf_t leaf);
@@ -952,7 +1096,8 @@ module ipred_tb;
     send_config(settings);
   endtask
 
-  // record with one illegal field
+  // block or configuration record with one illegal field. No illegal superblock start is sent, because its fill
+  // would be left unclaimed.
   task automatic send_illegal(int kind, int sb_x);
     logic [63:0] record;
     block_t block;
@@ -968,33 +1113,31 @@ module ipred_tb;
         record = config_record(stream_config);
         record[45:44] = random.chance(50) ? 2'd0 : 2'(random.range(2, 3));
       end
-      4: record = superblock_record(random.range(superblocks_in_row(stream_config.picture_width), 63), random.chance(50));
-      5: record = superblock_record(0, 1);
-      6: record[61:60] = 2'd3;
-      7: record[53:52] = 2'(random.range(1, 3));
-      8: begin
+      4: record[61:60] = 2'd3;
+      5: record[53:52] = 2'(random.range(1, 3));
+      6: begin
         record[42:40] = 3'd3;
         record[59:52] = 8'(superblock_size(int'(record[61:60])) - 16);
       end
-      9: begin
+      7: begin
         record[45:43] = 3'd2;
         record[51:46] = 6'(superblock_size(int'(record[61:60])) / 4 - 2);
       end
-      10: record[45:43] = 3'(random.range(5, 7));
-      11: record[42:40] = 3'(random.range(5, 7));
-      12: begin
+      8: record[45:43] = 3'(random.range(5, 7));
+      9: record[42:40] = 3'(random.range(5, 7));
+      10: begin
         record[45:43] = 3'd4;
         record[42:40] = 3'(random.range(0, 1));
         record[51:46] = 6'd0;
       end
-      13: record[39:38] = 2'd3;
-      14: begin
+      11: record[39:38] = 2'd3;
+      12: begin
         record[39:38] = 2'd0;
         record[37:30] = 8'(random.range(129, 255));
       end
-      15: record[25:23] = 3'(random.range(5, 7));
-      16: record[22:20] = 3'(random.range(5, 7));
-      17: begin
+      13: record[25:23] = 3'(random.range(5, 7));
+      14: record[22:20] = 3'(random.range(5, 7));
+      15: begin
         record[61:60] = 2'(random.range(1, 2));
         record[42:40] = 3'd2;
         record[59:52] = 8'(random.range(31, 60) * 4);
@@ -1031,9 +1174,8 @@ module ipred_tb;
 
   // resets
 
-  task automatic core_reset_assert(bit junk_recon);
-    @(posedge clk);
-    #(port_random.range(50, 800) / 1000.0);
+  task automatic core_reset_now(bit junk_recon);
+    clear_of_edges();
     rst_n = 1'b0;
     expected.delete();
     block_active = 0;
@@ -1047,45 +1189,80 @@ module ipred_tb;
     previous_serial = -1;
     bounded_serial = -1;
     recon_junk = junk_recon;
+  endtask
+
+  task automatic core_reset_assert(bit junk_recon);
+    @(posedge clk);
+    #(port_random.range(50, 800) / 1000.0);
+    core_reset_now(junk_recon);
     repeat (5) @(posedge ed_clk);
   endtask
 
   task automatic core_reset_release(int length);
     wait_cycles(length);
     #(port_random.range(50, 800) / 1000.0);
+    clear_of_edges();
     rst_n = 1'b1;
   endtask
 
-  task automatic ed_reset_assert();
-    @(posedge ed_clk);
-    #(port_random.range(50, 1500) / 1000.0);
+  task automatic ed_reset_now();
+    clear_of_edges();
     ed_rst_n = 1'b0;
     record_queue.delete();
     mode_flush = 1;
     frontend_state = WAIT_CONFIG;
     foreach (expected[i])
       expected[i].uncertain = 1;
-    repeat (3) @(posedge ed_clk);
+  endtask
+
+  // held for five ed_clk edges, at least four cycles
+  task automatic ed_reset_assert();
+    @(posedge ed_clk);
+    #(port_random.range(50, 1500) / 1000.0);
+    ed_reset_now();
+    repeat (5) @(posedge ed_clk);
   endtask
 
   task automatic ed_reset_release(int length);
     repeat (length) @(posedge ed_clk);
     #(port_random.range(50, 1500) / 1000.0);
+    clear_of_edges();
     ed_rst_n = 1'b1;
   endtask
 
-  // blocks already queued in the unit finish after an entropy-decoder reset; the rest are lost
+  // returns 40 ps before an edge of the port's clock at which its valid and ready are both high
+  task automatic wait_transfer_ahead(int port);
+    forever begin
+      if (port == PORT_MODE) begin
+        @(posedge ed_clk);
+        #((ED_PERIOD_PS - 40) / 1000.0);
+      end else begin
+        @(posedge clk);
+        #((clk_ps - 40) / 1000.0);
+      end
+      case (port)
+        PORT_MODE: if (mode_valid && mode_ready) return;
+        PORT_FILL: if (fill_valid && fill_ready) return;
+        PORT_RECON: if (recon_valid && recon_ready) return;
+        PORT_PRED: if (pred_valid && pred_ready) return;
+        default: fail($sformatf("bench error: no port %0d", port));
+      endcase
+    end
+  endtask
+
+  // the block held by the edge store may finish after an entropy-decoder reset, and so may the fill in progress
   task automatic drain_after_ed_reset(int finished_before);
     longint quiet_since = cycle;
     while (cycle - quiet_since < 400) begin
       @(posedge clk);
-      if (block_active || recon_queue.size() > 0 || pred_valid)
+      if (block_active || recon_queue.size() > 0 || pred_valid || fill_jobs.size() > 0)
         quiet_since = cycle;
     end
     foreach (expected[i])
       if (!expected[i].uncertain)
         fail("bench error: a block sent after the reset is still expected");
-    $display("entropy-decoder reset: %0d queued blocks finished, %0d lost", blocks_done - finished_before, expected.size());
+    $display("entropy-decoder reset: %0d blocks finished, %0d lost; %0d fills dropped and %0d finished so far",
+             blocks_done - finished_before, expected.size(), fills_dropped, fills_finished);
     expected.delete();
     previous_serial = -1;
   endtask
@@ -1098,6 +1275,10 @@ module ipred_tb;
     new_picture(768, 512, 1023);
     send_config(base_config(768, 1));
     for (int sb_y = 0; sb_y < 2; sb_y++) begin
+      // chroma above the second row stands for content decoded earlier, so its corner blocks read the fill
+      if (sb_y > 0)
+        for (int c = 1; c < 3; c++)
+          map.mark(c, 0, 0, component_width(c, map.picture_width), 128, 1);
       for (int sb_x = 0; sb_x < 3; sb_x++) begin
         int nodes = (sb_x == 0 && sb_y == 0) ? 16 : 6;
         clear_plan();
@@ -1110,10 +1291,36 @@ module ipred_tb;
           else
             plan_push(0, '{x, y, 64, 64});
         end
+        if (sb_x == 0)
+          plan_corner_chroma();
         decode_superblock(sb_x, sb_y, sb_x > 0);
       end
     end
   endtask
+
+  // a row start's first luma blocks, then chroma blocks up to 8x8 at its corner
+  function automatic void plan_corner_chroma();
+    leaf_t leaf;
+    for (int i = 0; i < 8; i++) begin
+      leaf = plan_luma.pop_front();
+      head_push(0, leaf.x, leaf.y, leaf.width, leaf.height);
+      if (i == 3) begin
+        head_push(1, 0, 0, 8, 8);
+        head_push(2, 0, 0, 8, 8);
+      end
+      if (i == 5)
+        for (int c = 1; c < 3; c++) begin
+          head_push(c, 8, 0, 4, 4);
+          head_push(c, 12, 0, 4, 4);
+          head_push(c, 8, 4, 8, 4);
+        end
+    end
+    for (int c = 1; c < 3; c++) begin
+      head_push(c, 0, 8, 8, 8);
+      head_push(c, 8, 8, 4, 8);
+      head_push(c, 12, 8, 4, 8);
+    end
+  endfunction
 
   // angles still to try per size
   int next_angle[25] = '{default: 0};
@@ -1382,6 +1589,7 @@ module ipred_tb;
 
   task automatic run_config();
     config_t settings = base_config(600, 1);
+    policy_t policy = make_policy(40, 40, 40, 40, 40, 5, 3, 2);
     content_8bit = 1;
     outside_saves = 1;
     random_reserved = 1;
@@ -1391,18 +1599,52 @@ module ipred_tb;
     send_config(settings);
     for (int sb_y = 0; sb_y < 2; sb_y++) begin
       for (int sb_x = 0; sb_x < 3; sb_x++) begin
-        policy_t policy = make_policy(40, 40, 40, 40, 40, 5, 3, 2);
         clear_plan();
         // the last superblock of a row is cut by the picture's right edge
         plan_tree(0, policy, sb_x == 2 ? 100 : 20, sb_x == 2 ? 600 - 512 : 256);
         plan_tree(1, policy, sb_x == 2 ? 100 : 20, sb_x == 2 ? 300 - 256 : 128);
         plan_tree(2, policy, sb_x == 2 ? 100 : 20, sb_x == 2 ? 300 - 256 : 128);
         if (sb_y == 0 && sb_x == 0)
-          for (int kind = 0; kind <= 18; kind++)
+          for (int kind = 0; kind <= 16; kind++)
             send_illegal(kind, 0);
         decode_superblock(sb_x, sb_y, sb_x > 0, 8, 6);
       end
     end
+    wait_idle();
+
+    // a picture one superblock wide, with fills of 131 beats. The top superblock holds its fill back after the corner
+    // beats, and the blocks below its first chroma and luma blocks would read a late fill beat over their bottom rows.
+    new_picture(200, 512, 255);
+    settings = base_config(200, 0);
+    send_config(settings);
+    clear_plan();
+    for (int c = 1; c < 3; c++) begin
+      head_push(c, 0, 0, 4, 16);
+      head_push(c, 0, 16, 4, 4);
+    end
+    head_push(0, 0, 0, 8, 32);
+    head_push(0, 0, 32, 8, 8);
+
+    // blocks with neither neighbour, back to back and of alternate bit depths
+    head_push(0, 64, 0, 8, 8);
+    head_push(-1, 0, 0, 0, 0);
+    head_push(1, 32, 0, 4, 4);
+    head_push(-1, 0, 0, 0, 0);
+    head_push(0, 128, 0, 4, 8);
+    head_push(-1, 0, 0, 0, 0);
+    head_push(2, 32, 0, 8, 8);
+    head_push(-1, 0, 0, 0, 0);
+    head_push(0, 160, 0, 16, 16);
+    next_pause_at = 3;
+    next_pause = 300;
+    decode_superblock(0, 0, 0);
+
+    mark_row_decoded(0);
+    clear_plan();
+    plan_tree(0, policy, 100, 200);
+    plan_tree(1, policy, 100, 100);
+    plan_tree(2, policy, 100, 100);
+    decode_superblock(0, 1, 0, 8, 6);
   endtask
 
   // fresh plan after a restart
@@ -1415,11 +1657,34 @@ module ipred_tb;
     plan_tree(2, policy, percent);
   endtask
 
+  task automatic send_unclaimed(int sb_x, bit left_available);
+    item_t item;
+    item.data = superblock_record(sb_x, left_available);
+    item.legal = record_legal(item.data, stream_config.picture_width);
+    item.sb_y = 1;
+    item.pause_at = -1;
+    item.unclaimed = 1;
+    push_item(item);
+  endtask
+
+  // a legal block record that the front end discards because it comes before the restart point
+  task automatic send_early_block(int sb_x, int sb_y);
+    leaf_t leaf = '{0, 0, 8, 8};
+    send_raw(block_record(new_block(0, sb_x, sb_y, leaf)), 1);
+  endtask
+
+  task automatic restart(config_t settings, int sb_x, int percent);
+    send_config(settings);
+    send_early_block(sb_x, 1);
+    restart_superblock(sb_x, 1, percent);
+    decode_superblock(sb_x, 1, 0);
+    wait_idle();
+  endtask
+
   task automatic run_resets();
     config_t settings = base_config(512, 1);
-    block_t spare;
-    leaf_t leaf = '{0, 0, 8, 8};
     int finished_before;
+    int dropped_before;
     new_picture(512, 512, 1023);
     mark_row_decoded(0);
     send_config(settings);
@@ -1438,12 +1703,11 @@ module ipred_tb;
     core_reset_assert(1);
     pred_ready_mode = READY_HIGH;
 
-    // records before a configuration and then a row-start superblock are discarded
+    // blocks before the configuration packet and between it and the restart superblock start are discarded
+    send_early_block(0, 1);
     send_config(settings);
-    spare = new_block(0, 0, 1, leaf);
-    send_raw(block_record(spare), 1);
-    send_raw(superblock_record(1, 1), 1);
-    send_raw(block_record(spare), 1);
+    send_early_block(0, 1);
+    send_early_block(1, 1);
     core_reset_release(12);
     restart_superblock(0, 1, 30);
     decode_superblock(0, 1, 0);
@@ -1452,30 +1716,78 @@ module ipred_tb;
       fail($sformatf("no transfer in the first cycle after the core reset (mode %0d, recon %0d)", first_cycle_mode,
                      first_cycle_recon));
 
-    // entropy-decoder reset in mid-stream, once the superblock's fill is in
-    restart_superblock(1, 1, 40);
+    // entropy-decoder reset while a row start's fill is held after 40 beats, which must still run to its end
+    restart_superblock(0, 1, 40);
     finished_before = blocks_done;
+    next_pause_at = 40;
+    next_pause = 700;
     fork
-      decode_superblock(1, 1, 1);
+      decode_superblock(0, 1, 0);
     join_none
-    while (blocks_done < finished_before + 20 || fill_jobs.size() > 0)
+    while (!(fill_jobs.size() == 1 && fill_index == 40 && fill_jobs[0].pause < 600))
       @(posedge clk);
-    pred_ready_mode = READY_LOW;
-    wait_cycles(port_random.range(20, 60));
     disable fork;
-    $display("entropy-decoder reset with %0d blocks expected", expected.size());
+    $display("entropy-decoder reset with %0d blocks expected, fill at beat %0d", expected.size(), fill_index);
+    ed_reset_assert();
+    send_early_block(1, 1);
+    ed_reset_release(0);
+    drain_after_ed_reset(finished_before);
+    if (fills_finished != 1)
+      fail("the fill in progress at the entropy-decoder reset did not run to its end");
+    restart(settings, 1, 30);
+
+    // entropy-decoder reset with the next superblock start still in the mode FIFO, whose fill is dropped
+    map.clear_superblock(0, 1);
+    clear_plan();
+    for (int i = 0; i < 4; i++)
+      head_push(0, 8 * (i % 2), 8 * (i / 2), 8, 8);
+    head_push(1, 0, 0, 8, 8);
+    head_push(2, 0, 0, 8, 8);
+    head_push(0, 16, 0, 8, 8);
+    head_push(0, 24, 0, 8, 8);
     finished_before = blocks_done;
+    dropped_before = fills_dropped;
+    pred_ready_mode = READY_LOW;
+    fork
+      begin
+        decode_superblock(0, 1, 0);
+        restart_superblock(1, 1, 10);
+        decode_superblock(1, 1, 1);
+      end
+    join_none
+    while (!(fill_jobs.size() == 1 && fill_jobs[0].sb_x == 1 && fill_index == 0 && mode_valid && !mode_ready))
+      @(posedge clk);
+    wait_cycles(50);
+    disable fork;
+    $display("entropy-decoder reset with %0d blocks expected and the next fill not begun", expected.size());
     ed_reset_assert();
     pred_ready_mode = READY_HIGH;
-    spare = new_block(0, 1, 1, leaf);
-    send_raw(block_record(spare), 1);
-    send_raw(superblock_record(1, 0), 1);
-    send_config(settings);
-    ed_reset_release(3);
+    ed_reset_release(0);
     drain_after_ed_reset(finished_before);
-    restart_superblock(1, 1, 30);
-    decode_superblock(1, 1, 0);
-    wait_idle();
+    if (fills_dropped != dropped_before + 1)
+      fail("the fill of the superblock start lost in the mode FIFO was not dropped");
+    restart(settings, 1, 30);
+
+    // entropy-decoder reset while the first block waits on a fill that has taken no beat
+    restart_superblock(0, 1, 20);
+    finished_before = blocks_done;
+    dropped_before = fills_dropped;
+    next_pause_at = 0;
+    next_pause = 5000;
+    fork
+      decode_superblock(0, 1, 0);
+    join_none
+    while (expected.size() < 6)
+      @(posedge clk);
+    wait_cycles(100);
+    disable fork;
+    $display("entropy-decoder reset with %0d blocks expected and their fill not begun", expected.size());
+    ed_reset_assert();
+    ed_reset_release(0);
+    drain_after_ed_reset(finished_before);
+    if (blocks_done != finished_before || fills_dropped != dropped_before + 1)
+      fail("a block waiting on a fill with no beat finished, or that fill was not dropped");
+    restart(settings, 0, 20);
 
     // a recon beat with no pred beat outstanding is taken and dropped
     recon_junk = 1;
@@ -1497,13 +1809,53 @@ module ipred_tb;
         ed_reset_release(0);
         core_reset_release(2);
       end
-      send_config(settings);
-      restart_superblock(order, 1, 10);
-      decode_superblock(order, 1, 0);
-      wait_idle();
+      restart(settings, order, 10);
     end
-    $display("first-cycle transfers after resets: mode %0d, fill %0d, recon %0d", first_cycle_mode, first_cycle_fill,
-             first_cycle_recon);
+
+    // a discarded superblock start leaves its fill unclaimed until a core reset: an illegal one at the row start,
+    // one past the end of the row, and a legal one before the restart point
+    for (int kind = 0; kind < 3; kind++) begin
+      if (kind == 2) begin
+        core_reset_assert(0);
+        core_reset_release(2);
+        send_config(settings);
+      end
+      send_unclaimed(kind == 0 ? 0 : (kind == 1 ? port_random.range(2, 63) : 1), kind != 1 || port_random.chance(50));
+      wait_cycles(300);
+      if (fill_jobs.size() != 1 || fill_index != 0)
+        fail("bench error: no unclaimed fill was offered");
+      core_reset_assert(0);
+      core_reset_release(2);
+      restart(settings, 1, 10);
+    end
+
+    // a reset asserted 40 ps before an edge at which a port would transfer, for every port and then for the mode port
+    // under the entropy-decoder reset
+    for (int port = 0; port < 5; port++) begin
+      restart_superblock(0, 1, 20);
+      finished_before = blocks_done;
+      fork
+        decode_superblock(0, 1, 0);
+      join_none
+      wait_transfer_ahead(port % 4);
+      if (port == 4)
+        ed_reset_now();
+      else
+        core_reset_now(port == PORT_RECON);
+      late_resets++;
+      disable fork;
+      repeat (5) @(posedge ed_clk);
+      if (port == 4) begin
+        ed_reset_release(0);
+        drain_after_ed_reset(finished_before);
+      end else begin
+        core_reset_release(3);
+      end
+      restart(settings, port % 2, 10);
+    end
+
+    $display("first-cycle transfers after resets: mode %0d, fill %0d, recon %0d; %0d resets just before a transfer",
+             first_cycle_mode, first_cycle_fill, first_cycle_recon, late_resets);
     if (first_cycle_fill == 0)
       fail("no fill beat was taken in the first cycle that fill_ready rose");
   endtask
@@ -1566,6 +1918,7 @@ module ipred_tb;
         fail("no block pairs measured");
       $display("loop measured over %0d blocks, rate over %0d pairs; loop at superblock starts %0d", loop_count, pair_count,
                boundary_loop);
+      $display("loop over %0d chroma blocks of row starts, longest %0d", chroma_start_count, chroma_start_loop);
       $display("FIGURE loop_cycles %0d", loop_cycles);
       $display("FIGURE cycles_8x8 %0.2f", real'(pair_cycles) / pair_count);
     end
