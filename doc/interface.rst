@@ -203,9 +203,11 @@ Event                   Outcome
                         ``recon_ready`` and ``fill_ready`` low; ``mode_ready`` low; the
                         FIFO empties on both sides; stored edges, configuration and blocks in
                         flight are lost
-``rst_n`` high again    after the synchronizers, the unit discards records until a
-                        configuration packet and then a superblock start with left available
-                        0. ``mode_ready`` rises only when both sides are out of reset
+``rst_n`` high again    ``recon_ready`` rises on the third ``clk`` edge after ``rst_n``
+                        rises (two synchronizer stages, then its register); the unit
+                        discards records until a configuration packet and then a
+                        superblock start with left available 0; ``mode_ready`` rises only
+                        when both sides are out of reset
 ``ed_rst_n`` low        ``mode_ready`` low; the FIFO empties on both sides; records in
                         flight and in the command queue are lost; the block held by the
                         edge store finishes with its pred beats and recon writes if it
