@@ -18,8 +18,8 @@ routing and the sign-off run are the next work (see Status).
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
 | Core clock | 909 ps at SS with OCV | WNS -26 ps after placement, ideal clocks (estimate) | run 002, 2f07da7 |
-| Loop latency, blocks up to 8 x 8 | at most 13 cycles | 12 cycles (`bench_loop_cycles`) | bench `workload`, RTL 8a344bb |
-| Back-to-back 8 x 8 luma | at most 21 cycles | 20 cycles (`bench_cycles_8x8`) | bench `workload`, RTL 8a344bb |
+| Loop latency, blocks up to 8 x 8 | at most 13 cycles | 12 cycles (`bench_loop_cycles`) | bench `workload`, 17edd3d |
+| Back-to-back 8 x 8 luma | at most 21 cycles | 20 cycles (`bench_cycles_8x8`) | bench `workload`, 17edd3d |
 | Size | about 50,000 instances | 42,792 standard cells + 8 SRAMs (first synthesis 42,675) | run 002, 2f07da7 |
 | Utilization at the floorplan | 56% | 56.0% | run 002, 2f07da7 |
 | Die aspect | 1.4:1 | 1.400 | run 002, 2f07da7 |
