@@ -183,6 +183,9 @@ module ipred_tb;
   longint last_progress = 0;
   longint core_reset_edges = 0;
   longint ed_reset_clk_edges = 0;
+  int     release_edges = 0;
+  int     core_releases = 0;
+  int     releases_checked = 0;
   bit     released_once = 0;
   int     late_resets = 0;
   longint last_recon_cycle = -1;
@@ -669,6 +672,10 @@ module ipred_tb;
     cycle++;
     core_reset_edges = rst_n ? 0 : core_reset_edges + 1;
     ed_reset_clk_edges = ed_rst_n ? 0 : ed_reset_clk_edges + 1;
+    if (!rst_n)
+      release_edges = 0;
+    else if (release_edges < 5)
+      release_edges++;
 
     // port checks
     if (released_once && $isunknown({pred_valid, fill_ready, recon_ready}))
@@ -677,6 +684,19 @@ module ipred_tb;
     if (!rst_n && (pred_fire || fill_fire || recon_fire || (cycle > 2 && (pred_valid || fill_ready || recon_ready))))
       fail($sformatf("core side active at a clk edge in reset: pred_valid %b fill_ready %b recon_ready %b (valid in: fill %b recon %b, pred_ready %b)",
                      pred_valid, fill_ready, recon_ready, fill_valid, recon_valid, pred_ready));
+    // recon_ready rises on the third clk edge after rst_n does. Each edge sees the value left by the one before, so the
+    // rise shows at the fourth.
+    if (release_edges == 1)
+      core_releases++;
+    if (release_edges >= 1 && release_edges <= 3 && recon_ready !== 1'b0)
+      fail($sformatf("recon_ready %b before clk edge %0d after rst_n rose, expected low until the third edge",
+                     recon_ready, release_edges));
+    if (release_edges == 4) begin
+      if (recon_ready !== 1'b1)
+        fail($sformatf("recon_ready %b after the third clk edge since rst_n rose, expected high (recon_valid %b)",
+                       recon_ready, recon_valid));
+      releases_checked++;
+    end
     // the edge store may see an entropy-decoder reset a few edges after the fill source has dropped a fill
     if (released_once && rst_n && (ed_reset_clk_edges == 0 || ed_reset_clk_edges > 4) && fill_ready
         && fill_jobs.size() == 0)
@@ -1885,6 +1905,7 @@ module ipred_tb;
     #20.3;
     ed_rst_n = 1'b1;
     #7.1;
+    clear_of_edges();
     rst_n = 1'b1;
     released_once = 1;
     pred_ready <= 1'b1;
@@ -1911,6 +1932,10 @@ module ipred_tb;
     $display("run %s seed %0d: blocks %0d, beats %0d, cycles %0d, records %0d (%0d discarded), fill beats %0d",
              test_name, seed, blocks_done, beats_done, cycle, records_sent, records_discarded, fill_beats_done);
     $display("loop bound checked on %0d blocks, longest %0d edges", bounded_count, bounded_worst);
+    $display("core resets released %0d, recon_ready checked on the third clk edge after %0d", core_releases,
+             releases_checked);
+    if (releases_checked == 0 || releases_checked != core_releases)
+      fail("bench error: rst_n fell again before recon_ready could be checked");
     $display("directional blocks %0d smoothing set, %0d sharp set; %0d samples clipped", smoothing_blocks, sharp_blocks,
              clipped_samples);
     if (measure_loop) begin
