@@ -12,7 +12,7 @@ TIME := /usr/bin/time -a
 
 export PLATFORM_DIR KIT_DIR SYN_DIR PNR_DIR NETLIST FUNC_SDC
 
-.PHONY: all kit syn floorplan place report checks check-floorplan equiv clean-flow FORCE
+.PHONY: all kit syn floorplan place report checks check-floorplan cts route final gds picture equiv clean-flow FORCE
 
 all: report
 
@@ -114,6 +114,60 @@ check-floorplan: $(PNR_DIR)/2_place.def
 	  --lef $(KIT_DIR)/asap7_tech_7m.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
 	  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 
+# clock trees, repair and routing, timed in both modes at both corners
+SHIFT_SDC := constraints/ipred_shift.sdc
+TIMING_SETUP := $(PNR_SETUP) $(SHIFT_SDC) flow/modes.tcl flow/timing_summary.tcl
+export SHIFT_SDC
+
+$(PNR_DIR)/3_1_cts.odb: $(call stamp,$(PNR_DIR),flow/cts.tcl $(PNR_DIR)/2_place.odb flow/clock_report.tcl $(TIMING_SETUP))
+	$(run_stage)
+	@grep -E '^clock ' $(PNR_DIR)/logs/3_1_cts.log
+
+$(PNR_DIR)/3_cts.odb: $(call stamp,$(PNR_DIR),flow/repair.tcl $(PNR_DIR)/3_1_cts.odb $(TIMING_SETUP))
+	$(run_stage)
+	@grep -E '^(ss|ff|shift_ss|shift_ff) ' $(PNR_DIR)/logs/3_cts.log
+
+$(PNR_DIR)/4_groute.odb: $(call stamp,$(PNR_DIR),flow/route_global.tcl $(PNR_DIR)/3_cts.odb $(TIMING_SETUP))
+	$(run_stage)
+	@grep -E '^(global route|ss|ff|shift_ss|shift_ff) ' $(PNR_DIR)/logs/4_groute.log
+
+$(PNR_DIR)/5_route.odb: export ROUTE_THREADS = $(PNR_THREADS)
+$(PNR_DIR)/5_route.odb: $(call stamp,$(PNR_DIR),flow/route_detail.tcl $(PNR_DIR)/4_groute.odb $(TIMING_SETUP))
+	$(run_stage)
+	@grep -E '^detailed route' $(PNR_DIR)/logs/5_route.log
+
+FINAL := $(addprefix $(PNR_DIR)/6_final.,odb def v)
+
+$(FINAL) &: $(call stamp,$(PNR_DIR),flow/finish.tcl $(PNR_DIR)/5_route.odb $(PNR_SETUP))
+	$(run_stage)
+
+$(PNR_DIR)/reports/6_final_summary.rpt: $(call stamp,$(PNR_DIR),flow/final_report.tcl $(PNR_DIR)/6_final.odb flow/clock_report.tcl $(TIMING_SETUP))
+	$(run_stage)
+	@grep -E '^(ss|ff|shift_ss|shift_ff|clock|drc|signal wire|Design area) ' $(PNR_DIR)/logs/6_final_summary.log > $@
+	@cat $@
+
+# the stream from the DEF with the cells' layouts, checked before it takes the final name
+CELL_LEF := $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef fakeram_256x64.lef)
+CELL_GDS := $(addprefix $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_R_220121a.gds asap7sc7p5t_28_L_220121a.gds)
+
+$(PNR_DIR)/6_final.gds: $(call stamp,$(PNR_DIR),scripts/gds_merge.py $(PNR_DIR)/6_final.def scripts/check_gds_layers.py $(KIT_DIR)/asap7_7m.lyt $(KIT_DIR)/asap7_7m.map)
+	python3 scripts/gds_merge.py --def $(PNR_DIR)/6_final.def --tech $(KIT_DIR)/asap7_7m.lyt --map $(KIT_DIR)/asap7_7m.map \
+	  --lef $(KIT_DIR)/asap7_tech_7m.lef $(CELL_LEF) --gds $(CELL_GDS) --allow-empty '^fakeram_256x64$$' \
+	  --out $(PNR_DIR)/6_final_unchecked.gds > $(PNR_DIR)/logs/6_final_gds.log 2>&1 || { tail -5 $(PNR_DIR)/logs/6_final_gds.log; exit 1; }
+	@grep -E '^(top cell|no layout)' $(PNR_DIR)/logs/6_final_gds.log
+	python3 scripts/check_gds_layers.py --gds $(PNR_DIR)/6_final_unchecked.gds --layers $(PLATFORM_DIR)/KLayout/asap7.lyt
+	mv $(PNR_DIR)/6_final_unchecked.gds $@
+
+$(PNR_DIR)/6_final.png: $(call stamp,$(PNR_DIR),flow/picture.tcl $(PNR_DIR)/6_final.def)
+	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PNR_DIR)/6_final.def PICTURE=$@ \
+	  openroad -exit -no_splash flow/picture.tcl > $(PNR_DIR)/logs/6_final_picture.log 2>&1
+
+cts: $(PNR_DIR)/3_cts.odb
+route: $(PNR_DIR)/5_route.odb
+final: $(FINAL) $(PNR_DIR)/reports/6_final_summary.rpt
+gds: $(PNR_DIR)/6_final.gds
+picture: $(PNR_DIR)/6_final.png
+
 clean-flow:
 	rm -rf $(KIT_DIR) $(SYN_DIR) $(PNR_DIR)
 
@@ -133,4 +187,64 @@ bench:
 early: $(PNR_DIR)/2_place.def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/2_place.def --out $(BUILD)/signoff/early
 
-ci: report checks check-floorplan equiv early bench
+CI_STEPS := report checks check-floorplan equiv early bench scan-sim reset-xsim
+
+ci: $(CI_STEPS)
+
+ci-steps:
+	@echo $(CI_STEPS)
+
+# sign-off of the routed block and the project's own checks of what it does not measure
+SIGNOFF_ARGS ?=
+FLOORPLAN_LEFS = $(KIT_DIR)/asap7_tech_7m.lef $(CELL_LEF)
+
+.PHONY: ci-steps check-targets check-final signoff
+
+check-targets: $(PNR_DIR)/6_final.def
+	python3 scripts/check_targets.py --def $(PNR_DIR)/6_final.def --lef $(KIT_DIR)/asap7_tech_7m.lef --config $(SIGNOFF_CONFIG)
+
+check-final: $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.gds
+	python3 scripts/check_floorplan.py --def $(PNR_DIR)/6_final.def --netlist $(NETLIST) --lef $(FLOORPLAN_LEFS)
+	python3 scripts/check_gds_layers.py --gds $(PNR_DIR)/6_final.gds --layers $(PLATFORM_DIR)/KLayout/asap7.lyt
+	$(MAKE) scan-sim reset-xsim SIM_NETLIST=$(PNR_DIR)/6_final.v
+
+signoff: gds final check-targets check-final
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/ipred $(SIGNOFF_ARGS)
+
+# scan shift and reset of a netlist in the simulator, see tools/
+include tools/sim.mk
+
+SIM_NETLIST ?= $(EQUIV_INPUTS)/2_place.v
+SIM_NAME := $(basename $(notdir $(SIM_NETLIST)))
+SCAN_CHAINS ?= $(PNR_DIR)/scan_chains.txt
+SCAN_SIM_DIR := $(BUILD)/scan_sim/$(SIM_NAME)
+RESET_XSIM_DIR := $(BUILD)/reset_xsim/$(SIM_NAME)
+LVT_MODELS := $(BUILD)/scan_sim/cells/asap7_lvt.v
+SIM_MODELS = $(SIM_CELLS) $(LVT_MODELS) tb/models/fakeram_256x64.v
+
+.PHONY: scan-sim reset-xsim
+
+$(LVT_MODELS): tests/scan/lvt_cells.py
+	python3 tests/scan/lvt_cells.py --models $(PLATFORM_DIR)/verilog/stdcell --out $@
+
+scan-sim: $(SIM_NETLIST) $(SCAN_CHAINS) $(LVT_MODELS)
+	python3 scripts/scan_shift_sim.py pattern --chains $(SCAN_CHAINS) --out $(SCAN_SIM_DIR)/pattern.hex \
+	  --cycles-file $(SCAN_SIM_DIR)/cycles.txt
+	$(TIME) -o $(SCAN_SIM_DIR)/times.txt -f "scan-sim $(SIM_NAME) %e s %M kB" \
+	  $(call simulate,scan_shift_tb,tests/scan/scan_shift_tb.sv $(SIM_NETLIST),$(SIM_MODELS),$(SCAN_SIM_DIR)/sim.log,\
+	  +pattern=$(SCAN_SIM_DIR)/pattern.hex +out=$(SCAN_SIM_DIR)/scan_out.txt +cycles=$$(cat $(SCAN_SIM_DIR)/cycles.txt)) \
+	  || { tail -20 $(SCAN_SIM_DIR)/sim.log; exit 1; }
+	@tail -1 $(SCAN_SIM_DIR)/times.txt
+	@python3 scripts/scan_shift_sim.py check --chains $(SCAN_CHAINS) --pattern $(SCAN_SIM_DIR)/pattern.hex \
+	  --observed $(SCAN_SIM_DIR)/scan_out.txt > $(SCAN_SIM_DIR)/result.txt; \
+	  status=$$?; cat $(SCAN_SIM_DIR)/result.txt; exit $$status
+
+reset-xsim: $(SIM_NETLIST) $(LVT_MODELS)
+	@mkdir -p $(RESET_XSIM_DIR)
+	$(TIME) -o $(RESET_XSIM_DIR)/times.txt -f "reset-xsim $(SIM_NAME) %e s %M kB" \
+	  $(call simulate,reset_xsim_tb,tests/reset/reset_xsim_tb.sv $(SIM_NETLIST),$(SIM_MODELS),$(RESET_XSIM_DIR)/sim.log,\
+	  +out=$(RESET_XSIM_DIR)/samples.txt) \
+	  || { tail -20 $(RESET_XSIM_DIR)/sim.log; exit 1; }
+	@tail -1 $(RESET_XSIM_DIR)/times.txt
+	@python3 scripts/reset_xsim.py --samples $(RESET_XSIM_DIR)/samples.txt > $(RESET_XSIM_DIR)/result.txt; \
+	  status=$$?; cat $(RESET_XSIM_DIR)/result.txt; exit $$status

@@ -28,10 +28,12 @@ set height [expr {double([$master getHeight]) / $micron}]
 set pitch 0.054
 set channel [expr {round(12.0 / $pitch) * $pitch}]
 set orientation {0 MY 1 R0 2 MY 3 R0}
+# the two pairs stand apart by the wide-metal spacing of the banks' M4 obstructions
+set pair_gap 0.072
 set x $core_left
 foreach index {0 1 2 3} {
   set bank_x($index) [expr {ceil($x / $pitch - 1e-6) * $pitch}]
-  set x [expr {$bank_x($index) + $width + ($index % 2 ? 0 : $channel)}]
+  set x [expr {$bank_x($index) + $width + ($index % 2 ? $pair_gap : $channel)}]
 }
 
 # the north row sits on the M4 track grid, which the pins of R0 and MY share

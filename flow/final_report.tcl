@@ -1,0 +1,41 @@
+set input 6_final.odb
+set clock_tree_built 1
+source [file dirname [info script]]/setup.tcl
+source [file dirname [info script]]/modes.tcl
+
+set reports $pnr/reports
+file mkdir $reports
+set block [ord::get_db_block]
+set micron [$block getDbUnitsPerMicron]
+
+# wires extracted with the kit's rules, one set for both corners
+extract_parasitics -ext_model_file $platform/rcx_patterns.rules
+write_spef $pnr/6_final.spef
+read_spef $pnr/6_final.spef
+
+# timing
+report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} > $reports/6_final_setup.rpt
+report_checks -path_delay min -group_path_count 10 -fields {slew capacitance fanout} > $reports/6_final_hold.rpt
+report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/6_final_electrical.rpt
+source [file dirname [info script]]/timing_summary.tcl
+source [file dirname [info script]]/clock_report.tcl
+
+# routing rules
+drt::check_drc -output_file $reports/6_final_drc.rpt
+set markers 0
+if {[file exists $reports/6_final_drc.rpt]} {
+  set handle [open $reports/6_final_drc.rpt]
+  set markers [regexp -all -line {^violation type} [read $handle]]
+  close $handle
+}
+puts "drc markers $markers"
+
+# signal wire
+set length 0
+foreach net [$block getNets] {
+  set wire [$net getWire]
+  if {[$net getSigType] ni {POWER GROUND} && $wire ne "NULL"} {
+    incr length [$wire getLength]
+  }
+}
+puts [format "signal wire %.0f um" [expr {double($length) / $micron}]]
