@@ -177,7 +177,7 @@ include tools/equiv.mk
 # continuous integration, as README.md describes
 SIGNOFF := signoff
 SIGNOFF_CONFIG := signoff/ipred.toml
-CI_CHECKS ?= lock,design,bench,mutants
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: bench ci early
 

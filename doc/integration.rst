@@ -71,7 +71,10 @@ Power
 
 VDD and VSS enter on the M7 straps. The parent's grid should land on them at
 points no more than 40 um apart, which is how the block's static drop was
-judged. The straps use at most 30% of the M7 tracks, so the parent can route
+judged: 2.03% on the worse rail from those points (an estimate, with the
+SRAMs at their typical Liberty power plus 2 mW). The parent's own drop up to
+the feed points adds to it, so the two levels must share the 3% between
+them. The straps use at most 30% of the M7 tracks, so the parent can route
 over the block on M7 between them.
 
 Scan

@@ -457,9 +457,16 @@ Floorplan
 ---------
 
 The die is a 1.4:1 rectangle, wider than tall, whose core the standard cells
-and the eight macros fill to 56% at the first placement. The eight macros take
-8 x 702 = 5,618 um2. With the planned 6,600 um2 of cells the core is near
-175 x 125 um; the script sizes it from the synthesized area until RTL freeze.
+and the eight macros fill to 56% at the floorplan. The eight macros take
+8 x 702 = 5,618 um2. With the planned 6,600 um2 of cells the core would be
+near 175 x 125 um.
+
+The RTL is frozen at commit 2f07da7. Synthesis gives 42,792 standard cells of
+6,227.5 um2 and the macros 5,617.9 um2, 11,845.4 um2 in all. At 56% that is a
+core of 21,152 um2, placed as 172.96 x 122.31 um inside a die of
+177.28 x 126.63 um (1.400:1, 22,449 um2), with 2.16 um between core and die edge
+on each side. From the freeze on, the outline is fixed, and an
+RTL change needs a reason from a report, a review or a failing test.
 
 The above banks form a row of four along the north edge in the west part of
 the die and the left banks a mirrored row along the south edge. In each row
@@ -481,8 +488,26 @@ Power
 
 M1 and M2 carry the standard-cell rails. M5 straps cross the SRAMs' M4 supply
 pins and the core. M6 straps use at most 20% of M6 tracks and M7 straps at
-most 30% of M7 tracks. VDD and VSS are fed at points on the M7 straps on a
+most 30% of M7 tracks.
+
+=======  =============  ==================  =====================
+Layer    Strap width    VDD-VSS pair pitch  Tracks blocked
+=======  =============  ==================  =====================
+M5       0.120 um       5.40 um             vertical, under M6
+M6       0.288 um       6.48 um             11.5% of M6 tracks
+M7       0.544 um       8.00 um             15.5% of M7 tracks
+=======  =============  ==================  =====================
+
+A track counts as blocked when a minimum-width wire on it would come closer
+to a strap than the wide-metal spacing (0.072 um), as
+``scripts/check_targets.py`` measures on the routed DEF. The widths follow
+the drop: a bank pair draws about 15 mA at its Liberty power plus 2 mW each,
+which the M7 and M6 straps within one 40 um feed cell carry to the bank's M4
+pins through the M5 straps over the bank. VDD and VSS are fed at points on the M7 straps on a
 40 um grid, which sign-off takes as the power sources. The static drop limit
 is 3% of the supply on each rail, with each SRAM at its Liberty power plus
 2 mW. The SRAM clock pin alone costs 2.7 pJ a cycle, so each bank's clock is
-gated by its accesses.
+gated by its accesses. On the routed block the workload draws 32.5 mW at TT,
+20.2 mW of it in the SRAMs, and the static drop is 2.03% (14.2 mV) on the
+worse rail. Both figures rest on the SRAM's typical-only model and are
+estimates.

@@ -40,3 +40,23 @@ an estimate throughout.
      - not run
      - 6,227.5
      - ``002-placed-with-scan.rst``
+   * - 003
+     - a07a734 (before the bank gap)
+     - routed, GDS, full sign-off
+     - +38.6
+     - 0
+     - +11.9 (FF)
+     - 0
+     - 0 (router), 442 (router's full check)
+     - 7,278
+     - ``003-first-route-signoff.rst``
+   * - 004
+     - a07a734
+     - routed, GDS, SIGNOFF PASS
+     - +27.7
+     - 0
+     - +8.5 (FF)
+     - 0
+     - 0
+     - 7,297
+     - ``004-signoff-pass.rst``
