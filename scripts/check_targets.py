@@ -1,10 +1,5 @@
 #!/usr/bin/env python3
-"""Holds a layout to the targets that sign-off does not measure.
-
-Power-strap track share on M6 and M7, feed points on the M7 straps and their
-pitch, and the SLVT share of the standard cells. Prints one line per target
-and 'N passed, M failed'; exits non-zero on a miss or on anything it cannot read.
-"""
+"""Holds a routed layout to the targets that sign-off does not measure."""
 
 import argparse
 import re
