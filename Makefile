@@ -248,3 +248,49 @@ reset-xsim: $(SIM_NETLIST) $(LVT_MODELS)
 	@tail -1 $(RESET_XSIM_DIR)/times.txt
 	@python3 scripts/reset_xsim.py --samples $(RESET_XSIM_DIR)/samples.txt > $(RESET_XSIM_DIR)/result.txt; \
 	  status=$$?; cat $(RESET_XSIM_DIR)/result.txt; exit $$status
+
+# views for the integrator, each timing model written in a session of its own
+HANDOFF_DIR := $(BUILD)/handoff
+HANDOFF_SDC := $(HANDOFF_DIR)/ipred_func_model.sdc
+HANDOFF_SPEF := $(HANDOFF_DIR)/ipred.spef
+HANDOFF_COPIES := $(addprefix $(HANDOFF_DIR)/,ipred.gds ipred.v ipred.spef ipred_func.sdc)
+HANDOFF := $(HANDOFF_COPIES) $(HANDOFF_DIR)/ipred.lef $(patsubst %,$(HANDOFF_DIR)/ipred_%.lib,ss tt ff)
+export HANDOFF_DIR HANDOFF_SDC HANDOFF_SPEF
+
+.PHONY: handoff
+
+handoff: $(HANDOFF)
+
+$(HANDOFF_DIR)/stamps/%.md5: % FORCE
+	$(md5_stamp)
+
+$(PNR_DIR)/6_final.spef: $(PNR_DIR)/reports/6_final_summary.rpt ;
+
+$(HANDOFF_DIR)/ipred.gds: $(call stamp,$(HANDOFF_DIR),$(PNR_DIR)/6_final.gds)
+$(HANDOFF_DIR)/ipred.v: $(call stamp,$(HANDOFF_DIR),$(PNR_DIR)/6_final.v)
+$(HANDOFF_DIR)/ipred.spef: $(call stamp,$(HANDOFF_DIR),$(PNR_DIR)/6_final.spef)
+$(HANDOFF_DIR)/ipred_func.sdc: $(call stamp,$(HANDOFF_DIR),$(FUNC_SDC))
+
+$(HANDOFF_COPIES):
+	cp $(patsubst $(HANDOFF_DIR)/stamps/%.md5,%,$<) $@
+
+# the input drive is left out of the models, because write_timing_model would count it into every arc
+$(HANDOFF_SDC): $(call stamp,$(HANDOFF_DIR),$(FUNC_SDC))
+	sed '/^[[:space:]]*set_driving_cell/d' $(FUNC_SDC) > $@
+	! grep -n set_driving_cell $@
+
+HANDOFF_INPUTS := flow/handoff.tcl $(PNR_DIR)/6_final.odb $(HANDOFF_SDC) $(HANDOFF_SPEF) $(KIT_DIR)/asap7_tech_7m.lef
+
+define handoff_view
+@mkdir -p $(HANDOFF_DIR)/logs
+HANDOFF_CORNER=$(1) $(2) $(TIME) -o $(HANDOFF_DIR)/times.txt -f "ipred_$(1) %e s %M kB" \
+  $(call pnr_stage,flow/handoff.tcl,$(HANDOFF_DIR)/logs/ipred_$(1).log) \
+  || { tail -20 $(HANDOFF_DIR)/logs/ipred_$(1).log; exit 1; }
+endef
+
+# the abstract comes from the slow corner's session
+$(HANDOFF_DIR)/ipred_ss.lib $(HANDOFF_DIR)/ipred.lef &: $(call stamp,$(HANDOFF_DIR),$(HANDOFF_INPUTS))
+	$(call handoff_view,ss,HANDOFF_LEF=$(HANDOFF_DIR)/ipred.lef)
+
+$(HANDOFF_DIR)/ipred_%.lib: $(call stamp,$(HANDOFF_DIR),$(HANDOFF_INPUTS))
+	$(call handoff_view,$*)
