@@ -11,7 +11,11 @@ Views
 ``make handoff`` writes the views of the routed block under
 ``build/handoff/``: GDS on the seven-layer stack, an abstract LEF, Liberty
 at the SS, TT and FF corners, the final netlist, SPEF and the functional
-SDC. The LEF and GDS use only M1 to M7, V1 to V6 and the cell layers.
+SDC. The LEF and GDS use only M1 to M7, V1 to V6 and the cell layers. Each
+Liberty view is written in a session of its own corner. The views leave out
+the bounds between ``clk`` and ``ed_clk``, which the block times itself, and
+give ``scan_out`` no arc, because functional mode holds it at 0. All corners
+share one extraction, since the kit has one set of RC rules.
 
 Clocks
 ------
