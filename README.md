@@ -45,9 +45,9 @@ mutants, derived seven-layer kit, constraints for both modes, synthesis,
 floorplan, power grid, scan, placement, clock trees, repair at both corners,
 routing, the GDS, the equivalence proof of the placed netlist and sign-off.
 
-Open: the hand-off views (abstract LEF, Liberty per corner, SPEF, SDC) are
-not yet written by a make target; hold at FF has only 8.5 ps of margin; three
-control mutants survive (see `doc/verification.rst`).
+Open: hold at FF has only 8.5 ps of margin; three control mutants survive
+(see `doc/verification.rst`); the hand-off views (`make handoff`) have not
+been read by a parent level yet.
 
 ## Layout of the repository
 
@@ -80,6 +80,7 @@ make checks     # placed-design checks in both modes
 make equiv      # placed netlist proved equal to the RTL
 make gds final  # clock trees, repair, routing, GDS and reports
 make signoff    # the project's own checks, then the sign-off command
+make handoff    # GDS, LEF, Liberty per corner, netlist, SPEF and SDC
 ```
 
 The test command, which CI runs through `.ci/run`, is:
