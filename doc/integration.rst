@@ -38,6 +38,12 @@ entropy decoder must send a configuration packet and then a superblock start
 whose left edge is unavailable, and ``mode_ready`` stays low until both
 sides of the FIFO are out of reset.
 
+The fill source and the adder must also follow ``ed_rst_n`` alone. From the
+first ``clk`` edge at which they see it low, the fill source offers no first
+beat of a fill and drops every fill not begun, and the adder sends no further
+beat of a store-only block. Both withdraw a beat that they offer at that edge.
+The adder keeps answering pred beats.
+
 Line-buffer fill
 ----------------
 
@@ -55,6 +61,13 @@ The adder returns every predicted beat with the residual added, in order and
 with its tag. The loop of 13 cycles holds when the adder returns a beat one
 cycle after it takes it. Each extra cycle in the adder adds one cycle to each
 block.
+
+Blocks that the unit does not predict, such as inter blocks, must still reach
+it. The entropy decoder sends a store-only block record for each of them in
+decoding order, and the adder sends their reconstructed rows on the same port,
+in record order with the other blocks' beats. The unit holds such beats until
+the block's turn and lowers ``recon_ready`` when its four-beat input buffer is
+full.
 
 Pins
 ----

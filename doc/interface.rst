@@ -94,7 +94,8 @@ Bits       Field                            Legal values
 51:46      ``x0 / 4`` in the superblock     ``x0 + W`` at most 256 (chroma 128)
 45:43      ``log2(W) - 2``                  0 to 4
 42:40      ``log2(H) - 2``                  0 to 4, aspect ratio at most 4
-39:38      mode                             0 directional, 1 DC, 2 smooth
+39:38      mode                             0 directional, 1 DC, 2 smooth,
+                                            3 store only
 37:30      angle index                      0 to 128 (checked only when
                                             directional)
 29:28      reference line                   any
@@ -108,6 +109,14 @@ Bits       Field                            Legal values
 18         save lower                       any
 17:0       reserved                         ignored
 =========  ===============================  =====================================
+
+A store-only block (mode 3) is a block that this unit does not predict, such
+as an inter block. The unit sends no pred beat for it and uses its recon beats
+only to update the stored edges and the corner table. Its angle, reference
+line, availability bits and counts are ignored, and its other fields are used
+as for any block. Every block of a picture needs a record, in decoding order,
+whether this unit predicts it or not, because the stored edges of later blocks
+come from it.
 
 The availability bits, counts and save bits come from the entropy decoder's
 knowledge of the partition. Above available is 0 at the picture top, left
@@ -151,11 +160,16 @@ For a row beat the line is the row ``y0 + y`` and the start is the column
 and the start is the row ``y0 + 8g`` of sample 0. Samples past the end of
 a 4-sample line are 0.
 
-The reconstruction adder returns exactly one recon beat for each pred beat, in
-the same order and with the same tag, its samples being the predicted samples
-plus the residual, clipped to the bit depth. The unit takes the position of a
-recon beat from its order, not from its tag. A recon beat that arrives with no
-pred beat outstanding is taken and dropped.
+Recon beats belong to blocks in record order. A predicted block owns exactly
+one recon beat for each of its pred beats, in the same order and with the same
+tag, its samples being the predicted samples plus the residual, clipped to the
+bit depth. The adder sends it only after the pred beat that it answers. A
+store-only block owns ``H x max(1, W/8)`` row beats in the order of a
+vertical-class block, with row tags and with samples past the end of a
+4-sample row at 0. The adder may send them at any time after the beats of the
+block before it. The unit takes the position of a recon beat from its order,
+not from its tag. A beat that arrives before its block is ready waits in the
+recon input buffer, which holds four beats.
 
 ``recon_ready`` is low only while the recon input buffer is full and during a
 core reset. ``pred_valid`` stays high until the beat transfers, and the beat
@@ -165,7 +179,8 @@ Throughput and latency
 ----------------------
 
 Counting transfer edges, the first pred beat of a block up to 8 x 8 transfers
-at most 13 edges after the last recon beat of the block before it, when
+at most 13 edges after the last recon beat of the block before it, predicted
+or store-only, when
 ``pred_ready`` is high, the records are in the FIFO and the fill needed is
 present. Back-to-back 8 x 8 blocks take 20 cycles each with an adder that
 returns each beat one cycle after it transfers.
@@ -189,6 +204,9 @@ FIFO empty                                  the front end idles; no partial reco
                                             the skid buffer takes; nothing is lost or repeated
 recon beats late                            the next block waits for the previous block's last recon
                                             write
+recon beats of a store-only block early     they wait in the recon input buffer, and ``recon_ready``
+                                            falls once it is full, until the blocks before it have
+                                            taken their beats and its saves are made
 fill beats late                             only a block at the superblock's top row that reads an
                                             unfilled word waits
 ==========================================  ============================================================
@@ -209,15 +227,26 @@ Event                   Outcome
                         superblock start with left available 0; ``mode_ready`` rises only
                         when both sides are out of reset
 ``ed_rst_n`` low        ``mode_ready`` low; the FIFO empties on both sides; records in
-                        flight and in the command queue are lost; the block held by the
-                        edge store finishes with its pred beats and recon writes if it
-                        has gathered, and is dropped otherwise; a held superblock start
-                        whose fill has not opened is dropped; ``fill_ready`` stays low for
-                        an open fill that has taken no beat, which is then closed; the
-                        fill source drops every fill not yet begun
+                        flight and in the command queue are lost; a predicted block held
+                        by the edge store finishes with its pred beats and recon writes
+                        if its gather has begun, and is dropped otherwise; a held
+                        store-only block is dropped, whatever beats it has taken; while
+                        the reset lasts on the core side, recon beats that no finishing
+                        predicted block owns are taken and dropped; a held superblock
+                        start whose fill has not opened is dropped; ``fill_ready`` stays
+                        low for an open fill that has taken no beat, which is then
+                        closed; the fill source drops every fill not yet begun
 ``ed_rst_n`` high       the unit waits for the restart point above; ``mode_ready`` rises
 again                   once both FIFO sides are out of reset
 ======================  ====================================================================
+
+The fill source and the adder follow the entropy decoder's reset. From the
+first ``clk`` edge at which it sees ``ed_rst_n`` low, the fill source sends
+no first beat of a fill and withdraws one that it offers, and the adder sends
+no further beat of a store-only block and withdraws one that it offers. The
+adder keeps returning a beat for every pred beat. The recon input buffer holds
+at most four beats and the reset lasts at least seven ``clk`` cycles on the
+core side, so every stray beat is dropped before the reset ends there.
 
 No port accepts a transfer while the logic behind it is in reset. Each ready
 output is its register ANDed with the synchronized reset of its side, which is

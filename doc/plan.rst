@@ -260,6 +260,14 @@ Edge    Stage
 12      first pred beat transfers
 ======  ================================================================================
 
+A low ``pred_ready`` is registered and stops the datapath stages after the
+reference buffer through their clock gates. A two-entry skid buffer at the
+output takes the beats already in flight. The gather is never stopped. Every
+bank read is loaded into the reference buffer, the save register or the
+corner register two edges after its request, and a block gathers only after
+every pred beat of the block before it has transferred, so a stall never
+meets a read whose data are still at the bank outputs.
+
 One cycle of the 13 is spare. With an adder that returns each row one cycle
 after it transfers, back-to-back 8 x 8 blocks take 8 + 12 = 20 cycles, or
 3.52 G samples/s at 1.1 GHz. A block larger than 8 x 8 gathers its main and
@@ -320,6 +328,14 @@ column beat of a right column) writes two words directly. A beat across it
 carries one sample per line, so four beats are collected in a 4 x 4 assembly
 register and written as four words. Every beat of a block lands in distinct
 banks, so each is written in one cycle.
+
+Blocks that this unit does not predict, such as inter blocks, come as
+store-only block records. Such a block goes through the edge store like any
+other, but its gather reads nothing and starts no prediction. It makes its
+saves and then writes its recon beats, which arrive as row beats, exactly as a
+vertical-class block's. Without these records the edges of an inter block
+would never reach the banks, and the next intra block would predict from
+older samples.
 
 Corner table
 ~~~~~~~~~~~~
@@ -391,7 +407,9 @@ Bank access order
 ~~~~~~~~~~~~~~~~~
 
 Block N+1 gathers only after block N's last recon write, so no block reads
-words that an earlier block has still to write. In a cycle where several
+words that an earlier block has still to write. This holds for store-only
+blocks too, whose empty gather marks the point after which their saves and
+writes may start. In a cycle where several
 requests want one bank, the order is: recon write, gather read, save or corner
 access, fill write. A block's corner entry is read after the previous block's
 saves and before its own gather.
@@ -411,16 +429,22 @@ reconstruction adder share ``rst_n``.
 
 An entropy-decoder reset alone (``ed_rst_n``) empties the FIFO and loses the
 records in flight, including the two in the front end's command queue. The
-edge store finishes the block it holds, with its pred beats and recon writes,
-and the front end then waits for the same restart point. The fill source
-restarts with the entropy decoder: from the first ``clk`` edge at which it sees
-``ed_rst_n`` low it sends no first beat of a fill, drops every fill whose first
-beat has not transferred, and finishes the one in progress. When the reset
+edge store finishes a predicted block whose gather has begun, with its pred
+beats and recon writes, and the front end then waits for the same restart
+point. The fill source and the adder restart with the entropy decoder: from
+the first ``clk`` edge at which they see ``ed_rst_n`` low, the fill source
+sends no first beat of a fill, drops every fill whose first beat has not
+transferred, and finishes the one in progress, and the adder sends no further
+beat of a store-only block but keeps answering pred beats. When the reset
 reaches the core side, the edge store takes no command while it lasts, drops a
 held superblock start whose fill has not opened, keeps ``fill_ready`` low for
-an open fill that has taken no beat and then closes that fill, and drops a
-held block that has not gathered. ``ed_rst_n`` must be
-held low for at least four ``ed_clk`` cycles so that both sides see it.
+an open fill that has taken no beat and then closes that fill, drops a held
+block whose gather has not begun, and drops a held store-only block whatever
+beats it has taken. While the reset lasts there, recon beats that no
+finishing predicted block owns are taken and dropped. ``ed_rst_n`` must be
+held low for at least four ``ed_clk`` cycles so that both sides see it, and
+the stray beats, at most the four in the recon input buffer, are gone within
+that time.
 
 Because fill beats carry no superblock number, the fill stays aligned only if
 every superblock start that the entropy decoder sends is taken. A superblock
