@@ -217,6 +217,7 @@ module ipred_edge_store (
     .clk           (clk),
     .rst_n         (rst_n),
     .scan_en       (scan_en),
+    .entropy_reset (entropy_reset_held),
     .arm           (gather_finish),
     .command       (slot),
     .half          (half),

@@ -196,7 +196,6 @@ module ipred_front_end (
                        && {1'b0, height_code} <= {1'b0, width_code} + 4'd2
                        && right_edge <= limit
                        && bottom_edge <= limit
-                       && mode != 2'd3
                        && (mode != MODE_DIRECTIONAL || angle <= 8'd128)
                        && above_right_count <= 3'd4
                        && below_left_count <= 3'd4;
@@ -286,8 +285,9 @@ module ipred_front_end (
       checked_next.mode = mode;
       checked_next.angle = angle;
       checked_next.line = multiple_lines_enable ? line : 2'd0;
-      checked_next.above_available = above_available;
-      checked_next.left_available = left_available;
+      // a store-only block reads no edges
+      checked_next.above_available = above_available && mode != MODE_STORE;
+      checked_next.left_available = left_available && mode != MODE_STORE;
       checked_next.above_right_count = above_right_count;
       checked_next.below_left_count = below_left_count;
       checked_next.save_right = save_right && right_edge < limit;

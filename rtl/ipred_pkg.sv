@@ -10,6 +10,7 @@ package ipred_pkg;
   localparam logic [1:0] MODE_DIRECTIONAL = 2'd0;
   localparam logic [1:0] MODE_DC = 2'd1;
   localparam logic [1:0] MODE_SMOOTH = 2'd2;
+  localparam logic [1:0] MODE_STORE = 2'd3;
 
   // one entry of the front end's command queue
   typedef struct packed {

@@ -2,9 +2,10 @@ module ipred_store_recon_writer (
   input  logic                clk,
   input  logic                rst_n,
   input  logic                scan_en,
+  input  logic                entropy_reset,
 
   input  logic                arm,
-  // only the position, size and class fields are used
+  // only the position, size, class and mode fields are used
   /* verilator lint_off UNUSEDSIGNAL */
   input  ipred_pkg::command_t command,
   /* verilator lint_on UNUSEDSIGNAL */
@@ -50,9 +51,11 @@ module ipred_store_recon_writer (
   logic [6:0] across_start;
   logic [2:0] last_segment;
   logic       narrow;
+  logic       store_only;
 
   always_ff @(posedge clk) begin
     if (arm) begin
+      store_only <= command.mode == ipred_pkg::MODE_STORE;
       component <= command.component;
       along_above <= !command.horizontal;
       along_start <= command.horizontal ? left_start : above_start;
@@ -70,9 +73,12 @@ module ipred_store_recon_writer (
   logic       line_end;
   logic       accept;
   logic       last_beat;
+  logic       dropping;
 
-  assign beat_ready = state != WAIT;
-  assign accept = state == ACTIVE && beat_valid;
+  // beats wait for their block, except stray ones while the entropy decoder is in reset
+  assign dropping = entropy_reset && store_only && state != IDLE;
+  assign beat_ready = state == ACTIVE || (state == IDLE && entropy_reset) || dropping;
+  assign accept = state == ACTIVE && beat_valid && !dropping;
   assign last_beat = line_end && remaining == 6'd0;
 
   always_ff @(posedge clk) begin
@@ -99,9 +105,11 @@ module ipred_store_recon_writer (
       state <= IDLE;
       block_done <= 1'b0;
     end else begin
-      block_done <= accept && last_beat;
+      block_done <= (accept && last_beat) || dropping;
       if (arm) begin
         state <= WAIT;
+      end else if (dropping) begin
+        state <= IDLE;
       end else if (state == WAIT && !save_busy) begin
         state <= ACTIVE;
       end else if (accept && last_beat) begin

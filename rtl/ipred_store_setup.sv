@@ -404,7 +404,7 @@ module ipred_store_setup (
 
   assign watermark_ok = fill_count >= required;
   assign gather_start = state == WORK && settle == 2'd2 && !engine_running && (corner_done || corner_arrived)
-                     && corner_filled && watermark_ok && (!outstanding || block_done);
+                     && corner_filled && watermark_ok && (!outstanding || block_done) && !entropy_reset;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -439,14 +439,14 @@ module ipred_store_setup (
             state <= IDLE;
           end
         end
-        // a block that has not gathered is dropped with the closed fill of its superblock
+        // a block that has not begun its gather is dropped by an entropy-decoder reset
         PREPARE: begin
-          state <= fill_closed ? IDLE : WORK;
+          state <= entropy_reset ? IDLE : WORK;
         end
         WORK: begin
           if (gather_start) begin
             state <= GATHER;
-          end else if (fill_closed) begin
+          end else if (entropy_reset) begin
             state <= IDLE;
           end
         end
