@@ -65,9 +65,9 @@ block.
 Blocks that the unit does not predict, such as inter blocks, must still reach
 it. The entropy decoder sends a store-only block record for each of them in
 decoding order, and the adder sends their reconstructed rows on the same port,
-in record order with the other blocks' beats. The unit holds such beats until
-the block's turn and lowers ``recon_ready`` when its four-beat input buffer is
-full.
+in record order with the other blocks' beats. The unit takes one such beat
+ahead of the block's turn and holds ``recon_ready`` low until the block takes
+it.
 
 Pins
 ----

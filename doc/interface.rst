@@ -113,8 +113,8 @@ Bits       Field                            Legal values
 A store-only block (mode 3) is a block that this unit does not predict, such
 as an inter block. The unit sends no pred beat for it and uses its recon beats
 only to update the stored edges and the corner table. Its angle, reference
-line, availability bits and counts are ignored, and its other fields are used
-as for any block. Every block of a picture needs a record, in decoding order,
+line and availability bits are ignored. Its counts must still be legal but are
+not used, and its other fields are used as for any block. Every block of a picture needs a record, in decoding order,
 whether this unit predicts it or not, because the stored edges of later blocks
 come from it.
 
@@ -168,11 +168,12 @@ store-only block owns ``H x max(1, W/8)`` row beats in the order of a
 vertical-class block, with row tags and with samples past the end of a
 4-sample row at 0. The adder may send them at any time after the beats of the
 block before it. The unit takes the position of a recon beat from its order,
-not from its tag. A beat that arrives before its block is ready waits in the
-recon input buffer, which holds four beats.
+not from its tag. When a beat arrives before its block takes beats, it waits
+in the recon input buffer and ``recon_ready`` stays low until the block has
+taken it, so at most one beat waits.
 
-``recon_ready`` is low only while the recon input buffer is full and during a
-core reset. ``pred_valid`` stays high until the beat transfers, and the beat
+``recon_ready`` is low during a core reset and while a beat waits for a block
+that does not take beats yet. ``pred_valid`` stays high until the beat transfers, and the beat
 does not change meanwhile.
 
 Throughput and latency
@@ -204,8 +205,8 @@ FIFO empty                                  the front end idles; no partial reco
                                             the skid buffer takes; nothing is lost or repeated
 recon beats late                            the next block waits for the previous block's last recon
                                             write
-recon beats of a store-only block early     they wait in the recon input buffer, and ``recon_ready``
-                                            falls once it is full, until the blocks before it have
+recon beats of a store-only block early     the first waits in the recon input buffer and
+                                            ``recon_ready`` is low until the blocks before it have
                                             taken their beats and its saves are made
 fill beats late                             only a block at the superblock's top row that reads an
                                             unfilled word waits
@@ -244,9 +245,9 @@ The fill source and the adder follow the entropy decoder's reset. From the
 first ``clk`` edge at which it sees ``ed_rst_n`` low, the fill source sends
 no first beat of a fill and withdraws one that it offers, and the adder sends
 no further beat of a store-only block and withdraws one that it offers. The
-adder keeps returning a beat for every pred beat. The recon input buffer holds
-at most four beats and the reset lasts at least seven ``clk`` cycles on the
-core side, so every stray beat is dropped before the reset ends there.
+adder keeps returning a beat for every pred beat. At most two beats wait in
+the recon input buffer, and the reset lasts at least seven ``clk`` cycles on
+the core side, so every stray beat is dropped before the reset ends there.
 
 No port accepts a transfer while the logic behind it is in reset. Each ready
 output is its register ANDed with the synchronized reset of its side, which is

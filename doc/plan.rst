@@ -443,7 +443,7 @@ block whose gather has not begun, and drops a held store-only block whatever
 beats it has taken. While the reset lasts there, recon beats that no
 finishing predicted block owns are taken and dropped. ``ed_rst_n`` must be
 held low for at least four ``ed_clk`` cycles so that both sides see it, and
-the stray beats, at most the four in the recon input buffer, are gone within
+the stray beats, at most the two in the recon input buffer, are gone within
 that time.
 
 Because fill beats carry no superblock number, the fill stays aligned only if
@@ -490,7 +490,10 @@ The RTL is frozen at commit 2f07da7. Synthesis gives 42,792 standard cells of
 core of 21,152 um2, placed as 172.96 x 122.31 um inside a die of
 177.28 x 126.63 um (1.400:1, 22,449 um2), with 2.16 um between core and die edge
 on each side. From the freeze on, the outline is fixed, and an
-RTL change needs a reason from a report, a review or a failing test.
+RTL change needs a reason from a report, a review or a failing test. The
+store-only block record, added after the freeze for a review finding
+(``design_review.rst``, item 20), gives 42,264 standard cells of 6,140.8 um2
+inside the same outline.
 
 The above banks form a row of four along the north edge in the west part of
 the die and the left banks a mirrored row along the south edge. In each row

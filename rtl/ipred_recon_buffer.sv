@@ -11,7 +11,7 @@ module ipred_recon_buffer (
   input  logic        beat_ready
 );
 
-  localparam int DEPTH = 4;
+  localparam int DEPTH = 2;
 
   // occupancy as a thermometer, entry 0 is the head
   logic [DEPTH-1:0] filled;
@@ -32,13 +32,15 @@ module ipred_recon_buffer (
     end
   end
 
+  // only one beat waits for a block that is not taking beats yet, so that a block's last beat transfers
+  // one edge before its write, as it does when it answers a pred beat
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       filled <= '0;
       recon_ready <= 1'b0;
     end else begin
       filled <= filled_next;
-      recon_ready <= !filled_next[DEPTH-1];
+      recon_ready <= !filled_next[DEPTH-1] && (!filled_next[0] || beat_ready);
     end
   end
 
