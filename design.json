@@ -25,6 +25,7 @@
     "rtl/ipred_store_fill.sv",
     "rtl/ipred_store_gather.sv",
     "rtl/ipred_store_inverse.sv",
+    "rtl/ipred_store_inverse_pair.sv",
     "rtl/ipred_store_recon_writer.sv",
     "rtl/ipred_store_save.sv",
     "rtl/ipred_store_setup.sv",

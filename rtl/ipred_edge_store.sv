@@ -50,6 +50,8 @@ module ipred_edge_store (
   logic                corner_grant;
 
   logic                gather_start;
+  logic                store_only;
+  logic                store_start;
   ipred_pkg::command_t slot;
   logic                small_block;
   logic                corner_available;
@@ -126,6 +128,7 @@ module ipred_edge_store (
     .corner_grant           (corner_grant),
     .left_data              (left_data),
     .gather_start           (gather_start),
+    .store_only             (store_only),
     .slot                   (slot),
     .small_block            (small_block),
     .corner_available       (corner_available),
@@ -154,11 +157,14 @@ module ipred_edge_store (
     .extension_select       (extension_select)
   );
 
+  // a store-only block arms the recon writer without a gather
+  assign store_start = gather_start && store_only;
+
   ipred_store_gather u_gather (
     .clk                (clk),
     .rst_n              (rst_n),
     .scan_en            (scan_en),
-    .start              (gather_start),
+    .start              (gather_start && !store_only),
     .command            (slot),
     .small_block        (small_block),
     .corner_available   (corner_available),
@@ -218,7 +224,7 @@ module ipred_edge_store (
     .rst_n         (rst_n),
     .scan_en       (scan_en),
     .entropy_reset (entropy_reset_held),
-    .arm           (gather_finish),
+    .arm           (gather_finish || store_start),
     .command       (slot),
     .half          (half),
     .save_busy     (save_busy),

@@ -286,7 +286,7 @@ module ipred_store_gather (
       end else if (last_arrival) begin
         arrivals_done <= 1'b1;
       end
-      block_start <= finish && command.mode != ipred_pkg::MODE_STORE;
+      block_start <= finish;
       if (finish) begin
         block <= command;
       end

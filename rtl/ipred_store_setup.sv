@@ -27,6 +27,7 @@ module ipred_store_setup (
   input  logic [3:0][39:0]    left_data,
 
   output logic                gather_start,
+  output logic                store_only,
   output ipred_pkg::command_t slot,
   output logic                small_block,
   output logic                corner_available,
@@ -67,7 +68,6 @@ module ipred_store_setup (
   logic   outstanding;
   logic   row_start;
   logic   last_in_row;
-  logic   side_available;
 
   // command slot, closed while the entropy decoder is in reset
   assign command_ready = state == IDLE && !entropy_reset;
@@ -77,6 +77,9 @@ module ipred_store_setup (
       slot <= command;
     end
   end
+
+  // a store-only block has nothing to gather, so the slot is free as soon as it starts
+  assign store_only = slot.mode == ipred_pkg::MODE_STORE;
 
   // superblock start, dropped when the entropy decoder resets before its fill opens
   assign superblock_open = state == SUPERBLOCK && !save_busy && fill_complete && !entropy_reset;
@@ -203,7 +206,6 @@ module ipred_store_setup (
   always_ff @(posedge clk) begin
     if (state == PREPARE) begin
       small_block <= small_next;
-      side_available <= side_line_available;
       corner_available <= main_line_available && side_line_available;
       main_start <= slot.horizontal ? left_start : above_start;
       side_start <= slot.horizontal ? above_start : left_start;
@@ -297,46 +299,66 @@ module ipred_store_setup (
     end
   end
 
-  // extension sources of blocks up to 8 x 8, B[59] to B[70], with 12 standing for the substitute
-  logic       engine_running;
-  logic [3:0] engine_step;
-  logic [3:0] engine_index;
-  logic [3:0] engine_position;
+  // extension sources of blocks up to 8 x 8, B[59] to B[70], with 12 standing for the substitute. Two a
+  // cycle from the edge that loads the slot, so that a block after a short store-only block is ready
+  // within the loop.
+  logic        engine_start;
+  logic [13:0] engine_inverse;
+  logic [1:0]  engine_line;
+  logic [3:0]  engine_side_last;
+  logic        engine_running;
+  logic [3:0]  engine_step;
+  logic [3:0]  engine_index;
+  logic [3:0]  engine_index_next;
+  logic [3:0]  engine_position;
+  logic        engine_pair;
 
-  ipred_store_inverse #(
-    .INDEX_BITS (4)
-  ) u_inverse (
-    .clk       (clk),
-    .start     (state == PREPARE),
-    .step      (engine_running),
-    .inverse   (slot.inverse),
-    .line      (slot.line),
-    .side_last (4'(slot.line) + frame_height[3:0]),
-    .index     (engine_index)
+  // the slot's own fields once it is loaded
+  assign engine_start = command_valid && command_ready;
+  assign engine_inverse = engine_start ? command.inverse : slot.inverse;
+  assign engine_line = engine_start ? command.line : slot.line;
+  assign engine_side_last = engine_start ? 4'(command.line) + (command.horizontal ? 4'(5'd1 << command.log2_width)
+                                                                                  : 4'(5'd1 << command.log2_height))
+                                         : 4'(slot.line) + frame_height[3:0];
+
+  ipred_store_inverse_pair u_inverse (
+    .clk        (clk),
+    .start      (engine_start),
+    .step       (engine_running),
+    .inverse    (engine_inverse),
+    .line       (engine_line),
+    .side_last  (engine_side_last),
+    .index      (engine_index),
+    .index_next (engine_index_next)
   );
 
   assign engine_position = 4'd12 - 4'(slot.line) - engine_step;
+  assign engine_pair = engine_step != frame_height[3:0] + 4'd1;
+
+  function automatic logic [3:0] extension_source(logic [3:0] index);
+    return !side_line_available || (!(main_line_available && side_line_available) && index < 4'd4) ? 4'd12 : index;
+  endfunction
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       engine_running <= 1'b0;
-    end else if (state == PREPARE) begin
-      engine_running <= small_next;
+    end else if (engine_start) begin
+      engine_running <= !command.superblock && command.log2_width <= 3'd3 && command.log2_height <= 3'd3
+                        && command.mode != ipred_pkg::MODE_STORE;
     end else if (engine_running && engine_step == frame_height[3:0] + 4'd1) begin
       engine_running <= 1'b0;
     end
   end
 
   always_ff @(posedge clk) begin
-    if (state == PREPARE) begin
+    if (engine_start) begin
       engine_step <= 4'd1;
       extension_select <= '0;
     end else if (engine_running) begin
-      engine_step <= engine_step + 4'd1;
-      if (!side_available || (!corner_available && engine_index < 4'd4)) begin
-        extension_select[engine_position] <= 4'd12;
-      end else begin
-        extension_select[engine_position] <= engine_index;
+      engine_step <= engine_step + 4'd2;
+      extension_select[engine_position] <= extension_source(engine_index);
+      if (engine_pair) begin
+        extension_select[engine_position - 4'd1] <= extension_source(engine_index_next);
       end
     end
   end
@@ -445,7 +467,7 @@ module ipred_store_setup (
         end
         WORK: begin
           if (gather_start) begin
-            state <= GATHER;
+            state <= store_only ? IDLE : GATHER;
           end else if (entropy_reset) begin
             state <= IDLE;
           end
