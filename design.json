@@ -65,7 +65,7 @@
     ],
     "inc": [],
     "data": null,
-    "seconds": 18,
+    "seconds": 24,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
@@ -77,7 +77,9 @@
       "+test=stalls",
       "+test=stalls +seed=10",
       "+test=config",
-      "+test=resets"
+      "+test=resets",
+      "+test=store_only",
+      "+test=directed"
     ]
   },
   "spec": "doc/plan.rst",

@@ -12,6 +12,7 @@ package ipred_model_pkg;
   localparam int MODE_DIRECTIONAL = 0;
   localparam int MODE_DC = 1;
   localparam int MODE_SMOOTH = 2;
+  localparam int MODE_STORE_ONLY = 3;
 
   // prediction statistics
   int smoothing_blocks = 0;
@@ -187,8 +188,6 @@ package ipred_model_pkg;
           return 0;
         if (4 * int'(record[51:46]) + (4 << width_code) > size)
           return 0;
-        if (record[39:38] == 2'd3)
-          return 0;
         if (record[39:38] == 2'd0 && record[37:30] > 8'd128)
           return 0;
         if (record[25:23] > 3'd4 || record[22:20] > 3'd4)
@@ -281,13 +280,14 @@ package ipred_model_pkg;
         end
       end
     end
-    frame.line = block.settings.multiple_lines ? block.line : 0;
+    frame.line = (block.settings.multiple_lines && block.mode != MODE_STORE_ONLY) ? block.line : 0;
     frame.main_size = frame.horizontal ? height : width;
     frame.line_count = frame.horizontal ? width : height;
     frame.segments = (frame.main_size + 7) / 8;
     return frame;
   endfunction
 
+  // a store-only block has the beats of a vertical-class block
   function automatic int beat_count(block_t block);
     frame_t frame = frame_of(block);
     return frame.line_count * frame.segments;
@@ -421,6 +421,9 @@ package ipred_model_pkg;
     int side_line[0:127];
     int frame_value[0:63][0:63];
 
+    if (block.mode == MODE_STORE_ONLY)
+      return beats;
+
     references(picture, block, main_line, side_line, main_end, side_end, inverse);
 
     case (block.mode)
@@ -512,6 +515,24 @@ package ipred_model_pkg;
         beat[95:80] = beat_tag(block, frame, y, segment);
         beats.push_back(beat);
       end
+    end
+    return beats;
+  endfunction
+
+  // recon beats of a store-only block, read back from the picture
+  function automatic beat_queue_t store_beats(picture_t picture, block_t block);
+    beat_queue_t beats;
+    frame_t frame = frame_of(block);
+    for (int beat = 0; beat < beat_count(block); beat++) begin
+      beat_t data = '0;
+      for (int lane = 0; lane < 8; lane++) begin
+        int x;
+        int y;
+        if (beat_position(block, beat, lane, x, y))
+          data[10 * lane +: 10] = 10'(picture.read(block.component, x, y));
+      end
+      data[95:80] = beat_tag(block, frame, beat / frame.segments, beat % frame.segments);
+      beats.push_back(data);
     end
     return beats;
   endfunction

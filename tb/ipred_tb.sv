@@ -11,6 +11,7 @@ module ipred_tb;
   localparam int READY_RANDOM = 1;
   localparam int READY_STRETCHES = 2;
   localparam int READY_LOW = 3;
+  localparam int READY_SCRIPT = 4;
 
   localparam int PORT_MODE = 0;
   localparam int PORT_FILL = 1;
@@ -19,8 +20,16 @@ module ipred_tb;
 
   localparam longint CYCLE_LIMIT = 3000000;
   localparam longint PROGRESS_LIMIT = 20000;
+  localparam longint HELD = 64'h7fff_ffff_ffff_ffff;
 
-  // a superblock start may hold its fill back for pause cycles before beat pause_at
+  localparam int EARLY_OFF = 0;
+  localparam int EARLY_ARMED = 1;
+  localparam int EARLY_WAITING = 2;
+  localparam int EARLY_FLOWING = 3;
+  localparam int EARLY_DONE = 4;
+
+  // a superblock start may hold its fill back for pause cycles before beat pause_at, and a store-only block its
+  // recon beats in the same way
   typedef struct {
     logic [63:0] data;
     bit legal;
@@ -30,6 +39,9 @@ module ipred_tb;
     int pause_at;
     int pause;
     bit unclaimed;
+    bit preloaded;
+    bit hold;
+    bit watched;
   } item_t;
 
   typedef struct {
@@ -40,6 +52,10 @@ module ipred_tb;
     longint accepted_cycle;
     int fill_id;
     bit row_start;
+    bit preloaded;
+    bit hold;
+    int pause_at;
+    int pause;
   } expected_t;
 
   typedef struct {
@@ -49,6 +65,10 @@ module ipred_tb;
     int serial;
     bit last;
     bit junk;
+    bit store_only;
+    bit late;
+    bit watched;
+    int gap;
   } recon_t;
 
   typedef struct {
@@ -62,10 +82,16 @@ module ipred_tb;
     bit unclaimed;
   } fill_job_t;
 
-  // a component of -1 stands for a configuration packet that flips the bit depth
+  // a component of -1 stands for a configuration packet that flips the bit depth, and a mode of -1 for a random mode
   typedef struct {
     int component;
     leaf_t leaf;
+    int mode;
+    int angle;
+    int line;
+    bit preloaded;
+    int pause_at;
+    int pause;
   } planned_t;
 
   logic         clk = 1'b0;
@@ -127,6 +153,8 @@ module ipred_tb;
   bit     outside_saves = 0;
   bit     random_reserved = 0;
   bit     measure_loop = 0;
+  int     store_late_percent = 0;
+  int     store_late_max = 0;
 
   // picture and decoding state
   picture_t    picture;
@@ -138,6 +166,8 @@ module ipred_tb;
   planned_t    plan_head[$];
   int          next_pause_at = -1;
   int          next_pause = 0;
+  int          forced[longint];
+  random_t     content_random;
 
   // mode stream
   item_t  record_queue[$];
@@ -162,9 +192,44 @@ module ipred_tb;
   int          beat_index = 0;
   recon_t      recon_queue[$];
   recon_t      recon_current;
-  bit          recon_junk = 0;
   int          blocks_done = 0;
   int          beats_done = 0;
+
+  // store-only blocks, stray beats and tags
+  bit          tag_seen[int];
+  int          column_beats = 0;
+  int          row_beats = 0;
+  int          store_done = 0;
+  int          store_beats_queued = 0;
+  int          store_beats_taken = 0;
+  int          store_late = 0;
+  int          last_store_serial = -1;
+  block_t      last_store;
+  bit          adder_restarted = 0;
+  int          store_withdrawn = 0;
+  int          offered_withdrawn = 0;
+  int          lost_at_reset = 0;
+  int          preload_taken = 0;
+  int          stray_pending = 0;
+  int          stray_taken = 0;
+  int          watch_serial = -1;
+  longint      watch_cycle = -1;
+  int          watch_taken = 0;
+  int          held_beats = 0;
+  int          stall_offset = -1;
+  longint      stall_windows[$];
+  bit          watch_next_store = 0;
+  int          far_reach_blocks = 0;
+  int          deep_reach_blocks = 0;
+
+  // one watched store-only block whose first beat comes before the block takes beats
+  int          early_state = EARLY_OFF;
+  int          early_serial = -1;
+  int          early_beats = 0;
+  int          early_taken = 0;
+  longint      early_first_cycle = -1;
+  longint      early_corner_cycle = -1;
+  longint      early_rise_cycle = -1;
 
   // fill source
   fill_job_t fill_jobs[$];
@@ -205,6 +270,11 @@ module ipred_tb;
   bit     ready_dropped = 0;
   int     bounded_count = 0;
   int     bounded_worst = 0;
+  bit     bounded_after_store = 0;
+  bit     bounded_after_early = 0;
+  int     store_bounded_count = 0;
+  int     store_bounded_early = 0;
+  int     store_bounded_worst = 0;
   longint pair_cycles = 0;
   int     pair_count = 0;
   int     first_cycle_mode = 0;
@@ -354,6 +424,20 @@ module ipred_tb;
         entry.accepted_cycle = cycle;
         entry.fill_id = current_fill_id;
         entry.row_start = current_row_start;
+        entry.preloaded = item.preloaded;
+        entry.hold = item.hold;
+        entry.pause_at = item.pause_at;
+        entry.pause = item.pause;
+        if (item.watched) begin
+          watch_serial = entry.serial;
+          watch_cycle = cycle;
+          watch_taken = 0;
+          if (stall_offset >= 0) begin
+            plan_stalls(cycle + 1 + stall_offset);
+            pred_ready <= !stalled_at(cycle + 1);
+            stall_offset = -1;
+          end
+        end
         expected.push_back(entry);
       end
     endcase
@@ -552,10 +636,14 @@ module ipred_tb;
 
   function automatic void start_block();
     frame_t frame;
+    if (expected[0].block.mode == MODE_STORE_ONLY)
+      fail($sformatf("pred beat %h for store-only block %0d (%s)", pred_data, expected[0].serial,
+                     describe(expected[0].block)));
     if (recon_queue.size() > 0)
-      fail($sformatf("block %0d started before the last recon beat of block %0d was returned", expected[0].serial,
-                     recon_queue[$].serial));
+      fail($sformatf("block %0d started before the last recon beat of %sblock %0d was returned", expected[0].serial,
+                     recon_queue[$].store_only ? "store-only " : "", recon_queue[$].serial));
     active = expected.pop_front();
+    tag_seen.delete();
     active_beats = predict(picture, active.block);
     block_active = 1;
     beat_index = 0;
@@ -588,18 +676,65 @@ module ipred_tb;
     end
     previous_first_cycle = cycle;
     recon_prompt = 1;
+    if (test_name == "directed" && active.block.mode == MODE_DIRECTIONAL)
+      count_reach(active.block);
 
-    // the 13-edge bound holds with the record queued, the fill present and nothing held back
+    // the 13-edge bound holds with the record queued, the fill present and nothing held back, after predicted and
+    // store-only blocks alike
     if (bounded_serial == active.serial && !ready_dropped) begin
       int loop = int'(cycle - bounded_start);
       bounded_count++;
       if (loop > bounded_worst)
         bounded_worst = loop;
-      if (loop > 13)
-        fail($sformatf("block %0d (%s) took %0d edges from the last recon beat of block %0d to its first pred beat",
-                       active.serial, describe(active.block), loop, active.serial - 1));
+      if (bounded_after_store) begin
+        store_bounded_count++;
+        store_bounded_early += bounded_after_early;
+        if (loop > store_bounded_worst)
+          store_bounded_worst = loop;
+      end
+      if (loop > 13 && bounded_after_store && last_store_serial == active.serial - 1)
+        fail($sformatf("block %0d (%s) took %0d edges from the last recon beat of store-only block %0d (%s, beats sent %s) to its first pred beat",
+                       active.serial, describe(active.block), loop, last_store_serial, describe(last_store),
+                       bounded_after_early ? "early" : "late"));
+      else if (loop > 13)
+        fail($sformatf("block %0d (%s) took %0d edges from the last recon beat of %sblock %0d to its first pred beat",
+                       active.serial, describe(active.block), loop, bounded_after_store ? "store-only " : "",
+                       active.serial - 1));
     end
     bounded_serial = -1;
+  endfunction
+
+  // blocks whose windows reach past M[Kend] onto samples that differ from it, or far into negative indices
+  function automatic void count_reach(block_t block);
+    frame_t frame = frame_of(block);
+    int r = frame.line;
+    int low = 1 << 20;
+    int high = -(1 << 20);
+    int main_end;
+    int side_end;
+    int inverse;
+    int main_line[0:127];
+    int side_line[0:127];
+    int origin_x = block.sb_x * superblock_size(block.component) + block.x0;
+    int origin_y = block.sb_y * superblock_size(block.component) + block.y0;
+    bit differ = 1;
+    references(picture, block, main_line, side_line, main_end, side_end, inverse);
+    for (int y = 0; y < frame.line_count; y++)
+      for (int x = 0; x < frame.main_size; x += frame.main_size - 1) begin
+        int index = (32 * (x + 1 + r) + (y + 1 + r) * frame.step) >>> 5;
+        low = (index - 2 < low) ? index - 2 : low;
+        high = (index + 3 > high) ? index + 3 : high;
+      end
+    for (int k = main_end + 1; k <= high; k++) begin
+      int value = frame.horizontal ? picture.read(block.component, origin_x - 1 - r, origin_y - 1 - r + k)
+                                   : picture.read(block.component, origin_x - 1 - r + k, origin_y - 1 - r);
+      if (value == main_line[main_end])
+        differ = 0;
+    end
+    if (high > main_end && differ && block.above_available && block.left_available)
+      far_reach_blocks++;
+    if (low < -8 && block.above_available && block.left_available)
+      deep_reach_blocks++;
   endfunction
 
   function automatic void take_pred();
@@ -617,6 +752,7 @@ module ipred_tb;
     end
 
     expected_beat = active_beats[beat_index];
+    check_tag(active.block, beat_index, pred_data[95:80]);
     if (pred_data !== expected_beat) begin
       string lanes = "";
       for (int lane = 0; lane < 8; lane++)
@@ -626,15 +762,16 @@ module ipred_tb;
                      expected_beat[95:80], pred_data[95:80], lanes, describe_references(picture, active.block)));
     end
 
-    // residual, clip and write-back
+    // residual, clip and write-back where the tag points
     sample_max = active.block.settings.ten_bit ? 1023 : 255;
     recon_beat = expected_beat;
     for (int lane = 0; lane < 8; lane++) begin
       int x;
       int y;
-      if (beat_position(active.block, beat_index, lane, x, y)) begin
+      if (tag_position(active.block, pred_data[95:80], lane, x, y)) begin
         int value = int'(expected_beat[10 * lane +: 10]) + draw_residual(active.residual, sample_max);
         value = clip(value, 0, content_8bit ? 255 : sample_max);
+        value = forced_value(active.block.component, x, y, value);
         recon_beat[10 * lane +: 10] = 10'(value);
         picture.write(active.block.component, x, y, value);
       end
@@ -645,10 +782,15 @@ module ipred_tb;
     entry.release_cycle = cycle + 1;
     if (recon_delay_percent > 0 && port_random.chance(recon_delay_percent))
       entry.release_cycle += port_random.range(1, recon_delay_max);
+    if (active.hold && beat_index >= active_beats.size() - held_beats)
+      entry.release_cycle = HELD;
     if (recon_queue.size() > 0 && recon_queue[$].release_cycle > entry.release_cycle)
       entry.release_cycle = recon_queue[$].release_cycle;
     entry.serial = active.serial;
     entry.junk = 0;
+    entry.store_only = 0;
+    entry.late = 0;
+    entry.watched = 0;
     beat_index++;
     beats_done++;
     entry.last = beat_index == active_beats.size();
@@ -659,6 +801,138 @@ module ipred_tb;
       blocks_done++;
       previous_serial = active.serial;
       previous_block = active.block;
+    end
+  endfunction
+
+  function automatic string store_tag_note(logic [15:0] tag);
+    frame_t frame;
+    if (last_store_serial < 0)
+      return "";
+    frame = frame_of(last_store);
+    for (int beat = 0; beat < beat_count(last_store); beat++)
+      if (beat_tag(last_store, frame, beat / frame.segments, beat % frame.segments) == tag)
+        return $sformatf(", the tag of store-only block %0d (%s)", last_store_serial, describe(last_store));
+    return "";
+  endfunction
+
+  // tag fields read against the interface table, and no tag twice in a block
+  function automatic void check_tag(block_t block, int beat, logic [15:0] tag);
+    frame_t frame = frame_of(block);
+    bit chroma = block.component != 0;
+    int line = chroma ? int'(tag[12:6]) : int'(tag[13:6]);
+    int start = 4 * (chroma ? int'(tag[4:0]) : int'(tag[5:0]));
+    int position = (frame.horizontal ? block.x0 : block.y0) + beat / frame.segments;
+    int first = (frame.horizontal ? block.y0 : block.x0) + 8 * (beat % frame.segments);
+    if (tag[15] != frame.horizontal || tag[14] != chroma || (chroma && (tag[13] != (block.component == 2) || tag[5]))
+        || line != position || start != first)
+      fail($sformatf("tag %h of beat %0d in block %0d (%s) reads %s %0d from %s %0d, expected %s %0d from %s %0d%s", tag,
+                     beat, active.serial, describe(block), tag[15] ? "column" : "row", line, tag[15] ? "row" : "column",
+                     start, frame.horizontal ? "column" : "row", position, frame.horizontal ? "row" : "column", first,
+                     store_tag_note(tag)));
+    if (tag_seen.exists(int'(tag)))
+      fail($sformatf("tag %h repeated at beat %0d of block %0d (%s)", tag, beat, active.serial, describe(block)));
+    tag_seen[int'(tag)] = 1;
+    if (frame.horizontal)
+      column_beats++;
+    else
+      row_beats++;
+  endfunction
+
+  // picture position of a lane, from the tag of the pred beat that the recon beat answers
+  function automatic bit tag_position(block_t block, logic [15:0] tag, int lane, output int x, output int y);
+    int size = superblock_size(block.component);
+    bit chroma = tag[14];
+    int line = chroma ? int'(tag[12:6]) : int'(tag[13:6]);
+    int start = 4 * (chroma ? int'(tag[4:0]) : int'(tag[5:0]));
+    if (tag[15]) begin
+      x = line;
+      y = start + lane;
+      if (y >= block.y0 + (1 << block.log2_height))
+        return 0;
+    end else begin
+      x = start + lane;
+      y = line;
+      if (x >= block.x0 + (1 << block.log2_width))
+        return 0;
+    end
+    x += block.sb_x * size;
+    y += block.sb_y * size;
+    return 1;
+  endfunction
+
+  function automatic longint sample_key(int component, int x, int y);
+    return (longint'(component) << 40) | (longint'(x) << 20) | longint'(y);
+  endfunction
+
+  function automatic int forced_value(int component, int x, int y, int value);
+    longint key = sample_key(component, x, y);
+    return forced.exists(key) ? forced[key] : value;
+  endfunction
+
+  // a sample that the line buffer and the adder carry whatever the residual
+  function automatic void force_sample(int component, int x, int y, int value);
+    forced[sample_key(component, x, y)] = value;
+    picture.write(component, x, y, value);
+  endfunction
+
+  // inter content over the whole block, then its row beats in order
+  function automatic void queue_store(block_t block, int serial, int pause_at, int pause, bit watched = 0);
+    beat_queue_t beats;
+    int size = superblock_size(block.component);
+    int origin_x = block.sb_x * size + block.x0;
+    int origin_y = block.sb_y * size + block.y0;
+    int sample_max = (block.settings.ten_bit && !content_8bit) ? 1023 : 255;
+    int gap = 0;
+    bit late = store_late_percent > 0 && port_random.chance(store_late_percent);
+    for (int y = 0; y < (1 << block.log2_height); y++)
+      for (int x = 0; x < (1 << block.log2_width); x++)
+        picture.write(block.component, origin_x + x, origin_y + y,
+                      forced_value(block.component, origin_x + x, origin_y + y, content_random.range(0, sample_max)));
+    beats = store_beats(picture, block);
+    if (watched)
+      early_beats = beats.size();
+    if (late) begin
+      gap = port_random.range(16, store_late_max);
+      store_late++;
+    end
+    foreach (beats[i]) begin
+      recon_t entry;
+      if (i == pause_at)
+        gap = pause;
+      else if (i > 0)
+        gap = (late && port_random.chance(10)) ? port_random.range(1, 4) : 0;
+      entry.gap = gap;
+      entry.release_cycle = (i == 0 && recon_queue.size() == 0) ? cycle + 1 + gap : cycle + 1;
+      entry.data = beats[i];
+      entry.pred_cycle = -1;
+      entry.serial = serial;
+      entry.last = i == beats.size() - 1;
+      entry.junk = 0;
+      entry.store_only = 1;
+      entry.late = late && pause_at < 0;
+      entry.watched = watched;
+      recon_queue.push_back(entry);
+    end
+    store_beats_queued += beats.size();
+  endfunction
+
+  // a store-only block goes to the adder once every beat before it is queued
+  function automatic void feed_store();
+    while (!block_active && expected.size() > 0 && expected[0].block.mode == MODE_STORE_ONLY) begin
+      expected_t entry = expected.pop_front();
+      if (entry.preloaded) begin
+        foreach (recon_queue[i])
+          if (recon_queue[i].serial == -2)
+            recon_queue[i].serial = entry.serial;
+        if (recon_current.serial == -2)
+          recon_current.serial = entry.serial;
+      end else begin
+        queue_store(entry.block, entry.serial, entry.pause_at, entry.pause,
+                    early_state == EARLY_ARMED && entry.serial == watch_serial);
+      end
+      store_done++;
+      last_store_serial = entry.serial;
+      last_store = entry.block;
     end
   endfunction
 
@@ -697,6 +971,22 @@ module ipred_tb;
                        recon_ready, recon_valid));
       releases_checked++;
     end
+    // One early beat of the watched block waits, and recon_ready stays low at least until the corner beat that the
+    // block waits for. Once it rises it stays high for the rest of the block's beats.
+    if (!rst_n || !ed_rst_n) begin
+      if (early_state != EARLY_DONE)
+        early_state = EARLY_OFF;
+    end else if (early_state == EARLY_WAITING && recon_ready) begin
+      if (early_corner_cycle < 0)
+        fail($sformatf("recon_ready high %0d edges after %s took its first beat, before its corner beat, with the beat still waiting (%0d of %0d taken, recon_valid %b)",
+                       cycle - early_first_cycle, early_name(), early_taken, early_beats, recon_valid));
+      early_state = EARLY_FLOWING;
+      early_rise_cycle = cycle;
+    end else if (early_state == EARLY_FLOWING && !recon_ready) begin
+      fail($sformatf("recon_ready low %0d edges after it rose, with %0d of the %0d beats of %s taken (recon_valid %b)",
+                     cycle - early_rise_cycle, early_taken, early_beats, early_name(), recon_valid));
+    end
+
     // the edge store may see an entropy-decoder reset a few edges after the fill source has dropped a fill
     if (released_once && rst_n && (ed_reset_clk_edges == 0 || ed_reset_clk_edges > 4) && fill_ready
         && fill_jobs.size() == 0)
@@ -731,6 +1021,9 @@ module ipred_tb;
         last_progress = cycle;
       end
 
+      if (fill_fire && fill_index == 0 && early_corner_cycle < 0
+          && (early_state == EARLY_ARMED || early_state == EARLY_WAITING))
+        early_corner_cycle = cycle;
       if (fill_fire && fill_jobs[0].unclaimed)
         fail($sformatf("fill beat taken for superblock start (%0d,%0d), which was discarded", fill_jobs[0].sb_x,
                        fill_jobs[0].sb_y));
@@ -750,27 +1043,66 @@ module ipred_tb;
 
       if (recon_fire) begin
         if (recon_current.junk) begin
-          recon_junk = 0;
+          stray_pending--;
+          stray_taken++;
         end else begin
+          bit eligible;
           void'(recon_queue.pop_front());
-          if (recon_current.release_cycle != recon_current.pred_cycle + 1 || cycle != recon_current.pred_cycle + 1)
+          // a store-only beat's gap counts from the transfer before it
+          if (recon_queue.size() > 0 && recon_queue[0].store_only
+              && recon_queue[0].release_cycle < cycle + 1 + recon_queue[0].gap)
+            recon_queue[0].release_cycle = cycle + 1 + recon_queue[0].gap;
+          if (recon_current.store_only) begin
+            store_beats_taken++;
+            if (recon_current.serial == -2) begin
+              preload_taken++;
+              if (preload_taken > 1)
+                fail($sformatf("%0d beats of a store-only block taken before the unit had its record, expected one to wait",
+                               preload_taken));
+            end
+          end else if (recon_current.release_cycle != recon_current.pred_cycle + 1
+                       || cycle != recon_current.pred_cycle + 1) begin
             recon_prompt = 0;
+          end
+          if (recon_current.serial == watch_serial)
+            watch_taken++;
+          if (recon_current.watched) begin
+            early_taken++;
+            early_serial = recon_current.serial;
+            if (early_state == EARLY_ARMED) begin
+              early_state = EARLY_WAITING;
+              early_first_cycle = cycle;
+            end
+            if (recon_current.last && early_state == EARLY_FLOWING)
+              early_state = EARLY_DONE;
+          end
           if (recon_current.last) begin
             last_recon_cycle = cycle;
             last_recon_serial = recon_current.serial;
-            previous_prompt = recon_prompt && pred_ready_mode == READY_HIGH;
+            if (recon_current.store_only) begin
+              eligible = recon_current.serial >= 0 && pred_ready_mode == READY_HIGH;
+            end else begin
+              previous_prompt = recon_prompt && pred_ready_mode == READY_HIGH;
+              eligible = previous_prompt;
+            end
             bounded_serial = -1;
-            if (previous_prompt && !block_active && expected.size() > 0 && expected[0].serial == recon_current.serial + 1
+            if (eligible && !block_active && expected.size() > 0 && expected[0].serial == recon_current.serial + 1
+                && expected[0].block.mode != MODE_STORE_ONLY
                 && expected[0].block.log2_width <= 3 && expected[0].block.log2_height <= 3
                 && cycle - expected[0].accepted_cycle >= 16 && fill_present(expected[0].block, expected[0].fill_id)) begin
               bounded_serial = expected[0].serial;
               bounded_start = cycle;
+              bounded_after_store = recon_current.store_only;
+              bounded_after_early = recon_current.store_only && !recon_current.late;
               ready_dropped = 0;
             end
           end
         end
         last_progress = cycle;
       end
+
+      if (ed_rst_n)
+        feed_store();
     end
 
     // the fill source restarts with the entropy decoder and finishes only a fill that has begun
@@ -791,16 +1123,37 @@ module ipred_tb;
       end
     end
 
+    // the adder drops the store-only beats it has not sent, and with them every block that waits for them
+    if (ed_rst_n) begin
+      adder_restarted = 0;
+    end else if (!adder_restarted) begin
+      int removed = 0;
+      adder_restarted = 1;
+      for (int i = recon_queue.size() - 1; i >= 0; i--)
+        if (recon_queue[i].store_only) begin
+          recon_queue.delete(i);
+          removed++;
+        end
+      if (recon_valid && !recon_fire && recon_current.store_only) begin
+        recon_valid <= 1'b0;
+        offered_withdrawn++;
+      end
+      store_withdrawn += removed;
+      for (int i = expected.size() - 1; i >= 0; i--)
+        if (expected[i].block.mode == MODE_STORE_ONLY || removed > 0 || i > 0) begin
+          expected.delete(i);
+          lost_at_reset++;
+        end
+    end
+
     // drivers
     if (!rst_n) begin
       fill_valid <= 1'b0;
-      if (recon_junk) begin
-        if (!recon_valid || !recon_current.junk) begin
-          recon_current.junk = 1;
-          recon_current.data = {16'hffff, 80'(port_random.next())};
-          recon_data <= recon_current.data;
-          recon_valid <= 1'b1;
-        end
+      // a store-only beat of the first block after the restart may wait at the port through the core reset
+      if (recon_queue.size() > 0 && recon_queue[0].store_only && ed_rst_n) begin
+        recon_current = recon_queue[0];
+        recon_data <= recon_current.data;
+        recon_valid <= 1'b1;
       end else begin
         recon_valid <= 1'b0;
       end
@@ -824,12 +1177,15 @@ module ipred_tb;
       end
 
       if (!recon_valid || recon_fire) begin
-        if (recon_junk && !recon_fire && recon_queue.size() == 0 && !block_active) begin
+        if (stray_pending > 0 && !ed_rst_n && ed_reset_clk_edges >= 3 && recon_queue.size() == 0 && !block_active) begin
           recon_current.junk = 1;
+          recon_current.store_only = 0;
+          recon_current.watched = 0;
           recon_current.data = {16'hffff, 80'(port_random.next())};
           recon_data <= recon_current.data;
           recon_valid <= 1'b1;
-        end else if (recon_queue.size() > 0 && recon_queue[0].release_cycle <= cycle + 1) begin
+        end else if (recon_queue.size() > 0 && recon_queue[0].release_cycle <= cycle + 1
+                     && (ed_rst_n || !recon_queue[0].store_only)) begin
           recon_current = recon_queue[0];
           recon_data <= recon_current.data;
           recon_valid <= 1'b1;
@@ -847,6 +1203,8 @@ module ipred_tb;
           pred_ready <= !pred_ready;
       READY_LOW:
         pred_ready <= 1'b0;
+      READY_SCRIPT:
+        pred_ready <= !stalled_at(cycle + 1);
       default:
         pred_ready <= 1'b1;
     endcase
@@ -891,16 +1249,32 @@ module ipred_tb;
     push_item(item);
   endtask
 
-  task automatic send_block(block_t block);
+  task automatic send_block(block_t block, bit preloaded = 0, int pause_at = -1, int pause = 0, bit hold = 0,
+                            bit watched = 0);
     item_t item;
     map.place(block, outside_saves, random);
+    // fields that a store-only block ignores
+    if (block.mode == MODE_STORE_ONLY) begin
+      block.angle = random.range(0, 255);
+      block.line = random.range(0, 3);
+      block.above_available = random.chance(50);
+      block.left_available = random.chance(50);
+      block.above_right = random.range(0, 4);
+      block.below_left = random.range(0, 4);
+    end
     item.block = block;
     item.data = block_record(block, random_reserved ? 18'(random.next()) : '0);
     item.legal = 1;
     item.sb_y = block.sb_y;
     item.residual = pick_residual();
-    item.pause_at = -1;
+    item.pause_at = pause_at;
+    item.pause = pause;
     item.unclaimed = 0;
+    item.preloaded = preloaded;
+    item.hold = hold;
+    item.watched = watched || (block.mode == MODE_STORE_ONLY && watch_next_store);
+    if (item.watched)
+      watch_next_store = 0;
     push_item(item);
   endtask
 
@@ -971,6 +1345,16 @@ module ipred_tb;
         block.line = random.chance(50) ? 3 : 0;
         sweep++;
       end
+      "store_only": begin
+        if (choice < 33)
+          block.mode = MODE_STORE_ONLY;
+        else if (choice < 80)
+          block.angle = zone2_angle(random.chance(50));
+        else if (choice < 87)
+          block.mode = MODE_DC;
+        else if (choice < 93)
+          block.mode = MODE_SMOOTH;
+      end
       "dc_smooth": begin
         // DC and smooth alternate
         block.mode = ((block.x0 >> block.log2_width) + (block.y0 >> block.log2_height)) % 2 == 0 ? MODE_DC : MODE_SMOOTH;
@@ -1002,7 +1386,12 @@ module ipred_tb;
       end else begin
         block_t block = new_block(planned.component, sb_x, sb_y, planned.leaf);
         choose_mode(block);
-        send_block(block);
+        if (planned.mode >= 0) begin
+          block.mode = planned.mode;
+          block.angle = planned.angle;
+          block.line = planned.line;
+        end
+        send_block(block, planned.preloaded, planned.pause_at, planned.pause);
       end
     end
     while (plan_luma.size() + plan_cb.size() + plan_cr.size() > 0) begin
@@ -1033,11 +1422,65 @@ module ipred_tb;
   endfunction
 
   // blocks sent first, in this order
-  function automatic void head_push(int component, int x, int y, int width, int height);
+  function automatic void head_push(int component, int x, int y, int width, int height, int mode = -1, int angle = 0,
+                                    int line = 0, int pause_at = -1, int pause = 0);
     planned_t planned;
     planned.component = component;
     planned.leaf = '{x, y, width, height};
+    planned.mode = mode;
+    planned.angle = angle;
+    planned.line = line;
+    planned.preloaded = 0;
+    planned.pause_at = pause_at;
+    planned.pause = pause;
     plan_head.push_back(planned);
+  endfunction
+
+  // the first luma leaf becomes a store-only block whose beats are offered before its record is sent
+  function automatic void preload_store_head(int sb_x, int sb_y);
+    planned_t planned;
+    block_t block;
+    if (expected.size() > 0 || block_active || recon_queue.size() > 0)
+      fail("bench error: store-only beats preloaded behind other blocks");
+    planned.component = 0;
+    planned.leaf = plan_luma.pop_front();
+    planned.mode = MODE_STORE_ONLY;
+    planned.angle = 0;
+    planned.line = 0;
+    planned.preloaded = 1;
+    planned.pause_at = -1;
+    planned.pause = 0;
+    plan_head.push_front(planned);
+    block = new_block(0, sb_x, sb_y, planned.leaf);
+    block.mode = MODE_STORE_ONLY;
+    preload_taken = 0;
+    queue_store(block, -2, -1, 0, early_state == EARLY_ARMED);
+  endfunction
+
+  function automatic void arm_early();
+    early_state = EARLY_ARMED;
+    early_serial = -1;
+    early_beats = 0;
+    early_taken = 0;
+    early_first_cycle = -1;
+    early_corner_cycle = -1;
+    early_rise_cycle = -1;
+  endfunction
+
+  function automatic string early_name();
+    return early_serial < 0 ? "the preloaded store-only block" : $sformatf("store-only block %0d", early_serial);
+  endfunction
+
+  // the watched block took one beat early, then the rest once recon_ready rose after the corner beat
+  function automatic void check_early_done(string where);
+    if (early_state != EARLY_DONE || early_taken != early_beats || early_first_cycle >= early_corner_cycle)
+      fail($sformatf("%s: %s took %0d of %0d beats, first at cycle %0d, corner beat at %0d, recon_ready rose at %0d",
+                     where, early_name(), early_taken, early_beats, early_first_cycle, early_corner_cycle,
+                     early_rise_cycle));
+    $display("%s: 1 of %0d beats taken early, recon_ready low for the next %0d edges and high again %0d edges after the corner beat, then all %0d taken",
+             where, early_beats, early_rise_cycle - early_first_cycle - 1, early_rise_cycle - early_corner_cycle,
+             early_beats);
+    early_state = EARLY_OFF;
   endfunction
 
   function automatic void plan_push(int component, leaf_t leaf);
@@ -1090,9 +1533,10 @@ module ipred_tb;
     end
   endtask
 
-  task automatic new_picture(int width, int height, int sample_max);
-    picture = new(width, height, sample_max, seed);
+  task automatic new_picture(int width, int height, int sample_max, int content = -1);
+    picture = new(width, height, sample_max, content < 0 ? seed : content);
     map = new(width, height);
+    forced.delete();
   endtask
 
   function automatic config_t base_config(int width, bit ten_bit);
@@ -1150,7 +1594,11 @@ module ipred_tb;
         record[42:40] = 3'(random.range(0, 1));
         record[51:46] = 6'd0;
       end
-      11: record[39:38] = 2'd3;
+      11: begin
+        record[39:38] = 2'd3;
+        record[42:40] = 3'd3;
+        record[59:52] = 8'(superblock_size(int'(record[61:60])) - 16);
+      end
       12: begin
         record[39:38] = 2'd0;
         record[37:30] = 8'(random.range(129, 255));
@@ -1194,7 +1642,7 @@ module ipred_tb;
 
   // resets
 
-  task automatic core_reset_now(bit junk_recon);
+  task automatic core_reset_now();
     clear_of_edges();
     rst_n = 1'b0;
     expected.delete();
@@ -1208,13 +1656,13 @@ module ipred_tb;
     frontend_state = WAIT_CONFIG;
     previous_serial = -1;
     bounded_serial = -1;
-    recon_junk = junk_recon;
+    stray_pending = 0;
   endtask
 
-  task automatic core_reset_assert(bit junk_recon);
+  task automatic core_reset_assert();
     @(posedge clk);
     #(port_random.range(50, 800) / 1000.0);
-    core_reset_now(junk_recon);
+    core_reset_now();
     repeat (5) @(posedge ed_clk);
   endtask
 
@@ -1282,7 +1730,8 @@ module ipred_tb;
       if (!expected[i].uncertain)
         fail("bench error: a block sent after the reset is still expected");
     $display("entropy-decoder reset: %0d blocks finished, %0d lost; %0d fills dropped and %0d finished so far",
-             blocks_done - finished_before, expected.size(), fills_dropped, fills_finished);
+             blocks_done - finished_before, lost_at_reset + expected.size(), fills_dropped, fills_finished);
+    lost_at_reset = 0;
     expected.delete();
     previous_serial = -1;
   endtask
@@ -1693,11 +2142,13 @@ module ipred_tb;
     send_raw(block_record(new_block(0, sb_x, sb_y, leaf)), 1);
   endtask
 
-  task automatic restart(config_t settings, int sb_x, int percent);
+  // a planned restart keeps the plan made while the unit was in reset
+  task automatic restart(config_t settings, int sb_x, int percent, int sb_y = 1, bit planned = 0);
     send_config(settings);
-    send_early_block(sb_x, 1);
-    restart_superblock(sb_x, 1, percent);
-    decode_superblock(sb_x, 1, 0);
+    send_early_block(sb_x, sb_y);
+    if (!planned)
+      restart_superblock(sb_x, sb_y, percent);
+    decode_superblock(sb_x, sb_y, 0);
     wait_idle();
   endtask
 
@@ -1705,6 +2156,7 @@ module ipred_tb;
     config_t settings = base_config(512, 1);
     int finished_before;
     int dropped_before;
+    int beats;
     new_picture(512, 512, 1023);
     mark_row_decoded(0);
     send_config(settings);
@@ -1720,16 +2172,18 @@ module ipred_tb;
     wait_cycles(80);
     disable fork;
     $display("core reset with %0d records sent and %0d blocks expected", records_sent, expected.size());
-    core_reset_assert(1);
+    core_reset_assert();
     pred_ready_mode = READY_HIGH;
 
-    // blocks before the configuration packet and between it and the restart superblock start are discarded
+    // The first block after the restart is store-only, and its first beat is offered through the reset. Blocks before
+    // the configuration packet and between it and the restart superblock start are discarded.
+    restart_superblock(0, 1, 30);
+    preload_store_head(0, 1);
     send_early_block(0, 1);
     send_config(settings);
     send_early_block(0, 1);
     send_early_block(1, 1);
     core_reset_release(12);
-    restart_superblock(0, 1, 30);
     decode_superblock(0, 1, 0);
     wait_idle();
     if (first_cycle_mode == 0 || first_cycle_recon == 0)
@@ -1809,34 +2263,58 @@ module ipred_tb;
       fail("a block waiting on a fill with no beat finished, or that fill was not dropped");
     restart(settings, 0, 20);
 
-    // a recon beat with no pred beat outstanding is taken and dropped
-    recon_junk = 1;
-    while (recon_junk)
-      @(posedge clk);
+    // stray beats offered while an entropy-decoder reset lasts, with no predicted block finishing, are dropped
+    finished_before = blocks_done;
+    stray_pending = 2;
+    ed_reset_assert();
+    if (stray_pending > 0)
+      fail($sformatf("%0d stray recon beats not taken while the entropy-decoder reset lasted", stray_pending));
+    ed_reset_release(0);
+    drain_after_ed_reset(finished_before);
+    restart(settings, 1, 10);
 
-    // short resets in both orders, each followed by a restart
+    // the first of the beats sent before their block's record waits in the recon input buffer, and the rest wait at
+    // the port
+    restart_superblock(0, 1, 20);
+    watch_serial = -1;
+    arm_early();
+    preload_store_head(0, 1);
+    beats = recon_queue.size();
+    wait_cycles(60);
+    if (early_state != EARLY_WAITING || early_taken != 1 || recon_ready !== 1'b0 || !recon_valid)
+      fail($sformatf("%0d of %0d early store-only beats taken with no block ready, recon_ready %b, expected 1 taken and recon_ready 0",
+                     early_taken, beats, recon_ready));
+    decode_superblock(0, 1, 0);
+    wait_idle();
+    check_early_done("early store-only beats");
+
+    // short resets in both orders, each followed by a restart. The adder offers the first store-only beat only once
+    // the entropy-decoder reset has ended.
     for (int order = 0; order < 2; order++) begin
       if (order == 0) begin
-        core_reset_assert(0);
+        core_reset_assert();
         core_reset_release(1);
         #(port_random.range(0, 3000) / 1000.0);
         ed_reset_assert();
         ed_reset_release(0);
+        restart(settings, order, 10);
       end else begin
         ed_reset_assert();
         #(port_random.range(0, 1000) / 1000.0);
-        core_reset_assert(1);
+        core_reset_assert();
         ed_reset_release(0);
+        restart_superblock(order, 1, 10);
+        preload_store_head(order, 1);
         core_reset_release(2);
+        restart(settings, order, 10, 1, 1);
       end
-      restart(settings, order, 10);
     end
 
     // a discarded superblock start leaves its fill unclaimed until a core reset: an illegal one at the row start,
     // one past the end of the row, and a legal one before the restart point
     for (int kind = 0; kind < 3; kind++) begin
       if (kind == 2) begin
-        core_reset_assert(0);
+        core_reset_assert();
         core_reset_release(2);
         send_config(settings);
       end
@@ -1844,7 +2322,7 @@ module ipred_tb;
       wait_cycles(300);
       if (fill_jobs.size() != 1 || fill_index != 0)
         fail("bench error: no unclaimed fill was offered");
-      core_reset_assert(0);
+      core_reset_assert();
       core_reset_release(2);
       restart(settings, 1, 10);
     end
@@ -1861,9 +2339,13 @@ module ipred_tb;
       if (port == 4)
         ed_reset_now();
       else
-        core_reset_now(port == PORT_RECON);
+        core_reset_now();
       late_resets++;
       disable fork;
+      if (port == PORT_RECON) begin
+        restart_superblock(port % 2, 1, 10);
+        preload_store_head(port % 2, 1);
+      end
       repeat (5) @(posedge ed_clk);
       if (port == 4) begin
         ed_reset_release(0);
@@ -1871,13 +2353,334 @@ module ipred_tb;
       end else begin
         core_reset_release(3);
       end
-      restart(settings, port % 2, 10);
+      restart(settings, port % 2, 10, 1, port == PORT_RECON);
     end
+
+    // Entropy-decoder reset while superblock 5 is decoded, superblock 6's start waits in the mode FIFO and the fill
+    // source offers its first beat. The restart brings a new picture, whose fill must begin with its own corner beat.
+    new_picture(2048, 512, 1023);
+    mark_row_decoded(0);
+    settings = base_config(2048, 1);
+    send_config(settings);
+    restart_superblock(4, 1, 20);
+    decode_superblock(4, 1, 0);
+    wait_idle();
+    map.clear_superblock(5, 1);
+    clear_plan();
+    for (int i = 0; i < 8; i++)
+      head_push(0, 8 * (i % 4), 8 * (i / 4), 8, 8);
+    finished_before = blocks_done;
+    dropped_before = fills_dropped;
+    pred_ready_mode = READY_LOW;
+    fork
+      begin
+        decode_superblock(5, 1, 1);
+        restart_superblock(6, 1, 10);
+        decode_superblock(6, 1, 1);
+      end
+    join_none
+    while (!(fill_jobs.size() == 1 && fill_jobs[0].sb_x == 6 && fill_index == 0 && fill_valid && !fill_ready))
+      @(posedge clk);
+    wait_cycles(30);
+    if (!(fill_jobs.size() == 1 && fill_jobs[0].sb_x == 6 && fill_index == 0 && fill_valid && !fill_ready && mode_valid
+          && !mode_ready))
+      fail("bench error: superblock 6's first fill beat is no longer offered behind a full mode FIFO");
+    disable fork;
+    $display("entropy-decoder reset with %0d blocks expected and superblock 6's first fill beat offered",
+             expected.size());
+    ed_reset_assert();
+    pred_ready_mode = READY_HIGH;
+    ed_reset_release(0);
+    drain_after_ed_reset(finished_before);
+    if (fills_dropped != dropped_before + 1)
+      fail("the fill of superblock 6 was not dropped");
+    new_picture(1024, 512, 1023, seed + 100);
+    mark_row_decoded(0);
+    restart(base_config(1024, 1), 0, 40);
 
     $display("first-cycle transfers after resets: mode %0d, fill %0d, recon %0d; %0d resets just before a transfer",
              first_cycle_mode, first_cycle_fill, first_cycle_recon, late_resets);
+    $display("stray beats dropped in entropy-decoder resets %0d", stray_taken);
     if (first_cycle_fill == 0)
       fail("no fill beat was taken in the first cycle that fill_ready rose");
+  endtask
+
+  // z-order remainder of a superblock whose first square at (0,0) is planned already
+  function automatic void plan_remainder(int component, int size, policy_t policy);
+    partition_t partition = new(random, policy);
+    leaf_queue_t leaves;
+    for (int side = size; side < superblock_size(component); side *= 2) begin
+      partition.tree(side, 0, side, side, leaves);
+      partition.tree(0, side, side, side, leaves);
+      partition.tree(side, side, side, side, leaves);
+    end
+    foreach (leaves[i])
+      plan_push(component, leaves[i]);
+  endfunction
+
+  task automatic run_store_only();
+    config_t settings = base_config(768, 1);
+    policy_t policy = make_policy(50, 30, 20, 10, 10, 5, 3, 2);
+    int across[4] = '{32, 20, 45, 32};
+    int down[4] = '{96, 110, 80, 96};
+    int finished_before;
+    int dropped_before;
+    int withdrawn_before;
+    residual_weight = '{10, 30, 40, 20};
+    store_late_percent = 25;
+    store_late_max = 40;
+    new_picture(768, 768, 1023);
+    mark_row_decoded(0);
+    send_config(settings);
+
+    // inter block A, then B predicted across from A's right columns and C down from its bottom rows, on each line
+    clear_plan();
+    for (int quad = 0; quad < 4; quad++) begin
+      int x = 16 * (quad % 2);
+      int y = 16 * (quad / 2);
+      head_push(0, x, y, 8, 8, MODE_STORE_ONLY);
+      head_push(0, x + 8, y, 8, 8, MODE_DIRECTIONAL, across[quad], quad);
+      head_push(0, x, y + 8, 8, 8, MODE_DIRECTIONAL, down[quad], quad);
+      head_push(0, x + 8, y + 8, 8, 8, MODE_DIRECTIONAL, zone2_angle(quad % 2 == 1), 3 - quad);
+    end
+    plan_remainder(0, 32, policy);
+    plan_tree(1, policy, 100);
+    plan_tree(2, policy, 100);
+    decode_superblock(0, 1, 0);
+
+    // random trees with about a third of the blocks store-only
+    for (int sb_x = 1; sb_x < 3; sb_x++) begin
+      clear_plan();
+      plan_tree(0, policy, sb_x == 1 ? 100 : 50);
+      plan_tree(1, policy, sb_x == 1 ? 100 : 50);
+      plan_tree(2, policy, sb_x == 1 ? 100 : 50);
+      decode_superblock(sb_x, 1, 1);
+    end
+    wait_idle();
+
+    // entropy-decoder reset while a store-only block has taken six beats and holds back the rest
+    restart_superblock(0, 2, 0);
+    for (int i = 0; i < 4; i++)
+      head_push(0, 8 * (i % 2), 8 * (i / 2), 8, 8);
+    head_push(0, 16, 0, 16, 16, MODE_STORE_ONLY, 0, 0, 6, 100000);
+    head_push(0, 32, 0, 8, 8, MODE_DIRECTIONAL, 70, 1);
+    head_push(0, 40, 0, 8, 8, MODE_DIRECTIONAL, 40, 2);
+    finished_before = blocks_done;
+    withdrawn_before = store_withdrawn;
+    watch_serial = -1;
+    watch_next_store = 1;
+    fork
+      decode_superblock(0, 2, 0);
+    join_none
+    while (!(watch_serial >= 0 && watch_taken >= 6))
+      @(posedge clk);
+    wait_cycles(30);
+    disable fork;
+    if (watch_taken != 6)
+      fail($sformatf("bench error: store-only block %0d sent %0d beats before its pause", watch_serial, watch_taken));
+    $display("entropy-decoder reset with store-only block %0d holding 6 of its 32 beats", watch_serial);
+    ed_reset_assert();
+    ed_reset_release(0);
+    drain_after_ed_reset(finished_before);
+    if (store_withdrawn == withdrawn_before)
+      fail("bench error: no store-only beat was withdrawn");
+    restart(settings, 0, 30, 2);
+
+    // a store-only block at the superblock origin waits for its corner beat with one beat in the recon input buffer,
+    // then takes the rest
+    restart_superblock(0, 2, 0);
+    head_push(0, 0, 0, 8, 8, MODE_STORE_ONLY);
+    head_push(0, 8, 0, 8, 8, MODE_DIRECTIONAL, 20, 0);
+    watch_serial = -1;
+    watch_next_store = 1;
+    arm_early();
+    next_pause_at = 0;
+    next_pause = 300;
+    decode_superblock(0, 2, 0);
+    wait_idle();
+    check_early_done("store-only block at the superblock origin");
+
+    // The same with an entropy-decoder reset while it waits, with one beat in the recon input buffer and the next
+    // offered. The fill has taken no beat and is dropped.
+    restart_superblock(0, 2, 0);
+    head_push(0, 0, 0, 8, 8, MODE_STORE_ONLY);
+    head_push(0, 8, 0, 8, 8, MODE_DIRECTIONAL, 20, 0);
+    finished_before = blocks_done;
+    dropped_before = fills_dropped;
+    withdrawn_before = offered_withdrawn;
+    watch_serial = -1;
+    watch_next_store = 1;
+    arm_early();
+    next_pause_at = 0;
+    next_pause = 5000;
+    fork
+      decode_superblock(0, 2, 0);
+    join_none
+    for (int count = 0; count < 3000; count++) begin
+      if (watch_serial >= 0 && watch_taken >= 1 && recon_valid && !recon_ready)
+        break;
+      @(posedge clk);
+    end
+    wait_cycles(40);
+    disable fork;
+    if (watch_taken != 1 || recon_ready !== 1'b0 || early_state != EARLY_WAITING)
+      fail($sformatf("store-only block %0d took %0d beats before its superblock's corner beat, recon_ready %b, expected 1 and recon_ready 0",
+                     watch_serial, watch_taken, recon_ready));
+    $display("store-only block %0d holds 1 of its %0d beats while it waits for the corner beat, recon_ready %b",
+             watch_serial, early_beats, recon_ready);
+    ed_reset_assert();
+    ed_reset_release(0);
+    drain_after_ed_reset(finished_before);
+    if (offered_withdrawn == withdrawn_before || fills_dropped != dropped_before + 1)
+      fail("bench error: no offered store-only beat was withdrawn, or the fill was not dropped");
+    restart(settings, 0, 30, 2);
+  endtask
+
+  // held recon beats go out from the next cycle
+  function automatic void release_held();
+    foreach (recon_queue[i])
+      if (recon_queue[i].release_cycle == HELD)
+        recon_queue[i].release_cycle = cycle + 1;
+  endfunction
+
+  // pred_ready low from the first cycle of each window to the second, counted in clk edges
+  function automatic void plan_stalls(longint start);
+    longint from = start;
+    stall_windows.delete();
+    for (int stretch = 0; stretch < 6; stretch++) begin
+      int low = port_random.range(1, 10);
+      stall_windows.push_back(from);
+      stall_windows.push_back(from + low);
+      from += low + port_random.range(1, 12);
+    end
+  endfunction
+
+  function automatic bit stalled_at(longint at);
+    for (int i = 0; i + 1 < stall_windows.size(); i += 2)
+      if (at >= stall_windows[i] && at < stall_windows[i + 1])
+        return 1;
+    return 0;
+  endfunction
+
+  task automatic run_directed();
+    config_t settings = base_config(1024, 1);
+    int fill_waits = 0;
+    residual_weight = '{10, 30, 40, 20};
+    new_picture(1024, 768, 1023);
+    mark_row_decoded(0);
+
+    // line 3 of the fill row of superblock 2 and of the left column that superblock 1 leaves, every sample distinct, so
+    // that a read past M[Kend] shows
+    for (int x = 512; x < 768; x++)
+      force_sample(0, x, 252, (x * 389 + 77) % 1021);
+    for (int c = 1; c < 3; c++)
+      for (int x = 256; x < 384; x++)
+        force_sample(c, x, 124, (x * 389 + 77 + c) % 1021);
+    for (int y = 256; y < 320; y++)
+      force_sample(0, 508, y, (y * 389 + 201) % 1021);
+    send_config(settings);
+
+    // column beats of each component near the superblock origin and at its far end
+    clear_plan();
+    head_push(0, 0, 0, 8, 8, MODE_DIRECTIONAL, 20, 0);
+    head_push(1, 0, 0, 8, 8, MODE_DIRECTIONAL, 40, 1);
+    head_push(2, 0, 0, 8, 8, MODE_DIRECTIONAL, 10, 2);
+    head_push(0, 8, 0, 8, 8, MODE_DIRECTIONAL, 50, 3);
+    head_push(0, 0, 8, 8, 8, MODE_DIRECTIONAL, 32, 1);
+    head_push(0, 8, 8, 8, 8, MODE_DIRECTIONAL, 63, 2);
+    head_push(1, 8, 0, 4, 8, MODE_DIRECTIONAL, 121, 0);
+    head_push(2, 0, 8, 8, 8, MODE_DIRECTIONAL, 0, 3);
+    head_push(0, 16, 0, 16, 16, MODE_DIRECTIONAL, 25, 0);
+    head_push(0, 248, 248, 8, 8, MODE_DIRECTIONAL, 20, 0);
+    head_push(0, 252, 128, 4, 16, MODE_DIRECTIONAL, 60, 1);
+    head_push(1, 120, 120, 8, 8, MODE_DIRECTIONAL, 44, 2);
+    head_push(2, 124, 64, 4, 8, MODE_DIRECTIONAL, 127, 3);
+    decode_superblock(0, 1, 0);
+
+    // steepest negative steps of both classes on 64 x 64 blocks at line 3, and step -8 on 32 x 32 blocks at line 0
+    clear_plan();
+    head_push(0, 0, 0, 64, 64);
+    head_push(0, 64, 0, 64, 64, MODE_DIRECTIONAL, 64, 3);
+    head_push(0, 0, 64, 64, 64);
+    head_push(0, 64, 64, 64, 64, MODE_DIRECTIONAL, 63, 3);
+    head_push(0, 128, 0, 64, 64, MODE_DIRECTIONAL, 65, 3);
+    head_push(0, 192, 0, 64, 64, MODE_DIRECTIONAL, 62, 3);
+    head_push(0, 128, 64, 32, 32);
+    head_push(0, 160, 64, 32, 32, MODE_DIRECTIONAL, 88, 0);
+    head_push(0, 128, 96, 32, 32, MODE_DIRECTIONAL, 40, 0);
+    head_push(0, 160, 96, 32, 32, MODE_DIRECTIONAL, 88, 0);
+    head_push(0, 192, 64, 64, 64, MODE_DIRECTIONAL, 64, 3);
+    decode_superblock(1, 1, 1);
+
+    // far positive reach on line 3: step 32 with four units above-right, and wide angles up to step 96
+    clear_plan();
+    head_push(0, 0, 0, 4, 8, MODE_DIRECTIONAL, 121, 3);
+    head_push(0, 4, 0, 4, 8, MODE_DIRECTIONAL, 128, 3);
+    head_push(0, 8, 0, 8, 8, MODE_DIRECTIONAL, 128, 3);
+    head_push(0, 16, 0, 8, 4, MODE_DIRECTIONAL, 7, 3);
+    head_push(0, 24, 0, 8, 4, MODE_DIRECTIONAL, 0, 3);
+    head_push(0, 32, 0, 16, 4, MODE_DIRECTIONAL, 15, 3);
+    head_push(0, 48, 0, 16, 4, MODE_DIRECTIONAL, 8, 3);
+    head_push(0, 0, 8, 4, 16, MODE_DIRECTIONAL, 113, 3);
+    head_push(1, 0, 0, 8, 4, MODE_DIRECTIONAL, 7, 3);
+    head_push(2, 0, 0, 16, 4, MODE_DIRECTIONAL, 15, 3);
+    decode_superblock(2, 1, 1);
+    wait_idle();
+    $display("reach past M[Kend] onto differing samples on %0d blocks, below M[-8] on %0d blocks", far_reach_blocks,
+             deep_reach_blocks);
+    if (far_reach_blocks < 6 || deep_reach_blocks < 8)
+      fail("bench error: the reach cases did not reach");
+
+    // Stalls from every offset of 0 to 20 cycles after a 32 x 32 or 64 x 64 block's record is taken, while the last
+    // beats of the block before it are still returned and the next superblock's fill waits for its extension.
+    new_picture(43 * 256, 512, 1023, seed + 100);
+    mark_row_decoded(0);
+    send_config(base_config(43 * 256, 1));
+    pred_ready_mode = READY_SCRIPT;
+    send_superblock(0, 1, 0);
+    for (int index = 0; index < 42; index++) begin
+      int side = (index % 2 == 0) ? 32 : 64;
+      int quarter = side / 2;
+      bit waiting = 0;
+      longint release_at;
+      block_t block;
+      held_beats = port_random.range(0, 4);
+      for (int leaf = 0; leaf < 4; leaf++) begin
+        block = new_block(0, index, 1, '{quarter * (leaf % 2), quarter * (leaf / 2), quarter, quarter});
+        choose_mode(block);
+        send_block(block, 0, -1, 0, leaf == 3);
+      end
+      while (!(record_queue.size() == 0 && !mode_valid && expected.size() == 0 && !block_active))
+        @(posedge clk);
+      block = new_block(0, index, 1, '{side, 0, side, side});
+      choose_mode(block);
+      watch_serial = -1;
+      stall_offset = index / 2;
+      send_block(block, 0, -1, 0, 0, 1);
+      send_superblock(index + 1, 1, 1);
+      while (watch_serial < 0)
+        @(posedge clk);
+      release_at = watch_cycle + 1 + port_random.range(0, 8);
+      fork
+        begin
+          while (cycle < release_at)
+            @(posedge clk);
+          release_held();
+        end
+        while (previous_serial != watch_serial) begin
+          @(posedge clk);
+          if (block_active && active.serial == watch_serial && fill_valid && !fill_ready && fill_jobs.size() > 0
+              && fill_jobs[0].sb_x == index + 1)
+            waiting = 1;
+        end
+      join
+      fill_waits += waiting;
+    end
+    wait_idle();
+    pred_ready_mode = READY_HIGH;
+    $display("stalls from offsets 0 to 20 on 42 large blocks, %0d of them with the next fill waiting", fill_waits);
+    if (fill_waits == 0)
+      fail("bench error: no large block was predicted with the next superblock's fill waiting");
   endtask
 
   initial begin
@@ -1891,12 +2694,15 @@ module ipred_tb;
       "stalls": seed = 6;
       "config": seed = 7;
       "resets": seed = 8;
+      "store_only": seed = 11;
+      "directed": seed = 12;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     void'($value$plusargs("seed=%d", seed));
     random = new(seed);
     residual_random = new(seed + 1000);
     port_random = new(seed + 2000);
+    content_random = new(seed + 3000);
     current_config.picture_width = 0;
 
     // both resets asserted at start, released apart
@@ -1919,6 +2725,8 @@ module ipred_tb;
       "dc_smooth": run_dc_smooth();
       "stalls": run_stalls();
       "config": run_config();
+      "store_only": run_store_only();
+      "directed": run_directed();
       default: run_resets();
     endcase
 
@@ -1938,6 +2746,13 @@ module ipred_tb;
       fail("bench error: rst_n fell again before recon_ready could be checked");
     $display("directional blocks %0d smoothing set, %0d sharp set; %0d samples clipped", smoothing_blocks, sharp_blocks,
              clipped_samples);
+    $display("tags checked on %0d row beats and %0d column beats", row_beats, column_beats);
+    $display("store-only blocks %0d, beats %0d queued and %0d taken, %0d sent late", store_done, store_beats_queued,
+             store_beats_taken, store_late);
+    $display("loop bound after store-only blocks checked on %0d (%0d sent early, %0d late), longest %0d edges",
+             store_bounded_count, store_bounded_early, store_bounded_count - store_bounded_early, store_bounded_worst);
+    if (test_name == "store_only" && store_bounded_count == 0)
+      fail("loop bound not checked on any block after a store-only block");
     if (measure_loop) begin
       if (loop_count == 0 || pair_count == 0)
         fail("no block pairs measured");
