@@ -16,7 +16,9 @@ foreach inst [$block getInsts] {
   }
 }
 
-# core at 56 % of cells and macros, die 1.4 wide to 1 high
+# core at 56 % of the cells and macros of the RTL frozen at 2f07da7, die 1.4 wide to 1 high. The
+# outline stays fixed from the freeze on, so later RTL changes move the utilization instead.
+set frozen_area 11845.4
 set utilization 0.56
 set aspect 1.4
 set margin 2.16
@@ -30,7 +32,7 @@ set row_height [expr {double([$site getHeight]) / $micron}]
 set site_width [expr {double([$site getWidth]) / $micron}]
 
 # the die height solves (aspect h - 2 margin) (h - 2 margin) = core area
-set core_target [expr {($cell_area + $macro_area) / $utilization}]
+set core_target [expr {$frozen_area / $utilization}]
 set b [expr {-2.0 * $margin * ($aspect + 1)}]
 set c [expr {4.0 * $margin * $margin - $core_target}]
 set die_height [expr {(-$b + sqrt($b * $b - 4 * $aspect * $c)) / (2 * $aspect)}]

@@ -8,6 +8,9 @@ UTILIZATION = 56.0
 UTILIZATION_TOLERANCE = 1.0
 ASPECT = 1.4
 ASPECT_TOLERANCE = 0.02
+# die fixed at RTL freeze, in um
+FROZEN_DIE = (177.282, 126.63)
+FROZEN_DIE_TOLERANCE = 0.001
 CHANNEL = (10.0, 14.0)
 TOP_LAYER = 7
 BANK_ORIENTATION = {0: "FN", 1: "N", 2: "FN", 3: "N"}
@@ -172,6 +175,10 @@ def main():
     aspect = die_width / die_height
     report.check("aspect", [f"die {die_width:.3f} x {die_height:.3f} um is {aspect:.3f}"] if abs(aspect - ASPECT) > ASPECT_TOLERANCE else [],
                  f"die {die_width:.3f} x {die_height:.3f} um, {aspect:.3f}")
+    moved = abs(die_width - FROZEN_DIE[0]) > FROZEN_DIE_TOLERANCE or abs(die_height - FROZEN_DIE[1]) > FROZEN_DIE_TOLERANCE
+    report.check("outline fixed at RTL freeze",
+                 [f"die {die_width:.3f} x {die_height:.3f} um, frozen {FROZEN_DIE[0]} x {FROZEN_DIE[1]} um"] if moved else [],
+                 f"die {die_width:.3f} x {die_height:.3f} um")
 
     # utilization of the synthesized cells and the banks
     cells, macros = netlist_area(args.netlist, sizes)
