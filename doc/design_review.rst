@@ -185,3 +185,70 @@ changes; budgets) and kept only faults shown by a worked case. The plan in
        left available 0.
      - ``resets`` (block records before the configuration packet and between
        it and the restart superblock start are discarded)
+   * - 20
+     - Blocks that this unit does not predict never reach the edge store. In
+       an inter picture, 8 x 8 inter block A(0,0) is followed by intra block
+       B(8,0) predicted from its left edge. Without a record for A, B
+       predicts from older samples; a normal record for A would send pred
+       beats that the adder does not expect.
+     - critical
+     - Store-only block record (mode 3). It sends no pred beat, and its row
+       beats go through the saves and writes of any block. Recon beats
+       belong to blocks in record order. One early beat waits in the recon
+       input buffer and ``recon_ready`` stays low until its block takes it,
+       so the loop bound also holds after a store-only block. An
+       entropy-decoder reset drops a held store-only block, and the adder
+       sends no further store-only beat.
+     - ``store_only`` (the A and B case, random partitions with a third of
+       the blocks store-only, early beats, an entropy-decoder reset with a
+       store-only block half taken)
+   * - 21
+     - The case of item 12 with the fill source ahead: superblock 6's start
+       is in the FIFO and its first fill beat is already offered when
+       ``ed_rst_n`` pulses alone. The restart superblock would take the old
+       beat as its corner and shift every later fill.
+     - critical
+     - Already covered by the fix of item 12: the fill source withdraws an
+       offered first beat and drops every fill not begun, and the unit
+       opens no fill until the restart superblock start.
+     - ``resets`` (this sequence, then a new picture checked block by block)
+   * - 22
+     - A large block's negative window spans more side words than one read
+       returns: a 32 x 32 vertical-class block on line 0 at step -8 needs
+       left samples four rows apart from eight words, and a 64 x 64 block up
+       to 13.
+     - critical
+     - Already covered by item 11: the gather builds the whole inverse-angle
+       extension in the reference buffer before the first line.
+     - ``directed``, ``large``
+   * - 23
+     - One 16-sample read does not cover an 8 x 8 block at step 32 on
+       line 3, whose taps reach sample 21, while a model working from the
+       whole picture would use the real samples.
+     - major
+     - The specification fixes the reference's end: the extension is capped
+       at 8 samples for a 4-sample line and 4 for an 8-sample line, and the
+       array repeats ``M[Kend]`` past it. Model and RTL share the rule, so
+       blocks up to 8 x 8 need 16 samples per side.
+     - ``directed`` (samples past the end differ from the repeat),
+       ``angles``
+   * - 24
+     - A tag of y and x/4 cannot tell adjacent columns apart: the column
+       beats of a horizontal-class block at (0,0) for x = 0 to 3 would carry
+       equal tags.
+     - major
+     - The tag carries the beat's line at full resolution and its start / 4,
+       so a column beat holds its column exactly and its first row / 4. The
+       bench's adder places every recon beat by its tag.
+     - ``directed`` (luma and chroma column beats), every run
+   * - 25
+     - A stall could let a later access replace SRAM read data before the
+       stalled capture register takes them, for a block that reads its
+       banks during prediction.
+     - major
+     - No block reads its banks during prediction. Every read is loaded two
+       edges after its request whatever ``pred_ready`` does, the stall holds
+       only the stages after the reference buffer, and a block gathers only
+       after the previous block's pred beats have all transferred.
+     - ``directed`` (stalls from every cycle offset over 32 x 32 and 64 x 64
+       blocks with fill beats waiting), ``stalls``

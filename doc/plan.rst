@@ -274,6 +274,12 @@ after it transfers, back-to-back 8 x 8 blocks take 8 + 12 = 20 cycles, or
 side words four at a time and builds its extension one sample a cycle, up to
 70 cycles, before its first line.
 
+The set-up of a block up to 8 x 8 (its corner read and the sources of its
+inverse-angle extension, two a cycle) overlaps the block before it. After a
+store-only block of 4 x 4 whose beats were all waiting, that overlap is only
+about seven cycles, and the first pred beat of the next block then transfers
+13 edges after the last recon beat, at the bound.
+
 Edge store
 ----------
 
@@ -492,8 +498,9 @@ core of 21,152 um2, placed as 172.96 x 122.31 um inside a die of
 on each side. From the freeze on, the outline is fixed, and an
 RTL change needs a reason from a report, a review or a failing test. The
 store-only block record, added after the freeze for a review finding
-(``design_review.rst``, item 20), gives 42,264 standard cells of 6,140.8 um2
-inside the same outline.
+(``design_review.rst``, item 20), gives 42,264 standard cells of 6,140.8 um2.
+The floorplan script derives the outline from the frozen area, so such a
+change moves only the utilization, to 55.8% in run 005.
 
 The above banks form a row of four along the north edge in the west part of
 the die and the left banks a mirrored row along the south edge. In each row

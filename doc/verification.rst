@@ -12,8 +12,10 @@ The bench (``tb/ipred_tb.sv``) keeps the whole reconstructed picture and
 predicts every block with the reference model (``model/ipred_model_pkg.sv``)
 from that picture, never from a copy of the edge store, so faults in the bank
 map, the corner table and the fill show as mismatches. Its adder returns each
-pred beat one cycle after it transfers, with a random residual, and the
-result goes back into the picture.
+pred beat one cycle after it transfers, with a random residual, and puts the
+result back into the picture at the positions that the beat's tag gives. For
+a store-only block it writes random content into the picture and sends it as
+row beats, mostly right after the previous block's beats and sometimes late.
 
 ==================  ==================================================================
 Run                 Content
@@ -31,21 +33,37 @@ config              configuration changes between blocks, picture edges, a pictu
                     superblock wide, illegal records, a late fill under a top-row block
 resets              each reset alone in mid-traffic, short resets in both orders, a
                     reset just before a valid beat on every port, the first transfer
-                    after each reset, the release latency of ``recon_ready``
+                    after each reset, the release latency of ``recon_ready``, stray
+                    recon beats dropped in an entropy-decoder reset, one early beat
+                    waiting, and superblock 6's first fill beat offered at an
+                    entropy-decoder reset followed by a new picture
+store_only          inter block A at (0,0) with intra B predicted from its right
+                    columns and C from its bottom rows on every line, random trees
+                    with a third of the blocks store-only, and entropy-decoder resets
+                    with a store-only block holding 6 of its 32 beats and with one
+                    waiting for its corner beat
+directed            column tags of every component at both ends of the superblock,
+                    32 x 32 at step -8 on line 0 and 64 x 64 at steps -32 to -30 on
+                    line 3, step 32 and wide angles up to step 96 on line 3 with
+                    samples past ``M[Kend]`` unlike the repeat, and ``pred_ready`` low
+                    from every offset of 0 to 20 cycles after the record of 42 large
+                    blocks while the next fill waits
 ==================  ==================================================================
 
-Each run checks every beat and tag, the 13-edge loop bound on blocks up to
-8 x 8 whose inputs were ready, that no transfer happens while its side is in
-reset, and stops on a watchdog.
+Each run checks every beat, reads each tag against the tag table, finds no
+tag twice in a block, and fails on a pred beat for a store-only block. It
+checks the 13-edge loop bound on blocks up to 8 x 8 whose inputs were ready,
+after predicted and store-only blocks alike, checks that no transfer happens
+while its side is in reset, and stops on a watchdog.
 
 Coverage and mutants
 --------------------
 
-All runs together cover 99.5% of the RTL's lines and 99.4% of its branches
-(sign-off ``coverage``, run 004). Sign-off's mutants catch 30 of 30 drawn over
-all modules and 17 of 20 in control logic. The three survivors are all in
-``rtl/ipred_store_setup.sv`` and each changes a value that is recomputed
-before anything reads it:
+All runs together cover 99.7% of the RTL's lines and 99.6% of its branches
+(sign-off ``coverage``, run 005). Sign-off's mutants catch 30 of 30 drawn over
+all modules and 18 of 20 in control logic. The two survivors are both in
+``rtl/ipred_store_setup.sv`` and each changes a value that is recomputed or
+replaced before anything reads it:
 
 ===============================================  =============================================
 Mutant                                           Why no test at the ports sees it
@@ -55,12 +73,13 @@ Mutant                                           Why no test at the ports sees i
 ``!(main && side available)`` stuck at 0         the corner entry is read for every block, but
 (``corner_done``)                                its samples are replaced by the availability
                                                   substitutes
-``settle == 1`` inverted (``extension_count``)   the stale count is recomputed on the edge that
-                                                  starts the gather
 ===============================================  =============================================
 
 One survivor, the first core reset-synchronizer stage left unreset, was
 answered by specifying the release latency of ``recon_ready`` and testing it.
+No run reaches two branches: the line sequencer's start of a block while the
+output is already stalled, and the drop of a block caught by an
+entropy-decoder reset in the one set-up cycle after its record is taken.
 
 Netlist checks of the project
 -----------------------------
@@ -92,5 +111,6 @@ Not covered
 
 Scan capture and the clock gates' test pins with ``scan_en`` low, glitches
 and the two clocks' crossings in the equivalence proof (it runs with its
-pulse rule off), a fill source that offers a first beat in the cycle an
-entropy-decoder reset is asserted, and SRAM behaviour beyond its model.
+pulse rule off), an open fill whose first beat is offered on the very edge at
+which an entropy-decoder reset is asserted, and SRAM behaviour beyond its
+model.

@@ -60,3 +60,13 @@ an estimate throughout.
      - 0
      - 7,297
      - ``004-signoff-pass.rst``
+   * - 005
+     - fa5ca4a
+     - routed, GDS, SIGNOFF PASS
+     - +29.6
+     - 0
+     - +13.3 (FF)
+     - 0
+     - 0
+     - 7,242
+     - ``005-store-only-blocks.rst``

@@ -1,16 +1,16 @@
 name,figure,value
 ipred,bench_cycles_8x8,20
 ipred,bench_loop_cycles,12
-ipred,cell_area_um2,7297.39
+ipred,cell_area_um2,7242.44
 ipred,core_area_um2,21155
 ipred,die_area_um2,22449.2
 ipred,excepted_endpoints,276
 ipred,exceptions,18
-ipred,hold_slack_ns,0.008543
+ipred,hold_slack_ns,0.013348
 ipred,max_delays_ns,0.909
 ipred,period_ns,0.909
-ipred,power_mw,32.5046
-ipred,setup_slack_ns,0.027728
-ipred,synth_cells,42792
-ipred,timed_endpoints,32132
-ipred,wire_length_um,368095
+ipred,power_mw,32.158
+ipred,setup_slack_ns,0.029606
+ipred,synth_cells,43260
+ipred,timed_endpoints,31556
+ipred,wire_length_um,367249

@@ -3,15 +3,19 @@
 `ipred` predicts intra samples for an AV2-class video decoder. It takes block
 mode records from the entropy decoder, keeps four reference lines of
 reconstructed edge samples in eight SRAM banks, and returns a row or column
-of eight predicted samples per cycle to the reconstruction adder: 129
+of eight predicted samples per cycle to the reconstruction adder. Blocks
+that it does not predict, such as inter blocks, come as store-only records
+whose reconstructed edges it stores as well. It covers 129
 directional angles with wide-angle remapping, four reference lines, DC and
 smooth, 4:2:0 at 8 or 10 bits. It is one hardened block on ASAP7 with the
 metal stack cut to M1 to M7, clocked at 909 ps (1.1 GHz).
 
 ![routed block](runs/layout.png)
 
-The routed block gives `SIGNOFF PASS` (run 004, commit a07a734), and the
-project's own checks pass. The RTL is frozen (see `doc/plan.rst`, Floorplan).
+The routed block gives `SIGNOFF PASS` (run 005, commit fa5ca4a), and the
+project's own checks pass. The outline has been fixed since the RTL freeze,
+and the store-only record was added after it for a review finding (see
+`doc/plan.rst`, Floorplan, and `doc/design_review.rst`).
 SRAM timing, power and drop rest on the SRAM's typical-only model and are
 estimates.
 
@@ -19,20 +23,20 @@ estimates.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS with OCV | 909 ps | +27.7 ps slack | run 004, a07a734 |
-| Hold at SS and FF | no violation | +25.2 ps (SS), +8.5 ps (FF) | run 004, a07a734 |
-| Loop latency, blocks up to 8 x 8 | at most 13 cycles | 12 cycles (`bench_loop_cycles`) | run 004, a07a734 |
-| Back-to-back 8 x 8 luma | at most 21 cycles | 20 cycles (`bench_cycles_8x8`) | run 004, a07a734 |
-| Size | about 50,000 instances | 42,792 cells + 8 SRAMs synthesized, 47,864 placed | run 004, a07a734 |
-| Utilization at the floorplan | 56% | 56.0% (61.5% routed) | run 004, a07a734 |
-| Die aspect | 1.4:1 | 177.28 x 126.63 um, 1.400 | run 004, a07a734 |
-| M6 / M7 strap track share | at most 20% / 30% | 11.5% / 15.5% | run 004, a07a734 |
-| Feed points on the M7 straps | 40 um pitch | 40 um, 15 per rail | run 004, a07a734 |
-| Static IR drop | 3% per rail | 2.05% (estimate) | run 004, a07a734 |
-| SLVT share | at most 25% of cells | 0% | run 004, a07a734 |
-| Layers | M1 to M7 only | no shape on M8, M9, V7, V8 in the GDS | run 004, a07a734 |
-| Scan | 16 chains, full scan | 16 chains of 387 to 491 flops, shift simulated | run 004, a07a734 |
-| Coverage | 90% of lines and branches | 99.5% / 99.4% | run 004, a07a734 |
+| Core clock, setup at SS with OCV | 909 ps | +29.6 ps slack | run 005, fa5ca4a |
+| Hold at SS and FF | no violation | +40.8 ps (SS), +13.3 ps (FF) | run 005, fa5ca4a |
+| Loop latency, blocks up to 8 x 8 | at most 13 cycles | 12 cycles (`bench_loop_cycles`, workload); 13 after a store-only block (`store_only` run) | run 005, fa5ca4a |
+| Back-to-back 8 x 8 luma | at most 21 cycles | 20 cycles (`bench_cycles_8x8`) | run 005, fa5ca4a |
+| Size | about 50,000 instances | 42,264 standard cells + 8 SRAMs synthesized, 48,436 placed | run 005, fa5ca4a |
+| Utilization at the floorplan | 56% | 56.0% at the RTL freeze; 55.8% with the outline held since (61.2% routed) | run 005, fa5ca4a |
+| Die aspect | 1.4:1 | 177.28 x 126.63 um, 1.400 | run 005, fa5ca4a |
+| M6 / M7 strap track share | at most 20% / 30% | 11.5% / 15.5% | run 005, fa5ca4a |
+| Feed points on the M7 straps | 40 um pitch | 40 um, 15 per rail | run 005, fa5ca4a |
+| Static IR drop | 3% per rail | 2.05% (estimate) | run 005, fa5ca4a |
+| SLVT share | at most 25% of cells | 0% | run 005, fa5ca4a |
+| Layers | M1 to M7 only | no shape on M8, M9, V7, V8 in the GDS | run 005, fa5ca4a |
+| Scan | 16 chains, full scan | 16 chains of 387 to 481 flops, shift simulated | run 005, fa5ca4a |
+| Coverage | 90% of lines and branches | 99.7% / 99.6% | run 005, fa5ca4a |
 
 The locked limits give a planned size of 100,000 cells, which sign-off's
 size check uses; the statement of work plans about 50,000 instances, which
@@ -45,9 +49,10 @@ mutants, derived seven-layer kit, constraints for both modes, synthesis,
 floorplan, power grid, scan, placement, clock trees, repair at both corners,
 routing, the GDS, the equivalence proof of the placed netlist and sign-off.
 
-Open: hold at FF has only 8.5 ps of margin; three control mutants survive
-(see `doc/verification.rst`); the hand-off views (`make handoff`) have not
-been read by a parent level yet.
+Open: hold at FF has 13.3 ps of margin; two control mutants survive (see
+`doc/verification.rst`); the loop after a 4 x 4 store-only block whose beats
+were waiting reaches the 13-cycle bound with no cycle spare; the hand-off
+views (`make handoff`) have not been read by a parent level yet.
 
 ## Layout of the repository
 
