@@ -92,3 +92,8 @@ max = 13
 [[goal]]
 figure = "bench_cycles_8x8"
 max = 21
+
+# outline fixed at the RTL freeze: 56% of the frozen cell and macro area, 1.4:1
+[[goal]]
+figure = "die_area_um2"
+max = 22450
