@@ -26,10 +26,12 @@ set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay
 set_timing_derate -early 0.95 -net_delay
 set_timing_derate -late 1.05 -net_delay
-# the sram has a typical view only: the kit's own flip-flop is 1.47 times slower at ss and 0.72 times as fast at ff
-set_timing_derate -early 0.72 -cell_delay [get_lib_cells */fakeram_256x64]
-set_timing_derate -late 1.45 -cell_delay [get_lib_cells */fakeram_256x64]
-set_timing_derate -late 1.45 -cell_check [get_lib_cells */fakeram_256x64]
+# the sram has a typical view only, so it takes the kit's own ss and ff scaling with the 5% variation stacked on it (scripts/sram_derates.py)
+set_timing_derate -late 1.572 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -early 0.680 -cell_delay [get_lib_cells */fakeram_256x64]
+set_timing_derate -late 1.827 -cell_check [get_lib_cells */fakeram_256x64]
+# a shorter hold requirement would be optimistic, so the hold check grows by the kit's largest hold scaling
+set_timing_derate -early 1.567 -cell_check [get_lib_cells */fakeram_256x64]
 
 source /opt/signoff/sdc.tcl
 set core [at_mean_arrival clk]
