@@ -40,7 +40,8 @@ Records
 -------
 
 ``mode_data[63:62]`` gives the record kind. Fields are unsigned. A record with
-an illegal field is discarded whole and changes nothing.
+an illegal field is discarded whole and changes nothing. A store-only block
+record of legal size is the one exception: it keeps its recon beats (below).
 
 ====  ======================  ==============================================
 Kind  Record                  Notes
@@ -101,10 +102,10 @@ Bits       Field                            Legal values
 29:28      reference line                   any
 27         above available                  any
 26         left available                   any
-25:23      above-right count, 4-sample      0 to 4
-           units
-22:20      below-left count, 4-sample       0 to 4
-           units
+25:23      above-right count, 4-sample      0 to 4 (checked only when
+           units                            predicted)
+22:20      below-left count, 4-sample       0 to 4 (checked only when
+           units                            predicted)
 19         save right                       any
 18         save lower                       any
 17:0       reserved                         ignored
@@ -113,10 +114,20 @@ Bits       Field                            Legal values
 A store-only block (mode 3) is a block that this unit does not predict, such
 as an inter block. The unit sends no pred beat for it and uses its recon beats
 only to update the stored edges and the corner table. Its angle, reference
-line and availability bits are ignored. Its counts must still be legal but are
-not used, and its other fields are used as for any block. Every block of a picture needs a record, in decoding order,
-whether this unit predicts it or not, because the stored edges of later blocks
-come from it.
+line, availability bits and counts are ignored and not checked. Its component,
+position, size and save bits are used and checked as for any block. Every
+block of a picture needs a record, in decoding order, whether this unit
+predicts it or not, because the stored edges of later blocks come from it.
+
+A store-only record whose size is legal (both size fields 0 to 4, aspect ratio
+at most 4) always keeps its place in the recon stream. When the unit discards
+it, because it comes before the restart point or has an illegal component or
+position, the unit still takes its recon beats in record order and drops them.
+It then changes no stored edge and no corner entry. A store-only record of an
+illegal size has no defined number of beats, so the entropy decoder must never
+send one. If it does and the adder sends beats for it, the recon stream is out
+of step until a core reset, which the adder shares. An entropy-decoder reset
+does not recover it.
 
 The availability bits, counts and save bits come from the entropy decoder's
 knowledge of the partition. Above available is 0 at the picture top, left
@@ -167,8 +178,9 @@ bit depth. The adder sends it only after the pred beat that it answers. A
 store-only block owns ``H x max(1, W/8)`` row beats in the order of a
 vertical-class block, with row tags and with samples past the end of a
 4-sample row at 0. The adder may send them at any time after the beats of the
-block before it. The unit takes the position of a recon beat from its order,
-not from its tag. When a beat arrives before its block takes beats, it waits
+block before it and after the ``ed_clk`` edge on which the block's record
+transfers on the mode stream, but never earlier. The unit takes the position
+of a recon beat from its order, not from its tag. When a beat arrives before its block takes beats, it waits
 in the recon input buffer and ``recon_ready`` stays low until the block has
 taken it, so at most one beat waits.
 
@@ -208,6 +220,7 @@ recon beats late                            the next block waits for the previou
 recon beats of a store-only block early     the first waits in the recon input buffer and
                                             ``recon_ready`` is low until the blocks before it have
                                             taken their beats and its saves are made
+store-only record discarded, legal size     its beats are taken in record order and dropped
 fill beats late                             only a block at the superblock's top row that reads an
                                             unfilled word waits
 ==========================================  ============================================================
@@ -238,7 +251,8 @@ Event                   Outcome
                         low for an open fill that has taken no beat, which is then
                         closed; the fill source drops every fill not yet begun
 ``ed_rst_n`` high       the unit waits for the restart point above; ``mode_ready`` rises
-again                   once both FIFO sides are out of reset
+again                   once both FIFO sides are out of reset and every block that the
+                        unit kept has taken its last recon beat
 ======================  ====================================================================
 
 The fill source and the adder follow the entropy decoder's reset. From the
@@ -248,6 +262,14 @@ no further beat of a store-only block and withdraws one that it offers. The
 adder keeps returning a beat for every pred beat. At most two beats wait in
 the recon input buffer, and the reset lasts at least seven ``clk`` cycles on
 the core side, so every stray beat is dropped before the reset ends there.
+
+A block that the unit keeps through an entropy-decoder reset still owns the
+next recon beats, while the adder, which restarted with the entropy decoder,
+knows nothing of it. The unit therefore keeps the read side of the FIFO in
+reset until every kept block has taken its last recon beat, so ``mode_ready``
+stays low until then. No record after the reset can transfer before that, and
+with the rule above no beat of a store-only block after the reset can arrive
+before the kept blocks are complete.
 
 No port accepts a transfer while the logic behind it is in reset. Each ready
 output is its register ANDed with the synchronized reset of its side, which is
