@@ -284,10 +284,45 @@ Edge store
 ----------
 
 Each bank is one ``fakeram_256x64`` (16.72 x 42.0 um, one port, 218 ps clock
-to output). Its Liberty is typical only. The kit's own flip-flop is 1.47 times
-slower at SS than at TT and 0.72 times as fast at FF, so the SRAM's delays and
-checks are derated by 45% late and 28% early, which covers the 10% that
-sign-off asks for. SRAM timing figures are estimates. A word holds
+to output, 50 ps setup and hold). Its Liberty is typical only, so it is scaled
+by how much the kit's own cells change from TT to SS and FF, and the 5%
+on-chip variation is stacked on top of that scaling. The arcs are read at 20 ps
+input slew and 2.88 fF load (``scripts/sram_derates.py``).
+
+=================================  ========  =======  =======
+Arc (RVT / LVT)                    TT (ps)   SS/TT    FF/TT
+=================================  ========  =======  =======
+DFFHQNx1 clock to QN, rise         64.7      1.461    0.721
+                                   50.9      1.403    0.749
+DFFHQNx1 clock to QN, fall         64.0      1.497    0.716
+                                   49.3      1.430    0.743
+BUFx4 A to Y, rise                 48.1      1.439    0.742
+                                   39.5      1.384    0.768
+BUFx4 A to Y, fall                 48.6      1.455    0.745
+                                   39.9      1.382    0.774
+DFFHQNx1 setup, rising data        10.0      1.622    0.993
+                                   7.0       1.740    0.593
+DFFHQNx1 hold, falling data        12.5      1.466    0.985
+                                   12.1      1.493    0.969
+=================================  ========  =======  =======
+
+Setup of falling data and hold of rising data are under 5 ps at TT, where a
+ratio has no meaning, and are left out.
+
+=========================  ===========================  ======  ========
+SRAM derate                Worst ratio                  OCV     Applied
+=========================  ===========================  ======  ========
+delay, late                1.497 (clock to QN, RVT)     1.05    1.572
+delay, early               0.716 (clock to QN, RVT)     0.95    0.680
+setup check, late          1.740 (setup, LVT)           1.05    1.827
+hold check, early          1.493 (hold, LVT, SS)        1.05    1.567
+=========================  ===========================  ======  ========
+
+At SS the clock to output is therefore taken as 343 ps and the setup as 91 ps.
+An early factor under 1 on a check would shorten the hold requirement, which is
+the optimistic side. The hold check therefore takes the kit's largest hold
+scaling at either corner, and 78 ps of hold is required at both corners. Both
+mode constraints apply the same four factors. SRAM timing figures are estimates. A word holds
 four 10-bit samples in bits 39:0. Bits 63:40 are written as zero and never
 read. Each bank's clock runs only on that bank's accesses.
 
@@ -428,6 +463,15 @@ each record. A record with an illegal field is discarded whole (interface.rst
 lists the fields). A discarded block leaves the stored edges as they were, so
 the entropy decoder must restart before sending blocks that depend on it.
 
+Recon beats carry a tag, but the unit places them by their order, so every
+block that the adder sends beats for must hold its place in the stream. A
+store-only record is checked only on its component, position and size, which
+it uses. One of legal size that is still discarded, because it comes before
+the restart point or has an illegal component or position, goes on to the edge
+store marked as discarded. There it waits for no fill and no corner, saves
+nothing, and takes and drops its beats in record order. A predicted block that
+is discarded owns no beats, because the adder answers only pred beats.
+
 A core reset alone (``rst_n``) is a restart. Stored edges and configuration are
 lost, and the front end discards records until a configuration packet and then
 a superblock start whose left edge is unavailable. The fill source and the
@@ -451,6 +495,17 @@ finishing predicted block owns are taken and dropped. ``ed_rst_n`` must be
 held low for at least four ``ed_clk`` cycles so that both sides see it, and
 the stray beats, at most the two in the recon input buffer, are gone within
 that time.
+
+The adder restarts without the blocks that the unit keeps, so after the reset
+it could send the beats of a new store-only block while a kept block still
+owes beats, and the kept block would take them. Two rules prevent this. The
+FIFO's read side stays in reset after ``ed_rst_n`` rises until the edge store
+is idle (no block held and no recon beat owed), so ``mode_ready`` stays low and
+no record after the reset transfers before the kept blocks are complete. The
+adder in turn sends no beat of a store-only block before its record has
+transferred. The read side's reset is one register in the core domain, set by
+the synchronized reset and cleared when the edge store is idle, and it reaches
+the write side through the FIFO's existing two-flop synchronizer.
 
 Because fill beats carry no superblock number, the fill stays aligned only if
 every superblock start that the entropy decoder sends is taken. A superblock
