@@ -31,6 +31,8 @@ module ipred (
   logic                fifo_async_rst_n;
   logic                fifo_read_rst_n;
   logic                fifo_write_rst_n;
+  logic                fifo_read_open;
+  logic                store_idle;
 
   logic                record_valid;
   logic [63:0]         record_data;
@@ -79,6 +81,16 @@ module ipred (
     .sync_rst_n  (fifo_write_rst_n)
   );
 
+  // after an entropy-decoder reset the read side stays in reset, and mode_ready low, until the blocks
+  // that were kept have taken their last recon beat, because the adder restarted without them
+  always_ff @(posedge clk) begin
+    if (!fifo_read_rst_n) begin
+      fifo_read_open <= 1'b0;
+    end else if (store_idle) begin
+      fifo_read_open <= 1'b1;
+    end
+  end
+
   // records
   ipred_mode_fifo u_mode_fifo (
     .ed_clk      (ed_clk),
@@ -87,7 +99,7 @@ module ipred (
     .mode_data   (mode_data),
     .mode_ready  (fifo_mode_ready),
     .clk         (clk),
-    .read_rst_n  (fifo_read_rst_n),
+    .read_rst_n  (fifo_read_open),
     .read_valid  (record_valid),
     .read_data   (record_data),
     .read_ready  (record_ready),
@@ -130,6 +142,7 @@ module ipred (
     .command_valid    (command_valid),
     .command          (command),
     .command_ready    (command_ready),
+    .idle             (store_idle),
     .recon_beat_valid (recon_beat_valid),
     .recon_beat_data  (recon_beat_data),
     .recon_beat_ready (recon_beat_ready),

@@ -11,6 +11,7 @@ module ipred_edge_store (
   input  logic                command_valid,
   input  ipred_pkg::command_t command,
   output logic                command_ready,
+  output logic                idle,
 
   input  logic                recon_beat_valid,
   input  logic [79:0]         recon_beat_data,
@@ -129,6 +130,7 @@ module ipred_edge_store (
     .left_data              (left_data),
     .gather_start           (gather_start),
     .store_only             (store_only),
+    .idle                   (idle),
     .slot                   (slot),
     .small_block            (small_block),
     .corner_available       (corner_available),

@@ -49,6 +49,7 @@ module ipred_front_end (
     logic       ten_bit;
     logic       classifier_enable;
     logic       wide_enable;
+    logic       discard;
   } checked_t;
 
   logic        active;
@@ -78,6 +79,10 @@ module ipred_front_end (
   logic        configuration_legal;
   logic        superblock_legal;
   logic        block_legal;
+  logic        size_legal;
+  logic        position_legal;
+  logic        store_record;
+  logic        discard;
   logic        luma;
   logic [8:0]  limit;
   logic [8:0]  block_width;
@@ -188,22 +193,29 @@ module ipred_front_end (
   assign right_edge = {1'b0, x0_word, 2'b00} + block_width;
   assign bottom_edge = {1'b0, y0} + block_height;
 
-  assign block_legal = component != 2'd3
-                       && y0[1:0] == 2'd0
-                       && width_code <= 3'd4
-                       && height_code <= 3'd4
-                       && {1'b0, width_code} <= {1'b0, height_code} + 4'd2
-                       && {1'b0, height_code} <= {1'b0, width_code} + 4'd2
-                       && right_edge <= limit
-                       && bottom_edge <= limit
-                       && (mode != MODE_DIRECTIONAL || angle <= 8'd128)
-                       && above_right_count <= 3'd4
-                       && below_left_count <= 3'd4;
+  assign size_legal = width_code <= 3'd4
+                      && height_code <= 3'd4
+                      && {1'b0, width_code} <= {1'b0, height_code} + 4'd2
+                      && {1'b0, height_code} <= {1'b0, width_code} + 4'd2;
+
+  assign position_legal = component != 2'd3
+                          && y0[1:0] == 2'd0
+                          && right_edge <= limit
+                          && bottom_edge <= limit;
+
+  // a store-only block is not checked on the fields it does not use
+  assign store_record = mode == MODE_STORE;
+  assign block_legal = size_legal
+                       && position_legal
+                       && (store_record || ((mode != MODE_DIRECTIONAL || angle <= 8'd128)
+                                            && above_right_count <= 3'd4
+                                            && below_left_count <= 3'd4));
 
   // restart control
   always_comb begin
     restart_next = restart;
     emit = 1'b0;
+    discard = 1'b0;
     configuration_load = 1'b0;
 
     unique case (kind)
@@ -227,8 +239,10 @@ module ipred_front_end (
         end
       end
 
+      // a discarded store-only block of legal size still goes on, to take and drop its recon beats
       KIND_BLOCK: begin
-        emit = block_legal && restart == RUNNING;
+        emit = (block_legal && restart == RUNNING) || (store_record && size_legal);
+        discard = !(block_legal && restart == RUNNING);
       end
 
       default: begin
@@ -290,11 +304,12 @@ module ipred_front_end (
       checked_next.left_available = left_available && mode != MODE_STORE;
       checked_next.above_right_count = above_right_count;
       checked_next.below_left_count = below_left_count;
-      checked_next.save_right = save_right && right_edge < limit;
-      checked_next.save_lower = save_lower && bottom_edge < limit;
+      checked_next.save_right = save_right && right_edge < limit && !discard;
+      checked_next.save_lower = save_lower && bottom_edge < limit && !discard;
       checked_next.ten_bit = ten_bit;
       checked_next.classifier_enable = classifier_enable;
       checked_next.wide_enable = wide_angle_enable;
+      checked_next.discard = discard;
     end
   end
 
@@ -376,6 +391,7 @@ module ipred_front_end (
       decoded.save_lower = checked.save_lower;
       decoded.ten_bit = checked.ten_bit;
       decoded.classifier_enable = checked.classifier_enable;
+      decoded.discard = checked.discard;
     end
   end
 

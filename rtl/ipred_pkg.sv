@@ -34,6 +34,7 @@ package ipred_pkg;
     logic              save_lower;
     logic              ten_bit;
     logic              classifier_enable;
+    logic              discard;
   } command_t;
 
 endpackage

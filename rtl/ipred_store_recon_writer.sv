@@ -52,10 +52,12 @@ module ipred_store_recon_writer (
   logic [2:0] last_segment;
   logic       narrow;
   logic       store_only;
+  logic       discard;
 
   always_ff @(posedge clk) begin
     if (arm) begin
       store_only <= command.mode == ipred_pkg::MODE_STORE;
+      discard <= command.discard;
       component <= command.component;
       along_above <= !command.horizontal;
       along_start <= command.horizontal ? left_start : above_start;
@@ -74,11 +76,13 @@ module ipred_store_recon_writer (
   logic       accept;
   logic       last_beat;
   logic       dropping;
+  logic       write;
 
   // beats wait for their block, except stray ones while the entropy decoder is in reset
   assign dropping = entropy_reset && store_only && state != IDLE;
   assign beat_ready = state == ACTIVE || (state == IDLE && entropy_reset) || dropping;
   assign accept = state == ACTIVE && beat_valid && !dropping;
+  assign write = accept && !discard;
   assign last_beat = line_end && remaining == 6'd0;
 
   always_ff @(posedge clk) begin
@@ -183,12 +187,12 @@ module ipred_store_recon_writer (
 
     always_comb begin
       if (along_group) begin
-        write_enable[bank] = accept && along && (first || second);
+        write_enable[bank] = write && along && (first || second);
         line_select = along_line;
         row = first ? along_word[6:2] : along_next_word[6:2];
         write_data[bank] = first ? beat_data[39:0] : beat_data[79:40];
       end else begin
-        write_enable[bank] = accept && across_write;
+        write_enable[bank] = write && across_write;
         line_select = across_line;
         row = across_word[6:2];
         write_data[bank] = {across_sample[across_line], assembly[across_line]};

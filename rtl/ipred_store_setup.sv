@@ -28,6 +28,7 @@ module ipred_store_setup (
 
   output logic                gather_start,
   output logic                store_only,
+  output logic                idle,
   output ipred_pkg::command_t slot,
   output logic                small_block,
   output logic                corner_available,
@@ -424,9 +425,11 @@ module ipred_store_setup (
   // hand-over to the gather
   logic watermark_ok;
 
+  // a discarded block writes nothing, so it waits for no fill
   assign watermark_ok = fill_count >= required;
   assign gather_start = state == WORK && settle == 2'd2 && !engine_running && (corner_done || corner_arrived)
-                     && corner_filled && watermark_ok && (!outstanding || block_done) && !entropy_reset;
+                     && (slot.discard || (corner_filled && watermark_ok)) && (!outstanding || block_done)
+                     && !entropy_reset;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -445,6 +448,7 @@ module ipred_store_setup (
   end
 
   assign writing = outstanding;
+  assign idle = state == IDLE && !outstanding;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin

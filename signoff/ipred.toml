@@ -53,9 +53,9 @@ reason = "asserted at once and released through a two-flop reset synchronizer in
 # each fifo side's reset state into the other side
 [[crossing]]
 scheme = "reset"
-from = ["u_fifo_read_reset_sync.stage2", "u_fifo_write_reset_sync.stage2"]
+from = ["fifo_read_open", "u_fifo_write_reset_sync.stage2"]
 modes = ["func"]
-reason = "the synchronized reset of each FIFO side reaches the other side through a two-flop synchronizer, which holds mode_ready low and counts no entry until both are out of reset"
+reason = "the reset state of each FIFO side reaches the other side through a two-flop synchronizer, which holds mode_ready low and counts no entry until both are out of reset; the read side's state is a register that also stays low after an entropy-decoder reset until the kept blocks are complete"
 
 # scan muxes and chains are added in the layout; functional mode holds them off
 [[inserted]]
