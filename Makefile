@@ -12,7 +12,7 @@ TIME := /usr/bin/time -a
 
 export PLATFORM_DIR KIT_DIR SYN_DIR PNR_DIR NETLIST FUNC_SDC
 
-.PHONY: all kit syn floorplan place report checks check-floorplan cts route final gds picture equiv clean-flow FORCE
+.PHONY: all kit syn floorplan place report checks check-floorplan cts route eco drc final gds picture equiv clean-flow FORCE
 
 all: report
 
@@ -136,15 +136,38 @@ $(PNR_DIR)/5_route.odb: $(call stamp,$(PNR_DIR),flow/route_detail.tcl $(PNR_DIR)
 	$(run_stage)
 	@grep -E '^detailed route' $(PNR_DIR)/logs/5_route.log
 
+# repair on extracted wires, with only the changed nets routed again
+$(PNR_DIR)/5_eco.odb: export ROUTE_THREADS = $(PNR_THREADS)
+$(PNR_DIR)/5_eco.odb: $(call stamp,$(PNR_DIR),flow/eco.tcl $(PNR_DIR)/5_route.odb $(TIMING_SETUP))
+	$(run_stage)
+	@grep -E '^(eco|ss|ff|shift_ss|shift_ff|Design area) ' $(PNR_DIR)/logs/5_eco.log
+
+$(PNR_DIR)/reports/5_eco_changes.rpt: $(PNR_DIR)/5_eco.odb ;
+
 FINAL := $(addprefix $(PNR_DIR)/6_final.,odb def v)
 
-$(FINAL) &: $(call stamp,$(PNR_DIR),flow/finish.tcl $(PNR_DIR)/5_route.odb $(PNR_SETUP))
+$(FINAL) &: $(call stamp,$(PNR_DIR),flow/finish.tcl $(PNR_DIR)/5_eco.odb $(PNR_SETUP))
 	$(run_stage)
 
 $(PNR_DIR)/reports/6_final_summary.rpt: $(call stamp,$(PNR_DIR),flow/final_report.tcl $(PNR_DIR)/6_final.odb flow/clock_report.tcl $(TIMING_SETUP))
 	$(run_stage)
-	@grep -E '^(ss|ff|shift_ss|shift_ff|clock|drc|signal wire|Design area) ' $(PNR_DIR)/logs/6_final_summary.log > $@
+	@grep -E '^(ss|ff|shift_ss|shift_ff|clock|signal wire|Design area) ' $(PNR_DIR)/logs/6_final_summary.log > $@
 	@cat $@
+
+# the router's rule check on the whole die, which fails the build on any marker
+$(PNR_DIR)/reports/6_final_drc_summary.rpt: $(call stamp,$(PNR_DIR),flow/drc.tcl $(PNR_DIR)/6_final.odb $(PNR_SETUP))
+	$(run_stage)
+	@grep -E '^drc ' $(PNR_DIR)/logs/6_final_drc_summary.log > $@
+	@cat $@
+
+# worst path of each group, and the hold buffers by the paths that they sit on
+$(PNR_DIR)/reports/6_final_paths.rpt: $(call stamp,$(PNR_DIR),flow/paths.tcl $(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.spef $(TIMING_SETUP))
+	$(run_stage)
+	@grep -E '^(path|hold worst) ' $@
+
+$(PNR_DIR)/reports/6_final_hold_buffers.rpt: $(call stamp,$(PNR_DIR),flow/hold_buffers.tcl $(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.spef $(TIMING_SETUP))
+	$(run_stage)
+	@grep -E '^hold buffers [0-9]' $@
 
 # the stream from the DEF with the cells' layouts, checked before it takes the final name
 CELL_LEF := $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef fakeram_256x64.lef)
@@ -164,7 +187,9 @@ $(PNR_DIR)/6_final.png: $(call stamp,$(PNR_DIR),flow/picture.tcl $(PNR_DIR)/6_fi
 
 cts: $(PNR_DIR)/3_cts.odb
 route: $(PNR_DIR)/5_route.odb
-final: $(FINAL) $(PNR_DIR)/reports/6_final_summary.rpt
+eco: $(PNR_DIR)/5_eco.odb
+drc: $(PNR_DIR)/reports/6_final_drc_summary.rpt
+final: $(FINAL) $(PNR_DIR)/reports/6_final_summary.rpt $(PNR_DIR)/reports/6_final_drc_summary.rpt $(PNR_DIR)/reports/6_final_paths.rpt $(PNR_DIR)/reports/6_final_hold_buffers.rpt
 gds: $(PNR_DIR)/6_final.gds
 picture: $(PNR_DIR)/6_final.png
 

@@ -20,16 +20,6 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators > $reports/
 source [file dirname [info script]]/timing_summary.tcl
 source [file dirname [info script]]/clock_report.tcl
 
-# routing rules
-drt::check_drc -output_file $reports/6_final_drc.rpt
-set markers 0
-if {[file exists $reports/6_final_drc.rpt]} {
-  set handle [open $reports/6_final_drc.rpt]
-  set markers [regexp -all -line {^violation type} [read $handle]]
-  close $handle
-}
-puts "drc markers $markers"
-
 # signal wire
 set length 0
 foreach net [$block getNets] {
