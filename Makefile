@@ -12,7 +12,7 @@ TIME := /usr/bin/time -a
 
 export PLATFORM_DIR KIT_DIR SYN_DIR PNR_DIR NETLIST FUNC_SDC
 
-.PHONY: all kit syn floorplan place report checks check-floorplan cts route eco drc final gds picture equiv clean-flow FORCE
+.PHONY: all kit syn floorplan place report checks check-floorplan cts route eco drc final gds picture units-picture equiv clean-flow FORCE
 
 all: report
 
@@ -184,6 +184,21 @@ $(PNR_DIR)/6_final.gds: $(call stamp,$(PNR_DIR),scripts/gds_merge.py $(PNR_DIR)/
 $(PNR_DIR)/6_final.png: $(call stamp,$(PNR_DIR),flow/picture.tcl $(PNR_DIR)/6_final.def)
 	QT_QPA_PLATFORM=offscreen PICTURE_DEF=$(PNR_DIR)/6_final.def PICTURE=$@ \
 	  openroad -exit -no_splash flow/picture.tcl > $(PNR_DIR)/logs/6_final_picture.log 2>&1
+
+# the units of the placed block by instance name, as a table and in colour
+# highlights are refused without the gui, so it runs offscreen
+UNITS_PICTURE := $(PNR_DIR)/2_place_units.png
+UNITS_REPORT := $(PNR_DIR)/reports/2_place_units.rpt
+
+$(UNITS_PICTURE) $(UNITS_REPORT) &: $(call stamp,$(PNR_DIR),flow/units.tcl $(PNR_DIR)/2_place.def $(KIT_DIR)/asap7_tech_7m.lef)
+	@mkdir -p $(PNR_DIR)/reports $(PNR_DIR)/logs
+	@rm -f $(UNITS_PICTURE)
+	QT_QPA_PLATFORM=offscreen UNITS_DEF=$(PNR_DIR)/2_place.def UNITS_PICTURE=$(UNITS_PICTURE) UNITS_REPORT=$(UNITS_REPORT) \
+	  openroad -gui -exit -no_splash flow/units.tcl > $(PNR_DIR)/logs/2_place_units.log 2>&1 \
+	  || { tail -5 $(PNR_DIR)/logs/2_place_units.log; exit 1; }
+	@cat $(UNITS_REPORT)
+
+units-picture: $(UNITS_PICTURE)
 
 cts: $(PNR_DIR)/3_cts.odb
 route: $(PNR_DIR)/5_route.odb

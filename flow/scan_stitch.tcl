@@ -142,10 +142,35 @@ proc snake {items upward} {
   return [lmap entry [lsort -integer -index 0 $keyed] {lindex $entry 2}]
 }
 
+# clock gate or port that drives a flop before the tree is built
+proc clock_source {item} {
+  set source [driver [[[lindex $item 2 0] findITerm CLK] getNet]]
+  if {$source eq "NULL"} {
+    return port
+  }
+  return [[$source getInst] getName]
+}
+
+# within each short stretch of the chain, flops of one clock gate are taken together: a step between two gated
+# branches loses the derate on their unshared clock paths and needs hold buffers, as the interleaved fill entries showed
+proc group_by_clock {items span} {
+  set grouped {}
+  for {set first 0} {$first < [llength $items]} {incr first $span} {
+    set sources [dict create]
+    foreach item [lrange $items $first [expr {$first + $span - 1}]] {
+      dict lappend sources [clock_source $item] $item
+    }
+    dict for {source members} $sources {
+      lappend grouped {*}$members
+    }
+  }
+  return $grouped
+}
+
 # up the west half and down the east half, to start and end near the south pins
 proc order {items} {
   lassign [split_columns $items 2] west east
-  set ordered [concat [snake $west 1] [snake $east 0]]
+  set ordered [group_by_clock [concat [snake $west 1] [snake $east 0]] 16]
 
   # the crossing check fails a chain that ends on a synchronizer first stage, and any stage1 flop is kept off the end
   set keep [expr {[llength $ordered] - 1}]
