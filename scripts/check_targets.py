@@ -65,7 +65,13 @@ def read_def(path):
             x2 = x1 if x2 == "*" else x2
             y2 = y1 if y2 == "*" else y2
             straps.setdefault(layer, []).append((net, int(width), int(x1), int(y1), int(x2), int(y2)))
-    components = re.findall(r"^\s*- \S+ (\S+) \+ (?:PLACED|FIXED)", text[text.index("COMPONENTS"):], re.M)
+    # every component counts, whatever attributes come before its placement
+    section = re.search(r"^COMPONENTS (\d+) ;(.*?)^END COMPONENTS", text, re.M | re.S)
+    if not section:
+        raise Unreadable("no COMPONENTS section")
+    components = re.findall(r"^\s*- \S+ (\S+)", section.group(2), re.M)
+    if len(components) != int(section.group(1)):
+        raise Unreadable(f"{len(components)} components read, {section.group(1)} declared")
     return scale, [int(v) for v in die.groups()], tracks, straps, components
 
 
@@ -140,7 +146,8 @@ def main():
             results.append((x_ok and y_ok and covered,
                             f"{net} feed pitch {FEED_PITCH_UM:.0f} um: {len(xs)} columns, {len(ys)} rows, within {FEED_PITCH_UM:.0f} um of every die edge: {covered}"))
 
-        cells = [master for master in components if "ASAP7" in master]
+        # fill and tap cells hold no logic and are left out of the share
+        cells = [master for master in components if "ASAP7" in master and not master.startswith(("FILLER", "TAPCELL", "DECAP"))]
         if not cells:
             raise Unreadable(f"{args.def_path}: no standard cells")
         slvt = sum(master.endswith("_SL") for master in cells)
