@@ -34,7 +34,8 @@ reason = "record bits 17:0 are reserved and ignored; a recon beat's position fol
 [[crossing]]
 scheme = "synchroniser"
 from = ["u_mode_fifo.read_gray", "u_mode_fifo.write_gray"]
-reason = "Gray-coded FIFO pointers, each bit through a two-flop synchronizer into the other side"
+gated_by = ["fifo_read_open"]
+reason = "Gray-coded FIFO pointers, each bit through a two-flop synchronizer into the other side; the read side's synchronizers are cleared by that side's reset register, fifo_read_open, which is clocked by clk like them"
 
 # fifo words, read only under the synchronized write pointer
 [[crossing]]
@@ -54,6 +55,7 @@ reason = "asserted at once and released through a two-flop reset synchronizer in
 [[crossing]]
 scheme = "reset"
 from = ["fifo_read_open", "u_fifo_write_reset_sync.stage2"]
+gated_by = ["fifo_read_open"]
 modes = ["func"]
 reason = "the reset state of each FIFO side reaches the other side through a two-flop synchronizer, which holds mode_ready low and counts no entry until both are out of reset; the read side's state is a register that also stays low after an entropy-decoder reset until the kept blocks are complete"
 
