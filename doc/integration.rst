@@ -36,7 +36,9 @@ after the restart point. ``ed_rst_n`` belongs to the entropy decoder. Both
 are asynchronous and may be asserted in any order. After either reset the
 entropy decoder must send a configuration packet and then a superblock start
 whose left edge is unavailable, and ``mode_ready`` stays low until both
-sides of the FIFO are out of reset.
+sides of the FIFO are out of reset. After ``ed_rst_n`` it also stays low until
+every block that the unit kept through the reset has taken its last recon
+beat.
 
 The fill source and the adder must also follow ``ed_rst_n`` alone. From the
 first ``clk`` edge at which they see it low, the fill source offers no first
@@ -65,9 +67,14 @@ block.
 Blocks that the unit does not predict, such as inter blocks, must still reach
 it. The entropy decoder sends a store-only block record for each of them in
 decoding order, and the adder sends their reconstructed rows on the same port,
-in record order with the other blocks' beats. The unit takes one such beat
-ahead of the block's turn and holds ``recon_ready`` low until the block takes
-it.
+in record order with the other blocks' beats, and never before the block's
+record has transferred on the mode stream. The unit takes one such beat ahead
+of the block's turn and holds ``recon_ready`` low until the block takes it.
+A store-only record of legal size keeps its beats even when the unit discards
+it (before a restart point, or with an illegal position), so the adder sends
+them as for any store-only block. The entropy decoder must never send a
+store-only record of an illegal size, because only a core reset brings the
+recon stream back in step after it.
 
 Pins
 ----

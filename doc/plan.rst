@@ -529,7 +529,8 @@ asynchronously and released through a synchronizer in its own domain, and is
 also synchronized into the other domain, where it holds that side of the FIFO
 in reset. All other registers reset synchronously. Either reset therefore
 empties the FIFO on both sides, and ``mode_ready`` stays low until both sides
-are out of reset.
+are out of reset and, after an entropy-decoder reset, until the blocks kept
+through it are complete (Front end and restart).
 
 The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and
 ``test_mode`` are 1 and both clocks run at 100 MHz. There are 16 chains:
@@ -555,18 +556,31 @@ RTL change needs a reason from a report, a review or a failing test. The
 store-only block record, added after the freeze for a review finding
 (``design_review.rst``, item 20), gives 42,264 standard cells of 6,140.8 um2.
 The floorplan script derives the outline from the frozen area, so such a
-change moves only the utilization, to 55.8% in run 005.
+change moves only the utilization, to 55.8% in run 005. The recon stream
+rules of items 27 and 28 and the derived SRAM derates give 43,483 cells of
+6,223.1 um2, 55.97% (run 006).
 
 The above banks form a row of four along the north edge in the west part of
 the die and the left banks a mirrored row along the south edge. In each row
 the banks stand in two pairs, MY and R0, so that both macros of a pair face one
 north-south pin channel of about 12 um, which also holds their hold buffers.
-The gather, shifter and classifier sit in the band between the two rows, where
-both groups' read data meet. The lanes lie east of the shifter, so each
-window enters from the west and each result leaves toward the east edge. The
-recon input buffer and the output registers sit along the east edge. The front
-end and FIFO sit in the north-east under the mode pins, and the fill pins
-above the north channels.
+The band between the two rows, about 91 x 38 um, holds the write side (recon
+writer, saves and arbiter), the set-up logic, the classifier and the west part
+of the gather's reference buffer. The gather, shifter and classifier together
+need about 2,400 um2 of cells, which the band cannot take at 56% beside the
+write side, so the rest of the gather and the shifter sit east of the bank
+rows, where the read data of both groups still meet. The lanes lie east of the
+shifter, stacked north to south, so each window enters from the west and each
+result leaves toward the east edge. The recon input registers and the output
+registers are held in a 5 um strip along the east edge by a placement region,
+because the recon input registers otherwise follow their only load, the recon
+writer, into the west band. The front end and FIFO sit in the north-east under
+the mode pins, and the fill pins above the north channels.
+
+Scan chains are stitched by location after the first placement. Within each
+stretch of 16 flops the flops of one clock gate are taken together, because a
+scan step between two gated branches loses the derate of their unshared clock
+paths and then needs hold buffers.
 
 Signal pins are on M5 on the north and south edges and on M4 on the east and
 west edges. Mode, fill, clocks and resets are on the north edge, recon and
