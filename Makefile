@@ -293,7 +293,7 @@ reset-xsim: $(SIM_NETLIST) $(LVT_MODELS)
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_SDC := $(HANDOFF_DIR)/ipred_func_model.sdc
 HANDOFF_SPEF := $(HANDOFF_DIR)/ipred.spef
-HANDOFF_COPIES := $(addprefix $(HANDOFF_DIR)/,ipred.gds ipred.v ipred.spef ipred_func.sdc)
+HANDOFF_COPIES := $(addprefix $(HANDOFF_DIR)/,ipred.gds ipred.v ipred.spef ipred_func.sdc ipred_shift.sdc)
 HANDOFF := $(HANDOFF_COPIES) $(HANDOFF_DIR)/ipred.lef $(patsubst %,$(HANDOFF_DIR)/ipred_%.lib,ss tt ff)
 export HANDOFF_DIR HANDOFF_SDC HANDOFF_SPEF
 
@@ -310,6 +310,7 @@ $(HANDOFF_DIR)/ipred.gds: $(call stamp,$(HANDOFF_DIR),$(PNR_DIR)/6_final.gds)
 $(HANDOFF_DIR)/ipred.v: $(call stamp,$(HANDOFF_DIR),$(PNR_DIR)/6_final.v)
 $(HANDOFF_DIR)/ipred.spef: $(call stamp,$(HANDOFF_DIR),$(PNR_DIR)/6_final.spef)
 $(HANDOFF_DIR)/ipred_func.sdc: $(call stamp,$(HANDOFF_DIR),$(FUNC_SDC))
+$(HANDOFF_DIR)/ipred_shift.sdc: $(call stamp,$(HANDOFF_DIR),$(SHIFT_SDC))
 
 $(HANDOFF_COPIES):
 	cp $(patsubst $(HANDOFF_DIR)/stamps/%.md5,%,$<) $@

@@ -111,6 +111,8 @@ puts $count_line
 
 if {[llength $changes] == 0} {
   file copy -force $pnr/$input $pnr/5_eco.odb
+  # the copy keeps the routed database's date, which would leave the stage older than its inputs
+  file mtime $pnr/5_eco.odb [clock seconds]
   puts "eco unchanged: nothing to repair, $input copied to 5_eco.odb"
   print_figures after
   exit
