@@ -10,12 +10,14 @@ Views
 
 ``make handoff`` writes the views of the routed block under
 ``build/handoff/``: GDS on the seven-layer stack, an abstract LEF, Liberty
-at the SS, TT and FF corners, the final netlist, SPEF and the functional
-SDC. The LEF and GDS use only M1 to M7, V1 to V6 and the cell layers. Each
+at the SS, TT and FF corners, the final netlist, SPEF and the SDC of each
+mode (``ipred_func.sdc``, ``ipred_shift.sdc``). The LEF and GDS use only M1 to M7, V1 to V6 and the cell layers. Each
 Liberty view is written in a session of its own corner. The views leave out
 the bounds between ``clk`` and ``ed_clk``, which the block times itself, and
 give ``scan_out`` no arc, because functional mode holds it at 0. All corners
-share one extraction, since the kit has one set of RC rules.
+share one extraction, since the kit has one set of RC rules. The Liberty arcs
+carry no on-chip variation, so the parent must apply its own 5% derates on
+cell and net delay to them, as the block's constraints do.
 
 Clocks
 ------
@@ -98,8 +100,8 @@ points no more than 40 um apart, which is how the block's static drop was
 judged: 2.03% on the worse rail from those points (an estimate, with the
 SRAMs at their typical Liberty power plus 2 mW). The parent's own drop up to
 the feed points adds to it, so the two levels must share the 3% between
-them. The straps use at most 30% of the M7 tracks, so the parent can route
-over the block on M7 between them.
+them. The block's own signals use M7 as well, and the abstract blocks M1 to
+M7 over the whole outline, so the parent routes over the block on no layer.
 
 Scan
 ----
