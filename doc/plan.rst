@@ -597,8 +597,8 @@ most 30% of M7 tracks.
 Layer    Strap width    VDD-VSS pair pitch  Tracks blocked
 =======  =============  ==================  =====================
 M5       0.120 um       5.40 um             vertical, under M6
-M6       0.288 um       6.48 um             11.5% of M6 tracks
-M7       0.544 um       8.00 um             15.5% of M7 tracks
+M6       0.288 um       6.48 um             13.9% of M6 tracks
+M7       0.544 um       8.00 um             17.1% of M7 tracks
 =======  =============  ==================  =====================
 
 A track counts as blocked when a minimum-width wire on it would come closer

@@ -22,6 +22,7 @@ def read_lef_layers(paths):
     layers = {}
     for path in paths:
         name = None
+        table = False
         for line in Path(path).read_text().splitlines():
             words = line.split()
             if words[:1] == ["LAYER"] and len(words) == 2:
@@ -29,10 +30,14 @@ def read_lef_layers(paths):
                 layers.setdefault(name, {})
             elif words[:1] == ["END"] and len(words) == 2 and words[1] == name:
                 name = None
+            # spacing table rows give the least width and its spacing, up to the row that ends the table
+            elif name and words[:1] == ["PARALLELRUNLENGTH"]:
+                table = True
+            elif name and table and words[:1] == ["WIDTH"]:
+                layers[name].setdefault("wide_spacing", []).append((float(words[1]), float(words[2].rstrip(";"))))
+                table = not line.rstrip().endswith(";")
             elif name and words[:1] in (["DIRECTION"], ["WIDTH"], ["SPACING"]) and len(words) >= 2:
                 layers[name].setdefault(words[0].lower(), words[1].rstrip(";"))
-            elif name and words[:1] == ["WIDTH"] and len(words) == 3:
-                layers[name].setdefault("wide_spacing", []).append((float(words[1]), float(words[2].rstrip(";"))))
     return layers
 
 
@@ -61,6 +66,9 @@ def read_def(path):
         head = re.match(r"\s*- (\S+)", line)
         if head:
             net = head.group(1)
+        # a stripe with two end points is a strap, one with a single point and a via name is a via
+        if "SHAPE STRIPE" in line and ") (" in line and not STRAP.search(line):
+            raise Unreadable(f"cannot read strap line '{line.strip()}'")
         for layer, width, x1, y1, x2, y2 in STRAP.findall(line):
             x2 = x1 if x2 == "*" else x2
             y2 = y1 if y2 == "*" else y2
