@@ -289,6 +289,30 @@ reset-xsim: $(SIM_NETLIST) $(LVT_MODELS)
 	@python3 scripts/reset_xsim.py --samples $(RESET_XSIM_DIR)/samples.txt > $(RESET_XSIM_DIR)/result.txt; \
 	  status=$$?; cat $(RESET_XSIM_DIR)/result.txt; exit $$status
 
+# drop and strap reports from the routed DEF and the last sign-off run
+REPORTS_DIR := $(BUILD)/reports
+SIGNOFF_DIR := $(BUILD)/signoff/ipred
+REPORTS := $(REPORTS_DIR)/ir_drop.rpt $(REPORTS_DIR)/track_share.rpt
+REPORT_SCRIPTS := scripts/check_targets.py scripts/track_share_report.py
+
+.PHONY: reports
+
+reports: $(REPORTS)
+
+$(REPORTS_DIR)/stamps/%.md5: % FORCE
+	$(md5_stamp)
+
+# a sign-off run takes many minutes, so the reports never start one
+$(SIGNOFF_DIR)/report.json:
+	@rm -f $(REPORTS_DIR)/ir_drop.rpt
+	@echo "FAIL no sign-off results in $(@D): run make signoff"; exit 1
+
+$(REPORTS_DIR)/ir_drop.rpt: $(call stamp,$(REPORTS_DIR),scripts/ir_drop_report.py $(REPORT_SCRIPTS) $(SIGNOFF_DIR)/report.json $(PNR_DIR)/6_final.def $(SIGNOFF_CONFIG) signoff/ipred.limits.toml)
+	python3 scripts/ir_drop_report.py --results $(SIGNOFF_DIR) --config $(SIGNOFF_CONFIG) --out $@
+
+$(REPORTS_DIR)/track_share.rpt: $(call stamp,$(REPORTS_DIR),$(REPORT_SCRIPTS) $(PNR_DIR)/6_final.def $(KIT_DIR)/asap7_tech_7m.lef $(SIGNOFF_CONFIG))
+	python3 scripts/track_share_report.py --def $(PNR_DIR)/6_final.def --lef $(KIT_DIR)/asap7_tech_7m.lef --config $(SIGNOFF_CONFIG) --out $@
+
 # views for the integrator, each timing model written in a session of its own
 HANDOFF_DIR := $(BUILD)/handoff
 HANDOFF_SDC := $(HANDOFF_DIR)/ipred_func_model.sdc
@@ -299,7 +323,7 @@ export HANDOFF_DIR HANDOFF_SDC HANDOFF_SPEF
 
 .PHONY: handoff
 
-handoff: $(HANDOFF)
+handoff: reports $(HANDOFF)
 
 $(HANDOFF_DIR)/stamps/%.md5: % FORCE
 	$(md5_stamp)

@@ -114,6 +114,14 @@ def on_strap(point, straps, net, scale):
     return False
 
 
+def read_sources(path):
+    config = tomllib.loads(Path(path).read_text())
+    sources = config.get("power", {}).get("sources", {})
+    if not sources:
+        raise Unreadable(f"{path}: no [power] sources")
+    return sources
+
+
 def pitch_ok(values):
     values = sorted(set(round(v, 3) for v in values))
     steps = [b - a for a, b in zip(values, values[1:])]
@@ -137,10 +145,7 @@ def main():
             share, blocked, total = track_share(name, layers[name], straps[name], tracks, die)
             results.append((share <= limit, f"{name} strap track share {share:.1f} % ({blocked} of {total} tracks), limit {limit:.0f} %"))
 
-        config = tomllib.loads(Path(args.config).read_text())
-        sources = config.get("power", {}).get("sources", {})
-        if not sources:
-            raise Unreadable(f"{args.config}: no [power] sources")
+        sources = read_sources(args.config)
         for net in ("VDD", "VSS"):
             points = sources.get(net, [])
             if not points:
