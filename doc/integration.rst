@@ -1,52 +1,148 @@
 Integration notes
 =================
 
-These notes are for the team that places ``ipred`` in the decode pipe. The
-port behaviour is in ``interface.rst`` and the timing views come from the
-hand-off targets of the Makefile.
-
-Views
------
-
-``make handoff`` writes the views of the routed block under
-``build/handoff/``: GDS on the seven-layer stack, an abstract LEF, Liberty
-at the SS, TT and FF corners, the final netlist, SPEF and the SDC of each
-mode (``ipred_func.sdc``, ``ipred_shift.sdc``). The LEF and GDS use only M1 to M7, V1 to V6 and the cell layers. Each
-Liberty view is written in a session of its own corner. The views leave out
-the bounds between ``clk`` and ``ed_clk``, which the block times itself, and
-give ``scan_out`` no arc, because functional mode holds it at 0. All corners
-share one extraction, since the kit has one set of RC rules. The Liberty arcs
-carry no on-chip variation, so the parent must apply its own 5% derates on
-cell and net delay to them, as the block's constraints do.
+``ipred`` sits in the decode pipe between the entropy decoder, the line
+buffer and the reconstruction adder. These notes are for the team that places
+it there. The block is delivered as the views that ``make handoff`` writes
+under ``build/handoff/``, and its port behaviour is specified in
+``interface.rst``.
 
 Clocks
 ------
 
-``clk`` (909 ps) and ``ed_clk`` (1667 ps) are asynchronous. ``ed_clk`` is
-the entropy decoder's own clock and reaches only the write side of the mode
-FIFO. Port budgets count from the mean arrival of each clock at the block's
-registers, so the parent's clock tree should deliver both clocks to the pins
-without a skew budget of its own. In scan shift both clocks run at 100 MHz.
+``clk`` is the core clock of the decode pipe. It clocks every register of
+the block except the write side of the mode FIFO, and the line-buffer fill
+source and the reconstruction adder run on it as well. ``ed_clk`` is the
+entropy decoder's own clock and reaches only the write side of the mode
+FIFO. The two clocks are asynchronous. The FIFO carries the only crossing,
+and the block times it itself. In scan shift the tester drives both clocks at
+100 MHz.
+
+=============  ======  ========  ==================  =================
+Clock          Mode    Period    Setup uncertainty   Hold uncertainty
+=============  ======  ========  ==================  =================
+``clk``        func    909 ps    27.3 ps             8 ps
+``ed_clk``     func    1667 ps   50 ps               8 ps
+both           shift   10 ns     300 ps              8 ps
+=============  ======  ========  ==================  =================
+
+Port budgets count from the mean arrival of each clock at the block's
+registers, not from the clock pin. The Liberty views give the insertion delay
+from each clock pin to the registers as clock tree path arcs. The parent's
+clock tree must balance the block's registers with its own registers at the
+interface, because the budgets leave no room for skew between them.
 
 Resets
 ------
 
-``rst_n`` resets the core and is shared with the line-buffer fill source and
-the reconstruction adder. A fill in progress is lost with it, and the fill
-source must restart at the next superblock start that the stream carries
-after the restart point. ``ed_rst_n`` belongs to the entropy decoder. Both
-are asynchronous and may be asserted in any order. After either reset the
-entropy decoder must send a configuration packet and then a superblock start
-whose left edge is unavailable, and ``mode_ready`` stays low until both
-sides of the FIFO are out of reset. After ``ed_rst_n`` it also stays low until
-every block that the unit kept through the reset has taken its last recon
-beat.
+``rst_n`` and ``ed_rst_n`` are active low and may be asserted and released
+in any order. Each is asserted asynchronously and released through a
+two-flop synchronizer in its own domain. It is also synchronized into the
+other domain, where it holds that side of the mode FIFO in reset, so either
+reset empties the FIFO on both sides. Each reset must be held low for at
+least four cycles of ``ed_clk``, the slower clock. After ``rst_n`` rises,
+``recon_ready`` rises on the third ``clk`` edge.
 
-The fill source and the adder must also follow ``ed_rst_n`` alone. From the
-first ``clk`` edge at which they see it low, the fill source offers no first
-beat of a fill and drops every fill not begun, and the adder sends no further
-beat of a store-only block. Both withdraw a beat that they offer at that edge.
-The adder keeps answering pred beats.
+==============  =======  ===================================================
+Reset           Domain   Effect when asserted alone
+==============  =======  ===================================================
+``rst_n``       clk      Stored edges, configuration and blocks in flight
+                         are lost. The fill source and the adder share this
+                         reset and restart with the block.
+``ed_rst_n``    ed_clk   Records in the FIFO and the command queue are lost.
+                         A predicted block whose gather has begun finishes,
+                         and every other held block is dropped.
+==============  =======  ===================================================
+
+After either reset the entropy decoder must send a configuration packet and
+then a superblock start whose left edge is unavailable. Records before that
+restart point are discarded. ``mode_ready`` stays low until both sides of the
+FIFO are out of reset. After ``ed_rst_n`` it also stays low until every block
+that the unit kept through the reset has taken its last recon beat.
+
+The fill source and the adder must also follow ``ed_rst_n`` when ``rst_n``
+stays high. From the first ``clk`` edge at which they see it low, the fill
+source offers no first beat of a fill, withdraws one that it offers, finishes
+the fill in progress and drops every fill not begun. The adder sends no
+further beat of a store-only block and withdraws one that it offers, but
+keeps answering pred beats. The outcome of each reset at every port is listed
+in ``interface.rst`` (Resets).
+
+Port timing
+-----------
+
+In the functional mode (``func``) the budgets are the following input and
+output delays. They are the parent's share of the period.
+
+================  ====================================  =========  ========  ==========
+Interface         Ports                                 Direction  Clock     Max delay
+================  ====================================  =========  ========  ==========
+adder             ``recon_valid``, ``recon_data``,      in         clk       320 ps
+                  ``pred_ready``
+adder             ``recon_ready``, ``pred_valid``,      out        clk       320 ps
+                  ``pred_data``
+fill              ``fill_valid``, ``fill_data``         in         clk       450 ps
+fill              ``fill_ready``                        out        clk       450 ps
+mode stream       ``mode_valid``, ``mode_data``         in         ed_clk    750 ps
+mode stream       ``mode_ready``                        out        ed_clk    750 ps
+scan              ``scan_out[14:0]``                    out        clk       272.7 ps
+scan              ``scan_out[15]``                      out        ed_clk    500.1 ps
+================  ====================================  =========  ========  ==========
+
+Every minimum delay is 0. Every input is driven by a ``BUFx4_ASAP7_75t_R``
+and every output drives 5 fF. ``scan_en`` and ``test_mode`` are held at 0.
+The resets and ``scan_in`` have an input delay of 0 on their own clock
+(``scan_in[15]`` and ``ed_rst_n`` on ``ed_clk``, the others on ``clk``).
+They reach only synchronizers and deselected scan inputs, so they are bounded
+by a 909 ps maximum delay from the port that ignores clock latency, and no
+hold is timed from them.
+
+In the shift mode (``shift``) every port is held to 30% of the 10 ns period,
+that is an input or output delay of at most 3000 ps and at least 0, with the
+same drive and load. ``mode_valid``, ``mode_data``, ``mode_ready``,
+``scan_in[15]`` and ``scan_out[15]`` count from ``ed_clk`` and every other
+port from ``clk``. ``scan_en`` and ``test_mode`` are held at 1. Both resets
+are held at 1, because the tester keeps them released while shifting.
+
+Pins
+----
+
+All 462 signal pins lie on three edges, none on the west edge. Positions are
+measured along the edge from the block's lower-left corner.
+
+===========  ======  ======  =====================================  ==============
+Edge         Layer   Pins    Interface                              Position (um)
+===========  ======  ======  =====================================  ==============
+north        M5      162     ``fill_*``                             19.0 to 76.3
+north        M5      4       ``clk``, ``rst_n``, ``ed_clk``,        102.9 to 125.2
+                             ``ed_rst_n``
+north        M5      66      ``mode_*``                             125.9 to 172.9
+east         M4      98      ``pred_*``                             4.3 to 121.1
+east         M4      98      ``recon_*``                            14.0 to 122.3
+south        M5      34      ``scan_en``, ``test_mode``,            6.5 to 170.8
+                             ``scan_in``, ``scan_out``
+===========  ======  ======  =====================================  ==============
+
+That is 232 pins on the north edge, 196 on the east edge and 34 on the south
+edge. The reconstruction adder abuts the east edge. The fill pins lie above
+the two north-south channels of the above banks and the mode pins in the
+north-east, above the front end and the FIFO.
+
+Entropy decoder
+---------------
+
+The entropy decoder must keep the following rules, which ``interface.rst``
+(Records) states exactly.
+
+* Every block of a picture needs a record in decoding order. A block that the
+  unit does not predict, such as an inter block, comes as a store-only record.
+* After each reset the stream restarts at a configuration packet followed by
+  a superblock start whose left edge is unavailable.
+* A store-only record of an illegal size must never be sent, because only a
+  core reset brings the recon stream back in step after it.
+* A superblock start that will be discarded (an illegal one, or one before
+  the restart point) must never be sent, because the next superblock would
+  take its fill.
 
 Line-buffer fill
 ----------------
@@ -54,59 +150,136 @@ Line-buffer fill
 After each superblock start the fill source sends the four rows above the
 superblock in the order of ``plan.rst`` (Fill): three corner beats, then the
 luma, Cb and Cr column groups. It may stall at any point. The unit lowers
-``fill_ready`` while it cannot write the next beat. Columns past the picture's
-right edge and the rows above the picture's top may carry any value, because
-the block records mark them unavailable.
+``fill_ready`` while it cannot write the next beat. Columns past the
+picture's right edge and rows above the picture's top may carry any value,
+because the block records mark them unavailable.
 
 Reconstruction adder
 --------------------
 
-The adder returns every predicted beat with the residual added, in order and
-with its tag. The loop of 13 cycles holds when the adder returns a beat one
-cycle after it takes it. Each extra cycle in the adder adds one cycle to each
+The adder returns one recon beat for each pred beat, with the same tag and
+only after that pred beat. Recon beats follow the record order across all
+blocks. A store-only block owns ``H x max(1, W/8)`` row beats, which the
+adder sends in their turn and never before the block's record has transferred
+on the mode stream. This holds also for a store-only record of legal size
+that the unit discards. The unit takes one beat ahead of its block's turn and
+then holds ``recon_ready`` low until the block has taken it. The exact rules
+are in ``interface.rst`` (Predicted and reconstructed beats).
+
+The adder may hold ``pred_ready`` low at any time. The beat on ``pred_data``
+then holds, the pipeline stops within two beats and nothing is lost or
+repeated. The loop of 13 cycles holds when the adder returns a beat one cycle
+after it takes it, and each extra cycle in the adder adds one cycle to each
 block.
-
-Blocks that the unit does not predict, such as inter blocks, must still reach
-it. The entropy decoder sends a store-only block record for each of them in
-decoding order, and the adder sends their reconstructed rows on the same port,
-in record order with the other blocks' beats, and never before the block's
-record has transferred on the mode stream. The unit takes one such beat ahead
-of the block's turn and holds ``recon_ready`` low until the block takes it.
-A store-only record of legal size keeps its beats even when the unit discards
-it (before a restart point, or with an illegal position), so the adder sends
-them as for any store-only block. The entropy decoder must never send a
-store-only record of an illegal size, because only a core reset brings the
-recon stream back in step after it.
-
-Pins
-----
-
-=========  ======  ====================================================
-Edge       Layer   Ports
-=========  ======  ====================================================
-north      M5      clocks, resets, ``mode_*``, ``fill_*``
-east       M4      ``recon_*``, ``pred_*``
-south      M5      ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
-=========  ======  ====================================================
-
-The reconstruction adder abuts the east edge. The mode pins lie in the
-north-east and the fill pins above the two north-south macro channels.
 
 Power
 -----
 
-VDD and VSS enter on the M7 straps. The parent's grid should land on them at
-points no more than 40 um apart, which is how the block's static drop was
-judged: 2.03% on the worse rail from those points (an estimate, with the
-SRAMs at their typical Liberty power plus 2 mW). The parent's own drop up to
-the feed points adds to it, so the two levels must share the 3% between
-them. The block's own signals use M7 as well, and the abstract blocks M1 to
-M7 over the whole outline, so the parent routes over the block on no layer.
+VDD and VSS enter on the M7 straps, which the LEF gives as the supply pins.
+The block's static drop is judged with the supply fed at 15 points per rail
+on those straps, on a 40 um grid. The parent's grid must reach every one of
+these points.
+
+=====  =====  ======  =========================  ======================
+Rail   Layer  Points  x (um)                     y (um)
+=====  =====  ======  =========================  ======================
+VDD    M7     15      8.16 to 168.16, every 40   12.16, 52.16, 92.16
+VSS    M7     15      4.16 to 164.16, every 40   12.16, 52.16, 92.16
+=====  =====  ======  =========================  ======================
+
+The drop limit is 3% of the supply on each rail, and it covers both levels.
+The parent's drop up to the feed points adds to the block's drop from them,
+so the two levels must share the 3%. The supply current and the block's
+static drop from these points are given in the release's IR report,
+``build/reports/ir_drop.rpt``. Those figures take each SRAM at its typical
+Liberty power plus 2 mW.
 
 Scan
 ----
 
-There are 16 chains. Chains 0 to 14 shift on ``clk`` and chain 15 on
-``ed_clk``. ``scan_en`` and ``test_mode`` are static in each mode, and
-``scan_out`` is 0 while ``test_mode`` is 0. The reset synchronizer flops are
-not scanned.
+The block has 16 full-scan chains. ``scan_in[n]`` feeds chain ``n`` and
+``scan_out[n]`` returns it.
+
+=====  ========  =====  ===============  ================
+Chain  Clock     Flops  Scan in          Scan out
+=====  ========  =====  ===============  ================
+0      clk       481    ``scan_in[0]``   ``scan_out[0]``
+1      clk       481    ``scan_in[1]``   ``scan_out[1]``
+2      clk       481    ``scan_in[2]``   ``scan_out[2]``
+3      clk       481    ``scan_in[3]``   ``scan_out[3]``
+4      clk       481    ``scan_in[4]``   ``scan_out[4]``
+5      clk       481    ``scan_in[5]``   ``scan_out[5]``
+6      clk       481    ``scan_in[6]``   ``scan_out[6]``
+7      clk       481    ``scan_in[7]``   ``scan_out[7]``
+8      clk       481    ``scan_in[8]``   ``scan_out[8]``
+9      clk       481    ``scan_in[9]``   ``scan_out[9]``
+10     clk       481    ``scan_in[10]``  ``scan_out[10]``
+11     clk       481    ``scan_in[11]``  ``scan_out[11]``
+12     clk       481    ``scan_in[12]``  ``scan_out[12]``
+13     clk       481    ``scan_in[13]``  ``scan_out[13]``
+14     clk       481    ``scan_in[14]``  ``scan_out[14]``
+15     ed_clk    387    ``scan_in[15]``  ``scan_out[15]``
+=====  ========  =====  ===============  ================
+
+``scan_en`` selects the scan input of every scan flop and opens every clock
+gate. ``test_mode`` enables the scan outputs, and ``scan_out`` is 0 while it
+is 0. Both are static within a mode, 0 in ``func`` and 1 in ``shift``, and
+the resets stay released while shifting. The reset synchronizer flops are not
+scanned. The scan flops have an inverting output only, so each link inverts
+the data. Every chain has an odd length and therefore returns its
+``scan_in`` data inverted.
+
+SRAM
+----
+
+The eight banks are ``fakeram_256x64`` macros of the kit, whose Liberty is
+typical only. The constraints scale the SRAM arcs by the derates derived in
+``plan.rst`` (Edge store), and both SDC files carry them, so a parent that
+times the block from its netlist and SPEF must keep them. Every timing, power
+and drop figure that rests on the SRAMs is an estimate. Each bank's clock runs
+only on that bank's accesses, so the SRAM clock power follows the access
+rate.
+
+Views
+-----
+
+``make handoff`` writes these views under ``build/handoff/``.
+
+=========================  ==================================================
+View                       Content and what it leaves out
+=========================  ==================================================
+``ipred.gds``              M1 to M7, V1 to V6 and the cell layers, nothing
+                           above M7. The SRAMs are as the kit gives them,
+                           which is without layout, so the eight
+                           ``fakeram_256x64`` instances refer to an empty cell.
+``ipred.lef``              Abstract with the signal pins and the M7 supply
+                           straps. M1 to M7 are blocked over the whole
+                           outline, so the parent routes over the block on no
+                           layer.
+``ipred_ss.lib``,          Functional mode, one view per corner. The arcs
+``ipred_tt.lib``,          carry no on-chip variation, so the parent applies
+``ipred_ff.lib``           its own 5% derates on cell and net delay to them,
+                           as the block's constraints do. The 909 ps bounds
+                           between ``clk`` and ``ed_clk`` are left out,
+                           because the block meets them itself. ``scan_out``
+                           has no arc, because the functional mode holds it
+                           at 0. The input drive is left out, so the parent's
+                           own drivers apply.
+``ipred.v``                Flat netlist with the scan chains stitched, RVT
+                           and LVT cells.
+``ipred.spef``             One set of RC values for all corners, because the
+                           kit has one set of RC rules. The Liberty views of
+                           every corner come from this extraction.
+``ipred_func.sdc``,        Copies of the signed-off constraints of each mode.
+``ipred_shift.sdc``
+=========================  ==================================================
+
+``ipred_func_model.sdc`` in the same folder is the functional SDC without the
+input drive, from which the Liberty views are written.
+
+Both SDC files source the sign-off command's SDC helper,
+``/opt/signoff/sdc.tcl``. Its ``at_mean_arrival`` returns a clock together
+with the block register whose clock pin lies nearest that clock's mean
+arrival, as the reference pin of the port delays. A parent must either
+provide the helper or replace the two ``at_mean_arrival`` calls in each file
+with its own ``-clock`` and ``-reference_pin`` arguments.
