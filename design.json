@@ -65,7 +65,7 @@
     ],
     "inc": [],
     "data": null,
-    "seconds": 24,
+    "seconds": 21,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",

@@ -17,6 +17,18 @@ result back into the picture at the positions that the beat's tag gives. For
 a store-only block it writes random content into the picture and sends it as
 row beats, mostly right after the previous block's beats and sometimes late.
 
+The adder sends no beat of a store-only block before the ``ed_clk`` edge on
+which the block's record transfers. A prompt store-only block has its first
+beat offered from that edge itself when the blocks before it have all their
+beats, so the beat transfers at the next ``clk`` edge and waits in the recon
+input buffer while the record crosses the FIFO. A discarded store-only record
+of legal size gets random beats with row tags, which the unit must take in
+order and drop and which never reach the picture. After an entropy-decoder
+reset the adder knows nothing of a block that the unit keeps, so it sends the
+beats of a new store-only block as soon as that block's record has
+transferred. The fields that a store-only record ignores are random, with
+counts of 0 to 7.
+
 ==================  ==================================================================
 Run                 Content
 ==================  ==================================================================
@@ -30,18 +42,33 @@ large               16 x 16 to 64 x 64, both classes, lines 0 and 3, zone-2 angl
 dc_smooth           DC and smooth at every size, 8 and 10 bits
 stalls (x2)         ``pred_ready`` low and toggling, recon late, fill late
 config              configuration changes between blocks, picture edges, a picture one
-                    superblock wide, illegal records, a late fill under a top-row block
-resets              each reset alone in mid-traffic, short resets in both orders, a
-                    reset just before a valid beat on every port, the first transfer
-                    after each reset, the release latency of ``recon_ready``, stray
-                    recon beats dropped in an entropy-decoder reset, one early beat
-                    waiting, and superblock 6's first fill beat offered at an
-                    entropy-decoder reset followed by a new picture
+                    superblock wide, illegal records among which store-only records of
+                    legal size whose beats are dropped, a late fill under a top-row
+                    block
+resets              each reset alone in mid-traffic, four store-only records of legal
+                    size before the restart point of a core reset (one at (0,0), one past
+                    the superblock's edge), whose 44 beats are dropped in order, short
+                    resets in both orders, a reset just before a valid beat on every
+                    port and an entropy-decoder reset just before the first beat of an
+                    open fill, which is still taken so that the fill runs to its end,
+                    the first transfer after each reset, the release latency
+                    of ``recon_ready``, stray recon beats dropped in an entropy-decoder
+                    reset, an entropy-decoder reset 2 to 6 cycles after the last recon
+                    beat of a block, which catches a later record in its set-up cycle,
+                    and superblock 6's first fill beat offered at an entropy-decoder
+                    reset followed by a new picture
 store_only          inter block A at (0,0) with intra B predicted from its right
                     columns and C from its bottom rows on every line, random trees
-                    with a third of the blocks store-only, and entropy-decoder resets
-                    with a store-only block holding 6 of its 32 beats and with one
-                    waiting for its corner beat
+                    with a third of the blocks store-only (in the second tree the
+                    records come with gaps and the store-only blocks are prompt),
+                    entropy-decoder resets with a store-only block holding 6 of its 32
+                    beats and with one waiting for its corner beat, a store-only block
+                    with an above-right count of 7 whose edges are read, two discarded
+                    store-only records of legal size between predicted blocks, and a
+                    32 x 32 block at step -8 kept through an entropy-decoder reset four
+                    cycles into its gather, followed by a restart whose first block is
+                    store-only and whose later blocks read its edges and the kept
+                    block's right columns
 directed            column tags of every component at both ends of the superblock,
                     32 x 32 at step -8 on line 0 and 64 x 64 at steps -32 to -30 on
                     line 3, step 32 and wide angles up to step 96 on line 3 with
@@ -56,30 +83,77 @@ checks the 13-edge loop bound on blocks up to 8 x 8 whose inputs were ready,
 after predicted and store-only blocks alike, checks that no transfer happens
 while its side is in reset, and stops on a watchdog.
 
+A block may start while beats of a discarded store-only record before it are
+still to come, because such a record owns no stored edge. The loop bound is
+not checked across one.
+
+After an entropy-decoder reset the bench fails when ``mode_ready`` is high at
+an ``ed_clk`` edge while a predicted block from before the reset still owes
+recon beats, and when such a block sends its first pred beat after
+``mode_ready`` has risen. Once both resets are high and no kept block owes a
+beat, ``mode_ready`` must rise within 8 ``ed_clk`` edges, counted from the
+first edge that sees this to the first that sees ``mode_ready`` high. The runs
+measured at most 5.
+
+A recon transfer in the first cycle of ``recon_ready`` after a core reset is
+not tested. No store-only beat may come before its record, and no record can
+transfer before ``mode_ready`` rises, which is later than ``recon_ready``.
+
 Coverage and mutants
 --------------------
 
-All runs together cover 99.7% of the RTL's lines and 99.6% of its branches
-(sign-off ``coverage``, run 005). Sign-off's mutants catch 30 of 30 drawn over
-all modules and 18 of 20 in control logic. The two survivors are both in
-``rtl/ipred_store_setup.sv`` and each changes a value that is recomputed or
-replaced before anything reads it:
+All runs together cover 99.7% of the RTL's lines (943 of 946) and 99.8% of
+its branches (512 of 513), measured by sign-off ``coverage`` on the RTL of
+commit 2f64c1a. Sign-off's mutants catch 30 of 30 drawn over all modules and
+19 of 20 in control logic on the same RTL. Two control mutants in
+``rtl/ipred_store_setup.sv`` need a directed test or an argument.
 
 ===============================================  =============================================
-Mutant                                           Why no test at the ports sees it
+Mutant                                           Result
 ===============================================  =============================================
-``state == PREPARE`` stuck at 1 (``base``)       ``base`` is read only during the gather, while
-                                                  the same command is held
-``!(main && side available)`` stuck at 0         the corner entry is read for every block, but
-(``corner_done``)                                its samples are replaced by the availability
-                                                  substitutes
+``!(main && side available)`` stuck at 0         caught by ``resets``, where the discarded
+(``corner_done``)                                store-only record at (0,0) after the core reset
+                                                 waits for a corner read that needs a corner
+                                                 beat, which no open fill brings, so its beats
+                                                 are never taken and the watchdog stops the run
+``state == PREPARE`` stuck at 1 (``base``)       survives, and cannot be seen at the ports
 ===============================================  =============================================
+
+The set-up loads ``slot`` only in ``IDLE``, and the gather reads ``base``
+only through the substitute, repeat and extension sources, which it loads
+from the first read arrival to its finish. Counted from edge E, on which the
+set-up takes block N's record, the two versions of ``base`` are:
+
+======================  ==========  ============  ===================  ===================  ============
+Cycle                   State       ``slot``      ``base``             ``base`` with the    Loads that
+                                                                       mutant               read ``base``
+======================  ==========  ============  ===================  ===================  ============
+before E                IDLE or     N-1, or a     from N-1             from ``slot``, 128   none
+                        SUPERBLOCK  superblock                         for a superblock
+                                    start                              start
+E to E+1                PREPARE     N             from N-1             as before E          none
+E+1 to gather start G   WORK        N             from N               from N               none
+G to gather finish F    GATHER      N             from N               from N               reads from
+                                                                                            G+2 to F
+F to the next record    IDLE        N             from N               from N               none
+======================  ==========  ============  ===================  ===================  ============
+
+The two differ only before E+1, when nothing reads ``base``. A store-only or
+discarded block goes from ``WORK`` to ``IDLE`` without a gather, and a record
+that arrives while a block is in ``WORK`` waits in the command queue.
 
 One survivor, the first core reset-synchronizer stage left unreset, was
 answered by specifying the release latency of ``recon_ready`` and testing it.
-No run reaches two branches: the line sequencer's start of a block while the
-output is already stalled, and the drop of a block caught by an
-entropy-decoder reset in the one set-up cycle after its record is taken.
+An entropy-decoder reset in the set-up cycle after a record is taken is
+reached in ``resets`` by the sweep of 2 to 6 cycles. The one branch that no run reaches is the line
+sequencer's start of a block while the output is stalled
+(``rtl/ipred_dp_sequencer.sv``, line 139), and no legal input reaches it.
+``stall`` means that the skid buffer holds a second pred beat. A block starts
+after its gather, which waits for the last recon write of the block before
+it, and the adder sends that block's last recon beat only after its last pred
+beat has transferred. A store-only or discarded block in between sends no pred
+beat. Every pred beat before the new block has therefore left the skid buffer,
+and ``stall`` is low, when the block starts.
 
 Netlist checks of the project
 -----------------------------
@@ -111,6 +185,5 @@ Not covered
 
 Scan capture and the clock gates' test pins with ``scan_en`` low, glitches
 and the two clocks' crossings in the equivalence proof (it runs with its
-pulse rule off), an open fill whose first beat is offered on the very edge at
-which an entropy-decoder reset is asserted, and SRAM behaviour beyond its
-model.
+pulse rule off), the sequencer branch and the recon transfer after a core
+reset described above, and SRAM behaviour beyond its model.

@@ -190,13 +190,24 @@ package ipred_model_pkg;
           return 0;
         if (record[39:38] == 2'd0 && record[37:30] > 8'd128)
           return 0;
-        if (record[25:23] > 3'd4 || record[22:20] > 3'd4)
+        if (record[39:38] != 2'd3 && (record[25:23] > 3'd4 || record[22:20] > 3'd4))
           return 0;
         return 1;
       end
       default:
         return 0;
     endcase
+  endfunction
+
+  // a store-only record of legal size keeps its recon beats even when it is discarded
+  function automatic bit store_size_legal(logic [63:0] record);
+    int width_code = int'(record[45:43]);
+    int height_code = int'(record[42:40]);
+    if (record[63:62] != 2'd2 || record[39:38] != 2'd3)
+      return 0;
+    if (width_code > 4 || height_code > 4)
+      return 0;
+    return width_code - height_code <= 2 && height_code - width_code <= 2;
   endfunction
 
   // picture planes in absolute coordinates of each component

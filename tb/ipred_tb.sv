@@ -22,6 +22,10 @@ module ipred_tb;
   localparam longint PROGRESS_LIMIT = 20000;
   localparam longint HELD = 64'h7fff_ffff_ffff_ffff;
 
+  // mode_ready rises within this many ed_clk edges once both resets are high and every block kept through an
+  // entropy-decoder reset has taken its last recon beat
+  localparam int REOPEN_LIMIT = 8;
+
   localparam int EARLY_OFF = 0;
   localparam int EARLY_ARMED = 1;
   localparam int EARLY_WAITING = 2;
@@ -29,7 +33,8 @@ module ipred_tb;
   localparam int EARLY_DONE = 4;
 
   // a superblock start may hold its fill back for pause cycles before beat pause_at, and a store-only block its
-  // recon beats in the same way
+  // recon beats in the same way. A prompt store-only block has its first beat offered right after the ed_clk edge
+  // on which its record transfers, when no beat of an earlier block is still to be sent.
   typedef struct {
     logic [63:0] data;
     bit legal;
@@ -39,7 +44,7 @@ module ipred_tb;
     int pause_at;
     int pause;
     bit unclaimed;
-    bit preloaded;
+    bit prompt;
     bit hold;
     bit watched;
   } item_t;
@@ -52,7 +57,8 @@ module ipred_tb;
     longint accepted_cycle;
     int fill_id;
     bit row_start;
-    bit preloaded;
+    bit prompt;
+    bit dropped;
     bit hold;
     int pause_at;
     int pause;
@@ -66,6 +72,7 @@ module ipred_tb;
     bit last;
     bit junk;
     bit store_only;
+    bit dropped;
     bit late;
     bit watched;
     int gap;
@@ -89,7 +96,7 @@ module ipred_tb;
     int mode;
     int angle;
     int line;
-    bit preloaded;
+    bit prompt;
     int pause_at;
     int pause;
   } planned_t;
@@ -155,6 +162,7 @@ module ipred_tb;
   bit     measure_loop = 0;
   int     store_late_percent = 0;
   int     store_late_max = 0;
+  bit     store_prompt = 0;
 
   // picture and decoding state
   picture_t    picture;
@@ -209,7 +217,10 @@ module ipred_tb;
   int          store_withdrawn = 0;
   int          offered_withdrawn = 0;
   int          lost_at_reset = 0;
-  int          preload_taken = 0;
+  int          dropped_blocks = 0;
+  int          dropped_beats_queued = 0;
+  int          dropped_beats_taken = 0;
+  int          prompt_offers = 0;
   int          stray_pending = 0;
   int          stray_taken = 0;
   int          watch_serial = -1;
@@ -221,6 +232,17 @@ module ipred_tb;
   bit          watch_next_store = 0;
   int          far_reach_blocks = 0;
   int          deep_reach_blocks = 0;
+
+  // blocks kept through an entropy-decoder reset, which have serials below reset_serial
+  int          reset_serial = -1;
+  bit          reopen_pending = 0;
+  longint      reopen_from = -1;
+  longint      reopen_edge = -1;
+  int          reopen_count = 0;
+  int          reopen_worst = -1;
+  int          reopen_last = -1;
+  int          kept_blocks = 0;
+  expected_t   lost_blocks[$];
 
   // one watched store-only block whose first beat comes before the block takes beats
   int          early_state = EARLY_OFF;
@@ -279,10 +301,8 @@ module ipred_tb;
   int     pair_count = 0;
   int     first_cycle_mode = 0;
   int     first_cycle_fill = 0;
-  int     first_cycle_recon = 0;
   bit     mode_after_reset = 0;
   bit     fill_after_reset = 0;
-  bit     recon_after_reset = 0;
   bit     stall_valid = 0;
   logic [95:0] stall_data;
   bit     angle_line_seen[129][4] = '{default: '{default: 1'b0}};
@@ -381,6 +401,7 @@ module ipred_tb;
       fail($sformatf("bench error: superblock start %h was meant to be discarded", record));
     if (!legal) begin
       records_discarded++;
+      drop_store(item);
       return;
     end
 
@@ -411,6 +432,7 @@ module ipred_tb;
         expected_t entry;
         if (frontend_state != RUNNING) begin
           records_discarded++;
+          drop_store(item);
           return;
         end
         if (item.block.sb_x != current_sb_x || item.block.sb_y != current_sb_y)
@@ -424,7 +446,8 @@ module ipred_tb;
         entry.accepted_cycle = cycle;
         entry.fill_id = current_fill_id;
         entry.row_start = current_row_start;
-        entry.preloaded = item.preloaded;
+        entry.prompt = item.prompt;
+        entry.dropped = 0;
         entry.hold = item.hold;
         entry.pause_at = item.pause_at;
         entry.pause = item.pause;
@@ -439,8 +462,93 @@ module ipred_tb;
           end
         end
         expected.push_back(entry);
+        if (entry.prompt)
+          prompt_store();
       end
     endcase
+  endfunction
+
+  // a discarded store-only record of legal size keeps its place in the recon stream
+  function automatic void drop_store(item_t item);
+    expected_t entry;
+    if (!store_size_legal(item.data))
+      return;
+    entry.block = decode_block(item.data);
+    entry.block.settings = current_config;
+    entry.serial = next_serial++;
+    entry.residual = 0;
+    entry.uncertain = 0;
+    entry.accepted_cycle = cycle;
+    entry.fill_id = -1;
+    entry.row_start = 0;
+    entry.prompt = item.prompt;
+    entry.dropped = 1;
+    entry.hold = 0;
+    entry.pause_at = -1;
+    entry.pause = 0;
+    expected.push_back(entry);
+    dropped_blocks++;
+    if (entry.prompt)
+      prompt_store();
+  endfunction
+
+  // the first beat goes out from this ed_clk edge when nothing is offered yet. A clk edge at the same time still
+  // sees recon_valid low, so the beat transfers at the next clk edge at the earliest.
+  function automatic void prompt_store();
+    if (!rst_n || !ed_rst_n)
+      return;
+    feed_store();
+    if (!recon_valid && recon_queue.size() > 0 && recon_queue[0].store_only && recon_queue[0].release_cycle <= cycle) begin
+      recon_current = recon_queue[0];
+      recon_data <= recon_current.data;
+      recon_valid <= 1'b1;
+      prompt_offers++;
+    end
+  endfunction
+
+  // recon beats still owed by predicted blocks from before the last entropy-decoder reset
+  function automatic int kept_owed();
+    int owed = 0;
+    if (block_active && active.serial < reset_serial)
+      owed += active_beats.size() - beat_index;
+    foreach (recon_queue[i])
+      if (!recon_queue[i].store_only && !recon_queue[i].junk && recon_queue[i].serial < reset_serial)
+        owed++;
+    return owed;
+  endfunction
+
+  // mode_ready is high again, so every block still expected from before the reset was dropped by the unit
+  function automatic void reopen();
+    int edges = int'(ed_cycle - reopen_from);
+    reopen_pending = 0;
+    reopen_edge = ed_cycle;
+    reopen_count++;
+    reopen_last = edges;
+    if (edges > reopen_worst)
+      reopen_worst = edges;
+    if (edges > REOPEN_LIMIT)
+      fail($sformatf("mode_ready rose %0d ed_clk edges after both resets were high and no kept block owed a recon beat, expected at most %0d",
+                     edges, REOPEN_LIMIT));
+    lost_blocks.delete();
+    for (int i = expected.size() - 1; i >= 0; i--)
+      if (expected[i].serial < reset_serial) begin
+        lost_blocks.push_front(expected[i]);
+        expected.delete(i);
+        lost_at_reset++;
+      end
+  endfunction
+
+  // a pred beat that opens a block dropped at the reopen shows a kept block that mode_ready did not wait for
+  function automatic void check_lost();
+    logic [15:0] tag = pred_data[95:80];
+    foreach (lost_blocks[i]) begin
+      block_t block = lost_blocks[i].block;
+      if (beat_tag(block, frame_of(block), 0, 0) == tag
+          && (expected.size() == 0 || expected[0].block.mode == MODE_STORE_ONLY
+              || beat_tag(expected[0].block, frame_of(expected[0].block), 0, 0) != tag))
+        fail($sformatf("pred beat %h opens block %0d (%s), which was held through the entropy-decoder reset, after mode_ready rose at ed_clk edge %0d",
+                       pred_data, lost_blocks[i].serial, describe(block), reopen_edge));
+    end
   endfunction
 
   always @(posedge ed_clk) begin
@@ -460,6 +568,23 @@ module ipred_tb;
       mode_after_reset = 0;
       if (mode_valid && released_once)
         first_cycle_mode++;
+    end
+
+    // blocks kept through an entropy-decoder reset take their last recon beats before mode_ready rises again
+    if (reopen_pending && rst_n && ed_rst_n) begin
+      int owed;
+      owed = kept_owed();
+      if (mode_ready && owed > 0)
+        fail($sformatf("mode_ready high at ed_clk edge %0d after the entropy-decoder reset while %0d recon beats of kept blocks are owed (block %0d active %0d, %0d of %0d pred beats taken)",
+                       ed_cycle, owed, active.serial, block_active, beat_index, active_beats.size()));
+      if (owed > 0)
+        reopen_from = -1;
+      else if (reopen_from < 0)
+        reopen_from = ed_cycle;
+      if (mode_ready)
+        reopen();
+    end else if (!rst_n || !ed_rst_n) begin
+      reopen_from = -1;
     end
 
     if (fire) begin
@@ -529,7 +654,7 @@ module ipred_tb;
     if (block_active && overlaps(active.block, component, column, row_top))
       return 0;
     foreach (expected[i])
-      if (overlaps(expected[i].block, component, column, row_top))
+      if (!expected[i].dropped && overlaps(expected[i].block, component, column, row_top))
         return 0;
     return 1;
   endfunction
@@ -639,10 +764,17 @@ module ipred_tb;
     if (expected[0].block.mode == MODE_STORE_ONLY)
       fail($sformatf("pred beat %h for store-only block %0d (%s)", pred_data, expected[0].serial,
                      describe(expected[0].block)));
-    if (recon_queue.size() > 0)
-      fail($sformatf("block %0d started before the last recon beat of %sblock %0d was returned", expected[0].serial,
-                     recon_queue[$].store_only ? "store-only " : "", recon_queue[$].serial));
+    // the beats of a discarded store-only record may still be on their way
+    foreach (recon_queue[i])
+      if (!recon_queue[i].dropped) begin
+        string kind = recon_queue[i].store_only ? "store-only block" : "block";
+        fail($sformatf("block %0d started before the last recon beat of %s %0d was returned", expected[0].serial, kind,
+                       recon_queue[i].serial));
+        return;
+      end
     active = expected.pop_front();
+    if (active.uncertain)
+      kept_blocks++;
     tag_seen.delete();
     active_beats = predict(picture, active.block);
     block_active = 1;
@@ -744,6 +876,7 @@ module ipred_tb;
     recon_t entry;
 
     if (!block_active) begin
+      check_lost();
       if (expected.size() == 0) begin
         fail($sformatf("pred beat %h with no block expected", pred_data));
         return;
@@ -789,6 +922,7 @@ module ipred_tb;
     entry.serial = active.serial;
     entry.junk = 0;
     entry.store_only = 0;
+    entry.dropped = 0;
     entry.late = 0;
     entry.watched = 0;
     beat_index++;
@@ -876,14 +1010,14 @@ module ipred_tb;
   endfunction
 
   // inter content over the whole block, then its row beats in order
-  function automatic void queue_store(block_t block, int serial, int pause_at, int pause, bit watched = 0);
+  function automatic void queue_store(block_t block, int serial, int pause_at, int pause, bit watched, bit prompt);
     beat_queue_t beats;
     int size = superblock_size(block.component);
     int origin_x = block.sb_x * size + block.x0;
     int origin_y = block.sb_y * size + block.y0;
     int sample_max = (block.settings.ten_bit && !content_8bit) ? 1023 : 255;
     int gap = 0;
-    bit late = store_late_percent > 0 && port_random.chance(store_late_percent);
+    bit late = !prompt && store_late_percent > 0 && port_random.chance(store_late_percent);
     for (int y = 0; y < (1 << block.log2_height); y++)
       for (int x = 0; x < (1 << block.log2_width); x++)
         picture.write(block.component, origin_x + x, origin_y + y,
@@ -902,13 +1036,14 @@ module ipred_tb;
       else if (i > 0)
         gap = (late && port_random.chance(10)) ? port_random.range(1, 4) : 0;
       entry.gap = gap;
-      entry.release_cycle = (i == 0 && recon_queue.size() == 0) ? cycle + 1 + gap : cycle + 1;
+      entry.release_cycle = (i == 0 && recon_queue.size() == 0) ? cycle + (prompt ? 0 : 1) + gap : cycle + 1;
       entry.data = beats[i];
       entry.pred_cycle = -1;
       entry.serial = serial;
       entry.last = i == beats.size() - 1;
       entry.junk = 0;
       entry.store_only = 1;
+      entry.dropped = 0;
       entry.late = late && pause_at < 0;
       entry.watched = watched;
       recon_queue.push_back(entry);
@@ -916,20 +1051,43 @@ module ipred_tb;
     store_beats_queued += beats.size();
   endfunction
 
-  // a store-only block goes to the adder once every beat before it is queued
+  // random beats with row tags, which the unit drops
+  function automatic void queue_dropped(expected_t entry);
+    frame_t frame = frame_of(entry.block);
+    int count = beat_count(entry.block);
+    for (int beat = 0; beat < count; beat++) begin
+      recon_t item;
+      item.data = '0;
+      for (int lane = 0; lane < 8 && lane < frame.main_size; lane++)
+        item.data[10 * lane +: 10] = 10'(content_random.range(0, 1023));
+      item.data[95:80] = beat_tag(entry.block, frame, beat / frame.segments, beat % frame.segments);
+      item.release_cycle = (beat == 0 && entry.prompt && recon_queue.size() == 0) ? cycle : cycle + 1;
+      item.pred_cycle = -1;
+      item.serial = entry.serial;
+      item.last = beat == count - 1;
+      item.junk = 0;
+      item.store_only = 1;
+      item.dropped = 1;
+      item.late = 0;
+      item.watched = 0;
+      item.gap = 0;
+      recon_queue.push_back(item);
+    end
+    dropped_beats_queued += count;
+  endfunction
+
+  // A store-only block goes to the adder once every beat before it is queued. The adder restarts with the entropy
+  // decoder and knows nothing of a block that the unit kept through the reset.
   function automatic void feed_store();
-    while (!block_active && expected.size() > 0 && expected[0].block.mode == MODE_STORE_ONLY) begin
+    while ((!block_active || active.serial < reset_serial) && expected.size() > 0
+           && expected[0].block.mode == MODE_STORE_ONLY) begin
       expected_t entry = expected.pop_front();
-      if (entry.preloaded) begin
-        foreach (recon_queue[i])
-          if (recon_queue[i].serial == -2)
-            recon_queue[i].serial = entry.serial;
-        if (recon_current.serial == -2)
-          recon_current.serial = entry.serial;
-      end else begin
-        queue_store(entry.block, entry.serial, entry.pause_at, entry.pause,
-                    early_state == EARLY_ARMED && entry.serial == watch_serial);
+      if (entry.dropped) begin
+        queue_dropped(entry);
+        continue;
       end
+      queue_store(entry.block, entry.serial, entry.pause_at, entry.pause,
+                  early_state == EARLY_ARMED && entry.serial == watch_serial, entry.prompt);
       store_done++;
       last_store_serial = entry.serial;
       last_store = entry.block;
@@ -997,18 +1155,10 @@ module ipred_tb;
       fail($sformatf("pred beat changed while stalled: held %h, now valid %b data %h", stall_data, pred_valid, pred_data));
     if (!rst_n) begin
       fill_after_reset = 1;
-      recon_after_reset = 1;
-    end else begin
-      if (fill_ready && fill_after_reset) begin
-        fill_after_reset = 0;
-        if (fill_valid && released_once)
-          first_cycle_fill++;
-      end
-      if (recon_ready && recon_after_reset) begin
-        recon_after_reset = 0;
-        if (recon_valid && released_once)
-          first_cycle_recon++;
-      end
+    end else if (fill_ready && fill_after_reset) begin
+      fill_after_reset = 0;
+      if (fill_valid && released_once)
+        first_cycle_fill++;
     end
     stall_valid = pred_valid && !pred_ready && rst_n;
     if (!pred_ready)
@@ -1052,14 +1202,10 @@ module ipred_tb;
           if (recon_queue.size() > 0 && recon_queue[0].store_only
               && recon_queue[0].release_cycle < cycle + 1 + recon_queue[0].gap)
             recon_queue[0].release_cycle = cycle + 1 + recon_queue[0].gap;
-          if (recon_current.store_only) begin
+          if (recon_current.dropped) begin
+            dropped_beats_taken++;
+          end else if (recon_current.store_only) begin
             store_beats_taken++;
-            if (recon_current.serial == -2) begin
-              preload_taken++;
-              if (preload_taken > 1)
-                fail($sformatf("%0d beats of a store-only block taken before the unit had its record, expected one to wait",
-                               preload_taken));
-            end
           end else if (recon_current.release_cycle != recon_current.pred_cycle + 1
                        || cycle != recon_current.pred_cycle + 1) begin
             recon_prompt = 0;
@@ -1076,7 +1222,9 @@ module ipred_tb;
             if (recon_current.last && early_state == EARLY_FLOWING)
               early_state = EARLY_DONE;
           end
-          if (recon_current.last) begin
+          if (recon_current.last && recon_current.dropped) begin
+            bounded_serial = -1;
+          end else if (recon_current.last) begin
             last_recon_cycle = cycle;
             last_recon_serial = recon_current.serial;
             if (recon_current.store_only) begin
@@ -1127,7 +1275,8 @@ module ipred_tb;
     if (ed_rst_n) begin
       adder_restarted = 0;
     end else if (!adder_restarted) begin
-      int removed = 0;
+      int removed;
+      removed = 0;
       adder_restarted = 1;
       for (int i = recon_queue.size() - 1; i >= 0; i--)
         if (recon_queue[i].store_only) begin
@@ -1149,14 +1298,7 @@ module ipred_tb;
     // drivers
     if (!rst_n) begin
       fill_valid <= 1'b0;
-      // a store-only beat of the first block after the restart may wait at the port through the core reset
-      if (recon_queue.size() > 0 && recon_queue[0].store_only && ed_rst_n) begin
-        recon_current = recon_queue[0];
-        recon_data <= recon_current.data;
-        recon_valid <= 1'b1;
-      end else begin
-        recon_valid <= 1'b0;
-      end
+      recon_valid <= 1'b0;
     end else begin
       if (!fill_valid || fill_fire) begin
         bit ready;
@@ -1180,6 +1322,7 @@ module ipred_tb;
         if (stray_pending > 0 && !ed_rst_n && ed_reset_clk_edges >= 3 && recon_queue.size() == 0 && !block_active) begin
           recon_current.junk = 1;
           recon_current.store_only = 0;
+          recon_current.dropped = 0;
           recon_current.watched = 0;
           recon_current.data = {16'hffff, 80'(port_random.next())};
           recon_data <= recon_current.data;
@@ -1249,7 +1392,7 @@ module ipred_tb;
     push_item(item);
   endtask
 
-  task automatic send_block(block_t block, bit preloaded = 0, int pause_at = -1, int pause = 0, bit hold = 0,
+  task automatic send_block(block_t block, bit prompt = 0, int pause_at = -1, int pause = 0, bit hold = 0,
                             bit watched = 0);
     item_t item;
     map.place(block, outside_saves, random);
@@ -1259,8 +1402,8 @@ module ipred_tb;
       block.line = random.range(0, 3);
       block.above_available = random.chance(50);
       block.left_available = random.chance(50);
-      block.above_right = random.range(0, 4);
-      block.below_left = random.range(0, 4);
+      block.above_right = random.range(0, 7);
+      block.below_left = random.range(0, 7);
     end
     item.block = block;
     item.data = block_record(block, random_reserved ? 18'(random.next()) : '0);
@@ -1270,7 +1413,7 @@ module ipred_tb;
     item.pause_at = pause_at;
     item.pause = pause;
     item.unclaimed = 0;
-    item.preloaded = preloaded;
+    item.prompt = prompt || store_prompt;
     item.hold = hold;
     item.watched = watched || (block.mode == MODE_STORE_ONLY && watch_next_store);
     if (item.watched)
@@ -1278,12 +1421,13 @@ module ipred_tb;
     push_item(item);
   endtask
 
-  task automatic send_raw(logic [63:0] data, bit legal);
+  task automatic send_raw(logic [63:0] data, bit legal, bit prompt = 0);
     item_t item;
     item.data = data;
     item.legal = legal;
     item.pause_at = -1;
     item.unclaimed = 0;
+    item.prompt = prompt || store_prompt;
     push_item(item);
   endtask
 
@@ -1391,7 +1535,7 @@ module ipred_tb;
           block.angle = planned.angle;
           block.line = planned.line;
         end
-        send_block(block, planned.preloaded, planned.pause_at, planned.pause);
+        send_block(block, planned.prompt, planned.pause_at, planned.pause);
       end
     end
     while (plan_luma.size() + plan_cb.size() + plan_cr.size() > 0) begin
@@ -1423,38 +1567,31 @@ module ipred_tb;
 
   // blocks sent first, in this order
   function automatic void head_push(int component, int x, int y, int width, int height, int mode = -1, int angle = 0,
-                                    int line = 0, int pause_at = -1, int pause = 0);
+                                    int line = 0, int pause_at = -1, int pause = 0, bit prompt = 0);
     planned_t planned;
     planned.component = component;
     planned.leaf = '{x, y, width, height};
     planned.mode = mode;
     planned.angle = angle;
     planned.line = line;
-    planned.preloaded = 0;
+    planned.prompt = prompt;
     planned.pause_at = pause_at;
     planned.pause = pause;
     plan_head.push_back(planned);
   endfunction
 
-  // the first luma leaf becomes a store-only block whose beats are offered before its record is sent
-  function automatic void preload_store_head(int sb_x, int sb_y);
+  // the first luma leaf becomes a store-only block whose beats go out as soon as its record has transferred
+  function automatic void prompt_store_head();
     planned_t planned;
-    block_t block;
-    if (expected.size() > 0 || block_active || recon_queue.size() > 0)
-      fail("bench error: store-only beats preloaded behind other blocks");
     planned.component = 0;
     planned.leaf = plan_luma.pop_front();
     planned.mode = MODE_STORE_ONLY;
     planned.angle = 0;
     planned.line = 0;
-    planned.preloaded = 1;
+    planned.prompt = 1;
     planned.pause_at = -1;
     planned.pause = 0;
     plan_head.push_front(planned);
-    block = new_block(0, sb_x, sb_y, planned.leaf);
-    block.mode = MODE_STORE_ONLY;
-    preload_taken = 0;
-    queue_store(block, -2, -1, 0, early_state == EARLY_ARMED);
   endfunction
 
   function automatic void arm_early();
@@ -1468,7 +1605,7 @@ module ipred_tb;
   endfunction
 
   function automatic string early_name();
-    return early_serial < 0 ? "the preloaded store-only block" : $sformatf("store-only block %0d", early_serial);
+    return early_serial < 0 ? "the watched store-only block" : $sformatf("store-only block %0d", early_serial);
   endfunction
 
   // the watched block took one beat early, then the rest once recon_ready rose after the corner beat
@@ -1657,6 +1794,8 @@ module ipred_tb;
     previous_serial = -1;
     bounded_serial = -1;
     stray_pending = 0;
+    reopen_pending = 0;
+    lost_blocks.delete();
   endtask
 
   task automatic core_reset_assert();
@@ -1681,6 +1820,12 @@ module ipred_tb;
     frontend_state = WAIT_CONFIG;
     foreach (expected[i])
       expected[i].uncertain = 1;
+    if (block_active)
+      active.uncertain = 1;
+    reset_serial = next_serial;
+    reopen_pending = rst_n;
+    reopen_from = -1;
+    lost_blocks.delete();
   endtask
 
   // held for five ed_clk edges, at least four cycles
@@ -1715,6 +1860,16 @@ module ipred_tb;
         PORT_PRED: if (pred_valid && pred_ready) return;
         default: fail($sformatf("bench error: no port %0d", port));
       endcase
+    end
+  endtask
+
+  // returns 40 ps before a clk edge at which the first beat of a fill would transfer
+  task automatic wait_first_fill_ahead();
+    forever begin
+      @(posedge clk);
+      #((clk_ps - 40) / 1000.0);
+      if (fill_valid && fill_ready && fill_index == 0 && fill_jobs.size() > 0 && !fill_jobs[0].unclaimed)
+        return;
     end
   endtask
 
@@ -2142,6 +2297,18 @@ module ipred_tb;
     send_raw(block_record(new_block(0, sb_x, sb_y, leaf)), 1);
   endtask
 
+  // a store-only record of legal size that is discarded, with the fields that it ignores out of range
+  task automatic send_early_store(int component, int x, int y, int width, int height, bit prompt);
+    block_t block = new_block(component, 0, 1, '{x, y, width, height});
+    logic [63:0] record;
+    block.mode = MODE_STORE_ONLY;
+    block.angle = random.range(129, 255);
+    block.above_right = random.range(5, 7);
+    block.below_left = random.range(5, 7);
+    record = block_record(block, 18'(random.next()));
+    send_raw(record, record_legal(record, stream_config.picture_width), prompt);
+  endtask
+
   // a planned restart keeps the plan made while the unit was in reset
   task automatic restart(config_t settings, int sb_x, int percent, int sb_y = 1, bit planned = 0);
     send_config(settings);
@@ -2175,20 +2342,29 @@ module ipred_tb;
     core_reset_assert();
     pred_ready_mode = READY_HIGH;
 
-    // The first block after the restart is store-only, and its first beat is offered through the reset. Blocks before
-    // the configuration packet and between it and the restart superblock start are discarded.
+    // Blocks before the configuration packet and between it and the restart superblock start are discarded. The
+    // store-only ones among them keep their beats, which the unit takes in order and drops. The first block after
+    // the restart is store-only with its beats sent as early as its record allows.
     restart_superblock(0, 1, 30);
-    preload_store_head(0, 1);
+    prompt_store_head();
+    beats = dropped_beats_queued;
+    send_early_store(0, 0, 0, 8, 8, 0);
     send_early_block(0, 1);
+    send_early_store(1, 4, 8, 4, 16, 1);
     send_config(settings);
+    send_early_store(0, 16, 0, 16, 8, 1);
     send_early_block(0, 1);
+    send_early_store(0, 252, 0, 8, 4, 0);
     send_early_block(1, 1);
     core_reset_release(12);
     decode_superblock(0, 1, 0);
     wait_idle();
-    if (first_cycle_mode == 0 || first_cycle_recon == 0)
-      fail($sformatf("no transfer in the first cycle after the core reset (mode %0d, recon %0d)", first_cycle_mode,
-                     first_cycle_recon));
+    $display("discarded store-only records before the restart point: %0d beats dropped", dropped_beats_queued - beats);
+    if (dropped_beats_queued - beats != 8 + 16 + 16 + 4 || dropped_beats_taken != dropped_beats_queued)
+      fail($sformatf("%0d beats of discarded store-only records sent, %0d taken of %0d", dropped_beats_queued - beats,
+                     dropped_beats_taken, dropped_beats_queued));
+    if (first_cycle_mode == 0)
+      fail("no record transfer in the first cycle that mode_ready rose after the core reset");
 
     // entropy-decoder reset while a row start's fill is held after 40 beats, which must still run to its end
     restart_superblock(0, 1, 40);
@@ -2273,21 +2449,6 @@ module ipred_tb;
     drain_after_ed_reset(finished_before);
     restart(settings, 1, 10);
 
-    // the first of the beats sent before their block's record waits in the recon input buffer, and the rest wait at
-    // the port
-    restart_superblock(0, 1, 20);
-    watch_serial = -1;
-    arm_early();
-    preload_store_head(0, 1);
-    beats = recon_queue.size();
-    wait_cycles(60);
-    if (early_state != EARLY_WAITING || early_taken != 1 || recon_ready !== 1'b0 || !recon_valid)
-      fail($sformatf("%0d of %0d early store-only beats taken with no block ready, recon_ready %b, expected 1 taken and recon_ready 0",
-                     early_taken, beats, recon_ready));
-    decode_superblock(0, 1, 0);
-    wait_idle();
-    check_early_done("early store-only beats");
-
     // short resets in both orders, each followed by a restart. The adder offers the first store-only beat only once
     // the entropy-decoder reset has ended.
     for (int order = 0; order < 2; order++) begin
@@ -2304,7 +2465,7 @@ module ipred_tb;
         core_reset_assert();
         ed_reset_release(0);
         restart_superblock(order, 1, 10);
-        preload_store_head(order, 1);
+        prompt_store_head();
         core_reset_release(2);
         restart(settings, order, 10, 1, 1);
       end
@@ -2327,16 +2488,21 @@ module ipred_tb;
       restart(settings, 1, 10);
     end
 
-    // a reset asserted 40 ps before an edge at which a port would transfer, for every port and then for the mode port
-    // under the entropy-decoder reset
-    for (int port = 0; port < 5; port++) begin
+    // A reset asserted 40 ps before an edge at which a port would transfer, for every port, then the entropy-decoder
+    // reset before a mode transfer and before the first beat of an open fill. That beat transfers at the edge, so
+    // the fill has begun and runs to its end.
+    for (int port = 0; port < 6; port++) begin
       restart_superblock(0, 1, 20);
       finished_before = blocks_done;
+      dropped_before = fills_finished;
       fork
         decode_superblock(0, 1, 0);
       join_none
-      wait_transfer_ahead(port % 4);
-      if (port == 4)
+      if (port == 5)
+        wait_first_fill_ahead();
+      else
+        wait_transfer_ahead(port % 4);
+      if (port >= 4)
         ed_reset_now();
       else
         core_reset_now();
@@ -2344,16 +2510,50 @@ module ipred_tb;
       disable fork;
       if (port == PORT_RECON) begin
         restart_superblock(port % 2, 1, 10);
-        preload_store_head(port % 2, 1);
+        prompt_store_head();
       end
       repeat (5) @(posedge ed_clk);
-      if (port == 4) begin
+      if (port >= 4) begin
         ed_reset_release(0);
         drain_after_ed_reset(finished_before);
       end else begin
         core_reset_release(3);
       end
+      if (port == 5) begin
+        $display("first fill beat offered at the edge of an entropy-decoder reset: %0d fill finished", fills_finished - dropped_before);
+        if (fills_finished != dropped_before + 1)
+          fail("the fill whose first beat transferred at the entropy-decoder reset did not run to its end");
+      end
       restart(settings, port % 2, 10, 1, port == PORT_RECON);
+    end
+
+    // An entropy-decoder reset from 2 to 6 cycles after the last recon beat of the first of five 8 x 8 blocks, so
+    // that one lands in the single set-up cycle of the third block, right after the edge store has taken its record
+    new_picture(256, 512, 1023);
+    mark_row_decoded(0);
+    settings = base_config(256, 1);
+    for (int delay = 2; delay <= 6; delay++) begin
+      int first;
+      send_config(settings);
+      map.clear_superblock(0, 1);
+      clear_plan();
+      for (int i = 0; i < 5; i++)
+        head_push(0, 8 * (i % 2) + 16 * (i / 4), 8 * ((i / 2) % 2), 8, 8);
+      first = next_serial;
+      finished_before = blocks_done;
+      fork
+        decode_superblock(0, 1, 0);
+      join_none
+      while (last_recon_serial != first)
+        @(posedge clk);
+      while (cycle < last_recon_cycle + delay)
+        @(posedge clk);
+      #(clk_ps / 2000.0);
+      disable fork;
+      ed_reset_now();
+      repeat (5) @(posedge ed_clk);
+      ed_reset_release(0);
+      drain_after_ed_reset(finished_before);
     end
 
     // Entropy-decoder reset while superblock 5 is decoded, superblock 6's start waits in the mode FIFO and the fill
@@ -2398,8 +2598,8 @@ module ipred_tb;
     mark_row_decoded(0);
     restart(base_config(1024, 1), 0, 40);
 
-    $display("first-cycle transfers after resets: mode %0d, fill %0d, recon %0d; %0d resets just before a transfer",
-             first_cycle_mode, first_cycle_fill, first_cycle_recon, late_resets);
+    $display("first-cycle transfers after resets: mode %0d, fill %0d; %0d resets just before a transfer",
+             first_cycle_mode, first_cycle_fill, late_resets);
     $display("stray beats dropped in entropy-decoder resets %0d", stray_taken);
     if (first_cycle_fill == 0)
       fail("no fill beat was taken in the first cycle that fill_ready rose");
@@ -2448,15 +2648,24 @@ module ipred_tb;
     plan_tree(2, policy, 100);
     decode_superblock(0, 1, 0);
 
-    // random trees with about a third of the blocks store-only
+    // Random trees with about a third of the blocks store-only. In the second superblock the records come with gaps,
+    // and each store-only block's first beat goes out right after the edge on which its record transfers whenever
+    // the blocks before it have all their beats.
     for (int sb_x = 1; sb_x < 3; sb_x++) begin
       clear_plan();
       plan_tree(0, policy, sb_x == 1 ? 100 : 50);
       plan_tree(1, policy, sb_x == 1 ? 100 : 50);
       plan_tree(2, policy, sb_x == 1 ? 100 : 50);
+      if (sb_x == 2) begin
+        store_prompt = 1;
+        mode_gap_percent = 50;
+        mode_gap_max = 40;
+      end
       decode_superblock(sb_x, 1, 1);
     end
     wait_idle();
+    store_prompt = 0;
+    mode_gap_percent = 0;
 
     // entropy-decoder reset while a store-only block has taken six beats and holds back the rest
     restart_superblock(0, 2, 0);
@@ -2489,7 +2698,7 @@ module ipred_tb;
     // a store-only block at the superblock origin waits for its corner beat with one beat in the recon input buffer,
     // then takes the rest
     restart_superblock(0, 2, 0);
-    head_push(0, 0, 0, 8, 8, MODE_STORE_ONLY);
+    head_push(0, 0, 0, 8, 8, MODE_STORE_ONLY, 0, 0, -1, 0, 1);
     head_push(0, 8, 0, 8, 8, MODE_DIRECTIONAL, 20, 0);
     watch_serial = -1;
     watch_next_store = 1;
@@ -2534,6 +2743,130 @@ module ipred_tb;
     if (offered_withdrawn == withdrawn_before || fills_dropped != dropped_before + 1)
       fail("bench error: no offered store-only beat was withdrawn, or the fill was not dropped");
     restart(settings, 0, 30, 2);
+
+    store_fields();
+    kept_through_reset(settings);
+  endtask
+
+  // A store-only block with an above-right count of 7, which it does not use, is taken and its edges are read. Two
+  // store-only records of legal size, one past the superblock's right edge and one of component 3, are discarded
+  // between two predicted blocks, and their beats are dropped.
+  task automatic store_fields();
+    block_t block;
+    int beats = dropped_beats_taken;
+    map.clear_superblock(0, 2);
+    send_superblock(0, 2, 0);
+    block = new_block(0, 0, 2, '{0, 0, 8, 8});
+    block.angle = 70;
+    send_block(block);
+    block = new_block(0, 0, 2, '{8, 0, 8, 8});
+    block.mode = MODE_STORE_ONLY;
+    send_store_as_is(block, 7, 1);
+    block = new_block(0, 0, 2, '{16, 0, 8, 8});
+    block.mode = MODE_DC;
+    send_block(block);
+    block = new_block(0, 0, 2, '{0, 8, 8, 8});
+    block.angle = 40;
+    block.line = 2;
+    send_block(block);
+    block = new_block(0, 0, 2, '{8, 8, 8, 8});
+    block.mode = MODE_DC;
+    send_block(block);
+    block = new_block(0, 0, 2, '{252, 0, 8, 8});
+    block.mode = MODE_STORE_ONLY;
+    send_raw(block_record(block), 0, 1);
+    block = new_block(0, 0, 2, '{0, 0, 8, 4});
+    block.mode = MODE_STORE_ONLY;
+    block.component = 3;
+    send_raw(block_record(block), 0, 1);
+    block = new_block(0, 0, 2, '{24, 0, 8, 8});
+    block.angle = 20;
+    block.line = 1;
+    send_block(block);
+    block = new_block(0, 0, 2, '{16, 8, 8, 8});
+    block.angle = 60;
+    block.line = 3;
+    send_block(block);
+    wait_idle();
+    if (dropped_beats_taken - beats != 12)
+      fail($sformatf("%0d beats of discarded store-only records taken, expected 12", dropped_beats_taken - beats));
+  endtask
+
+  // the fields that a store-only block ignores, with the above-right count given
+  task automatic send_store_as_is(block_t block, int above_right, bit prompt);
+    item_t item;
+    map.place(block, outside_saves, random);
+    block.angle = 200;
+    block.line = 3;
+    block.above_available = 1;
+    block.left_available = 1;
+    block.above_right = above_right;
+    block.below_left = 6;
+    item.block = block;
+    item.data = block_record(block);
+    item.legal = 1;
+    item.sb_y = block.sb_y;
+    item.residual = 0;
+    item.pause_at = -1;
+    item.pause = 0;
+    item.unclaimed = 0;
+    item.prompt = prompt;
+    item.hold = 0;
+    item.watched = 0;
+    push_item(item);
+  endtask
+
+  // A 32 x 32 block P at step -8 is kept through an entropy-decoder reset that comes four cycles into its gather,
+  // the blocks after it are dropped, and mode_ready stays low until P has taken its last recon beat. The restart
+  // superblock starts with store-only block S1, whose beats go out as early as its record allows, and the blocks
+  // after it read S1's edges and P's right columns.
+  task automatic kept_through_reset(config_t settings);
+    int kept_serial;
+    int kept_before = kept_blocks;
+    int reopen_before = reopen_count;
+    int beats_before;
+    longint gather_cycle;
+    map.clear_superblock(0, 2);
+    clear_plan();
+    head_push(0, 0, 0, 64, 64, MODE_DC);
+    head_push(0, 64, 0, 32, 32, MODE_DIRECTIONAL, 88, 0);
+    head_push(0, 96, 0, 32, 32, MODE_DIRECTIONAL, 70, 1);
+    head_push(0, 64, 32, 32, 32, MODE_DIRECTIONAL, 30, 0);
+    kept_serial = next_serial + 1;
+    fork
+      decode_superblock(0, 2, 0);
+    join_none
+    while (!(last_recon_serial == kept_serial - 1 && !block_active && recon_queue.size() == 0))
+      @(posedge clk);
+
+    // P's gather starts two edges after the last recon beat of the block before it
+    gather_cycle = last_recon_cycle + 2;
+    while (cycle < gather_cycle + 3)
+      @(posedge clk);
+    #(clk_ps / 2000.0);
+    disable fork;
+    ed_reset_now();
+    beats_before = beats_done;
+    #(4 * ED_PERIOD_PS / 1000.0 + 0.05);
+    clear_of_edges();
+    ed_rst_n = 1'b1;
+
+    send_config(settings);
+    map.clear_superblock(0, 2);
+    map.mark(0, 64, 512, 32, 32, 1);
+    clear_plan();
+    head_push(0, 0, 0, 8, 8, MODE_STORE_ONLY, 0, 0, -1, 0, 1);
+    head_push(0, 8, 0, 8, 8, MODE_DIRECTIONAL, 50, 1);
+    head_push(0, 0, 8, 8, 8, MODE_DIRECTIONAL, 100, 2);
+    head_push(0, 96, 16, 8, 8, MODE_DIRECTIONAL, 40, 2);
+    head_push(0, 96, 24, 8, 8, MODE_DIRECTIONAL, 70, 3);
+    decode_superblock(0, 2, 0);
+    wait_idle();
+    $display("block %0d kept through the entropy-decoder reset with %0d pred beats after it; mode_ready rose %0d ed_clk edges after its last recon beat",
+             kept_serial, beats_done - beats_before - 8 * 4, reopen_last);
+    if (kept_blocks != kept_before + 1 || beats_done - beats_before != 128 + 8 * 4 || reopen_count != reopen_before + 1)
+      fail($sformatf("%0d blocks kept through the reset with %0d pred beats after it, expected block %0d alone with 128",
+                     kept_blocks - kept_before, beats_done - beats_before - 8 * 4, kept_serial));
   endtask
 
   // held recon beats go out from the next cycle
@@ -2751,6 +3084,11 @@ module ipred_tb;
              store_beats_taken, store_late);
     $display("loop bound after store-only blocks checked on %0d (%0d sent early, %0d late), longest %0d edges",
              store_bounded_count, store_bounded_early, store_bounded_count - store_bounded_early, store_bounded_worst);
+    $display("discarded store-only records %0d, beats %0d sent and %0d taken; %0d first beats offered at the edge of their record",
+             dropped_blocks, dropped_beats_queued, dropped_beats_taken, prompt_offers);
+    if (reopen_count > 0)
+      $display("mode_ready rose after %0d entropy-decoder resets, at most %0d ed_clk edges after the kept blocks were complete; %0d blocks kept",
+               reopen_count, reopen_worst, kept_blocks);
     if (test_name == "store_only" && store_bounded_count == 0)
       fail("loop bound not checked on any block after a store-only block");
     if (measure_loop) begin
