@@ -252,3 +252,53 @@ changes; budgets) and kept only faults shown by a worked case. The plan in
        after the previous block's pred beats have all transferred.
      - ``directed`` (stalls from every cycle offset over 32 x 32 and 64 x 64
        blocks with fill beats waiting), ``stalls``
+   * - 26
+     - The typical-only SRAM was derated 1.45 late and 0.72 early in place of
+       the 5% OCV rather than on top of it. At SS its clock to output was
+       then 316 ps, where the kit's own scaling with OCV gives 337 ps or more,
+       and the hold check at FF kept its typical 50 ps while every other
+       delay shrank.
+     - major
+     - The factors are derived from the kit's flip-flop and buffer arcs at
+       SS, TT and FF, the worst of each side is taken and the OCV stacked on
+       it: 1.572 late and 0.680 early on delays, 1.827 on the setup check and
+       1.567 on the hold check, which never shrinks (``plan.rst``, Edge
+       store). Both mode constraints apply them, and the block was closed
+       again on them.
+     - run 006 (setup at SS, hold at SS and FF, both modes)
+   * - 27
+     - An entropy-decoder reset while a 32 x 32 block P at (64,0), line 0,
+       step -8, is in its gather. The unit keeps P, but the adder restarts
+       with the entropy decoder and, after a restart, sends the beats of a
+       store-only 8 x 8 block S1 at (0,0) while P still owes its beats. P
+       takes S1's rows 0 to 7, S1 later takes P's rows 28 to 31, and both
+       store wrong edges. No port showed that a block was still finishing.
+     - critical
+     - The FIFO's read side stays in reset after the reset until the edge
+       store is idle, so ``mode_ready`` stays low and no record transfers
+       while a kept block owes beats. The adder sends no beat of a store-only
+       block before its record has transferred. Together no beat after the
+       reset can reach a kept block.
+     - ``store_only`` (the case itself, with an adder that sends store-only
+       beats as early as the rules allow); every run checks that
+       ``mode_ready`` is low while a kept block owes beats. The old RTL
+       failed it, with ``mode_ready`` high while 126 beats were owed.
+   * - 28
+     - A store-only record that the front end discards still gets its beats
+       from the adder: records B1, X (store-only 8 x 8 at (8,0) with an
+       above-right count of 7, which it does not use), a restart and P. P
+       takes X's rows as its own and the stream stays 8 beats out of step.
+       The same happens to store-only records before the restart point
+       after a core reset alone.
+     - critical
+     - A store-only record is checked only on component, position and size.
+       One of legal size that is still discarded goes on as a discarded
+       block that takes and drops its beats in record order and writes
+       nothing. A store-only record of illegal size has no defined beat count
+       and must never be sent; if it is, only a core reset brings the stream
+       back in step.
+     - ``store_only`` (an above-right count of 7, a discarded record at
+       x0 = 252 and one of component 3), ``resets`` (four store-only records
+       before the restart point of a core reset), ``config``. The old RTL
+       failed each with a block started before the last beat of the record
+       before it.
