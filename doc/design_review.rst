@@ -265,7 +265,7 @@ changes; budgets) and kept only faults shown by a worked case. The plan in
        1.567 on the hold check, which never shrinks (``plan.rst``, Edge
        store). Both mode constraints apply them, and the block was closed
        again on them.
-     - run 006 (setup at SS, hold at SS and FF, both modes)
+     - runs 006 and 007 (setup at SS, hold at SS and FF, both modes)
    * - 27
      - An entropy-decoder reset while a 32 x 32 block P at (64,0), line 0,
        step -8, is in its gather. The unit keeps P, but the adder restarts

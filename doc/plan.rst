@@ -610,7 +610,13 @@ pins through the M5 straps over the bank. VDD and VSS are fed at points on the M
 40 um grid, which sign-off takes as the power sources. The static drop limit
 is 3% of the supply on each rail, with each SRAM at its Liberty power plus
 2 mW. The SRAM clock pin alone costs 2.7 pJ a cycle, so each bank's clock is
-gated by its accesses. On the routed block the workload draws 32.5 mW at TT,
-20.2 mW of it in the SRAMs, and the static drop is 2.03% (14.2 mV) on the
-worse rail. Both figures rest on the SRAM's typical-only model and are
-estimates.
+gated by its accesses.
+
+On the routed block (run 007) the workload draws 32.2 mW at TT, 20.2 mW of it
+in the eight SRAMs at their Liberty power plus 2 mW each, which is 46.0 mA
+from the 0.70 V supply. With each rail fed at its 15 points on the M7 straps,
+the worst static drop is 14.2 mV (2.03%) on VSS and 11.7 mV (1.68%) on VDD,
+both at the supply nodes of the above banks. At the other banks' supply nodes
+the drop lies between 7.2 and 11.8 mV. These power, current and drop figures
+rest on the SRAM's typical-only model and are estimates. ``make reports``
+writes them, with the strap track shares, to ``build/reports/``.

@@ -5,7 +5,9 @@ Each run that decided something has a record beside this table. Timing is at
 the SS corner with the derates of ``constraints/ipred_func.sdc``. Before the
 clock tree, clocks are ideal and parasitics are estimated from placement, so
 those figures are estimates. SRAM timing rests on a typical-only model and is
-an estimate throughout.
+an estimate throughout. Figures marked (flow) are the layout flow's own
+extracted timing and area (design area less the SRAMs), where sign-off did
+not run; the others are sign-off's.
 
 .. list-table::
    :header-rows: 1
@@ -70,3 +72,43 @@ an estimate throughout.
      - 0
      - 7,242
      - ``005-store-only-blocks.rst``
+   * - 006
+     - b5fd016, ECO stage at a 15 ps hold margin
+     - routed, before the ECO stage
+     - +16.8 (flow)
+     - 0
+     - +0.9 (FF, flow)
+     - 0
+     - 0 (router)
+     - 7,370 (flow)
+     - ``006-eco-stage.rst``
+   * - 006
+     - b5fd016, ECO stage at a 15 ps hold margin
+     - after the ECO stage (1,036 added, 160 resized)
+     - +16.8 (flow)
+     - 0
+     - +17.4 (FF, flow)
+     - 0
+     - 0 (router)
+     - 7,450 (flow)
+     - ``006-eco-stage.rst``
+   * - 007
+     - 1ec0ff0
+     - routed, before the ECO stage
+     - +21.9 (flow)
+     - 0
+     - +12.6 (FF, flow)
+     - 0
+     - 0 (router)
+     - 7,410 (flow)
+     - ``007-closure.rst``
+   * - 007
+     - 1ec0ff0
+     - after the ECO stage (no change), GDS, SIGNOFF PASS
+     - +32.2
+     - 0
+     - +10.1 (FF)
+     - 0
+     - 0 (router's check, whole die; deck, 47 of 234 windows)
+     - 7,320
+     - ``007-closure.rst``

@@ -12,31 +12,38 @@ metal stack cut to M1 to M7, clocked at 909 ps (1.1 GHz).
 
 ![routed block](runs/layout.png)
 
-The routed block gives `SIGNOFF PASS` (run 005, commit fa5ca4a), and the
-project's own checks pass. The outline has been fixed since the RTL freeze,
-and the store-only record was added after it for a review finding (see
-`doc/plan.rst`, Floorplan, and `doc/design_review.rst`).
-SRAM timing, power and drop rest on the SRAM's typical-only model and are
-estimates.
+The routed block gives `SIGNOFF PASS` (run 007, commit 1ec0ff0), and the
+project's own checks pass. The outline has been fixed since the RTL freeze.
+The SRAMs have a typical-only Liberty and are derated by the kit's own SS and
+FF scaling with the on-chip variation stacked on it (`doc/plan.rst`, Edge
+store), so SRAM timing, power and drop are estimates.
 
 ## Targets and results
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS with OCV | 909 ps | +29.6 ps slack | run 005, fa5ca4a |
-| Hold at SS and FF | no violation | +40.8 ps (SS), +13.3 ps (FF) | run 005, fa5ca4a |
-| Loop latency, blocks up to 8 x 8 | at most 13 cycles | 12 cycles (`bench_loop_cycles`, workload); 13 after a store-only block (`store_only` run) | run 005, fa5ca4a |
-| Back-to-back 8 x 8 luma | at most 21 cycles | 20 cycles (`bench_cycles_8x8`) | run 005, fa5ca4a |
-| Size | about 50,000 instances | 42,264 standard cells + 8 SRAMs synthesized, 48,436 placed | run 005, fa5ca4a |
-| Utilization at the floorplan | 56% | 56.0% at the RTL freeze; 55.8% with the outline held since (61.2% routed) | run 005, fa5ca4a |
-| Die aspect | 1.4:1 | 177.28 x 126.63 um, 1.400 | run 005, fa5ca4a |
-| M6 / M7 strap track share | at most 20% / 30% | 11.5% / 15.5% | run 005, fa5ca4a |
-| Feed points on the M7 straps | 40 um pitch | 40 um, 15 per rail | run 005, fa5ca4a |
-| Static IR drop | 3% per rail | 2.05% (estimate) | run 005, fa5ca4a |
-| SLVT share | at most 25% of cells | 0% | run 005, fa5ca4a |
-| Layers | M1 to M7 only | no shape on M8, M9, V7, V8 in the GDS | run 005, fa5ca4a |
-| Scan | 16 chains, full scan | 16 chains of 387 to 481 flops, shift simulated | run 005, fa5ca4a |
-| Coverage | 90% of lines and branches | 99.7% / 99.6% | run 005, fa5ca4a |
+| Core clock, setup at SS with OCV | 909 ps | +32.2 ps slack | run 007, 1ec0ff0 |
+| Hold at SS and FF | no violation | +40.1 ps (SS), +10.1 ps (FF) | run 007, 1ec0ff0 |
+| Loop latency, blocks up to 8 x 8 | at most 13 cycles | 12 cycles (`bench_loop_cycles`, workload); 13 after a store-only block (`store_only` run) | run 007, 1ec0ff0 |
+| Back-to-back 8 x 8 luma | at most 21 cycles | 20 cycles (`bench_cycles_8x8`) | run 007, 1ec0ff0 |
+| Size | about 50,000 instances | 43,483 standard cells + 8 SRAMs synthesized, 48,895 placed | run 007, 1ec0ff0 |
+| Utilization at the floorplan | 56% | 55.97% with the outline held since the freeze (61.6% routed) | run 007, 1ec0ff0 |
+| Die, 1.4:1, fixed at the freeze | at most 22,450 um2 | 177.28 x 126.63 um, 22,449.2 um2, 1.400 | run 007, 1ec0ff0 |
+| M6 / M7 strap track share | at most 20% / 30% | 13.9% / 17.1% | run 007, 1ec0ff0 |
+| Feed points on the M7 straps | 40 um pitch | 40 um, 15 per rail | run 007, 1ec0ff0 |
+| Static IR drop | 3% per rail | 2.03% on VSS, 1.68% on VDD (estimates) | run 007, 1ec0ff0 |
+| SLVT share | at most 25% of cells | 0% | run 007, 1ec0ff0 |
+| Layers | M1 to M7 only | no shape on M8, M9, V7, V8 in the GDS | run 007, 1ec0ff0 |
+| DRC | clean | 0 markers in the router's rule check over the whole die; 0 violations in sign-off's deck over 47 of the die's 234 windows | run 007, 1ec0ff0 |
+| Scan | 16 chains, full scan | 16 chains of 387 to 481 flops, shift simulated | run 007, 1ec0ff0 |
+| Coverage | 90% of lines and branches | 99.7% / 99.8% | run 007, 1ec0ff0 |
+
+The two DRC checks cover different parts of the die. The router's full rule
+check (`flow/drc.tcl`, a stage of every routed build that fails on any
+marker) reads the whole die of 22,449 um2 against the router's rules.
+Sign-off's deck is the kit's own, but it ran on 47 of its 234 windows, about
+a fifth of the die, and it does not judge 13 rules that stock blocks break
+too.
 
 The locked limits give a planned size of 100,000 cells, which sign-off's
 size check uses; the statement of work plans about 50,000 instances, which
@@ -44,15 +51,19 @@ is the figure above.
 
 ## Status
 
-Closed: specification and review, reference model, RTL, bench, coverage and
-mutants, derived seven-layer kit, constraints for both modes, synthesis,
-floorplan, power grid, scan, placement, clock trees, repair at both corners,
-routing, the GDS, the equivalence proof of the placed netlist and sign-off.
+Closed: specification and two reviews, reference model, RTL, bench,
+coverage and mutants, derived seven-layer kit, constraints for both modes
+with the SRAM derates derived from the kit, synthesis, floorplan, power
+grid, scan, placement with the units as `runs/007-closure.rst` shows, clock
+trees, repair at both corners, routing, the ECO stage, the router's rule
+check, the GDS, the equivalence proof of the placed netlist and sign-off.
 
-Open: hold at FF has 13.3 ps of margin; two control mutants survive (see
-`doc/verification.rst`); the loop after a 4 x 4 store-only block whose beats
-were waiting reaches the 13-cycle bound with no cycle spare; the hand-off
-views (`make handoff`) have not been read by a parent level yet.
+Open: hold at FF has 10.1 ps of margin, on the SRAM address pins, whose hold
+check rests on the SRAM's typical-only model; one control mutant survives
+and cannot be seen at the ports, and one sequencer branch is unreachable by
+a legal input (see `doc/verification.rst`); the loop after a 4 x 4
+store-only block whose beats were waiting reaches the 13-cycle bound with no
+cycle spare; sign-off's DRC deck covers about a fifth of the die.
 
 ## Layout of the repository
 
@@ -83,9 +94,11 @@ make syn        # synthesis
 make place      # floorplan, macros, pins, taps, grid, scan, placement
 make checks     # placed-design checks in both modes
 make equiv      # placed netlist proved equal to the RTL
-make gds final  # clock trees, repair, routing, GDS and reports
+make gds final  # clock trees, repair, routing, ECO stage, rule check, GDS and reports
+make units-picture  # the placed block with its units in colour
 make signoff    # the project's own checks, then the sign-off command
-make handoff    # GDS, LEF, Liberty per corner, netlist, SPEF and SDC
+make reports    # IR-drop and strap track-share reports from the last sign-off run
+make handoff    # GDS, LEF, Liberty per corner, netlist, SPEF and SDC per mode
 ```
 
 The test command, which CI runs through `.ci/run`, is:
