@@ -112,3 +112,13 @@ not run; the others are sign-off's.
      - 0 (router's check, whole die; deck, 47 of 234 windows)
      - 7,320
      - ``007-closure.rst``
+   * - 008
+     - 1422d72 (``v1.0``), clean clone
+     - routed, GDS, SIGNOFF PASS, hand-off views read back
+     - +32.2
+     - 0
+     - +10.1 (FF)
+     - 0
+     - 0 (router's check, whole die; deck, 47 of 234 windows)
+     - 7,320
+     - ``008-release-1.0.rst``
