@@ -280,9 +280,9 @@ View                       Content and what it leaves out
 ``ipred_func_model.sdc`` in the same folder is the functional SDC without the
 input drive, from which the Liberty views are written.
 
-Both SDC files source the sign-off command's SDC helper,
+Both SDC files source the sign-off command's SDC procedures,
 ``/opt/signoff/sdc.tcl``. Its ``at_mean_arrival`` returns a clock together
 with the block register whose clock pin lies nearest that clock's mean
 arrival, as the reference pin of the port delays. A parent must either
-provide the helper or replace the two ``at_mean_arrival`` calls in each file
+provide that file or replace the two ``at_mean_arrival`` calls in each file
 with its own ``-clock`` and ``-reference_pin`` arguments.
