@@ -74,17 +74,42 @@ Views read back
 
 ``make handoff`` wrote the GDS, the abstract LEF, Liberty at SS, TT and FF
 (each in a session of its own corner), the netlist, the SPEF and
-``ipred_func.sdc`` and ``ipred_shift.sdc``. One run of the layout tool read
-them back as a parent would, from the release build folder::
+``ipred_func.sdc`` and ``ipred_shift.sdc``. One session of the layout tool,
+started as ``pnr_stage`` in ``tools/tools.mk`` starts a stage but with 4
+threads, read them back as a parent would, from the release build folder.
+Its script, kept in the build folder and not committed, ran these commands
+(loops and the printing of the abstract's pins and obstructions left out)::
 
-    laypnr -exit -no_splash -threads 4 -log build/parent/parent.log build/parent/parent.tcl
+    read_lef build/kit/asap7_tech_7m.lef
+    read_lef $platform/lef/asap7sc7p5t_28_R_1x_220121a.lef
+    read_lef $platform/lef/asap7sc7p5t_28_L_1x_220121a.lef
+    read_lef build/handoff/ipred.lef
+    read_liberty $platform/lib/NLDM/asap7sc7p5t_<group>_<vt>_SS_nldm_*.lib
+    read_liberty build/handoff/ipred_ss.lib
+    read_verilog build/parent/parent.v
+    link_design parent
+    initialize_floorplan -die_area {0 0 400 300} -core_area {10 10 390 290} -site asap7sc7p5t
+    source build/kit/make_tracks.tcl
+    place_macro -macro_name u_ipred -location {40 40} -orientation R0 -exact
+    detailed_placement
+    place_pins -hor_layers M4 -ver_layers M5
+    source build/kit/setRC.tcl
+    estimate_parasitics -placement
+    create_clock -name clk -period 909 [get_ports clk]
+    set_clock_uncertainty -setup 27.3 [get_clocks clk]
+    set_clock_uncertainty -hold 8 [get_clocks clk]
+    set_timing_derate -early 0.95 -cell_delay
+    set_timing_derate -late 1.05 -cell_delay
+    set_timing_derate -early 0.95 -net_delay
+    set_timing_derate -late 1.05 -net_delay
+    report_checks -path_delay max -to [get_pins {u_ipred/recon_data[0] u_ipred/recon_valid}] -group_path_count 2
+    report_checks -path_delay max -through [get_pins {u_ipred/pred_data[0] u_ipred/pred_valid}] -group_path_count 2
+    report_checks -path_delay min -to [get_pins {u_ipred/recon_data[0] u_ipred/recon_valid}] -group_path_count 2
+    report_checks -path_delay min -through [get_pins {u_ipred/pred_data[0] u_ipred/pred_valid}] -group_path_count 2
 
-The script read the technology LEF, the cell LEFs and ``ipred.lef``, the SS
-Liberty of the cells and ``ipred_ss.lib``, linked a parent netlist with
-``ipred`` and four parent registers on ``recon_data[0]``, ``recon_valid``,
-``pred_data[0]`` and ``pred_valid``, placed the block at (40, 40) in a
-400 x 300 um parent die, and timed those paths with a 909 ps clock, the
-block's uncertainty and 5% derates. It found:
+The parent netlist holds ``ipred`` and four parent registers
+(``DFFHQNx1_ASAP7_75t_R``) on ``recon_data[0]``, ``recon_valid``,
+``pred_data[0]`` and ``pred_valid``, placed 5 um east of the block. It found:
 
 =============================  ============================================================
 Item                           Read back
