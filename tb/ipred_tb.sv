@@ -99,6 +99,7 @@ module ipred_tb;
     bit prompt;
     int pause_at;
     int pause;
+    bit watched;
   } planned_t;
 
   logic         clk = 1'b0;
@@ -229,7 +230,6 @@ module ipred_tb;
   int          held_beats = 0;
   int          stall_offset = -1;
   longint      stall_windows[$];
-  bit          watch_next_store = 0;
   int          far_reach_blocks = 0;
   int          deep_reach_blocks = 0;
 
@@ -1415,9 +1415,7 @@ module ipred_tb;
     item.unclaimed = 0;
     item.prompt = prompt || store_prompt;
     item.hold = hold;
-    item.watched = watched || (block.mode == MODE_STORE_ONLY && watch_next_store);
-    if (item.watched)
-      watch_next_store = 0;
+    item.watched = watched;
     push_item(item);
   endtask
 
@@ -1535,7 +1533,7 @@ module ipred_tb;
           block.angle = planned.angle;
           block.line = planned.line;
         end
-        send_block(block, planned.prompt, planned.pause_at, planned.pause);
+        send_block(block, planned.prompt, planned.pause_at, planned.pause, 0, planned.watched);
       end
     end
     while (plan_luma.size() + plan_cb.size() + plan_cr.size() > 0) begin
@@ -1567,7 +1565,8 @@ module ipred_tb;
 
   // blocks sent first, in this order
   function automatic void head_push(int component, int x, int y, int width, int height, int mode = -1, int angle = 0,
-                                    int line = 0, int pause_at = -1, int pause = 0, bit prompt = 0);
+                                    int line = 0, int pause_at = -1, int pause = 0, bit prompt = 0,
+                                    bit watched = 0);
     planned_t planned;
     planned.component = component;
     planned.leaf = '{x, y, width, height};
@@ -1577,6 +1576,7 @@ module ipred_tb;
     planned.prompt = prompt;
     planned.pause_at = pause_at;
     planned.pause = pause;
+    planned.watched = watched;
     plan_head.push_back(planned);
   endfunction
 
@@ -1591,6 +1591,7 @@ module ipred_tb;
     planned.prompt = 1;
     planned.pause_at = -1;
     planned.pause = 0;
+    planned.watched = 0;
     plan_head.push_front(planned);
   endfunction
 
@@ -2667,17 +2668,17 @@ module ipred_tb;
     store_prompt = 0;
     mode_gap_percent = 0;
 
-    // entropy-decoder reset while a store-only block has taken six beats and holds back the rest
+    // Entropy-decoder reset while a store-only block has taken six beats and holds back the rest. The four blocks
+    // before it take random modes and can be store-only themselves, so the paused block is marked in its plan entry.
     restart_superblock(0, 2, 0);
     for (int i = 0; i < 4; i++)
       head_push(0, 8 * (i % 2), 8 * (i / 2), 8, 8);
-    head_push(0, 16, 0, 16, 16, MODE_STORE_ONLY, 0, 0, 6, 100000);
+    head_push(0, 16, 0, 16, 16, MODE_STORE_ONLY, 0, 0, 6, 100000, 0, 1);
     head_push(0, 32, 0, 8, 8, MODE_DIRECTIONAL, 70, 1);
     head_push(0, 40, 0, 8, 8, MODE_DIRECTIONAL, 40, 2);
     finished_before = blocks_done;
     withdrawn_before = store_withdrawn;
     watch_serial = -1;
-    watch_next_store = 1;
     fork
       decode_superblock(0, 2, 0);
     join_none
@@ -2698,10 +2699,9 @@ module ipred_tb;
     // a store-only block at the superblock origin waits for its corner beat with one beat in the recon input buffer,
     // then takes the rest
     restart_superblock(0, 2, 0);
-    head_push(0, 0, 0, 8, 8, MODE_STORE_ONLY, 0, 0, -1, 0, 1);
+    head_push(0, 0, 0, 8, 8, MODE_STORE_ONLY, 0, 0, -1, 0, 1, 1);
     head_push(0, 8, 0, 8, 8, MODE_DIRECTIONAL, 20, 0);
     watch_serial = -1;
-    watch_next_store = 1;
     arm_early();
     next_pause_at = 0;
     next_pause = 300;
@@ -2712,13 +2712,12 @@ module ipred_tb;
     // The same with an entropy-decoder reset while it waits, with one beat in the recon input buffer and the next
     // offered. The fill has taken no beat and is dropped.
     restart_superblock(0, 2, 0);
-    head_push(0, 0, 0, 8, 8, MODE_STORE_ONLY);
+    head_push(0, 0, 0, 8, 8, MODE_STORE_ONLY, 0, 0, -1, 0, 0, 1);
     head_push(0, 8, 0, 8, 8, MODE_DIRECTIONAL, 20, 0);
     finished_before = blocks_done;
     dropped_before = fills_dropped;
     withdrawn_before = offered_withdrawn;
     watch_serial = -1;
-    watch_next_store = 1;
     arm_early();
     next_pause_at = 0;
     next_pause = 5000;
