@@ -65,7 +65,7 @@
     ],
     "inc": [],
     "data": null,
-    "seconds": 21,
+    "seconds": 24,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
@@ -79,6 +79,7 @@
       "+test=config",
       "+test=resets",
       "+test=store_only",
+      "+test=store_only +seed=18",
       "+test=directed"
     ]
   },

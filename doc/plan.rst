@@ -278,7 +278,11 @@ The set-up of a block up to 8 x 8 (its corner read and the sources of its
 inverse-angle extension, two a cycle) overlaps the block before it. After a
 store-only block of 4 x 4 whose beats were all waiting, that overlap is only
 about seven cycles, and the first pred beat of the next block then transfers
-13 edges after the last recon beat, at the bound.
+13 edges after the last recon beat, at the bound. A superblock start between
+the two therefore costs the set-up no cycle: it is taken and opened on the
+edge on which such a store-only block frees the slot, as long as that block
+has no saves, which the last block of a superblock never has. Taken in a
+cycle of its own, it had cost 14 and 15 edges at a superblock boundary.
 
 Edge store
 ----------

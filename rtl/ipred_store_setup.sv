@@ -71,7 +71,13 @@ module ipred_store_setup (
   logic   last_in_row;
 
   // command slot, closed while the entropy decoder is in reset
-  assign command_ready = state == IDLE && !entropy_reset;
+  // a superblock start is also taken, and opened, on the edge on which a store-only block without saves
+  // frees the slot, so that the set-up spends no cycle of the loop on it
+  logic superblock_early;
+
+  assign superblock_early = state == WORK && gather_start && store_only && !slot.save_right && !slot.save_lower
+                            && command_valid && command.superblock && !save_busy && fill_complete;
+  assign command_ready = (state == IDLE || superblock_early) && !entropy_reset;
 
   always_ff @(posedge clk) begin
     if (command_valid && command_ready) begin
@@ -83,9 +89,15 @@ module ipred_store_setup (
   assign store_only = slot.mode == ipred_pkg::MODE_STORE;
 
   // superblock start, dropped when the entropy decoder resets before its fill opens
-  assign superblock_open = state == SUPERBLOCK && !save_busy && fill_complete && !entropy_reset;
-  assign superblock_row_start = slot.row_start;
-  assign superblock_last_in_row = slot.last_in_row;
+  // it opens in the cycle it is taken when nothing holds it, because the set-up cycles after a store-only
+  // block at the end of a superblock took the next block's loop past 13 edges
+  logic superblock_taken;
+
+  assign superblock_taken = state == IDLE && command_valid && command.superblock;
+  assign superblock_open = ((state == SUPERBLOCK || superblock_taken) && !save_busy && fill_complete && !entropy_reset)
+                           || superblock_early;
+  assign superblock_row_start = state == SUPERBLOCK ? slot.row_start : command.row_start;
+  assign superblock_last_in_row = state == SUPERBLOCK ? slot.last_in_row : command.last_in_row;
 
   // undo the toggle of a closed fill to keep the restart superblock's own columns off the half that a
   // finishing block still writes
@@ -99,8 +111,8 @@ module ipred_store_setup (
         half <= !half;
       end
       if (superblock_open) begin
-        row_start <= slot.row_start;
-        last_in_row <= slot.last_in_row;
+        row_start <= superblock_row_start;
+        last_in_row <= superblock_last_in_row;
       end
     end
   end
@@ -456,7 +468,7 @@ module ipred_store_setup (
     end else begin
       case (state)
         IDLE: begin
-          if (command_valid && command_ready) begin
+          if (command_valid && command_ready && !superblock_open) begin
             state <= command.superblock ? SUPERBLOCK : PREPARE;
           end
         end
