@@ -69,6 +69,9 @@ store_only          inter block A at (0,0) with intra B predicted from its right
                     cycles into its gather, followed by a restart whose first block is
                     store-only and whose later blocks read its edges and the kept
                     block's right columns
+store_only, seed    the same with other trees, among them a 4 x 4 store-only Cr block
+18                  with early beats as the last block of a superblock, before a
+                    horizontal-class Cb block at (0, 0) of the next
 directed            column tags of every component at both ends of the superblock,
                     32 x 32 at step -8 on line 0 and 64 x 64 at steps -32 to -30 on
                     line 3, step 32 and wide angles up to step 96 on line 3 with
@@ -76,6 +79,12 @@ directed            column tags of every component at both ends of the superbloc
                     from every offset of 0 to 20 cycles after the record of 42 large
                     blocks while the next fill waits
 ==================  ==================================================================
+
+Runs of ``store_only`` with seeds 1 to 40 found the loop at 14 and 15 edges
+on seven seeds, each where a small store-only chroma block with early beats
+ended a superblock: the set-up spent two cycles on the superblock start. The
+set-up now takes that start without a cycle of its own, all 40 seeds pass,
+and seed 18, which gave 15 edges, is one of the design's runs.
 
 Each run checks every beat, reads each tag against the tag table, finds no
 tag twice in a block, and fails on a pred beat for a store-only block. It
