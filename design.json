@@ -65,7 +65,7 @@
     ],
     "inc": [],
     "data": null,
-    "seconds": 24,
+    "seconds": 21,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
@@ -78,7 +78,6 @@
       "+test=stalls +seed=10",
       "+test=config",
       "+test=resets",
-      "+test=store_only",
       "+test=store_only +seed=18",
       "+test=directed"
     ]

@@ -57,7 +57,7 @@ resets              each reset alone in mid-traffic, four store-only records of 
                     beat of a block, which catches a later record in its set-up cycle,
                     and superblock 6's first fill beat offered at an entropy-decoder
                     reset followed by a new picture
-store_only          inter block A at (0,0) with intra B predicted from its right
+store_only (18)     inter block A at (0,0) with intra B predicted from its right
                     columns and C from its bottom rows on every line, random trees
                     with a third of the blocks store-only (in the second tree the
                     records come with gaps and the store-only blocks are prompt),
@@ -68,10 +68,10 @@ store_only          inter block A at (0,0) with intra B predicted from its right
                     32 x 32 block at step -8 kept through an entropy-decoder reset four
                     cycles into its gather, followed by a restart whose first block is
                     store-only and whose later blocks read its edges and the kept
-                    block's right columns
-store_only, seed    the same with other trees, among them a 4 x 4 store-only Cr block
-18                  with early beats as the last block of a superblock, before a
-                    horizontal-class Cb block at (0, 0) of the next
+                    block's right columns; its random trees (seed 18) hold a 4 x 4
+                    store-only Cr block with early beats as the last block of a
+                    superblock, before a horizontal-class Cb block at (0, 0) of the
+                    next
 directed            column tags of every component at both ends of the superblock,
                     32 x 32 at step -8 on line 0 and 64 x 64 at steps -32 to -30 on
                     line 3, step 32 and wide angles up to step 96 on line 3 with
@@ -83,8 +83,9 @@ directed            column tags of every component at both ends of the superbloc
 Runs of ``store_only`` with seeds 1 to 40 found the loop at 14 and 15 edges
 on seven seeds, each where a small store-only chroma block with early beats
 ended a superblock: the set-up spent two cycles on the superblock start. The
-set-up now takes that start without a cycle of its own, all 40 seeds pass,
-and seed 18, which gave 15 edges, is one of the design's runs.
+set-up now takes that start without a cycle of its own, and all 40 seeds
+pass. The design's ``store_only`` run now uses seed 18, which gave 15 edges,
+in place of the default seed, because sign-off allows at most 12 runs.
 
 Each run checks every beat, reads each tag against the tag table, finds no
 tag twice in a block, and fails on a pred beat for a store-only block. It
