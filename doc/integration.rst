@@ -189,10 +189,10 @@ VSS    M7     15      4.16 to 164.16, every 40   12.16, 52.16, 92.16
 
 The drop limit is 3% of the supply on each rail, and it covers both levels.
 The parent's drop up to the feed points adds to the block's drop from them,
-so the two levels must share the 3%. In release 1.0 (run 008) the block
-draws 46.0 mA from the 0.70 V supply on the sign-off workload (32.2 mW at
-TT), and its static drop from these points is 14.2 mV (2.03%) on VSS and
-11.7 mV (1.68%) on VDD, which leaves the parent 0.97% of the supply on the
+so the two levels must share the 3%. In release 1.0 (run 009) the block
+draws 45.9 mA from the 0.70 V supply on the sign-off workload (32.1 mW at
+TT), and its static drop from these points is 14.3 mV (2.04%) on VSS and
+12.5 mV (1.79%) on VDD, which leaves the parent 0.96% of the supply on the
 worse rail. ``make reports`` writes these figures, with the drop at each
 bank, to ``build/reports/ir_drop.rpt``. They take each SRAM at its typical
 Liberty power plus 2 mW and are estimates.

@@ -616,11 +616,12 @@ is 3% of the supply on each rail, with each SRAM at its Liberty power plus
 2 mW. The SRAM clock pin alone costs 2.7 pJ a cycle, so each bank's clock is
 gated by its accesses.
 
-On the routed block (run 007) the workload draws 32.2 mW at TT, 20.2 mW of it
-in the eight SRAMs at their Liberty power plus 2 mW each, which is 46.0 mA
-from the 0.70 V supply. With each rail fed at its 15 points on the M7 straps,
-the worst static drop is 14.2 mV (2.03%) on VSS and 11.7 mV (1.68%) on VDD,
-both at the supply nodes of the above banks. At the other banks' supply nodes
-the drop lies between 7.2 and 11.8 mV. These power, current and drop figures
+On the routed block of release 1.0 (run 009) the workload draws 32.1 mW at
+TT, 20.2 mW of it in the eight SRAMs at their Liberty power plus 2 mW each,
+which is 45.9 mA from the 0.70 V supply. With each rail fed at its 15 points
+on the M7 straps, the worst static drop is 14.3 mV (2.04%) on VSS, at the
+supply node of an above bank, and 12.5 mV (1.79%) on VDD, at a clock buffer
+near the north edge. At the banks' supply nodes the drop lies between 7.7 and
+14.3 mV. These power, current and drop figures
 rest on the SRAM's typical-only model and are estimates. ``make reports``
 writes them, with the strap track shares, to ``build/reports/``.

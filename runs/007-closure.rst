@@ -30,7 +30,7 @@ cell area                          7,242 um2       7,320 um2
 utilization at the floorplan       55.8%           55.97%
 router violations / DRC            0 / 0           0 / 0
 static drop, worse rail            2.05%           2.03% (14.2 mV)
-power, workload at TT              32.2 mW        32.2 mW
+power, workload at TT              32.2 mW         32.2 mW
 lines / branches covered           99.7 / 99.6%    99.7 / 99.8%
 mutants caught (all / control)     30/30, 18/20    30/30, 19/20
 =================================  ==============  ==============
@@ -132,8 +132,9 @@ and lane 5 (21), whose branch the tree clocks 8 ps after the mean.
 Units in placement
 ------------------
 
-``make units-picture`` colours the placed block by instance name
-(``runs/placement_units.png``). Only registers and clock gates keep their
+``make units-picture`` colours the placed block by instance name. The
+picture in ``runs/placement_units.png`` is of the release layout (run 009),
+where every unit's centre lies within 3 um of the centre given here. Only registers and clock gates keep their
 hierarchy's names, so the centres below are those of the registers:
 
 ==========================  ==================  ==================

@@ -1,8 +1,12 @@
-Run 008: release 1.0
-====================
+Run 008: release candidate at 1422d72
+=====================================
 
-Release 1.0 is commit 1422d72, tagged ``v1.0``. It was built from a clean
-clone of that commit with an empty build folder, by
+This was the release build of commit 1422d72. Runs of the bench with seeds
+outside the design's list then found the loop at 14 and 15 edges at a
+superblock boundary (``verification.rst``), so the RTL was fixed and the
+release was built again (run 009). The figures below are those of 1422d72.
+
+It was built from a clean clone of that commit with an empty build folder, by
 ``make signoff SIGNOFF_ARGS="--record -j 8" PNR_THREADS=8`` and then
 ``make handoff PNR_THREADS=8``. ``make signoff`` took 28 minutes (1,678 s) on
 8 threads, from the synthesis to the sign-off verdict::
@@ -21,7 +25,7 @@ Targets
 -------
 
 =================================  ======================  ==========================================
-Target                             Required                Release 1.0 (run 008)
+Target                             Required                1422d72 (run 008)
 =================================  ======================  ==========================================
 setup at SS with OCV, 909 ps       no violation            +32.2 ps (func), +581.1 ps (shift)
 hold at SS and FF                  no violation            +40.1 ps (SS), +10.1 ps (FF), both modes

@@ -113,12 +113,23 @@ not run; the others are sign-off's.
      - 7,320
      - ``007-closure.rst``
    * - 008
-     - 1422d72 (``v1.0``), clean clone
-     - routed, GDS, SIGNOFF PASS, hand-off views read back
+     - 1422d72, clean clone
+     - release candidate: routed, GDS, SIGNOFF PASS, views read back
      - +32.2
      - 0
      - +10.1 (FF)
      - 0
      - 0 (router's check, whole die; deck, 47 of 234 windows)
      - 7,320
-     - ``008-release-1.0.rst``
+     - ``008-release-candidate.rst``
+   * - 009
+     - 4ae19c0 (``v1.0``), clean clone
+     - release 1.0: routed, ECO stage (no change), GDS, SIGNOFF PASS, views
+       read back
+     - +32.3
+     - 0
+     - +12.0 (FF)
+     - 0
+     - 0 (router's check, whole die; deck, 47 of 234 windows)
+     - 7,295
+     - ``009-release-1.0.rst``

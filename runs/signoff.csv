@@ -1,16 +1,16 @@
 name,figure,value
 ipred,bench_cycles_8x8,20
 ipred,bench_loop_cycles,12
-ipred,cell_area_um2,7319.64
+ipred,cell_area_um2,7294.55
 ipred,core_area_um2,21155
 ipred,die_area_um2,22449.2
 ipred,excepted_endpoints,276
 ipred,exceptions,18
-ipred,hold_slack_ns,0.010069
+ipred,hold_slack_ns,0.012037
 ipred,max_delays_ns,0.909
 ipred,period_ns,0.909
-ipred,power_mw,32.1989
-ipred,setup_slack_ns,0.032159
-ipred,synth_cells,43483
+ipred,power_mw,32.1336
+ipred,setup_slack_ns,0.032287
+ipred,synth_cells,42502
 ipred,timed_endpoints,31580
-ipred,wire_length_um,380217
+ipred,wire_length_um,379973

@@ -12,8 +12,8 @@ metal stack cut to M1 to M7, clocked at 909 ps (1.1 GHz).
 
 ![routed block](runs/layout.png)
 
-Release 1.0 (commit 1422d72, tag `v1.0`) gives `SIGNOFF PASS` from a clean
-checkout (run 008), and the project's own checks pass. The outline has been
+Release 1.0 (commit 4ae19c0, tag `v1.0`) gives `SIGNOFF PASS` from a clean
+checkout (run 009), and the project's own checks pass. The outline has been
 fixed since the RTL freeze. The SRAMs have a typical-only Liberty and are
 derated by the kit's own SS and FF scaling with the on-chip variation stacked
 on it (`doc/plan.rst`, Edge store), so SRAM timing, power and drop are
@@ -23,27 +23,27 @@ estimates.
 
 | Target | Required | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS with OCV | 909 ps | +32.2 ps slack | run 008, 1422d72 |
-| Hold at SS and FF | no violation | +40.1 ps (SS), +10.1 ps (FF) | run 008, 1422d72 |
-| Loop latency, blocks up to 8 x 8 | at most 13 cycles | 12 cycles (`bench_loop_cycles`, workload); 13 after a store-only block (`store_only` run) | run 008, 1422d72 |
-| Back-to-back 8 x 8 luma | at most 21 cycles | 20 cycles (`bench_cycles_8x8`) | run 008, 1422d72 |
-| Size | about 50,000 instances | 43,483 standard cells + 8 SRAMs synthesized, 48,895 placed | run 008, 1422d72 |
-| Utilization at the floorplan | 56% | 55.97% with the outline held since the freeze (61.6% routed) | run 008, 1422d72 |
-| Die, 1.4:1, fixed at the freeze | at most 22,450 um2 | 177.28 x 126.63 um, 22,449.2 um2, 1.400 | run 008, 1422d72 |
-| M6 / M7 strap track share | at most 20% / 30% | 13.9% / 17.1% | run 008, 1422d72 |
-| Feed points on the M7 straps | 40 um pitch | 40 um, 15 per rail | run 008, 1422d72 |
-| Static IR drop | 3% per rail | 2.03% on VSS, 1.68% on VDD (estimates) | run 008, 1422d72 |
-| SLVT share | at most 25% of cells | 0% | run 008, 1422d72 |
-| Layers | M1 to M7 only | no shape on M8, M9, V7, V8 in the GDS | run 008, 1422d72 |
-| DRC | clean | 0 markers in the router's rule check over the whole die; 0 violations in sign-off's deck over 47 of the die's 234 windows | run 008, 1422d72 |
-| Scan | 16 chains, full scan | 16 chains of 387 to 481 flops, shift simulated | run 008, 1422d72 |
-| Coverage | 90% of lines and branches | 99.7% / 99.8% | run 008, 1422d72 |
+| Core clock, setup at SS with OCV | 909 ps | +32.3 ps slack | run 009, 4ae19c0 |
+| Hold at SS and FF | no violation | +27.9 ps (SS), +12.0 ps (FF) | run 009, 4ae19c0 |
+| Loop latency, blocks up to 8 x 8 | at most 13 cycles | 12 cycles (`bench_loop_cycles`, workload); 13 after a store-only block (`store_only` run) | run 009, 4ae19c0 |
+| Back-to-back 8 x 8 luma | at most 21 cycles | 20 cycles (`bench_cycles_8x8`) | run 009, 4ae19c0 |
+| Size | about 50,000 instances | 42,502 standard cells + 8 SRAMs synthesized, 48,146 placed | run 009, 4ae19c0 |
+| Utilization at the floorplan | 56% | 55.74% with the outline held since the freeze (61.5% routed) | run 009, 4ae19c0 |
+| Die, 1.4:1, fixed at the freeze | at most 22,450 um2 | 177.28 x 126.63 um, 22,449.2 um2, 1.400 | run 009, 4ae19c0 |
+| M6 / M7 strap track share | at most 20% / 30% | 13.9% / 17.1% | run 009, 4ae19c0 |
+| Feed points on the M7 straps | 40 um pitch | 40 um, 15 per rail | run 009, 4ae19c0 |
+| Static IR drop | 3% per rail | 2.04% on VSS, 1.79% on VDD (estimates) | run 009, 4ae19c0 |
+| SLVT share | at most 25% of cells | 0% | run 009, 4ae19c0 |
+| Layers | M1 to M7 only | no shape on M8, M9, V7, V8 in the GDS | run 009, 4ae19c0 |
+| DRC | clean | 0 markers in the router's rule check over the whole die; 0 violations in sign-off's deck over 47 of the die's 234 windows | run 009, 4ae19c0 |
+| Scan | 16 chains, full scan | 16 chains of 387 to 481 flops, shift simulated | run 009, 4ae19c0 |
+| Coverage | 90% of lines and branches | 99.7% / 99.8% | run 009, 4ae19c0 |
 
 The two DRC checks cover different parts of the die. The router's full rule
 check (`flow/drc.tcl`, a stage of every routed build that fails on any
 marker) reads the whole die of 22,449 um2 against the router's rules.
 Sign-off's DRC deck ran on 47 of the die's 234 windows, about a fifth of the
-die, and it does not judge 13 rules that stock blocks break too.
+die, and it does not judge 12 rules that stock blocks break too (run 009).
 
 The locked limits give a planned size of 100,000 cells, which sign-off's
 size check uses; the statement of work plans about 50,000 instances, which
@@ -51,12 +51,15 @@ is the figure above.
 
 ## Release 1.0
 
-Release 1.0 is commit 1422d72, tagged `v1.0`. From a clean clone with an
+Release 1.0 is commit 4ae19c0, tagged `v1.0`. From a clean clone with an
 empty build folder, `make signoff SIGNOFF_ARGS="--record -j 8"` took 28
 minutes on 8 threads, from the synthesis to `SIGNOFF PASS ipred: 28 passed`,
 and `make handoff` then wrote the views and the IR-drop and track-share
-reports. The views were read back once in a parent die (`runs/008-release-1.0.rst`),
-and `doc/integration.rst` is the integrator's manual.
+reports (run 009, `runs/009-release-1.0.rst`). The views were read back in a
+parent die, and `doc/integration.rst` is the integrator's manual. A first
+release build of 1422d72 also passed (run 008), but bench runs with other
+seeds then found the loop at 14 and 15 edges at a superblock boundary, which
+4ae19c0 fixes.
 
 Closed: specification and two reviews, reference model, RTL, bench,
 coverage and mutants, derived seven-layer kit, constraints for both modes
@@ -66,8 +69,8 @@ trees, repair at both corners, routing, the ECO stage, the router's rule
 check, the GDS, the equivalence proof of the placed netlist, sign-off, the
 reports and the hand-off views.
 
-Open: hold at FF has 10.1 ps of margin, on the SRAM address pins, whose hold
-check rests on the SRAM's typical-only model; one control mutant survives
+Open: hold at FF has 12.0 ps of margin, and the SRAM pins' hold checks rest
+on the SRAM's typical-only model; one control mutant survives
 and cannot be seen at the ports, and one sequencer branch is unreachable by
 a legal input (see `doc/verification.rst`); the loop after a 4 x 4
 store-only block whose beats were waiting reaches the 13-cycle bound with no
