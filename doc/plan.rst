@@ -161,10 +161,15 @@ differences of the eight samples after the corner on each side::
     D = sum over i = 1..6 of |M[r+i] - 2 M[r+i+1] + M[r+i+2]|
       + sum over i = 1..6 of |S[r+i] - 2 S[r+i+1] + S[r+i+2]|
 
-The smoothing set is used when ``D < 48 << (bd - 8)`` and the sharp set
-otherwise. With the classifier disabled the sharp set is always used. Both
-arrays are read with their repeats, so a 4-sample side uses ``S[Jend]`` for
-the rest.
+The smoothing set is used when ``D < 40 << (bd - 8)``, that is below 40 at
+8 bits and below 160 at 10 bits, and the sharp set otherwise. With the
+classifier disabled the sharp set is always used. Both arrays are read with
+their repeats, so a 4-sample side uses ``S[Jend]`` for the rest.
+
+The threshold is that of release 1.1. Release 1.0 used ``D < 48 << (bd - 8)``
+(48 and 192), and its RTL, model and bench are kept unchanged. Release 1.1 is
+built from them by the patch in ``eco/`` as a functional ECO on the routed
+1.0 layout (``doc/verification.rst``, Release 1.1).
 
 DC
 ~~
