@@ -1,0 +1,32 @@
+# synthesis of the patched copy, with the release's script and constraints
+$(ECO_NETLIST): $(ECO_DESIGN) $(call stamp,$(ECO_DIR),tools/synth.tcl $(FUNC_SDC) $(KIT_DIR)/asap7_tech_7m.lef $(KIT_DIR)/setRC.tcl)
+	@mkdir -p $(@D)
+	rm -rf $(@D)/stages
+	$(TIME) -o $(@D)/time.txt -f "$(notdir $@) %e s %M kB" \
+	  env SYN_DIR=$(@D) SYN_SOURCES="$(ECO_RTL)" SYN_SDC=$(FUNC_SDC) SYN_VT="RVT LVT" SYN_THREADS=$(SYN_THREADS) \
+	  KIT_LEF=$(KIT_DIR)/asap7_tech_7m.lef KIT_RC=$(KIT_DIR)/setRC.tcl \
+	  $(SYNTH) tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
+	@grep -E '^(standard|macros|vt)' $(@D)/summary.txt
+
+# equivalence of the patched RTL and its netlist, every port compared
+ECO_EQUIV := $(ECO_DIR)/equiv
+
+$(ECO_EQUIV)/inputs/ref.v: $(ECO_DESIGN) $(call stamp,$(ECO_DIR),tools/eco.mk)
+	@mkdir -p $(@D) $(ECO_EQUIV)/logs
+	$(SYNTH) ref --top ipred $(addprefix --lib ,$(EQUIV_LIBS)) --blackbox fakeram_256x64 \
+	  --threads $(EQUIV_THREADS) --findings $(ECO_EQUIV)/ref_findings.txt -o $@ $(ECO_RTL) \
+	  > $(ECO_EQUIV)/logs/ref.log 2>&1 || { tail -20 $(ECO_EQUIV)/logs/ref.log; exit 1; }
+
+$(ECO_EQUIV)/inputs/ipred.v: $(ECO_NETLIST)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_EQUIV)/ipred.pass: $(ECO_EQUIV)/inputs/ipred.v $(ECO_EQUIV)/inputs/ref.v $(call stamp,$(ECO_DIR),tools/equiv_job.yaml)
+	@rm -f $@
+	sed -e "s|@CANDIDATE@|ipred|g" -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" -e "s|@HINTS@|$(realpath $(ECO_DIR)/syn/stages)|" \
+	  -e "s|@THREADS@|$(EQUIV_THREADS)|" -e "s|@WALL@|$(EQUIV_WALL)|" tools/equiv_job.yaml > $(ECO_EQUIV)/inputs/ipred.yaml
+	cd $(realpath $(ECO_EQUIV)) || exit 1; \
+	  $(TIME) -o times.txt -f "ipred %e s %M kB" $(CHECKER) --config inputs/ipred.yaml > logs/ipred.out 2>&1; \
+	  status=$$?; grep -h -o 'Verdict.*' logs/ipred.out; tail -1 times.txt; \
+	  [ $$status -eq 0 ] || { tail -20 logs/ipred.out; echo "equivalence of the patched netlist failed with exit $$status"; exit 1; }
+	@touch $@
