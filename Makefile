@@ -227,7 +227,7 @@ bench:
 early: $(PNR_DIR)/2_place.def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/2_place.def --out $(BUILD)/signoff/early
 
-CI_STEPS := report checks check-floorplan equiv early bench scan-sim reset-xsim
+CI_STEPS := report checks check-floorplan equiv early bench scan-sim reset-xsim eco-bench eco-equiv
 
 ci: $(CI_STEPS)
 
@@ -250,6 +250,78 @@ check-final: $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.gds
 
 signoff: gds final check-targets check-final
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/ipred $(SIGNOFF_ARGS)
+	$(MAKE) --no-print-directory eco-signoff
+
+# release 1.1: the classifier's new threshold as a functional ECO on the routed 1.0 database
+# the frozen sources stay as they are; the patch is applied to a copy
+ECO_DIR := $(BUILD)/eco
+ECO_SRC := $(ECO_DIR)/src
+ECO_PNR := $(ECO_DIR)/pnr
+ECO_PATCH := eco/classifier_threshold.patch
+ECO_DESIGN := $(ECO_DIR)/design.json
+ECO_NETLIST := $(ECO_DIR)/syn/ipred.v
+ECO_CONFIG := signoff/ipred_eco.toml
+ECO_COPIED := $(DESIGN_FILES) $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join([d["model"]] + d["bench"]["files"]))')
+ECO_RTL := $(addprefix $(ECO_SRC)/,$(DESIGN_FILES))
+ECO_LIBERTY := $(foreach vt,RVT LVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2[12]*.lib*))) \
+  $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
+
+.PHONY: eco-source eco-layout eco-check eco-signoff views
+
+$(ECO_DIR)/stamps/%.md5: % FORCE
+	$(md5_stamp)
+
+$(ECO_DESIGN) $(ECO_RTL) &: $(call stamp,$(ECO_DIR),$(ECO_PATCH) design.json $(ECO_COPIED) scripts/eco_design.py)
+	rm -rf $(ECO_SRC)
+	mkdir -p $(ECO_SRC)
+	cp --parents $(ECO_COPIED) $(ECO_SRC)
+	patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --forward < $(ECO_PATCH)
+	python3 scripts/eco_design.py --design design.json --copy $(ECO_SRC) --out $(ECO_DESIGN)
+
+eco-source: $(ECO_DESIGN)
+
+# the logic that differs, from the routed 1.0 netlist and the patched RTL's netlist
+$(ECO_DIR)/changes.txt: $(call stamp,$(ECO_DIR),scripts/eco_cones.py $(PNR_DIR)/6_final.v $(ECO_NETLIST))
+	python3 scripts/eco_cones.py --old $(PNR_DIR)/6_final.v --new $(ECO_NETLIST) --inserted 'scan_out*' \
+	  --lib $(ECO_LIBERTY) --out $@ > $(ECO_DIR)/changes.log 2>&1 || { cat $(ECO_DIR)/changes.log; rm -f $@; exit 1; }
+	@grep -v 'changed' $(ECO_DIR)/changes.log
+
+# the rules below stand only in the release's own make, since the later stages run with PNR_DIR set to the ECO's folder
+ifneq ($(PNR_DIR),$(ECO_PNR))
+$(ECO_PNR)/0_base.odb: $(call stamp,$(ECO_DIR),$(PNR_DIR)/6_final.odb)
+	@mkdir -p $(@D)
+	cp $(PNR_DIR)/6_final.odb $@
+
+# the patch placed and routed with every other cell and wire held, then the 1.0 stages from repair on
+$(ECO_PNR)/5_route.odb $(ECO_PNR)/scan_chains.txt &: $(call stamp,$(ECO_DIR),flow/functional_eco.tcl $(ECO_PNR)/0_base.odb $(ECO_DIR)/changes.txt $(PNR_DIR)/scan_chains.txt $(PNR_SETUP))
+	@mkdir -p $(ECO_PNR)/logs
+	PNR_DIR=$(ECO_PNR) ECO_CHANGES=$(ECO_DIR)/changes.txt SCAN_CHAINS_BASE=$(PNR_DIR)/scan_chains.txt ROUTE_THREADS=$(PNR_THREADS) \
+	  $(call pnr_stage,flow/functional_eco.tcl,$(ECO_PNR)/logs/5_route.log) || { tail -20 $(ECO_PNR)/logs/5_route.log; exit 1; }
+	@grep -E '^functional eco' $(ECO_PNR)/logs/5_route.log
+endif
+
+ECO_MAKE = $(MAKE) --no-print-directory PNR_DIR=$(ECO_PNR) NETLIST=$(ECO_NETLIST) SIGNOFF_CONFIG=$(ECO_CONFIG) \
+  SIGNOFF_DIR=$(BUILD)/signoff/ipred_eco SCAN_SIM_DIR=$(BUILD)/scan_sim/eco RESET_XSIM_DIR=$(BUILD)/reset_xsim/eco \
+  -o $(ECO_PNR)/5_route.odb -o $(ECO_PNR)/scan_chains.txt
+
+eco-layout: $(ECO_PNR)/5_route.odb
+	$(ECO_MAKE) final gds check-targets picture
+
+eco-check: eco-layout
+	$(ECO_MAKE) check-final
+
+eco-signoff: eco-check
+	$(SIGNOFF) run $(ECO_CONFIG) --out $(BUILD)/signoff/ipred_eco $(SIGNOFF_ARGS)
+
+# synthesis and equivalence of the patched copy, see tools/
+include tools/eco.mk
+
+.PHONY: eco-bench eco-equiv
+
+eco-bench: eco-source
+	$(SIGNOFF) run $(ECO_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff/eco_ci
+
+eco-equiv: $(ECO_EQUIV)/ipred.pass
 
 # scan shift and reset of a netlist in the simulator, see tools/
 include tools/sim.mk
@@ -323,7 +395,11 @@ export HANDOFF_DIR HANDOFF_SDC HANDOFF_SPEF
 
 .PHONY: handoff
 
-handoff: reports $(HANDOFF)
+# the views of the layout in PNR_DIR; make handoff gives those of release 1.1, from the ECO layout
+views: reports $(HANDOFF)
+
+handoff: eco-layout
+	$(ECO_MAKE) REPORTS_DIR=$(ECO_DIR)/reports views
 
 $(HANDOFF_DIR)/stamps/%.md5: % FORCE
 	$(md5_stamp)
