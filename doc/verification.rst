@@ -165,6 +165,59 @@ beat has transferred. A store-only or discarded block in between sends no pred
 beat. Every pred beat before the new block has therefore left the skid buffer,
 and ``stall`` is low, when the block starts.
 
+Release 1.1
+-----------
+
+Release 1.1 changes only the classifier threshold (``plan.rst``,
+Classifier). The 1.0 RTL, model and bench stay in ``rtl/``, ``model/`` and
+``tb/``, and ``eco/classifier_threshold.patch`` changes a copy of them under
+``build/eco/src/``: the threshold in ``rtl/ipred_dp_classifier.sv`` and in the
+model, and 40 steps in the ``directed`` run. Each step is an 8 x 8 luma block
+on line 0 whose above and left edges are written so that the classifier's D
+takes the value below. The angle cycles through 100, 88, 40 and 24, and at each
+step the bench checks that D is the one built, that the model's set follows
+the rule, and that the two sets predict different samples.
+
+=========  ==========  ===================================================
+Bit depth  Classifier  D
+=========  ==========  ===================================================
+8          on, off     39, 40 to 47, 48
+10         on, off     159, 160, 161, 168, 175, 176, 183, 190, 191, 192
+=========  ==========  ===================================================
+
+With the patched model and bench on the 1.0 RTL, the ``directed`` run fails
+at the first step between the thresholds (D 40 at 8 bits, where 1.0 still
+uses the smoothing set)::
+
+    mismatch in block 36 (... at (16,0) 8x8 mode 0 angle 88 ... ten_bit 0 classifier 1), beat 0 of 8
+      samples expected/got: 135/129 125/126 120/121 120/120 121/121 120/120 121/121 118/123
+    BENCH FAIL
+
+A copy of the bench that carries on past mismatches showed that exactly the
+16 steps between the thresholds with the classifier on differ, and no other
+step. On the patched RTL all 12 runs pass.
+
+The sign-off configuration ``signoff/ipred_eco.toml`` runs the patched bench
+(``make eco-bench`` in CI, with coverage and mutants) and compares the ECO
+layout with the patched RTL's netlist. ``make eco-equiv`` proves that netlist
+equal to the patched RTL. The patched design covers 99.7% of lines (945 of
+948) and 99.8% of branches (516 of 517), with the same sequencer branch
+unreached, and the mutants catch 30 of 30 over all modules and 19 of 20 in
+control logic, the survivor being the ``base`` mutant above.
+
+``scripts/eco_cones.py`` finds the logic that the change needs. It simulates
+the routed 1.0 netlist and the patched netlist on the same 32,768 patterns,
+drawn with four densities of ones so that wide comparisons are hit, with
+ports and register, clock-gate and SRAM outputs as free inputs named alike.
+An input of a register, SRAM or port whose pattern differs is a changed
+endpoint. It then looks for one net of the 1.0 netlist that, driven by one
+net of the patched netlist, gives every changed endpoint its new pattern and
+leaves the others alone, and takes only that net's new cone, down to nets
+whose pattern or its complement the 1.0 netlist already carries. The
+simulation only proposes the patch: sign-off's ``equiv`` proves the ECO
+layout equal to the patched netlist. The script fails on two netlists that
+do not differ, and on a register that the change would remove (both seen).
+
 Netlist checks of the project
 -----------------------------
 

@@ -24,7 +24,7 @@ index 89ac536..ac150ca 100644
  
  endmodule
 diff --git a/tb/ipred_tb.sv b/tb/ipred_tb.sv
-index 7c44420..b52ed17 100644
+index 7c44420..0ffc044 100644
 --- a/tb/ipred_tb.sv
 +++ b/tb/ipred_tb.sv
 @@ -1,5 +1,6 @@
@@ -46,7 +46,18 @@ index 7c44420..b52ed17 100644
    // blocks kept through an entropy-decoder reset, which have serials below reset_serial
    int          reset_serial = -1;
    bit          reopen_pending = 0;
-@@ -761,6 +767,7 @@ module ipred_tb;
+@@ -308,8 +314,10 @@ module ipred_tb;
+   bit     angle_line_seen[129][4] = '{default: '{default: 1'b0}};
+   bit     size_angle_seen[25][129] = '{default: '{default: 1'b0}};
+   int     luma_angles[$];
++  bit     failed = 0;
+ 
+   function automatic void fail(string message);
++    failed = 1;
+     $display("%s", message);
+     $display("time %0t, clk cycle %0d, blocks checked %0d", $time, cycle, blocks_done);
+     $display("BENCH FAIL");
+@@ -761,6 +769,7 @@ module ipred_tb;
  
    function automatic void start_block();
      frame_t frame;
@@ -54,7 +65,7 @@ index 7c44420..b52ed17 100644
      if (expected[0].block.mode == MODE_STORE_ONLY)
        fail($sformatf("pred beat %h for store-only block %0d (%s)", pred_data, expected[0].serial,
                       describe(expected[0].block)));
-@@ -776,7 +783,9 @@ module ipred_tb;
+@@ -776,7 +785,9 @@ module ipred_tb;
      if (active.uncertain)
        kept_blocks++;
      tag_seen.delete();
@@ -64,7 +75,7 @@ index 7c44420..b52ed17 100644
      block_active = 1;
      beat_index = 0;
      frame = frame_of(active.block);
-@@ -869,6 +878,86 @@ module ipred_tb;
+@@ -869,6 +880,86 @@ module ipred_tb;
        deep_reach_blocks++;
    endfunction
  
@@ -151,7 +162,7 @@ index 7c44420..b52ed17 100644
    function automatic void take_pred();
      logic [95:0] expected_beat;
      logic [95:0] recon_beat;
-@@ -2894,6 +2983,56 @@ module ipred_tb;
+@@ -2894,6 +2985,56 @@ module ipred_tb;
      return 0;
    endfunction
  
@@ -208,7 +219,7 @@ index 7c44420..b52ed17 100644
    task automatic run_directed();
      config_t settings = base_config(1024, 1);
      int fill_waits = 0;
-@@ -2963,6 +3102,8 @@ module ipred_tb;
+@@ -2963,6 +3104,8 @@ module ipred_tb;
      if (far_reach_blocks < 6 || deep_reach_blocks < 8)
        fail("bench error: the reach cases did not reach");
  
@@ -217,3 +228,17 @@ index 7c44420..b52ed17 100644
      // Stalls from every offset of 0 to 20 cycles after a 32 x 32 or 64 x 64 block's record is taken, while the last
      // beats of the block before it are still returned and the next superblock's fill waits for its extension.
      new_picture(43 * 256, 512, 1023, seed + 100);
+@@ -3099,8 +3242,11 @@ module ipred_tb;
+       $display("FIGURE loop_cycles %0d", loop_cycles);
+       $display("FIGURE cycles_8x8 %0.2f", real'(pair_cycles) / pair_count);
+     end
+-    $display("BENCH PASS");
+-    $finish;
++    // the simulator runs on past a $finish called from fail() until the next wait
++    if (!failed) begin
++      $display("BENCH PASS");
++      $finish;
++    end
+   end
+ 
+ endmodule
