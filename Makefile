@@ -2,6 +2,11 @@ BUILD := build
 KIT_DIR := $(BUILD)/kit
 SYN_DIR := $(BUILD)/syn
 PNR_DIR := $(BUILD)/pnr
+
+# release 1.0's layout, and release 1.1's, which the stages from repair on build with PNR_DIR set to it
+BASE_PNR := $(BUILD)/pnr
+ECO_DIR := $(BUILD)/eco
+ECO_PNR := $(ECO_DIR)/pnr
 PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 
 DESIGN_FILES := $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
@@ -89,7 +94,9 @@ $(PNR_DIR)/2_place.odb $(PNR_DIR)/2_place.def &: $(call stamp,$(PNR_DIR),flow/sc
 	$(run_stage)
 	@grep -E '^(chain|scan)' $(PNR_DIR)/logs/2_place.log
 
+ifneq ($(PNR_DIR),$(ECO_PNR))
 $(PNR_DIR)/scan_chains.txt: $(PNR_DIR)/2_place.odb ;
+endif
 
 $(PNR_DIR)/reports/2_place_summary.rpt: $(call stamp,$(PNR_DIR),flow/report.tcl $(PNR_DIR)/2_place.odb $(PNR_SETUP))
 	$(run_stage)
@@ -131,10 +138,12 @@ $(PNR_DIR)/4_groute.odb: $(call stamp,$(PNR_DIR),flow/route_global.tcl $(PNR_DIR
 	$(run_stage)
 	@grep -E '^(global route|ss|ff|shift_ss|shift_ff) ' $(PNR_DIR)/logs/4_groute.log
 
+ifneq ($(PNR_DIR),$(ECO_PNR))
 $(PNR_DIR)/5_route.odb: export ROUTE_THREADS = $(PNR_THREADS)
 $(PNR_DIR)/5_route.odb: $(call stamp,$(PNR_DIR),flow/route_detail.tcl $(PNR_DIR)/4_groute.odb $(TIMING_SETUP))
 	$(run_stage)
 	@grep -E '^detailed route' $(PNR_DIR)/logs/5_route.log
+endif
 
 # repair on extracted wires, with only the changed nets routed again
 $(PNR_DIR)/5_eco.odb: export ROUTE_THREADS = $(PNR_THREADS)
@@ -254,9 +263,7 @@ signoff: gds final check-targets check-final
 
 # release 1.1: the classifier's new threshold as a functional ECO on the routed 1.0 database
 # the frozen sources stay as they are; the patch is applied to a copy
-ECO_DIR := $(BUILD)/eco
 ECO_SRC := $(ECO_DIR)/src
-ECO_PNR := $(ECO_DIR)/pnr
 ECO_PATCH := eco/classifier_threshold.patch
 ECO_DESIGN := $(ECO_DIR)/design.json
 ECO_NETLIST := $(ECO_DIR)/syn/ipred.v
@@ -281,28 +288,25 @@ $(ECO_DESIGN) $(ECO_RTL) &: $(call stamp,$(ECO_DIR),$(ECO_PATCH) design.json $(E
 eco-source: $(ECO_DESIGN)
 
 # the logic that differs, from the routed 1.0 netlist and the patched RTL's netlist
-$(ECO_DIR)/changes.txt: $(call stamp,$(ECO_DIR),scripts/eco_cones.py $(PNR_DIR)/6_final.v $(ECO_NETLIST))
-	python3 scripts/eco_cones.py --old $(PNR_DIR)/6_final.v --new $(ECO_NETLIST) --inserted 'scan_out*' \
+$(ECO_DIR)/changes.txt: $(call stamp,$(ECO_DIR),scripts/eco_cones.py $(BASE_PNR)/6_final.v $(ECO_NETLIST))
+	python3 scripts/eco_cones.py --old $(BASE_PNR)/6_final.v --new $(ECO_NETLIST) --inserted 'scan_out*' \
 	  --lib $(ECO_LIBERTY) --out $@ > $(ECO_DIR)/changes.log 2>&1 || { cat $(ECO_DIR)/changes.log; rm -f $@; exit 1; }
 	@grep -v 'changed' $(ECO_DIR)/changes.log
 
-# the rules below stand only in the release's own make, since the later stages run with PNR_DIR set to the ECO's folder
-ifneq ($(PNR_DIR),$(ECO_PNR))
-$(ECO_PNR)/0_base.odb: $(call stamp,$(ECO_DIR),$(PNR_DIR)/6_final.odb)
+$(ECO_PNR)/0_base.odb: $(call stamp,$(ECO_DIR),$(BASE_PNR)/6_final.odb)
 	@mkdir -p $(@D)
-	cp $(PNR_DIR)/6_final.odb $@
+	cp $(BASE_PNR)/6_final.odb $@
 
 # the patch placed and routed with every other cell and wire held, then the 1.0 stages from repair on
-$(ECO_PNR)/5_route.odb $(ECO_PNR)/scan_chains.txt &: $(call stamp,$(ECO_DIR),flow/functional_eco.tcl $(ECO_PNR)/0_base.odb $(ECO_DIR)/changes.txt $(PNR_DIR)/scan_chains.txt $(PNR_SETUP))
+$(ECO_PNR)/5_route.odb $(ECO_PNR)/scan_chains.txt &: $(call stamp,$(ECO_DIR),flow/functional_eco.tcl $(ECO_PNR)/0_base.odb $(ECO_DIR)/changes.txt $(BASE_PNR)/scan_chains.txt $(PNR_SETUP))
 	@mkdir -p $(ECO_PNR)/logs
-	PNR_DIR=$(ECO_PNR) ECO_CHANGES=$(ECO_DIR)/changes.txt SCAN_CHAINS_BASE=$(PNR_DIR)/scan_chains.txt ROUTE_THREADS=$(PNR_THREADS) \
+	PNR_DIR=$(ECO_PNR) ECO_CHANGES=$(ECO_DIR)/changes.txt SCAN_CHAINS_BASE=$(BASE_PNR)/scan_chains.txt ROUTE_THREADS=$(PNR_THREADS) \
 	  $(call pnr_stage,flow/functional_eco.tcl,$(ECO_PNR)/logs/5_route.log) || { tail -20 $(ECO_PNR)/logs/5_route.log; exit 1; }
 	@grep -E '^functional eco' $(ECO_PNR)/logs/5_route.log
-endif
 
+# the ECO's layout has no stages before the route, whose rules give way to the one above in this make and below it
 ECO_MAKE = $(MAKE) --no-print-directory PNR_DIR=$(ECO_PNR) NETLIST=$(ECO_NETLIST) SIGNOFF_CONFIG=$(ECO_CONFIG) \
-  SIGNOFF_DIR=$(BUILD)/signoff/ipred_eco SCAN_SIM_DIR=$(BUILD)/scan_sim/eco RESET_XSIM_DIR=$(BUILD)/reset_xsim/eco \
-  -o $(ECO_PNR)/5_route.odb -o $(ECO_PNR)/scan_chains.txt
+  SIGNOFF_DIR=$(BUILD)/signoff/ipred_eco SCAN_SIM_DIR=$(BUILD)/scan_sim/eco RESET_XSIM_DIR=$(BUILD)/reset_xsim/eco
 
 eco-layout: $(ECO_PNR)/5_route.odb
 	$(ECO_MAKE) final gds check-targets picture
