@@ -8,7 +8,8 @@ $(ECO_NETLIST): $(ECO_DESIGN) $(call stamp,$(ECO_DIR),tools/synth.tcl $(FUNC_SDC
 	  $(SYNTH) tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	@grep -E '^(standard|macros|vt)' $(@D)/summary.txt
 
-# equivalence of the patched RTL and its netlist, every port compared
+# equivalence with the patched RTL, every port compared, of its synthesized netlist and of the 1.0 netlist with
+# the change, both guided by the stages of the patched RTL's synthesis
 ECO_EQUIV := $(ECO_DIR)/equiv
 
 $(ECO_EQUIV)/inputs/ref.v: $(ECO_DESIGN) $(call stamp,$(ECO_DIR),tools/eco.mk)
@@ -17,16 +18,20 @@ $(ECO_EQUIV)/inputs/ref.v: $(ECO_DESIGN) $(call stamp,$(ECO_DIR),tools/eco.mk)
 	  --threads $(EQUIV_THREADS) --findings $(ECO_EQUIV)/ref_findings.txt -o $@ $(ECO_RTL) \
 	  > $(ECO_EQUIV)/logs/ref.log 2>&1 || { tail -20 $(ECO_EQUIV)/logs/ref.log; exit 1; }
 
-$(ECO_EQUIV)/inputs/ipred.v: $(ECO_NETLIST)
+$(ECO_EQUIV)/inputs/synthesized.v: $(ECO_NETLIST)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(ECO_EQUIV)/ipred.pass: $(ECO_EQUIV)/inputs/ipred.v $(ECO_EQUIV)/inputs/ref.v $(call stamp,$(ECO_DIR),tools/equiv_job.yaml)
+$(ECO_EQUIV)/inputs/patched.v: $(ECO_PATCHED)
+	@mkdir -p $(@D)
+	cp $< $@
+
+$(ECO_EQUIV)/%.pass: $(ECO_EQUIV)/inputs/%.v $(ECO_EQUIV)/inputs/ref.v $(call stamp,$(ECO_DIR),tools/equiv_job.yaml)
 	@rm -f $@
-	sed -e "s|@CANDIDATE@|ipred|g" -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" -e "s|@HINTS@|$(realpath $(ECO_DIR)/syn/stages)|" \
-	  -e "s|@THREADS@|$(EQUIV_THREADS)|" -e "s|@WALL@|$(EQUIV_WALL)|" tools/equiv_job.yaml > $(ECO_EQUIV)/inputs/ipred.yaml
+	sed -e "s|@CANDIDATE@|$*|g" -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" -e "s|@HINTS@|$(realpath $(ECO_DIR)/syn/stages)|" \
+	  -e "s|@THREADS@|$(EQUIV_THREADS)|" -e "s|@WALL@|$(EQUIV_WALL)|" tools/equiv_job.yaml > $(ECO_EQUIV)/inputs/$*.yaml
 	cd $(realpath $(ECO_EQUIV)) || exit 1; \
-	  $(TIME) -o times.txt -f "ipred %e s %M kB" $(CHECKER) --config inputs/ipred.yaml > logs/ipred.out 2>&1; \
-	  status=$$?; grep -h -o 'Verdict.*' logs/ipred.out; tail -1 times.txt; \
-	  [ $$status -eq 0 ] || { tail -20 logs/ipred.out; echo "equivalence of the patched netlist failed with exit $$status"; exit 1; }
+	  $(TIME) -o times.txt -f "$* %e s %M kB" $(CHECKER) --config inputs/$*.yaml > logs/$*.out 2>&1; \
+	  status=$$?; grep -h -o 'Verdict.*' logs/$*.out; tail -1 times.txt; \
+	  [ $$status -eq 0 ] || { tail -20 logs/$*.out; echo "equivalence of the $* netlist failed with exit $$status"; exit 1; }
 	@touch $@
