@@ -267,7 +267,9 @@ ECO_SRC := $(ECO_DIR)/src
 ECO_PATCH := eco/classifier_threshold.patch
 ECO_DESIGN := $(ECO_DIR)/design.json
 ECO_NETLIST := $(ECO_DIR)/syn/ipred.v
+ECO_PATCHED := $(ECO_DIR)/patched/ipred.v
 ECO_CONFIG := signoff/ipred_eco.toml
+ECO_REBUILD ?=
 ECO_COPIED := $(DESIGN_FILES) $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join([d["model"]] + d["bench"]["files"]))')
 ECO_RTL := $(addprefix $(ECO_SRC)/,$(DESIGN_FILES))
 ECO_LIBERTY := $(foreach vt,RVT LVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2[12]*.lib*))) \
@@ -290,8 +292,18 @@ eco-source: $(ECO_DESIGN)
 # the logic that differs, from the routed 1.0 netlist and the patched RTL's netlist
 $(ECO_DIR)/changes.txt: $(call stamp,$(ECO_DIR),scripts/eco_cones.py $(BASE_PNR)/6_final.v $(ECO_NETLIST))
 	python3 scripts/eco_cones.py --old $(BASE_PNR)/6_final.v --new $(ECO_NETLIST) --inserted 'scan_out*' \
-	  --lib $(ECO_LIBERTY) --out $@ > $(ECO_DIR)/changes.log 2>&1 || { cat $(ECO_DIR)/changes.log; rm -f $@; exit 1; }
+	  $(if $(ECO_REBUILD),--rebuild $(ECO_REBUILD)) --lib $(ECO_LIBERTY) --out $@ > $(ECO_DIR)/changes.log 2>&1 \
+	  || { cat $(ECO_DIR)/changes.log; rm -f $@; exit 1; }
 	@grep -v 'changed' $(ECO_DIR)/changes.log
+
+# the 1.0 synthesized netlist with the same change: the netlist that the ECO layout is proved against, since
+# the equivalence check leaves the classifier's adder undecided against the new synthesis's other adder form
+$(ECO_PATCHED): $(call stamp,$(ECO_DIR),scripts/eco_cones.py $(SYN_DIR)/ipred.v $(ECO_NETLIST))
+	@mkdir -p $(@D)
+	python3 scripts/eco_cones.py --old $(SYN_DIR)/ipred.v --new $(ECO_NETLIST) --inserted 'scan_out*' \
+	  --lib $(ECO_LIBERTY) --out $(@D)/changes.txt --patched $@ > $(@D)/changes.log 2>&1 \
+	  || { cat $(@D)/changes.log; rm -f $@; exit 1; }
+	@grep -v 'changed' $(@D)/changes.log
 
 $(ECO_PNR)/0_base.odb: $(call stamp,$(ECO_DIR),$(BASE_PNR)/6_final.odb)
 	@mkdir -p $(@D)
@@ -305,10 +317,10 @@ $(ECO_PNR)/5_route.odb $(ECO_PNR)/scan_chains.txt &: $(call stamp,$(ECO_DIR),flo
 	@grep -E '^functional eco' $(ECO_PNR)/logs/5_route.log
 
 # the ECO's layout has no stages before the route, whose rules give way to the one above in this make and below it
-ECO_MAKE = $(MAKE) --no-print-directory PNR_DIR=$(ECO_PNR) NETLIST=$(ECO_NETLIST) SIGNOFF_CONFIG=$(ECO_CONFIG) \
+ECO_MAKE = $(MAKE) --no-print-directory PNR_DIR=$(ECO_PNR) NETLIST=$(ECO_PATCHED) SIGNOFF_CONFIG=$(ECO_CONFIG) \
   SIGNOFF_DIR=$(BUILD)/signoff/ipred_eco SCAN_SIM_DIR=$(BUILD)/scan_sim/eco RESET_XSIM_DIR=$(BUILD)/reset_xsim/eco
 
-eco-layout: $(ECO_PNR)/5_route.odb
+eco-layout: $(ECO_PNR)/5_route.odb $(ECO_PATCHED)
 	$(ECO_MAKE) final gds check-targets picture
 
 eco-check: eco-layout
@@ -325,7 +337,7 @@ include tools/eco.mk
 eco-bench: eco-source
 	$(SIGNOFF) run $(ECO_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff/eco_ci
 
-eco-equiv: $(ECO_EQUIV)/ipred.pass
+eco-equiv: $(ECO_EQUIV)/synthesized.pass $(ECO_EQUIV)/patched.pass
 
 # scan shift and reset of a netlist in the simulator, see tools/
 include tools/sim.mk

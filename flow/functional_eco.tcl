@@ -165,11 +165,19 @@ foreach line $changes {
   }
 }
 
+# register inputs that take a new net leave their old one, whose drivers may then drive nothing
+set left {}
 foreach line $changes {
   if {[lindex $line 0] eq "connect"} {
     set iterm [find_iterm [lindex $line 1]]
+    lappend left [$iterm getNet]
     $iterm disconnect
-    $iterm connect [dict get $held [lindex $line 2]]
+    set reference [lindex $line 2]
+    if {[string match new:* $reference]} {
+      $iterm connect [dict get $new_nets $reference]
+    } else {
+      $iterm connect [dict get $held $reference]
+    }
   }
 }
 
@@ -269,6 +277,15 @@ proc sweep {inst} {
 
 foreach inst $released {
   sweep $inst
+}
+foreach net [lsort -unique $left] {
+  if {[loads $net] == 0} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        sweep [$iterm getInst]
+      }
+    }
+  }
 }
 
 # new cells go to the middle of what they connect to, and only they move

@@ -26,6 +26,8 @@ DENSITIES = (0.5, 0.125, 0.875, 0.03125)
 INSTANCE = re.compile(r'^(\S+) (\\\S+|[A-Za-z_][\w$]*) ?\((.*)\)$')
 PIN = re.compile(r'\.(\w+) ?\(([^()]*)\)')
 PLAIN_CELL = re.compile(r'_ASAP7_75t_(?:R|L|SL)$')
+FAMILY = re.compile(r'^([A-Z0-9]+?)(?:x\d+(?:p\d+)?[a-z]*|xp\d+)_ASAP7_75t_(?:R|L|SL)$')
+SYMMETRIC = re.compile(r'^(AND|OR|NAND|NOR|XOR|XNOR)\d$')
 INVERTER = 'INVx1_ASAP7_75t_R'
 
 
@@ -105,13 +107,17 @@ class Netlist:
                     pins[pin] = [net]
                     self.driver[net] = ('inst', name, pin)
         self.value = {}
+        self.shape = {}
 
     def read(self, path):
         with open(path) as handle:
             text = handle.read()
-        body = text[text.index(');') + 2:]
-        for statement in body.split(';'):
-            statement = ' '.join(statement.split())
+        start = text.index(');') + 2
+        self.raw_net = {}
+        self.raw_name = {}
+        self.header = None
+        for match in re.finditer(r'[^;]*;', text[start:]):
+            statement = ' '.join(match.group(0)[:-1].split())
             if not statement or statement.startswith(('wire ', 'endmodule', 'module ')) or statement == 'endmodule':
                 continue
             words = statement.split()
@@ -129,15 +135,21 @@ class Netlist:
                 continue
             if words[0] == 'assign':
                 raise SystemExit(f'{path}: assign statements are not handled: {statement}')
-            match = INSTANCE.match(statement)
-            if not match:
+            match_instance = INSTANCE.match(statement)
+            if not match_instance:
                 raise SystemExit(f'{path}: unreadable statement: {statement[:200]}')
-            name = unescape(match.group(2))
+            if self.header is None:
+                self.header = text[:start + match.start()]
+            name = unescape(match_instance.group(2))
+            self.raw_name[name] = match_instance.group(2)
             pins = {}
-            for pin, connection in PIN.findall(match.group(3)):
+            for pin, connection in PIN.findall(match_instance.group(3)):
                 if connection.strip():
-                    pins[pin] = [unescape(bit) for bit in split_bits(connection)]
-            self.instances[name] = (match.group(1), pins)
+                    bits = split_bits(connection)
+                    pins[pin] = [unescape(bit) for bit in bits]
+                    for bit in bits:
+                        self.raw_net.setdefault(unescape(bit), bit)
+            self.instances[name] = (match_instance.group(1), pins)
         if not self.instances:
             raise SystemExit(f'{path}: no instances read')
 
@@ -145,7 +157,39 @@ class Netlist:
         return master in self.sequential or not PLAIN_CELL.search(master)
 
     def is_buffer(self, master):
-        return master.startswith('BUF')
+        return master.startswith(('BUF', 'HB'))
+
+    def structure(self, net):
+        """a digest of the gates behind a net, by cell function without size or threshold, buffers passed through"""
+        if net in ("1'b0", "1'b1"):
+            return net
+        stack = [net]
+        while stack:
+            top = stack[-1]
+            if top in self.shape:
+                stack.pop()
+                continue
+            kind, name, pin = self.driver[top]
+            if kind == 'port' or self.is_boundary(self.instances[name][0]):
+                self.shape[top] = f'{kind}:{name}/{pin}'
+                stack.pop()
+                continue
+            master, pins = self.instances[name]
+            inputs = {input_pin: nets[0] for input_pin, nets in pins.items() if input_pin not in self.functions[master]}
+            missing = [input_net for input_net in inputs.values()
+                       if input_net not in self.shape and input_net not in ("1'b0", "1'b1")]
+            if missing:
+                stack.extend(missing)
+                continue
+            terms = {input_pin: self.structure(input_net) for input_pin, input_net in inputs.items()}
+            if self.is_buffer(master) and len(terms) == 1:
+                self.shape[top] = next(iter(terms.values()))
+            else:
+                function = FAMILY.match(master).group(1) if FAMILY.match(master) else master
+                text = repr((function, pin, canonical(function, terms)))
+                self.shape[top] = hashlib.blake2b(text.encode(), digest_size=16).hexdigest()
+            stack.pop()
+        return self.shape[net]
 
     def simulate(self, net):
         if net in self.value:
@@ -221,7 +265,10 @@ def main():
     parser.add_argument('--prefix', default='eco', help='name prefix of added cells and nets')
     parser.add_argument('--inserted', nargs='*', default=[],
                         help='output ports that the layout added or rewired (scan), not compared')
+    parser.add_argument('--rebuild', nargs='*', default=[],
+                        help='registers whose input cones take the new netlist\'s structure, for the equivalence proof')
     parser.add_argument('--out', required=True, help='change list')
+    parser.add_argument('--patched', help='also write the old netlist with the change list applied')
     args = parser.parse_args()
 
     functions, _, sequential = read_liberty(args.lib)
@@ -321,10 +368,64 @@ def main():
         order.extend(found)
         return found
 
+    # registers named by --rebuild take the new netlist's gates for their inputs, down to gates of the same
+    # structure in the old one, so that a proof finds every gate's counterpart; arithmetic rebuilt in another
+    # form is more than the equivalence check decides
+    def rebuilt(name):
+        return any(fnmatch.fnmatchcase(name, pattern) for pattern in args.rebuild)
+
+    old_shape = {}
+    for net, driver in ranked:
+        old_shape.setdefault(old.structure(net), driver)
+
+    def structural_cone(nets):
+        found = []
+        stack = list(nets)
+        while stack:
+            net = stack.pop()
+            if net in added or net in held or net in ("1'b0", "1'b1"):
+                continue
+            kind, name, pin = new.driver[net]
+            if name not in new_registers and new.structure(net) in old_shape:
+                old_kind, old_name, old_pin = old_shape[new.structure(net)]
+                held[net] = f'port:{old_name}' if old_kind == 'port' else f'pin:{old_name}/{old_pin}'
+                continue
+            master, pins = new.instances[name]
+            if kind != 'inst' or (new.is_boundary(master) and name not in new_registers):
+                raise SystemExit(f'{net}: a port or register output without a match in the old netlist')
+            cell = name if name in new_registers else f'{args.prefix}_{name.strip("_")}'
+            for output_pin, output_nets in pins.items():
+                if output_pin in functions[master]:
+                    added[output_nets[0]] = re.sub(r'\W+', '_', f'{cell}_{output_pin}').strip('_')
+            found.append(name)
+            for input_pin, input_nets in pins.items():
+                if input_pin not in functions[master] and not (name in new_registers and input_pin == 'CLK'):
+                    stack.append(input_nets[0])
+        order.extend(found)
+
+    rebuilt_endpoints = []
+    for name in sorted(new_boundary - set(new_registers)):
+        if not rebuilt(name):
+            continue
+        master, pins = new.instances[name]
+        old_pins = old.instances[name][1]
+        for pin, nets in pins.items():
+            if pin in functions[master] or pin == 'CLK' or pin not in old_pins:
+                continue
+            if new.structure(nets[0]) != old.structure(old_pins[pin][0]):
+                structural_cone([nets[0]])
+                rebuilt_endpoints.append((f'{name}/{pin}', nets[0]))
+    if args.rebuild and not rebuilt_endpoints:
+        raise SystemExit(f'eco cones: no register input of {args.rebuild} differs in structure')
+
     # added registers with their inputs' cones
     for name in new_registers:
         master, pins = new.instances[name]
-        cone([nets[0] for pin, nets in pins.items() if pin in functions[master]])
+        outputs = [nets[0] for pin, nets in pins.items() if pin in functions[master]]
+        if rebuilt(name):
+            structural_cone(outputs)
+        else:
+            cone(outputs)
 
     # one old net whose driver is replaced by one new net, where that gives every changed endpoint its new
     # function and leaves the others alone; else each changed endpoint takes its whole new cone
@@ -380,10 +481,12 @@ def main():
             else:
                 connections.append(f'{pin}={reference(net)}')
         lines.append(f'add {cell} {master} {" ".join(connections)}')
-    for endpoint, net in connects:
+    for endpoint, net in connects + rebuilt_endpoints:
         lines.append(f'connect {endpoint} {reference(net)}')
 
     cells = len(order) + len(inverters)
+    if rebuilt_endpoints:
+        print(f'eco cones: {len(rebuilt_endpoints)} register inputs rebuilt in the new structure')
     with open(args.out, 'w') as handle:
         handle.write(f'# generated by scripts/eco_cones.py from {args.old} and {args.new}\n')
         handle.write('\n'.join(lines) + '\n')
@@ -395,6 +498,119 @@ def main():
         print(f'eco cones: changed {endpoint}')
     if not changed:
         raise SystemExit('eco cones: the netlists do not differ at any register, macro or port')
+    if args.patched:
+        write_patched(old, lines, functions, args.patched)
+        print(f'eco cones: {args.old} with the change written to {args.patched}')
+
+
+def escaped(name):
+    return name if re.fullmatch(r'[A-Za-z_][A-Za-z0-9_$]*', name) else f'\\{name} '
+
+
+def write_patched(old, lines, functions, path):
+    """the old netlist with the change list applied and the cells that then drive nothing removed"""
+    instances = {name: (master, {pin: list(nets) for pin, nets in pins.items()})
+                 for name, (master, pins) in old.instances.items()}
+    raw_net = dict(old.raw_net)
+    raw_name = dict(old.raw_name)
+    held = {}
+    new_nets = []
+
+    def net_at(reference):
+        kind, target = reference.split(':', 1)
+        if kind == 'port':
+            return target
+        if kind == 'like':
+            target = target
+        name, pin = target.rsplit('/', 1)
+        if name not in instances or pin not in instances[name][1]:
+            raise SystemExit(f'patched netlist: no pin {target}')
+        net = instances[name][1][pin][0]
+        if net == f'{name}/{pin}':
+            net = re.sub(r'\W+', '_', f'eco_{name}_{pin}').strip('_')
+            instances[name][1][pin] = [net]
+            raw_net[net] = net
+            new_nets.append(net)
+        return net
+
+    for line in lines:
+        for word in line.split()[1:]:
+            reference = word.split('=')[-1]
+            if reference.split(':')[0] in ('pin', 'port', 'like') and reference not in held:
+                held[reference] = net_at(reference)
+
+    def resolve(reference):
+        if reference.startswith('new:'):
+            net = reference[4:]
+            if net not in raw_net:
+                raw_net[net] = net
+                new_nets.append(net)
+            return net
+        if reference.startswith('const:'):
+            raise SystemExit('patched netlist: constants are not handled')
+        return held[reference]
+
+    left = []
+    for line in lines:
+        words = line.split()
+        if words[0] == 'release':
+            name, pin = words[1][4:].rsplit('/', 1)
+            instances[name][1].pop(pin)
+        elif words[0] == 'add':
+            name, master = words[1], words[2]
+            pins = {}
+            for connection in words[3:]:
+                pin, reference = connection.split('=', 1)
+                if reference != 'open':
+                    pins[pin] = [resolve(reference)]
+            instances[name] = (master, pins)
+            raw_name[name] = escaped(name)
+        elif words[0] == 'connect':
+            name, pin = words[1].rsplit('/', 1)
+            left.append(instances[name][1][pin][0])
+            instances[name][1][pin] = [resolve(words[2])]
+
+    # sweep
+    while True:
+        loads = defaultdict(int)
+        for name, (master, pins) in instances.items():
+            for pin, nets in pins.items():
+                if pin not in functions[master]:
+                    for net in nets:
+                        loads[net] += 1
+        for port in old.ports['output']:
+            loads[port] += 1
+        dead = [name for name, (master, pins) in instances.items()
+                if not old.is_boundary(master) and all(loads[nets[0]] == 0 for pin, nets in pins.items()
+                                                       if pin in functions[master])]
+        if not dead:
+            break
+        for name in dead:
+            del instances[name]
+
+    with open(path, 'w') as handle:
+        handle.write(old.header.rstrip() + '\n')
+        for net in new_nets:
+            handle.write(f'  wire {escaped(net)};\n')
+        for name, (master, pins) in instances.items():
+            connections = []
+            for pin, nets in pins.items():
+                if nets[0] == f'{name}/{pin}':
+                    continue
+                bits = [raw_net.get(net, escaped(net)) for net in nets]
+                connections.append(f'.{pin}({bits[0]})' if len(bits) == 1 else f'.{pin}({{ {", ".join(bits)} }})')
+            handle.write(f'  {master} {raw_name[name]} ({", ".join(connections)});\n')
+        handle.write('endmodule\n')
+
+
+def canonical(function, terms):
+    """inputs in a fixed order; pins of one group (A1, A2) are interchangeable, as are all pins of a plain gate"""
+    if SYMMETRIC.match(function):
+        return tuple(sorted(terms.values()))
+    groups = defaultdict(list)
+    for pin, term in terms.items():
+        groups[pin.rstrip('0123456789')].append(term)
+    return tuple((group, tuple(sorted(members))) for group, members in sorted(groups.items()))
 
 
 def popcount(pattern):

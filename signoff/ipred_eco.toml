@@ -1,9 +1,11 @@
 include = "signoff/ipred.limits.toml"
 design = "build/eco/design.json"
 
-# release 1.1: the patched copy's netlist against the routed 1.0 database with the classifier change
+# release 1.1: the routed 1.0 database with the classifier change, against the 1.0 netlist with the same change,
+# which make eco-equiv proves equal to the patched RTL; against the new synthesis the classifier's adder, which
+# that synthesis builds in another form, stays undecided
 [vars]
-synth = "build/eco/syn/ipred.v"
+synth = "build/eco/patched/ipred.v"
 layout = "build/eco/pnr/6_final"
 
 [files]
