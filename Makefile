@@ -236,7 +236,7 @@ bench:
 early: $(PNR_DIR)/2_place.def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/2_place.def --out $(BUILD)/signoff/early
 
-CI_STEPS := report checks check-floorplan equiv early bench scan-sim reset-xsim eco-bench eco-equiv
+CI_STEPS := report checks check-floorplan equiv early bench scan-sim reset-xsim bank-clock eco-bench eco-equiv
 
 ci: $(CI_STEPS)
 
@@ -376,6 +376,26 @@ reset-xsim: $(SIM_NETLIST) $(LVT_MODELS)
 	@tail -1 $(RESET_XSIM_DIR)/times.txt
 	@python3 scripts/reset_xsim.py --samples $(RESET_XSIM_DIR)/samples.txt > $(RESET_XSIM_DIR)/result.txt; \
 	  status=$$?; cat $(RESET_XSIM_DIR)/result.txt; exit $$status
+
+# the SRAM banks' clock gating at the unit's pins, which the block's bench cannot see; the check must pass on the
+# RTL and fail on a copy whose gate is held open
+BANK_CLOCK_DIR := $(BUILD)/bank_clock
+BANK_CLOCK_MODELS := tb/models/ICGx1_ASAP7_75t_R.v tb/models/fakeram_256x64.v
+BANK_CLOCK_RUN = $(call simulate,bank_clock_tb,rtl/ipred_clock_gate.sv $(1) tests/sram/bank_clock_tb.sv,$(BANK_CLOCK_MODELS),$(2),+seed=$(BANK_CLOCK_SEED))
+BANK_CLOCK_SEED ?= 1
+
+.PHONY: bank-clock
+
+bank-clock:
+	@mkdir -p $(BANK_CLOCK_DIR)
+	$(call BANK_CLOCK_RUN,rtl/ipred_sram.sv,$(BANK_CLOCK_DIR)/rtl.log) || { tail -20 $(BANK_CLOCK_DIR)/rtl.log; exit 1; }
+	@grep -h '^bank clock:' $(BANK_CLOCK_DIR)/rtl.log
+	@grep -q '^BANK CLOCK PASS' $(BANK_CLOCK_DIR)/rtl.log || { echo "FAIL bank clock check on the RTL"; exit 1; }
+	sed 's/\.enable *(read_en | write_en)/.enable (1'"'"'b1)/' rtl/ipred_sram.sv > $(BANK_CLOCK_DIR)/ipred_sram_open.sv
+	! cmp -s rtl/ipred_sram.sv $(BANK_CLOCK_DIR)/ipred_sram_open.sv
+	! $(call BANK_CLOCK_RUN,$(BANK_CLOCK_DIR)/ipred_sram_open.sv,$(BANK_CLOCK_DIR)/open.log)
+	@grep -o 'BANK CLOCK FAIL.*' $(BANK_CLOCK_DIR)/open.log || { echo "FAIL the open gate was not seen"; exit 1; }
+	@echo "bank clock: PASS on the RTL, and the copy with the gate held open fails"
 
 # drop and strap reports from the routed DEF and the last sign-off run
 REPORTS_DIR := $(BUILD)/reports

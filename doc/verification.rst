@@ -205,6 +205,50 @@ equal to the patched RTL. The patched design covers 99.7% of lines (945 of
 unreached, and the mutants catch 30 of 30 over all modules and 19 of 20 in
 control logic, the survivor being the ``base`` mutant above.
 
+Sign-off's bench check was run again on the patched design with mutant
+seeds 2 and 3, for review. Both passed, and four mutants survived, all in
+logic that 1.1 does not change, and each was made again by hand in a copy of
+the RTL, where it survived all 12 runs. One, an SRAM bank's clock gate
+enabled on every edge, breaks the plan's clock gating (``plan.rst``, Power:
+each bank's clock is gated by its accesses) but changes no port of the
+block, and sign-off's bench may not reach inside the design. It now has a
+test of its own at the unit's pins: ``make bank-clock`` runs
+``tests/sram/bank_clock_tb.sv`` on ``ipred_sram`` with the bench's gate and
+SRAM models, 6,000 drawn cycles of reads, writes, idle edges and edges with
+``scan_en``, and checks on every edge that the SRAM's clock pin rises exactly
+when the bank is read or written or ``scan_en`` is high, and that each read
+returns the word last written. It passes on the RTL, and the same target
+runs it on a copy whose gate enable is held at 1, where it must fail; it
+fails on every idle edge (2,290 errors). CI runs it. Sign-off's mutant check
+still counts this mutant as a survivor, since its bench cannot see it. The
+other three cannot be seen at the ports or at the outputs of their own
+module, so no test can tell them from the design:
+
+=============================================  ===========================================
+Mutant                                         Why it survives sign-off's bench
+=============================================  ===========================================
+clock gate enable of an SRAM bank stuck at 1   On an edge without ``ce_in`` the SRAM model
+(``ipred_sram.sv``), survivor of seed 2        keeps its array and only drives ``rd_out``
+                                               unknown, and every register loads a bank's
+                                               word only on the edge after that bank's own
+                                               read, so only the clock pin's energy
+                                               changes. Caught by ``make bank-clock``.
+bit 2 of ``sum_even`` cleared on a step        The sum is then low by 4 at k = 6 and by at
+(``ipred_store_inverse_pair.sv``), seed 3      most 8 at k = 8, the last even k of a block
+                                               up to 8 x 8. For each of the 33 inverse
+                                               values the error is at most the sum's low
+                                               byte, so bits 14 to 8, the index, never
+                                               change (a unit check over all values, lines
+                                               and steps: 944 sums differ, 0 indices).
+``engine_pair`` stuck at 1                     The engine then also writes the source of
+(``ipred_store_setup.sv``), seed 3             M[-(Hm+2)], which no window reads: the lowest
+                                               tap of any window is M[-(Hm+1)], and DC,
+                                               smooth and the classifier read M[r+1] and up.
+``state == PREPARE`` stuck at 1, in            ``main_mask`` follows ``slot`` alone, like
+``main_mask`` (``ipred_store_setup.sv``),      ``base``, and is read only between G+2 and F,
+seed 3                                         so the cycle table above applies.
+=============================================  ===========================================
+
 ``scripts/eco_cones.py`` finds the logic that the change needs. It simulates
 the routed 1.0 netlist and the patched netlist on the same 32,768 patterns,
 drawn with four densities of ones so that wide comparisons are hit, with
