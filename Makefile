@@ -226,7 +226,9 @@ include tools/equiv.mk
 # continuous integration, as README.md describes
 SIGNOFF := signoff
 SIGNOFF_CONFIG := signoff/ipred.toml
-CI_CHECKS ?= lock,design,bench,coverage,mutants
+# CI runs the mutants of the design it would ship, release 1.1's; release 1.0's run in its sign-off (make signoff)
+CI_CHECKS ?= lock,design,bench,coverage
+ECO_CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: bench ci early
 
@@ -335,7 +337,7 @@ include tools/eco.mk
 .PHONY: eco-bench eco-equiv
 
 eco-bench: eco-source
-	$(SIGNOFF) run $(ECO_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff/eco_ci
+	$(SIGNOFF) run $(ECO_CONFIG) --only $(ECO_CI_CHECKS) --out $(BUILD)/signoff/eco_ci
 
 eco-equiv: $(ECO_EQUIV)/synthesized.pass $(ECO_EQUIV)/patched.pass
 
