@@ -5,7 +5,9 @@ Integration notes
 buffer and the reconstruction adder. These notes are for the team that places
 it there. The block is delivered as the views that ``make handoff`` writes
 under ``build/handoff/``, and its port behaviour is specified in
-``interface.rst``.
+``interface.rst``. The views are those of release 1.1, whose layout is the
+release 1.0 layout with the classifier change made as an ECO (see Releases
+and ECOs below). Ports, pins, outline, supply and clock tree are those of 1.0.
 
 Clocks
 ------
@@ -189,13 +191,15 @@ VSS    M7     15      4.16 to 164.16, every 40   12.16, 52.16, 92.16
 
 The drop limit is 3% of the supply on each rail, and it covers both levels.
 The parent's drop up to the feed points adds to the block's drop from them,
-so the two levels must share the 3%. In release 1.0 (run 009) the block
+so the two levels must share the 3%. In release 1.1 (run 010) the block
 draws 45.9 mA from the 0.70 V supply on the sign-off workload (32.1 mW at
 TT), and its static drop from these points is 14.3 mV (2.04%) on VSS and
 12.5 mV (1.79%) on VDD, which leaves the parent 0.96% of the supply on the
-worse rail. ``make reports`` writes these figures, with the drop at each
-bank, to ``build/reports/ir_drop.rpt``. They take each SRAM at its typical
-Liberty power plus 2 mW and are estimates.
+worse rail; release 1.0 gave the same figures (run 009). ``make handoff``
+writes the 1.1 figures, with the drop at each bank, to
+``build/eco/reports/ir_drop.rpt``, and ``make reports`` those of 1.0 to
+``build/reports/ir_drop.rpt``. They take each SRAM at its typical Liberty
+power plus 2 mW and are estimates.
 
 Scan
 ----
@@ -208,7 +212,7 @@ Chain  Clock     Flops  Scan in          Scan out
 =====  ========  =====  ===============  ================
 0      clk       481    ``scan_in[0]``   ``scan_out[0]``
 1      clk       481    ``scan_in[1]``   ``scan_out[1]``
-2      clk       481    ``scan_in[2]``   ``scan_out[2]``
+2      clk       482    ``scan_in[2]``   ``scan_out[2]``
 3      clk       481    ``scan_in[3]``   ``scan_out[3]``
 4      clk       481    ``scan_in[4]``   ``scan_out[4]``
 5      clk       481    ``scan_in[5]``   ``scan_out[5]``
@@ -229,8 +233,9 @@ gate. ``test_mode`` enables the scan outputs, and ``scan_out`` is 0 while it
 is 0. Both are static within a mode, 0 in ``func`` and 1 in ``shift``, and
 the resets stay released while shifting. The reset synchronizer flops are not
 scanned. The scan flops have an inverting output only, so each link inverts
-the data. Every chain has an odd length and therefore returns its
-``scan_in`` data inverted.
+the data. A chain of odd length returns its ``scan_in`` data inverted, and
+chain 2, whose 482 flops include the flop that release 1.1 adds, returns it
+as sent. In release 1.0 chain 2 has 481 flops like the others.
 
 SRAM
 ----
@@ -286,3 +291,23 @@ with the block register whose clock pin lies nearest that clock's mean
 arrival, as the reference pin of the port delays. A parent must either
 provide that file or replace the two ``at_mean_arrival`` calls in each file
 with its own ``-clock`` and ``-reference_pin`` arguments.
+
+Releases and ECOs
+-----------------
+
+=======  ========  ===========================================================
+Release  Commit    Content
+=======  ========  ===========================================================
+1.0      4ae19c0   first release
+1.1      d4a4725   smoothing threshold 40, made as a functional ECO on the
+                   routed 1.0 layout
+=======  ========  ===========================================================
+
+Release 1.1 is an all-layer ECO. The 1.0 layout holds no spare cells, so the
+change adds 10 cells and removes 4 on the base layers, and resizes 7 cells
+that load the changed decision, which moved to the nearest free sites; the
+nets on their pins are routed again, and every other cell keeps its place
+and master. A parent that has already placed 1.0 can take 1.1 in the
+same outline with the same pins, but not as a metal-only change. Because
+neither release holds spare cells, a later fix of either after masks could
+not be made in metal alone.

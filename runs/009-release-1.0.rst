@@ -1,7 +1,7 @@
 Run 009: release 1.0
 ====================
 
-Release 1.0 is commit 4ae19c0, tagged ``v1.0``. It holds the fix of the
+Release 1.0 is commit 4ae19c0. It holds the fix of the
 set-up that kept the loop within 13 edges at a superblock boundary after a
 small store-only block (``verification.rst``), with seed 18 of ``store_only``
 among the design's runs. It was built from a clean clone of that commit with

@@ -123,7 +123,7 @@ not run; the others are sign-off's.
      - 7,320
      - ``008-release-candidate.rst``
    * - 009
-     - 4ae19c0 (``v1.0``), clean clone
+     - 4ae19c0, clean clone
      - release 1.0: routed, ECO stage (no change), GDS, SIGNOFF PASS, views
        read back
      - +32.3
@@ -133,3 +133,27 @@ not run; the others are sign-off's.
      - 0 (router's check, whole die; deck, 47 of 234 windows)
      - 7,295
      - ``009-release-1.0.rst``
+   * - 010, first build
+     - 0299f6e, clean clone
+     - release 1.1: 1.0 rebuilt, SIGNOFF PASS; functional ECO, GDS; the
+       ECO's sign-off failed on equiv alone (10 registers undecided against
+       the new synthesis)
+     - +22.8
+     - 0
+     - +11.3 (FF)
+     - 0
+     - 0 (router's check, whole die; deck, 47 of 234 windows)
+     - 7,296
+     - ``010-release-1.1-eco.rst``
+   * - 010
+     - d4a4725, clean clone
+     - release 1.1: 1.0 rebuilt, SIGNOFF PASS; functional ECO, GDS, SIGNOFF
+       PASS against the 1.0 netlist with the change; views written
+     - +22.8
+     - 0
+     - +11.3 (FF)
+     - 0
+     - 0 (router's check, whole die; deck, 47 of 234 windows, 158 with ten
+       review draws)
+     - 7,296
+     - ``010-release-1.1-eco.rst``
