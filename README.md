@@ -173,4 +173,5 @@ eco-equiv`). With the 1.0 mutants as well it took 22.7 minutes on a clean
 clone of d4a4725 with an empty HOME, beside a release build on the same
 machine, so the mutants in CI are those of the design that would ship,
 release 1.1; the 1.0 mutants run in `make signoff`. It then took 19.1
-minutes on a clean clone of fa27d1a, again beside the release build.
+minutes on a clean clone of fa27d1a, again beside the release build, and
+18.4 minutes on a clean clone of 3ab213c with the machine to itself.
