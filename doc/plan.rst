@@ -166,10 +166,11 @@ The smoothing set is used when ``D < 40 << (bd - 8)``, that is below 40 at
 classifier disabled the sharp set is always used. Both arrays are read with
 their repeats, so a 4-sample side uses ``S[Jend]`` for the rest.
 
-The threshold is that of release 1.1. Release 1.0 used ``D < 48 << (bd - 8)``
-(48 and 192), and its RTL, model and bench are kept unchanged. Release 1.1 is
-built from them by the patch in ``eco/`` as a functional ECO on the routed
-1.0 layout (``doc/verification.rst``, Release 1.1).
+Releases 1.1 and 2.0 use this threshold. Release 1.0 used
+``D < 48 << (bd - 8)`` (48 and 192). Release 1.1 changed it by a functional
+ECO on the routed 1.0 layout, with a patch of the 1.0 RTL, model and bench
+applied to a copy (``doc/verification.rst``, Release 1.1). From release 2.0
+on the threshold is part of the RTL, model and bench themselves.
 
 DC
 ~~

@@ -165,14 +165,14 @@ beat has transferred. A store-only or discarded block in between sends no pred
 beat. Every pred beat before the new block has therefore left the skid buffer,
 and ``stall`` is low, when the block starts.
 
-Release 1.1
------------
+Classifier threshold
+--------------------
 
-Release 1.1 changes only the classifier threshold (``plan.rst``,
-Classifier). The 1.0 RTL, model and bench stay in ``rtl/``, ``model/`` and
-``tb/``, and ``eco/classifier_threshold.patch`` changes a copy of them under
-``build/eco/src/``: the threshold in ``rtl/ipred_dp_classifier.sv`` and in the
-model, and 40 steps in the ``directed`` run. Each step is an 8 x 8 luma block
+Release 1.1 changed the classifier threshold (``plan.rst``, Classifier) by a
+functional ECO on the routed 1.0 layout, with a patch of the 1.0 RTL, model
+and bench applied to a copy. From release 2.0 the change is part of
+``rtl/``, ``model/`` and ``tb/``. The ``directed`` run has 40 steps around
+the threshold. Each step is an 8 x 8 luma block
 on line 0 whose above and left edges are written so that the classifier's D
 takes the value below. The angle cycles through 100, 88, 40 and 24, and at each
 step the bench checks that D is the one built, that the model's set follows
@@ -185,7 +185,7 @@ Bit depth  Classifier  D
 10         on, off     159, 160, 161, 168, 175, 176, 183, 190, 191, 192
 =========  ==========  ===================================================
 
-With the patched model and bench on the 1.0 RTL, the ``directed`` run fails
+With this model and bench on the 1.0 RTL, the ``directed`` run fails
 at the first step between the thresholds (D 40 at 8 bits, where 1.0 still
 uses the smoothing set)::
 
@@ -195,17 +195,9 @@ uses the smoothing set)::
 
 A copy of the bench that carries on past mismatches showed that exactly the
 16 steps between the thresholds with the classifier on differ, and no other
-step. On the patched RTL all 12 runs pass.
+step.
 
-The sign-off configuration ``signoff/ipred_eco.toml`` runs the patched bench
-(``make eco-bench`` in CI, with coverage and mutants) and compares the ECO
-layout with the patched RTL's netlist. ``make eco-equiv`` proves that netlist
-equal to the patched RTL. The patched design covers 99.7% of lines (945 of
-948) and 99.8% of branches (516 of 517), with the same sequencer branch
-unreached, and the mutants catch 30 of 30 over all modules and 19 of 20 in
-control logic, the survivor being the ``base`` mutant above.
-
-Sign-off's bench check was run again on the patched design with mutant
+Sign-off's bench check was run on the release 1.1 design with mutant
 seeds 2 and 3, for review. Both passed, and four mutants survived, all in
 logic that 1.1 does not change, and each was made again by hand in a copy of
 the RTL, where it survived all 12 runs. One, an SRAM bank's clock gate
@@ -249,15 +241,16 @@ bit 2 of ``sum_even`` cleared on a step        The sum is then low by 4 at k = 6
 seed 3                                         so the cycle table above applies.
 =============================================  ===========================================
 
-``scripts/eco_cones.py`` finds the logic that the change needs. It simulates
+For a functional ECO, ``scripts/eco_cones.py`` finds the logic that the
+change needs. For release 1.1 it simulated
 the routed 1.0 netlist and the patched netlist on the same 32,768 patterns,
 drawn with four densities of ones so that wide comparisons are hit, with
 ports and register, clock-gate and SRAM outputs as free inputs named alike.
 An input of a register, SRAM or port whose pattern differs is a changed
-endpoint. It then looks for one net of the 1.0 netlist that, driven by one
+endpoint. It then looks for one net of the old netlist that, driven by one
 net of the patched netlist, gives every changed endpoint its new pattern and
 leaves the others alone, and takes only that net's new cone, down to nets
-whose pattern or its complement the 1.0 netlist already carries. The
+whose pattern or its complement the old netlist already carries. The
 simulation only proposes the patch: sign-off's ``equiv`` proves the ECO
 layout equal to the patched netlist. The script fails on two netlists that
 do not differ, and on a register that the change would remove (both seen).

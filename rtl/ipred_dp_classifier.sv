@@ -39,6 +39,6 @@ module ipred_dp_classifier
     total <= sum;
 
   // decision, taken with the coefficient row at edge 7
-  assign smoothing = enable && total < (ten_bit ? 15'd192 : 15'd48);
+  assign smoothing = enable && total < (ten_bit ? 15'd160 : 15'd40);
 
 endmodule
