@@ -3,7 +3,7 @@ KIT_DIR := $(BUILD)/kit
 SYN_DIR := $(BUILD)/syn
 PNR_DIR := $(BUILD)/pnr
 
-# release 1.0's layout, and release 1.1's, which the stages from repair on build with PNR_DIR set to it
+# the routed base, and the layout of a functional ECO on it, which the stages from repair on build with PNR_DIR set to it
 BASE_PNR := $(BUILD)/pnr
 ECO_DIR := $(BUILD)/eco
 ECO_PNR := $(ECO_DIR)/pnr
@@ -12,6 +12,7 @@ PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 DESIGN_FILES := $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
 RTL_SOURCES ?= $(or $(DESIGN_FILES),$(sort $(wildcard rtl/*.sv)))
 FUNC_SDC := constraints/ipred_func.sdc
+SHIFT_SDC := constraints/ipred_shift.sdc
 NETLIST := $(SYN_DIR)/ipred.v
 TIME := /usr/bin/time -a
 
@@ -122,7 +123,6 @@ check-floorplan: $(PNR_DIR)/2_place.def
 	  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
 
 # clock trees, repair and routing, timed in both modes at both corners
-SHIFT_SDC := constraints/ipred_shift.sdc
 TIMING_SETUP := $(PNR_SETUP) $(SHIFT_SDC) flow/modes.tcl flow/timing_summary.tcl
 export SHIFT_SDC
 
@@ -226,9 +226,7 @@ include tools/equiv.mk
 # continuous integration, as README.md describes
 SIGNOFF := signoff
 SIGNOFF_CONFIG := signoff/ipred.toml
-# CI runs the mutants of the design it would ship, release 1.1's; release 1.0's run in its sign-off (make signoff)
-CI_CHECKS ?= lock,design,bench,coverage
-ECO_CI_CHECKS ?= lock,design,bench,coverage,mutants
+CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: bench ci early
 
@@ -238,7 +236,7 @@ bench:
 early: $(PNR_DIR)/2_place.def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/2_place.def --out $(BUILD)/signoff/early
 
-CI_STEPS := report checks check-floorplan equiv early bench scan-sim reset-xsim bank-clock eco-bench eco-equiv
+CI_STEPS := report checks check-floorplan equiv early bench scan-sim reset-xsim bank-clock
 
 ci: $(CI_STEPS)
 
@@ -261,15 +259,15 @@ check-final: $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.gds
 
 signoff: gds final check-targets check-final
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/ipred $(SIGNOFF_ARGS)
-	$(MAKE) --no-print-directory eco-signoff
 
-# release 1.1: the classifier's new threshold as a functional ECO on the routed 1.0 database
-# the frozen sources stay as they are; the patch is applied to a copy
+# A functional ECO on the routed database: the sources stay as they are, and the patch in eco/ is applied to a copy.
+# Release 1.1 was built so on release 1.0; main holds no patch until the next change.
 ECO_SRC := $(ECO_DIR)/src
-ECO_PATCH := eco/classifier_threshold.patch
+ECO_PATCH := $(wildcard eco/*.patch)
 ECO_DESIGN := $(ECO_DIR)/design.json
 ECO_NETLIST := $(ECO_DIR)/syn/ipred.v
 ECO_PATCHED := $(ECO_DIR)/patched/ipred.v
+# written with the patch: the same limits, a [frozen] table and the change's own goals
 ECO_CONFIG := signoff/ipred_eco.toml
 ECO_REBUILD ?=
 ECO_COPIED := $(DESIGN_FILES) $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join([d["model"]] + d["bench"]["files"]))')
@@ -282,24 +280,29 @@ ECO_LIBERTY := $(foreach vt,RVT LVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(wi
 $(ECO_DIR)/stamps/%.md5: % FORCE
 	$(md5_stamp)
 
+ifeq ($(words $(ECO_PATCH)),1)
 $(ECO_DESIGN) $(ECO_RTL) &: $(call stamp,$(ECO_DIR),$(ECO_PATCH) design.json $(ECO_COPIED) scripts/eco_design.py)
 	rm -rf $(ECO_SRC)
 	mkdir -p $(ECO_SRC)
 	cp --parents $(ECO_COPIED) $(ECO_SRC)
 	patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch --forward < $(ECO_PATCH)
 	python3 scripts/eco_design.py --design design.json --copy $(ECO_SRC) --out $(ECO_DESIGN)
+else
+$(ECO_DESIGN):
+	@echo "FAIL an ECO takes one patch in eco/, found $(words $(ECO_PATCH))"; exit 1
+endif
 
 eco-source: $(ECO_DESIGN)
 
-# the logic that differs, from the routed 1.0 netlist and the patched RTL's netlist
+# the logic that differs, from the routed netlist and the patched RTL's netlist
 $(ECO_DIR)/changes.txt: $(call stamp,$(ECO_DIR),scripts/eco_cones.py $(BASE_PNR)/6_final.v $(ECO_NETLIST))
 	python3 scripts/eco_cones.py --old $(BASE_PNR)/6_final.v --new $(ECO_NETLIST) --inserted 'scan_out*' \
 	  $(if $(ECO_REBUILD),--rebuild $(ECO_REBUILD)) --lib $(ECO_LIBERTY) --out $@ > $(ECO_DIR)/changes.log 2>&1 \
 	  || { cat $(ECO_DIR)/changes.log; rm -f $@; exit 1; }
 	@grep -v 'changed' $(ECO_DIR)/changes.log
 
-# the 1.0 synthesized netlist with the same change: the netlist that the ECO layout is proved against, since
-# the equivalence check leaves the classifier's adder undecided against the new synthesis's other adder form
+# the base's synthesized netlist with the same change: the netlist that the ECO layout is proved against, since
+# the equivalence check can leave a rebuilt cone undecided against the new synthesis's other form of it
 $(ECO_PATCHED): $(call stamp,$(ECO_DIR),scripts/eco_cones.py $(SYN_DIR)/ipred.v $(ECO_NETLIST))
 	@mkdir -p $(@D)
 	python3 scripts/eco_cones.py --old $(SYN_DIR)/ipred.v --new $(ECO_NETLIST) --inserted 'scan_out*' \
@@ -311,7 +314,7 @@ $(ECO_PNR)/0_base.odb: $(call stamp,$(ECO_DIR),$(BASE_PNR)/6_final.odb)
 	@mkdir -p $(@D)
 	cp $(BASE_PNR)/6_final.odb $@
 
-# the patch placed and routed with every other cell and wire held, then the 1.0 stages from repair on
+# the patch placed and routed with every other cell and wire held, then the base's stages from repair on
 $(ECO_PNR)/5_route.odb $(ECO_PNR)/scan_chains.txt &: $(call stamp,$(ECO_DIR),flow/functional_eco.tcl $(ECO_PNR)/0_base.odb $(ECO_DIR)/changes.txt $(BASE_PNR)/scan_chains.txt $(PNR_SETUP))
 	@mkdir -p $(ECO_PNR)/logs
 	PNR_DIR=$(ECO_PNR) ECO_CHANGES=$(ECO_DIR)/changes.txt SCAN_CHAINS_BASE=$(BASE_PNR)/scan_chains.txt ROUTE_THREADS=$(PNR_THREADS) \
@@ -337,7 +340,7 @@ include tools/eco.mk
 .PHONY: eco-bench eco-equiv
 
 eco-bench: eco-source
-	$(SIGNOFF) run $(ECO_CONFIG) --only $(ECO_CI_CHECKS) --out $(BUILD)/signoff/eco_ci
+	$(SIGNOFF) run $(ECO_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff/eco_ci
 
 eco-equiv: $(ECO_EQUIV)/synthesized.pass $(ECO_EQUIV)/patched.pass
 
@@ -433,11 +436,10 @@ export HANDOFF_DIR HANDOFF_SDC HANDOFF_SPEF
 
 .PHONY: handoff
 
-# the views of the layout in PNR_DIR; make handoff gives those of release 1.1, from the ECO layout
+# the views of the layout in PNR_DIR
 views: reports $(HANDOFF)
 
-handoff: eco-layout
-	$(ECO_MAKE) REPORTS_DIR=$(ECO_DIR)/reports views
+handoff: views
 
 $(HANDOFF_DIR)/stamps/%.md5: % FORCE
 	$(md5_stamp)
