@@ -90,8 +90,13 @@ $(PNR_DIR)/1_floorplan.odb: $(call stamp,$(PNR_DIR),flow/scan_swap.tcl $(PNR_DIR
 $(PNR_DIR)/2_1_gplace.odb: $(call stamp,$(PNR_DIR),flow/place.tcl $(PNR_DIR)/1_floorplan.odb $(PNR_SETUP))
 	$(run_stage)
 
+# spare cell groups in the free room of the global placement
+$(PNR_DIR)/2_2_spares.odb: $(call stamp,$(PNR_DIR),flow/spares.tcl flow/spare_cells.txt $(PNR_DIR)/2_1_gplace.odb $(PNR_SETUP) $(SHIFT_SDC) flow/modes.tcl flow/timing_summary.tcl)
+	$(run_stage)
+	@grep -E '^spares [0-9]' $(PNR_DIR)/logs/2_2_spares.log
+
 # scan chains by location, then repair and legal rows
-$(PNR_DIR)/2_place.odb $(PNR_DIR)/2_place.def &: $(call stamp,$(PNR_DIR),flow/scan_stitch.tcl $(PNR_DIR)/2_1_gplace.odb $(PNR_SETUP))
+$(PNR_DIR)/2_place.odb $(PNR_DIR)/2_place.def &: $(call stamp,$(PNR_DIR),flow/scan_stitch.tcl $(PNR_DIR)/2_2_spares.odb $(PNR_SETUP))
 	$(run_stage)
 	@grep -E '^(chain|scan)' $(PNR_DIR)/logs/2_place.log
 

@@ -545,7 +545,8 @@ through it are complete (Front end and restart).
 The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and
 ``test_mode`` are 1 and both clocks run at 100 MHz. There are 16 chains:
 chains 0 to 14 on ``clk`` and chain 15 on ``ed_clk``, so no chain crosses a
-domain. The reset synchronizer flops are the only unscanned flops. Clock
+domain. The reset synchronizer flops and the spare flops (Spare cells) are
+the only flops outside the chains. Clock
 gates sit on the pipeline stages, the lanes, the FIFO entries, the
 configuration registers and each SRAM, and ``scan_en`` opens them.
 
@@ -595,6 +596,123 @@ paths and then needs hold buffers.
 Signal pins are on M5 on the north and south edges and on M4 on the east and
 west edges. Mode, fill, clocks and resets are on the north edge, recon and
 pred on the east edge, and scan on the south edge.
+
+Spare cells
+-----------
+
+From release 2.0 the layout carries spare cells, so that a later fix can be
+made in the metal and via layers alone. They stand in groups over the core,
+each group with the same mix. A fix takes a spare's inputs off its group's tie
+net and wires the spare into the logic, which changes no base layer.
+
+Mix
+~~~
+
+The mix follows the logic that fixes of this block need. The 1.1 change (the
+classifier threshold) took one flop, a full adder, an AND5, an AND3, three
+inverters, an OA21 and a MAJ, and resized seven loads. A metal-only fix cannot
+resize a cell, so it splits a load with a strong inverter or buffer instead.
+The other functions are those of common fixes: gating or inverting a signal,
+a select or a hold on an existing register, a compare against a constant, and
+one new state bit.
+
+===========  =======================  =====  ===============================================
+Function     Cell                     Count  Use
+===========  =======================  =====  ===============================================
+inverter     ``INVx2_ASAP7_75t_L``    3      polarity, and the inputs of wide gates (three
+                                             in the 1.1 change)
+inverter     ``INVx4_ASAP7_75t_L``    1      a split load or a long new net
+buffer       ``BUFx4f_ASAP7_75t_L``   1      a split load or a long new net, without
+                                             inversion
+nand2        ``NAND2x1_ASAP7_75t_L``  2      gating, and any function built from gates
+nor2         ``NOR2x1_ASAP7_75t_L``   2      gating, and any function built from gates
+and3         ``AND3x1_ASAP7_75t_L``   1      a compare against a constant (one in 1.1)
+and5         ``AND5x1_ASAP7_75t_L``   1      a compare against a constant (two in 1.1)
+aoi21        ``AOI21x1_ASAP7_75t_L``  1      an enable or a forced value
+oai21        ``OAI21x1_ASAP7_75t_L``  1      an enable or a forced value
+aoi22        ``AOI22x1_ASAP7_75t_L``  1      a two-way select, or a hold mux at a register
+oai22        ``OAI22x1_ASAP7_75t_L``  1      a two-way select, or a hold mux at a register
+xor2         ``XOR2x2_ASAP7_75t_L``   1      a bit inverted under control, parity, compare
+xnor2        ``XNOR2x2_ASAP7_75t_L``  1      a bit compare
+full_adder   ``FAx1_ASAP7_75t_L``     1      an adder or comparator bit (one in 1.1)
+flop         ``SDFHx1_ASAP7_75t_R``   1      a new state bit or pipeline stage
+tie_low      ``TIELOx1_ASAP7_75t_L``  1      holds every input of the group
+===========  =======================  =====  ===============================================
+
+A group holds 20 cells of 2.391 um2 (``flow/spare_cells.txt``). The gates are
+LVT, which is not restricted, so that a spare makes up for the wire of its
+detour. XOR2 and XNOR2 come in the x2 drive, which is smaller than the x1 in
+this library. The flop is the design's own scan flop in RVT, so that a new
+register has the clock-to-output and hold of the registers that it joins.
+
+There is no spare clock gate. The spare flops are on the ungated clock, and a
+register that must hold takes an AOI22 or OAI22 as a hold mux at its D
+input. A spare gate on the tree would carry a branch with nothing behind it,
+and a tied-off one would put an unbalanced branch into the tree once a fix
+connects it.
+
+Density and placement
+~~~~~~~~~~~~~~~~~~~~~
+
+A spare at a Manhattan distance ``d`` from the logic that it joins adds up to
+two wires of length ``d``, to the spare and back. With the extraction rules'
+0.173 fF/um and 32 ohm/um, and an LVT x2 inverter at SS, which adds
+2.55 ps/fF, each wire costs ``0.44 d + 0.0028 d^2`` ps (``d`` in um). The
+block closes with 22 to 32 ps of setup slack at SS (runs 009 and 010), so a
+fix on the worst path can afford about 20 ps of new wire, which gives
+``d`` of at most 19 um. A path with more slack can use a group further away.
+
+The groups stand at the centres of a grid of 10 x 7 squares over the core,
+17.30 x 17.47 um each, so that no point is more than 17.4 um from a group
+(17 ps). Where fixes are likeliest a second grid at the corners of the squares
+halves that distance. These are the boxes of the middle 80% of the registers
+of the classifier, the front end and mode FIFO, the coefficient broadcast,
+and the lanes' control (sequencer, DC sum and stage tags) at global
+placement. A site on a bank or its 2 um halo, or in a bank pair's pin channel,
+which is kept for hold buffers, moves to the nearest free point of its own
+square, or is dropped when the whole square is taken. The group then goes into
+the emptiest free bin of 2.7 x 2.7 um among the 5 x 5 bins around its site,
+packed in rows, and detailed placement legalizes it with the rest.
+
+Insertion is a stage of its own after global placement (``flow/spares.tcl``,
+``2_2_spares.odb``). It gives 76 groups, 50 on the first grid and 26 on the
+second, with 1,520 cells of 181.7 um2, 2.9% of the 6,161.4 um2 of synthesized
+cells. Utilization at the floorplan rises from 55.68% to 56.54%. At the
+legal placement before and after insertion, with ideal clocks, the worst
+setup slack at SS stays at -4.9 ps and the worst hold slack at FF at
+-37.5 ps, with total hold slack at FF -3,719.8 and -3,720.0 ps, before the
+clock tree and repair. The outline, pins and pin order are those of release
+1.0.
+
+Ties, outputs, names, clock and scan
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Every input of a group, the flop's D, SE and SI included, is on the net
+``spare_gNN_tie_low``, driven by the group's own ``TIELOx1``, and never on a
+rail. A gate input on the rail would have no tie cell between it and the
+grid, and a fix would have to cut the rail's via, so a tie net is cut in
+signal metal instead. Outputs are left open, so the spares load no net and
+start no timing path.
+
+Cells are named ``spare_gNN_<function>_<k>`` and their tie nets
+``spare_gNN_tie_low``. Scripts and a later ``[frozen]`` table find them by
+the prefix ``spare_``. The gates, the tie cells and the tie nets are
+dont_touch, so no repair, resizer or fill step removes, resizes or buffers
+them. The flops are not, because the tree builder must connect them and
+stops at a dont_touch sink; with their outputs open and their inputs tied,
+no repair has anything to change on them.
+
+The spare flops are clocked by ``clk`` ahead of any clock gate and join the
+tree as sinks, so that a fix's register is clocked at the tree's balanced
+latency with no clock wire to add. They cost 76 clock pins of 7,304. There is
+no spare flop on ``ed_clk``, whose domain holds only the FIFO's write side;
+a fix there uses spare gates. The spare flops stay out of the 16 chains.
+With their outputs open they would add shift length and test nothing. A fix
+that uses one joins it to the nearest chain by wiring its SI and SE in metal.
+
+``make reports`` writes ``spares.rpt`` from the routed DEF, with the count,
+area and distance to the nearest spare of each function, and fails on a
+missing or untied spare.
 
 Power
 -----

@@ -1,4 +1,4 @@
-set input 2_1_gplace.odb
+set input 2_2_spares.odb
 source [file dirname [info script]]/setup.tcl
 
 set db [ord::get_db]
@@ -47,9 +47,11 @@ proc clock_port {inst} {
 }
 
 # scan flops by clock domain
+# spare flops stay out of the chains until a fix uses them
 set domains {clk {} ed_clk {}}
 foreach inst [$block getInsts] {
-  if {![regexp {^SDFH} [[$inst getMaster] getName]] || [string match *reset_sync* [$inst getName]]} continue
+  if {![regexp {^SDFH} [[$inst getMaster] getName]] || [string match *reset_sync* [$inst getName]]
+      || [string match spare_* [$inst getName]]} continue
   if {![$inst isPlaced]} {
     error "scan flop [$inst getName] is not placed"
   }
