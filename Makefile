@@ -165,7 +165,7 @@ $(FINAL) &: $(call stamp,$(PNR_DIR),flow/finish.tcl $(PNR_DIR)/5_eco.odb $(PNR_S
 
 $(PNR_DIR)/reports/6_final_summary.rpt: $(call stamp,$(PNR_DIR),flow/final_report.tcl $(PNR_DIR)/6_final.odb flow/clock_report.tcl $(TIMING_SETUP))
 	$(run_stage)
-	@grep -E '^(ss|ff|shift_ss|shift_ff|clock|signal wire|Design area) ' $(PNR_DIR)/logs/6_final_summary.log > $@
+	@grep -E '^(ss|ff|shift_ss|shift_ff|clock|signal wire|broadcast wire|Design area) ' $(PNR_DIR)/logs/6_final_summary.log > $@
 	@cat $@
 
 # the router's rule check on the whole die, which fails the build on any marker

@@ -29,3 +29,31 @@ foreach net [$block getNets] {
   }
 }
 puts [format "signal wire %.0f um" [expr {double($length) / $micron}]]
+
+# coefficient broadcast, each row register's net and the buffers and inverters behind it
+# rows that synthesis found constant are tie cells under the same names
+set longest 0
+set longest_name ""
+set nets 0
+foreach cell [get_cells {u_datapath.u_coefficients.row*}] {
+  set output [[sta::sta_to_db_inst $cell] findITerm QN]
+  if {$output eq "NULL"} continue
+  set pending [list [$output getNet]]
+  while {[llength $pending]} {
+    set pending [lassign $pending net]
+    if {$net eq "NULL"} continue
+    incr nets
+    set wire [$net getWire]
+    if {$wire ne "NULL" && [$wire getLength] > $longest} {
+      set longest [$wire getLength]
+      set longest_name [$net getName]
+    }
+    foreach iterm [$net getITerms] {
+      set load [$iterm getInst]
+      if {[$iterm isInputSignal] && [regexp {^(BUF|INV)} [[$load getMaster] getName]]} {
+        lappend pending [[$load findITerm Y] getNet]
+      }
+    }
+  }
+}
+puts [format "broadcast wire longest %.1f um on %s, %d nets" [expr {double($longest) / $micron}] $longest_name $nets]
