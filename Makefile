@@ -480,3 +480,20 @@ $(HANDOFF_DIR)/ipred_ss.lib $(HANDOFF_DIR)/ipred.lef &: $(call stamp,$(HANDOFF_D
 
 $(HANDOFF_DIR)/ipred_%.lib: $(call stamp,$(HANDOFF_DIR),$(HANDOFF_INPUTS))
 	$(call handoff_view,$*)
+
+# the hand-off views read back in a parent, one session a corner; the views are read as they are and never rebuilt here
+PARENT_DIR := $(BUILD)/parent
+PARENT_NETLIST := tests/cases/parent/ipred_parent.v
+PARENT_REPORTS := $(patsubst %,$(PARENT_DIR)/parent_%.rpt,ss tt ff)
+export PARENT_NETLIST
+
+.PHONY: parent-check
+
+$(PARENT_DIR)/parent_%.rpt: flow/parent.tcl $(PARENT_NETLIST) $(KIT) FORCE
+	@mkdir -p $(@D)
+	$(TIME) -o $(@D)/times.txt -f "parent_$* %e s %M kB" \
+	  env PARENT_CORNER=$* PARENT_REPORT=$@ $(call pnr_stage,flow/parent.tcl,$(@D)/parent_$*.log) \
+	  || { grep -h FAIL $@; tail -3 $(@D)/parent_$*.log; exit 1; }
+	@grep -E ' (setup|hold|pass)' $@
+
+parent-check: $(PARENT_REPORTS)
