@@ -668,20 +668,23 @@ The groups stand at the centres of a grid of 10 x 7 squares over the core,
 halves that distance. These are the boxes of the middle 80% of the registers
 of the classifier, the front end and mode FIFO, the coefficient broadcast,
 and the lanes' control (sequencer, DC sum and stage tags) at global
-placement. A site on a bank or its 2 um halo, or in a bank pair's pin channel,
-which is kept for hold buffers, moves to the nearest free point of its own
-square, or is dropped when the whole square is taken. The group then goes into
-the emptiest free bin of 2.7 x 2.7 um among the 5 x 5 bins around its site,
+placement. A site on a bank or its 2 um halo moves to the nearest free point
+of its own square, or is dropped when the whole square is taken. The bank
+pairs' pin channels take groups too, because the buffers on the banks' pins
+are logic that a fix may have to reach. Two squares beside a bank can snap
+to the same point, so a site within half a square of one already taken is
+dropped. The group then goes into
+the emptiest free bin of 2.7 x 2.7 um among the 3 x 3 bins around its site,
 packed in rows, and detailed placement legalizes it with the rest.
 
 Insertion is a stage of its own after global placement (``flow/spares.tcl``,
-``2_2_spares.odb``). It gives 76 groups, 50 on the first grid and 26 on the
-second, with 1,520 cells of 181.7 um2, 2.9% of the 6,161.4 um2 of synthesized
-cells. Utilization at the floorplan rises from 55.68% to 56.54%. At the
-legal placement before and after insertion, with ideal clocks, the worst
-setup slack at SS stays at -4.9 ps and the worst hold slack at FF at
--37.5 ps, with total hold slack at FF -3,719.8 and -3,720.0 ps, before the
-clock tree and repair. The outline, pins and pin order are those of release
+``2_2_spares.odb``). It gives 83 groups, 58 on the first grid and 25 on the
+second, with 1,660 cells of 198.5 um2, 3.2% of the 6,161.4 um2 of synthesized
+cells. Utilization at the floorplan rises from 55.68% to 56.62%. At the
+legal placement before and after insertion, with ideal clocks and before the
+clock tree and repair, the worst setup slack at SS stays at -4.9 ps and the
+worst hold slack at FF at -37.5 ps, and the total hold slack at FF moves from
+-3,719.8 to -3,720.5 ps. The outline, pins and pin order are those of release
 1.0.
 
 Ties, outputs, names, clock and scan
@@ -704,7 +707,7 @@ no repair has anything to change on them.
 
 The spare flops are clocked by ``clk`` ahead of any clock gate and join the
 tree as sinks, so that a fix's register is clocked at the tree's balanced
-latency with no clock wire to add. They cost 76 clock pins of 7,304. There is
+latency with no clock wire to add. They cost 83 clock pins of 7,311. There is
 no spare flop on ``ed_clk``, whose domain holds only the FIFO's write side;
 a fix there uses spare gates. The spare flops stay out of the 16 chains.
 With their outputs open they would add shift length and test nothing. A fix

@@ -39,7 +39,8 @@ estimate_parasitics -placement
 puts "spares before insertion"
 source [file dirname [info script]]/timing_summary.tcl
 
-# keep-outs: the banks with their 2 um halo, and the pin channels kept for hold buffers
+# keep-outs: the banks with their 2 um halo
+# the pin channels stay open, because the buffers on the banks' pins are logic that a fix can reach too
 set halo [dbu 2.0]
 set keepouts {}
 foreach inst [$block getInsts] {
@@ -48,10 +49,6 @@ foreach inst [$block getInsts] {
     lappend keepouts [list [expr {[$box xMin] - $halo}] [expr {[$box yMin] - $halo}] \
       [expr {[$box xMax] + $halo}] [expr {[$box yMax] + $halo}]]
   }
-}
-foreach blockage [$block getBlockages] {
-  set box [$blockage getBBox]
-  lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
 }
 set rows {}
 foreach row [$block getRows] {
@@ -138,25 +135,32 @@ proc snap {x y span} {
   return $best
 }
 
+# sites of two squares beside a bank can snap to the same point of its halo or channel, so a site within half a
+# square of one already taken is dropped
+set half [expr {round(min($step_x, $step_y) / 2)}]
 set sites {}
+proc take {kind x y} {
+  global sites half
+  set site [snap $x $y $half]
+  if {![llength $site]} return
+  lassign $site x y
+  foreach taken $sites {
+    if {abs([lindex $taken 1] - $x) + abs([lindex $taken 2] - $y) < $half} return
+  }
+  lappend sites [list $kind $x $y]
+}
+
 for {set j 0} {$j < $lines} {incr j} {
   for {set i 0} {$i < $columns} {incr i} {
-    set x [expr {round([$core xMin] + ($i + 0.5) * $step_x)}]
-    set y [expr {round([$core yMin] + ($j + 0.5) * $step_y)}]
-    set site [snap $x $y [expr {round(min($step_x, $step_y) / 2)}]]
-    if {[llength $site]} {
-      lappend sites [list base {*}$site]
-    }
+    take base [expr {round([$core xMin] + ($i + 0.5) * $step_x)}] [expr {round([$core yMin] + ($j + 0.5) * $step_y)}]
   }
 }
 for {set j 1} {$j < $lines} {incr j} {
   for {set i 1} {$i < $columns} {incr i} {
     set x [expr {round([$core xMin] + $i * $step_x)}]
     set y [expr {round([$core yMin] + $j * $step_y)}]
-    if {![inside $x $y $dense_boxes]} continue
-    set site [snap $x $y [expr {round(min($step_x, $step_y) / 2)}]]
-    if {[llength $site]} {
-      lappend sites [list dense {*}$site]
+    if {[inside $x $y $dense_boxes]} {
+      take dense $x $y
     }
   }
 }
@@ -172,26 +176,29 @@ foreach inst [$block getInsts] {
   set used($key) [expr {[info exists used($key)] ? $used($key) + [$box getDX] * [$box getDY] : [$box getDX] * [$box getDY]}]
 }
 
-# the emptiest free bin of the 5 x 5 around a site
+# the emptiest free bin of the 3 x 3 around a site; a bin that takes a group counts as full from then on
 proc room {x y} {
   global core bin used
   set column [expr {($x - [$core xMin]) / $bin}]
   set line [expr {($y - [$core yMin]) / $bin}]
   set best {}
   set least {}
-  for {set i [expr {$column - 2}]} {$i <= $column + 2} {incr i} {
-    for {set j [expr {$line - 2}]} {$j <= $line + 2} {incr j} {
+  for {set i [expr {$column - 1}]} {$i <= $column + 1} {incr i} {
+    for {set j [expr {$line - 1}]} {$j <= $line + 1} {incr j} {
       set x0 [expr {[$core xMin] + $i * $bin}]
       set y0 [expr {[$core yMin] + $j * $bin}]
       if {![free $x0 $y0] || ![free [expr {$x0 + $bin - 1}] [expr {$y0 + $bin - 1}]]} continue
       set area [expr {[info exists used($i,$j)] ? $used($i,$j) : 0}]
       if {$least eq "" || $area < $least} {
         set least $area
-        set best [list $x0 $y0]
+        set best [list $i $j $x0 $y0]
       }
     }
   }
-  return $best
+  if {[llength $best]} {
+    set used([lindex $best 0],[lindex $best 1]) [expr {$bin * $bin}]
+  }
+  return [lrange $best 2 3]
 }
 
 # cells, tie and clock of each group; gates and ties are dont_touch, flops stay free for the tree builder
