@@ -241,7 +241,7 @@ bench:
 early: $(PNR_DIR)/2_place.def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/2_place.def --out $(BUILD)/signoff/early
 
-CI_STEPS := report checks check-floorplan equiv early bench scan-sim reset-xsim bank-clock
+CI_STEPS := report checks check-floorplan spare-report-test equiv early bench scan-sim reset-xsim bank-clock
 
 ci: $(CI_STEPS)
 
@@ -410,12 +410,12 @@ bank-clock:
 # drop and strap reports from the routed DEF and the last sign-off run
 REPORTS_DIR := $(BUILD)/reports
 SIGNOFF_DIR := $(BUILD)/signoff/ipred
-REPORTS := $(REPORTS_DIR)/ir_drop.rpt $(REPORTS_DIR)/track_share.rpt
+REPORTS := $(REPORTS_DIR)/ir_drop.rpt $(REPORTS_DIR)/track_share.rpt $(REPORTS_DIR)/spares.rpt
 REPORT_SCRIPTS := scripts/check_targets.py scripts/track_share_report.py
 
 .PHONY: reports
 
-reports: $(REPORTS)
+reports: $(REPORTS) $(SPARE_PICTURE)
 
 $(REPORTS_DIR)/stamps/%.md5: % FORCE
 	$(md5_stamp)
@@ -430,6 +430,50 @@ $(REPORTS_DIR)/ir_drop.rpt: $(call stamp,$(REPORTS_DIR),scripts/ir_drop_report.p
 
 $(REPORTS_DIR)/track_share.rpt: $(call stamp,$(REPORTS_DIR),$(REPORT_SCRIPTS) $(PNR_DIR)/6_final.def $(KIT_DIR)/asap7_tech_7m.lef $(SIGNOFF_CONFIG))
 	python3 scripts/track_share_report.py --def $(PNR_DIR)/6_final.def --lef $(KIT_DIR)/asap7_tech_7m.lef --config $(SIGNOFF_CONFIG) --out $@
+
+# spare groups of the routed block: their ties, area and distance from every cell, and their picture
+SPARE_REPORT_ARGS = --lef $(CELL_LEF) --cells flow/spare_cells.txt
+SPARE_PICTURE := $(PNR_DIR)/6_final_spares.png
+SPARE_TEST_DIR := $(BUILD)/spare_test
+SPARE_BROKEN := $(SPARE_TEST_DIR)/2_place_broken.def
+
+.PHONY: spare-picture spare-report-test
+
+$(REPORTS_DIR)/spares.rpt: $(call stamp,$(REPORTS_DIR),scripts/spare_report.py flow/spare_cells.txt $(PNR_DIR)/6_final.def)
+	python3 scripts/spare_report.py --def $(PNR_DIR)/6_final.def $(SPARE_REPORT_ARGS) --out $@ || { rm -f $@; exit 1; }
+
+$(SPARE_PICTURE): $(call stamp,$(PNR_DIR),flow/spare_picture.tcl $(PNR_DIR)/6_final.def $(KIT_DIR)/asap7_tech_7m.lef)
+	@mkdir -p $(PNR_DIR)/logs
+	@rm -f $@
+	QT_QPA_PLATFORM=offscreen SPARE_DEF=$(PNR_DIR)/6_final.def SPARE_PICTURE=$@ \
+	  openroad -gui -exit -no_splash flow/spare_picture.tcl > $(PNR_DIR)/logs/6_final_spares.log 2>&1 \
+	  || { tail -5 $(PNR_DIR)/logs/6_final_spares.log; exit 1; }
+	@test -s $@ || { echo "FAIL no picture in $@"; exit 1; }
+	@grep '^spare picture' $(PNR_DIR)/logs/6_final_spares.log
+
+spare-picture: $(SPARE_PICTURE)
+
+# the check must pass on the placed block and fail on a copy with spare_g01_nand2_1 removed and input B of
+# spare_g02_nor2_0 moved to group 3's tie net, for those two reasons and no other
+spare-report-test: $(PNR_DIR)/2_place.def
+	@mkdir -p $(SPARE_TEST_DIR)
+	python3 scripts/spare_report.py --def $(PNR_DIR)/2_place.def $(SPARE_REPORT_ARGS) --out $(SPARE_TEST_DIR)/placed.rpt
+	count=$$(sed -n 's/^COMPONENTS \([0-9]*\) ;$$/\1/p' $(PNR_DIR)/2_place.def); \
+	  sed -e "s/^COMPONENTS $$count ;/COMPONENTS $$((count - 1)) ;/" \
+	  -e '/^ *- spare_g01_nand2_1 /d' -e 's/ ( spare_g01_nand2_1 [A-Z0-9]* )//g' \
+	  -e 's/ ( spare_g02_nor2_0 B )//' -e 's/^\( *- spare_g03_tie_low\) /\1 ( spare_g02_nor2_0 B ) /' \
+	  $(PNR_DIR)/2_place.def > $(SPARE_BROKEN)
+	! cmp -s $(PNR_DIR)/2_place.def $(SPARE_BROKEN)
+	! python3 scripts/spare_report.py --def $(SPARE_BROKEN) $(SPARE_REPORT_ARGS) --out $(SPARE_TEST_DIR)/broken.rpt > /dev/null
+	@grep -E '^FAIL' $(SPARE_TEST_DIR)/broken.rpt
+	@grep -q '^FAIL spare_g01 lacks spare_g01_nand2_1 ' $(SPARE_TEST_DIR)/broken.rpt \
+	  || { echo "FAIL the removed spare was not reported"; exit 1; }
+	@grep -q '^FAIL spare_g02_nor2_0 input B is untied' $(SPARE_TEST_DIR)/broken.rpt \
+	  || { echo "FAIL the moved input was not reported"; exit 1; }
+	@! grep -E '^FAIL' $(SPARE_TEST_DIR)/broken.rpt | grep -v -E \
+	  '^FAIL (spare_g01 lacks spare_g01_nand2_1 |spare_g02_nor2_0 input B |tie net spare_g03_tie_low reaches )' \
+	  || { echo "FAIL the copy failed for other reasons as well"; exit 1; }
+	@echo "spare report: PASS on the placed block, and the copy with a spare removed and an input moved fails"
 
 # views for the integrator, each timing model written in a session of its own
 HANDOFF_DIR := $(BUILD)/handoff
