@@ -411,6 +411,7 @@ bank-clock:
 REPORTS_DIR := $(BUILD)/reports
 SIGNOFF_DIR := $(BUILD)/signoff/ipred
 REPORTS := $(REPORTS_DIR)/ir_drop.rpt $(REPORTS_DIR)/track_share.rpt $(REPORTS_DIR)/spares.rpt
+SPARE_PICTURE := $(PNR_DIR)/6_final_spares.png
 REPORT_SCRIPTS := scripts/check_targets.py scripts/track_share_report.py
 
 .PHONY: reports
@@ -433,7 +434,6 @@ $(REPORTS_DIR)/track_share.rpt: $(call stamp,$(REPORTS_DIR),$(REPORT_SCRIPTS) $(
 
 # spare groups of the routed block: their ties, area and distance from every cell, and their picture
 SPARE_REPORT_ARGS = --lef $(CELL_LEF) --cells flow/spare_cells.txt
-SPARE_PICTURE := $(PNR_DIR)/6_final_spares.png
 SPARE_TEST_DIR := $(BUILD)/spare_test
 SPARE_BROKEN := $(SPARE_TEST_DIR)/2_place_broken.def
 
