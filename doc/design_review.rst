@@ -5,7 +5,9 @@ The plan was reviewed against the statement of work alone, by reads that each
 hunted one kind of failure (ordinary operation; limits, errors and mode
 changes; budgets) and kept only faults shown by a worked case. The plan in
 ``plan.rst`` carries every fix below. Bench runs are named by their
-``+test`` argument.
+``+test`` argument. Rows 29 to 33 are the review of the spare cells of
+release 2.0 (``plan.rst``, Spare cells), made the same way against their
+requirements, the plan and the first layout that carried them.
 
 .. list-table::
    :header-rows: 1
@@ -302,3 +304,51 @@ changes; budgets) and kept only faults shown by a worked case. The plan in
        before the restart point of a core reset), ``config``. The old RTL
        failed each with a block started before the last beat of the record
        before it.
+   * - 29
+     - The mix cannot repeat the 1.1 change, the plan's own data point. That
+       change needed two AND5, an OA21 and a MAJ, and its repair upsized four
+       of its cells and seven loads to close setup. A group had one AND5x1,
+       no OA21 or MAJ, x1 gates that cannot be upsized, and two strong
+       drivers, so seven load splits took four groups.
+     - critical
+     - The mix takes the x2 drive wherever the library has one, an OA21x2, a
+       MAJx2, two AND5, two INVx4 and a BUFx6f. The change now fits in two
+       neighbouring groups.
+     - run 011 (``spares.rpt``: every group holds the mix)
+   * - 30
+     - The 20 um reach holds only for an x2 inverter. An x1 NAND2 adds
+       5.1 ps/fF and reaches 14.3 um within 20 ps, and the full adder's SN
+       adds 21.9 ps/fF and reaches 4.7 um, so a fix 17 um from its group
+       costs 25 ps with a NAND2 and 75 ps with the adder.
+     - major
+     - The plan gives the reach of each function from its own drive. The
+       x2 gates reach the base grid's 17.4 um, the x1 gates and the flop
+       reach the dense grid's 8.7 um, and beyond that the return wire and
+       the adder's outputs take the group's INVx4 or BUFx6f.
+     - ``plan.rst`` (Density and placement); run 011 (distances of each
+       function)
+   * - 31
+     - The front end gets no dense group. Its register box spans y 111.9
+       to 123.0 um, and the second grid's last row lies at 107.0 um. The
+       lane-control box took the DC sum and output registers as well and
+       covered 37% of the core.
+     - major
+     - Each dense box's centre is a site too, and the lane control is the
+       sequencer and the pipeline stage tags.
+     - run 011 (a dense group at the front end's centre)
+   * - 32
+     - A fix that needs a new register on ``ed_clk`` has no stated route,
+       because every spare flop is on ``clk``.
+     - minor
+     - The plan states it: the spare flop's clock pin moves to the nearest
+       ``ed_clk`` leaf net in metal, and the fix is checked for hold.
+     - not run (no ECO has been made on release 2.0)
+   * - 33
+     - The resizer warns at each repair that the groups' tie cells hold too
+       many pins (RSZ-9918) and leaves them. A tie cell of the design left
+       the same way would be counted into that warning and pass unseen.
+     - minor
+     - ``make check-ties``, part of ``make check-final``, fails when the
+       warning counts more tie cells than the layout has groups.
+     - ``make check-final`` (seen failing on a log that counted one tie
+       more)

@@ -609,29 +609,31 @@ Mix
 ~~~
 
 The mix follows the logic that fixes of this block need. The 1.1 change (the
-classifier threshold) took one flop, a full adder, an AND5, an AND3, three
-inverters, an OA21 and a MAJ, and resized seven loads. A metal-only fix cannot
-resize a cell, so it splits a load with a strong inverter or buffer instead.
-The other functions are those of common fixes: gating or inverting a signal,
-a select or a hold on an existing register, a compare against a constant, and
-one new state bit.
+classifier threshold) took one flop, a full adder, two AND5, an AND3, an
+OA21, a MAJ and three inverters, and repair then upsized four of those cells
+and seven loads. A metal-only fix cannot resize a cell, so each spare gate
+has the x2 drive where the library has one, and a load is split with a
+strong inverter or buffer instead. The other functions are those of common
+fixes: gating or inverting a signal, a select or a hold on an existing
+register, a compare against a constant, and one new state bit.
 
 ===========  =======================  =====  ===============================================
 Function     Cell                     Count  Use
 ===========  =======================  =====  ===============================================
 inverter     ``INVx2_ASAP7_75t_L``    3      polarity, and the inputs of wide gates (three
                                              in the 1.1 change)
-inverter     ``INVx4_ASAP7_75t_L``    1      a split load or a long new net
-buffer       ``BUFx4f_ASAP7_75t_L``   1      a split load or a long new net, without
-                                             inversion
-nand2        ``NAND2x1_ASAP7_75t_L``  2      gating, and any function built from gates
-nor2         ``NOR2x1_ASAP7_75t_L``   2      gating, and any function built from gates
-and3         ``AND3x1_ASAP7_75t_L``   1      a compare against a constant (one in 1.1)
-and5         ``AND5x1_ASAP7_75t_L``   1      a compare against a constant (two in 1.1)
+inverter     ``INVx4_ASAP7_75t_L``    2      a split load, or the driver of a long new net
+buffer       ``BUFx6f_ASAP7_75t_L``   1      a split load without inversion
+nand2        ``NAND2x2_ASAP7_75t_L``  2      gating, and any function built from gates
+nor2         ``NOR2x2_ASAP7_75t_L``   2      gating, and any function built from gates
+and3         ``AND3x2_ASAP7_75t_L``   1      a compare against a constant (one in 1.1)
+and5         ``AND5x1_ASAP7_75t_L``   2      a compare against a constant (two in 1.1)
 aoi21        ``AOI21x1_ASAP7_75t_L``  1      an enable or a forced value
 oai21        ``OAI21x1_ASAP7_75t_L``  1      an enable or a forced value
 aoi22        ``AOI22x1_ASAP7_75t_L``  1      a two-way select, or a hold mux at a register
 oai22        ``OAI22x1_ASAP7_75t_L``  1      a two-way select, or a hold mux at a register
+oa21         ``OA21x2_ASAP7_75t_L``   1      a compare chain (one in 1.1)
+maj          ``MAJx2_ASAP7_75t_L``    1      a carry or compare chain (one in 1.1)
 xor2         ``XOR2x2_ASAP7_75t_L``   1      a bit inverted under control, parity, compare
 xnor2        ``XNOR2x2_ASAP7_75t_L``  1      a bit compare
 full_adder   ``FAx1_ASAP7_75t_L``     1      an adder or comparator bit (one in 1.1)
@@ -639,11 +641,13 @@ flop         ``SDFHx1_ASAP7_75t_R``   1      a new state bit or pipeline stage
 tie_low      ``TIELOx1_ASAP7_75t_L``  1      holds every input of the group
 ===========  =======================  =====  ===============================================
 
-A group holds 20 cells of 2.391 um2 (``flow/spare_cells.txt``). The gates are
-LVT, which is not restricted, so that a spare makes up for the wire of its
-detour. XOR2 and XNOR2 come in the x2 drive, which is smaller than the x1 in
-this library. The flop is the design's own scan flop in RVT, so that a new
-register has the clock-to-output and hold of the registers that it joins.
+A group holds 24 cells of 3.106 um2 (``flow/spare_cells.txt``), so the 1.1
+change fits in two neighbouring groups. The gates are LVT, which is not
+restricted, so that a spare makes up for the wire of its detour. AND5 comes
+in the x1 drive, because the x2 takes 2.5 times the area; the AOI and OAI
+gates and the full adder have no larger drive in the library. The flop is
+the design's own scan flop in RVT, so that a new register has the
+clock-to-output and hold of the registers that it joins.
 
 There is no spare clock gate. The spare flops are on the ungated clock, and a
 register that must hold takes an AOI22 or OAI22 as a hold mux at its D
@@ -655,26 +659,44 @@ Density and placement
 ~~~~~~~~~~~~~~~~~~~~~
 
 A spare at a Manhattan distance ``d`` from the logic that it joins adds up to
-two wires of length ``d``, to the spare and back. With the extraction rules'
-0.173 fF/um and 32 ohm/um, and an LVT x2 inverter at SS, which adds
-2.55 ps/fF, each wire costs ``0.44 d + 0.0028 d^2`` ps (``d`` in um). The
-block closes with 22 to 32 ps of setup slack at SS (runs 009 and 010), so a
-fix on the worst path can afford about 20 ps of new wire, which gives
-``d`` of at most 19 um. A path with more slack can use a group further away.
+two wires of length ``d``, to the spare and back. The first is driven by the
+design's own cell, taken as an x2 drive, and the second by the spare. With
+the extraction rules' 0.173 fF/um and 32 ohm/um, a driver that adds ``k``
+ps/fF at SS (rise, 40 ps input slew) costs ``0.173 k d`` ps on its wire, and
+the two wires together ``0.0056 d^2`` ps more. The block closes with 22 to
+32 ps of setup slack at SS (runs 009 to 011), so a fix on the worst path can
+afford about 20 ps of new wire. The spare's own gate delay is the fix's
+logic, which the path needs whatever the distance. The reach of each
+function within 20 ps is then:
+
+================================================================  ============  ==========
+Spare                                                             k (ps/fF)     Reach (um)
+================================================================  ============  ==========
+INVx4, BUFx6f                                                     0.9 to 1.3    25 to 27
+INVx2, NAND2x2, NOR2x2, AND3x2, OA21x2, MAJx2, XOR2x2, XNOR2x2    2.4 to 2.6    20
+AOI21x1, OAI21x1, AOI22x1, OAI22x1, AND5x1                        4.8 to 5.1    14
+SDFHx1 (QN)                                                       6.4           12
+FAx1 (SN)                                                         21.9          5
+================================================================  ============  ==========
 
 The groups stand at the centres of a grid of 10 x 7 squares over the core,
-17.30 x 17.47 um each, so that no point is more than 17.4 um from a group
-(17 ps). Where fixes are likeliest a second grid at the corners of the squares
-halves that distance. These are the boxes of the middle 80% of the registers
-of the classifier, the front end and mode FIFO, the coefficient broadcast,
-and the lanes' control (sequencer, DC sum and stage tags) at global
-placement. A site on a bank or its 2 um halo moves to the nearest free point
-of its own square, or is dropped when the whole square is taken. The bank
-pairs' pin channels take groups too, because the buffers on the banks' pins
-are logic that a fix may have to reach. Two squares beside a bank can snap
-to the same point, so a site within half a square of one already taken is
-dropped. The group then goes into
-the emptiest free bin of 2.7 x 2.7 um among the 3 x 3 bins around its site,
+17.30 x 17.47 um each, so that no point is more than 17.4 um from a group,
+within the reach of the x2 gates. Where fixes are likeliest a second grid at
+the corners of the squares halves that distance to 8.7 um, within the reach
+of the x1 gates and the flop. These are the boxes of the middle 80% of the
+registers of the classifier, the front end and mode FIFO, the coefficient
+broadcast, and the lanes' control (sequencer and pipeline stage tags) at
+global placement; a box narrower than a square can miss every corner, so its
+centre is a site too. Outside those boxes, a fix that uses an x1 gate or the
+flop more than their reach away drives the return wire with the group's
+INVx4 or BUFx6f, and the full adder's outputs always take one of them unless
+the adder sits beside its load. A site on a bank or its 2 um halo moves to
+the nearest free point of its own square, or is dropped when the whole
+square is taken. The bank pairs' pin channels take groups too, because the
+buffers on the banks' pins are logic that a fix may have to reach. Two
+squares beside a bank can snap to the same point, so a site within half a
+square of one already taken is dropped. The group then goes into the
+emptiest free bin of 2.7 x 2.7 um among the 3 x 3 bins around its site,
 packed in rows, and detailed placement legalizes it with the rest.
 
 Insertion is a stage of its own after global placement (``flow/spares.tcl``,
@@ -683,9 +705,14 @@ second, with 1,660 cells of 198.5 um2, 3.2% of the 6,161.4 um2 of synthesized
 cells. Utilization at the floorplan rises from 55.68% to 56.62%. At the
 legal placement before and after insertion, with ideal clocks and before the
 clock tree and repair, the worst setup slack at SS stays at -4.9 ps and the
-worst hold slack at FF at -37.5 ps, and the total hold slack at FF moves from
--3,719.8 to -3,720.5 ps. The outline, pins and pin order are those of release
-1.0.
+worst hold slack at FF at -37.5 ps, and the total hold slack at FF stays at
+-3,719.8 ps (run 011). On the routed layout of run 011 every cell has a
+spare of each logic function within 20.0 um, and 95% of cells within
+13.4 um, because legalization spreads a group's cells up to about 3 um from
+its site. At TT the spares leak 1.80 uW of the standard cells' 20.95 uW
+(Liberty leakage), and the workload draws 32.38 mW against 32.13 mW for
+release 1.0, 0.17 mW of the difference in the clock tree that the spare
+flops extend. The outline, pins and pin order are those of release 1.0.
 
 Ties, outputs, names, clock and scan
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -701,15 +728,21 @@ Cells are named ``spare_gNN_<function>_<k>`` and their tie nets
 ``spare_gNN_tie_low``. Scripts and a later ``[frozen]`` table find them by
 the prefix ``spare_``. The gates, the tie cells and the tie nets are
 dont_touch, so no repair, resizer or fill step removes, resizes or buffers
-them. The flops are not, because the tree builder must connect them and
+them. The resizer warns at each repair that the groups' tie cells hold too
+many pins (RSZ-9918) and leaves them. Because a tie cell of the design would
+be counted into the same warning, ``make check-final`` fails when the
+warning counts more tie cells than the layout has groups. The flops are not, because the tree builder must connect them and
 stops at a dont_touch sink; with their outputs open and their inputs tied,
 no repair has anything to change on them.
 
 The spare flops are clocked by ``clk`` ahead of any clock gate and join the
 tree as sinks, so that a fix's register is clocked at the tree's balanced
-latency with no clock wire to add. They cost 83 clock pins of 7,311. There is
-no spare flop on ``ed_clk``, whose domain holds only the FIFO's write side;
-a fix there uses spare gates. The spare flops stay out of the 16 chains.
+latency with no clock wire to add. There is no spare flop on ``ed_clk``,
+whose domain holds only the FIFO's write side. A fix that needs a register
+there moves a spare flop's clock pin from its ``clk`` leaf net to the
+nearest ``ed_clk`` leaf net in metal, and is checked for hold, because the
+flop is then a sink that the ``ed_clk`` tree was not balanced for. The spare
+flops stay out of the 16 chains.
 With their outputs open they would add shift length and test nothing. A fix
 that uses one joins it to the nearest chain by wiring its SI and SE in metal.
 

@@ -85,7 +85,7 @@ set dense_units {
   classifier    {u_datapath.u_classifier.*}
   front_end     {u_front_end.* u_mode_fifo.*}
   coefficients  {u_datapath.u_coefficients.*}
-  lane_control  {u_datapath.u_sequencer.* u_datapath.stage* u_datapath.out_* u_datapath.u_dc_sum.*}
+  lane_control  {u_datapath.u_sequencer.* u_datapath.stage*_tag*}
 }
 
 proc percentile {sorted fraction} {
@@ -163,6 +163,12 @@ for {set j 1} {$j < $lines} {incr j} {
       take dense $x $y
     }
   }
+}
+
+# a box narrower than a square can miss every corner, so each box's centre is a site as well
+foreach box $dense_boxes {
+  lassign $box x0 y0 x1 y1
+  take dense [expr {($x0 + $x1) / 2}] [expr {($y0 + $y1) / 2}]
 }
 
 # cell area in bins of ten rows square, from the legal placement
