@@ -252,7 +252,7 @@ ci-steps:
 SIGNOFF_ARGS ?=
 FLOORPLAN_LEFS = $(KIT_DIR)/asap7_tech_7m.lef $(CELL_LEF)
 
-.PHONY: ci-steps check-targets check-final signoff
+.PHONY: ci-steps check-targets check-final check-ties signoff
 
 check-targets: $(PNR_DIR)/6_final.def
 	python3 scripts/check_targets.py --def $(PNR_DIR)/6_final.def --lef $(KIT_DIR)/asap7_tech_7m.lef --config $(SIGNOFF_CONFIG)
@@ -261,6 +261,16 @@ check-final: $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.gds
 	python3 scripts/check_floorplan.py --def $(PNR_DIR)/6_final.def --netlist $(NETLIST) --lef $(FLOORPLAN_LEFS)
 	python3 scripts/check_gds_layers.py --gds $(PNR_DIR)/6_final.gds --layers $(PLATFORM_DIR)/KLayout/asap7.lyt
 	$(MAKE) scan-sim reset-xsim SIM_NETLIST=$(PNR_DIR)/6_final.v
+	$(MAKE) --no-print-directory check-ties
+
+# the resizer leaves tie cells that hold too many pins with one warning a repair; the spare groups' ties are
+# expected there, and any other tie cell must fail the build; it reads the logs as they are and builds nothing
+check-ties:
+	@test -s $(PNR_DIR)/6_final.def || { echo "FAIL no routed DEF in $(PNR_DIR)"; exit 1; }
+	@ties=$$(grep -c -E '^ *- spare_g[0-9]+_tie_low_0 ' $(PNR_DIR)/6_final.def); \
+	  ! grep -h 'RSZ-9918' $(PNR_DIR)/logs/*.log | grep -v -E "\] $$ties constant output\(s\), such as spare_g[0-9]+_tie_low_0/" \
+	  || { echo "FAIL the resizer left tie cells besides the $$ties spare ties (RSZ-9918)"; exit 1; }; \
+	  echo "ties: the resizer left only the $$ties spare groups' tie cells"
 
 signoff: gds final check-targets check-final
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/ipred $(SIGNOFF_ARGS)

@@ -278,6 +278,8 @@ Check                     What it does
 ``make reports``          ``spares.rpt``: every spare group complete, every spare input on
                           its own group's tie net, count, area and distance to the nearest
                           spare of each function (``scripts/spare_report.py``)
+``make check-ties``       no tie cell but the spare groups' is left by the resizer with too
+                          many pins (RSZ-9918), in ``make check-final``
 ``make parent-check``     the hand-off views read in a parent at SS, TT and FF: abstract,
                           pins against the Liberty, and slack of parent registers on the
                           recon and pred ports
@@ -291,7 +293,8 @@ and ``scripts/check_gds_layers.py`` on a stream with a shape on M8 and V7.
 ``make spare-report-test``, in CI, runs the spare report on the placed
 block and on a copy with one spare removed and one spare input moved to
 another group's tie net, which must fail for those two reasons. The parent
-read-back fails on a copy of the LEF with one pin removed.
+read-back fails on a copy of the LEF with one pin removed, and the tie check
+on a log whose warning counts one tie more than the layout's groups.
 
 Not covered
 -----------
