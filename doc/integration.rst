@@ -5,9 +5,10 @@ Integration notes
 buffer and the reconstruction adder. These notes are for the team that places
 it there. The block is delivered as the views that ``make handoff`` writes
 under ``build/handoff/``, and its port behaviour is specified in
-``interface.rst``. The views are those of release 1.1, whose layout is the
-release 1.0 layout with the classifier change made as an ECO (see Releases
-and ECOs below). Ports, pins, outline, supply and clock tree are those of 1.0.
+``interface.rst``. The views are those of release 2.0, a new layout with the
+function of release 1.1 and spare cells for later metal-only fixes (see
+Spare cells and Releases below). Ports, pins, outline and supply are those
+of 1.0.
 
 Clocks
 ------
@@ -191,13 +192,12 @@ VSS    M7     15      4.16 to 164.16, every 40   12.16, 52.16, 92.16
 
 The drop limit is 3% of the supply on each rail, and it covers both levels.
 The parent's drop up to the feed points adds to the block's drop from them,
-so the two levels must share the 3%. In release 1.1 (run 010) the block
-draws 45.9 mA from the 0.70 V supply on the sign-off workload (32.1 mW at
+so the two levels must share the 3%. In release 2.0 (run 011) the block
+draws 46.1 mA from the 0.70 V supply on the sign-off workload (32.3 mW at
 TT), and its static drop from these points is 14.3 mV (2.04%) on VSS and
-12.5 mV (1.79%) on VDD, which leaves the parent 0.96% of the supply on the
-worse rail; release 1.0 gave the same figures (run 009). ``make handoff``
-writes the 1.1 figures, with the drop at each bank, to
-``build/eco/reports/ir_drop.rpt``, and ``make reports`` those of 1.0 to
+11.8 mV (1.68%) on VDD, which leaves the parent 0.96% of the supply on the
+worse rail; releases 1.0 and 1.1 gave 2.04% on VSS and 1.79% on VDD. ``make reports``
+writes these figures, with the drop at each bank, to
 ``build/reports/ir_drop.rpt``. They take each SRAM at its typical Liberty
 power plus 2 mW and are estimates.
 
@@ -212,12 +212,12 @@ Chain  Clock     Flops  Scan in          Scan out
 =====  ========  =====  ===============  ================
 0      clk       481    ``scan_in[0]``   ``scan_out[0]``
 1      clk       481    ``scan_in[1]``   ``scan_out[1]``
-2      clk       482    ``scan_in[2]``   ``scan_out[2]``
+2      clk       481    ``scan_in[2]``   ``scan_out[2]``
 3      clk       481    ``scan_in[3]``   ``scan_out[3]``
 4      clk       481    ``scan_in[4]``   ``scan_out[4]``
 5      clk       481    ``scan_in[5]``   ``scan_out[5]``
 6      clk       481    ``scan_in[6]``   ``scan_out[6]``
-7      clk       481    ``scan_in[7]``   ``scan_out[7]``
+7      clk       482    ``scan_in[7]``   ``scan_out[7]``
 8      clk       481    ``scan_in[8]``   ``scan_out[8]``
 9      clk       481    ``scan_in[9]``   ``scan_out[9]``
 10     clk       481    ``scan_in[10]``  ``scan_out[10]``
@@ -231,11 +231,13 @@ Chain  Clock     Flops  Scan in          Scan out
 ``scan_en`` selects the scan input of every scan flop and opens every clock
 gate. ``test_mode`` enables the scan outputs, and ``scan_out`` is 0 while it
 is 0. Both are static within a mode, 0 in ``func`` and 1 in ``shift``, and
-the resets stay released while shifting. The reset synchronizer flops are not
-scanned. The scan flops have an inverting output only, so each link inverts
-the data. A chain of odd length returns its ``scan_in`` data inverted, and
-chain 2, whose 482 flops include the flop that release 1.1 adds, returns it
-as sent. In release 1.0 chain 2 has 481 flops like the others.
+the resets stay released while shifting. The reset synchronizer flops and
+the spare flops are not scanned. The scan flops have an inverting output
+only, so each link inverts the data. A chain of odd length returns its
+``scan_in`` data inverted, and chain 7, whose 482 flops include the
+classifier flop that the 1.1 function adds, returns it as sent. In release
+1.0 every chain on ``clk`` has 481 flops, and in release 1.1 chain 2 has
+482.
 
 SRAM
 ----
@@ -273,8 +275,8 @@ View                       Content and what it leaves out
                            has no arc, because the functional mode holds it
                            at 0. The input drive is left out, so the parent's
                            own drivers apply.
-``ipred.v``                Flat netlist with the scan chains stitched, RVT
-                           and LVT cells.
+``ipred.v``                Flat netlist with the scan chains stitched and
+                           the spare cells, RVT and LVT cells.
 ``ipred.spef``             One set of RC values for all corners, because the
                            kit has one set of RC rules. The Liberty views of
                            every corner come from this extraction.
@@ -292,8 +294,27 @@ arrival, as the reference pin of the port delays. A parent must either
 provide that file or replace the two ``at_mean_arrival`` calls in each file
 with its own ``-clock`` and ``-reference_pin`` arguments.
 
-Releases and ECOs
------------------
+Spare cells
+-----------
+
+From release 2.0 the block carries spare cells for fixes made in the metal
+and via layers alone (``plan.rst``, Spare cells). They change nothing at
+the ports, in the abstract or in the timing views: their outputs are open,
+their inputs are tied, and the spare flops are clocked by ``clk`` inside the
+block. The netlist and the SPEF hold them, so a parent that times the block
+flat reads them too.
+
+They are found by name. Every spare is an instance
+``spare_gNN_<function>_<k>``, where ``NN`` numbers the group, and each
+group's inputs are on the net ``spare_gNN_tie_low``, driven by the group's
+``spare_gNN_tie_low_0``. A query of ``spare_*`` in the netlist or the
+database lists them, and ``make reports`` writes their count, area and
+distances to ``build/reports/spares.rpt``. A metal-only fix of the block
+keeps the outline, pins, abstract and base layers, so a parent takes it as a
+new GDS, netlist, SPEF and timing views in the same footprint.
+
+Releases
+--------
 
 =======  ========  ===========================================================
 Release  Commit    Content
@@ -301,13 +322,22 @@ Release  Commit    Content
 1.0      4ae19c0   first release
 1.1      d4a4725   smoothing threshold 40, made as a functional ECO on the
                    routed 1.0 layout
+2.0      90b8c11   new layout on all layers with the 1.1 function and 76
+                   groups of spare cells
 =======  ========  ===========================================================
 
-Release 1.1 is an all-layer ECO. The 1.0 layout holds no spare cells, so the
-change adds 10 cells and removes 4 on the base layers, and resizes 7 cells
-that load the changed decision, which moved to the nearest free sites; the
-nets on their pins are routed again, and every other cell keeps its place
-and master. A parent that has already placed 1.0 can take 1.1 in the
-same outline with the same pins, but not as a metal-only change. Because
-neither release holds spare cells, a later fix of either after masks could
-not be made in metal alone.
+For an integrator, release 2.0 changes nothing at the ports. Its abstract is
+byte for byte the LEF of 1.0 and 1.1, with the same outline, pins, pin order,
+layers and supply straps, and the Liberty views have the same arcs. Their
+values differ, because the layout is new: at SS the worst clock-to-output
+arc is 452 ps against 512 ps, the worst setup arc 262 ps against 264 ps and
+the worst hold arc 123 ps against 128 ps, each counted from the clock pin,
+so a parent times the block again with the 2.0 views. Chain 7 is now the
+chain of 482 flops. The views were read in a parent at SS, TT and FF
+(``make parent-check``), with positive setup and hold slack at every
+corner on the recon and pred ports.
+
+Release 1.1 was an all-layer ECO on 1.0, which held no spare cells. From
+2.0 on, a fix after masks can be made in the metal layers with the spares,
+and a parent takes it in the same footprint with new GDS, netlist, SPEF
+and timing views.

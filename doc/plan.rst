@@ -700,18 +700,18 @@ emptiest free bin of 2.7 x 2.7 um among the 3 x 3 bins around its site,
 packed in rows, and detailed placement legalizes it with the rest.
 
 Insertion is a stage of its own after global placement (``flow/spares.tcl``,
-``2_2_spares.odb``). It gives 83 groups, 58 on the first grid and 25 on the
-second, with 1,660 cells of 198.5 um2, 3.2% of the 6,161.4 um2 of synthesized
-cells. Utilization at the floorplan rises from 55.68% to 56.62%. At the
+``2_2_spares.odb``). It gives 76 groups, 58 on the first grid and 18 on the
+second, with 1,824 cells of 236.0 um2, 3.8% of the 6,161.4 um2 of synthesized
+cells. Utilization at the floorplan rises from 55.68% to 56.80%. At the
 legal placement before and after insertion, with ideal clocks and before the
 clock tree and repair, the worst setup slack at SS stays at -4.9 ps and the
-worst hold slack at FF at -37.5 ps, and the total hold slack at FF stays at
--3,719.8 ps (run 011). On the routed layout of run 011 every cell has a
-spare of each logic function within 20.0 um, and 95% of cells within
-13.4 um, because legalization spreads a group's cells up to about 3 um from
-its site. At TT the spares leak 1.80 uW of the standard cells' 20.95 uW
-(Liberty leakage), and the workload draws 32.38 mW against 32.13 mW for
-release 1.0, 0.17 mW of the difference in the clock tree that the spare
+worst hold slack at FF at -37.5 ps, and the total hold slack at FF moves from
+-3,719.8 to -3,720.9 ps (run 011). On the routed layout of run 011 every
+cell has a spare of each function within 20.4 um, and 95% of cells within
+13.8 um, because legalization spreads a group's cells up to about 3 um from
+its site. At TT the spares leak 2.40 uW of the standard cells' 21.60 uW
+(Liberty leakage), and the workload draws 32.30 mW against 32.13 mW for
+release 1.0, 0.08 mW of the difference in the clock tree that the spare
 flops extend. The outline, pins and pin order are those of release 1.0.
 
 Ties, outputs, names, clock and scan
@@ -776,12 +776,13 @@ is 3% of the supply on each rail, with each SRAM at its Liberty power plus
 2 mW. The SRAM clock pin alone costs 2.7 pJ a cycle, so each bank's clock is
 gated by its accesses.
 
-On the routed block of release 1.0 (run 009) the workload draws 32.1 mW at
+On the routed block of release 2.0 (run 011) the workload draws 32.3 mW at
 TT, 20.2 mW of it in the eight SRAMs at their Liberty power plus 2 mW each,
-which is 45.9 mA from the 0.70 V supply. With each rail fed at its 15 points
-on the M7 straps, the worst static drop is 14.3 mV (2.04%) on VSS, at the
-supply node of an above bank, and 12.5 mV (1.79%) on VDD, at a clock buffer
-near the north edge. At the banks' supply nodes the drop lies between 7.7 and
-14.3 mV. These power, current and drop figures
+which is 46.1 mA from the 0.70 V supply. With each rail fed at its 15 points
+on the M7 straps, the worst static drop is 14.3 mV (2.04%) on VSS and
+11.8 mV (1.68%) on VDD, both at the supply nodes of above banks. At the
+banks' supply nodes the drop lies between 7.3 and 14.3 mV. Release 1.0
+(run 009) drew 32.1 mW, with 2.04% on VSS and 1.79% on VDD. These power,
+current and drop figures
 rest on the SRAM's typical-only model and are estimates. ``make reports``
 writes them, with the strap track shares, to ``build/reports/``.

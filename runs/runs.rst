@@ -157,3 +157,37 @@ not run; the others are sign-off's.
        review draws)
      - 7,296
      - ``010-release-1.1-eco.rst``
+   * - 011, first build
+     - fc58d2e, working copy
+     - release 2.0 with 76 spare groups: SIGNOFF FAIL on ``record`` alone
+       (run without ``--record``); no group in the banks' pin channels
+     - +36.7
+     - 0
+     - +10.8 (FF)
+     - 0
+     - 0 (router's check, whole die; deck, 47 of 234 windows)
+     - 7,490
+     - ``011-release-2.0.rst``
+   * - 011, candidate
+     - 4c76f37, clean clone
+     - release 2.0 candidate with 83 spare groups of 20 cells: SIGNOFF PASS;
+       views read in a parent; the spare plan's review then changed the mix
+     - +31.5
+     - 0
+     - +11.6 (FF)
+     - 0
+     - 0 (router's check, whole die; deck, 47 of 234 windows)
+     - 7,471
+     - ``011-release-2.0.rst``
+   * - 011
+     - 90b8c11, clean clone
+     - release 2.0: 76 spare groups of 24 cells, SIGNOFF PASS; views
+       written and read in a parent at SS, TT and FF
+     - +41.1
+     - 0
+     - +11.7 (FF)
+     - 0
+     - 0 (router's check, whole die; deck, 47 of 234 windows, 136 with five
+       review draws)
+     - 7,545
+     - ``011-release-2.0.rst``
