@@ -161,4 +161,5 @@ equivalence proof of the placed netlist, sign-off's early check, the bench
 with coverage and mutants, the scan shift and reset simulations and the
 SRAM bank clock-gating test (`make bank-clock`). It took 13.4 minutes (`ci: 10
 passed, 0 failed`) on a clean clone of 90b8c11 with an empty HOME, beside
-the release build on the same machine.
+the release build on the same machine, and 10.6 minutes on a clean clone of
+4114a2c with the machine to itself.
