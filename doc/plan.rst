@@ -750,6 +750,146 @@ that uses one joins it to the nearest chain by wiring its SI and SE in metal.
 area and distance to the nearest spare of each function, and fails on a
 missing or untied spare.
 
+Release 2.1 in metal
+--------------------
+
+Release 2.1 gives chroma blocks half the luma threshold (Classifier). It is
+made on the routed 2.0 layout with the spares of groups 16 and 47 alone:
+no cell is added, removed, resized or moved, and only metal and via layers
+change. The RTL, model and bench change is ``eco/classifier_chroma.patch``,
+and the wiring is ``eco/classifier_chroma_spares.txt``, from which
+``scripts/spare_eco.py`` writes the netlist and ``flow/metal_eco.tcl`` the
+layout.
+
+Changed logic
+~~~~~~~~~~~~~
+
+The cone comparison of the routed 2.0 netlist with the patched RTL's
+synthesis (``make eco-cones``, spares left out) finds 38 changed endpoints,
+all D pins of the coefficient row register, which the decision feeds, and
+one new register, ``total[2]``. The 2.0 netlist has no ``total[2]``, because
+the luma thresholds 40 and 160 never read bits 2 to 0 of the sum, and chroma
+at 8 bits needs bit 2 (``D < 20``). Sum bit 2 is the parity of three nets of
+the adder's column 2 that 2.0 carries, ``_45375_`` (a full adder's sum),
+``_45406_`` and ``_45383_``, and the comparison taps the same three.
+
+The decision of 2.0 is an AND5 (``_60958_``) of the luma compare chain, the
+high bits of ``total`` and the classifier enable ``_25277_``. The change
+moves the enable pin of that AND5 to a new net that also goes low for a
+chroma block whose total is not below half the luma threshold::
+
+    half  = ten_bit ? n7 & (n6 | n5 & n4) : n5 & (n4 | n3 & n2)
+    enable' = enable & !(chroma & !half)
+
+where ``nK`` is the register output ``!total[K]``. ``half`` is only
+evaluated where the luma compare already passes, so the high bits need no
+second compare. Every combination of the 15 total bits, bit depth, chroma
+and enable was checked against ``D < (chroma ? 20 : 40) << (bd - 8)``.
+
+Wiring
+~~~~~~
+
+Lengths are those of the trial route of this wiring on the 2.0 database,
+against each function's reach (Spare cells). A base net that gains a pin is
+routed again as a whole, and its added length is given.
+
+================  ==================================  ===============================  ========  =====
+Spare             Inputs                              Output                           Wire um   Reach
+================  ==================================  ===============================  ========  =====
+g16 inverter_1    group tie (a constant 1)            ``classifier_one``               3.2       20
+g16 and5_0        ``_45375_``, one, one, one, one     ``classifier_column_2_a``        3.8       14
+g16 inverter_2    ``_45383_``                         ``classifier_column_2_c_n``      1.7       20
+g16 full_adder_0  column 2 a, ``_45406_``, c_n        ``classifier_sum_2``             1.9       5
+g16 flop_0        sum 2, clock, scan                  ``classifier_total_2_n``         8.1       12
+g16 and3_0        n2, n3, n6                          ``classifier_half_low``          3.8       20
+g16 oa21_0        n4, half low, n5                    ``classifier_half_middle``       0.7       20
+g16 maj_0         half middle, n6, ``net624``         ``classifier_half_high``         0.2       20
+g47 and3_0        both ``!component`` bits            ``classifier_luma``              1.4       20
+g47 buffer_0      luma                                ``classifier_luma_far``          118.9     27
+g16 aoi21_0       half high, n7, luma far             ``classifier_chroma_reject``     0.7       14
+g16 inverter_0    ``_25277_``                         ``classifier_disable``           1.1       20
+g16 nor2_0        disable, chroma reject              ``classifier_enable``            9.1       20
+================  ==================================  ===============================  ========  =====
+
+The component register (``u_gather.block[62:61]``) sits 85 um from the
+classifier, so the luma flag is formed beside it in group 47 and sent by the
+group's BUFx6f. That wire is 118.9 um, four times the buffer's reach, and is
+taken because the path has 108 ps of slack at SS after it. No spare is
+nearer, and a repeater halfway would save under 5 ps. The other wires are
+within reach.
+
+``_45375_`` is a full adder's sum, whose drive adds 21.9 ps per fF, and its
+path to ``total[9]`` had the least margin of the taps. It is taken through
+the AND5, the lightest input among the spares (0.50 fF), with the AND5's
+other inputs held high by an inverter on the group's tie net. The full
+adder's CI takes ``_45383_`` inverted, so that its inverted sum output gives
+bit 2 in true polarity, and the new register holds ``total[2]`` with its QN
+``!total[2]``, as the other bits of ``total`` do.
+
+The new register is the group's spare flop. Its clock pin moves from
+``clknet_leaf_37_clk`` to ``clknet_leaf_3__08131_``, the leaf of the front
+clock gate that clocks ``total[9]``, so that it holds with the rest of
+``total`` while the front stages are stalled. A hold mux on ``clk`` would
+need the clock gate's enable, 2 more spares and a register that the RTL
+does not have. The flop joins scan chain 2 between ``total[3]`` and
+``total[9]``, with SE on their own scan enable net ``net114``. That chain
+grows from 481 to 482 flops, and ``scripts/spare_eco.py`` traces every chain
+in the wired netlist and writes the chain table again.
+
+Timing
+~~~~~~
+
+Worst slack through each net that the change joins, from the flow's final
+report on the routed 2.0 layout (run 011) and on the trial route, with the
+flow's extraction:
+
+=====================================  ==========  ==========  ===================
+Path                                   2.0 (ps)    2.1 (ps)    Scene
+=====================================  ==========  ==========  ===================
+decision into the coefficient row      +83.9       +67.1       setup SS
+classifier enable ``_25277_``          +201.6      +157.7      setup SS
+luma flag to the decision              +575.1      +108.3      setup SS
+``_45375_`` to ``total[9]``            +77.5       +43.0       setup SS
+``_45406_`` to ``total[9]``            +75.3       +49.4       setup SS
+``_45383_`` to ``total[9]``            +53.4       +42.6       setup SS
+sum bit 2 into the new register        none        +189.1      setup SS
+new register D                         none        +107.3      hold FF
+scan ``total[3]`` to the new register  +21.0       +25.6       hold, shift at FF
+scan new register to ``total[9]``      none        +28.2       hold, shift at FF
+=====================================  ==========  ==========  ===================
+
+The decision path loses 16.8 ps, mostly in the 10.5 um that ``net624``
+(``ten_bit``) gains to reach the MAJ. The worst slack of the block stays that
+of 2.0 at every scene (+27.9 ps setup at SS and +11.9 ps hold at FF in the
+flow's report), and sign-off's figures of release 2.0 were +41.1 and
++11.7 ps.
+
+Goals
+~~~~~
+
+``signoff/ipred_eco.toml`` holds the same locked limits, a ``[frozen]``
+table that starts from the routed 2.0 DEF and keeps base layers, placement,
+clock tree, ports, pins, pin order and outline, and these goals:
+
+================  =====  ==================================================
+Figure            Max    Reason
+================  =====  ==================================================
+cells_added       0      spares only
+cells_removed     0      the old decision cells stay and keep their loads
+cells_resized     0      a mask change cannot resize
+cells_moved       0      a mask change cannot move
+nets_rerouted     30     13 new nets, 15 base nets that gain or lose a pin,
+                         and the tie nets of groups 16 and 47
+================  =====  ==================================================
+
+The layout stage reads the 2.0 DEF, moves the pins, and routes only the 30
+changed nets, with every other net held as fixed special wiring, so the
+router cannot move a wire that the change does not touch. It runs no
+repair, resizing, buffering, placement or fill step. After it the block
+must pass sign-off with the figures above, and the spare report and the
+mask report must show the 13 spares wired and only metal and via layers
+changed.
+
 Power
 -----
 
