@@ -3,10 +3,13 @@ KIT_DIR := $(BUILD)/kit
 SYN_DIR := $(BUILD)/syn
 PNR_DIR := $(BUILD)/pnr
 
-# the routed base, and the layout of a functional ECO on it, which the stages from repair on build with PNR_DIR set to it
+# the routed base, and the layout of an ECO on it: a functional ECO builds the stages from repair on with PNR_DIR set
+# to it, and a metal-only ECO, which a wiring list of spares in eco/ selects, writes the final layout in one stage
 BASE_PNR := $(BUILD)/pnr
 ECO_DIR := $(BUILD)/eco
 ECO_PNR := $(ECO_DIR)/pnr
+ECO_WIRING := $(wildcard eco/*_spares.txt)
+METAL_ECO_PNR := $(if $(ECO_WIRING),$(ECO_PNR))
 PLATFORM_DIR ?= $(or $(FLOW_HOME),/opt/orfs/flow)/platforms/asap7
 
 DESIGN_FILES := $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".join(json.load(open("design.json"))["files"]))'))
@@ -160,8 +163,10 @@ $(PNR_DIR)/reports/5_eco_changes.rpt: $(PNR_DIR)/5_eco.odb ;
 
 FINAL := $(addprefix $(PNR_DIR)/6_final.,odb def v)
 
+ifneq ($(PNR_DIR),$(METAL_ECO_PNR))
 $(FINAL) &: $(call stamp,$(PNR_DIR),flow/finish.tcl $(PNR_DIR)/5_eco.odb $(PNR_SETUP))
 	$(run_stage)
+endif
 
 $(PNR_DIR)/reports/6_final_summary.rpt: $(call stamp,$(PNR_DIR),flow/final_report.tcl $(PNR_DIR)/6_final.odb flow/clock_report.tcl $(TIMING_SETUP))
 	$(run_stage)
@@ -241,7 +246,8 @@ bench:
 early: $(PNR_DIR)/2_place.def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/2_place.def --out $(BUILD)/signoff/early
 
-CI_STEPS := report checks check-floorplan spare-report-test equiv early bench scan-sim reset-xsim bank-clock
+# the bench, coverage and mutants run on the function of the release, which the patch in eco/ gives
+CI_STEPS := report checks check-floorplan spare-report-test equiv early $(if $(ECO_WIRING),eco-bench,bench) scan-sim reset-xsim bank-clock
 
 ci: $(CI_STEPS)
 
@@ -274,9 +280,10 @@ check-ties:
 
 signoff: gds final check-targets check-final
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/ipred $(SIGNOFF_ARGS)
+	$(if $(ECO_WIRING),$(MAKE) --no-print-directory eco-signoff)
 
-# A functional ECO on the routed database: the sources stay as they are, and the patch in eco/ is applied to a copy.
-# Release 1.1 was built so on release 1.0; main holds no patch until the next change.
+# An ECO on the routed database: the sources stay as they are, and the patch in eco/ is applied to a copy.
+# Release 1.1 was a functional ECO on release 1.0; release 2.1 is a metal-only ECO on the spares of release 2.0.
 ECO_SRC := $(ECO_DIR)/src
 ECO_PATCH := $(wildcard eco/*.patch)
 ECO_DESIGN := $(ECO_DIR)/design.json
@@ -311,11 +318,14 @@ eco-source: $(ECO_DESIGN)
 
 # the logic that differs, from the routed netlist and the patched RTL's netlist
 $(ECO_DIR)/changes.txt: $(call stamp,$(ECO_DIR),scripts/eco_cones.py $(BASE_PNR)/6_final.v $(ECO_NETLIST))
-	python3 scripts/eco_cones.py --old $(BASE_PNR)/6_final.v --new $(ECO_NETLIST) --inserted 'scan_out*' \
+	python3 scripts/eco_cones.py --old $(BASE_PNR)/6_final.v --new $(ECO_NETLIST) --inserted 'scan_out*' --skip 'spare_*' \
 	  $(if $(ECO_REBUILD),--rebuild $(ECO_REBUILD)) --lib $(ECO_LIBERTY) --out $@ > $(ECO_DIR)/changes.log 2>&1 \
 	  || { cat $(ECO_DIR)/changes.log; rm -f $@; exit 1; }
 	@grep -v 'changed' $(ECO_DIR)/changes.log
 
+eco-cones: $(ECO_DIR)/changes.txt
+
+ifeq ($(ECO_WIRING),)
 # the base's synthesized netlist with the same change: the netlist that the ECO layout is proved against, since
 # the equivalence check can leave a rebuilt cone undecided against the new synthesis's other form of it
 $(ECO_PATCHED): $(call stamp,$(ECO_DIR),scripts/eco_cones.py $(SYN_DIR)/ipred.v $(ECO_NETLIST))
@@ -336,17 +346,63 @@ $(ECO_PNR)/5_route.odb $(ECO_PNR)/scan_chains.txt &: $(call stamp,$(ECO_DIR),flo
 	  $(call pnr_stage,flow/functional_eco.tcl,$(ECO_PNR)/logs/5_route.log) || { tail -20 $(ECO_PNR)/logs/5_route.log; exit 1; }
 	@grep -E '^functional eco' $(ECO_PNR)/logs/5_route.log
 
-# the ECO's layout has no stages before the route, whose rules give way to the one above in this make and below it
-ECO_MAKE = $(MAKE) --no-print-directory PNR_DIR=$(ECO_PNR) NETLIST=$(ECO_PATCHED) SIGNOFF_CONFIG=$(ECO_CONFIG) \
-  SIGNOFF_DIR=$(BUILD)/signoff/ipred_eco SCAN_SIM_DIR=$(BUILD)/scan_sim/eco RESET_XSIM_DIR=$(BUILD)/reset_xsim/eco
+ECO_LAYOUT := $(ECO_PNR)/5_route.odb
+else
+# the routed base's netlist with the spares wired as the list says, the same without scan_out for the equivalence
+# check, and the scan chains traced again
+ECO_PATCHED_NO_SCAN_OUT := $(ECO_DIR)/patched/ipred_no_scan_out.v
+ECO_CHAINS := $(ECO_DIR)/patched/scan_chains.txt
 
-eco-layout: $(ECO_PNR)/5_route.odb $(ECO_PATCHED)
+$(ECO_PATCHED) $(ECO_PATCHED_NO_SCAN_OUT) $(ECO_CHAINS) &: $(call stamp,$(ECO_DIR),scripts/spare_eco.py $(ECO_WIRING) $(BASE_PNR)/6_final.v $(BASE_PNR)/scan_chains.txt)
+	@mkdir -p $(@D)
+	python3 scripts/spare_eco.py --netlist $(BASE_PNR)/6_final.v --wiring $(ECO_WIRING) --chains $(BASE_PNR)/scan_chains.txt \
+	  --out $(ECO_PATCHED) --out-no-scan-out $(ECO_PATCHED_NO_SCAN_OUT) --chains-out $(ECO_CHAINS) > $(@D)/spare_eco.log \
+	  || { cat $(@D)/spare_eco.log; rm -f $(ECO_PATCHED); exit 1; }
+	@tail -1 $(@D)/spare_eco.log
+
+# the spares wired on the routed base's DEF, the changed nets routed around every other wire held as fixed shapes,
+# and their wiring taken back into the base's DEF
+METAL_ECO_ENV = PNR_DIR=$(ECO_PNR) ECO_BASE_DEF=$(BASE_PNR)/6_final.def ECO_WIRING=$(ECO_WIRING) ROUTE_THREADS=$(PNR_THREADS)
+
+$(ECO_PNR)/6_final.def: $(call stamp,$(ECO_DIR),flow/metal_eco.tcl scripts/hold_wires.py $(ECO_WIRING) $(BASE_PNR)/6_final.def $(KIT_DIR)/asap7_tech_7m.lef)
+	@mkdir -p $(ECO_PNR)/logs $(ECO_PNR)/reports
+	rm -f $@
+	$(METAL_ECO_ENV) ECO_STEP=connect $(call pnr_stage,flow/metal_eco.tcl,$(ECO_PNR)/logs/6_eco_connect.log) \
+	  || { tail -20 $(ECO_PNR)/logs/6_eco_connect.log; exit 1; }
+	@grep '^metal eco connect' $(ECO_PNR)/logs/6_eco_connect.log
+	python3 scripts/hold_wires.py hold --def $(ECO_PNR)/eco_connected.def --nets $(ECO_PNR)/changed_nets.txt \
+	  --lef $(KIT_DIR)/asap7_tech_7m.lef --out $(ECO_PNR)/eco_held.def
+	$(METAL_ECO_ENV) ECO_STEP=route $(call pnr_stage,flow/metal_eco.tcl,$(ECO_PNR)/logs/6_eco_route.log) \
+	  || { tail -20 $(ECO_PNR)/logs/6_eco_route.log; exit 1; }
+	@grep '^metal eco route' $(ECO_PNR)/logs/6_eco_route.log
+	python3 scripts/hold_wires.py splice --def $(ECO_PNR)/eco_connected.def --routed $(ECO_PNR)/eco_routed.def \
+	  --nets $(ECO_PNR)/changed_nets.txt --out $(ECO_PNR)/6_final_spliced.def
+	mv $(ECO_PNR)/6_final_spliced.def $@
+
+$(ECO_PNR)/6_final.odb $(ECO_PNR)/6_final.v &: $(ECO_PNR)/6_final.def flow/metal_eco.tcl
+	$(METAL_ECO_ENV) ECO_STEP=finish $(call pnr_stage,flow/metal_eco.tcl,$(ECO_PNR)/logs/6_eco_finish.log) \
+	  || { tail -20 $(ECO_PNR)/logs/6_eco_finish.log; exit 1; }
+	@grep '^metal eco finish' $(ECO_PNR)/logs/6_eco_finish.log
+
+$(ECO_PNR)/scan_chains.txt: $(ECO_CHAINS)
+	@mkdir -p $(@D)
+	cp $< $@
+
+ECO_LAYOUT := $(ECO_PNR)/6_final.odb $(ECO_PNR)/scan_chains.txt
+endif
+
+# the ECO's layout has no stages before the route, whose rules give way to the ones above in this make and below it
+ECO_MAKE = $(MAKE) --no-print-directory PNR_DIR=$(ECO_PNR) NETLIST=$(ECO_PATCHED) SIGNOFF_CONFIG=$(ECO_CONFIG) \
+  SIGNOFF_DIR=$(BUILD)/signoff/ipred_eco SCAN_SIM_DIR=$(BUILD)/scan_sim/eco RESET_XSIM_DIR=$(BUILD)/reset_xsim/eco \
+  REPORTS_DIR=$(BUILD)/reports/eco
+
+eco-layout: $(ECO_LAYOUT) $(ECO_PATCHED)
 	$(ECO_MAKE) final gds check-targets picture
 
 eco-check: eco-layout
-	$(ECO_MAKE) check-final
+	$(ECO_MAKE) check-final $(if $(ECO_WIRING),spare-report-eco mask-report)
 
-eco-signoff: eco-check
+eco-signoff: eco-check $(if $(ECO_WIRING),eco-equiv)
 	$(SIGNOFF) run $(ECO_CONFIG) --out $(BUILD)/signoff/ipred_eco $(SIGNOFF_ARGS)
 
 # synthesis and equivalence of the patched copy, see tools/
@@ -357,7 +413,8 @@ include tools/eco.mk
 eco-bench: eco-source
 	$(SIGNOFF) run $(ECO_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff/eco_ci
 
-eco-equiv: $(ECO_EQUIV)/synthesized.pass $(ECO_EQUIV)/patched.pass
+# a metal-only ECO is proved on the wired netlist alone, a functional one on the new synthesis too
+eco-equiv: $(if $(ECO_WIRING),,$(ECO_EQUIV)/synthesized.pass) $(ECO_EQUIV)/patched.pass
 
 # scan shift and reset of a netlist in the simulator, see tools/
 include tools/sim.mk
@@ -447,10 +504,16 @@ SPARE_REPORT_ARGS = --lef $(CELL_LEF) --cells flow/spare_cells.txt
 SPARE_TEST_DIR := $(BUILD)/spare_test
 SPARE_BROKEN := $(SPARE_TEST_DIR)/2_place_broken.def
 
-.PHONY: spare-picture spare-report-test
+.PHONY: spare-picture spare-report-test spare-report-eco
 
-$(REPORTS_DIR)/spares.rpt: $(call stamp,$(REPORTS_DIR),scripts/spare_report.py flow/spare_cells.txt $(PNR_DIR)/6_final.def)
-	python3 scripts/spare_report.py --def $(PNR_DIR)/6_final.def $(SPARE_REPORT_ARGS) --out $@ || { rm -f $@; exit 1; }
+# on the metal-only ECO's layout the spares that its wiring list names are checked as wired, and the rest as tied
+SPARE_WIRING = $(if $(filter $(METAL_ECO_PNR),$(PNR_DIR)),$(ECO_WIRING))
+
+$(REPORTS_DIR)/spares.rpt: $(call stamp,$(REPORTS_DIR),scripts/spare_report.py flow/spare_cells.txt $(PNR_DIR)/6_final.def $(SPARE_WIRING))
+	python3 scripts/spare_report.py --def $(PNR_DIR)/6_final.def $(SPARE_REPORT_ARGS) $(if $(SPARE_WIRING),--wiring $(SPARE_WIRING)) \
+	  --out $@ || { rm -f $@; exit 1; }
+
+spare-report-eco: $(REPORTS_DIR)/spares.rpt
 
 $(SPARE_PICTURE): $(call stamp,$(PNR_DIR),flow/spare_picture.tcl $(PNR_DIR)/6_final.def $(KIT_DIR)/asap7_tech_7m.lef)
 	@mkdir -p $(PNR_DIR)/logs
@@ -495,10 +558,15 @@ export HANDOFF_DIR HANDOFF_SDC HANDOFF_SPEF
 
 .PHONY: handoff
 
-# the views of the layout in PNR_DIR
+# the views of the layout in PNR_DIR, and those of the release, which is the ECO's layout when eco/ holds one
 views: reports $(HANDOFF)
 
+ifeq ($(ECO_WIRING),)
 handoff: views
+else
+handoff:
+	$(ECO_MAKE) views
+endif
 
 $(HANDOFF_DIR)/stamps/%.md5: % FORCE
 	$(md5_stamp)

@@ -79,11 +79,13 @@ def split_bits(expression):
 
 
 class Netlist:
-    def __init__(self, path, functions, sequential):
+    def __init__(self, path, functions, sequential, skipped=()):
         self.path = path
         self.ports = {'input': [], 'output': []}
         self.instances = {}
         self.read(path)
+        self.instances = {name: value for name, value in self.instances.items()
+                          if not any(fnmatch.fnmatchcase(name, pattern) for pattern in skipped)}
         self.functions = functions
         self.sequential = sequential
         self.driver = {}
@@ -267,12 +269,14 @@ def main():
                         help='output ports that the layout added or rewired (scan), not compared')
     parser.add_argument('--rebuild', nargs='*', default=[],
                         help='registers whose input cones take the new netlist\'s structure, for the equivalence proof')
+    parser.add_argument('--skip', nargs='*', default=[],
+                        help='cells of the old netlist that take no part in its logic (spares), left out')
     parser.add_argument('--out', required=True, help='change list')
     parser.add_argument('--patched', help='also write the old netlist with the change list applied')
     args = parser.parse_args()
 
     functions, _, sequential = read_liberty(args.lib)
-    old = Netlist(args.old, functions, sequential)
+    old = Netlist(args.old, functions, sequential, args.skip)
     new = Netlist(args.new, functions, sequential)
     for direction in ('input', 'output'):
         if sorted(old.ports[direction]) != sorted(new.ports[direction]):

@@ -120,6 +120,41 @@ def read_mix(path, macros):
     return mix, expected, ties[0][0]
 
 
+# ECO wiring
+
+def plain(name):
+    return re.sub(r"\\(.)", r"\1", name) if "\\" in name else name
+
+
+class Wiring:
+    def __init__(self, path):
+        self.path = path
+        self.spares = defaultdict(dict)
+        self.design = {}
+        with open(path) as handle:
+            lines = handle.read().splitlines()
+        for number, line in enumerate(lines, 1):
+            text = line.split("#", 1)[0].strip()
+            if not text:
+                continue
+            words = text.split()
+            if len(words) != 3:
+                raise Unreadable(f"{path}:{number}: expected instance, pin and net, got '{text}'")
+            instance, pin, net = plain(words[0]), words[1], plain(words[2])
+            if instance.startswith(SPARE_PREFIX):
+                held = self.spares[instance]
+            else:
+                held = self.design.setdefault(instance, {})
+            if held.get(pin, net) != net:
+                raise Unreadable(f"{path}:{number}: {instance} {pin} is given both {held[pin]} and {net}")
+            held[pin] = net
+        if not self.spares:
+            raise Unreadable(f"{path} wires no spare")
+
+    def design_pins(self):
+        return sum(len(pins) for pins in self.design.values())
+
+
 # DEF sections
 
 class Lines:
@@ -460,13 +495,19 @@ def percentile(ordered, fraction):
     return ordered[max(0, math.ceil(fraction * len(ordered)) - 1)]
 
 
+def spare_order(name):
+    match = SPARE_NAME.fullmatch(name)
+    return (int(match.group(1)), match.group(2), int(match.group(3))) if match else (math.inf, name, 0)
+
+
 # checks
 
-def check(def_path, macros, mix, expected, tie_function):
+def check(def_path, macros, mix, expected, tie_function, wiring=None):
     units, components, nets = read_def(def_path)
     failures = []
 
     spares = {}
+    design_masters = {}
     cells = []
     unplaced = 0
     unknown = set()
@@ -475,6 +516,8 @@ def check(def_path, macros, mix, expected, tie_function):
         if name in names:
             raise Unreadable(f"{def_path}: component {name} appears twice")
         names.add(name)
+        if wiring and plain(name) in wiring.design:
+            design_masters[plain(name)] = master
         macro = macros.get(master)
         if macro is None:
             unknown.add(master)
@@ -503,6 +546,7 @@ def check(def_path, macros, mix, expected, tie_function):
 
     # connections of spare pins, wildcards included, and what each net is
     pin_nets = defaultdict(list)
+    design_nets = defaultdict(list)
     wildcards = []
     members = defaultdict(list)
     clock_nets = set()
@@ -521,6 +565,8 @@ def check(def_path, macros, mix, expected, tie_function):
                 wildcards.append((component, pin, label))
             elif component.startswith(SPARE_PREFIX):
                 pin_nets[(component, pin)].append(label)
+            elif wiring and plain(component) in wiring.design:
+                design_nets[(plain(component), pin)].append(label)
             if net.name.startswith(SPARE_PREFIX):
                 members[label].append((component, pin))
     strays = defaultdict(list)
@@ -566,6 +612,9 @@ def check(def_path, macros, mix, expected, tie_function):
     connected = defaultdict(set)
     for component, pin in pin_nets:
         connected[component].add(pin)
+    used = wiring.spares if wiring else {}
+    for name in sorted(set(used) - set(spares)):
+        failures.append(f"FAIL used spare {name} is missing")
     for name, (master, centre) in sorted(spares.items()):
         match = SPARE_NAME.fullmatch(name)
         if centre is None:
@@ -576,12 +625,26 @@ def check(def_path, macros, mix, expected, tie_function):
         pins = macros[master]["pins"]
         for pin in sorted(connected[name] - set(pins)):
             failures.append(f"FAIL {name} has no pin {pin}, yet a net connects it")
+        listed = used.get(name, {})
+        for pin in sorted(set(listed) - set(pins)):
+            failures.append(f"FAIL used spare {name} has no pin {pin}, yet the wiring names it")
         for pin, info in sorted(pins.items()):
             if info["use"] in ("POWER", "GROUND"):
                 continue
             labels = nets_of(name, pin)
             shown = ", ".join(labels)
-            if info["direction"] != "INPUT":
+            if pin in listed:
+                wanted = listed[pin]
+                found = [plain(label) for label in labels]
+                kind = "output" if info["direction"] != "INPUT" else "clock" if info["use"] == "CLOCK" else "input"
+                # a tie net that the wiring itself gives is no leftover
+                stale = [label for label in labels if label in tie_nets and plain(label) != wanted]
+                if kind != "output" and stale:
+                    where = f"on {wanted} and" if wanted in found else f"not on {wanted} but"
+                    failures.append(f"FAIL used spare {name} {kind} {pin} is {where} still on tie net {', '.join(stale)}")
+                elif found != [wanted]:
+                    failures.append(f"FAIL used spare {name} {kind} {pin} is on {shown or 'no net'}, not {wanted}")
+            elif info["direction"] != "INPUT":
                 if match.group(2) == tie_function:
                     if labels != [own_tie]:
                         failures.append(f"FAIL {name} output {pin} is on {shown or 'no net'}, not {own_tie}")
@@ -614,9 +677,34 @@ def check(def_path, macros, mix, expected, tie_function):
         if outside:
             failures.append(f"FAIL tie net {net} reaches pins outside its group: {', '.join(outside[:4])}")
 
+    # design pins that the wiring moves
+    for instance, wanted_pins in sorted(wiring.design.items() if wiring else []):
+        master = design_masters.get(instance)
+        if master is None:
+            failures.append(f"FAIL the wiring names {instance}, which is not a component")
+            continue
+        for pin, wanted in sorted(wanted_pins.items()):
+            found = [plain(label) for label in design_nets.get((instance, pin), [])]
+            if pin not in macros[master]["pins"]:
+                failures.append(f"FAIL {instance} has no pin {pin}, yet the wiring names it")
+            elif found != [wanted]:
+                failures.append(f"FAIL design pin {instance} {pin} is on {', '.join(found) or 'no net'}, not {wanted}")
+
     # counts, areas and the nearest spare of each function
     lines = [f"spares def {def_path}", f"spares groups {len(groups)} cells {len(spares)} "
              f"mix {len(expected)} cells per group"]
+    if wiring:
+        wired = sorted((name for name in used if name in spares), key=spare_order)
+        lines.append(f"spares wiring {wiring.path} used {len(wired)} spares in "
+                     f"{len({spare_order(name)[0] for name in wired})} groups, {wiring.design_pins()} design pins moved")
+        for name in wired:
+            master = spares[name][0]
+            match = SPARE_NAME.fullmatch(name)
+            place = f"g{match.group(1)} {match.group(2)}" if match else "unnamed"
+            pins = " ".join(f"{pin}={','.join(label.replace(' ', ':') for label in nets_of(name, pin)) or 'open'}"
+                            for pin, info in sorted(macros[master]["pins"].items())
+                            if info["use"] not in ("POWER", "GROUND"))
+            lines.append(f"spares used {place} {name} {master} {pins}")
     points = [centre for centre, area in cells]
     base_area = sum(area for centre, area in cells)
     total_area = 0.0
@@ -624,16 +712,27 @@ def check(def_path, macros, mix, expected, tie_function):
         names_of = [name for name, own in function_of.items() if own == function]
         area = sum(macros[spares[name][0]]["size"][0] * macros[spares[name][0]]["size"][1] for name in names_of)
         total_area += area
-        targets = [spares[name][1] for name in names_of if spares[name][1] is not None]
-        line = f"spares function {function} count {len(names_of)} area {area:.1f} um2"
+        left = [name for name in names_of if name not in used]
+        targets = [spares[name][1] for name in left if spares[name][1] is not None]
+        line = f"spares function {function} count {len(names_of)}"
+        if wiring:
+            line += f" used {len(names_of) - len(left)} left {len(left)}"
+        line += f" area {area:.1f} um2"
+        label = "left-" if wiring else ""
         if targets and points:
             ordered = sorted(nearest_distances(points, targets, BUCKET_UM))
-            line += f" max {ordered[-1]:.1f} um p95 {percentile(ordered, 0.95):.1f} um"
+            line += f" {label}max {ordered[-1]:.1f} um {label}p95 {percentile(ordered, 0.95):.1f} um"
+        elif wiring:
+            failures.append(f"FAIL no placed {function} spare left or no placed standard cell to measure from")
         else:
             failures.append(f"FAIL no placed {function} spare or no placed standard cell to measure from")
         lines.append(line)
     share = 100.0 * total_area / base_area if base_area else math.inf
-    lines.append(f"spares total count {len(spares)} area {total_area:.1f} um2 share {share:.2f} % of "
+    counts = f"count {len(spares)}"
+    if wiring:
+        in_use = sum(1 for name in used if name in spares)
+        counts += f" used {in_use} left {len(spares) - in_use}"
+    lines.append(f"spares total {counts} area {total_area:.1f} um2 share {share:.2f} % of "
                  f"{base_area:.1f} um2 in {len(cells)} standard cells")
     return failures, lines, len(groups)
 
@@ -644,12 +743,16 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--cells", required=True, help="mix of one spare group")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--wiring", help="pins of a metal-only ECO: instance, pin and net on each line")
     args = parser.parse_args()
 
+    wiring = None
     try:
         macros = read_lefs(args.lef)
         mix, expected, tie_function = read_mix(args.cells, macros)
-        failures, lines, groups = check(args.def_path, macros, mix, expected, tie_function)
+        if args.wiring is not None:
+            wiring = Wiring(args.wiring)
+        failures, lines, groups = check(args.def_path, macros, mix, expected, tie_function, wiring)
     except (Unreadable, OSError, ValueError, UnicodeDecodeError) as error:
         failures, lines, groups = [f"FAIL cannot read: {error}"], [], 0
 
@@ -658,6 +761,9 @@ def main():
         failures = failures[:FAIL_LINES] + [f"FAIL and {total - FAIL_LINES} more"]
     if failures:
         verdict = [f"spares FAIL {total} problem{'' if total == 1 else 's'} in {args.def_path}"]
+    elif wiring:
+        verdict = [f"spares PASS {groups} group{'' if groups == 1 else 's'}, {len(wiring.spares)} spares wired as "
+                   f"{args.wiring} gives, every other spare input on its own group's tie net"]
     else:
         verdict = [f"spares PASS {groups} group{'' if groups == 1 else 's'}, every spare input on its own group's tie net"]
     text = "\n".join(lines + failures + verdict) + "\n"
