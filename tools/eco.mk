@@ -8,13 +8,14 @@ $(ECO_NETLIST): $(ECO_DESIGN) $(call stamp,$(ECO_DIR),tools/synth.tcl $(FUNC_SDC
 	  $(SYNTH) tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	@grep -E '^(standard|macros|vt)' $(@D)/summary.txt
 
-# equivalence with the patched RTL, every port compared, of its synthesized netlist and of the 1.0 netlist with
-# the change, both guided by the stages of the patched RTL's synthesis
+# equivalence with the patched RTL, every port compared, of its synthesized netlist and of the base's netlist with
+# the change, both guided by the stages of the patched RTL's synthesis; the routed base of a metal-only ECO has
+# scan, so scan_out is taken off both sides and scan_en held low by the job
 ECO_EQUIV := $(ECO_DIR)/equiv
 
 $(ECO_EQUIV)/inputs/ref.v: $(ECO_DESIGN) $(call stamp,$(ECO_DIR),tools/eco.mk)
 	@mkdir -p $(@D) $(ECO_EQUIV)/logs
-	$(SYNTH) ref --top ipred $(addprefix --lib ,$(EQUIV_LIBS)) --blackbox fakeram_256x64 \
+	$(SYNTH) ref --top ipred $(addprefix --lib ,$(EQUIV_LIBS)) --blackbox fakeram_256x64 $(if $(ECO_WIRING),--remove-port scan_out) \
 	  --threads $(EQUIV_THREADS) --findings $(ECO_EQUIV)/ref_findings.txt -o $@ $(ECO_RTL) \
 	  > $(ECO_EQUIV)/logs/ref.log 2>&1 || { tail -20 $(ECO_EQUIV)/logs/ref.log; exit 1; }
 
@@ -22,11 +23,11 @@ $(ECO_EQUIV)/inputs/synthesized.v: $(ECO_NETLIST)
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(ECO_EQUIV)/inputs/patched.v: $(ECO_PATCHED)
+$(ECO_EQUIV)/inputs/patched.v: $(or $(ECO_PATCHED_NO_SCAN_OUT),$(ECO_PATCHED))
 	@mkdir -p $(@D)
 	cp $< $@
 
-$(ECO_EQUIV)/%.pass: $(ECO_EQUIV)/inputs/%.v $(ECO_EQUIV)/inputs/ref.v $(call stamp,$(ECO_DIR),tools/equiv_job.yaml)
+$(ECO_EQUIV)/%.pass: $(ECO_EQUIV)/inputs/%.v $(ECO_EQUIV)/inputs/ref.v $(ECO_NETLIST) $(call stamp,$(ECO_DIR),tools/equiv_job.yaml)
 	@rm -f $@
 	sed -e "s|@CANDIDATE@|$*|g" -e "s|@LIBERTY@|$(EQUIV_LIBERTY)|" -e "s|@HINTS@|$(realpath $(ECO_DIR)/syn/stages)|" \
 	  -e "s|@THREADS@|$(EQUIV_THREADS)|" -e "s|@WALL@|$(EQUIV_WALL)|" tools/equiv_job.yaml > $(ECO_EQUIV)/inputs/$*.yaml
