@@ -7,7 +7,13 @@ changes; budgets) and kept only faults shown by a worked case. The plan in
 ``plan.rst`` carries every fix below. Bench runs are named by their
 ``+test`` argument. Rows 29 to 33 are the review of the spare cells of
 release 2.0 (``plan.rst``, Spare cells), made the same way against their
-requirements, the plan and the first layout that carried them.
+requirements, the plan and the first layout that carried them. Rows 34 to
+40 are the review of the metal-only change of release 2.1 (``plan.rst``,
+Release 2.1 in metal), made against the Classifier section, the spare plan,
+the change's plan and its wiring list. It worked luma at D of 39 to 41 and
+159 to 161, chroma at 16 to 23 and 79 to 81, the classifier disabled and a
+bit depth change between chroma blocks through the gate list, and found the
+decision right in each.
 
 .. list-table::
    :header-rows: 1
@@ -352,3 +358,65 @@ requirements, the plan and the first layout that carried them.
        warning counts more tie cells than the layout has groups.
      - ``make check-final`` (seen failing on a log that counted one tie
        more)
+   * - 34
+     - The spare report fails on release 2.1, because 13 spares have inputs
+       off their tie nets, and if they were exempted its distances would
+       still count the used spares, so the nearest flop to ``total[9]``
+       would read about 0 um.
+     - major
+     - The report reads the wiring list, checks each listed pin on its
+       listed net, counts the used spares apart, and gives the distances
+       over the spares left. Every other spare must still be tied.
+     - ``make reports`` on the 2.1 layout (``spares.rpt``)
+   * - 35
+     - Group 16 loses its only flop, full adder, AND3, OA21, MAJ and AOI21.
+       A later fix at the ``total`` registers then has its flop, adder and
+       x1 gates a square away, beyond their reach, which the plan did not
+       say.
+     - major
+     - The plan lists what groups 16 and 47 keep and how a later fix there
+       drives its return wire. The constant 1 comes from a NAND2 on the tie
+       net instead of an INVx2, so the group keeps one INVx2.
+     - ``plan.rst`` (Release 2.1 in metal); ``spares.rpt`` distances over
+       the spares left
+   * - 36
+     - The exhaustive check covers the equations, not the gates, whose
+       polarities rest on the base nets. With the parity inverted, chroma
+       at 8 bits with D = 16 would take the sharp set and D = 20 the
+       smoothing set, while the spare and mask reports still passed.
+     - major
+     - The wired netlist is proved equal to the patched RTL, and sign-off
+       runs the bench on the final netlist.
+     - ``make eco-equiv``; sign-off's equiv, rtl and gate simulation on 2.1
+   * - 37
+     - The plan gave the added length of ``net624`` alone, and ``_45375_``
+       loses 34.6 ps, more than the 20 ps that the spare plan allows.
+     - minor
+     - The plan gives every base net's added length and the cause of the
+       ``_45375_`` loss. That path keeps 42.9 ps, above the block's worst.
+     - trial route; run 012
+   * - 38
+     - The frozen table keeps the clock tree while the spare flop's clock
+       pin moves from one leaf to another, and the plan gave no latency.
+     - minor
+     - The plan gives the leaf's latency before and after (1.3 ps more at
+       SS, 0.9 ps at FF). Sign-off's frozen check decides whether the move
+       needs an exception.
+     - run 012 (frozen)
+   * - 39
+     - The new flop adds an inversion to chain 2, so patterns of 2.0 fail
+       after ``total[9]``.
+     - minor
+     - The chain table is written again from the wired netlist and the
+       patterns are drawn from it.
+     - ``make scan-sim`` on the 2.1 netlist
+   * - 40
+     - The component bits come from the command register while the next
+       block may be set up, with a stall at edges 6 and 7.
+     - none
+     - No fault: ``ten_bit`` and ``classifier_enable`` come from the same
+       register and the 2.0 decision reads them in the same cycle, and the
+       patched RTL reads the component there too, which the equivalence
+       proof ties to the netlist.
+     - ``+test=stalls`` and ``+test=directed`` on the patched RTL and in
+       sign-off's gate simulation

@@ -796,8 +796,8 @@ routed again as a whole, and its added length is given.
 ================  ==================================  ===============================  ========  =====
 Spare             Inputs                              Output                           Wire um   Reach
 ================  ==================================  ===============================  ========  =====
-g16 inverter_1    group tie (a constant 1)            ``classifier_one``               3.2       20
-g16 and5_0        ``_45375_``, one, one, one, one     ``classifier_column_2_a``        3.8       14
+g16 nand2_1       group tie, twice (a constant 1)     ``classifier_one``               2.7       20
+g16 and5_0        ``_45375_``, one, one, one, one     ``classifier_column_2_a``        3.9       14
 g16 inverter_2    ``_45383_``                         ``classifier_column_2_c_n``      1.7       20
 g16 full_adder_0  column 2 a, ``_45406_``, c_n        ``classifier_sum_2``             1.9       5
 g16 flop_0        sum 2, clock, scan                  ``classifier_total_2_n``         8.1       12
@@ -811,6 +811,18 @@ g16 inverter_0    ``_25277_``                         ``classifier_disable``    
 g16 nor2_0        disable, chroma reject              ``classifier_enable``            9.1       20
 ================  ==================================  ===============================  ========  =====
 
+The base nets that gain a pin are routed again as a whole. Their added
+length is 2.9 to 8.9 um for the register outputs of ``total`` and of the
+component, 3.1 to 5.9 um for the three adder nets, 4.3 um for ``net114``,
+10.5 um for ``net624`` and 11.3 um for ``_25277_``. The clock leaf
+``clknet_leaf_3__08131_`` gains 2.7 um and ``clknet_leaf_37_clk`` loses
+5.7 um, and the two tie nets lose 5.6 and 2.4 um.
+
+The component bits are read from the command register ``u_gather.block``,
+the same register whose ``ten_bit`` and ``classifier_enable`` bits the 2.0
+decision reads in the same cycle, so the change adds no new timing of the
+command against the pipeline.
+
 The component register (``u_gather.block[62:61]``) sits 85 um from the
 classifier, so the luma flag is formed beside it in group 47 and sent by the
 group's BUFx6f. That wire is 118.9 um, four times the buffer's reach, and is
@@ -821,7 +833,7 @@ within reach.
 ``_45375_`` is a full adder's sum, whose drive adds 21.9 ps per fF, and its
 path to ``total[9]`` had the least margin of the taps. It is taken through
 the AND5, the lightest input among the spares (0.50 fF), with the AND5's
-other inputs held high by an inverter on the group's tie net. The full
+other inputs held high by a NAND2 with both inputs on the group's tie net. The full
 adder's CI takes ``_45383_`` inverted, so that its inverted sum output gives
 bit 2 in true polarity, and the new register holds ``total[2]`` with its QN
 ``!total[2]``, as the other bits of ``total`` do.
@@ -834,7 +846,19 @@ need the clock gate's enable, 2 more spares and a register that the RTL
 does not have. The flop joins scan chain 2 between ``total[3]`` and
 ``total[9]``, with SE on their own scan enable net ``net114``. That chain
 grows from 481 to 482 flops, and ``scripts/spare_eco.py`` traces every chain
-in the wired netlist and writes the chain table again.
+in the wired netlist and writes the chain table again. The flop adds one
+inversion, so the shift patterns are drawn again from the new table. The
+leaf's latency at ``total[9]`` rises by 1.3 ps at SS and 0.9 ps at FF, and
+the new flop is clocked within 0.1 ps of it.
+
+Group 16 gives up its only flop, full adder, AND3, OA21, MAJ and AOI21, two
+of its three INVx2, and one each of its NAND2, NOR2 and AND5. It keeps an
+INVx2, a NAND2, a NOR2, an AND5, the OAI21, AOI22, OAI22, XOR2 and XNOR2,
+both INVx4 and the BUFx6f.
+Group 47 gives up its AND3 and BUFx6f. The next groups of each function lie
+a square away (17.3 um and more), so a later fix at the classifier's
+registers takes its flop, full adder and x1 gates from beyond their reach
+and drives the return wire with group 16's INVx4 or BUFx6f.
 
 Timing
 ~~~~~~
@@ -849,17 +873,22 @@ Path                                   2.0 (ps)    2.1 (ps)    Scene
 decision into the coefficient row      +83.9       +67.1       setup SS
 classifier enable ``_25277_``          +201.6      +157.7      setup SS
 luma flag to the decision              +575.1      +108.3      setup SS
-``_45375_`` to ``total[9]``            +77.5       +43.0       setup SS
-``_45406_`` to ``total[9]``            +75.3       +49.4       setup SS
-``_45383_`` to ``total[9]``            +53.4       +42.6       setup SS
-sum bit 2 into the new register        none        +189.1      setup SS
+``_45375_`` to ``total[9]``            +77.5       +42.9       setup SS
+``_45406_`` to ``total[9]``            +75.3       +49.3       setup SS
+``_45383_`` to ``total[9]``            +53.4       +42.7       setup SS
+sum bit 2 into the new register        none        +189.0      setup SS
 new register D                         none        +107.3      hold FF
-scan ``total[3]`` to the new register  +21.0       +25.6       hold, shift at FF
-scan new register to ``total[9]``      none        +28.2       hold, shift at FF
+scan ``total[3]`` to the new register  +21.0       +25.3       hold, shift at FF
+scan new register to ``total[9]``      none        +28.4       hold, shift at FF
 =====================================  ==========  ==========  ===================
 
-The decision path loses 16.8 ps, mostly in the 10.5 um that ``net624``
-(``ten_bit``) gains to reach the MAJ. The worst slack of the block stays that
+The decision path loses 16.8 ps in the inverter that drives ``net624``
+(``ten_bit``), whose net gains 10.5 um and the MAJ's input, and in the
+extra loads on the ``total`` outputs. ``_45375_`` loses 34.6 ps, more than
+the 20 ps that the spare plan allows a fix, because a full adder's sum adds
+21.9 ps per fF: the AND5's 0.50 fF and 3.1 um of wire cost 23 ps there, and
+the slower edge costs the rest downstream. It keeps 42.9 ps, more than the
+block's worst path. The worst slack of the block stays that
 of 2.0 at every scene (+27.9 ps setup at SS and +11.9 ps hold at FF in the
 flow's report), and sign-off's figures of release 2.0 were +41.1 and
 +11.7 ps.

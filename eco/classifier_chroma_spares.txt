@@ -2,9 +2,10 @@
 
 # total[2], which the 2.0 netlist drops: sum bit 2 from the adder's column 2, registered on the classifier's clock
 # _45375_ is a full adder's sum output and its path to total[9] has little margin, so it is taken through the
-# lightest spare input, an AND5 whose other inputs are held high by an inverter on the group's tie net
-spare_g16_inverter_1                        A    spare_g16_tie_low
-spare_g16_inverter_1                        Y    classifier_one
+# lightest spare input, an AND5 whose other inputs are held high by a NAND2 on the group's tie net
+spare_g16_nand2_1                           A    spare_g16_tie_low
+spare_g16_nand2_1                           B    spare_g16_tie_low
+spare_g16_nand2_1                           Y    classifier_one
 spare_g16_and5_0                            A    _45375_
 spare_g16_and5_0                            B    classifier_one
 spare_g16_and5_0                            C    classifier_one
