@@ -292,7 +292,7 @@ ECO_PATCHED := $(ECO_DIR)/patched/ipred.v
 # written with the patch: the same limits, a [frozen] table and the change's own goals
 ECO_CONFIG := signoff/ipred_eco.toml
 ECO_REBUILD ?=
-ECO_COPIED := $(DESIGN_FILES) $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join([d["model"]] + d["bench"]["files"]))')
+ECO_COPIED := $(DESIGN_FILES) $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join([d["model"], d["spec"]] + d["bench"]["files"]))')
 ECO_RTL := $(addprefix $(ECO_SRC)/,$(DESIGN_FILES))
 ECO_LIBERTY := $(foreach vt,RVT LVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2[12]*.lib*))) \
   $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib

@@ -25,6 +25,7 @@ def main():
     design['files'] = [moved(path) for path in design['files']]
     design['model'] = moved(design['model'])
     design['bench']['files'] = [moved(path) for path in design['bench']['files']]
+    design['spec'] = moved(design['spec'])
     pathlib.Path(args.out).write_text(json.dumps(design, indent=2) + '\n')
 
 
