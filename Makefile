@@ -391,8 +391,9 @@ $(ECO_PNR)/scan_chains.txt: $(ECO_CHAINS)
 ECO_LAYOUT := $(ECO_PNR)/6_final.odb $(ECO_PNR)/scan_chains.txt
 endif
 
-# the ECO's layout has no stages before the route, whose rules give way to the ones above in this make and below it
-ECO_MAKE = $(MAKE) --no-print-directory PNR_DIR=$(ECO_PNR) NETLIST=$(ECO_PATCHED) SIGNOFF_CONFIG=$(ECO_CONFIG) \
+# the ECO's layout has no stages before the route, whose rules give way to the ones above in this make and below it;
+# a metal-only ECO keeps the floorplan of its base, which the base's synthesized netlist sized
+ECO_MAKE = $(MAKE) --no-print-directory PNR_DIR=$(ECO_PNR) NETLIST=$(if $(ECO_WIRING),$(NETLIST),$(ECO_PATCHED)) SIGNOFF_CONFIG=$(ECO_CONFIG) \
   SIGNOFF_DIR=$(BUILD)/signoff/ipred_eco SCAN_SIM_DIR=$(BUILD)/scan_sim/eco RESET_XSIM_DIR=$(BUILD)/reset_xsim/eco \
   REPORTS_DIR=$(BUILD)/reports/eco
 
@@ -400,7 +401,7 @@ eco-layout: $(ECO_LAYOUT) $(ECO_PATCHED)
 	$(ECO_MAKE) final gds check-targets picture
 
 eco-check: eco-layout
-	$(ECO_MAKE) check-final $(if $(ECO_WIRING),spare-report-eco mask-report)
+	$(ECO_MAKE) check-final $(if $(ECO_WIRING),spare-report-eco mask-report mask-report-test)
 
 eco-signoff: eco-check $(if $(ECO_WIRING),eco-equiv)
 	$(SIGNOFF) run $(ECO_CONFIG) --out $(BUILD)/signoff/ipred_eco $(SIGNOFF_ARGS)
@@ -477,7 +478,8 @@ bank-clock:
 # drop and strap reports from the routed DEF and the last sign-off run
 REPORTS_DIR := $(BUILD)/reports
 SIGNOFF_DIR := $(BUILD)/signoff/ipred
-REPORTS := $(REPORTS_DIR)/ir_drop.rpt $(REPORTS_DIR)/track_share.rpt $(REPORTS_DIR)/spares.rpt
+REPORTS := $(REPORTS_DIR)/ir_drop.rpt $(REPORTS_DIR)/track_share.rpt $(REPORTS_DIR)/spares.rpt \
+  $(if $(filter $(METAL_ECO_PNR),$(PNR_DIR)),mask-report)
 SPARE_PICTURE := $(PNR_DIR)/6_final_spares.png
 REPORT_SCRIPTS := scripts/check_targets.py scripts/track_share_report.py
 
@@ -547,6 +549,47 @@ spare-report-test: $(PNR_DIR)/2_place.def
 	  '^FAIL (spare_g01 lacks spare_g01_nand2_1 |spare_g02_nor2_0 input B |tie net spare_g03_tie_low reaches )' \
 	  || { echo "FAIL the copy failed for other reasons as well"; exit 1; }
 	@echo "spare report: PASS on the placed block, and the copy with a spare removed and an input moved fails"
+
+# masks of the ECO's layout against its base: only metal and via layers may change, and every placed cell stays;
+# both layouts are read as they are, and the report never starts a layout run
+MASK_BASE ?= $(BASE_PNR)/6_final.gds
+MASK_ECO ?= $(ECO_PNR)/6_final.gds
+MASK_MAP ?= $(KIT_DIR)/asap7_7m.map
+MASK_TEST_DIR := $(BUILD)/mask_test
+MASK_TEST_CELL ?= 1000
+MASK_REPORT_RUN = python3 scripts/mask_report.py --map $(MASK_MAP) --base $(MASK_BASE)
+
+.PHONY: mask-report mask-report-test
+
+mask-report: $(MASK_MAP)
+	@mkdir -p $(REPORTS_DIR)
+	$(MASK_REPORT_RUN) --eco $(MASK_ECO) --out $(REPORTS_DIR)/masks.rpt > /dev/null || { grep -E '^FAIL' $(REPORTS_DIR)/masks.rpt; exit 1; }
+	@grep -E '^(time|masks PASS)' $(REPORTS_DIR)/masks.rpt
+
+# the report must pass on the base against itself and on a copy with an M3 strap and a V2 cut added, and fail on
+# a copy with placed cell number MASK_TEST_CELL moved by one site, for that cell and the base layers under it, and
+# on a text file
+mask-report-test: $(MASK_MAP)
+	@mkdir -p $(MASK_TEST_DIR)
+	$(MASK_REPORT_RUN) --eco $(MASK_BASE) --out $(MASK_TEST_DIR)/same.rpt > /dev/null
+	@grep -qx 'masks PASS: changed metal and via layers: none' $(MASK_TEST_DIR)/same.rpt \
+	  || { echo "FAIL the base against itself did not pass unchanged"; exit 1; }
+	$(MASK_REPORT_RUN) --write $(MASK_TEST_DIR)/metal.gds --add-box 30/0 20 20 20.072 22 --add-box 25/0 20 21 20.072 21.072
+	$(MASK_REPORT_RUN) --eco $(MASK_TEST_DIR)/metal.gds --out $(MASK_TEST_DIR)/metal.rpt > /dev/null
+	@grep -qx 'masks PASS: changed metal and via layers: V2 M3' $(MASK_TEST_DIR)/metal.rpt \
+	  || { echo "FAIL the copy with a strap and a cut added did not pass with V2 and M3 changed"; exit 1; }
+	$(MASK_REPORT_RUN) --write $(MASK_TEST_DIR)/moved.gds --move-one $(MASK_TEST_CELL)
+	! $(MASK_REPORT_RUN) --eco $(MASK_TEST_DIR)/moved.gds --out $(MASK_TEST_DIR)/moved.rpt > /dev/null
+	@grep -E '^FAIL (instance|masks)' $(MASK_TEST_DIR)/moved.rpt
+	@grep -q '^FAIL instance .* in base is at .* in eco$$' $(MASK_TEST_DIR)/moved.rpt \
+	  || { echo "FAIL the moved cell was not reported"; exit 1; }
+	@grep -q '^FAIL base layer ' $(MASK_TEST_DIR)/moved.rpt \
+	  || { echo "FAIL no base layer changed under the moved cell"; exit 1; }
+	@echo 'not a layout' > $(MASK_TEST_DIR)/text.gds
+	! $(MASK_REPORT_RUN) --eco $(MASK_TEST_DIR)/text.gds --out $(MASK_TEST_DIR)/text.rpt > /dev/null
+	@grep -q '^FAIL .* is not a GDS file' $(MASK_TEST_DIR)/text.rpt \
+	  || { echo "FAIL the text file was not refused"; exit 1; }
+	@echo "mask report: PASS on the base against itself and on a metal edit, FAIL on a moved cell and on a text file"
 
 # views for the integrator, each timing model written in a session of its own
 HANDOFF_DIR := $(BUILD)/handoff

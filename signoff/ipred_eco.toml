@@ -78,7 +78,10 @@ sources.VSS = [["M7", 4.160, 12.160], ["M7", 4.160, 52.160], ["M7", 4.160, 92.16
 [frozen]
 start = "build/pnr/6_final.def"
 keep = ["base_layers", "placement", "clock_tree", "ports", "pins", "pin_order", "outline"]
-reason = "a metal-only change: every cell of 2.0 stays, the same master in the same place, fill included, and only the spares' pins move from their tie nets in metal and via layers"
+# the spare flop that holds total[2] moves its clock pin in metal from its clk leaf to the leaf of the front
+# clock gate that clocks total[9], so that it holds with the rest of total while the front stages stall
+except = ["spare_g16_flop_0"]
+reason = "a metal-only change: every cell of 2.0 stays, the same master in the same place, fill included, and only the spares' pins move from their tie nets in metal and via layers; the clock tree keeps its cells and places, and its one changed sink is the spare flop spare_g16_flop_0, whose clock pin moves from clkbuf_leaf_37_clk to clkbuf_leaf_3__08131_ as the register total[2] of the front stages"
 
 # the wiring of eco/classifier_chroma_spares.txt: 13 spares of groups 16 and 47 and two moved pins of the base
 [[goal]]
