@@ -388,6 +388,19 @@ $(ECO_PNR)/scan_chains.txt: $(ECO_CHAINS)
 	@mkdir -p $(@D)
 	cp $< $@
 
+# the bridge for the equivalence proof: the base's synthesized netlist with the changed cones of the patched
+# synthesis, as a functional ECO would build it; the wired netlist is proved against it, and it against the RTL
+ECO_BRIDGE := $(ECO_DIR)/bridge/ipred.v
+ECO_BRIDGE_NO_SCAN_OUT := $(ECO_DIR)/bridge/ipred_no_scan_out.v
+
+$(ECO_BRIDGE) $(ECO_BRIDGE_NO_SCAN_OUT) &: $(call stamp,$(ECO_DIR),scripts/eco_cones.py scripts/drop_port.py $(SYN_DIR)/ipred.v $(ECO_NETLIST))
+	@mkdir -p $(@D)
+	python3 scripts/eco_cones.py --old $(SYN_DIR)/ipred.v --new $(ECO_NETLIST) --inserted 'scan_out*' \
+	  --lib $(ECO_LIBERTY) --out $(@D)/changes.txt --patched $(ECO_BRIDGE) > $(@D)/changes.log 2>&1 \
+	  || { cat $(@D)/changes.log; rm -f $(ECO_BRIDGE); exit 1; }
+	@grep -v 'changed' $(@D)/changes.log
+	python3 scripts/drop_port.py --port scan_out --netlist $(ECO_BRIDGE) --out $(ECO_BRIDGE_NO_SCAN_OUT)
+
 ECO_LAYOUT := $(ECO_PNR)/6_final.odb $(ECO_PNR)/scan_chains.txt
 endif
 
@@ -414,8 +427,9 @@ include tools/eco.mk
 eco-bench: eco-source
 	$(SIGNOFF) run $(ECO_CONFIG) --only $(CI_CHECKS) --out $(BUILD)/signoff/eco_ci
 
-# a metal-only ECO is proved on the wired netlist alone, a functional one on the new synthesis too
-eco-equiv: $(if $(ECO_WIRING),,$(ECO_EQUIV)/synthesized.pass) $(ECO_EQUIV)/patched.pass
+# a functional ECO is proved on the new synthesis and on the patched netlist, a metal-only one on the bridge and on
+# the wired netlist against the bridge
+eco-equiv: $(addprefix $(ECO_EQUIV)/,$(if $(ECO_WIRING),bridge.pass wired.pass,synthesized.pass patched.pass))
 
 # scan shift and reset of a netlist in the simulator, see tools/
 include tools/sim.mk

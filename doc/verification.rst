@@ -244,6 +244,53 @@ bit 2 of ``sum_even`` cleared on a step        The sum is then low by 4 at k = 6
 seed 3                                         so the cycle table above applies.
 =============================================  ===========================================
 
+Release 2.1 gives chroma blocks their own threshold, ``D < 20 << (bd - 8)``,
+while luma keeps ``D < 40 << (bd - 8)`` (``plan.rst``, Classifier). The
+change is a metal-only ECO on the routed 2.0 layout, and its RTL, model,
+bench and Classifier section are the patch ``eco/classifier_chroma.patch``,
+which make applies to a copy. With the patch the ``directed`` run has 140
+steps. For each setting of bit depth and classifier there is a row of ten
+steps in every component, sent step by step in the order luma, Cb, Cr. A
+last row of Cb and then of Cr has a configuration packet before every step,
+so that the bit depth alternates between 8 bits on even steps and 10 bits on
+odd ones. Every D in those rows is at least 20 and below 80, so a step
+decided at the depth of the block before it takes the other set. Chroma
+steps use the angles 100, 88, 72 and 112, because a D below 24 lies on the
+first above sample alone, which only vertical-class angles read as their
+main edge. Of the 140 steps, 28 take the smoothing set.
+
+=========  ======================  ==========  =========================================
+Component  Bit depth               Classifier  D
+=========  ======================  ==========  =========================================
+luma       8                       on, off     39, 40 to 47, 48
+luma       10                      on, off     159, 160, 161, 168, 175, 176, 183, 190,
+                                               191, 192
+Cb, Cr     8, 10                   on, off     19, 20, 21, 39, 40, 41, 79, 80, 81, 160
+Cb, Cr     8 and 10, alternating   on          20, 79, 21, 60, 30, 40, 40, 21, 79, 20
+=========  ======================  ==========  =========================================
+
+With this bench on the 2.0 RTL the ``directed`` run fails at the first Cb
+step with D 20 at 8 bits, where 2.0 still uses the smoothing set::
+
+    mismatch in block 41 (component 1 ... at (16,0) 8x8 mode 0 angle 88 ... ten_bit 0 classifier 1), beat 0 of 8
+      samples expected/got: 138/130 125/126 119/121 120/120 120/120 120/120 121/120 117/123
+    BENCH FAIL
+
+On the patched copy the bench passes all 12 runs, covers 99.7% of lines and
+99.8% of branches as on 2.0, and the mutants catch 30 of 30 over all modules
+and 19 of 20 in control logic, the survivor being the ``state == PREPARE``
+mutant below. Mutant seeds 2 and 3, run for review, left only the four
+survivors listed below. Sign-off's draw rarely lands on the new decision, so
+80 mutants of the patched classifier and its connection were also made by
+hand in copies of the RTL: every bit of the four thresholds inverted,
+``chroma``, ``ten_bit``, ``enable`` and ``smoothing`` stuck at 0 and 1, the
+comparison inverted, the component test changed to ``== 0``, ``!= 1``,
+``!= 2``, a constant or one bit alone, the 2.0 rule, chroma ignoring the
+depth or the enable, one threshold for all chroma, ``<=``, and a stale depth
+or component from the block before. The ``directed`` run kills all 80. The
+stale depth is caught only by the depth changes, and the stale component
+only by the luma, Cb, Cr order.
+
 For a functional ECO, ``scripts/eco_cones.py`` finds the logic that the
 change needs. For release 1.1 it simulated
 the routed 1.0 netlist and the patched netlist on the same 32,768 patterns,
@@ -283,6 +330,13 @@ Check                     What it does
 ``make parent-check``     the hand-off views read in a parent at SS, TT and FF: abstract,
                           pins against the Liberty, and slack of parent registers on the
                           recon and pred ports
+``make eco-equiv``        proves the wired netlist of a metal-only ECO equal to a bridge,
+                          the base's synthesized netlist with the change's cones, and the
+                          bridge equal to the patched RTL, with ``scan_en`` and
+                          ``test_mode`` held at 0
+``make mask-report``      compares the ECO's GDS with its base's, layer by layer and placed
+                          cell by placed cell, and fails on any change below M1
+                          (``scripts/mask_report.py``)
 ========================  ==============================================================
 
 Each of these was seen to fail once on a bad input: two swapped scan inputs,
@@ -295,6 +349,19 @@ block and on a copy with one spare removed and one spare input moved to
 another group's tie net, which must fail for those two reasons. The parent
 read-back fails on a copy of the LEF with one pin removed, and the tie check
 on a log whose warning counts one tie more than the layout's groups.
+``make mask-report-test`` passes the base against itself and a copy with
+an M3 strap and a V2 cut added, and fails on a copy with one placed cell
+moved by a site (for the cell and 14 base layers) and on a text file. On
+the ECO's layout the spare report also checks the spares of the wiring
+list on their listed nets. It fails on the 2.0 DEF, whose spares are still
+tied, and on a copy with one wired input left on its tie net.
+The wired step of ``make eco-equiv`` fails on the unwired 2.0 netlist
+(exit 2, with ``total[2]`` of the bridge left without a partner).
+``scripts/spare_eco.py`` fails on a spare that the base does not hold as
+the spare plan left it (run on the wired netlist again, it stops at the first
+output already connected), and on a new net without one driver and a load
+(the wiring list without its last line leaves ``classifier_enable`` with no
+load).
 
 Not covered
 -----------
