@@ -379,7 +379,8 @@ $(ECO_PNR)/6_final.def: $(call stamp,$(ECO_DIR),flow/metal_eco.tcl scripts/hold_
 	  --nets $(ECO_PNR)/changed_nets.txt --out $(ECO_PNR)/6_final_spliced.def
 	mv $(ECO_PNR)/6_final_spliced.def $@
 
-$(ECO_PNR)/6_final.odb $(ECO_PNR)/6_final.v &: $(ECO_PNR)/6_final.def flow/metal_eco.tcl
+$(ECO_PNR)/6_final.odb $(ECO_PNR)/6_final.v &: $(ECO_PNR)/6_final.def flow/metal_eco.tcl scripts/hold_wires.py
+	python3 scripts/hold_wires.py supply-pins-last --def $(ECO_PNR)/6_final.def --out $(ECO_PNR)/eco_final_supply_last.def
 	$(METAL_ECO_ENV) ECO_STEP=finish $(call pnr_stage,flow/metal_eco.tcl,$(ECO_PNR)/logs/6_eco_finish.log) \
 	  || { tail -20 $(ECO_PNR)/logs/6_eco_finish.log; exit 1; }
 	@grep '^metal eco finish' $(ECO_PNR)/logs/6_eco_finish.log

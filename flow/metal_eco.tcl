@@ -89,7 +89,9 @@ switch $step {
   }
 
   finish {
-    read_def $pnr/6_final.def
+    # the supply pins come after the signal pins in this copy, as in the base's database, so that the abstract
+    # lists its pins in the base's order
+    read_def $pnr/eco_final_supply_last.def
     set block [ord::get_db_block]
     set fillers {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
     write_db $pnr/6_final.odb

@@ -205,6 +205,24 @@ def splice(args):
     print(f"hold wires: wiring of {replaced} changed nets taken into {args.out}")
 
 
+def supply_pins_last(args):
+    with open(args.definition) as handle:
+        lines = handle.readlines()
+    first = next((index for index, line in enumerate(lines) if line.startswith("PINS ")), None)
+    last = next((index for index, line in enumerate(lines) if line.startswith("END PINS")), None)
+    if first is None or last is None:
+        fail(f"{args.definition}: no PINS section")
+    pins = stanzas(lines, first + 1, last)
+    supply = [body for name, body in pins if any("+ SPECIAL" in line for line in body)]
+    if not supply:
+        fail(f"{args.definition}: no supply pin")
+    signal = [body for name, body in pins if not any("+ SPECIAL" in line for line in body)]
+    output = lines[:first + 1] + [line for body in signal + supply for line in body] + lines[last:]
+    with open(args.out, "w") as handle:
+        handle.writelines(output)
+    print(f"hold wires: {len(supply)} supply pins after {len(signal)} signal pins in {args.out}")
+
+
 def main():
     parser = argparse.ArgumentParser()
     commands = parser.add_subparsers(dest="command", required=True)
@@ -218,8 +236,11 @@ def main():
     splice_parser.add_argument("--routed", required=True)
     splice_parser.add_argument("--nets", required=True)
     splice_parser.add_argument("--out", required=True)
+    order_parser = commands.add_parser("supply-pins-last", help="the DEF with its supply pins after the signal pins")
+    order_parser.add_argument("--def", dest="definition", required=True)
+    order_parser.add_argument("--out", required=True)
     args = parser.parse_args()
-    hold(args) if args.command == "hold" else splice(args)
+    {"hold": hold, "splice": splice, "supply-pins-last": supply_pins_last}[args.command](args)
 
 
 if __name__ == "__main__":
