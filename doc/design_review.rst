@@ -400,9 +400,10 @@ decision right in each.
        pin moves from one leaf to another, and the plan gave no latency.
      - minor
      - The plan gives the leaf's latency before and after (1.3 ps more at
-       SS, 0.9 ps at FF). Sign-off's frozen check decides whether the move
-       needs an exception.
-     - run 012 (frozen)
+       SS, 0.9 ps at FF). Sign-off's frozen check asked for the flop as the
+       one exception of the clock tree, which the configuration lists with
+       its reason.
+     - run 012 (frozen, 8 of 8 items)
    * - 39
      - The new flop adds an inversion to chain 2, so patterns of 2.0 fail
        after ``total[9]``.

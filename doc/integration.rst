@@ -5,10 +5,10 @@ Integration notes
 buffer and the reconstruction adder. These notes are for the team that places
 it there. The block is delivered as the views that ``make handoff`` writes
 under ``build/handoff/``, and its port behaviour is specified in
-``interface.rst``. The views are those of release 2.0, a new layout with the
-function of release 1.1 and spare cells for later metal-only fixes (see
-Spare cells and Releases below). Ports, pins, outline and supply are those
-of 1.0.
+``interface.rst``. The views are those of release 2.1, the layout of release
+2.0 with the classifier's chroma threshold wired into its spare cells in the
+metal and via layers (see Spare cells and Releases below). Ports, pins,
+outline and supply are those of 1.0.
 
 Clocks
 ------
@@ -311,7 +311,12 @@ group's inputs are on the net ``spare_gNN_tie_low``, driven by the group's
 database lists them, and ``make reports`` writes their count, area and
 distances to ``build/reports/spares.rpt``. A metal-only fix of the block
 keeps the outline, pins, abstract and base layers, so a parent takes it as a
-new GDS, netlist, SPEF and timing views in the same footprint.
+new GDS, netlist, SPEF and timing views in the same footprint. Release 2.1
+wired 13 of them, in groups 16 and 47, whose inputs now leave their tie nets
+and whose outputs drive new nets named ``classifier_*``; the report lists
+them as used, and ``eco/classifier_chroma_spares.txt`` gives every pin. Its
+spare flop ``spare_g16_flop_0`` is clocked from the front clock gate's leaf
+``clknet_leaf_3__08131_`` and sits in scan chain 2.
 
 Releases
 --------
@@ -324,6 +329,9 @@ Release  Commit    Content
                    routed 1.0 layout
 2.0      90b8c11   new layout on all layers with the 1.1 function and 76
                    groups of spare cells
+2.1      df47d78   chroma blocks take the smoothing set below
+                   ``20 << (bd - 8)``, made as a metal-only ECO on the spares
+                   of the routed 2.0 layout
 =======  ========  ===========================================================
 
 For an integrator, release 2.0 changes nothing at the ports. Its abstract is
@@ -336,6 +344,19 @@ so a parent times the block again with the 2.0 views. Chain 7 is now the
 chain of 482 flops. The views were read in a parent at SS, TT and FF
 (``make parent-check``), with positive setup and hold slack at every
 corner on the recon and pred ports.
+
+Release 2.1 changes the classifier of chroma blocks and nothing at the
+ports. Its cells are those of 2.0, the same masters in the same places, fill
+included, and only M2 to M7 and V1 to V6 change: 30 nets are routed again,
+13 of them new, with 13 spares of groups 16 and 47 wired in. The masks below
+M1 are those of 2.0. The abstract is byte for byte the LEF of 2.0, and the
+Liberty views have the same arcs with values that differ by no more than
+1.8 ps. Chain 2 takes the spare flop that holds ``total[2]`` and grows
+from 481 to 482 flops, so chains 2 and 7 now have 482 flops, chain 15 has
+387 and the other 13 have 481. A parent takes 2.1 in the same footprint
+with the new GDS, netlist, SPEF and timing views. The views were read in a
+parent at SS, TT and FF (``make parent-check``), with positive setup and
+hold slack at every corner on the recon and pred ports.
 
 Release 1.1 was an all-layer ECO on 1.0, which held no spare cells. From
 2.0 on, a fix after masks can be made in the metal layers with the spares,

@@ -919,6 +919,13 @@ must pass sign-off with the figures above, and the spare report and the
 mask report must show the 13 spares wired and only metal and via layers
 changed.
 
+Run 012 built 2.0 and then this change from a clean clone. Sign-off passed
+on both, with 0 cells added, removed, resized or moved, 30 nets routed
+again and the spare flop's clock pin as the one exception of the frozen
+clock tree. The block's setup slack at SS stayed at +41.1 ps and its hold
+slack at FF at +11.7 ps, and only M2 to M7 and V1 to V6 changed
+(``runs/012-release-2.1.rst``).
+
 Power
 -----
 

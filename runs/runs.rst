@@ -191,3 +191,27 @@ not run; the others are sign-off's.
        review draws)
      - 7,545
      - ``011-release-2.0.rst``
+   * - 012, first build
+     - 901a5f8, clean clone
+     - release 2.1, metal-only ECO on 13 spares of 2.0: SIGNOFF PASS on 2.0
+       and on 2.1 (frozen and goals judged, 30 nets routed again); the
+       abstract listed the supply pins first
+     - +41.1
+     - 0
+     - +11.7 (FF)
+     - 0
+     - 0 (router's check, whole die; deck, 47 of 234 windows)
+     - 7,545
+     - ``012-release-2.1.rst``
+   * - 012
+     - df47d78, clean clone
+     - release 2.1: SIGNOFF PASS on 2.0 and on 2.1, 0 cells added, removed,
+       resized or moved, 30 nets routed again, masks below M1 unchanged;
+       views written, LEF that of 2.0, and read in a parent at SS, TT and FF
+     - +41.1
+     - 0
+     - +11.7 (FF)
+     - 0
+     - 0 (router's check, whole die; deck, 47 of 234 windows)
+     - 7,545
+     - ``012-release-2.1.rst``
