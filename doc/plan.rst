@@ -161,16 +161,20 @@ differences of the eight samples after the corner on each side::
     D = sum over i = 1..6 of |M[r+i] - 2 M[r+i+1] + M[r+i+2]|
       + sum over i = 1..6 of |S[r+i] - 2 S[r+i+1] + S[r+i+2]|
 
-The smoothing set is used when ``D < 40 << (bd - 8)``, that is below 40 at
-8 bits and below 160 at 10 bits, and the sharp set otherwise. With the
-classifier disabled the sharp set is always used. Both arrays are read with
-their repeats, so a 4-sample side uses ``S[Jend]`` for the rest.
+A luma block uses the smoothing set when ``D < 40 << (bd - 8)``, that is
+below 40 at 8 bits and below 160 at 10 bits. A chroma block (component 1 or
+2) uses it when ``D < 20 << (bd - 8)``, below 20 at 8 bits and below 80 at
+10 bits. Otherwise the sharp set is used. With the classifier disabled the
+sharp set is always used. Both arrays are read with their repeats, so a
+4-sample side uses ``S[Jend]`` for the rest.
 
-Releases 1.1 and 2.0 use this threshold. Release 1.0 used
-``D < 48 << (bd - 8)`` (48 and 192). Release 1.1 changed it by a functional
-ECO on the routed 1.0 layout, with a patch of the 1.0 RTL, model and bench
-applied to a copy (``doc/verification.rst``, Release 1.1). From release 2.0
-on the threshold is part of the RTL, model and bench themselves.
+Release 2.1 uses these thresholds. Releases 1.1 and 2.0 used
+``D < 40 << (bd - 8)`` for every component, and release 1.0
+``D < 48 << (bd - 8)`` (48 and 192). Release 1.1 changed the threshold by a
+functional ECO on the routed 1.0 layout, and release 2.1 by a metal-only
+ECO on the spares of the routed 2.0 layout (Release 2.1 in metal). Each
+change is a patch of the RTL, model, bench and this section, applied to a
+copy (``doc/verification.rst``, Releases 1.1 and 2.1).
 
 DC
 ~~
@@ -753,178 +757,11 @@ missing or untied spare.
 Release 2.1 in metal
 --------------------
 
-Release 2.1 gives chroma blocks half the luma threshold (Classifier). It is
-made on the routed 2.0 layout with the spares of groups 16 and 47 alone:
-no cell is added, removed, resized or moved, and only metal and via layers
-change. The RTL, model and bench change is ``eco/classifier_chroma.patch``,
-and the wiring is ``eco/classifier_chroma_spares.txt``, from which
-``scripts/spare_eco.py`` writes the netlist and ``flow/metal_eco.tcl`` the
-layout.
-
-Changed logic
-~~~~~~~~~~~~~
-
-The cone comparison of the routed 2.0 netlist with the patched RTL's
-synthesis (``make eco-cones``, spares left out) finds 38 changed endpoints,
-all D pins of the coefficient row register, which the decision feeds, and
-one new register, ``total[2]``. The 2.0 netlist has no ``total[2]``, because
-the luma thresholds 40 and 160 never read bits 2 to 0 of the sum, and chroma
-at 8 bits needs bit 2 (``D < 20``). Sum bit 2 is the parity of three nets of
-the adder's column 2 that 2.0 carries, ``_45375_`` (a full adder's sum),
-``_45406_`` and ``_45383_``, and the comparison taps the same three.
-
-The decision of 2.0 is an AND5 (``_60958_``) of the luma compare chain, the
-high bits of ``total`` and the classifier enable ``_25277_``. The change
-moves the enable pin of that AND5 to a new net that also goes low for a
-chroma block whose total is not below half the luma threshold::
-
-    half  = ten_bit ? n7 & (n6 | n5 & n4) : n5 & (n4 | n3 & n2)
-    enable' = enable & !(chroma & !half)
-
-where ``nK`` is the register output ``!total[K]``. ``half`` is only
-evaluated where the luma compare already passes, so the high bits need no
-second compare. Every combination of the 15 total bits, bit depth, chroma
-and enable was checked against ``D < (chroma ? 20 : 40) << (bd - 8)``.
-
-Wiring
-~~~~~~
-
-Lengths are those of the trial route of this wiring on the 2.0 database,
-against each function's reach (Spare cells). A base net that gains a pin is
-routed again as a whole, and its added length is given.
-
-================  ==================================  ===============================  ========  =====
-Spare             Inputs                              Output                           Wire um   Reach
-================  ==================================  ===============================  ========  =====
-g16 nand2_1       group tie, twice (a constant 1)     ``classifier_one``               2.7       20
-g16 and5_0        ``_45375_``, one, one, one, one     ``classifier_column_2_a``        3.9       14
-g16 inverter_2    ``_45383_``                         ``classifier_column_2_c_n``      1.7       20
-g16 full_adder_0  column 2 a, ``_45406_``, c_n        ``classifier_sum_2``             1.9       5
-g16 flop_0        sum 2, clock, scan                  ``classifier_total_2_n``         8.1       12
-g16 and3_0        n2, n3, n6                          ``classifier_half_low``          3.8       20
-g16 oa21_0        n4, half low, n5                    ``classifier_half_middle``       0.7       20
-g16 maj_0         half middle, n6, ``net624``         ``classifier_half_high``         0.2       20
-g47 and3_0        both ``!component`` bits            ``classifier_luma``              1.4       20
-g47 buffer_0      luma                                ``classifier_luma_far``          118.9     27
-g16 aoi21_0       half high, n7, luma far             ``classifier_chroma_reject``     0.7       14
-g16 inverter_0    ``_25277_``                         ``classifier_disable``           1.1       20
-g16 nor2_0        disable, chroma reject              ``classifier_enable``            9.1       20
-================  ==================================  ===============================  ========  =====
-
-The base nets that gain a pin are routed again as a whole. Their added
-length is 2.9 to 8.9 um for the register outputs of ``total`` and of the
-component, 3.1 to 5.9 um for the three adder nets, 4.3 um for ``net114``,
-10.5 um for ``net624`` and 11.3 um for ``_25277_``. The clock leaf
-``clknet_leaf_3__08131_`` gains 2.7 um and ``clknet_leaf_37_clk`` loses
-5.7 um, and the two tie nets lose 5.6 and 2.4 um.
-
-The component bits are read from the command register ``u_gather.block``,
-the same register whose ``ten_bit`` and ``classifier_enable`` bits the 2.0
-decision reads in the same cycle, so the change adds no new timing of the
-command against the pipeline.
-
-The component register (``u_gather.block[62:61]``) sits 85 um from the
-classifier, so the luma flag is formed beside it in group 47 and sent by the
-group's BUFx6f. That wire is 118.9 um, four times the buffer's reach, and is
-taken because the path has 108 ps of slack at SS after it. No spare is
-nearer, and a repeater halfway would save under 5 ps. The other wires are
-within reach.
-
-``_45375_`` is a full adder's sum, whose drive adds 21.9 ps per fF, and its
-path to ``total[9]`` had the least margin of the taps. It is taken through
-the AND5, the lightest input among the spares (0.50 fF), with the AND5's
-other inputs held high by a NAND2 with both inputs on the group's tie net. The full
-adder's CI takes ``_45383_`` inverted, so that its inverted sum output gives
-bit 2 in true polarity, and the new register holds ``total[2]`` with its QN
-``!total[2]``, as the other bits of ``total`` do.
-
-The new register is the group's spare flop. Its clock pin moves from
-``clknet_leaf_37_clk`` to ``clknet_leaf_3__08131_``, the leaf of the front
-clock gate that clocks ``total[9]``, so that it holds with the rest of
-``total`` while the front stages are stalled. A hold mux on ``clk`` would
-need the clock gate's enable, 2 more spares and a register that the RTL
-does not have. The flop joins scan chain 2 between ``total[3]`` and
-``total[9]``, with SE on their own scan enable net ``net114``. That chain
-grows from 481 to 482 flops, and ``scripts/spare_eco.py`` traces every chain
-in the wired netlist and writes the chain table again. The flop adds one
-inversion, so the shift patterns are drawn again from the new table. The
-leaf's latency at ``total[9]`` rises by 1.3 ps at SS and 0.9 ps at FF, and
-the new flop is clocked within 0.1 ps of it.
-
-Group 16 gives up its only flop, full adder, AND3, OA21, MAJ and AOI21, two
-of its three INVx2, and one each of its NAND2, NOR2 and AND5. It keeps an
-INVx2, a NAND2, a NOR2, an AND5, the OAI21, AOI22, OAI22, XOR2 and XNOR2,
-both INVx4 and the BUFx6f.
-Group 47 gives up its AND3 and BUFx6f. The next groups of each function lie
-a square away (17.3 um and more), so a later fix at the classifier's
-registers takes its flop, full adder and x1 gates from beyond their reach
-and drives the return wire with group 16's INVx4 or BUFx6f.
-
-Timing
-~~~~~~
-
-Worst slack through each net that the change joins, from the flow's final
-report on the routed 2.0 layout (run 011) and on the trial route, with the
-flow's extraction:
-
-=====================================  ==========  ==========  ===================
-Path                                   2.0 (ps)    2.1 (ps)    Scene
-=====================================  ==========  ==========  ===================
-decision into the coefficient row      +83.9       +67.1       setup SS
-classifier enable ``_25277_``          +201.6      +157.7      setup SS
-luma flag to the decision              +575.1      +108.3      setup SS
-``_45375_`` to ``total[9]``            +77.5       +42.9       setup SS
-``_45406_`` to ``total[9]``            +75.3       +49.3       setup SS
-``_45383_`` to ``total[9]``            +53.4       +42.7       setup SS
-sum bit 2 into the new register        none        +189.0      setup SS
-new register D                         none        +107.3      hold FF
-scan ``total[3]`` to the new register  +21.0       +25.3       hold, shift at FF
-scan new register to ``total[9]``      none        +28.4       hold, shift at FF
-=====================================  ==========  ==========  ===================
-
-The decision path loses 16.8 ps in the inverter that drives ``net624``
-(``ten_bit``), whose net gains 10.5 um and the MAJ's input, and in the
-extra loads on the ``total`` outputs. ``_45375_`` loses 34.6 ps, more than
-the 20 ps that the spare plan allows a fix, because a full adder's sum adds
-21.9 ps per fF: the AND5's 0.50 fF and 3.1 um of wire cost 23 ps there, and
-the slower edge costs the rest downstream. It keeps 42.9 ps, more than the
-block's worst path. The worst slack of the block stays that
-of 2.0 at every scene (+27.9 ps setup at SS and +11.9 ps hold at FF in the
-flow's report), and sign-off's figures of release 2.0 were +41.1 and
-+11.7 ps.
-
-Goals
-~~~~~
-
-``signoff/ipred_eco.toml`` holds the same locked limits, a ``[frozen]``
-table that starts from the routed 2.0 DEF and keeps base layers, placement,
-clock tree, ports, pins, pin order and outline, and these goals:
-
-================  =====  ==================================================
-Figure            Max    Reason
-================  =====  ==================================================
-cells_added       0      spares only
-cells_removed     0      the old decision cells stay and keep their loads
-cells_resized     0      a mask change cannot resize
-cells_moved       0      a mask change cannot move
-nets_rerouted     30     13 new nets, 15 base nets that gain or lose a pin,
-                         and the tie nets of groups 16 and 47
-================  =====  ==================================================
-
-The layout stage reads the 2.0 DEF, moves the pins, and routes only the 30
-changed nets, with every other net held as fixed special wiring, so the
-router cannot move a wire that the change does not touch. It runs no
-repair, resizing, buffering, placement or fill step. After it the block
-must pass sign-off with the figures above, and the spare report and the
-mask report must show the 13 spares wired and only metal and via layers
-changed.
-
-Run 012 built 2.0 and then this change from a clean clone. Sign-off passed
-on both, with 0 cells added, removed, resized or moved, 30 nets routed
-again and the spare flop's clock pin as the one exception of the frozen
-clock tree. The block's setup slack at SS stayed at +41.1 ps and its hold
-slack at FF at +11.7 ps, and only M2 to M7 and V1 to V6 changed
-(``runs/012-release-2.1.rst``).
+Release 2.1 gave chroma blocks half the luma threshold (Classifier) as a
+metal-only change on the routed 2.0 layout, with 13 spares of groups 16 and
+47 and no cell added, removed, resized or moved. It is commit df47d78, signed
+off in run 012 (``runs/012-release-2.1.rst``). Its RTL, model and bench
+change is now part of the sources, and release 3.0 is laid out from them.
 
 Power
 -----

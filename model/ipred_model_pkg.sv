@@ -489,7 +489,7 @@ package ipred_model_pkg;
                             + side_sample(side_line, side_end, r + i + 2);
             difference += (main_term < 0 ? -main_term : main_term) + (side_term < 0 ? -side_term : side_term);
           end
-          smoothing = difference < (40 << (depth - 8));
+          smoothing = difference < ((block.component == 0 ? 40 : 20) << (depth - 8));
         end
         if (smoothing)
           smoothing_blocks++;

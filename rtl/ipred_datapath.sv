@@ -120,6 +120,7 @@ module ipred_datapath
     .side_edge (left[0 +: 8*SAMPLE_BITS]),
     .enable    (block.classifier_enable),
     .ten_bit   (block.ten_bit),
+    .chroma    (block.component != 2'd0),
     .smoothing (smoothing)
   );
 

@@ -6,6 +6,7 @@ module ipred_dp_classifier
   input  logic [8*SAMPLE_BITS-1:0]   side_edge,
   input  logic                       enable,
   input  logic                       ten_bit,
+  input  logic                       chroma,
   output logic                       smoothing
 );
 
@@ -38,7 +39,7 @@ module ipred_dp_classifier
   always_ff @(posedge clk)
     total <= sum;
 
-  // decision, taken with the coefficient row at edge 7
-  assign smoothing = enable && total < (ten_bit ? 15'd160 : 15'd40);
+  // decision, taken with the coefficient row at edge 7; chroma takes half the luma threshold
+  assign smoothing = enable && total < (chroma ? (ten_bit ? 15'd80 : 15'd20) : (ten_bit ? 15'd160 : 15'd40));
 
 endmodule
