@@ -6,8 +6,8 @@ per-block mode records from the entropy decoder, keeps four reference lines of
 reconstructed edge samples in eight SRAM banks, and returns one row (or, for
 horizontal-class modes, one column) of up to eight predicted samples per cycle
 to the reconstruction adder. It is one hardened level, ``ipred``, laid out flat
-on ASAP7 with the metal stack cut to M1 to M7, with a 909 ps core clock
-(1.1 GHz).
+on ASAP7 with the metal stack cut to M1 to M7. One layout serves two speed
+grades, an 833 ps core clock (1.2 GHz) and a 909 ps one (1.1 GHz).
 
 This document is the specification. The port-level behaviour, with every
 record and beat, is in ``interface.rst``. Integration facts are in
@@ -533,7 +533,8 @@ Clocks, resets and modes
 =====================  ===========  ================================================
 Clock                  Period       Domain
 =====================  ===========  ================================================
-``clk``                909 ps       everything except the FIFO write side
+``clk``                833 ps       everything except the FIFO write side; 909 ps
+                                    in the 1.1 GHz grade
 ``ed_clk``             1667 ps      mode FIFO write side only
 both, scan shift       10 ns        scan shift
 =====================  ===========  ================================================
@@ -762,6 +763,130 @@ metal-only change on the routed 2.0 layout, with 13 spares of groups 16 and
 47 and no cell added, removed, resized or moved. It is commit df47d78, signed
 off in run 012 (``runs/012-release-2.1.rst``). Its RTL, model and bench
 change is now part of the sources, and release 3.0 is laid out from them.
+
+1200 MHz grade
+--------------
+
+Release 3.0 is a second speed grade of the 2.1 function: ``clk`` at 833 ps,
+in the outline and pins of 2.0, so that the abstract is the 2.0 LEF byte for
+byte and a parent changes only the Liberty. It is a new layout on every
+layer. The same layout is signed off at both clocks, ``signoff/ipred_1200mhz.toml``
+at 833 ps and ``signoff/ipred.toml`` at 909 ps, so one part serves both
+grades. Everything except the period and its 3% setup uncertainty (25 ps) is
+as for 1.1 GHz: port delays in ps, ``ed_clk``, scan shift, derates, layers,
+straps, feed points, chains and spare groups. The loop keeps its cycle
+counts (13 and 21), so no stage is added and every fix below works inside
+the existing stages.
+
+SLVT may take at most 25% of the standard cells, fill and tap cells left
+out, spares and hold buffers counted. ``scripts/check_targets.py`` counts
+them on the routed DEF and fails above the cap.
+
+Budget
+~~~~~~
+
+The table gives the worst path of each class on the routed 2.1 layout, from
+the flow's timing with its own extraction at SS with 5% OCV, at 909 ps with
+27.3 ps of uncertainty and at 833 ps with 25 ps. The flow reads about 13 ps
+worse than sign-off at SS (+27.9 against +41.1 ps at 909 ps). At 833 ps
+335 endpoints miss, with a total of -9.2 ns, and their paths hold 2,135
+cells: 286 endpoints in the lanes, 32 in the gather behind the banks, 6 in
+the classifier, 5 in the set-up unit and 3 in the DC sum.
+
+=============================  ========  ========  =====  ==============================
+Class                          909 ps    833 ps    Depth  Fix
+=============================  ========  ========  =====  ==============================
+lane register to register      +27.9     -45.8     24     synthesis at 833 ps with
+(coefficient to 6-tap sum)                                SLVT, SLVT by slack
+bank to register (gather)      +43.3     -30.4     9      banks clocked 90 ps early
+register to bank               +353.6    +279.9    7      gives the banks' 90 ps
+coefficient broadcast          +387.6    +313.9    4      none (registered in the lane)
+fill input to register         +111.8    +38.1     3      none
+recon input to register        +89.1     +15.4     13     SLVT by slack
+pred and recon_ready outputs   +241.7    +168.0    6      none
+fill_ready output              +142.3    +68.6     6      none
+decision (classifier total)    +42.7     -31.0     17     SLVT by slack
+shifter window                 +48.4     -25.3     19     SLVT by slack
+set-up unit (inverse index)    +43.3     -30.4     25     SLVT by slack
+FIFO crossing (max delay)      +633.6    +557.6    3      none, bound is one period
+scan shift at 100 MHz          +576.1    +576.1    2      none
+=============================  ========  ========  =====  ==============================
+
+The bank to register path starts behind the macro's clock to output, 343 ps
+at SS with the derates, which no cell change shortens, and it ends at the
+gather registers 7 levels on. With the bank clock 12.8 ps ahead of the
+registers' mean in 2.1, it misses by 30.4 ps at 833 ps.
+
+Fixes
+~~~~~
+
+Synthesis
+    Synthesis targets 833 ps and reads RVT, LVT and SLVT. At 833 ps with RVT
+    and LVT alone it gave 43,811 cells and a worst estimate of -190 ps
+    (ideal clocks, wires by fan-out); with SLVT as well it gave 42,582 cells,
+    5,164 of them SLVT (12.1%), and -148 ps. No stage is retimed: the worst
+    lane path is one stage from the coefficient register to the pair sum, and
+    a register added on it would cost a loop cycle.
+
+Bank clocks
+    The eight banks' clock gates are taken off the clock net while the tree
+    is built and then hung on the nearest net of the ungated tree whose
+    arrival is 90 ps plus the gate's own delay (about 40 ps) ahead of the
+    registers' mean at SS. The bank to register paths gain about 77 ps
+    (from -12.8 to -90 ps against the mean), which puts the worst at about
+    +47 ps, and the register to bank paths give the same, leaving about
+    +200 ps. The 78 ps hold requirement at the banks' pins (the macro's
+    typical value with the kit's largest hold scaling) gains the same time,
+    about 45 ps at FF, so most of the 1,253 hold buffers in front of the
+    banks in 2.0 are no longer needed.
+
+Clock tree
+    The tree's buffers are SLVT, about 330 cells, for a shorter insertion
+    delay and less derated clock path outside the common part. The skew
+    bound stays at 40 ps.
+
+SLVT by slack
+    ``flow/slvt.tcl`` runs after setup repair at the clock tree stage, at
+    global route and at the ECO stage. It takes the late paths at SS worst
+    first and swaps the cells with the largest delay on each to their SLVT
+    twin until the path's estimate reaches the target (15 ps after the tree,
+    5 ps later), counting 16% gain from LVT and 30% from RVT. The twin has
+    the same footprint, so nothing moves. Each stage stops at its own limit
+    (20%, 22% and 23% of the standard cells) so that 2% of the cap stays in
+    hand. Every other step, hold repair included, uses RVT and LVT only.
+
+Sizing and placement
+    Setup repair keeps its sizing and buffering in RVT and LVT, with the
+    margins of 2.1. The floorplan, grid, pin and spare scripts are those of
+    2.0, because every class that misses is inside a unit and not between
+    them.
+
+Expected SLVT count
+    Synthesis gives 5,164 and the tree about 330. The 2,135 cells on the
+    late paths of the 2.1 layout at 833 ps bound what SLVT by slack needs
+    once synthesis has targeted 833 ps; with 2,500 the block ends near
+    8,000 SLVT cells of about 51,000, or 16%.
+
+Hold, clocks, IR and power
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Hold is repaired at both corners and in both modes with RVT and LVT buffers,
+with 15 ps of margin at global route and 10 ps at the ECO stage as in 2.1,
+whose FF hold slack was +11.7 ps in sign-off. SLVT cells sit only on late
+paths, whose early arrivals are far from the hold bound. A bank is now
+clocked earlier than the registers it feeds, so its read path gains hold
+slack at the registers as well as at its own pins.
+
+The tree of 2.1 had an insertion delay of 217 ps at SS (mean of the
+registers) with 42 ps of skew, and 110 ps at FF with 21 ps.
+
+Power at 1.2 GHz scales the dynamic part by 909/833. From run 011's
+32.3 mW at TT, with 20.2 mW in the banks, the logic's 12.1 mW become
+13.2 mW and the banks' Liberty power 4.6 mW, and each bank adds 2.2 mW, for
+about 35.4 mW, plus the leakage of the SLVT cells. The static drop follows
+the current: 2.04% on VSS and 1.68% on VDD in 2.1 become about 2.2% and
+1.8%, inside the 3% limit. These are estimates on the SRAM's typical-only
+model, and run 013 gives the measured figures.
 
 Power
 -----
