@@ -1,6 +1,11 @@
-# core clock
-create_clock -name clk -period 909 [get_ports clk]
-set_clock_uncertainty -setup 27.3 [get_clocks clk]
+# core clock, 833 ps for the 1200 MHz grade; the 1.1 GHz grade is timed with CORE_PERIOD set to 909
+set core_period 833
+if {[info exists ::env(CORE_PERIOD)]} {
+  set core_period $::env(CORE_PERIOD)
+}
+create_clock -name clk -period $core_period [get_ports clk]
+# 3% of the period, rounded up to 0.1 ps
+set_clock_uncertainty -setup [expr {ceil(0.3 * $core_period) / 10.0}] [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 
 # entropy decoder clock, mode fifo write side
@@ -66,12 +71,12 @@ for {set chain 0} {$chain < 15} {incr chain} {
 }
 set_input_delay {*}$core 0 [get_ports $core_scan_in]
 set_input_delay {*}$entropy 0 [get_ports {scan_in[15]}]
-set_output_delay {*}$core -max 272.7 [get_ports $core_scan_out]
+set_output_delay {*}$core -max [expr {ceil(3.0 * $core_period) / 10.0}] [get_ports $core_scan_out]
 set_output_delay {*}$core -min 0 [get_ports $core_scan_out]
 set_output_delay {*}$entropy -max 500.1 [get_ports {scan_out[15]}]
 set_output_delay {*}$entropy -min 0 [get_ports {scan_out[15]}]
 # scan_in reaches only scan inputs, which scan_en deselects in this mode, so it has no budget here and a core period bounds it
-set_max_delay 909 -ignore_clock_latency -from [get_ports scan_in*]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports scan_in*]
 # hold from scan_in is timed in the shift mode; here the equivalence proof with scan_en at 0 shows it reaches no register's function
 set_false_path -hold -from [get_ports scan_in*]
 
@@ -79,14 +84,14 @@ set_false_path -hold -from [get_ports scan_in*]
 set_input_delay {*}$core 0 [get_ports rst_n]
 set_input_delay {*}$entropy 0 [get_ports ed_rst_n]
 # the resets are asynchronous and only reach the reset synchronizers, so a core period bounds their skew instead of a clock
-set_max_delay 909 -ignore_clock_latency -from [get_ports {rst_n ed_rst_n}]
+set_max_delay $core_period -ignore_clock_latency -from [get_ports {rst_n ed_rst_n}]
 # hold at the synchronizers is not meaningful for an asynchronous source
 set_false_path -hold -from [get_ports {rst_n ed_rst_n}]
 
 # gray pointers, fifo words read under the synchronized pointer and the carried resets cross into clk through synchronizers, so one core period bounds them
-set_max_delay 909 -ignore_clock_latency -from [get_clocks ed_clk] -to [get_clocks clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks ed_clk] -to [get_clocks clk]
 # the same crossing in the other direction, read pointer and core reset into ed_clk
-set_max_delay 909 -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ed_clk]
+set_max_delay $core_period -ignore_clock_latency -from [get_clocks clk] -to [get_clocks ed_clk]
 # the clocks are asynchronous, so hold between them has no defined edge pair
 set_false_path -hold -from [get_clocks ed_clk] -to [get_clocks clk]
 # as above, for the crossing into ed_clk
