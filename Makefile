@@ -127,11 +127,10 @@ report: $(PNR_DIR)/reports/2_place_summary.rpt
 
 check-floorplan: $(PNR_DIR)/2_place.def
 	python3 scripts/check_floorplan.py --def $(PNR_DIR)/2_place.def --netlist $(NETLIST) \
-	  --lef $(KIT_DIR)/asap7_tech_7m.lef $(PLATFORM_DIR)/lef/asap7sc7p5t_28_R_1x_220121a.lef \
-	  $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef $(PLATFORM_DIR)/lef/fakeram_256x64.lef
+	  --lef $(KIT_DIR)/asap7_tech_7m.lef $(CELL_LEF)
 
 # clock trees, repair and routing, timed in both modes at both corners
-TIMING_SETUP := $(PNR_SETUP) $(SHIFT_SDC) flow/modes.tcl flow/timing_summary.tcl
+TIMING_SETUP := $(PNR_SETUP) $(SHIFT_SDC) flow/modes.tcl flow/timing_summary.tcl flow/slvt.tcl
 export SHIFT_SDC
 
 $(PNR_DIR)/3_1_cts.odb: $(call stamp,$(PNR_DIR),flow/cts.tcl $(PNR_DIR)/2_place.odb flow/clock_report.tcl $(TIMING_SETUP))
@@ -189,8 +188,8 @@ $(PNR_DIR)/reports/6_final_hold_buffers.rpt: $(call stamp,$(PNR_DIR),flow/hold_b
 	@grep -E '^hold buffers [0-9]' $@
 
 # the stream from the DEF with the cells' layouts, checked before it takes the final name
-CELL_LEF := $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef fakeram_256x64.lef)
-CELL_GDS := $(addprefix $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_R_220121a.gds asap7sc7p5t_28_L_220121a.gds)
+CELL_LEF := $(addprefix $(PLATFORM_DIR)/lef/,asap7sc7p5t_28_R_1x_220121a.lef asap7sc7p5t_28_L_1x_220121a.lef asap7sc7p5t_28_SL_1x_220121a.lef fakeram_256x64.lef)
+CELL_GDS := $(addprefix $(PLATFORM_DIR)/gds/,asap7sc7p5t_28_R_220121a.gds asap7sc7p5t_28_L_220121a.gds asap7sc7p5t_28_SL_220121a.gds)
 
 $(PNR_DIR)/6_final.gds: $(call stamp,$(PNR_DIR),scripts/gds_merge.py $(PNR_DIR)/6_final.def scripts/check_gds_layers.py $(KIT_DIR)/asap7_7m.lyt $(KIT_DIR)/asap7_7m.map)
 	python3 scripts/gds_merge.py --def $(PNR_DIR)/6_final.def --tech $(KIT_DIR)/asap7_7m.lyt --map $(KIT_DIR)/asap7_7m.map \
@@ -235,7 +234,9 @@ include tools/equiv.mk
 
 # continuous integration, as README.md describes
 SIGNOFF := signoff
-SIGNOFF_CONFIG := signoff/ipred.toml
+# the 1200 MHz grade is the main level; the 1.1 GHz grade signs off the same layout at 909 ps
+SIGNOFF_CONFIG := signoff/ipred_1200mhz.toml
+SIGNOFF_CONFIG_1100 := signoff/ipred.toml
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: bench ci early
@@ -247,7 +248,7 @@ early: $(PNR_DIR)/2_place.def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/2_place.def --out $(BUILD)/signoff/early
 
 # the bench, coverage and mutants run on the function of the release, which the patch in eco/ gives
-CI_STEPS := report checks check-floorplan spare-report-test equiv early $(if $(ECO_WIRING),eco-bench,bench) scan-sim reset-xsim bank-clock
+CI_STEPS := report checks check-floorplan check-targets-test spare-report-test equiv early $(if $(ECO_WIRING),eco-bench,bench) scan-sim reset-xsim bank-clock
 
 ci: $(CI_STEPS)
 
@@ -258,10 +259,26 @@ ci-steps:
 SIGNOFF_ARGS ?=
 FLOORPLAN_LEFS = $(KIT_DIR)/asap7_tech_7m.lef $(CELL_LEF)
 
-.PHONY: ci-steps check-targets check-final check-ties signoff
+.PHONY: ci-steps check-targets check-targets-test check-final check-ties signoff
 
 check-targets: $(PNR_DIR)/6_final.def
 	python3 scripts/check_targets.py --def $(PNR_DIR)/6_final.def --lef $(KIT_DIR)/asap7_tech_7m.lef --config $(SIGNOFF_CONFIG)
+
+# the targets must pass on the placed block and fail on a copy whose first cells beyond 26% of them are made SLVT,
+# for the SLVT share and no other target
+TARGETS_TEST_DIR := $(BUILD)/targets_test
+
+check-targets-test: $(PNR_DIR)/2_place.def
+	@mkdir -p $(TARGETS_TEST_DIR)
+	python3 scripts/check_targets.py --def $(PNR_DIR)/2_place.def --lef $(KIT_DIR)/asap7_tech_7m.lef --config $(SIGNOFF_CONFIG) \
+	  > $(TARGETS_TEST_DIR)/placed.txt || { cat $(TARGETS_TEST_DIR)/placed.txt; exit 1; }
+	python3 scripts/slvt_copy.py --def $(PNR_DIR)/2_place.def --share 26 --out $(TARGETS_TEST_DIR)/2_place_slvt.def
+	! python3 scripts/check_targets.py --def $(TARGETS_TEST_DIR)/2_place_slvt.def --lef $(KIT_DIR)/asap7_tech_7m.lef \
+	  --config $(SIGNOFF_CONFIG) > $(TARGETS_TEST_DIR)/slvt.txt
+	@grep -E '^FAIL' $(TARGETS_TEST_DIR)/slvt.txt
+	@test "$$(grep -c -E '^FAIL' $(TARGETS_TEST_DIR)/slvt.txt)" = 1 && grep -q '^FAIL SLVT share 2[6-9]\.' $(TARGETS_TEST_DIR)/slvt.txt \
+	  || { echo "FAIL the copy over the SLVT cap did not fail for its share alone"; exit 1; }
+	@echo "targets: PASS on the placed block, and the copy with 26% SLVT fails on its share"
 
 check-final: $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.gds
 	python3 scripts/check_floorplan.py --def $(PNR_DIR)/6_final.def --netlist $(NETLIST) --lef $(FLOORPLAN_LEFS)
@@ -278,8 +295,9 @@ check-ties:
 	  || { echo "FAIL the resizer left tie cells besides the $$ties spare ties (RSZ-9918)"; exit 1; }; \
 	  echo "ties: the resizer left only the $$ties spare groups' tie cells"
 
-signoff: gds final check-targets check-final
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/ipred $(SIGNOFF_ARGS)
+signoff: gds final check-targets check-targets-test check-final
+	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/ipred_1200mhz $(SIGNOFF_ARGS)
+	$(SIGNOFF) run $(SIGNOFF_CONFIG_1100) --out $(BUILD)/signoff/ipred $(SIGNOFF_ARGS)
 	$(if $(ECO_WIRING),$(MAKE) --no-print-directory eco-signoff)
 
 # An ECO on the routed database: the sources stay as they are, and the patch in eco/ is applied to a copy.
@@ -294,7 +312,7 @@ ECO_CONFIG := signoff/ipred_eco.toml
 ECO_REBUILD ?=
 ECO_COPIED := $(DESIGN_FILES) $(shell python3 -c 'import json; d = json.load(open("design.json")); print(" ".join([d["model"], d["spec"]] + d["bench"]["files"]))')
 ECO_RTL := $(addprefix $(ECO_SRC)/,$(DESIGN_FILES))
-ECO_LIBERTY := $(foreach vt,RVT LVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2[12]*.lib*))) \
+ECO_LIBERTY := $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2[12]*.lib*))) \
   $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
 .PHONY: eco-source eco-layout eco-check eco-signoff views
@@ -492,7 +510,7 @@ bank-clock:
 
 # drop and strap reports from the routed DEF and the last sign-off run
 REPORTS_DIR := $(BUILD)/reports
-SIGNOFF_DIR := $(BUILD)/signoff/ipred
+SIGNOFF_DIR := $(BUILD)/signoff/ipred_1200mhz
 REPORTS := $(REPORTS_DIR)/ir_drop.rpt $(REPORTS_DIR)/track_share.rpt $(REPORTS_DIR)/spares.rpt \
   $(if $(filter $(METAL_ECO_PNR),$(PNR_DIR)),mask-report)
 SPARE_PICTURE := $(PNR_DIR)/6_final_spares.png
@@ -510,7 +528,7 @@ $(SIGNOFF_DIR)/report.json:
 	@rm -f $(REPORTS_DIR)/ir_drop.rpt
 	@echo "FAIL no sign-off results in $(@D): run make signoff"; exit 1
 
-$(REPORTS_DIR)/ir_drop.rpt: $(call stamp,$(REPORTS_DIR),scripts/ir_drop_report.py $(REPORT_SCRIPTS) $(SIGNOFF_DIR)/report.json $(PNR_DIR)/6_final.def $(SIGNOFF_CONFIG) signoff/ipred.limits.toml)
+$(REPORTS_DIR)/ir_drop.rpt: $(call stamp,$(REPORTS_DIR),scripts/ir_drop_report.py $(REPORT_SCRIPTS) $(SIGNOFF_DIR)/report.json $(PNR_DIR)/6_final.def $(SIGNOFF_CONFIG) signoff/ipred_block.toml signoff/ipred_1200mhz.limits.toml)
 	python3 scripts/ir_drop_report.py --results $(SIGNOFF_DIR) --config $(SIGNOFF_CONFIG) --out $@
 
 $(REPORTS_DIR)/track_share.rpt: $(call stamp,$(REPORTS_DIR),$(REPORT_SCRIPTS) $(PNR_DIR)/6_final.def $(KIT_DIR)/asap7_tech_7m.lef $(SIGNOFF_CONFIG))

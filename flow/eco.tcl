@@ -2,6 +2,7 @@ set input 5_route.odb
 set clock_tree_built 1
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/modes.tcl
+source [file dirname [info script]]/slvt.tcl
 
 set reports $pnr/reports
 file mkdir $reports
@@ -73,6 +74,9 @@ set pins_before [net_pins $block $cells_before]
 # than this extraction, and a parent's flat timing takes 4 to 6 ps more
 global_route -start_incremental
 repair_design_with_held_nets
+if {[worst_of_scenes -max] < 5} {
+  slvt_by_slack eco 5
+}
 if {[worst_of_scenes -max] < 5} {
   repair_timing -setup -setup_margin 5 -sequence "sizeup,buffer"
 }

@@ -6,13 +6,13 @@ set corner $::env(HANDOFF_CORNER)
 
 # technology and cells
 read_lef $kit/asap7_tech_7m.lef
-foreach vt {R L} {
+foreach vt {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 read_lef $platform/lef/fakeram_256x64.lef
 
 # one corner only, because with several loaded the fast view takes the slow clock-to-output
-foreach vt {RVT LVT} {
+foreach vt {RVT LVT SLVT} {
   foreach group {AO INVBUF OA SEQ SIMPLE} {
     read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_[string toupper $corner]_nldm_2\[12\]*.lib*]
   }

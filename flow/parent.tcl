@@ -32,7 +32,7 @@ proc stop_on_failures {} {
 
 # technology and cells
 read_lef $kit/asap7_tech_7m.lef
-foreach vt {R L} {
+foreach vt {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 
@@ -46,7 +46,7 @@ foreach line [split $lef_messages "\n"] {
 stop_on_failures
 
 # this corner's cells and the block's model only
-foreach vt {RVT LVT} {
+foreach vt {RVT LVT SLVT} {
   foreach group {AO INVBUF OA SEQ SIMPLE} {
     read_liberty [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_[string toupper $corner]_nldm_2\[12\]*.lib*]
   }

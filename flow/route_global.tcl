@@ -2,6 +2,7 @@ set input 3_cts.odb
 set clock_tree_built 1
 source [file dirname [info script]]/setup.tcl
 source [file dirname [info script]]/modes.tcl
+source [file dirname [info script]]/slvt.tcl
 
 set reports $pnr/reports
 file mkdir $reports
@@ -34,6 +35,7 @@ report_checks -path_delay max -group_path_count 10 -format end > $reports/4_grou
 global_route -start_incremental
 repair_design_with_held_nets
 repair_timing -setup -setup_margin 5
+slvt_by_slack route_global 5
 repair_timing -hold -hold_margin 15
 detailed_placement
 check_placement

@@ -4,7 +4,7 @@ set pnr $::env(PNR_DIR)
 
 # technology and cells
 read_lef $kit/asap7_tech_7m.lef
-foreach vt {R L} {
+foreach vt {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 read_lef $platform/lef/fakeram_256x64.lef
@@ -12,7 +12,7 @@ read_lef $platform/lef/fakeram_256x64.lef
 # timing views, slow and fast
 define_corners ss ff
 foreach corner {ss ff} {
-  foreach vt {RVT LVT} {
+  foreach vt {RVT LVT SLVT} {
     foreach group {AO INVBUF OA SEQ SIMPLE} {
       read_liberty -corner $corner [glob $platform/lib/NLDM/asap7sc7p5t_${group}_${vt}_[string toupper $corner]_nldm_2\[12\]*.lib*]
     }
@@ -32,3 +32,10 @@ read_sdc $::env(FUNC_SDC)
 source $kit/setRC.tcl
 
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DHL* DLL*}
+
+# slvt cells come from synthesis, the clock tree's buffers and the slvt step of the repair stages below, which
+# fill the share up to these limits in percent of the standard cells against the cap of 25; every other step,
+# hold repair too, sizes and buffers in rvt and lvt only
+set slvt_cells {*_ASAP7_75t_SL}
+set slvt_share_limits {repair 20.0 route_global 22.0 eco 23.0}
+set_dont_use $slvt_cells

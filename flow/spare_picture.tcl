@@ -2,7 +2,7 @@ set platform $::env(PLATFORM_DIR)
 set kit $::env(KIT_DIR)
 
 read_lef $kit/asap7_tech_7m.lef
-foreach vt {R L} {
+foreach vt {R L SL} {
   read_lef $platform/lef/asap7sc7p5t_28_${vt}_1x_220121a.lef
 }
 read_lef $platform/lef/fakeram_256x64.lef

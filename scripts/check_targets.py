@@ -114,12 +114,23 @@ def on_strap(point, straps, net, scale):
     return False
 
 
-def read_sources(path):
+def config_tables(path):
+    """The configuration and every file that it includes, in order."""
     config = tomllib.loads(Path(path).read_text())
-    sources = config.get("power", {}).get("sources", {})
-    if not sources:
-        raise Unreadable(f"{path}: no [power] sources")
-    return sources
+    included = config.get("include", [])
+    if isinstance(included, str):
+        included = [included]
+    tables = [config]
+    for name in included:
+        tables += config_tables(name)
+    return tables
+
+
+def read_sources(path):
+    found = [table["power"]["sources"] for table in config_tables(path) if table.get("power", {}).get("sources")]
+    if len(found) != 1:
+        raise Unreadable(f"{path} and its includes give [power] sources {len(found)} times")
+    return found[0]
 
 
 def pitch_ok(values):

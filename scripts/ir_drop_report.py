@@ -6,10 +6,9 @@ import hashlib
 import json
 import re
 import sys
-import tomllib
 from pathlib import Path
 
-from check_targets import Unreadable, read_sources
+from check_targets import Unreadable, config_tables, read_sources
 from track_share_report import table
 
 RAILS = ("VDD", "VSS")
@@ -104,11 +103,7 @@ def read_bank_power(path):
 
 
 def macro_adder(config_path):
-    config = tomllib.loads(Path(config_path).read_text())
-    tables = [config]
-    if "include" in config:
-        tables.append(tomllib.loads(Path(config["include"]).read_text()))
-    values = [table.get("power", {}).get("macro_mw", {}).get(BANK) for table in tables]
+    values = [table.get("power", {}).get("macro_mw", {}).get(BANK) for table in config_tables(config_path)]
     values = [value for value in values if value is not None]
     if len(values) != 1:
         raise Unreadable(f"{config_path} and its include state power.macro_mw for {BANK} {len(values)} times")

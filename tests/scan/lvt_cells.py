@@ -1,5 +1,5 @@
 #!/usr/bin/env python3
-"""Write LVT cell models as wrappers around the kit's RVT models."""
+"""Write LVT and SLVT cell models as wrappers around the kit's RVT models."""
 
 import argparse
 import pathlib
@@ -31,21 +31,22 @@ def main():
         for base, ports in cells(path.read_text()):
             written.setdefault(base, ports)
 
-    # the platform has Verilog for RVT only, and an LVT cell has the same function and pins
+    # the platform has Verilog for RVT only, and an LVT or SLVT cell has the same function and pins
     lines = ["`timescale 1ns/10ps", ""]
     for base, ports in sorted(written.items()):
         header = ", ".join(f"{kind} {port}" for kind, port in ports)
         links = ", ".join(f".{port}({port})" for _, port in ports)
-        lines += [
-            f"module {base}_ASAP7_75t_L ({header});",
-            f"  {base}_ASAP7_75t_R rvt ({links});",
-            "endmodule",
-            "",
-        ]
+        for vt in ("L", "SL"):
+            lines += [
+                f"module {base}_ASAP7_75t_{vt} ({header});",
+                f"  {base}_ASAP7_75t_R rvt ({links});",
+                "endmodule",
+                "",
+            ]
 
     args.out.parent.mkdir(parents=True, exist_ok=True)
     args.out.write_text("\n".join(lines))
-    print(f"lvt models {len(written)}")
+    print(f"lvt and slvt models {len(written)} each")
 
 
 if __name__ == "__main__":
