@@ -3,7 +3,7 @@ $(ECO_NETLIST): $(ECO_DESIGN) $(call stamp,$(ECO_DIR),tools/synth.tcl $(FUNC_SDC
 	@mkdir -p $(@D)
 	rm -rf $(@D)/stages
 	$(TIME) -o $(@D)/time.txt -f "$(notdir $@) %e s %M kB" \
-	  env SYN_DIR=$(@D) SYN_SOURCES="$(ECO_RTL)" SYN_SDC=$(FUNC_SDC) SYN_VT="RVT LVT" SYN_THREADS=$(SYN_THREADS) \
+	  env SYN_DIR=$(@D) SYN_SOURCES="$(ECO_RTL)" SYN_SDC=$(FUNC_SDC) SYN_VT="RVT LVT SLVT" SYN_THREADS=$(SYN_THREADS) \
 	  KIT_LEF=$(KIT_DIR)/asap7_tech_7m.lef KIT_RC=$(KIT_DIR)/setRC.tcl \
 	  $(SYNTH) tools/synth.tcl > $(@D)/synth.log 2>&1 || { tail -20 $(@D)/synth.log; exit 1; }
 	@grep -E '^(standard|macros|vt)' $(@D)/summary.txt

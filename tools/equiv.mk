@@ -20,7 +20,7 @@ $(EQUIV_INPUTS)/2_place.v $(EQUIV_INPUTS)/2_place_no_scan_out.v &: $(call stamp,
 	  || { tail -20 $(EQUIV_DIR)/logs/write_netlist.log; exit 1; }
 
 # reference from the rtl, same libraries as synthesis, sram last
-EQUIV_LIBS := $(foreach vt,RVT LVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2[12]*.lib*))) \
+EQUIV_LIBS := $(foreach vt,RVT LVT SLVT,$(foreach group,AO INVBUF OA SEQ SIMPLE,$(wildcard $(PLATFORM_DIR)/lib/NLDM/asap7sc7p5t_$(group)_$(vt)_SS_nldm_2[12]*.lib*))) \
   $(PLATFORM_DIR)/lib/NLDM/fakeram_256x64.lib
 
 $(EQUIV_INPUTS)/ref.v: $(call stamp,$(EQUIV_DIR),$(RTL_SOURCES) tools/equiv.mk) $(EQUIV_DIR)/stamps/rtl_sources.txt

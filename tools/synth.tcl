@@ -14,7 +14,7 @@ read_liberty $libs
 
 read_lef $::env(KIT_LEF)
 foreach vt $::env(SYN_VT) {
-  read_lef $platform/lef/asap7sc7p5t_28_[string index $vt 0]_1x_220121a.lef
+  read_lef $platform/lef/asap7sc7p5t_28_[string map {SLVT SL RVT R LVT L} $vt]_1x_220121a.lef
 }
 read_lef $platform/lef/fakeram_256x64.lef
 flow_source $::env(KIT_RC)
