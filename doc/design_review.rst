@@ -13,7 +13,12 @@ Release 2.1 in metal), made against the Classifier section, the spare plan,
 the change's plan and its wiring list. It worked luma at D of 39 to 41 and
 159 to 161, chroma at 16 to 23 and 79 to 81, the classifier disabled and a
 bit depth change between chroma blocks through the gate list, and found the
-decision right in each.
+decision right in each. Rows 41 on are the review of the 1200 MHz grade
+(``plan.rst``, 1200 MHz grade), made against the requirements of the grade and
+the plan. It worked the worst path of each class at SS with OCV, the bank read
+path with the earlier bank clocks at SS and FF, hold at FF after the SLVT
+swaps, the SLVT share, the loop after a 4 x 4 store-only block, and IR drop
+and power with each SRAM at 2.2 mW.
 
 .. list-table::
    :header-rows: 1
@@ -421,3 +426,138 @@ decision right in each.
        proof ties to the netlist.
      - ``+test=stalls`` and ``+test=directed`` on the patched RTL and in
        sign-off's gate simulation
+   * - 41
+     - The budget from 909 to 833 ps at SS with 5% OCV. The period falls by
+       76 ps and the uncertainty by 2.3 ps, so each register class moves by
+       73.7 ps. The FIFO bound, which carries no uncertainty, moves by 76 ps,
+       and scan shift keeps its 10 ns.
+     - none
+     - No fault. Every row moves by that amount, for example the lanes from
+       +27.9 to -45.8 ps, the bank read from +43.3 to -30.4 ps and the recon
+       input from +89.1 to +15.4 ps.
+     - run 013 (sign-off slack at 833 and 909 ps)
+   * - 42
+     - The 335 missing endpoints are split as 286, 32, 6, 5 and 3, which
+       makes 332. The shifter window misses by 25.3 ps but has no share, and
+       the DC sum has 3 endpoints but no row, slack or fix. The bank read
+       path is 9 deep in the table and 7 levels in the text.
+     - minor
+     - The plan lists every class's endpoints (335) and gives the bank read
+       path as 9 stages with the macro.
+     - run 013 (missing endpoints per class at 833 ps)
+   * - 43
+     - The earlier bank clock is said to gain hold slack at the gather
+       registers, but it takes it away. The banks launch 77 ps earlier at SS
+       while the registers capture as before, so a read path without logic
+       keeps 148 - 90 - 18 - 8 - 8 = 24 ps at SS, against about 105 ps in
+       2.1. The setup gain also loses up to 8 ps to OCV on the branches that
+       are no longer shared, and at the bank pins the hold gain at FF is
+       about 39 ps, not 45, because 2.1 already led by about 6 ps there.
+     - minor
+     - The plan now says that hold at the gather, corner and save registers
+       loses the lead, which the macro's clock to output at FF covers, and
+       that the read path gains the lead less the OCV of the unshared
+       branch.
+     - run 013 (hold at SS and FF on the bank to register paths)
+   * - 44
+     - The 90 ps lead cannot be built from the plan, which gives no
+       insertion delay for the SLVT tree, no bound on the eight leads and no
+       wire from the tap to the gate. If the tree is a quarter shorter than
+       the 217 ps of 2.1, the tap must arrive at about 33 ps, near the root
+       on the north edge, and a south bank's gate hangs about 100 um of wire
+       (about 25 ps) off it. A load added to a balanced net shifts every
+       sink below it, and the moved gates' enables, checked 130 ps ahead of
+       the registers at SS, are not in the budget.
+     - major
+     - The tree is built with the bank gates in it, and each gate then moves
+       up its own branch to the first net early enough for a 90 ps lead,
+       never onto the root buffer's net, so no gate hangs a long wire off the
+       root. The lead is what the branch gives (40 to 60 ps at SS), and the
+       tree stage prints each bank's lead. Sign-off times the gates' enables
+       (gating checks).
+     - run 013 (lead of each bank, clock gating checks)
+   * - 45
+     - A bank's clock gate hung on a tree net, worked for function and for
+       scan shift.
+     - none
+     - No fault. The gate keeps its access enable and its ``scan_en``
+       input, each access falls on the same edge, and read data still arrive
+       two edges after the request. The enable changes about 200 ps (SS) and
+       100 ps (FF) after the early edge, while the gate's latch is closed.
+       In shift the gates are open, no bank is in a chain, and hold at the
+       bank pins only gains.
+     - ``+test=stalls`` and ``+test=workload`` in gate simulation of the
+       833 ps netlist, ``make scan-sim``
+   * - 46
+     - SLVT is said to sit only on late paths, but a swapped cell carries
+       every short path through it as well. An RVT cell of 20 ps at FF loses
+       30%, so two swaps on a path at the +11.7 ps hold slack of 2.1 leave it
+       at -0.3 ps. The swap runs at the ECO stage after setup repair, and the
+       plan does not say that hold repair follows.
+     - major
+     - In each stage the swap runs before hold repair, and a cell whose
+       output keeps less hold slack than 15 ps plus its own gain is not
+       swapped (``flow/slvt.tcl``). Hold at FF is reported after the last
+       swap.
+     - run 013 (hold at FF and SS in both modes)
+   * - 47
+     - The SLVT share against 25%, with fill and tap cells left out and
+       spares and hold buffers counted.
+     - none
+     - No fault. Synthesis gives 5,164, the tree about 330 and the swap about
+       2,500, about 8,000 of 51,000 cells (16%), or 17% if most bank hold
+       buffers go. The stage limits stop the swap at 23% at most, and later
+       steps add only RVT and LVT cells. Even with 3,000 tap cells in a
+       stage's base, 23% of it is 24.4% of the counted cells.
+     - ``make check-targets`` (SLVT share on the routed DEF)
+   * - 48
+     - A 4 x 4 store-only block whose beats were all waiting, then an 8 x 8
+       block, at 833 ps.
+     - none
+     - No fault. Synthesis adds no register, the swap keeps each cell's
+       footprint and stage, and the bank lead keeps each access on its edge.
+       The first pred beat still transfers at edge 13, the bound, and
+       back-to-back 8 x 8 blocks take 20 cycles of the 21 allowed.
+     - ``+test=store_only`` and ``+test=workload`` (loop figure) in gate
+       simulation of the 833 ps netlist
+   * - 49
+     - Retiming is ruled out because a register added on the lane path
+       would cost a loop cycle. Retiming adds no register. The last level of
+       the adder tree could move across the edge 9 register into the round
+       and clip stage with both loop counts kept.
+     - minor
+     - The plan gives the reason (cell changes close every class) and keeps
+       that move in hand should the lanes fall short.
+     - run 013 (lane setup slack)
+   * - 50
+     - The power estimate is right (bank Liberty power 4.2 to 4.6 mW, logic
+       12.1 to 13.2 mW, eight banks at 2.2 mW, 35.4 mW, drops of about 2.2%
+       and 1.8%). But the grade keeps everything else as for 1.1 GHz, and
+       Power takes each SRAM at its Liberty power plus 2 mW, so the drop
+       would be signed off at about 33.8 mW.
+     - minor
+     - The plan states that the 1200 MHz grade is signed off with each SRAM
+       at its Liberty power plus 2.2 mW, and the 1.1 GHz grade at plus 2 mW,
+       as each grade's limits give.
+     - run 013 (static drop per rail, power at TT)
+   * - 51
+     - The abstract must be the 2.0 LEF byte for byte, yet the layout is new
+       on every layer. Obstructions taken from the routing, or antenna areas
+       taken from the pins' nets, would change, and the plan says neither
+       how the abstract is written nor that it is compared.
+     - minor
+     - The abstract is written with an obstruction over each occupied
+       layer's whole area and no figure from the routing. The SLVT implant
+       obstructions that the new cells would add are left out, since the LVT
+       and RVT ones already cover the block. Its checksum is compared with
+       the 2.0 abstract's, and the check fails on a changed copy.
+     - ``make abstract-check`` in ``make handoff``
+   * - 52
+     - The skew bound stays at 40 ps, but the tree of 2.1 had 42 ps at SS.
+       The plan names no corner for the bound and does not say whether the
+       bank clocks, now 90 ps ahead, fall under it.
+     - minor
+     - The plan names the 40 ps as the tree builder's own target and gives
+       insertion and skew at SS and FF over the registers, with the banks'
+       lead apart.
+     - run 013 (clock tree at SS and FF)

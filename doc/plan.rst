@@ -790,8 +790,9 @@ the flow's timing with its own extraction at SS with 5% OCV, at 909 ps with
 27.3 ps of uncertainty and at 833 ps with 25 ps. The flow reads about 13 ps
 worse than sign-off at SS (+27.9 against +41.1 ps at 909 ps). At 833 ps
 335 endpoints miss, with a total of -9.2 ns, and their paths hold 2,135
-cells: 286 endpoints in the lanes, 32 in the gather behind the banks, 6 in
-the classifier, 5 in the set-up unit and 3 in the DC sum.
+cells. 286 of the endpoints are in the lanes, 32 in the gather behind the
+banks, 6 in the classifier, 5 in the set-up unit, 3 in the DC sum, and one
+each in the coefficient, shifter and command queue registers.
 
 =============================  ========  ========  =====  ==============================
 Class                          909 ps    833 ps    Depth  Fix
@@ -814,7 +815,7 @@ scan shift at 100 MHz          +576.1    +576.1    2      none
 
 The bank to register path starts behind the macro's clock to output, 343 ps
 at SS with the derates, which no cell change shortens, and it ends at the
-gather registers 7 levels on. With the bank clock 12.8 ps ahead of the
+gather registers 9 stages on, the macro included. With the bank clock 12.8 ps ahead of the
 registers' mean in 2.1, it misses by 30.4 ps at 833 ps.
 
 Fixes
@@ -824,26 +825,37 @@ Synthesis
     Synthesis targets 833 ps and reads RVT, LVT and SLVT. At 833 ps with RVT
     and LVT alone it gave 43,811 cells and a worst estimate of -190 ps
     (ideal clocks, wires by fan-out); with SLVT as well it gave 42,582 cells,
-    5,164 of them SLVT (12.1%), and -148 ps. No stage is retimed: the worst
-    lane path is one stage from the coefficient register to the pair sum, and
-    a register added on it would cost a loop cycle.
+    5,164 of them SLVT (12.1%), and -148 ps. Outside the steps named below
+    SLVT cells are not used, so timing-driven placement and repair may size
+    synthesis's SLVT cells into their RVT or LVT twins. No register is moved
+    across a stage boundary, because cell changes close every class in this
+    budget. Moving the last level of the lanes' adder tree into the round and
+    clip stage would keep both loop counts, and stays in hand should the
+    lanes fall short.
 
 Bank clocks
-    The eight banks' clock gates are taken off the clock net while the tree
-    is built and then hung on the nearest net of the ungated tree whose
-    arrival is 90 ps plus the gate's own delay (about 40 ps) ahead of the
-    registers' mean at SS. The bank to register paths gain about 77 ps
-    (from -12.8 to -90 ps against the mean), which puts the worst at about
-    +47 ps, and the register to bank paths give the same, leaving about
-    +200 ps. The 78 ps hold requirement at the banks' pins (the macro's
-    typical value with the kit's largest hold scaling) gains the same time,
-    about 45 ps at FF, so most of the 1,253 hold buffers in front of the
-    banks in 2.0 are no longer needed.
+    The tree is built with the eight bank clock gates in it. Each gate then
+    moves up its own branch, from its leaf net toward the root, to the first
+    net that arrives early enough for its bank to lead the registers' mean
+    by 90 ps at SS. It never goes onto the root buffer's net, which drives
+    the whole tree and would slow every register through a long wire, so
+    the lead is what one or two levels of the branch give, 40 to 60 ps at
+    SS. The tree stage prints each bank's lead. The bank to register paths
+    gain the lead less the OCV of the branch that is no longer shared, which
+    at 45 ps puts the worst near +10 ps before any cell change. The register
+    to bank paths give it from their +280 ps. The 78 ps hold requirement at
+    the banks' pins (the macro's typical value with the kit's largest hold
+    scaling) gains about half the lead at FF, so fewer of the 1,253 hold
+    buffers in front of the banks in 2.0 are needed. Hold at the gather,
+    corner and save registers loses the same time, which the macro's clock
+    to output at FF (about 148 ps) covers.
 
 Clock tree
     The tree's buffers are SLVT, about 330 cells, for a shorter insertion
-    delay and less derated clock path outside the common part. The skew
-    bound stays at 40 ps.
+    delay and less derated clock path outside the common part. The tree
+    builder's own skew target stays at 40 ps. The tree stage and the final
+    report give the insertion and skew at SS and FF over the registers, and
+    the banks' lead apart.
 
 SLVT by slack
     ``flow/slvt.tcl`` runs after setup repair at the clock tree stage, at
@@ -851,9 +863,12 @@ SLVT by slack
     first and swaps the cells with the largest delay on each to their SLVT
     twin until the path's estimate reaches the target (15 ps after the tree,
     5 ps later), counting 16% gain from LVT and 30% from RVT. The twin has
-    the same footprint, so nothing moves. Each stage stops at its own limit
-    (20%, 22% and 23% of the standard cells) so that 2% of the cap stays in
-    hand. Every other step, hold repair included, uses RVT and LVT only.
+    the same footprint, so nothing moves. A swapped cell also speeds the
+    early paths through it, so a cell whose output keeps less hold slack
+    than 15 ps plus its own gain stays as it is, and each stage repairs hold
+    after the swap. Each stage stops at its own limit (20%, 22% and 23% of
+    the standard cells) so that 2% of the cap stays in hand. Every other
+    step, hold repair included, uses RVT and LVT only.
 
 Sizing and placement
     Setup repair keeps its sizing and buffering in RVT and LVT, with the
@@ -886,7 +901,14 @@ Power at 1.2 GHz scales the dynamic part by 909/833. From run 011's
 about 35.4 mW, plus the leakage of the SLVT cells. The static drop follows
 the current: 2.04% on VSS and 1.68% on VDD in 2.1 become about 2.2% and
 1.8%, inside the 3% limit. These are estimates on the SRAM's typical-only
-model, and run 013 gives the measured figures.
+model, and run 013 gives the measured figures. Sign-off of the 1200 MHz
+grade takes each SRAM at its Liberty power plus 2.2 mW, its 2 mW scaled to
+the faster clock, and that of the 1.1 GHz grade at plus 2 mW.
+
+The abstract is written from the outline, the pins and an obstruction over
+each routing layer's whole area, with no figure taken from the routing, so
+it equals the 2.0 LEF byte for byte. The hand-off compares its checksum
+with that of the 2.0 abstract.
 
 Power
 -----
