@@ -635,7 +635,7 @@ export HANDOFF_DIR HANDOFF_SDC HANDOFF_SPEF
 .PHONY: handoff
 
 # the views of the layout in PNR_DIR, and those of the release, which is the ECO's layout when eco/ holds one
-views: reports $(HANDOFF)
+views: reports $(HANDOFF) abstract-check
 
 ifeq ($(ECO_WIRING),)
 handoff: views
@@ -671,6 +671,20 @@ HANDOFF_CORNER=$(1) $(2) $(TIME) -o $(HANDOFF_DIR)/times.txt -f "ipred_$(1) %e s
   $(call pnr_stage,flow/handoff.tcl,$(HANDOFF_DIR)/logs/ipred_$(1).log) \
   || { tail -20 $(HANDOFF_DIR)/logs/ipred_$(1).log; exit 1; }
 endef
+
+# the abstract of release 2.0, which the parent's floorplan holds; every later layout must give it unchanged
+ABSTRACT_2_0_MD5 := 4e84ca09cb018f91cdb73b7cf87cd1fb
+
+.PHONY: abstract-check
+
+# the check must pass on the written abstract and fail on a copy with one edge of one pin shape changed
+abstract-check: $(HANDOFF_DIR)/ipred.lef
+	@echo "$(ABSTRACT_2_0_MD5)  $<" | md5sum --quiet -c - \
+	  || { echo "FAIL $< differs from the 2.0 abstract"; exit 1; }
+	sed '0,/^ *RECT /s/RECT  \([0-9]*\)\./RECT  1\1./' $< > $(HANDOFF_DIR)/ipred_moved.lef
+	! cmp -s $< $(HANDOFF_DIR)/ipred_moved.lef
+	! echo "$(ABSTRACT_2_0_MD5)  $(HANDOFF_DIR)/ipred_moved.lef" | md5sum --quiet -c - 2> /dev/null
+	@echo "abstract: PASS, equal to the 2.0 abstract, and a copy with one pin edge changed fails"
 
 # the abstract comes from the slow corner's session
 $(HANDOFF_DIR)/ipred_ss.lib $(HANDOFF_DIR)/ipred.lef &: $(call stamp,$(HANDOFF_DIR),$(HANDOFF_INPUTS))

@@ -7,15 +7,6 @@ set_wire_rc -clock -layer M5
 
 set block [ord::get_db_block]
 
-# the banks' clock gates leave the tree while it is built, and are hung on it earlier afterwards
-set bank_gates {}
-foreach gate [get_cells u_edge_store.*.u_clock_gate.u_icg] {
-  set inst [sta::sta_to_db_inst $gate]
-  [$inst findITerm CLK] disconnect
-  lappend bank_gates $inst
-}
-puts "bank clock gates off the tree: [llength $bank_gates]"
-
 # slvt buffers keep the insertion delay short, and with it the share that the derates take
 unset_dont_use $slvt_cells
 clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL \
@@ -31,11 +22,12 @@ read_sdc -mode func $::env(FUNC_SDC)
 read_sdc -mode shift $::env(SHIFT_SDC)
 estimate_parasitics -placement
 
-# Each bank's gate goes on the nearest tree net that arrives about 90 ps ahead of the registers at ss, less the
-# gate's own delay. The bank to register paths start behind the macro's 343 ps clock to output and gain that time,
-# and the register to bank paths, which keep over 300 ps, give it; hold at the bank pins gains it too.
+# Each bank's clock gate moves up its own branch of the tree, from its leaf net to the first net that arrives at
+# least as early as the gate needs for the bank pin to be 90 ps ahead of the registers' mean at ss, and at most to
+# the level below the root. The bank to
+# register paths start behind the macro's 343 ps clock to output and gain that time, the register to bank paths,
+# which keep over 300 ps, give it, and hold at the bank pins gains it.
 set bank_advance 90.0
-set bank_gate_delay 40.0
 set register_arrivals {}
 foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
   if {[get_property [get_cells -of_objects $pin] ref_name] ne "fakeram_256x64"} {
@@ -43,39 +35,39 @@ foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
   }
 }
 set register_mean [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
-set wanted [expr {$register_mean - $bank_advance - $bank_gate_delay}]
-set taps {}
-foreach inst [$block getInsts] {
-  if {[string match clkbuf_* [$inst getName]]} {
-    set output [$inst findITerm Y]
-    set net [$output getNet]
-    # only the free tree of clk: a gated branch's net carries its gate's name, and ed_clk's end in _ed_clk
-    if {$net ne "NULL" && [string match *_clk [$net getName]] && ![string match *_ed_clk [$net getName]]} {
-      set arrival [get_property [get_pins [$inst getName]/Y] arrival_max_rise]
-      if {abs($arrival - $wanted) <= 20.0} {
-        lappend taps [list $net {*}[$inst getLocation]]
-      }
-    }
-  }
+set bank_gates [get_cells u_edge_store.u_*_bank*.u_clock_gate.u_icg]
+if {[llength $bank_gates] != 8} {
+  error "expected 8 bank clock gates, found [llength $bank_gates]"
 }
-if {[llength $taps] == 0} {
-  error "no tree net within 20 ps of [format %.1f $wanted] ps for the bank clock gates"
-}
-foreach inst $bank_gates {
-  lassign [$inst getLocation] x y
-  set best ""
-  set best_distance 0
-  foreach tap $taps {
-    lassign $tap net tap_x tap_y
-    set distance [expr {abs($tap_x - $x) + abs($tap_y - $y)}]
-    if {$best eq "" || $distance < $best_distance} {
-      set best $net
-      set best_distance $distance
+foreach gate $bank_gates {
+  set name [get_full_name $gate]
+  set bank [string map {u_clock_gate.u_icg u_ram} $name]
+  set bank_arrival [get_property [get_pins $bank/clk] arrival_max_rise]
+  set gate_arrival [get_property [get_pins $name/CLK] arrival_max_rise]
+  set wanted [expr {$gate_arrival - ($bank_arrival - ($register_mean - $bank_advance))}]
+
+  # up the branch through the tree's buffers, never past the root buffer's output
+  set net [[[sta::sta_to_db_inst $gate] findITerm CLK] getNet]
+  while {1} {
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || ![string match clkbuf_* [[$driver getInst] getName]]} {
+      error "$name: its branch leaves the tree at [$net getName] before [format %.1f $wanted] ps"
     }
+    set arrival [get_property [get_pins [[$driver getInst] getName]/Y] arrival_max_rise]
+    if {$arrival <= $wanted + 5.0} {
+      break
+    }
+    # the root buffer's net drives the whole tree, so a long wire to a bank gate there would delay every register
+    set input [[[$driver getInst] findITerm A] getNet]
+    set above [$input getFirstOutput]
+    if {$above eq "NULL" || ![string match clkbuf_* [[$above getInst] getName]] || [[$above getInst] getName] eq "clkbuf_0_clk"} {
+      break
+    }
+    set net $input
   }
-  [$inst findITerm CLK] connect $best
-  puts [format "bank clock gate %s on %s, %.1f um away" [$inst getName] [$best getName] \
-    [expr {$best_distance / double([$block getDbUnitsPerMicron])}]]
+  [[sta::sta_to_db_inst $gate] findITerm CLK] connect $net
+  puts [format "bank clock %s: %.1f ps at ss, %+.1f ps from the registers' mean, gate moved to %s (%.1f ps, wanted %.1f ps)" \
+    $bank $bank_arrival [expr {$bank_arrival - $register_mean}] [$net getName] $arrival $wanted]
 }
 estimate_parasitics -placement
 

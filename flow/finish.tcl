@@ -2,7 +2,7 @@ set input 5_eco.odb
 source [file dirname [info script]]/setup.tcl
 
 # every row filled, as the rule deck wants, with fillers of each threshold so that the implant layers stay whole
-set fillers {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+set fillers {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
 filler_placement $fillers
 global_connect
 check_placement

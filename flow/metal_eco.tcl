@@ -93,7 +93,7 @@ switch $step {
     # lists its pins in the base's order
     read_def $pnr/eco_final_supply_last.def
     set block [ord::get_db_block]
-    set fillers {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
+    set fillers {FILLER_ASAP7_75t_R FILLERxp5_ASAP7_75t_R FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L FILLER_ASAP7_75t_SL FILLERxp5_ASAP7_75t_SL}
     write_db $pnr/6_final.odb
     write_verilog -remove_cells [concat TAPCELL_ASAP7_75t_R $fillers] $pnr/6_final.v
     puts "metal eco finish: [llength [$block getInsts]] cells, [llength [$block getNets]] nets"

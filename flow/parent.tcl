@@ -239,8 +239,9 @@ place_pins -hor_layers M4 -ver_layers M5
 source $kit/setRC.tcl
 estimate_parasitics -placement
 
-create_clock -name clk -period 909 [get_ports clk]
-set_clock_uncertainty -setup 27.3 [get_clocks clk]
+# the 1200 MHz grade; its views serve the 1.1 GHz grade unchanged
+create_clock -name clk -period 833 [get_ports clk]
+set_clock_uncertainty -setup 25 [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

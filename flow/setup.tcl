@@ -38,4 +38,6 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* SDF* DFFHQx4* DFFL* DHL* DLL*}
 # hold repair too, sizes and buffers in rvt and lvt only
 set slvt_cells {*_ASAP7_75t_SL}
 set slvt_share_limits {repair 20.0 route_global 22.0 eco 23.0}
+# hold slack in ps that a cell's output must keep beyond its own gain to be swapped
+set slvt_hold_margin 15.0
 set_dont_use $slvt_cells

@@ -50,7 +50,8 @@ proc slvt_by_slack {stage target} {
         set pin [get_property $point pin]
         set arrival [get_property $point arrival]
         if {$previous ne "" && ![get_property $pin is_port] && [get_property $pin direction] eq "output"} {
-          lappend arcs [list [get_full_name [$pin instance]] [expr {$arrival - $previous}]]
+          lappend arcs [list [[sta::sta_to_db_inst [$pin instance]] getName] [expr {$arrival - $previous}] \
+            [get_property $pin slack_min]]
         }
         set previous $arrival
       }
@@ -58,7 +59,7 @@ proc slvt_by_slack {stage target} {
         if {$need <= 0} {
           break
         }
-        lassign $arc name delay
+        lassign $arc name delay hold
         set inst [$block findInst $name]
         if {$inst eq "NULL"} {
           continue
@@ -74,7 +75,11 @@ proc slvt_by_slack {stage target} {
         if {$twin eq "NULL"} {
           continue
         }
+        # a faster cell shortens the early paths through it too, so one near the hold margin stays as it is
         set gain [expr {$delay * [dict get $speedup $vt]}]
+        if {$hold < $::slvt_hold_margin + $gain} {
+          continue
+        }
         dict set chosen $name $gain
         set need [expr {$need - $gain}]
       }
