@@ -295,7 +295,13 @@ check-ties:
 	  || { echo "FAIL the resizer left tie cells besides the $$ties spare ties (RSZ-9918)"; exit 1; }; \
 	  echo "ties: the resizer left only the $$ties spare groups' tie cells"
 
-signoff: gds final check-targets check-targets-test check-final
+# the 1.1 GHz grade's design description, whose core clock period and target are 909 ps
+DESIGN_1100 := $(BUILD)/design_1100mhz.json
+
+$(DESIGN_1100): design.json scripts/design_grade.py
+	python3 scripts/design_grade.py --design design.json --clock clk --period-ns 0.909 --out $@
+
+signoff: gds final check-targets check-targets-test check-final $(DESIGN_1100)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/ipred_1200mhz $(SIGNOFF_ARGS)
 	$(SIGNOFF) run $(SIGNOFF_CONFIG_1100) --out $(BUILD)/signoff/ipred $(SIGNOFF_ARGS)
 	$(if $(ECO_WIRING),$(MAKE) --no-print-directory eco-signoff)

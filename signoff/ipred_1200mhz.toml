@@ -1,4 +1,5 @@
 include = ["signoff/ipred_1200mhz.limits.toml", "signoff/ipred_block.toml"]
+design = "design.json"
 
 # the 1200 MHz grade
 [[mode]]

@@ -1,5 +1,3 @@
-design = "design.json"
-
 [vars]
 synth = "build/syn/ipred.v"
 layout = "build/pnr/6_final"
