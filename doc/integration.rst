@@ -5,10 +5,10 @@ Integration notes
 buffer and the reconstruction adder. These notes are for the team that places
 it there. The block is delivered as the views that ``make handoff`` writes
 under ``build/handoff/``, and its port behaviour is specified in
-``interface.rst``. The views are those of release 2.1, the layout of release
-2.0 with the classifier's chroma threshold wired into its spare cells in the
-metal and via layers (see Spare cells and Releases below). Ports, pins,
-outline and supply are those of 1.0.
+``interface.rst``. The views are those of release 3.0, a new layout of the
+2.1 function that is signed off at two core clocks, 833 ps (1.2 GHz) and
+909 ps (1.1 GHz), so that one part serves both speed grades (see Releases
+below). Ports, pins, outline and supply are those of 1.0.
 
 Clocks
 ------
@@ -24,10 +24,16 @@ and the block times it itself. In scan shift the tester drives both clocks at
 =============  ======  ========  ==================  =================
 Clock          Mode    Period    Setup uncertainty   Hold uncertainty
 =============  ======  ========  ==================  =================
-``clk``        func    909 ps    27.3 ps             8 ps
+``clk``        func    833 ps    25 ps               8 ps
+``clk``        func    909 ps    27.3 ps             8 ps, 1.1 GHz grade
 ``ed_clk``     func    1667 ps   50 ps               8 ps
 both           shift   10 ns     300 ps              8 ps
 =============  ======  ========  ==================  =================
+
+``constraints/ipred_func.sdc`` takes the core period from the
+environment variable ``CORE_PERIOD`` in ps and is at 833 ps when it is not
+set. The uncertainty, the scan output budget and the bounds between the
+clocks follow the period.
 
 Port budgets count from the mean arrival of each clock at the block's
 registers, not from the clock pin. The Liberty views give the insertion delay
@@ -97,8 +103,8 @@ and every output drives 5 fF. ``scan_en`` and ``test_mode`` are held at 0.
 The resets and ``scan_in`` have an input delay of 0 on their own clock
 (``scan_in[15]`` and ``ed_rst_n`` on ``ed_clk``, the others on ``clk``).
 They reach only synchronizers and deselected scan inputs, so they are bounded
-by a 909 ps maximum delay from the port that ignores clock latency, and no
-hold is timed from them.
+by a maximum delay of one core period from the port that ignores clock
+latency, and no hold is timed from them.
 
 In the shift mode (``shift``) every port is held to 30% of the 10 ns period,
 that is an input or output delay of at most 3000 ps and at least 0, with the
@@ -192,14 +198,15 @@ VSS    M7     15      4.16 to 164.16, every 40   12.16, 52.16, 92.16
 
 The drop limit is 3% of the supply on each rail, and it covers both levels.
 The parent's drop up to the feed points adds to the block's drop from them,
-so the two levels must share the 3%. In release 2.0 (run 011) the block
-draws 46.1 mA from the 0.70 V supply on the sign-off workload (32.3 mW at
-TT), and its static drop from these points is 14.3 mV (2.04%) on VSS and
-11.8 mV (1.68%) on VDD, which leaves the parent 0.96% of the supply on the
-worse rail; releases 1.0 and 1.1 gave 2.04% on VSS and 1.79% on VDD. ``make reports``
-writes these figures, with the drop at each bank, to
-``build/reports/ir_drop.rpt``. They take each SRAM at its typical Liberty
-power plus 2 mW and are estimates.
+so the two levels must share the 3%. In release 3.0 at 833 ps (run 013)
+the block draws 51.0 mA from the 0.70 V supply on the sign-off workload
+(35.7 mW at TT), and its static drop from these points is 15.7 mV (2.24%)
+on VSS and 13.5 mV (1.92%) on VDD, which leaves the parent 0.76% of the
+supply on the worse rail. Release 2.1 at 909 ps gave 2.04% on VSS and
+1.68% on VDD. ``make reports`` writes these figures, with the drop at each
+bank, to ``build/reports/ir_drop.rpt``. They take each SRAM at its typical
+Liberty power plus 2.2 mW at 833 ps (plus 2 mW at 909 ps) and are
+estimates.
 
 Scan
 ----
@@ -213,15 +220,15 @@ Chain  Clock     Flops  Scan in          Scan out
 0      clk       481    ``scan_in[0]``   ``scan_out[0]``
 1      clk       481    ``scan_in[1]``   ``scan_out[1]``
 2      clk       481    ``scan_in[2]``   ``scan_out[2]``
-3      clk       481    ``scan_in[3]``   ``scan_out[3]``
+3      clk       482    ``scan_in[3]``   ``scan_out[3]``
 4      clk       481    ``scan_in[4]``   ``scan_out[4]``
 5      clk       481    ``scan_in[5]``   ``scan_out[5]``
 6      clk       481    ``scan_in[6]``   ``scan_out[6]``
-7      clk       482    ``scan_in[7]``   ``scan_out[7]``
+7      clk       481    ``scan_in[7]``   ``scan_out[7]``
 8      clk       481    ``scan_in[8]``   ``scan_out[8]``
 9      clk       481    ``scan_in[9]``   ``scan_out[9]``
 10     clk       481    ``scan_in[10]``  ``scan_out[10]``
-11     clk       481    ``scan_in[11]``  ``scan_out[11]``
+11     clk       482    ``scan_in[11]``  ``scan_out[11]``
 12     clk       481    ``scan_in[12]``  ``scan_out[12]``
 13     clk       481    ``scan_in[13]``  ``scan_out[13]``
 14     clk       481    ``scan_in[14]``  ``scan_out[14]``
@@ -234,10 +241,10 @@ is 0. Both are static within a mode, 0 in ``func`` and 1 in ``shift``, and
 the resets stay released while shifting. The reset synchronizer flops and
 the spare flops are not scanned. The scan flops have an inverting output
 only, so each link inverts the data. A chain of odd length returns its
-``scan_in`` data inverted, and chain 7, whose 482 flops include the
-classifier flop that the 1.1 function adds, returns it as sent. In release
-1.0 every chain on ``clk`` has 481 flops, and in release 1.1 chain 2 has
-482.
+``scan_in`` data inverted, and chains 3 and 11, with 482 flops, return it
+as sent. The chains are stitched by location, so which chains take a
+482nd flop changes with each layout: in release 2.0 it was chain 7, and in
+2.1 chains 2 and 7.
 
 SRAM
 ----
@@ -265,23 +272,27 @@ View                       Content and what it leaves out
 ``ipred.lef``              Abstract with the signal pins and the M7 supply
                            straps. M1 to M7 are blocked over the whole
                            outline, so the parent routes over the block on no
-                           layer.
+                           layer. The LVT and RVT implant layers are blocked
+                           over the whole outline too. The SLVT implant
+                           obstructions that the SLVT cells would add are
+                           left out, so that the file stays that of 2.0.
 ``ipred_ss.lib``,          Functional mode, one view per corner. The arcs
 ``ipred_tt.lib``,          carry no on-chip variation, so the parent applies
 ``ipred_ff.lib``           its own 5% derates on cell and net delay to them,
-                           as the block's constraints do. The 909 ps bounds
+                           as the block's constraints do. The one-period bounds
                            between ``clk`` and ``ed_clk`` are left out,
                            because the block meets them itself. ``scan_out``
                            has no arc, because the functional mode holds it
                            at 0. The input drive is left out, so the parent's
                            own drivers apply.
 ``ipred.v``                Flat netlist with the scan chains stitched and
-                           the spare cells, RVT and LVT cells.
+                           the spare cells, RVT, LVT and SLVT cells.
 ``ipred.spef``             One set of RC values for all corners, because the
                            kit has one set of RC rules. The Liberty views of
                            every corner come from this extraction.
 ``ipred_func.sdc``,        Copies of the signed-off constraints of each mode.
-``ipred_shift.sdc``
+``ipred_shift.sdc``        The functional SDC is at 833 ps unless
+                           ``CORE_PERIOD`` is set.
 =========================  ==================================================
 
 ``ipred_func_model.sdc`` in the same folder is the functional SDC without the
@@ -312,11 +323,8 @@ database lists them, and ``make reports`` writes their count, area and
 distances to ``build/reports/spares.rpt``. A metal-only fix of the block
 keeps the outline, pins, abstract and base layers, so a parent takes it as a
 new GDS, netlist, SPEF and timing views in the same footprint. Release 2.1
-wired 13 of them, in groups 16 and 47, whose inputs now leave their tie nets
-and whose outputs drive new nets named ``classifier_*``; the report lists
-them as used, and ``eco/classifier_chroma_spares.txt`` gives every pin. Its
-spare flop ``spare_g16_flop_0`` is clocked from the front clock gate's leaf
-``clknet_leaf_3__08131_`` and sits in scan chain 2.
+wired 13 of them on the 2.0 layout. Release 3.0 is a new layout with the
+2.1 function in its logic, so all 76 groups are unused again.
 
 Releases
 --------
@@ -332,6 +340,9 @@ Release  Commit    Content
 2.1      df47d78   chroma blocks take the smoothing set below
                    ``20 << (bd - 8)``, made as a metal-only ECO on the spares
                    of the routed 2.0 layout
+3.0      559afac   the 2.1 function laid out anew for an 833 ps core clock
+                   (1.2 GHz), signed off at 833 and 909 ps, in the 2.0
+                   outline and pins
 =======  ========  ===========================================================
 
 For an integrator, release 2.0 changes nothing at the ports. Its abstract is
@@ -357,6 +368,19 @@ from 481 to 482 flops, so chains 2 and 7 now have 482 flops, chain 15 has
 with the new GDS, netlist, SPEF and timing views. The views were read in a
 parent at SS, TT and FF (``make parent-check``), with positive setup and
 hold slack at every corner on the recon and pred ports.
+
+Release 3.0 changes the core clock and nothing at the pins. Its abstract
+is byte for byte the LEF of 2.0, with the same outline, pins, pin order,
+layers and supply straps, and ``make abstract-check`` compares it by
+checksum. The parent takes new timing views, GDS, netlist and SPEF, and
+clocks the block at 833 ps, or at 909 ps for the 1.1 GHz grade, with the
+same views. The workload draws 35.7 mW at TT
+at 833 ps, against 32.3 mW in 2.1, and the block's static drop rises to
+2.24% on VSS and 1.92% on VDD, which leaves the parent 0.76% of the supply
+on the worse rail; both are estimates on the SRAM's typical-only model. The
+leakage of the standard cells at TT grows from 21.6 to 51.4 uW with 1,212
+SLVT cells (2.3%) and more LVT cells. The banks are clocked about 44 ps
+ahead of the block's registers at SS, which only the block's own paths see.
 
 Release 1.1 was an all-layer ECO on 1.0, which held no spare cells. From
 2.0 on, a fix after masks can be made in the metal layers with the spares,

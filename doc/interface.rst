@@ -12,7 +12,7 @@ Ports
 ==================  =====  =====  ============  =====  ==========================================
 Port                Dir    Width  Clock         Edge   Function
 ==================  =====  =====  ============  =====  ==========================================
-clk                 in     1      core          north  909 ps core clock
+clk                 in     1      core          north  833 ps core clock, 909 ps in the 1.1 GHz grade
 rst_n               in     1      async         north  core reset, active low
 ed_clk              in     1      entropy dec.  north  1667 ps mode-stream clock
 ed_rst_n            in     1      async         north  entropy-decoder reset, active low

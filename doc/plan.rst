@@ -705,9 +705,10 @@ emptiest free bin of 2.7 x 2.7 um among the 3 x 3 bins around its site,
 packed in rows, and detailed placement legalizes it with the rest.
 
 Insertion is a stage of its own after global placement (``flow/spares.tcl``,
-``2_2_spares.odb``). It gives 76 groups, 58 on the first grid and 18 on the
-second, with 1,824 cells of 236.0 um2, 3.8% of the 6,161.4 um2 of synthesized
-cells. Utilization at the floorplan rises from 55.68% to 56.80%. At the
+``2_2_spares.odb``). On the 2.0 placement it gives 76 groups, 58 on the
+first grid and 18 on the second, with 1,824 cells of 236.0 um2, 3.8% of the
+6,161.4 um2 of synthesized cells. On the 3.0 placement it gives 78 groups,
+58 and 20, with 1,872 cells of 242.2 um2. Utilization at the floorplan rises from 55.68% to 56.80%. At the
 legal placement before and after insertion, with ideal clocks and before the
 clock tree and repair, the worst setup slack at SS stays at -4.9 ps and the
 worst hold slack at FF at -37.5 ps, and the total hold slack at FF moves from

@@ -245,11 +245,11 @@ seed 3                                         so the cycle table above applies.
 =============================================  ===========================================
 
 Release 2.1 gives chroma blocks their own threshold, ``D < 20 << (bd - 8)``,
-while luma keeps ``D < 40 << (bd - 8)`` (``plan.rst``, Classifier). The
-change is a metal-only ECO on the routed 2.0 layout, and its RTL, model,
-bench and Classifier section are the patch ``eco/classifier_chroma.patch``,
-which make applies to a copy. With the patch the ``directed`` run has 140
-steps. For each setting of bit depth and classifier there is a row of ten
+while luma keeps ``D < 40 << (bd - 8)`` (``plan.rst``, Classifier). Release
+2.1 made the change as a metal-only ECO on the routed 2.0 layout, with its
+RTL, model, bench and Classifier section as a patch applied to a copy
+(df47d78). From release 3.0 they are part of the sources. The ``directed``
+run has 140 steps. For each setting of bit depth and classifier there is a row of ten
 steps in every component, sent step by step in the order luma, Cb, Cr. A
 last row of Cb and then of Cr has a configuration packet before every step,
 so that the bit depth alternates between 8 bits on even steps and 10 bits on
@@ -276,7 +276,7 @@ step with D 20 at 8 bits, where 2.0 still uses the smoothing set::
       samples expected/got: 138/130 125/126 119/121 120/120 120/120 120/120 121/120 117/123
     BENCH FAIL
 
-On the patched copy the bench passes all 12 runs, covers 99.7% of lines and
+With the 2.1 function the bench passes all 12 runs, covers 99.7% of lines and
 99.8% of branches as on 2.0, and the mutants catch 30 of 30 over all modules
 and 19 of 20 in control logic, the survivor being the ``state == PREPARE``
 mutant below. Mutant seeds 2 and 3, run for review, left only the four
