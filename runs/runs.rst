@@ -215,3 +215,49 @@ not run; the others are sign-off's.
      - 0 (router's check, whole die; deck, 47 of 234 windows)
      - 7,545
      - ``012-release-2.1.rst``
+   * - 013, trial 1
+     - 31e4f0c, working folder
+     - clock tree: the gate pattern took 71 clock gates of the edge store
+       onto the root net; stopped at global route
+     - -819.4 (flow, after the tree)
+     - -251,035 (flow)
+     - -1,120.2 (SS, flow)
+     - not routed
+     - not run
+     - not reached
+     - ``013-trial-1-gate-pattern.rst``
+   * - 013, trial 2
+     - 31e4f0c, working folder
+     - clock tree: the eight bank gates on the root net slowed every
+       register by 40 ps; stopped before repair
+     - -81.3 (flow, after the tree)
+     - -6,040 (flow)
+     - -77.3 (SS, flow)
+     - not routed
+     - not run
+     - not reached
+     - ``013-trial-2-root-net.rst``
+   * - 013, trial 3
+     - ed21fcc, clean clone
+     - release candidate: SIGNOFF PASS on ``ipred_1200mhz``; ``ipred``
+       (909 ps) failed ``sdc`` and ``power``, held to the 833 ps target of
+       ``design.json``
+     - +23.7
+     - 0
+     - +10.9 (FF)
+     - 0
+     - 0 (router's check, whole die; deck, 47 of 234 windows)
+     - 7,689
+     - ``013-trial-3-grade-design.rst``
+   * - 013
+     - 559afac, clean clone
+     - release 3.0 at 833 ps: SIGNOFF PASS on ``ipred_1200mhz`` and on
+       ``ipred`` (909 ps) for one layout; 2.3% SLVT; views written, LEF that
+       of 2.0, and read in a parent at SS, TT and FF
+     - +23.7
+     - 0
+     - +10.9 (FF)
+     - 0
+     - 0 (router's check, whole die; deck, 47 of 234 windows)
+     - 7,689
+     - ``013-release-3.0.rst``

@@ -8,22 +8,22 @@ that it does not predict, such as inter blocks, come as store-only records
 whose reconstructed edges it stores as well. It covers 129
 directional angles with wide-angle remapping, four reference lines, DC and
 smooth, 4:2:0 at 8 or 10 bits. It is one hardened block on ASAP7 with the
-metal stack cut to M1 to M7, clocked at 909 ps (1.1 GHz).
+metal stack cut to M1 to M7. One layout serves two speed grades, with the
+core clock at 833 ps (1.2 GHz) and at 909 ps (1.1 GHz).
 
 ![routed block](runs/layout.png)
 
-Release 2.1 (commit df47d78) gives `SIGNOFF PASS` on its own configuration
-and on release 2.0 beneath it, from one `make signoff` on a clean checkout
-(run 012), and the project's own checks pass. It changes the classifier for
-chroma blocks in the metal and via layers alone, by wiring 13 spare cells of
-release 2.0's layout: every cell of 2.0 stays, the same master in the same
-place, and no mask below M1 changes (`doc/plan.rst`, Release 2.1 in metal).
-Release 2.0 is a new layout on all layers with 76 groups of spare cells
-(`runs/spares.png`, `doc/plan.rst`, Spare cells). The outline and pins are
-those of release 1.0. The SRAMs have a typical-only Liberty and are derated
-by the kit's own SS and FF scaling with the on-chip variation stacked on it
-(`doc/plan.rst`, Edge store), so SRAM timing, power and drop are estimates.
-The repository holds no tags, so each release is named by its commit.
+Release 3.0 (commit 559afac) gives `SIGNOFF PASS` at both clocks,
+`ipred_1200mhz` at 833 ps and `ipred` at 909 ps, on one layout from one
+`make signoff` on a clean checkout (run 013), and the project's own checks
+pass. It is a new layout on all layers of the 2.1 function, in the outline
+and pins of release 2.0, so that its abstract is the 2.0 LEF byte for byte
+and a parent takes only new timing views (`doc/plan.rst`, 1200 MHz grade).
+SLVT cells make up 2.3% of the standard cells, against a cap of 25%. The
+SRAMs have a typical-only Liberty and are derated by the kit's own SS and FF
+scaling with the on-chip variation stacked on it (`doc/plan.rst`, Edge
+store), so SRAM timing, power and drop are estimates. The repository holds
+no tags, so each release is named by its commit.
 
 ## Releases
 
@@ -36,62 +36,66 @@ folder, by the commands given.
 | 1.1 | d4a4725 | 010 (`runs/010-release-1.1-eco.rst`) | classifier smoothing threshold 40 (160 at 10 bits), made as an all-layer functional ECO on the routed 1.0 layout | `make signoff` (1.0, then the ECO on it), then `make handoff` for the 1.1 views |
 | 2.0 | 90b8c11 | 011 (`runs/011-release-2.0.rst`) | new base on all layers: the 1.1 function in the sources, 76 spare-cell groups | `make signoff`, then `make handoff parent-check` |
 | 2.1 | df47d78 | 012 (`runs/012-release-2.1.rst`) | chroma blocks take the smoothing set below 20 (80 at 10 bits), made as a metal-only ECO on 13 spares of the routed 2.0 layout | `make signoff` (2.0, then the ECO on it, each signed off), then `make handoff parent-check` for the 2.1 views |
+| 3.0 | 559afac | 013 (`runs/013-release-3.0.rst`) | the 2.1 function laid out anew at 833 ps (1.2 GHz), signed off at 833 and 909 ps, in the 2.0 outline and pins | `make signoff` (one layout, both grades), then `make handoff parent-check` |
 
-## Targets and results of release 2.1
+## Targets and results of release 3.0
 
-The figures of release 2.1 are those of its layout in run 012. Those that a
-metal-only change cannot move (size, outline, utilization, straps, feed
-points, SLVT share, coverage) are release 2.0's layout, rebuilt in the same
-run with the figures of run 011.
+The figures are those of run 013, from sign-off of the one layout at each
+clock where sign-off measures them, and from the project's checks
+otherwise.
 
-| Target | Required | Measured | Run, commit |
-|---|---|---|---|
-| Metal-only change (`[frozen]` and goals of `signoff/ipred_eco.toml`) | no cell added, removed, resized or moved; masks below M1 unchanged; at most 30 nets routed again | 0 cells added, removed, resized or moved; 30 nets routed again; M2 to M7 and V1 to V6 changed, no layer below M1 | run 012, df47d78 |
-| Core clock, setup at SS with OCV | 909 ps | +41.1 ps slack, as 2.0 (1.0: +32.3 ps); +67.1 ps on the decision path through the change (flow timing; 2.0: +83.9 ps) | run 012, df47d78 |
-| Hold at SS and FF | no violation | +40.3 ps (SS), +11.7 ps (FF) (2.0: +38.3 ps, +11.7 ps) | run 012, df47d78 |
-| Loop latency, blocks up to 8 x 8 | at most 13 cycles | 12 cycles (`bench_loop_cycles`, workload); 13 after a store-only block (`store_only` run) | run 012, df47d78 |
-| Back-to-back 8 x 8 luma | at most 21 cycles | 20 cycles (`bench_cycles_8x8`) | run 012, df47d78 |
-| Size | about 50,000 instances | 42,661 standard cells + 8 SRAMs synthesized, 50,565 placed, 1,824 of them spares | run 011, 90b8c11 |
-| Utilization at the floorplan | 56% | 55.68% with the outline held since the freeze, 56.80% with the spares (62.6% routed) | run 011, 90b8c11 |
-| Die, 1.4:1, fixed at the freeze | at most 22,450 um2 | 177.28 x 126.63 um, 22,449.2 um2, 1.400; the LEF is the same file as 1.0's | run 011, 90b8c11 |
-| M6 / M7 strap track share | at most 20% / 30% | 13.9% / 17.1% | run 011, 90b8c11 |
-| Feed points on the M7 straps | 40 um pitch | 40 um, 15 per rail | run 011, 90b8c11 |
-| Static IR drop | 3% per rail | 2.04% on VSS, 1.68% on VDD (estimates), as 2.0 | run 012, df47d78 |
-| SLVT share | at most 25% of cells | 0% | run 011, 90b8c11 |
-| Layers | M1 to M7 only | no shape on M8, M9, V7, V8 in the GDS | run 012, df47d78 |
-| DRC | clean | 0 markers in the router's rule check over the whole die; 0 violations in sign-off's deck over 47 of the die's 234 windows (2.0: 136 with five review draws) | run 012, df47d78 |
-| Scan | 16 chains, full scan | 16 chains of 387 to 482 flops, shift simulated; the wired spare flop in chain 2, the other spare flops outside the chains | run 012, df47d78 |
-| Coverage | 90% of lines and branches | 99.7% / 99.8% on the 2.1 function | run 012, df47d78 |
-| Spare cells (`doc/plan.rst`) | a spare of each function within its reach of every cell (20 um for the x2 gates) | 13 of 1,824 used; every cell within 20.4 um of a spare left of each function, 95% within 14.1 um | run 012, df47d78 |
+| Target | Required | 1200 MHz grade (833 ps) | 1.1 GHz grade (909 ps) | Run, commit |
+|---|---|---|---|---|
+| Core clock, setup at SS with OCV | 833 ps / 909 ps | +23.7 ps slack | +97.4 ps slack | run 013, 559afac |
+| Hold at SS and FF | no violation | +33.1 ps (SS), +10.9 ps (FF) | +33.1 ps (SS), +10.9 ps (FF) | run 013, 559afac |
+| Loop latency, blocks up to 8 x 8 | at most 13 cycles | 12 cycles (`bench_loop_cycles`, workload); 13 after a store-only block (`store_only` run) | the same | run 013, 559afac |
+| Back-to-back 8 x 8 luma | at most 21 cycles | 20 cycles (`bench_cycles_8x8`) | the same | run 013, 559afac |
+| SLVT share | at most 25% of the standard cells | 2.3% (1,212 of 52,144) | the same layout | run 013, 559afac |
+| Size | about 50,000 instances | 42,582 standard cells + 8 SRAMs synthesized, 52,144 placed, 1,872 of them spares | the same layout | run 013, 559afac |
+| Utilization at the floorplan | 56% | 55.47% with the outline held since the freeze (63.3% routed) | the same layout | run 013, 559afac |
+| Die, 1.4:1, fixed at the freeze | at most 22,450 um2 | 177.28 x 126.63 um, 22,449.2 um2, 1.400; the LEF is the 2.0 file, checked by checksum | the same layout | run 013, 559afac |
+| M6 / M7 strap track share | at most 20% / 30% | 13.9% / 17.1% | the same layout | run 013, 559afac |
+| Feed points on the M7 straps | 40 um pitch | 40 um, 15 per rail | the same layout | run 013, 559afac |
+| Static IR drop, each SRAM at its Liberty power plus 2.2 mW / 2 mW | 3% per rail | 2.24% on VSS, 1.92% on VDD (estimates) | 2.05% on VSS, 1.76% on VDD (estimates) | run 013, 559afac |
+| Layers | M1 to M7 only | no shape on M8, M9, V7, V8 in the GDS | the same layout | run 013, 559afac |
+| DRC | clean | 0 markers in the router's rule check over the whole die; 0 violations in sign-off's deck over 47 of the die's 234 windows | the same layout | run 013, 559afac |
+| Scan | 16 chains, full scan | 16 chains of 387 to 482 flops, shift simulated | the same layout | run 013, 559afac |
+| Coverage | 90% of lines and branches | 99.7% / 99.8% | the same | run 013, 559afac |
+| Spare cells (`doc/plan.rst`) | the plan's grids and dense boxes | 78 groups, 1,872 cells, all unused | the same layout | run 013, 559afac |
 
 The router's full rule check (`flow/drc.tcl`, a stage of every routed build
 that fails on any marker) reads the whole die of 22,449 um2 against the
 router's rules. Sign-off's DRC deck runs on 47 of the die's 234 windows a
 draw and does not judge 12 or 13 rules that stock blocks break too.
 
-The locked limits give a planned size of 100,000 cells, which sign-off's
-size check uses; the statement of work plans about 50,000 instances, which
-is the figure above.
+## Release 3.0
+
+The sources carry the 2.1 function, and `constraints/ipred_func.sdc` takes
+the core period from `CORE_PERIOD` (833 ps when unset), with the 3%
+uncertainty, scan output budget and crossing bounds derived from it. The two
+sign-off configurations share the block's settings in
+`signoff/ipred_block.toml` and differ in their locked limits and period.
+Synthesis reads RVT, LVT and SLVT. In the layout, SLVT cells come only from
+synthesis, the clock tree's buffers and the SLVT-by-slack step of the repair
+stages (`flow/slvt.tcl`), each stage up to its own share limit
+(`flow/setup.tcl`); hold repair and all other sizing use RVT and LVT. After
+the tree is built, each bank's clock gate moves up its own branch, at most
+to the level below the root, so that the banks lead the registers by 44 ps
+at SS (`flow/cts.tcl`). `make check-targets` counts the SLVT share on the
+routed DEF and `make check-targets-test` sees it fail on a copy at 26%.
+`make abstract-check`, part of `make handoff`, holds the abstract to the
+2.0 LEF by checksum. The floorplan, grid, pin and spare scripts are those
+of 2.0. `runs/013-release-3.0.rst` gives the budget of each path class
+against the result and compares the release with 2.1.
 
 ## Release 2.1
 
 A chroma block takes the smoothing set when `D < 20 << (bd - 8)`, and a
-luma block when `D < 40 << (bd - 8)` (`doc/plan.rst`, Classifier). The
-sources on main stay those of 2.0, so that make rebuilds the 2.0 base. The
-change to the RTL, model, bench and Classifier section is
-`eco/classifier_chroma.patch`, which make applies to a copy, and the wiring
-of the spares is `eco/classifier_chroma_spares.txt`. From the list,
-`scripts/spare_eco.py` writes the routed 2.0 netlist with the spares wired,
-which is sign-off's synthesized netlist for 2.1, and `flow/metal_eco.tcl`
-wires the spares on the routed 2.0 DEF and routes the 30 changed nets with
-every other wire held (`scripts/hold_wires.py`); no repair, resizing,
-buffering, placement or fill step runs. `make eco-equiv` proves the wired
-netlist equal to the patched RTL through a bridge netlist
-(`tools/README.rst`), `make reports` checks the wired spares
-(`spares.rpt`), and `make mask-report` compares the 2.0 and 2.1 GDS layer
-by layer. `signoff/ipred_eco.toml` holds the same locked limits, a
-`[frozen]` table against the routed 2.0 DEF and the change's goals. CI runs
-the bench, coverage and mutants on the 2.1 function.
+luma block when `D < 40 << (bd - 8)` (`doc/plan.rst`, Classifier). Release
+2.1 made this change as a metal-only ECO on 13 spares of the routed 2.0
+layout, with the patch and wiring list in `eco/` of its commit; the
+scripts of that ECO (`scripts/spare_eco.py`, `scripts/hold_wires.py`,
+`flow/metal_eco.tcl`, `scripts/mask_report.py`) stay for later ones.
 
 ## Release 2.0
 
@@ -113,40 +117,32 @@ release with 1.0 in every scene. A candidate at 4c76f37, with 83 groups of
 and the dense sites (`doc/design_review.rst`, rows 29 to 33).
 
 The functional ECO scripts of release 1.1 (`scripts/eco_cones.py`,
-`flow/functional_eco.tcl`) stay beside the metal-only ECO stage: without a
-wiring list in `eco/`, make lays the changed cones of the patch into the
-routed database as new cells.
+`flow/functional_eco.tcl`) stay beside the metal-only ECO stage: with a
+patch in `eco/` and no wiring list, make lays the changed cones of the
+patch into the routed database as new cells.
 
 ## Open
 
-- Hold at FF has 11.7 ps of margin (1.0: 12.0 ps), and the SRAM pins' hold
-  checks rest on the SRAM's typical-only model.
-- The 2.1 change used group 16's only flop, full adder, AND3, OA21, MAJ and
-  AOI21. A later fix at the classifier's registers finds those functions
-  15.1 to 16.5 um away, past the reach of the flop, adder and x1 gates, and
-  drives its return wire with group 16's INVx4 or BUFx6f. The luma flag of
-  2.1 runs 118.9 um from group 47, four times the BUFx6f's reach, and
-  `_45375_`'s path lost 34.6 ps, more than the plan's 20 ps; both keep more
-  slack than the block's worst path (`runs/012-release-2.1.rst`).
-- The worst cells lie up to 20.4 um from an XOR2 or XNOR2, 0.3 um past the
-  x2 gates' reach of 20.1 um. In the front end's registers, 90% lie within
-  12.6 um of an AOI22 and the worst 18.5 um from one, past the x1 gates'
-  reach of 14 um, so such a fix drives its return wire with the group's
-  INVx4 or BUFx6f (`runs/011-release-2.0.rst`).
-- The wired netlist of 2.1 is proved equal to the patched RTL through a
-  bridge netlist, in two proofs; the equivalence checker's direct proof
-  ended without an answer.
+- Hold at FF has 10.9 ps of margin at 833 ps (2.1: 11.7 ps), and the SRAM
+  pins' hold checks rest on the SRAM's typical-only model.
+- The banks lead the registers by 44 ps at SS, not the plan's 90 ps,
+  because a bank's clock gate stops below the root net; the read path
+  meets timing with it (`runs/013-release-3.0.rst`).
+- The abstract leaves out the SLVT implant obstructions that the layout's
+  SLVT cells would add, so that it stays the 2.0 LEF
+  (`doc/integration.rst`, Views).
 - One control mutant survives and cannot be seen at the ports, and one
   sequencer branch is unreachable by a legal input (`doc/verification.rst`).
-- Sign-off's DRC deck draws 47 of the die's 234 windows. On 2.0, with five
-  review draws, it judged 136; 69 of the 98 others lie over or across the
-  SRAM banks, which have no layout in the kit, and all 98 were judged only
-  by the router's rule check. The 2.1 layout was judged on the release draw
-  alone.
+- Sign-off's DRC deck draws 47 of the die's 234 windows. Windows over or
+  across the SRAM banks, which have no layout in the kit, are judged only by
+  the router's rule check over the whole die.
 - The loop after a 4 x 4 store-only block whose beats were waiting reaches
   the 13-cycle bound with no cycle spare.
 - The views were read in a parent at SS, TT and FF (`make parent-check`),
   but no parent has routed to the pins or connected the supplies.
+- The locked limits give a planned size of 100,000 cells, which sign-off's
+  size check uses; the statement of work plans about 50,000 instances,
+  which is the figure above.
 
 ## Layout of the repository
 
@@ -156,11 +152,10 @@ routed database as new cells.
 | `rtl/` | SystemVerilog, one module per file |
 | `model/`, `tb/` | reference model and top-level bench |
 | `tests/` | scan shift and reset simulations of the netlist, SRAM bank clock-gating test, the parent netlist of the view read-back |
-| `eco/` | the 2.1 patch of the RTL, model, bench and plan, and the wiring list of its spares |
-| `scripts/` | kit derivation, table generator, layout, target and spare checks, GDS merge, ECO cone comparison, spare wiring, held-wire routing, mask report |
+| `scripts/` | kit derivation, table generator, layout, target and spare checks, GDS merge, ECO cone comparison, spare wiring, held-wire routing, mask report, SLVT test copy |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | layout scripts, one per stage, the spare-cell mix, the view read-back |
-| `signoff/` | sign-off configuration and the locked limits |
+| `signoff/` | sign-off configurations of both grades, the block's shared settings and the locked limits |
 | `runs/` | run table, run records, sign-off figures, layout and spare pictures |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
 
@@ -181,11 +176,9 @@ make equiv      # placed netlist proved equal to the RTL
 make gds final  # clock trees, repair, routing, ECO stage, rule check, GDS and reports
 make units-picture  # the placed block with its units in colour
 make bank-clock # SRAM bank clock gating at the unit's pins, on the RTL and on a copy with the gate held open
-make signoff    # 2.0 and then the 2.1 ECO on it, each with the project's checks and the sign-off command
-make eco-equiv  # the 2.1 wired netlist proved equal to the patched RTL
-make mask-report  # the 2.1 masks against 2.0's, layer by layer
+make signoff    # the project's checks, then sign-off at 833 ps (ipred_1200mhz) and at 909 ps (ipred)
 make reports    # IR-drop, strap track-share and spare reports, and the spare picture
-make handoff    # views of 2.1: GDS, LEF, Liberty per corner, netlist, SPEF and SDC per mode
+make handoff    # views of 3.0: GDS, LEF (checked against 2.0's), Liberty per corner, netlist, SPEF and SDC per mode
 make parent-check  # the views read in a parent at SS, TT and FF
 ```
 
@@ -195,11 +188,12 @@ The test command, which CI runs through `.ci/run`, is:
 make ci
 ```
 
-It runs the flow through placement with its checks, the spare report on
-the placed block and on a broken copy (`make spare-report-test`), the
-equivalence proof of the placed netlist, sign-off's early check, the bench
-with coverage and mutants on the 2.1 function (the patched copy), the scan
-shift and reset simulations and the SRAM bank clock-gating test
-(`make bank-clock`). It took 11.0 minutes (`ci: 10 passed, 0 failed`) on a
-clean clone of df47d78 with an empty HOME, beside the release build on the
-same machine.
+It runs the flow through placement at 833 ps with its checks, the targets
+check on the placed block and on a copy over the SLVT cap
+(`make check-targets-test`), the spare report on the placed block and on a
+broken copy (`make spare-report-test`), the equivalence proof of the placed
+netlist, sign-off's early check, the bench with coverage and mutants on the
+3.0 sources, the scan shift and reset simulations and the SRAM bank
+clock-gating test (`make bank-clock`). It took 13.0 minutes
+(`ci: 11 passed, 0 failed`) on a clean clone of 36ec5c2 with an empty HOME,
+beside the release build's sign-off on the same machine.
