@@ -374,7 +374,13 @@ is byte for byte the LEF of 2.0, with the same outline, pins, pin order,
 layers and supply straps, and ``make abstract-check`` compares it by
 checksum. The parent takes new timing views, GDS, netlist and SPEF, and
 clocks the block at 833 ps, or at 909 ps for the 1.1 GHz grade, with the
-same views. The workload draws 35.7 mW at TT
+same views. The SS view has the same 1,612 arcs as 2.1's, and at the lowest
+slew and load its worst clock-to-output arc is 444.1 ps against 452.1 ps,
+its worst setup arc 223.9 ps against 261.9 ps and its worst hold arc
+79.8 ps against 122.7 ps, each from the clock pin. The views were read in a
+parent at 833 ps at SS, TT and FF (``make parent-check``), with positive
+setup and hold slack at every corner on the recon and pred ports. The
+workload draws 35.7 mW at TT
 at 833 ps, against 32.3 mW in 2.1, and the block's static drop rises to
 2.24% on VSS and 1.92% on VDD, which leaves the parent 0.76% of the supply
 on the worse rail; both are estimates on the SRAM's typical-only model. The
