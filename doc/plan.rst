@@ -810,7 +810,7 @@ fill_ready output              +142.3    +68.6     6      none
 decision (classifier total)    +42.7     -31.0     17     SLVT by slack
 shifter window                 +48.4     -25.3     19     SLVT by slack
 set-up unit (inverse index)    +43.3     -30.4     25     SLVT by slack
-FIFO crossing (max delay)      +633.6    +557.6    3      none, bound is one period
+crossing reset (max delay)     +633.6    +557.6    3      none, bound is one period
 scan shift at 100 MHz          +576.1    +576.1    2      none
 =============================  ========  ========  =====  ==============================
 
