@@ -17,9 +17,9 @@ them::
     levels, faults, record
 
 ``make handoff parent-check`` then wrote the views and read them in a
-parent. The plan (8eddd56) and its review (``doc/design_review.rst``, rows
-41 to 52, with the plan's fixes in 23fe223) were committed before the
-layout runs. Three builds before this one failed and have their own
+parent. The plan (8eddd56) was committed before the first layout run. Its
+review (``doc/design_review.rst``, rows 41 to 52) and the plan's fixes
+(23fe223) came while trials 1 and 2 ran, and before the release build. Three builds before this one failed and have their own
 records: two in the clock tree stage (``013-trial-1-gate-pattern.rst``,
 ``013-trial-2-root-net.rst``), and a clean build of ed21fcc whose 909 ps
 sign-off was held to the 833 ps target (``013-trial-3-grade-design.rst``).
