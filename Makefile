@@ -1,7 +1,27 @@
-BUILD := build
-KIT_DIR := $(BUILD)/kit
-SYN_DIR := $(BUILD)/syn
+# two parts of one netlist: ipred, the 1200 MHz part in the 2.0 outline, signed off at 833 and 909 ps, and
+# ipred_compact, the 1.1 GHz part in a smaller die, with its own build folder so that both can run side by side
+FLOW_PART ?= ipred
+SHARED_BUILD := build
+BUILD := $(SHARED_BUILD)$(if $(filter ipred,$(FLOW_PART)),,/$(patsubst ipred_%,%,$(FLOW_PART)))
+KIT_DIR := $(SHARED_BUILD)/kit
+SYN_DIR := $(SHARED_BUILD)/syn
 PNR_DIR := $(BUILD)/pnr
+
+# the files that the floorplan and the reports read besides the part's settings
+ifeq ($(FLOW_PART),ipred)
+CORE_PERIOD := 833
+SIGNOFF_LEVELS := ipred_1200mhz ipred
+SIGNOFF_INCLUDES := signoff/ipred_1200mhz.limits.toml signoff/ipred_block.toml signoff/ipred_grid.toml
+AREA_LIMITS :=
+else ifeq ($(FLOW_PART),ipred_compact)
+CORE_PERIOD := 909
+SIGNOFF_LEVELS := ipred_compact
+SIGNOFF_INCLUDES := signoff/ipred_compact.limits.toml signoff/ipred_block.toml
+AREA_LIMITS := signoff/ipred_compact.limits.toml
+else
+$(error unknown part $(FLOW_PART))
+endif
+export FLOW_PART CORE_PERIOD
 
 # the routed base, and the layout of an ECO on it: a functional ECO builds the stages from repair on with PNR_DIR set
 # to it, and a metal-only ECO, which a wiring list of spares in eco/ selects, writes the final layout in one stage
@@ -55,11 +75,13 @@ $(KIT) &: $(call stamp,$(KIT_DIR),scripts/derive_kit.py scripts/check_kit.py)
 	python3 scripts/derive_kit.py --platform $(PLATFORM_DIR) --out $(KIT_DIR)
 	python3 scripts/check_kit.py --dir $(KIT_DIR)
 
-# synthesis, see tools/
+# synthesis, see tools/; both parts are laid out from one netlist, synthesized for the 833 ps clock
+SYN_PERIOD := 833
+
 syn: $(NETLIST)
 
 # floorplan and placement
-PNR_SETUP := flow/setup.tcl $(KIT) $(FUNC_SDC)
+PNR_SETUP := flow/setup.tcl flow/settings/$(FLOW_PART).tcl $(KIT) $(FUNC_SDC)
 stage_script = $(patsubst $(PNR_DIR)/stamps/%.md5,%,$<)
 
 define run_stage
@@ -69,7 +91,7 @@ $(TIME) -o $(PNR_DIR)/times.txt -f "$(notdir $@) %e s %M kB" \
   || { tail -20 $(PNR_DIR)/logs/$(basename $(notdir $@)).log; exit 1; }
 endef
 
-$(PNR_DIR)/1_1_floorplan.odb: $(call stamp,$(PNR_DIR),flow/floorplan.tcl $(NETLIST) $(PNR_SETUP))
+$(PNR_DIR)/1_1_floorplan.odb: $(call stamp,$(PNR_DIR),flow/floorplan.tcl $(NETLIST) $(PNR_SETUP) $(AREA_LIMITS))
 	$(run_stage)
 	@grep -E '^(cells|die|core) ' $(PNR_DIR)/logs/1_1_floorplan.log
 
@@ -127,7 +149,7 @@ report: $(PNR_DIR)/reports/2_place_summary.rpt
 
 check-floorplan: $(PNR_DIR)/2_place.def
 	python3 scripts/check_floorplan.py --def $(PNR_DIR)/2_place.def --netlist $(NETLIST) \
-	  --lef $(KIT_DIR)/asap7_tech_7m.lef $(CELL_LEF)
+	  --lef $(KIT_DIR)/asap7_tech_7m.lef $(CELL_LEF) --part $(FLOW_PART)
 
 # clock trees, repair and routing, timed in both modes at both corners
 TIMING_SETUP := $(PNR_SETUP) $(SHIFT_SDC) flow/modes.tcl flow/timing_summary.tcl flow/slvt.tcl
@@ -234,9 +256,8 @@ include tools/equiv.mk
 
 # continuous integration, as README.md describes
 SIGNOFF := signoff
-# the 1200 MHz grade is the main level; the 1.1 GHz grade signs off the same layout at 909 ps
-SIGNOFF_CONFIG := signoff/ipred_1200mhz.toml
-SIGNOFF_CONFIG_1100 := signoff/ipred.toml
+# a part's first level is its main one; the 1200 MHz part's layout signs off at 909 ps as well
+SIGNOFF_CONFIG := signoff/$(firstword $(SIGNOFF_LEVELS)).toml
 CI_CHECKS ?= lock,design,bench,coverage,mutants
 
 .PHONY: bench ci early
@@ -248,7 +269,8 @@ early: $(PNR_DIR)/2_place.def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/2_place.def --out $(BUILD)/signoff/early
 
 # the bench, coverage and mutants run on the function of the release, which the patch in eco/ gives
-CI_STEPS := report checks check-floorplan check-targets-test spare-report-test equiv early $(if $(ECO_WIRING),eco-bench,bench) scan-sim reset-xsim bank-clock
+CI_STEPS := report checks check-floorplan check-targets-test spare-report-test equiv early $(if $(ECO_WIRING),eco-bench,bench) scan-sim reset-xsim bank-clock \
+  $(addprefix compact-,report checks check-floorplan check-targets-test early)
 
 ci: $(CI_STEPS)
 
@@ -281,7 +303,7 @@ check-targets-test: $(PNR_DIR)/2_place.def
 	@echo "targets: PASS on the placed block, and the copy with 26% SLVT fails on its share"
 
 check-final: $(PNR_DIR)/6_final.def $(PNR_DIR)/6_final.gds
-	python3 scripts/check_floorplan.py --def $(PNR_DIR)/6_final.def --netlist $(NETLIST) --lef $(FLOORPLAN_LEFS)
+	python3 scripts/check_floorplan.py --def $(PNR_DIR)/6_final.def --netlist $(NETLIST) --lef $(FLOORPLAN_LEFS) --part $(FLOW_PART)
 	python3 scripts/check_gds_layers.py --gds $(PNR_DIR)/6_final.gds --layers $(PLATFORM_DIR)/KLayout/asap7.lyt
 	$(MAKE) scan-sim reset-xsim SIM_NETLIST=$(PNR_DIR)/6_final.v
 	$(MAKE) --no-print-directory check-ties
@@ -296,15 +318,29 @@ check-ties:
 	  echo "ties: the resizer left only the $$ties spare groups' tie cells"
 
 # the 1.1 GHz grade's design description, whose core clock period and target are 909 ps
-DESIGN_1100 := $(BUILD)/design_1100mhz.json
+DESIGN_1100 := $(SHARED_BUILD)/design_1100mhz.json
 
 $(DESIGN_1100): design.json scripts/design_grade.py
 	python3 scripts/design_grade.py --design design.json --clock clk --period-ns 0.909 --out $@
 
-signoff: gds final check-targets check-targets-test check-final $(DESIGN_1100)
-	$(SIGNOFF) run $(SIGNOFF_CONFIG) --out $(BUILD)/signoff/ipred_1200mhz $(SIGNOFF_ARGS)
-	$(SIGNOFF) run $(SIGNOFF_CONFIG_1100) --out $(BUILD)/signoff/ipred $(SIGNOFF_ARGS)
+# each level of the part in PNR_DIR, after the project's own checks of its layout
+.PHONY: signoff-levels
+
+signoff-levels: gds final check-targets check-targets-test check-final $(REPORTS_DIR)/spares.rpt $(DESIGN_1100)
+	$(foreach level,$(SIGNOFF_LEVELS),$(SIGNOFF) run signoff/$(level).toml --out $(SHARED_BUILD)/signoff/$(level) $(SIGNOFF_ARGS) && ) true
 	$(if $(ECO_WIRING),$(MAKE) --no-print-directory eco-signoff)
+
+# the compact part's targets, run in its own make once the shared kit, netlist and design description are built
+.PHONY: compact-%
+
+compact-%: $(KIT) $(NETLIST) $(DESIGN_1100)
+	$(MAKE) --no-print-directory FLOW_PART=ipred_compact $*
+
+ifeq ($(FLOW_PART),ipred)
+signoff: signoff-levels compact-signoff-levels
+else
+signoff: signoff-levels
+endif
 
 # An ECO on the routed database: the sources stay as they are, and the patch in eco/ is applied to a copy.
 # Release 1.1 was a functional ECO on release 1.0; release 2.1 is a metal-only ECO on the spares of release 2.0.
@@ -516,7 +552,7 @@ bank-clock:
 
 # drop and strap reports from the routed DEF and the last sign-off run
 REPORTS_DIR := $(BUILD)/reports
-SIGNOFF_DIR := $(BUILD)/signoff/ipred_1200mhz
+SIGNOFF_DIR := $(SHARED_BUILD)/signoff/$(firstword $(SIGNOFF_LEVELS))
 REPORTS := $(REPORTS_DIR)/ir_drop.rpt $(REPORTS_DIR)/track_share.rpt $(REPORTS_DIR)/spares.rpt \
   $(if $(filter $(METAL_ECO_PNR),$(PNR_DIR)),mask-report)
 SPARE_PICTURE := $(PNR_DIR)/6_final_spares.png
@@ -534,7 +570,7 @@ $(SIGNOFF_DIR)/report.json:
 	@rm -f $(REPORTS_DIR)/ir_drop.rpt
 	@echo "FAIL no sign-off results in $(@D): run make signoff"; exit 1
 
-$(REPORTS_DIR)/ir_drop.rpt: $(call stamp,$(REPORTS_DIR),scripts/ir_drop_report.py $(REPORT_SCRIPTS) $(SIGNOFF_DIR)/report.json $(PNR_DIR)/6_final.def $(SIGNOFF_CONFIG) signoff/ipred_block.toml signoff/ipred_1200mhz.limits.toml)
+$(REPORTS_DIR)/ir_drop.rpt: $(call stamp,$(REPORTS_DIR),scripts/ir_drop_report.py $(REPORT_SCRIPTS) $(SIGNOFF_DIR)/report.json $(PNR_DIR)/6_final.def $(SIGNOFF_CONFIG) $(SIGNOFF_INCLUDES))
 	python3 scripts/ir_drop_report.py --results $(SIGNOFF_DIR) --config $(SIGNOFF_CONFIG) --out $@
 
 $(REPORTS_DIR)/track_share.rpt: $(call stamp,$(REPORTS_DIR),$(REPORT_SCRIPTS) $(PNR_DIR)/6_final.def $(KIT_DIR)/asap7_tech_7m.lef $(SIGNOFF_CONFIG))

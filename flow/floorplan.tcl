@@ -38,6 +38,25 @@ set c [expr {4.0 * $margin * $margin - $core_target}]
 set die_height [expr {(-$b + sqrt($b * $b - 4 * $aspect * $c)) / (2 * $aspect)}]
 set core_height [expr {round(($die_height - 2 * $margin) / $row_height) * $row_height}]
 set core_width [expr {round(($aspect * $die_height - 2 * $margin) / $site_width) * $site_width}]
+set frozen_die [expr {($core_width + 2 * $margin) * ($core_height + 2 * $margin)}]
+
+# a part with an area limit takes the largest die of the same aspect within it, rounded down to whole rows
+# and sites
+if {$outline_rule eq "area_limit"} {
+  set handle [open $area_limit_file]
+  set limits [read $handle]
+  close $handle
+  if {![regexp {figure\s*=\s*"die_area_um2"\s*\nmax\s*=\s*([0-9.]+)} $limits -> area_limit]} {
+    error "no die_area_um2 goal in $area_limit_file"
+  }
+  set die_height [expr {sqrt($area_limit / $aspect)}]
+  set core_height [expr {floor(($die_height - 2 * $margin) / $row_height + 1e-9) * $row_height}]
+  set core_width [expr {floor(($aspect * $die_height - 2 * $margin) / $site_width + 1e-9) * $site_width}]
+  puts [format "area limit %.1f um2, %.1f %% of the frozen die of %.1f um2" $area_limit \
+    [expr {100.0 * $area_limit / $frozen_die}] $frozen_die]
+} elseif {$outline_rule ne "utilization"} {
+  error "unknown outline rule $outline_rule"
+}
 set die_width [expr {$core_width + 2 * $margin}]
 set die_height [expr {$core_height + 2 * $margin}]
 
@@ -48,8 +67,10 @@ source $kit/make_tracks.tcl
 set_routing_layers -signal M2-M7 -clock M4-M7
 
 puts [format "cells %.1f um2, macros %.1f um2" $cell_area $macro_area]
-puts [format "die %.3f x %.3f um, aspect %.3f" $die_width $die_height [expr {$die_width / $die_height}]]
-puts [format "core %.3f x %.3f um, utilization %.2f %%" $core_width $core_height \
-  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}]]
+puts [format "die %.3f x %.3f um, aspect %.3f, area %.1f um2" $die_width $die_height [expr {$die_width / $die_height}] \
+  [expr {$die_width * $die_height}]]
+puts [format "core %.3f x %.3f um, utilization %.2f %%, frozen cells and macros %.2f %%" $core_width $core_height \
+  [expr {100.0 * ($cell_area + $macro_area) / ($core_width * $core_height)}] \
+  [expr {100.0 * $frozen_area / ($core_width * $core_height)}]]
 
 write_db $pnr/1_1_floorplan.odb

@@ -53,8 +53,10 @@ foreach layer {M5 M6 M7} {
     $layer [dict get $strap width] [dict get $strap pitch] $blocked $share]
 }
 
-# feed points on the m7 straps, 40 um apart both ways
+# feed points on the m7 straps, 40 um apart both ways, from the first strap and 10 um above the core's foot, or
+# centred on the core so that no edge is more than about 20 um from a row or column of them
 set core [$block getCoreArea]
+set pitch [expr {40 * $micron}]
 set feed [open $pnr/feed_points.toml w]
 foreach net {VDD VSS} {
   set columns {}
@@ -66,10 +68,24 @@ foreach net {VDD VSS} {
   }
   set columns [lsort -integer -unique $columns]
   set first [lindex $columns 0]
+  set bottom [expr {[$core yMin] + 10 * $micron}]
+  if {$feed_origin eq "centre"} {
+    set span [expr {(([$core dx] - 1) / $pitch) * $pitch}]
+    set target [expr {[$core xMin] + ([$core dx] - $span) / 2}]
+    foreach x $columns {
+      if {abs($x - $target) < abs($first - $target)} {
+        set first $x
+      }
+    }
+    set bottom [expr {[$core yMin] + ([$core dy] - (([$core dy] - 1) / $pitch) * $pitch) / 2}]
+    set bottom [expr {$bottom - $bottom % ($micron / 100)}]
+  } elseif {$feed_origin ne "first"} {
+    error "unknown feed origin $feed_origin"
+  }
   set points {}
   foreach x $columns {
-    if {($x - $first) % (40 * $micron)} continue
-    for {set y [expr {[$core yMin] + 10 * $micron}]} {$y < [$core yMax]} {incr y [expr {40 * $micron}]} {
+    if {$x < $first || ($x - $first) % $pitch} continue
+    for {set y $bottom} {$y < [$core yMax]} {incr y $pitch} {
       lappend points [format {["M7", %.3f, %.3f]} [expr {double($x) / $micron}] [expr {double($y) / $micron}]]
     }
   }

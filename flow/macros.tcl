@@ -54,7 +54,7 @@ set halo 2.0
 cut_rows -halo_width_x $halo -halo_width_y $halo
 
 # soft blockages keep logic out of the channels, which hold buffers may still use later
-foreach index {0 2} {
+foreach index [expr {$channel_blockages ? {0 2} : {}}] {
   foreach group {above left} {
     set west [$bank($group,$index) getBBox]
     set east [$bank($group,[expr {$index + 1}]) getBBox]

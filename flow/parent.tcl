@@ -239,9 +239,10 @@ place_pins -hor_layers M4 -ver_layers M5
 source $kit/setRC.tcl
 estimate_parasitics -placement
 
-# the 1200 MHz grade; its views serve the 1.1 GHz grade unchanged
-create_clock -name clk -period 833 [get_ports clk]
-set_clock_uncertainty -setup 25 [get_clocks clk]
+# the part's core clock with 3 % of it for setup, rounded up to 0.1 ps as in the block's constraints
+set period $::env(CORE_PERIOD)
+create_clock -name clk -period $period [get_ports clk]
+set_clock_uncertainty -setup [expr {ceil(0.3 * $period) / 10.0}] [get_clocks clk]
 set_clock_uncertainty -hold 8 [get_clocks clk]
 set_timing_derate -early 0.95 -cell_delay
 set_timing_derate -late 1.05 -cell_delay

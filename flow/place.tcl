@@ -18,6 +18,6 @@ foreach cell $east_registers {
 }
 puts "east edge region: [llength $east_registers] registers"
 
-global_placement -timing_driven -routability_driven -density 0.6
+global_placement -timing_driven -routability_driven -density $place_density
 
 write_db $pnr/2_1_gplace.odb

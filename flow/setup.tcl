@@ -2,6 +2,10 @@ set platform $::env(PLATFORM_DIR)
 set kit $::env(KIT_DIR)
 set pnr $::env(PNR_DIR)
 
+# the part's own settings by stage, the 1200 MHz part unless FLOW_PART names another
+set part [expr {[info exists ::env(FLOW_PART)] ? $::env(FLOW_PART) : "ipred"}]
+source [file dirname [info script]]/settings/$part.tcl
+
 # technology and cells
 read_lef $kit/asap7_tech_7m.lef
 foreach vt {R L SL} {

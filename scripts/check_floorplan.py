@@ -11,6 +11,8 @@ ASPECT_TOLERANCE = 0.02
 # die fixed at RTL freeze, in um
 FROZEN_DIE = (177.282, 126.63)
 FROZEN_DIE_TOLERANCE = 0.001
+# a die within an area limit is rounded down to whole rows and sites
+LIMIT_FILL_TOLERANCE = 0.01
 CHANNEL = (10.0, 14.0)
 TOP_LAYER = 7
 BANK_ORIENTATION = {0: "FN", 1: "N", 2: "FN", 3: "N"}
@@ -129,9 +131,17 @@ def netlist_area(path, sizes):
     return cells, macros
 
 
-def flow_setting(path, name):
+def flow_setting(path, name, text=False):
     with open(path) as handle:
         match = re.search(r"^set\s+" + name + r"\s+(\S+)", handle.read(), re.M)
+    if not match:
+        return None
+    return match.group(1) if text else float(match.group(1))
+
+
+def area_limit(path):
+    with open(path) as handle:
+        match = re.search(r'figure\s*=\s*"die_area_um2"\s*\nmax\s*=\s*([0-9.]+)', handle.read())
     return float(match.group(1)) if match else None
 
 
@@ -150,7 +160,9 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--lef", nargs="+", required=True)
     parser.add_argument("--flow", default="flow")
+    parser.add_argument("--part", default="ipred", help="the part whose settings are in FLOW/settings/PART.tcl")
     args = parser.parse_args()
+    settings = f"{args.flow}/settings/{args.part}.tcl"
 
     report = Report()
     sizes, routing_layers = lef_sizes(args.lef)
@@ -169,23 +181,43 @@ def main():
         misses.append(f"utilization setting {utilization_setting}, target {UTILIZATION / 100}")
     if aspect_setting is None or abs(aspect_setting - ASPECT) > 1e-6:
         misses.append(f"aspect setting {aspect_setting}, target {ASPECT}")
-    report.check("floorplan settings", misses, f"utilization {utilization_setting}, aspect {aspect_setting}")
+    rule = flow_setting(settings, "outline_rule", text=True)
+    limit = None
+    if rule == "area_limit":
+        limit_file = flow_setting(settings, "area_limit_file", text=True)
+        limit = area_limit(limit_file) if limit_file else None
+        if limit is None:
+            misses.append(f"no die_area_um2 goal in {limit_file}")
+    elif rule != "utilization":
+        misses.append(f"outline rule {rule} in {settings}")
+    report.check("floorplan settings", misses, f"utilization {utilization_setting}, aspect {aspect_setting}, outline rule {rule}")
 
-    # outline
+    # outline: the frozen die, or the largest die within the part's area limit
     aspect = die_width / die_height
     report.check("aspect", [f"die {die_width:.3f} x {die_height:.3f} um is {aspect:.3f}"] if abs(aspect - ASPECT) > ASPECT_TOLERANCE else [],
                  f"die {die_width:.3f} x {die_height:.3f} um, {aspect:.3f}")
-    moved = abs(die_width - FROZEN_DIE[0]) > FROZEN_DIE_TOLERANCE or abs(die_height - FROZEN_DIE[1]) > FROZEN_DIE_TOLERANCE
-    report.check("outline fixed at RTL freeze",
-                 [f"die {die_width:.3f} x {die_height:.3f} um, frozen {FROZEN_DIE[0]} x {FROZEN_DIE[1]} um"] if moved else [],
-                 f"die {die_width:.3f} x {die_height:.3f} um")
+    die_area = die_width * die_height
+    if limit is None:
+        moved = abs(die_width - FROZEN_DIE[0]) > FROZEN_DIE_TOLERANCE or abs(die_height - FROZEN_DIE[1]) > FROZEN_DIE_TOLERANCE
+        report.check("outline fixed at RTL freeze",
+                     [f"die {die_width:.3f} x {die_height:.3f} um, frozen {FROZEN_DIE[0]} x {FROZEN_DIE[1]} um"] if moved else [],
+                     f"die {die_width:.3f} x {die_height:.3f} um")
+    else:
+        misses = []
+        if die_area > limit:
+            misses.append(f"die {die_area:.1f} um2 over the limit of {limit:.0f} um2")
+        if die_area < (1 - LIMIT_FILL_TOLERANCE) * limit:
+            misses.append(f"die {die_area:.1f} um2 leaves more than {100 * LIMIT_FILL_TOLERANCE:.0f} % of the limit unused")
+        report.check("outline within the area limit", misses,
+                     f"die {die_area:.1f} um2, limit {limit:.0f} um2, {100 * die_area / (FROZEN_DIE[0] * FROZEN_DIE[1]):.1f} % of the frozen die")
 
-    # utilization of the synthesized cells and the banks
+    # utilization of the synthesized cells and the banks, whose target holds for the frozen outline alone
     cells, macros = netlist_area(args.netlist, sizes)
     utilization = 100 * (cells + macros) / core_area
     placed = sum(sizes[master][0] * sizes[master][1] for _, master, *_ in design["components"] if master in sizes)
+    missed = limit is None and abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE
     report.check("utilization at the floorplan",
-                 [f"{utilization:.2f} %, target {UTILIZATION} +- {UTILIZATION_TOLERANCE}"] if abs(utilization - UTILIZATION) > UTILIZATION_TOLERANCE else [],
+                 [f"{utilization:.2f} %, target {UTILIZATION} +- {UTILIZATION_TOLERANCE}"] if missed else [],
                  f"{utilization:.2f} % (cells {cells:.1f} um2, banks {macros:.1f} um2, core {core_area:.1f} um2); "
                  f"placed with scan, taps and repairs {100 * placed / core_area:.2f} %")
 
@@ -237,7 +269,8 @@ def main():
         for row in rows:
             if overlaps(row, grown):
                 misses.append(f"row at ({row[0]:.3f}, {row[1]:.3f}) within {halo} um of {name}")
-    for channel in channels:
+    blocked = flow_setting(settings, "channel_blockages")
+    for channel in channels if blocked else []:
         if not any(overlaps(blockage, channel) for blockage in design["blockages"]):
             misses.append(f"no placement blockage in the channel at x {channel[0]:.3f}..{channel[2]:.3f}")
     report.check("keep-outs", misses, f"rows {halo} um clear of every bank, {len(design['blockages'])} channel blockages")
@@ -275,7 +308,7 @@ def main():
             misses.append(f"{layer} is used in the layout")
     if routing_layers and routing_layers[-1] != f"M{TOP_LAYER}":
         misses.append(f"top routing layer of the technology is {routing_layers[-1]}")
-    for path in (f"{args.flow}/setup.tcl", f"{args.flow}/floorplan.tcl"):
+    for path in (f"{args.flow}/setup.tcl", f"{args.flow}/floorplan.tcl", settings):
         with open(path) as handle:
             for low, high in re.findall(r"set_routing_layers.*?-(?:signal|clock)\s+M(\d+)-M(\d+)", handle.read()):
                 if int(high) > TOP_LAYER or int(low) < 1:

@@ -1,4 +1,4 @@
-include = ["signoff/ipred.limits.toml", "signoff/ipred_block.toml"]
+include = ["signoff/ipred.limits.toml", "signoff/ipred_block.toml", "signoff/ipred_outline.toml"]
 
 # design.json with the core clock at 909 ps, written by scripts/design_grade.py in make signoff
 design = "build/design_1100mhz.json"

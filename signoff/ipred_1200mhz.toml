@@ -1,4 +1,4 @@
-include = ["signoff/ipred_1200mhz.limits.toml", "signoff/ipred_block.toml"]
+include = ["signoff/ipred_1200mhz.limits.toml", "signoff/ipred_block.toml", "signoff/ipred_outline.toml"]
 design = "design.json"
 
 # the 1200 MHz grade
