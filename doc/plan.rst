@@ -911,6 +911,224 @@ each routing layer's whole area, with no figure taken from the routing, so
 it equals the 2.0 LEF byte for byte. The hand-off compares its checksum
 with that of the 2.0 abstract.
 
+Compact part
+------------
+
+Release 4.0 is a second part of the 3.0 function for the 1.1 GHz grade
+(``clk`` at 909 ps, 27.3 ps setup uncertainty), laid out in a die of at most
+19,080 um2, 85% of the 2.0 outline. It is laid out from the same netlist,
+synthesized for 833 ps, with the same RTL, bench and model, and has its own
+floorplan, bank placement, grid, pins and abstract. Everything else is as for
+1.1 GHz: port delays, ``ed_clk``, scan shift, derates, layers, strap shares,
+feed pitch, drop, the SLVT cap, 16 chains, clock gating and the spare rules.
+The loop keeps its 13 and 21 cycles, and no RTL change is planned. The 3.0
+part stays in the 2.0 outline and is rebuilt unchanged beside it. Its
+settings are in ``flow/settings/ipred.tcl`` and the compact part's in
+``flow/settings/ipred_compact.tcl``. Both parts share every stage script, and
+each part has its own build folder. The part is signed off by
+``signoff/ipred_compact.toml``.
+
+Outline
+~~~~~~~
+
+The floorplan script reads the area limit from the part's limits and takes
+the largest 1.4:1 die within it, with the core rounded down to whole rows and
+sites and the 2.16 um margin of 2.0. That gives a core of 416 rows by 2,946
+sites, 159.084 x 112.320 um, in a die of 163.244 x 116.480 um (19,014.7 um2,
+1.4015:1, 84.7% of 2.0's 22,449.2 um2). The 3.0 netlist's 6,116.3 um2 of
+cells and the 5,617.9 um2 of banks fill 65.7% of the core at the floorplan,
+against 55.5% in 3.0. The 3.0 layout grew to 7,778.6 um2 of cells by routing
+(taps, scan, spares, tree and repairs), which is 75.0% of the compact core
+with the banks. Repair at 909 ps needs less sizing than at 833 ps. The 2.1
+layout, repaired at 909 ps, ended at 7,544.9 um2 (73.7% here).
+
+Regions
+~~~~~~~
+
+The table takes the cell area that each region of the 3.0 layout holds, at
+the legal placement after scan stitching and routed, into the same region at
+the compact outline. The bank rows keep their 91 um length, their two 12 um
+pin channels and their 2 um row keep-out, so the channels keep their size.
+The band between the rows falls from 38.3 to 24.3 um (2 um keep-outs left
+out), and the east region from 75.0 to 61.1 um wide. Area is the region's
+whole area, rows and keep-outs within it included.
+
+=====================  ==============  ==============  ===========================  =======================
+Region                 Area 3.0 (um2)  Area 4.0 (um2)  3.0 cells, placed / routed   4.0 density, placed /
+                                                       (um2)                        routed
+=====================  ==============  ==============  ===========================  =======================
+band between the rows  3,189           2,261           1,681 / 1,856                74.4% / 82.1%
+east region            9,172           6,864           5,036 / 5,566                73.4% / 81.1%
+east edge strip, 5 um  612             562             130 / 147                    23.2% / 26.1%
+north pin channels     2 x 528         2 x 528         18 and 20 / 73 and 72        3.6% / 13.7%
+south pin channels     2 x 528         2 x 528         18 and 18 / 33 and 33        3.4% / 6.3%
+=====================  ==============  ==============  ===========================  =======================
+
+The band holds the write side (720 gather, 520 write-side, 217 set-up, 153
+classifier and 97 datapath control registers in 3.0). The east region holds
+the rest of the gather (1,962 registers), the lanes (1,536), the front end and
+FIFO (657), the shifter (422) and the rest of the write side and set-up. At
+3.0's content both regions would end near 82%, which is more than a block
+with the shifter's fan-out routes. Three things bring them down. Placement
+spreads the band's overflow east, since the two regions meet at the end of
+the bank rows. Repair at 909 ps leaves about 230 um2 less than at 833 ps.
+Global placement gets a target density of 0.80, the 3.0 ratio of target to
+mean density (0.60 to 0.55) at the compact part's mean of about 0.74 of the
+free rows outside the channels. Both regions are then expected at about 76%
+routed. The channels stay closed to logic, as in 2.0, because they carry the
+bank pins' wires and their hold buffers. They are the reserve if the band
+overflows.
+
+Macro arrangement
+~~~~~~~~~~~~~~~~~
+
+Two arrangements were weighed. Both keep each pair of banks facing one 12 um
+pin channel (each bank has its pins on one edge), and both leave the east
+region to the shifter, the lanes and the ports.
+
+Rows north and south (2.0 shrunk)
+    The above banks form the north row and the left banks the south row, as
+    in 2.0, with a band of 24.3 um between them. Each channel opens into the
+    band, so the write data and addresses from the arbiter in the band and
+    the read data to the gather leave a bank's pins through a channel of
+    44 um at most. The fill pins stay above the north channels.
+
+Rows stacked in the south-west
+    Both rows stand together in the south-west, the north row directly above
+    the south row, with one band of 24.3 um along the north edge. The fill
+    enters the band directly, but the south row's channels end at the die's
+    south edge, so its 182 bank nets climb through the north row's channels
+    as well, 88 um in all.
+
+A bank has 91 wired signals (40 read bits, 40 write bits, 8 address bits,
+write and chip enables and the clock; bits 63:40 of the write data are tied
+to a constant and those of the read data are unread). A channel with two
+banks therefore carries 182 nets. Its mouth of 12 um offers 333 M3 tracks,
+250 M5 tracks and 187 M7 tracks, of which the straps leave 185 M7 tracks,
+about 770 vertical tracks in all. The 2.0 arrangement loads a mouth to about
+24%. Stacked rows load the north row's mouths with 364 nets, 47%, and every
+one of them passes the bank corners at the band's edge.
+
+East of the rows every read bit goes on to the gather registers, and the
+gather's words in the band go on to the shifter. At the end of the rows
+(x = 95 um) about 1,050 nets cross toward the east: 234 read bits whose
+gather registers lie east, about 720 gather outputs from the band into the
+shifter and about 100 recon data and control nets from the east edge to the
+write side. Horizontal tracks there are M2, M4 and M6. M6 keeps 86.1% of its
+tracks beside the straps. Over the banks M1 to M4 are obstructed, while M6
+passes. In the 2.0 arrangement the cut offers 832 M4 and M6 tracks in the
+band and 1,180 M6 tracks over the two rows, 2,012 in all, so the crossing
+uses about 52% of them (3.0: 2,480 tracks, 42%). M2 is left out as local
+wiring. Stacked rows give the same count at the cut, but every net from the
+south row also turns at the north row's corner. The 2.0 arrangement is
+therefore kept. The shifter's inputs come from registers, so it is not
+placed beside the banks.
+
+Pins
+~~~~
+
+The pins keep their edges, layers and order from 2.0, and the pin script
+places them from the new outline. The east edge (116.480 um, the shorter
+one) holds 264 recon and pred pins on M4 over 108.48 um, 0.411 um apart
+(2.0: 0.449 um), which is 8.6 M4 tracks. The north edge holds fill over the
+two channels at 0.148 um (three M5 tracks), the clocks and resets between the
+bank row and the mode pins, and 67 mode pins from 70% of the width to 4 um
+from the corner, 0.671 um apart. The south edge holds 34 scan pins 4.57 um
+apart.
+
+Power grid
+~~~~~~~~~~
+
+The straps keep their widths and pitches (M6 13.9% and M7 17.1% of their
+tracks, Power). Feed points stay 40 um apart on the M7 straps, but they are
+centred on the core. From the first strap, as in 3.0, the east region would
+be 37 um from the nearest column. Centred, the VSS columns stand at 20.16 to
+140.16 um and the VDD columns at 24.16 to 144.16 um, with rows at 18.32,
+58.32 and 98.32 um, 12 points on each rail against 15 in 3.0, and no edge is
+more than 23.1 um from a column. The workload at 909 ps drew 32.7 mW in 3.0,
+about 47 mA, so each point carries about a quarter more current than in 3.0.
+With 3.0's 2.05% (VSS) and 1.76% (VDD) at 909 ps, the drop is expected near
+2.6% and 2.2%, inside the 3% limit. These are estimates on the SRAM's
+typical-only model. Should a rail pass 3%, the M7 straps can widen up to
+about 25% of the tracks.
+
+Spares
+~~~~~~
+
+The spare rules are those of Spare cells. The script divides the core into
+squares of at most 17.5 um, which at the compact core gives 10 x 7 squares as
+in 3.0, now 15.91 x 16.05 um, so every point is nearer a group. The groups
+and their area stay about as in 3.0 (78 groups, 242 um2), 1.4% of the
+compact core. No new density is needed. At a denser placement more squares
+have no free bin of 2.7 um, and a group then goes to the emptiest bin around
+its site, up to 4 um off. The reach of 20 ps (17.4 um) for the x2 gates
+holds with that offset, and ``make reports`` gives the reach on the routed
+layout.
+
+Hold buffers
+~~~~~~~~~~~~
+
+Of 3.0's 1,926 hold buffers, 932 stood in front of the banks, in the pin
+channels, which use 14% of their area in the north row and 6% in the south
+row. The channels keep their size, so their buffers fit as before. The other
+hold buffers (648 at the inputs and 346 between registers) go into the band
+and the east region. At 82% they come at about 0.1 um2 each, about 100 um2,
+which the density above includes.
+
+Budget
+~~~~~~
+
+The table gives the worst path of each class on the routed 3.0 layout timed
+at 909 ps with 27.3 ps uncertainty, from the flow's timing with its own
+extraction at SS with 5% OCV, and hold at FF. Sign-off read +97.4 ps at
+909 ps on that layout, and the flow about 6 ps less.
+
+==============================  ==========  ======  ==========  ===========================
+Class                           Setup (ps)  Depth   Hold FF     Expected cost and fix
+                                                    (ps)
+==============================  ==========  ======  ==========  ===========================
+lane register to register       +91.1       24      +15.7       20 to 40 ps of legalization
+                                                                at 81%; repair and SLVT by
+                                                                slack
+bank to register (gather)       +108.4      8       +139.7      10 to 20 ps of detour
+                                                                through the band; none
+register to bank                +317.8      8       +19.4       none
+coefficient broadcast           +345.7      5       +20.9       longer wire across 61 um of
+                                                                lanes; none
+fill input to register          +126.4      4       +24.2       none
+recon input to register         +146.3      11      +19.7       none
+pred output                     +236.8      4       +44.5       none
+classifier                      +113.1      16      +17.0       10 to 20 ps of detour; none
+shifter window                  +131.7      16      +13.9       10 to 20 ps; none
+set-up unit                     +114.3      23      +15.4       10 to 20 ps; none
+DC sum                          +106.0      21      +14.6       10 to 20 ps; none
+front end                       +146.6      16      +15.5       none
+crossing into ``clk``           +644.8      4       none        none
+mode stream to register         +585.5      8       +16.3       none
+==============================  ==========  ======  ==========  ===========================
+
+Every class has at least 90 ps of setup slack at 909 ps, which covers the
+cost of the denser placement with room. The setup margins of repair stay as
+in 3.0. The hold margins stay at 15 ps after the tree and at global route
+and 10 ps at the ECO stage, because the FF hold of 3.0 at sign-off was
++10.9 ps and a denser placement puts hold buffers further from their pins.
+The SLVT cells of synthesis are sized back to RVT and LVT where placement
+finds them not needed, as in 3.0, where 1,212 cells (2.3%) stayed, mostly in
+the tree. SLVT by slack keeps its share limits (20%, 22% and 23%), and at
+909 ps it is expected to swap few cells, so the share should end near 2 to
+3% against the cap of 25%.
+
+Trials
+~~~~~~
+
+Each trial floorplan is judged at global placement and global route: the
+overflow and the congestion map, the placed unit picture and the worst
+paths. Detailed routing starts only with no overflow and timing nearly met.
+The first trial is the 2.0 arrangement with the settings above. If the band
+overflows, the next trial opens the channels' middle to logic. If the east
+region overflows, the next trial moves the bank rows' pairs apart to give
+the band a share of the width.
+
 Power
 -----
 
