@@ -18,7 +18,13 @@ decision right in each. Rows 41 on are the review of the 1200 MHz grade
 the plan. It worked the worst path of each class at SS with OCV, the bank read
 path with the earlier bank clocks at SS and FF, hold at FF after the SLVT
 swaps, the SLVT share, the loop after a 4 x 4 store-only block, and IR drop
-and power with each SRAM at 2.2 mW.
+and power with each SRAM at 2.2 mW. Rows 53 on are the review of the compact
+part (``plan.rst``, Compact part), made against the part's requirements and
+the plan. It worked the outline and region densities, the channels' and the
+band's routing demand against their tracks, the worst path of each class at
+SS with OCV after the shrink, the SRAM read path, hold at FF, the drop with
+12 feed points a rail, and the spare reach. The loop counts, the SRAM
+derates, the budget, hold and the drop estimate held.
 
 .. list-table::
    :header-rows: 1
@@ -561,3 +567,74 @@ and power with each SRAM at 2.2 mW.
        insertion and skew at SS and FF over the registers, with the banks'
        lead apart.
      - run 013 (clock tree at SS and FF)
+   * - 53
+     - The band and the east region cannot both reach the planned 76%
+       routed. At 3.0's content they hold 7,422 um2 in 9,125 um2 (81.3%).
+       Spreading cells from one to the other and a higher target density
+       remove no area, and the 230 um2 that repair saves at 909 ps gives
+       78.8%.
+     - major
+     - The plan expects about 79% in the two regions and keeps the channels
+       (about 1,900 um2 with little use) as the reserve should either
+       overflow. Trial 1 placed the band at 65.1% and the east region at
+       79.0%, and its global route had no overflow.
+     - run 014, trial 1 (region densities, global route overflow)
+   * - 54
+     - Spare reach in a denser placement: a group placed in a corner bin of
+       the 3 x 3 bins of 2.7 um is 5.4 um (Manhattan) off its site, and a
+       point halfway between squares of 15.91 x 16.05 um is 16.0 um from a
+       site, so a spare can be 21.4 um away, beyond the 20 um of the x2
+       gates. The plan's "holds with that offset" mixed the old grid's
+       17.4 um with the reach.
+     - major
+     - The plan gives the worst case and keeps the 3.0 rules, under which
+       3.0 itself had 20.6 um at most. The spare report gives the largest
+       distance of each function, and the run record holds it against the
+       reach. Trial 1's placement had 19.5 um at most (the buffer).
+     - ``make reports`` (``spares.rpt``), run 014
+   * - 55
+     - The outline figures disagree: a core of 159.084 x 112.320 um with the
+       2.16 um margin is a die of 163.404 x 116.640 um (19,059.4 um2), not
+       163.244 x 116.480 um, which moves the east pin pitch and the feed
+       distance to the east edge. The band falls from 34.3 um, not 38.3,
+       when both are taken without keep-outs, and fill pins at 0.148 um are
+       not three M5 tracks.
+     - minor
+     - The plan gives the die of the floorplan stage (163.404 x 116.640 um,
+       84.9% of 2.0), a pin pitch of 0.412 um, 23.3 um to the east edge,
+       the band from 34.3 um, and about three tracks for the fill pitch.
+     - ``make check-floorplan`` for the compact part, run 014
+   * - 56
+     - Channel mouths have fewer tracks than stated: three M7 straps and the
+       M5 straps in a 12 um mouth leave about 713 vertical tracks, not 770,
+       and each north mouth also carries the 81 fill nets, 263 nets or 37%.
+     - minor
+     - The plan restates the tracks and loads, 37% in the 2.0 arrangement
+       against 51% for stacked rows, which keeps the decision.
+     - run 014, trial 1 (global route)
+   * - 57
+     - About 820 nets start or end in the band, against the band's own 834
+       M4 and M6 tracks, so the 52% of the crossing at the end of the rows
+       holds only if many of them climb to M6 over the bank rows.
+     - minor
+     - The plan states that the crossing relies on M6 over the rows and
+       that the first global route must show it without overflow. Trial 1
+       routed with no overflow, its tightest area at 115% over the north
+       end of above bank 3.
+     - run 014, trial 1 (congestion report)
+   * - 58
+     - The compact part's limits bind no port to a clock. The 750 ps of the
+       mode stream fit only on ``ed_clk`` (1,667 - 50 - 750 = 867 ps); on
+       ``clk`` they would leave 131.7 ps.
+     - minor
+     - No change. The functional constraints time ``mode_*`` against
+       ``ed_clk``, as in every earlier release, and sign-off holds the
+       constraints to the limits' figures. The limits are locked.
+     - sign-off ``sdc`` check, run 014
+   * - 59
+     - The plan says 3.0's 1,212 SLVT cells were mostly in the tree, whose
+       buffers are about 330.
+     - minor
+     - The plan says that the rest are synthesis's SLVT cells that sizing
+       kept.
+     - run 014 (SLVT count)

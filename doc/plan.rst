@@ -934,8 +934,8 @@ Outline
 The floorplan script reads the area limit from the part's limits and takes
 the largest 1.4:1 die within it, with the core rounded down to whole rows and
 sites and the 2.16 um margin of 2.0. That gives a core of 416 rows by 2,946
-sites, 159.084 x 112.320 um, in a die of 163.244 x 116.480 um (19,014.7 um2,
-1.4015:1, 84.7% of 2.0's 22,449.2 um2). The 3.0 netlist's 6,116.3 um2 of
+sites, 159.084 x 112.320 um, in a die of 163.404 x 116.640 um (19,059.4 um2,
+1.4009:1, 84.9% of 2.0's 22,449.2 um2). The 3.0 netlist's 6,116.3 um2 of
 cells and the 5,617.9 um2 of banks fill 65.7% of the core at the floorplan,
 against 55.5% in 3.0. The 3.0 layout grew to 7,778.6 um2 of cells by routing
 (taps, scan, spares, tree and repairs), which is 75.0% of the compact core
@@ -949,7 +949,7 @@ The table takes the cell area that each region of the 3.0 layout holds, at
 the legal placement after scan stitching and routed, into the same region at
 the compact outline. The bank rows keep their 91 um length, their two 12 um
 pin channels and their 2 um row keep-out, so the channels keep their size.
-The band between the rows falls from 38.3 to 24.3 um (2 um keep-outs left
+The band between the rows falls from 34.3 to 24.3 um (2 um keep-outs left
 out), and the east region from 75.0 to 61.1 um wide. Area is the region's
 whole area, rows and keep-outs within it included.
 
@@ -968,16 +968,15 @@ The band holds the write side (720 gather, 520 write-side, 217 set-up, 153
 classifier and 97 datapath control registers in 3.0). The east region holds
 the rest of the gather (1,962 registers), the lanes (1,536), the front end and
 FIFO (657), the shifter (422) and the rest of the write side and set-up. At
-3.0's content both regions would end near 82%, which is more than a block
-with the shifter's fan-out routes. Three things bring them down. Placement
-spreads the band's overflow east, since the two regions meet at the end of
-the bank rows. Repair at 909 ps leaves about 230 um2 less than at 833 ps.
-Global placement gets a target density of 0.80, the 3.0 ratio of target to
-mean density (0.60 to 0.55) at the compact part's mean of about 0.74 of the
-free rows outside the channels. Both regions are then expected at about 76%
-routed. The channels stay closed to logic, as in 2.0, because they carry the
-bank pins' wires and their hold buffers. They are the reserve if the band
-overflows.
+3.0's content the two regions together hold 7,422 um2 in 9,125 um2 (81.3%)
+once routed. Repair at 909 ps leaves about 230 um2 less than at 833 ps, which
+gives about 79%. Placement may share that out between them, since they meet
+at the end of the bank rows, but it removes no area. Global placement gets a
+target density of 0.80, the 3.0 ratio of target to mean density (0.60 to
+0.55) at the compact part's mean of about 0.74 of the free rows outside the
+channels. The channels stay closed to logic, as in 2.0, because they carry
+the bank pins' wires and their hold buffers. They hold about 1,900 um2 with
+little use and are the reserve if the band or the east region overflows.
 
 Macro arrangement
 ~~~~~~~~~~~~~~~~~
@@ -1003,11 +1002,13 @@ Rows stacked in the south-west
 A bank has 91 wired signals (40 read bits, 40 write bits, 8 address bits,
 write and chip enables and the clock; bits 63:40 of the write data are tied
 to a constant and those of the read data are unread). A channel with two
-banks therefore carries 182 nets. Its mouth of 12 um offers 333 M3 tracks,
-250 M5 tracks and 187 M7 tracks, of which the straps leave 185 M7 tracks,
-about 770 vertical tracks in all. The 2.0 arrangement loads a mouth to about
-24%. Stacked rows load the north row's mouths with 364 nets, 47%, and every
-one of them passes the bank corners at the band's edge.
+banks therefore carries 182 nets, and a north channel also the 81 fill nets
+from the pins above it. Its mouth of 12 um offers 333 M3 tracks, about 225
+M5 tracks beside the M5 straps and about 155 M7 tracks beside three M7
+straps, about 713 vertical tracks in all. The 2.0 arrangement loads a north
+mouth to 263 nets, 37%. Stacked rows load the north row's mouths with 364
+bank nets and the fill, 51%, and every one of them passes the bank corners
+at the band's edge.
 
 East of the rows every read bit goes on to the gather registers, and the
 gather's words in the band go on to the shifter. At the end of the rows
@@ -1019,7 +1020,9 @@ tracks beside the straps. Over the banks M1 to M4 are obstructed, while M6
 passes. In the 2.0 arrangement the cut offers 832 M4 and M6 tracks in the
 band and 1,180 M6 tracks over the two rows, 2,012 in all, so the crossing
 uses about 52% of them (3.0: 2,480 tracks, 42%). M2 is left out as local
-wiring. Stacked rows give the same count at the cut, but every net from the
+wiring. The band's own 834 tracks would be nearly filled by the 820 nets that
+start or end in it, so the crossing relies on M6 over the bank rows, which
+the first global route must show without overflow. Stacked rows give the same count at the cut, but every net from the
 south row also turns at the north row's corner. The 2.0 arrangement is
 therefore kept. The shifter's inputs come from registers, so it is not
 placed beside the banks.
@@ -1028,10 +1031,10 @@ Pins
 ~~~~
 
 The pins keep their edges, layers and order from 2.0, and the pin script
-places them from the new outline. The east edge (116.480 um, the shorter
-one) holds 264 recon and pred pins on M4 over 108.48 um, 0.411 um apart
+places them from the new outline. The east edge (116.640 um, the shorter
+one) holds 264 recon and pred pins on M4 over 108.64 um, 0.412 um apart
 (2.0: 0.449 um), which is 8.6 M4 tracks. The north edge holds fill over the
-two channels at 0.148 um (three M5 tracks), the clocks and resets between the
+two channels at 0.148 um (about three M5 tracks of 0.048 um), the clocks and resets between the
 bank row and the mode pins, and 67 mode pins from 70% of the width to 4 um
 from the corner, 0.671 um apart. The south edge holds 34 scan pins 4.57 um
 apart.
@@ -1045,7 +1048,7 @@ centred on the core. From the first strap, as in 3.0, the east region would
 be 37 um from the nearest column. Centred, the VSS columns stand at 20.16 to
 140.16 um and the VDD columns at 24.16 to 144.16 um, with rows at 18.32,
 58.32 and 98.32 um, 12 points on each rail against 15 in 3.0, and no edge is
-more than 23.1 um from a column. The workload at 909 ps drew 32.7 mW in 3.0,
+more than 23.3 um from a column. The workload at 909 ps drew 32.7 mW in 3.0,
 about 47 mA, so each point carries about a quarter more current than in 3.0.
 With 3.0's 2.05% (VSS) and 1.76% (VDD) at 909 ps, the drop is expected near
 2.6% and 2.2%, inside the 3% limit. These are estimates on the SRAM's
@@ -1061,9 +1064,12 @@ in 3.0, now 15.91 x 16.05 um, so every point is nearer a group. The groups
 and their area stay about as in 3.0 (78 groups, 242 um2), 1.4% of the
 compact core. No new density is needed. At a denser placement more squares
 have no free bin of 2.7 um, and a group then goes to the emptiest bin around
-its site, up to 4 um off. The reach of 20 ps (17.4 um) for the x2 gates
-holds with that offset, and ``make reports`` gives the reach on the routed
-layout.
+its site, up to 5.4 um off in Manhattan distance. A point halfway between
+squares is 16.0 um from a site, so with that offset a spare can be up to
+21.4 um away, beyond the 20 um that the x2 gates reach within 20 ps. The
+rules of 3.0 are kept, since 3.0 itself had 20.6 um at most, and ``make
+reports`` gives the largest distance of each function on the routed layout,
+which the run record holds against the reach.
 
 Hold buffers
 ~~~~~~~~~~~~
@@ -1113,8 +1119,9 @@ in 3.0. The hold margins stay at 15 ps after the tree and at global route
 and 10 ps at the ECO stage, because the FF hold of 3.0 at sign-off was
 +10.9 ps and a denser placement puts hold buffers further from their pins.
 The SLVT cells of synthesis are sized back to RVT and LVT where placement
-finds them not needed, as in 3.0, where 1,212 cells (2.3%) stayed, mostly in
-the tree. SLVT by slack keeps its share limits (20%, 22% and 23%), and at
+finds them not needed, as in 3.0, where 1,212 cells (2.3%) stayed, about 330
+of them tree buffers and the rest synthesis's SLVT cells that timing-driven
+sizing kept. SLVT by slack keeps its share limits (20%, 22% and 23%), and at
 909 ps it is expected to swap few cells, so the share should end near 2 to
 3% against the cap of 25%.
 
