@@ -11,7 +11,7 @@ PNR_DIR := $(BUILD)/pnr
 ifeq ($(FLOW_PART),ipred)
 CORE_PERIOD := 833
 SIGNOFF_LEVELS := ipred_1200mhz ipred
-SIGNOFF_INCLUDES := signoff/ipred_1200mhz.limits.toml signoff/ipred_block.toml signoff/ipred_grid.toml
+SIGNOFF_INCLUDES := signoff/ipred_1200mhz.limits.toml signoff/ipred_block.toml signoff/ipred_outline.toml
 AREA_LIMITS :=
 else ifeq ($(FLOW_PART),ipred_compact)
 CORE_PERIOD := 909
@@ -326,7 +326,7 @@ $(DESIGN_1100): design.json scripts/design_grade.py
 # each level of the part in PNR_DIR, after the project's own checks of its layout
 .PHONY: signoff-levels
 
-signoff-levels: gds final check-targets check-targets-test check-final $(REPORTS_DIR)/spares.rpt $(DESIGN_1100)
+signoff-levels: gds final check-targets check-targets-test check-final spare-report $(DESIGN_1100)
 	$(foreach level,$(SIGNOFF_LEVELS),$(SIGNOFF) run signoff/$(level).toml --out $(SHARED_BUILD)/signoff/$(level) $(SIGNOFF_ARGS) && ) true
 	$(if $(ECO_WIRING),$(MAKE) --no-print-directory eco-signoff)
 
@@ -581,7 +581,7 @@ SPARE_REPORT_ARGS = --lef $(CELL_LEF) --cells flow/spare_cells.txt
 SPARE_TEST_DIR := $(BUILD)/spare_test
 SPARE_BROKEN := $(SPARE_TEST_DIR)/2_place_broken.def
 
-.PHONY: spare-picture spare-report-test spare-report-eco
+.PHONY: spare-picture spare-report spare-report-test spare-report-eco
 
 # on the metal-only ECO's layout the spares that its wiring list names are checked as wired, and the rest as tied
 SPARE_WIRING = $(if $(filter $(METAL_ECO_PNR),$(PNR_DIR)),$(ECO_WIRING))
@@ -590,7 +590,7 @@ $(REPORTS_DIR)/spares.rpt: $(call stamp,$(REPORTS_DIR),scripts/spare_report.py f
 	python3 scripts/spare_report.py --def $(PNR_DIR)/6_final.def $(SPARE_REPORT_ARGS) $(if $(SPARE_WIRING),--wiring $(SPARE_WIRING)) \
 	  --out $@ || { rm -f $@; exit 1; }
 
-spare-report-eco: $(REPORTS_DIR)/spares.rpt
+spare-report spare-report-eco: $(REPORTS_DIR)/spares.rpt
 
 $(SPARE_PICTURE): $(call stamp,$(PNR_DIR),flow/spare_picture.tcl $(PNR_DIR)/6_final.def $(KIT_DIR)/asap7_tech_7m.lef)
 	@mkdir -p $(PNR_DIR)/logs
@@ -679,10 +679,13 @@ export HANDOFF_DIR HANDOFF_SDC HANDOFF_SPEF
 # the views of the layout in PNR_DIR, and those of the release, which is the ECO's layout when eco/ holds one
 views: reports $(HANDOFF) abstract-check
 
+# make handoff and make parent-check in the 1200 MHz part's make also write and read the compact part's views
+COMPACT_TOO := $(if $(filter ipred,$(FLOW_PART)),compact-handoff)
+
 ifeq ($(ECO_WIRING),)
-handoff: views
+handoff: views $(COMPACT_TOO)
 else
-handoff:
+handoff: $(COMPACT_TOO)
 	$(ECO_MAKE) views
 endif
 
@@ -714,19 +717,34 @@ HANDOFF_CORNER=$(1) $(2) $(TIME) -o $(HANDOFF_DIR)/times.txt -f "ipred_$(1) %e s
   || { tail -20 $(HANDOFF_DIR)/logs/ipred_$(1).log; exit 1; }
 endef
 
-# the abstract of release 2.0, which the parent's floorplan holds; every later layout must give it unchanged
+# The 1200 MHz part's abstract is that of release 2.0, which the parent's floorplan holds, with the SLVT implant
+# obstructions added, since its layout has SLVT cells; pins, outline and routing obstructions stay those of 2.0.
 ABSTRACT_2_0_MD5 := 4e84ca09cb018f91cdb73b7cf87cd1fb
+ABSTRACT_CHECK = python3 scripts/check_abstract.py --def $(PNR_DIR)/6_final.def \
+  $(if $(filter ipred,$(FLOW_PART)),--reference-md5 $(ABSTRACT_2_0_MD5) --new-layers SLVTN SLVTP)
 
 .PHONY: abstract-check
 
-# the check must pass on the written abstract and fail on a copy with one edge of one pin shape changed
-abstract-check: $(HANDOFF_DIR)/ipred.lef
-	@echo "$(ABSTRACT_2_0_MD5)  $<" | md5sum --quiet -c - \
-	  || { echo "FAIL $< differs from the 2.0 abstract"; exit 1; }
+# the check must pass on the written abstract and fail on a copy without the SLVTN obstruction, and for the
+# 1200 MHz part on a copy with one edge of one pin shape changed
+abstract-check: $(HANDOFF_DIR)/ipred.lef $(PNR_DIR)/6_final.def
+	$(ABSTRACT_CHECK) --lef $< > $(HANDOFF_DIR)/abstract.txt || { cat $(HANDOFF_DIR)/abstract.txt; exit 1; }
+	@cat $(HANDOFF_DIR)/abstract.txt
+	sed '/^ *LAYER SLVTN ;/,/^ *LAYER /{/^ *LAYER SLVTN ;/d;/^ *RECT /d}' $< > $(HANDOFF_DIR)/ipred_no_slvtn.lef
+	! cmp -s $< $(HANDOFF_DIR)/ipred_no_slvtn.lef
+	! $(ABSTRACT_CHECK) --lef $(HANDOFF_DIR)/ipred_no_slvtn.lef > $(HANDOFF_DIR)/abstract_no_slvtn.txt
+	@grep -q '^FAIL the layout has SL cells, but the abstract has no SLVTN obstruction' $(HANDOFF_DIR)/abstract_no_slvtn.txt \
+	  || { echo "FAIL the copy without the SLVTN obstruction was not refused"; exit 1; }
+ifeq ($(FLOW_PART),ipred)
 	sed '0,/^ *RECT /s/RECT  \([0-9]*\)\./RECT  1\1./' $< > $(HANDOFF_DIR)/ipred_moved.lef
 	! cmp -s $< $(HANDOFF_DIR)/ipred_moved.lef
-	! echo "$(ABSTRACT_2_0_MD5)  $(HANDOFF_DIR)/ipred_moved.lef" | md5sum --quiet -c - 2> /dev/null
-	@echo "abstract: PASS, equal to the 2.0 abstract, and a copy with one pin edge changed fails"
+	! $(ABSTRACT_CHECK) --lef $(HANDOFF_DIR)/ipred_moved.lef > $(HANDOFF_DIR)/abstract_moved.txt
+	@grep -q '^FAIL without the SLVTN SLVTP obstructions the abstract' $(HANDOFF_DIR)/abstract_moved.txt \
+	  || { echo "FAIL the copy with a pin edge changed was not refused"; exit 1; }
+	@echo "abstract: PASS, the 2.0 abstract with the SLVT implant obstructions; copies without SLVTN and with a pin edge changed fail"
+else
+	@echo "abstract: PASS, every implant and routing layer obstructed; a copy without SLVTN fails"
+endif
 
 # the abstract comes from the slow corner's session
 $(HANDOFF_DIR)/ipred_ss.lib $(HANDOFF_DIR)/ipred.lef &: $(call stamp,$(HANDOFF_DIR),$(HANDOFF_INPUTS))
@@ -750,4 +768,4 @@ $(PARENT_DIR)/parent_%.rpt: flow/parent.tcl $(PARENT_NETLIST) $(KIT) FORCE
 	  || { grep -h FAIL $@; tail -3 $(@D)/parent_$*.log; exit 1; }
 	@grep -E ' (setup|hold|pass)' $@
 
-parent-check: $(PARENT_REPORTS)
+parent-check: $(PARENT_REPORTS) $(if $(COMPACT_TOO),compact-parent-check)

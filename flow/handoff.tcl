@@ -25,29 +25,10 @@ set clock_tree_built 1
 read_sdc $::env(HANDOFF_SDC)
 read_spef $::env(HANDOFF_SPEF)
 
-# The SLVT implant obstructions are left out, so that the abstract stays the 2.0 LEF for the parent's floorplan;
-# the LVT and RVT implant obstructions over the whole block already keep the parent's cells off it.
+# the abstract carries an obstruction over the whole block on every layer that the layout occupies, implants
+# included
 if {[info exists ::env(HANDOFF_LEF)]} {
-  write_abstract_lef -bloat_occupied_layers $::env(HANDOFF_LEF).full
-  set handle [open $::env(HANDOFF_LEF).full]
-  set lines [split [read $handle] "\n"]
-  close $handle
-  set kept {}
-  set skip 0
-  foreach line $lines {
-    if {[regexp {^\s*LAYER (\S+) ;} $line -> layer]} {
-      set skip [expr {$layer in {SLVTN SLVTP}}]
-    } elseif {[regexp {^\s*END} $line]} {
-      set skip 0
-    }
-    if {!$skip} {
-      lappend kept $line
-    }
-  }
-  set handle [open $::env(HANDOFF_LEF) w]
-  puts -nonewline $handle [join $kept "\n"]
-  close $handle
-  puts "abstract: [expr {[llength $lines] - [llength $kept]}] lines of SLVT implant obstruction left out"
+  write_abstract_lef -bloat_occupied_layers $::env(HANDOFF_LEF)
 }
 
 write_timing_model -library_name ipred_$corner -cell_name ipred $handoff/ipred_$corner.lib
