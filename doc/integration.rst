@@ -3,12 +3,15 @@ Integration notes
 
 ``ipred`` sits in the decode pipe between the entropy decoder, the line
 buffer and the reconstruction adder. These notes are for the team that places
-it there. The block is delivered as the views that ``make handoff`` writes
-under ``build/handoff/``, and its port behaviour is specified in
-``interface.rst``. The views are those of release 3.0, a new layout of the
-2.1 function that is signed off at two core clocks, 833 ps (1.2 GHz) and
-909 ps (1.1 GHz), so that one part serves both speed grades (see Releases
-below). Ports, pins, outline and supply are those of 1.0.
+it there, and the block's port behaviour is specified in ``interface.rst``.
+It comes as two parts of the same function and ports, each delivered as the
+views that ``make handoff`` writes. Release 3.0.1 is the 3.0 layout in the
+2.0 outline, signed off at two core clocks, 833 ps (1.2 GHz) and 909 ps
+(1.1 GHz), with its views under ``build/handoff/``. Release 4.0 is the
+compact part for the 1.1 GHz grade at 909 ps, in a die of 19,059 um2 (85% of
+the 2.0 outline), with its views under ``build/compact/handoff/`` (see
+Releases below). Ports and supply are those of 1.0 in both parts. The
+compact part has its own outline, pin positions and feed points.
 
 Clocks
 ------
@@ -117,7 +120,8 @@ Pins
 ----
 
 All 462 signal pins lie on three edges, none on the west edge. Positions are
-measured along the edge from the block's lower-left corner.
+measured along the edge from the block's lower-left corner. The first table
+is the 1200 MHz part's, whose pins are those of 1.0.
 
 ===========  ======  ======  =====================================  ==============
 Edge         Layer   Pins    Interface                              Position (um)
@@ -136,6 +140,22 @@ That is 232 pins on the north edge, 196 on the east edge and 34 on the south
 edge. The reconstruction adder abuts the east edge. The fill pins lie above
 the two north-south channels of the above banks and the mode pins in the
 north-east, above the front end and the FIFO.
+
+The compact part keeps each interface on the same edge and layer and in the
+same order. Its pins are placed along its own edges.
+
+===========  ======  ======  =====================================  ==============
+Edge         Layer   Pins    Interface (compact part)               Position (um)
+===========  ======  ======  =====================================  ==============
+north        M5      162     ``fill_*``                             19.0 to 76.3
+north        M5      4       ``clk``, ``rst_n``, ``ed_clk``,        100.4 to 115.4
+                             ``ed_rst_n``
+north        M5      66      ``mode_*``                             116.0 to 159.1
+east         M4      98      ``pred_*``                             4.3 to 111.3
+east         M4      98      ``recon_*``                            13.2 to 112.4
+south        M5      34      ``scan_en``, ``test_mode``,            6.3 to 157.1
+                             ``scan_in``, ``scan_out``
+===========  ======  ======  =====================================  ==============
 
 Entropy decoder
 ---------------
@@ -185,16 +205,22 @@ Power
 -----
 
 VDD and VSS enter on the M7 straps, which the LEF gives as the supply pins.
-The block's static drop is judged with the supply fed at 15 points per rail
-on those straps, on a 40 um grid. The parent's grid must reach every one of
+The block's static drop is judged with the supply fed at points on those
+straps, on a 40 um grid, 15 per rail in the 1200 MHz part and 12 in the
+compact part. The parent's grid must reach every one of
 these points.
 
-=====  =====  ======  =========================  ======================
-Rail   Layer  Points  x (um)                     y (um)
-=====  =====  ======  =========================  ======================
-VDD    M7     15      8.16 to 168.16, every 40   12.16, 52.16, 92.16
-VSS    M7     15      4.16 to 164.16, every 40   12.16, 52.16, 92.16
-=====  =====  ======  =========================  ======================
+=======  =====  =====  ======  ==========================  ======================
+Part     Rail   Layer  Points  x (um)                      y (um)
+=======  =====  =====  ======  ==========================  ======================
+3.0.1    VDD    M7     15      8.16 to 168.16, every 40    12.16, 52.16, 92.16
+3.0.1    VSS    M7     15      4.16 to 164.16, every 40    12.16, 52.16, 92.16
+4.0      VDD    M7     12      24.16 to 144.16, every 40   18.32, 58.32, 98.32
+4.0      VSS    M7     12      20.16 to 140.16, every 40   18.32, 58.32, 98.32
+=======  =====  =====  ======  ==========================  ======================
+
+The compact part's points are centred on its core, so that no edge of the die
+is more than 23.3 um from a column of them.
 
 The drop limit is 3% of the supply on each rail, and it covers both levels.
 The parent's drop up to the feed points adds to the block's drop from them,
@@ -260,7 +286,9 @@ rate.
 Views
 -----
 
-``make handoff`` writes these views under ``build/handoff/``.
+``make handoff`` writes these views under ``build/handoff/`` for the 1200 MHz
+part and under ``build/compact/handoff/`` for the compact part, with the same
+file names.
 
 =========================  ==================================================
 View                       Content and what it leaves out
@@ -272,10 +300,11 @@ View                       Content and what it leaves out
 ``ipred.lef``              Abstract with the signal pins and the M7 supply
                            straps. M1 to M7 are blocked over the whole
                            outline, so the parent routes over the block on no
-                           layer. The LVT and RVT implant layers are blocked
-                           over the whole outline too. The SLVT implant
-                           obstructions that the SLVT cells would add are
-                           left out, so that the file stays that of 2.0.
+                           layer. The RVT, LVT and SLVT implant layers are
+                           blocked over the whole outline too, since the
+                           layout has cells of each. The 1200 MHz part's
+                           file is that of 2.0 with the four lines of SLVT
+                           implant obstruction added.
 ``ipred_ss.lib``,          Functional mode, one view per corner. The arcs
 ``ipred_tt.lib``,          carry no on-chip variation, so the parent applies
 ``ipred_ff.lib``           its own 5% derates on cell and net delay to them,
@@ -292,7 +321,8 @@ View                       Content and what it leaves out
                            every corner come from this extraction.
 ``ipred_func.sdc``,        Copies of the signed-off constraints of each mode.
 ``ipred_shift.sdc``        The functional SDC is at 833 ps unless
-                           ``CORE_PERIOD`` is set.
+                           ``CORE_PERIOD`` is set, and the compact part is
+                           timed with it set to 909.
 =========================  ==================================================
 
 ``ipred_func_model.sdc`` in the same folder is the functional SDC without the
@@ -323,8 +353,8 @@ database lists them, and ``make reports`` writes their count, area and
 distances to ``build/reports/spares.rpt``. A metal-only fix of the block
 keeps the outline, pins, abstract and base layers, so a parent takes it as a
 new GDS, netlist, SPEF and timing views in the same footprint. Release 2.1
-wired 13 of them on the 2.0 layout. Release 3.0 is a new layout with the
-2.1 function in its logic, so all 76 groups are unused again.
+wired 13 of them on the 2.0 layout. Releases 3.0 and 4.0 are new layouts with the
+2.1 function in their logic, so all their groups (78 and 77) are unused.
 
 Releases
 --------
@@ -343,6 +373,11 @@ Release  Commit    Content
 3.0      559afac   the 2.1 function laid out anew for an 833 ps core clock
                    (1.2 GHz), signed off at 833 and 909 ps, in the 2.0
                    outline and pins
+3.0.1    cbcdbfc   the 3.0 layout with an abstract that carries the SLVT
+                   implant obstructions; views only
+4.0      cbcdbfc   compact part for the 1.1 GHz grade: the 3.0 function at
+                   909 ps in a die of 163.404 x 116.640 um (19,059 um2), with
+                   its own floorplan, grid, pins and abstract
 =======  ========  ===========================================================
 
 For an integrator, release 2.0 changes nothing at the ports. Its abstract is
@@ -387,6 +422,40 @@ on the worse rail; both are estimates on the SRAM's typical-only model. The
 leakage of the standard cells at TT grows from 21.6 to 51.4 uW with 1,212
 SLVT cells (2.3%) and more LVT cells. The banks are clocked about 44 ps
 ahead of the block's registers at SS, which only the block's own paths see.
+
+Release 3.0.1 changes only the abstract of 3.0. Its layout, GDS, netlist,
+SPEF and Liberty views are those of 3.0 byte for byte. The LEF now blocks the
+SLVT implant layers (SLVTN, SLVTP) over the whole outline as well, because
+the layout holds SLVT cells, so a parent's implants stay clear of the block
+on every threshold voltage. Its pins, outline, layers and routing
+obstructions are those of 2.0, and ``make abstract-check`` holds it to the
+2.0 file by checksum with those four lines left out.
+
+Release 4.0 is a second part for the 1.1 GHz grade, with the ports, function
+and scan chains of 3.0 and the core clock at 909 ps. A parent that takes it
+in place of 3.0 sees these changes:
+
+* The outline is 163.404 x 116.640 um (19,059.4 um2) against
+  177.282 x 126.630 um, still 1.40:1, and the block occupies M1 to M7 and
+  every implant layer over all of it, as in 3.0.1.
+* Every pin keeps its edge, layer and order, but its position is new (Pins).
+  The east edge holds the recon and pred pins 0.412 um apart against 0.449.
+  The fill pins keep their positions, since the bank rows start at the same
+  corner.
+* The supply enters at 12 feed points per rail, centred on the core
+  (Power). The workload draws 32.4 mW at TT, against 32.7 mW for 3.0 at
+  909 ps, and the block's drop is 2.19% on VDD and 2.00% on VSS (3.0 at
+  909 ps: 1.76% and 2.05%), which leaves the parent 0.81% of the supply on
+  the worse rail. Both are estimates on the SRAM's typical-only model.
+* The SS view has the same 1,612 arcs as 3.0's, written at 909 ps. At the
+  lowest slew and load its worst clock-to-output arc is 531.5 ps against
+  444.1 ps, its worst setup arc 296.4 ps against 223.9 ps and its worst
+  hold arc 89.0 ps against 79.8 ps, each from the clock pin, because the
+  part is repaired for 909 ps and not for 833 ps. The views were read in a
+  parent at 909 ps at SS, TT and FF (``make parent-check``), with positive
+  setup and hold slack at every corner on the recon and pred ports.
+* The scan chains keep their lengths (481 or 482 flops on ``clk``, 387 on
+  ``ed_clk``), and the compact part has 77 spare groups against 78.
 
 Release 1.1 was an all-layer ECO on 1.0, which held no spare cells. From
 2.0 on, a fix after masks can be made in the metal layers with the spares,

@@ -6,8 +6,10 @@ per-block mode records from the entropy decoder, keeps four reference lines of
 reconstructed edge samples in eight SRAM banks, and returns one row (or, for
 horizontal-class modes, one column) of up to eight predicted samples per cycle
 to the reconstruction adder. It is one hardened level, ``ipred``, laid out flat
-on ASAP7 with the metal stack cut to M1 to M7. One layout serves two speed
-grades, an 833 ps core clock (1.2 GHz) and a 909 ps one (1.1 GHz).
+on ASAP7 with the metal stack cut to M1 to M7. One layout in the 2.0 outline
+serves two speed grades, an 833 ps core clock (1.2 GHz) and a 909 ps one
+(1.1 GHz), and a compact part of the same netlist serves the 1.1 GHz grade
+in a smaller die (Compact part).
 
 This document is the specification. The port-level behaviour, with every
 record and beat, is in ``interface.rst``. Integration facts are in

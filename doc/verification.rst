@@ -318,7 +318,8 @@ Check                     What it does
 ``make equiv``            proves the placed netlist equal to the RTL, with ``scan_en`` and
                           ``test_mode`` held at 0
 ``make check-targets``    strap track shares, feed points and their pitch, SLVT share
-``make check-floorplan``  utilization, aspect, bank rows and orientations, keep-outs, pins
+``make check-floorplan``  utilization, aspect, the frozen outline or the die within the
+                          part's area limit, bank rows and orientations, keep-outs, pins
                           by edge and layer, routing layers
 ``make checks``           constraints that match nothing, unconstrained endpoints, macros,
                           supplies and legal rows on the placed block, in both modes
@@ -327,6 +328,10 @@ Check                     What it does
                           spare of each function (``scripts/spare_report.py``)
 ``make check-ties``       no tie cell but the spare groups' is left by the resizer with too
                           many pins (RSZ-9918), in ``make check-final``
+``make abstract-check``   the abstract obstructs every routing layer and the implant layer
+                          of each threshold voltage in its layout; the 1200 MHz part's
+                          equals the 2.0 abstract but for its SLVT implant lines
+                          (``scripts/check_abstract.py``)
 ``make parent-check``     the hand-off views read in a parent at SS, TT and FF: abstract,
                           pins against the Liberty, and slack of parent registers on the
                           recon and pred ports
@@ -339,14 +344,21 @@ Check                     What it does
                           (``scripts/mask_report.py``)
 ========================  ==============================================================
 
-Each of these was seen to fail once on a bad input: two swapped scan inputs,
+``make signoff`` runs them on both parts, and the compact part's targets
+carry the prefix ``compact-`` (``make compact-check-floorplan``) or run with
+``FLOW_PART=ipred_compact``. Each of these was seen to fail once on a bad input: two swapped scan inputs,
 an unreset reset synchronizer, one AND gate changed to OR, M7 straps made four
 times wider, a pin moved to the west edge, and a constraint on a port that
 does not exist. ``scripts/check_kit.py`` fails on the stock nine-layer files,
 and ``scripts/check_gds_layers.py`` on a stream with a shape on M8 and V7.
 ``make spare-report-test``, in CI, runs the spare report on the placed
 block and on a copy with one spare removed and one spare input moved to
-another group's tie net, which must fail for those two reasons. The parent
+another group's tie net, which must fail for those two reasons. The floorplan
+check fails on the 3.0 placement held to the compact part's limit (a die of
+22,449.2 um2 over 19,080 um2) and on the compact placement held to the
+frozen outline. ``make abstract-check`` fails on a copy of the abstract
+without the SLVTN obstruction and, for the 1200 MHz part, on a copy with one
+pin edge moved. The parent
 read-back fails on a copy of the LEF with one pin removed, and the tie check
 on a log whose warning counts one tie more than the layout's groups.
 ``make mask-report-test`` passes the base against itself and a copy with
