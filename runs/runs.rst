@@ -261,3 +261,28 @@ not run; the others are sign-off's.
      - 0 (router's check, whole die; deck, 47 of 234 windows)
      - 7,689
      - ``013-release-3.0.rst``
+   * - 014, trial 1
+     - 8a40ac7, working folder
+     - compact part, 2.0 arrangement in a die of 19,059 um2: judged at
+       global placement and global route, then routed (0 markers); the
+       release layout
+     - +19.6 (flow, global route)
+     - 0 (flow)
+     - +14.4 (FF, flow)
+     - 0
+     - 0 (router's check, whole die)
+     - 7,577 (flow)
+     - ``014-trial-1-rows-shrunk.rst``
+   * - 014
+     - cbcdbfc, clean clone
+     - release 4.0 and 3.0.1: SIGNOFF PASS on ``ipred_compact`` (compact
+       part, 909 ps) and on ``ipred_1200mhz`` and ``ipred`` (the 3.0
+       layout, byte for byte that of run 013); views of both parts written
+       and read in a parent at SS, TT and FF
+     - +34.6 (compact part)
+     - 0
+     - +12.5 (FF, compact part)
+     - 0
+     - 0 (router's check, whole die; deck, 41 of 204 windows)
+     - 7,497 (compact part)
+     - ``014-release-4.0.rst``
