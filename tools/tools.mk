@@ -8,7 +8,7 @@ $(SYN_DIR)/ipred.v: $(call stamp,$(SYN_DIR),tools/synth.tcl $(FUNC_SDC) $(RTL_SO
 	@mkdir -p $(SYN_DIR)
 	rm -rf $(SYN_DIR)/stages
 	$(TIME) -o $(SYN_DIR)/time.txt -f "$(notdir $@) %e s %M kB" \
-	  env SYN_SOURCES="$(RTL_SOURCES)" SYN_SDC=$(FUNC_SDC) CORE_PERIOD=$(SYN_PERIOD) SYN_VT="RVT LVT SLVT" SYN_THREADS=$(SYN_THREADS) \
+	  env SYN_SOURCES="$(RTL_SOURCES)" SYN_SDC=$(FUNC_SDC) CORE_PERIOD=$(SYN_PERIOD) SYN_VT="$(SYN_VT)" SYN_THREADS=$(SYN_THREADS) \
 	  KIT_LEF=$(KIT_DIR)/asap7_tech_7m.lef KIT_RC=$(KIT_DIR)/setRC.tcl \
 	  $(SYNTH) tools/synth.tcl > $(SYN_DIR)/synth.log 2>&1 || { tail -20 $(SYN_DIR)/synth.log; exit 1; }
 	@grep -E '^(standard|macros|vt)' $(SYN_DIR)/summary.txt
