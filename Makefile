@@ -1,20 +1,22 @@
-# two parts of one netlist: ipred, the 1200 MHz part in the 2.0 outline, signed off at 833 and 909 ps, and
-# ipred_compact, the 1.1 GHz part in a smaller die, with its own build folder so that both can run side by side
+# two parts of one RTL: ipred, the 1200 MHz part in the 2.0 outline, signed off at 833 and 909 ps, and
+# ipred_compact, the 1.1 GHz part in a smaller die, with its own build folder and netlist so that both can run side by side
 FLOW_PART ?= ipred
 SHARED_BUILD := build
 BUILD := $(SHARED_BUILD)$(if $(filter ipred,$(FLOW_PART)),,/$(patsubst ipred_%,%,$(FLOW_PART)))
 KIT_DIR := $(SHARED_BUILD)/kit
-SYN_DIR := $(SHARED_BUILD)/syn
+SYN_DIR := $(BUILD)/syn
 PNR_DIR := $(BUILD)/pnr
 
 # the files that the floorplan and the reports read besides the part's settings
 ifeq ($(FLOW_PART),ipred)
 CORE_PERIOD := 833
+SYN_VT := RVT LVT SLVT
 SIGNOFF_LEVELS := ipred_1200mhz ipred
 SIGNOFF_INCLUDES := signoff/ipred_1200mhz.limits.toml signoff/ipred_block.toml signoff/ipred_outline.toml
 AREA_LIMITS :=
 else ifeq ($(FLOW_PART),ipred_compact)
 CORE_PERIOD := 909
+SYN_VT := RVT LVT SLVT
 SIGNOFF_LEVELS := ipred_compact
 SIGNOFF_INCLUDES := signoff/ipred_compact.limits.toml signoff/ipred_block.toml
 AREA_LIMITS := signoff/ipred_compact.limits.toml
@@ -75,8 +77,8 @@ $(KIT) &: $(call stamp,$(KIT_DIR),scripts/derive_kit.py scripts/check_kit.py)
 	python3 scripts/derive_kit.py --platform $(PLATFORM_DIR) --out $(KIT_DIR)
 	python3 scripts/check_kit.py --dir $(KIT_DIR)
 
-# synthesis, see tools/; both parts are laid out from one netlist, synthesized for the 833 ps clock
-SYN_PERIOD := 833
+# synthesis at the part's own period, see tools/
+SYN_PERIOD := $(CORE_PERIOD)
 
 syn: $(NETLIST)
 
@@ -270,7 +272,7 @@ early: $(PNR_DIR)/2_place.def
 
 # the bench, coverage and mutants run on the function of the release, which the patch in eco/ gives
 CI_STEPS := report checks check-floorplan check-targets-test spare-report-test equiv early $(if $(ECO_WIRING),eco-bench,bench) scan-sim reset-xsim bank-clock \
-  $(addprefix compact-,report checks check-floorplan check-targets-test early)
+  $(addprefix compact-,report checks check-floorplan check-targets-test equiv early)
 
 ci: $(CI_STEPS)
 
@@ -330,10 +332,10 @@ signoff-levels: gds final check-targets check-targets-test check-final spare-rep
 	$(foreach level,$(SIGNOFF_LEVELS),$(SIGNOFF) run signoff/$(level).toml --out $(SHARED_BUILD)/signoff/$(level) $(SIGNOFF_ARGS) && ) true
 	$(if $(ECO_WIRING),$(MAKE) --no-print-directory eco-signoff)
 
-# the compact part's targets, run in its own make once the shared kit, netlist and design description are built
+# the compact part's targets, run in its own make once the shared kit and design description are built
 .PHONY: compact-%
 
-compact-%: $(KIT) $(NETLIST) $(DESIGN_1100)
+compact-%: $(KIT) $(DESIGN_1100)
 	$(MAKE) --no-print-directory FLOW_PART=ipred_compact $*
 
 ifeq ($(FLOW_PART),ipred)

@@ -97,3 +97,10 @@ max = 21
 [[goal]]
 figure = "die_area_um2"
 max = 19080
+
+# power of the standard cells in the workload at TT, the SRAMs left out: 10% below release 4.0's
+# 32.44 mW less about 20.2 mW in the SRAMs
+[[goal]]
+figure = "cell_power_mw"
+value = "power_mw - macro_power_mw"
+max = 11.0

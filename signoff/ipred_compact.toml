@@ -3,9 +3,9 @@ include = ["signoff/ipred_compact.limits.toml", "signoff/ipred_block.toml"]
 # design.json with the core clock at 909 ps, written by scripts/design_grade.py in make signoff
 design = "build/design_1100mhz.json"
 
-# the compact part's layout, from the same netlist
+# the compact part's netlist, synthesized at 909 ps, and its layout
 [vars]
-synth = "build/syn/ipred.v"
+synth = "build/compact/syn/ipred.v"
 layout = "build/compact/pnr/6_final"
 
 [[mode]]
