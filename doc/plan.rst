@@ -562,8 +562,8 @@ Floorplan
 
 The die is a 1.4:1 rectangle, wider than tall, whose core the standard cells
 and the eight macros fill to 56% at the floorplan. The eight macros take
-8 x 702 = 5,618 um2. With the planned 6,600 um2 of cells the core would be
-near 175 x 125 um.
+8 x 702 = 5,618 um2. The block is planned at about 50,000 instances with
+about 6,600 um2 of cells, which would give a core near 175 x 125 um.
 
 The RTL is frozen at commit 2f07da7. Synthesis gives 42,792 standard cells of
 6,227.5 um2 and the macros 5,617.9 um2, 11,845.4 um2 in all. At 56% that is a
@@ -1137,6 +1137,240 @@ The first trial is the 2.0 arrangement with the settings above. If the band
 overflows, the next trial opens the channels' middle to logic. If the east
 region overflows, the next trial moves the bank rows' pairs apart to give
 the band a share of the width.
+
+Power recovery of the compact part
+----------------------------------
+
+Release 4.1 is a new layout of the compact part with the same function, die,
+pins and routing obstructions as 4.0, so that a parent takes it in 4.0's
+place. The power of its standard cells in the workload at TT, sign-off's
+``power_mw`` less ``macro_power_mw``, must be at most 11.0 mW. Everything
+else is as for 4.0 (Compact part). The abstract may differ from 4.0's only
+in the implant lines that follow the thresholds used. The RTL, bench and
+model stay as they are, and the 1200 MHz part keeps its netlist and layout.
+
+Breakdown of 4.0
+~~~~~~~~~~~~~~~~
+
+Sign-off's power check of the 4.0 layout, built again from cbcdbfc, gives
+32.437 mW, of which 20.225 mW is in the banks (their Liberty power plus
+2 mW each), so the standard cells draw 12.212 mW. Clock power is 2.915 mW,
+sequential 5.895 mW, combinational 3.402 mW and leakage 1.076 mW, nearly
+all of it the banks' (the cells leak 0.045 mW at TT). ``make reports``
+writes the tables below from sign-off's instance figures and the routed
+netlist (``scripts/power_report.py``).
+
+================  ======  ============  =============  ==========  ======
+Group             Cells   Internal      Switching      Total       Share
+                          (mW)          (mW)           (mW)
+================  ======  ============  =============  ==========  ======
+registers         7,610   5.376         0.409          5.793       47.4%
+clock buffers     331     1.025         1.690          2.727       22.3%
+logic             35,113  1.052         1.606          2.674       21.9%
+repair buffers    2,935   0.083         0.402          0.487       4.0%
+clock gates       91      0.131         0.053          0.188       1.5%
+hold buffers      2,295   0.123         0.052          0.176       1.4%
+spare cells       1,848   0.102         0.000          0.105       0.9%
+port buffers      426     0.021         0.042          0.063       0.5%
+================  ======  ============  =============  ==========  ======
+
+A register's power is almost all the internal power of its clock pin, about
+0.75 fJ a cycle in SDFHx1 whatever its threshold and the clock's slew, so
+it follows the clock gating of the RTL. The spare flops are the 0.102 mW of
+the spare cells, since they are on the ungated clock (Spare cells).
+
+By unit, each cell that keeps no name of its own is counted with the
+nearest register or bank that it feeds. The clock tree and the spares are
+left out.
+
+===============================  ======  ==========  ==============
+Unit                             Cells   Total (mW)  Registers (mW)
+===============================  ======  ==========  ==============
+lanes (8)                        15,665  3.699       1.962
+store arbiter                    3,577   0.884       0.588
+shifter                          2,552   0.816       0.521
+store set-up                     2,688   0.743       0.657
+gather                           10,985  0.701       0.405
+recon buffer                     789     0.383       0.249
+output skid                      559     0.307       0.281
+bank inputs and gates            1,888   0.229       0
+recon writer                     705     0.210       0.096
+command queue                    560     0.179       0.173
+datapath stages                  401     0.170       0.157
+classifier                       1,177   0.156       0.142
+coefficients                     1,602   0.140       0.084
+front end                        633     0.133       0.128
+DC sum                           1,838   0.122       0.102
+sequencer                        453     0.105       0.084
+fill                             1,218   0.083       0.072
+other units and ports            1,064   0.134       0.092
+===============================  ======  ==========  ==============
+
+The clock tree is built of 331 SLVT buffers and 91 gates. By level from the
+port, the gates at the level of their clock input:
+
+=====  =====  ==========  ==============================================
+Level  Cells  Power (mW)  Cells
+=====  =====  ==========  ==============================================
+0      2      0.038       BUFx16f
+1      14     0.121       BUFx12 5, ICGx4 4, ICGx5 4
+2      49     0.349       BUFx12 31, ICGx8DC 8, BUFx4 6
+3      82     0.359       ICGx2 24, BUFx8 18, ICGx4 13, ICGx8DC 10
+4      227    1.585       BUFx8 114, BUFx4 58, BUFx16f 31, BUFx12 10
+5      48     0.463       BUFx8 29, BUFx12 19
+=====  =====  ==========  ==============================================
+
+The 114 cells ahead of any gate draw 1.712 mW and the 308 behind gates
+1.203 mW. The ungated nets carry 1,971 registers at the full clock rate,
+the 91 gates' clock pins (2.2 fF each, 5.9 fF in the 32 ICGx8DC that the
+tree sized up) and the wires of the upper levels. The tree's wires hold
+1.68 pF against 4.34 pF of pins.
+
+=====================  =======  ==========  ======================================
+Hold buffers           Count    Power (mW)  Cause
+=====================  =======  ==========  ======================================
+register to bank       1,204    0.121       SRAM hold of 50 ps at FF with its
+                                            derate, against a bank clock only
+                                            17.5 ps ahead of the registers at FF
+input to register      676      0.041       input delays at the mean arrival and
+                                            registers clocked up to 25 ps after it
+register to register   415      0.014       skew, +14.8 ps on average at the
+                                            checks
+=====================  =======  ==========  ======================================
+
+The thresholds: 331 clock buffers and 59 gates in SLVT (2.89 mW), 154
+registers in SLVT (0.223 mW) and 760 in LVT (1.026 mW), and 13,570 logic
+cells (1.449 mW) and 1,319 repair buffers (0.240 mW) in LVT. A cell in RVT
+draws about 14% less than its LVT twin at the same load, and the cells leak
+too little at TT for leakage to count.
+
+The 833 ps netlist and its repair made cells faster than 909 ps needs. At
+SS with the flow's extraction, LVT logic cells with over 40 ps of setup
+slack on their worst path number 14,095 (1.608 mW), and LVT and SLVT
+registers with over 40 ps number 889 (1.190 mW). Repair added 2,935
+buffers (0.487 mW) on top of synthesis's own. The 909 ps netlist has 1,353
+fewer SLVT cells and 1,429 fewer LVT cells than the 833 ps one in
+synthesis (42,727 cells, 6,102.3 um2).
+
+Levers
+~~~~~~
+
+Own netlist
+    The compact part is synthesized at 909 ps with the same thresholds
+    (RVT, LVT and SLVT) and settings as the 1200 MHz part, in its own build
+    folder. Its equivalence to the RTL is proved as the 1200 MHz part's,
+    in CI too, and scan and spares are added by the layout as before.
+    Repair then starts closer to the clock. The saving is the repair
+    buffers and LVT cells that 833 ps asked for, about 0.15 mW.
+
+Clock tree
+    The 41.6 ps of skew at SS has two causes. The bank gates moved to a
+    level 2 net whose arrival (105 to 114 ps) lies after the one they
+    needed (about 85 ps), because the climb stops below the root, and the
+    tree balances the gated branches against the free ones coarsely at the
+    denser placement. The lane path's capture register sits on a leaf
+    29 ps earlier than its launch register's. The new tree is built of LVT
+    buffers (the root BUFx16f, the rest BUFx4 to BUFx12), with the leaf
+    clusters and skew limit in the compact part's settings. LVT buffers
+    alone save 0.224 mW at the same loads, as sign-off's figures of the
+    4.0 tree with LVT cells give, and cost about 15% more insertion delay
+    (about 30 ps at SS), of which the 5% OCV takes 1.5 ps more. Smaller
+    leaf drivers in place of the 31 BUFx16f and 19 BUFx12 at the leaves,
+    and shorter wires on the ungated levels, are expected to save a
+    further 0.1 to 0.2 mW. The trials read the tree's power from the
+    routed layout.
+
+Bank gates
+    The tree is built without the bank gates, and each bank row's four
+    gates are then fed from one LVT buffer of their own on the clock port's
+    net, ahead of the root buffer, placed at the gates' centre.
+    The bank clock then leads the registers' mean by about 150 ps at SS and
+    75 ps at FF, against 30 and 17.5 ps in 4.0. A register to bank path
+    meets the SRAM's hold (50 ps times the derate of 1.567, plus 8 ps) with
+    its register's clock to output alone, so the 1,204 buffers in front of
+    the banks are no longer needed (0.121 mW, and the switching of the
+    wires that they load). The register to bank paths give the lead from
+    their 347.7 ps of setup slack, and the bank to register paths gain it
+    on their 39.9 ps. The bank gates' enables are timed at a clock about
+    75 ps earlier than in 4.0, which the first trial's tree stage checks.
+
+Hold at the other classes
+    Input registers need buffers where they are clocked after the mean
+    arrival that the input delays follow, and register pairs where the
+    capture clock is late. Both follow the skew, so a tree with half the
+    skew is expected to need about half of the 1,091 buffers, 0.03 mW
+    less. The hold margins stay as in 4.0 (15 ps after the tree and at
+    global route, 10 ps at the ECO stage).
+
+Threshold recovery
+    A stage after the ECO stage (``flow/recover.tcl``) takes every LVT or
+    SLVT cell of the logic and the registers, widest setup slack first, and
+    gives it its RVT twin, or an SLVT cell its LVT twin, where the worst
+    path through it keeps the setup margin at SS and its hold margin at
+    FF, on the extracted wires of the routed layout. The twins share
+    footprint and pins, so no cell moves and no wire changes. The clock
+    tree, its gates, the spares and the tie cells keep their cells. With
+    14% of about 2.8 mW in cells with over 40 ps of slack, and path depth
+    limiting how many on one path can change, about 0.25 to 0.3 mW is
+    expected.
+
+Others
+    The coefficient broadcast (112 nets, the longest 83.8 um) is no
+    lever of its own. The coefficient unit draws 0.140 mW, and the largest
+    driver of any net outside the tree draws 0.005 mW, so the switching of
+    the logic is spread over many nets. The gate sizes follow the
+    tree (above). The spare flops stay on the ungated clock by the spare
+    rules.
+
+The margins of recovery are 20 ps of setup at SS and 10 ps of hold at FF,
+in the flow's timing with its own extraction. Sign-off read the 4.0 layout
+11 ps better at SS than the flow (+34.6 against +23.6 ps) and the same at
+FF (+12.5 against +12.6 ps), so the stage is expected to end near 30 ps in
+sign-off, clear of the 18 ps (2% of the period) by which sign-off's record
+lets a slack move between runs.
+
+======================  ==============  ================  ==================
+Lever                   Recovery (mW)   Setup at SS       Hold at FF
+======================  ==============  ================  ==================
+own netlist             0.15            none expected     none
+LVT tree                0.22            +1.5 ps OCV       insertion +15 ps
+leaf drivers and wires  0.10 to 0.20    none              none
+bank gates              0.12            bank to register  bank pins gain
+                                        gains 120 ps      about 55 ps
+hold at the skew        0.03            none              none
+threshold recovery      0.25 to 0.30    down to 20 ps     down to 10 ps
+sum                     0.87 to 1.02
+======================  ==============  ================  ==================
+
+The goal needs 1.21 mW, so these levers fall 0.2 to 0.35 mW short on the
+estimates and give no margin. The reserve is to price the workload's power
+in placement and repair, which shortens the wires of the active nets (the
+logic's 1.6 mW of switching) and lines registers up by their clock gates,
+where the tree's wires are. The tools' notes (``tools/README.rst``) say how
+that is set. The trials measure every lever, and the reserve is taken in
+the first trial that falls short.
+
+The power of the registers' clock pins is the largest share and only the
+RTL can change it. These items stand open for a later release, with their
+figures on the 4.0 layout:
+
+* the arbiter's 320 bank data registers take the full clock while their
+  data changes in 4.5% of cycles (0.466 mW);
+* the recon buffer's 160 entry registers are on the full clock (0.245 mW);
+* the output skid's 96 second-stage registers are on the full clock and
+  never change in the workload (0.128 mW);
+* the lanes' 1,528 registers are clocked in 71% of cycles (1.96 mW in all).
+
+Trials
+~~~~~~
+
+Each trial is judged at the clock tree stage for the tree's skew, insertion
+and power, the bank lead, the worst setup path and the hold buffers that
+repair adds, and then on the routed layout with sign-off's power check.
+Detailed routing starts only with no overflow and setup nearly met. The
+first trial takes the own netlist, the tree, the bank gates and the
+recovery stage together, since each acts on its own group of cells and the
+breakdown attributes each group's change. Each trial has a short record.
 
 Power
 -----
