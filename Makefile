@@ -271,8 +271,8 @@ early: $(PNR_DIR)/2_place.def
 	$(SIGNOFF) run $(SIGNOFF_CONFIG) --early $(PNR_DIR)/2_place.def --out $(BUILD)/signoff/early
 
 # the bench, coverage and mutants run on the function of the release, which the patch in eco/ gives
-CI_STEPS := report checks check-floorplan check-targets-test spare-report-test equiv early $(if $(ECO_WIRING),eco-bench,bench) scan-sim reset-xsim bank-clock \
-  $(addprefix compact-,report checks check-floorplan check-targets-test equiv early)
+CI_STEPS := report checks check-floorplan check-targets-test spare-report-test region-density-test equiv early $(if $(ECO_WIRING),eco-bench,bench) scan-sim reset-xsim bank-clock \
+  $(addprefix compact-,report checks check-floorplan check-targets-test region-density-test equiv early)
 
 ci: $(CI_STEPS)
 
@@ -557,12 +557,14 @@ REPORTS_DIR := $(BUILD)/reports
 SIGNOFF_DIR := $(SHARED_BUILD)/signoff/$(firstword $(SIGNOFF_LEVELS))
 REPORTS := $(REPORTS_DIR)/ir_drop.rpt $(REPORTS_DIR)/track_share.rpt $(REPORTS_DIR)/spares.rpt \
   $(if $(filter $(METAL_ECO_PNR),$(PNR_DIR)),mask-report)
+REPORTS += $(PNR_DIR)/reports/6_final_classes.rpt $(REPORTS_DIR)/regions.rpt $(PNR_DIR)/reports/6_final_hold_buffers.rpt \
+  $(REPORTS_DIR)/power.rpt
 SPARE_PICTURE := $(PNR_DIR)/6_final_spares.png
 REPORT_SCRIPTS := scripts/check_targets.py scripts/track_share_report.py
 
 .PHONY: reports
 
-reports: $(REPORTS) $(SPARE_PICTURE)
+reports: $(REPORTS) $(SPARE_PICTURE) power-report-test region-density-test
 
 $(REPORTS_DIR)/stamps/%.md5: % FORCE
 	$(md5_stamp)
@@ -577,6 +579,61 @@ $(REPORTS_DIR)/ir_drop.rpt: $(call stamp,$(REPORTS_DIR),scripts/ir_drop_report.p
 
 $(REPORTS_DIR)/track_share.rpt: $(call stamp,$(REPORTS_DIR),$(REPORT_SCRIPTS) $(PNR_DIR)/6_final.def $(KIT_DIR)/asap7_tech_7m.lef $(SIGNOFF_CONFIG))
 	python3 scripts/track_share_report.py --def $(PNR_DIR)/6_final.def --lef $(KIT_DIR)/asap7_tech_7m.lef --config $(SIGNOFF_CONFIG) --out $@
+
+# worst setup path of each class at ss, with the worst hold path of the same class at ff
+$(PNR_DIR)/reports/6_final_classes.rpt: $(call stamp,$(PNR_DIR),flow/class_paths.tcl $(PNR_DIR)/6_final.odb $(PNR_DIR)/6_final.spef $(TIMING_SETUP))
+	$(run_stage)
+	@grep -v -E '^(class [a-z0-9_]+ setup|classes [0-9]+) ' $@
+
+# standard-cell power of sign-off's workload by group, unit, tree level, hold class and threshold
+POWER_REPORT_ARGS = --netlist $(PNR_DIR)/6_final.v --hold-list $(PNR_DIR)/reports/6_final_hold_buffers_list.rpt
+POWER_TEST_DIR := $(BUILD)/power_test
+
+.PHONY: power-report-test
+
+$(REPORTS_DIR)/power.rpt: $(call stamp,$(REPORTS_DIR),scripts/power_report.py $(SIGNOFF_DIR)/report.json $(PNR_DIR)/6_final.v $(PNR_DIR)/reports/6_final_hold_buffers.rpt)
+	python3 scripts/power_report.py --results $(SIGNOFF_DIR) $(POWER_REPORT_ARGS) --out $@ > /dev/null || { rm -f $@; exit 1; }
+	@grep -E '^(cell_power_mw|power_mw|group) ' $@
+
+# the report must fail on a copy of sign-off's instance figures without the lane registers
+power-report-test: $(SIGNOFF_DIR)/report.json $(PNR_DIR)/6_final.v $(PNR_DIR)/reports/6_final_hold_buffers.rpt
+	@rm -rf $(POWER_TEST_DIR) && mkdir -p $(POWER_TEST_DIR)/power
+	cp $(SIGNOFF_DIR)/report.json $(POWER_TEST_DIR)/
+	grep -v -F 'u_datapath.g_lane[3]' $(SIGNOFF_DIR)/power/instances.tsv > $(POWER_TEST_DIR)/power/instances.tsv
+	! python3 scripts/power_report.py --results $(POWER_TEST_DIR) $(POWER_REPORT_ARGS) --out $(POWER_TEST_DIR)/broken.rpt \
+	  > /dev/null 2> $(POWER_TEST_DIR)/broken.txt
+	@cat $(POWER_TEST_DIR)/broken.txt
+	@grep -q '^FAIL [0-9]* netlist cells have no power figure' $(POWER_TEST_DIR)/broken.txt \
+	  || { echo "FAIL the copy without lane 3 did not fail for its missing cells"; exit 1; }
+	@echo "power report: the copy without lane 3's figures fails"
+
+# cell area and density of the regions that the bank rows set, placed and routed; an ECO's layout has no
+# placement of its own, so only its routed DEF is read
+REGION_DEFS := $(if $(filter $(ECO_PNR),$(PNR_DIR)),,$(PNR_DIR)/2_place.def) $(PNR_DIR)/6_final.def
+REGION_DENSITY = python3 scripts/region_density.py --lef $(FLOORPLAN_LEFS)
+REGION_TEST_DIR := $(BUILD)/region_test
+REGION_BROKEN := $(REGION_TEST_DIR)/2_place_no_banks.def
+
+.PHONY: region-density-test
+
+$(REPORTS_DIR)/regions.rpt: $(call stamp,$(REPORTS_DIR),scripts/region_density.py scripts/check_floorplan.py flow/macros.tcl $(REGION_DEFS))
+	$(REGION_DENSITY) --def $(REGION_DEFS) --out $@
+
+# the report must pass on the placed block and fail on a copy of it without the banks, for that reason alone
+region-density-test: $(PNR_DIR)/2_place.def
+	@mkdir -p $(REGION_TEST_DIR)
+	$(REGION_DENSITY) --def $(PNR_DIR)/2_place.def --out $(REGION_TEST_DIR)/placed.rpt > /dev/null
+	count=$$(sed -n 's/^COMPONENTS \([0-9]*\) ;$$/\1/p' $(PNR_DIR)/2_place.def); \
+	  banks=$$(grep -c '^ *- [^ ]* fakeram_256x64 ' $(PNR_DIR)/2_place.def); \
+	  sed -e "s/^COMPONENTS $$count ;/COMPONENTS $$((count - banks)) ;/" -e '/^ *- [^ ]* fakeram_256x64 /d' \
+	  $(PNR_DIR)/2_place.def > $(REGION_BROKEN)
+	! cmp -s $(PNR_DIR)/2_place.def $(REGION_BROKEN)
+	! $(REGION_DENSITY) --def $(REGION_BROKEN) --out $(REGION_TEST_DIR)/broken.rpt > /dev/null 2> $(REGION_TEST_DIR)/broken.txt
+	@cat $(REGION_TEST_DIR)/broken.txt
+	@grep -q '^FAIL cannot report: .*: no macros, ' $(REGION_TEST_DIR)/broken.txt \
+	  || { echo "FAIL the copy without banks did not fail for its missing macros"; exit 1; }
+	@test ! -e $(REGION_TEST_DIR)/broken.rpt || { echo "FAIL a report was written for the copy without banks"; exit 1; }
+	@echo "region density: PASS on the placed block, and the copy without its banks fails"
 
 # spare groups of the routed block: their ties, area and distance from every cell, and their picture
 SPARE_REPORT_ARGS = --lef $(CELL_LEF) --cells flow/spare_cells.txt
