@@ -7,14 +7,70 @@ set_wire_rc -clock -layer M5
 
 set block [ord::get_db_block]
 
-# slvt buffers keep the insertion delay short, and with it the share that the derates take
+set bank_gates [get_cells u_edge_store.u_*_bank*.u_clock_gate.u_icg]
+if {[llength $bank_gates] != 8} {
+  error "expected 8 bank clock gates, found [llength $bank_gates]"
+}
+
 unset_dont_use $slvt_cells
-clock_tree_synthesis -root_buf BUFx16f_ASAP7_75t_SL \
-  -buf_list {BUFx4_ASAP7_75t_SL BUFx8_ASAP7_75t_SL BUFx12_ASAP7_75t_SL} \
-  -max_skew 40
+if {[llength $cts_dont_use]} {
+  set_dont_use $cts_dont_use
+}
+clock_tree_synthesis -root_buf $cts_root_buffer -buf_list $cts_buffers -max_skew $cts_max_skew {*}$cts_options
 set_dont_use $slvt_cells
+
+# bank gates on branches of their own from the clock port, one buffer for each bank row, so that the banks are
+# clocked well ahead of the registers and their inputs need no hold buffers; the tree has sized each gate for its
+# bank, and the buffers that fed only a bank gate go
+if {$bank_clock_source eq "port"} {
+  set port_net [[$block findBTerm clk] getNet]
+  set rows [dict create]
+  foreach gate $bank_gates {
+    regexp {u_(above|left)_bank} [get_full_name $gate] -> row
+    dict lappend rows $row [sta::sta_to_db_inst $gate]
+  }
+  set removed 0
+  dict for {row gates} $rows {
+    set xs {}
+    set ys {}
+    foreach gate $gates {
+      lappend xs [lindex [$gate getLocation] 0]
+      lappend ys [lindex [$gate getLocation] 1]
+    }
+    set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $bank_clock_buffer] clkbuf_bank_$row]
+    set net [odb::dbNet_create $block clknet_bank_$row]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $net
+    $buffer setLocation [expr {[tcl::mathop::+ {*}$xs] / [llength $xs]}] [expr {[tcl::mathop::+ {*}$ys] / [llength $ys]}]
+    $buffer setPlacementStatus PLACED
+    foreach gate $gates {
+      set old [[$gate findITerm CLK] getNet]
+      [$gate findITerm CLK] connect $net
+      while {[llength [$old getITerms]] == 1 && [llength [$old getBTerms]] == 0} {
+        set driver [[lindex [$old getITerms] 0] getInst]
+        if {![string match clkbuf_* [$driver getName]]} {
+          break
+        }
+        set above [[$driver findITerm A] getNet]
+        odb::dbInst_destroy $driver
+        odb::dbNet_destroy $old
+        incr removed
+        set old $above
+      }
+    }
+  }
+  global_connect
+  puts "bank clock branches from the port, $removed tree buffers left without loads removed"
+}
 detailed_placement
 check_placement
+
+# a routing rule of its own for every clock net, where the settings give one
+if {[llength $clock_net_spacing]} {
+  create_ndr -name clock_spacing -spacing $clock_net_spacing
+  assign_ndr -ndr clock_spacing -all_clocks
+}
 
 # port delays follow the mean arrival once the clocks are propagated
 set ::clock_tree_built 1
@@ -35,11 +91,7 @@ foreach pin [all_registers -clock clk -edge_triggered -clock_pins] {
   }
 }
 set register_mean [expr {[tcl::mathop::+ {*}$register_arrivals] / [llength $register_arrivals]}]
-set bank_gates [get_cells u_edge_store.u_*_bank*.u_clock_gate.u_icg]
-if {[llength $bank_gates] != 8} {
-  error "expected 8 bank clock gates, found [llength $bank_gates]"
-}
-foreach gate $bank_gates {
+foreach gate [expr {$bank_clock_source eq "tree" ? $bank_gates : {}}] {
   set name [get_full_name $gate]
   set bank [string map {u_clock_gate.u_icg u_ram} $name]
   set bank_arrival [get_property [get_pins $bank/clk] arrival_max_rise]
