@@ -85,7 +85,10 @@ SYN_PERIOD := $(CORE_PERIOD)
 syn: $(NETLIST)
 
 # floorplan and placement
-PNR_SETUP := flow/setup.tcl flow/settings/$(FLOW_PART).tcl $(KIT) $(FUNC_SDC)
+# the router's own commands for a part, where it needs any, stand with the tools
+PNR_HOOK := $(wildcard tools/hooks/$(FLOW_PART).tcl)
+export PNR_HOOK
+PNR_SETUP := flow/setup.tcl flow/settings/$(FLOW_PART).tcl $(PNR_HOOK) $(KIT) $(FUNC_SDC)
 stage_script = $(patsubst $(PNR_DIR)/stamps/%.md5,%,$<)
 
 define run_stage
@@ -786,13 +789,14 @@ endef
 # The 1200 MHz part's abstract is that of release 2.0, which the parent's floorplan holds, with the SLVT implant
 # obstructions added, since its layout has SLVT cells; pins, outline and routing obstructions stay those of 2.0.
 ABSTRACT_2_0_MD5 := 4e84ca09cb018f91cdb73b7cf87cd1fb
+ABSTRACT_4_0_MD5 := 784dc36e99228dac9b3a61b9b911bcfb
 ABSTRACT_CHECK = python3 scripts/check_abstract.py --def $(PNR_DIR)/6_final.def \
-  $(if $(filter ipred,$(FLOW_PART)),--reference-md5 $(ABSTRACT_2_0_MD5) --new-layers SLVTN SLVTP)
+  $(if $(filter ipred,$(FLOW_PART)),--reference-md5 $(ABSTRACT_2_0_MD5) --new-layers SLVTN SLVTP,--reference-md5 $(ABSTRACT_4_0_MD5) --implants-may-differ)
 
 .PHONY: abstract-check
 
-# the check must pass on the written abstract and fail on a copy without the SLVTN obstruction, and for the
-# 1200 MHz part on a copy with one edge of one pin shape changed
+# the check must pass on the written abstract and fail on a copy without the SLVTN obstruction and on a copy with
+# one edge of one pin shape changed; the 1200 MHz part is held to the 2.0 abstract and the compact part to 4.0's
 abstract-check: $(HANDOFF_DIR)/ipred.lef $(PNR_DIR)/6_final.def
 	$(ABSTRACT_CHECK) --lef $< > $(HANDOFF_DIR)/abstract.txt || { cat $(HANDOFF_DIR)/abstract.txt; exit 1; }
 	@cat $(HANDOFF_DIR)/abstract.txt
@@ -801,15 +805,15 @@ abstract-check: $(HANDOFF_DIR)/ipred.lef $(PNR_DIR)/6_final.def
 	! $(ABSTRACT_CHECK) --lef $(HANDOFF_DIR)/ipred_no_slvtn.lef > $(HANDOFF_DIR)/abstract_no_slvtn.txt
 	@grep -q '^FAIL the layout has SL cells, but the abstract has no SLVTN obstruction' $(HANDOFF_DIR)/abstract_no_slvtn.txt \
 	  || { echo "FAIL the copy without the SLVTN obstruction was not refused"; exit 1; }
-ifeq ($(FLOW_PART),ipred)
 	sed '0,/^ *RECT /s/RECT  \([0-9]*\)\./RECT  1\1./' $< > $(HANDOFF_DIR)/ipred_moved.lef
 	! cmp -s $< $(HANDOFF_DIR)/ipred_moved.lef
 	! $(ABSTRACT_CHECK) --lef $(HANDOFF_DIR)/ipred_moved.lef > $(HANDOFF_DIR)/abstract_moved.txt
-	@grep -q '^FAIL without the SLVTN SLVTP obstructions the abstract' $(HANDOFF_DIR)/abstract_moved.txt \
+	@grep -q '^FAIL without the .* obstructions the abstract' $(HANDOFF_DIR)/abstract_moved.txt \
 	  || { echo "FAIL the copy with a pin edge changed was not refused"; exit 1; }
+ifeq ($(FLOW_PART),ipred)
 	@echo "abstract: PASS, the 2.0 abstract with the SLVT implant obstructions; copies without SLVTN and with a pin edge changed fail"
 else
-	@echo "abstract: PASS, every implant and routing layer obstructed; a copy without SLVTN fails"
+	@echo "abstract: PASS, the 4.0 abstract but for the implant obstructions of the thresholds used; copies without SLVTN and with a pin edge changed fail"
 endif
 
 # the abstract comes from the slow corner's session

@@ -45,3 +45,8 @@ set slvt_share_limits {repair 20.0 route_global 22.0 eco 23.0}
 # hold slack in ps that a cell's output must keep beyond its own gain to be swapped
 set slvt_hold_margin 15.0
 set_dont_use $slvt_cells
+
+# the router's own commands for the part
+if {[info exists ::env(PNR_HOOK)] && $::env(PNR_HOOK) ne ""} {
+  source $::env(PNR_HOOK)
+}

@@ -47,6 +47,8 @@ def main():
     parser.add_argument("--def", dest="def_path", required=True, help="the layout that the abstract was written from")
     parser.add_argument("--reference-md5", help="checksum of an earlier abstract with the same pins and outline")
     parser.add_argument("--new-layers", nargs="*", default=[], help="obstruction layers that the earlier abstract lacks")
+    parser.add_argument("--implants-may-differ", action="store_true",
+                        help="leave the implant obstructions, which follow the thresholds used, out of the comparison")
     args = parser.parse_args()
 
     with open(args.lef) as handle:
@@ -72,13 +74,18 @@ def main():
             if layer not in layers:
                 failures.append(f"no {layer} obstruction, which is the expected difference from the reference")
             dropped.update(layers.get(layer, []))
+        implants = [layer for pair in VT_IMPLANTS.values() for layer in pair if layer in layers]
+        if args.implants_may_differ:
+            for layer in implants:
+                dropped.update(layers[layer])
+        left_out = args.new_layers + (implants if args.implants_may_differ else [])
         kept = "\n".join(line for number, line in enumerate(lines) if number not in dropped)
         digest = hashlib.md5(kept.encode()).hexdigest()
         if digest != args.reference_md5:
-            failures.append(f"without the {' '.join(args.new_layers)} obstructions the abstract's checksum is {digest}, "
+            failures.append(f"without the {' '.join(left_out)} obstructions the abstract's checksum is {digest}, "
                             f"not the reference's {args.reference_md5}")
         elif all(layer in layers for layer in args.new_layers):
-            print(f"equal to the reference but for {len(dropped)} lines of {' '.join(args.new_layers)} obstruction")
+            print(f"equal to the reference but for {len(dropped)} lines of {' '.join(left_out)} obstruction")
 
     for failure in failures:
         print(f"FAIL {failure}")
