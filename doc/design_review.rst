@@ -24,7 +24,14 @@ the plan. It worked the outline and region densities, the channels' and the
 band's routing demand against their tracks, the worst path of each class at
 SS with OCV after the shrink, the SRAM read path, hold at FF, the drop with
 12 feed points a rail, and the spare reach. The loop counts, the SRAM
-derates, the budget, hold and the drop estimate held.
+derates, the budget, hold and the drop estimate held. Rows 60 on are the
+review of the compact part's power recovery (``plan.rst``, Power recovery of
+the compact part), made against the requirements of release 4.1, the part's
+limits and that section alone. It recomputed each lever from the
+breakdown, and worked setup and hold after each lever at SS and FF, the
+equivalence of a netlist synthesized differently, the scan chains and spare
+groups, the drop and the abstract against 4.0's. The breakdown's sums, the
+bank paths' setup, the SLVT share and the drop held.
 
 .. list-table::
    :header-rows: 1
@@ -638,3 +645,164 @@ derates, the budget, hold and the drop estimate held.
      - The plan says that the rest are synthesis's SLVT cells that sizing
        kept.
      - run 014 (SLVT count)
+   * - 60
+     - Threshold recovery is priced at 14% of 2.8 mW, which counts the
+       registers, whose power the section itself calls independent of the
+       threshold. On the logic alone the ceiling is 14% of 1.608 mW, 0.225 mW,
+       and the own-netlist lever claims some of the same LVT cells.
+     - major
+     - The lever is priced by a what-if of sign-off's power on the 4.0
+       layout with the 9,687 cells that the stage swapped there at their
+       slower twins, same wires and activities: 0.096 mW. Registers are
+       priced by the same what-if (LVT to RVT 0.044 mW, SLVT 0.041 mW).
+     - run 015, what-if on the 4.0 layout; sign-off power of each trial
+   * - 61
+     - The own netlist's 0.15 mW equals the whole power of the 1,429 LVT
+       cells that the 909 ps synthesis drops, which holds only if they
+       vanish, and the 1,353 fewer SLVT cells do not show in the 4.0
+       layout's thresholds.
+     - major
+     - The plan gives both netlists by threshold and says that the layout
+       sizes synthesis's SLVT cells back (4.0 kept 301 in the logic, which
+       the threshold paragraph now gives). The lever is priced at 0 to
+       0.05 mW, in the repair buffers only.
+     - synthesis summary of each part; run 015, trial 1
+   * - 62
+     - With the corrections the levers sum to 0.74 to 0.91 mW against the
+       1.212 mW needed, and the reserve has no figure.
+     - major
+     - The plan states the sum from the what-ifs and the tree stage's
+       estimates, and that the layout levers are expected to leave the part
+       near 11.5 mW. The reserve, placement priced by the registers'
+       clocks, is priced at the tree stage (0.14 mW less in the tree and the
+       register outputs). The rest is the registers' clocking, which only the
+       RTL changes, with its items listed.
+     - run 015, trials 1 to 3
+   * - 63
+     - The coefficient broadcast is dismissed with the coefficient unit's
+       0.140 mW, while the unit table counts its buffers with the lanes; up
+       to 112 x 0.005 mW could hide there.
+     - minor
+     - Measured on the 4.0 layout: the 63 row registers and the 58 buffers
+       and inverters behind them draw 0.065 mW in all, so the broadcast is
+       no lever.
+     - run 015, breakdown
+   * - 64
+     - The SRAM's hold at FF needs 86.35 ps after the bank clock, and a lead
+       of about 67 ps at FF after OCV leaves 19 ps for the register's clock
+       to output and wire, so not every buffer in front of the banks goes.
+     - major
+     - The plan counts the buffers that stay from the first tree: the lead
+       at FF is 45 to 54 ps at the registers' mean, and 146 to 296 buffers
+       remain in front of the banks against 1,204.
+     - clock report of the tree stage; hold buffers by class, run 015
+   * - 65
+     - The bank to register paths lose the lead on hold.
+     - major
+     - No fix needed. The macro's clock to output (about 170 ps at FF)
+       covers it: the class's hold at FF is +160 ps in 4.0 and stays above
+       +100 ps.
+     - ``make reports`` class table, run 015
+   * - 66
+     - The bank gates' enables are timed at a clock about 120 ps earlier,
+       and the section gives no slack for them.
+     - major
+     - The tree stage times them with the rest: every enable of a bank gate
+       meets setup after repair, and the classes' table of the routed
+       layout gives the worst.
+     - repair log of the tree stage; run 015 class table
+   * - 67
+     - The branch adds two buffers and their wires on the clock port's net,
+       which a parent sees as a different clock pin load, and the lever is
+       priced gross.
+     - minor
+     - The integration notes give the clock pin's load and latency change
+       from 4.0. The branch's buffers are in the tree's power by level.
+     - hand-off views, parent check; power report, run 015
+   * - 68
+     - The LVT tree lengthens the insertion by 50 to 75 ps at SS. The port
+       delays follow the mean arrival, so the flow does not see it, but a
+       parent's timing of the pins moves by that much.
+     - major
+     - The change is a parent's to see in the timing views, which give the
+       new latency; the integration notes state it against 4.0 (SS mean
+       200 ps in 4.0) and the parent check reads the views at SS, TT and FF.
+     - ``make handoff parent-check``; integration notes
+   * - 69
+     - OCV on the longer insertion costs 3 ps, not 1.5 ps, and hold at FF
+       is not shown.
+     - minor
+     - The plan takes the cost from the tree stage's timing with the
+       derates, which repair meets, and sign-off's hold at FF.
+     - run 015, sign-off slack of each trial
+   * - 70
+     - The leaf-driver lever is underived and overlaps the LVT lever, the
+       level table's cell mix does not add up, and the large gates' clock
+       pins are not priced.
+     - minor
+     - The level table names the four commonest cells of a level. The gate
+       sizes are a lever of their own, priced at the tree stage with
+       sign-off's activities: small gates with buffers behind them draw
+       0.24 mW less than the tree's ICGx8DC gates.
+     - tree-stage estimates, run 015
+   * - 71
+     - The hold lever assumes half the skew, and no skew limit is set.
+     - minor
+     - The limit is set in the part's settings and the trials read the skew
+       reached. A limit of 25 ps took the tree to 348 buffers, 189 of them
+       ahead of any gate against 114 in 4.0, so
+       the part keeps 4.0's 40 ps and its hold buffers are counted by class.
+     - clock report; hold buffers by class, run 015
+   * - 72
+     - The 20 ps margin rests on one path read 11 ps better by sign-off,
+       and after recovery many paths sit at 20 ps.
+     - major
+     - Sign-off's timing of the recovered layouts reads +25.0 to +26.2 ps
+       at SS where the flow reads +17.3 to +20.0 ps, and nearly every class
+       sits within 1 ps of 20 ps in the flow. The margin of 20 ps therefore
+       leaves about 7 ps over the 18 ps by which a slack may move between
+       runs.
+     - sign-off slack of trials 1 to 3, run 015
+   * - 73
+     - Recovery checks hold only at FF in the functional mode.
+     - minor
+     - The stage checks each swapped cell's hold slack over every mode and
+       corner, and the whole design's hold at FF and SS in both modes at the
+       end; the plan says so.
+     - ``flow/recover.tcl`` log
+   * - 74
+     - The equivalence proof of a netlist synthesized differently is not
+       stated.
+     - major
+     - CI proves the compact part's own placed netlist, without its scan
+       output, equal to the RTL, as it does the 1200 MHz part's; sign-off's
+       equivalence check proves its synthesized netlist.
+     - ``make compact-equiv`` in CI; sign-off ``equiv``
+   * - 75
+     - The scan chains and spare groups of the new netlist are not checked.
+     - minor
+     - The part's 16 chains are stitched by location as before and the
+       spare groups placed by the same rules; the spare report and sign-off
+       check them, and the swaps keep the scan flops' pins.
+     - spare report; scan chain report, run 015
+   * - 76
+     - The implant lines that may differ from 4.0's abstract are not named.
+     - minor
+     - The abstract check holds the part's abstract to 4.0's with the six
+       implant obstructions left out and names them, and fails on a copy
+       with a pin edge moved.
+     - ``make compact-abstract-check``
+   * - 77
+     - The first trial combines levers that act on the same cells, so the
+       power cannot be attributed to each.
+     - minor
+     - Each lever is priced apart by a what-if or a tree-stage estimate,
+       and the trials add levers one group at a time.
+     - run 015
+   * - 78
+     - The open items give whole register power, not what an RTL change
+       recovers, and their energies contradict the 0.75 fJ a cycle.
+     - minor
+     - The 0.75 fJ figure is dropped. The items give the clock pins' share
+       that gating the registers by their data would save.
+     - plan, open items

@@ -1174,9 +1174,10 @@ spare cells       1,848   0.102         0.000          0.105       0.9%
 port buffers      426     0.021         0.042          0.063       0.5%
 ================  ======  ============  =============  ==========  ======
 
-A register's power is almost all the internal power of its clock pin, about
-0.75 fJ a cycle in SDFHx1 whatever its threshold and the clock's slew, so
-it follows the clock gating of the RTL. The spare flops are the 0.102 mW of
+A register's power is mostly internal power, drawn on every clock edge that
+reaches it at nearly the same energy whatever its threshold and the clock's
+slew, and on each change of its data, so it follows the clock gating of the
+RTL. The spare flops are the 0.102 mW of
 the spare cells, since they are on the ungated clock (Spare cells).
 
 By unit, each cell that keeps no name of its own is counted with the
@@ -1207,7 +1208,8 @@ other units and ports            1,064   0.134       0.092
 ===============================  ======  ==========  ==============
 
 The clock tree is built of 331 SLVT buffers and 91 gates. By level from the
-port, the gates at the level of their clock input:
+port, the gates at the level of their clock input, with the four commonest
+cells of each level:
 
 =====  =====  ==========  ==============================================
 Level  Cells  Power (mW)  Cells
@@ -1223,7 +1225,7 @@ Level  Cells  Power (mW)  Cells
 The 114 cells ahead of any gate draw 1.712 mW and the 308 behind gates
 1.203 mW. The ungated nets carry 1,971 registers at the full clock rate,
 the 91 gates' clock pins (2.2 fF each, 5.9 fF in the 32 ICGx8DC that the
-tree sized up) and the wires of the upper levels. The tree's wires hold
+tree sized up, 27 of them in SLVT) and the wires of the upper levels. The tree's wires hold
 1.68 pF against 4.34 pF of pins.
 
 =====================  =======  ==========  ======================================
@@ -1239,18 +1241,23 @@ register to register   415      0.014       skew, +14.8 ps on average at the
 =====================  =======  ==========  ======================================
 
 The thresholds: 331 clock buffers and 59 gates in SLVT (2.89 mW), 154
-registers in SLVT (0.223 mW) and 760 in LVT (1.026 mW), and 13,570 logic
-cells (1.449 mW) and 1,319 repair buffers (0.240 mW) in LVT. A cell in RVT
-draws about 14% less than its LVT twin at the same load, and the cells leak
-too little at TT for leakage to count.
+registers in SLVT (0.223 mW) and 760 in LVT (1.026 mW), and in the logic
+301 cells in SLVT (0.030 mW), 13,570 in LVT (1.449 mW) and 1,319 repair
+buffers in LVT (0.240 mW). The cells leak too little at TT for leakage to
+count, so a threshold changes only a cell's internal power and its input
+pins' load, and the dynamic power of a cell with less slack changes little.
+A what-if of sign-off's power on the 4.0 layout, with its wires and
+activities kept and only the cells changed, measures each threshold lever
+below.
 
 The 833 ps netlist and its repair made cells faster than 909 ps needs. At
-SS with the flow's extraction, LVT logic cells with over 40 ps of setup
-slack on their worst path number 14,095 (1.608 mW), and LVT and SLVT
-registers with over 40 ps number 889 (1.190 mW). Repair added 2,935
-buffers (0.487 mW) on top of synthesis's own. The 909 ps netlist has 1,353
-fewer SLVT cells and 1,429 fewer LVT cells than the 833 ps one in
-synthesis (42,727 cells, 6,102.3 um2).
+SS with the flow's extraction, 14,095 LVT cells of the logic and the repair
+buffers have over 40 ps of setup slack on their worst path (1.608 mW), and
+889 LVT and SLVT registers (1.190 mW). Synthesis at 909 ps gives 42,727
+cells of 6,102.3 um2, 31,628 RVT, 7,288 LVT and 3,811 SLVT, against
+28,701, 8,717 and 5,164 (42,582 cells, 6,116.3 um2) at 833 ps. The layout
+sizes synthesis's SLVT cells back to LVT and RVT where placement finds them
+not needed, which left 301 in the logic of 4.0.
 
 Levers
 ~~~~~~
@@ -1258,10 +1265,11 @@ Levers
 Own netlist
     The compact part is synthesized at 909 ps with the same thresholds
     (RVT, LVT and SLVT) and settings as the 1200 MHz part, in its own build
-    folder. Its equivalence to the RTL is proved as the 1200 MHz part's,
-    in CI too, and scan and spares are added by the layout as before.
-    Repair then starts closer to the clock. The saving is the repair
-    buffers and LVT cells that 833 ps asked for, about 0.15 mW.
+    folder. CI proves its placed netlist, without its scan output, equal
+    to the RTL as it does the 1200 MHz part's, and sign-off proves the
+    synthesized netlist. Scan and spares are added by the layout with the
+    same rules. Since thresholds draw little, its saving is in the repair
+    buffers that 833 ps asked for, 0 to 0.05 mW.
 
 Clock tree
     The 41.6 ps of skew at SS has two causes. The bank gates moved to a
@@ -1270,107 +1278,126 @@ Clock tree
     tree balances the gated branches against the free ones coarsely at the
     denser placement. The lane path's capture register sits on a leaf
     29 ps earlier than its launch register's. The new tree is built of LVT
-    buffers (the root BUFx16f, the rest BUFx4 to BUFx12), with the leaf
-    clusters and skew limit in the compact part's settings. LVT buffers
-    alone save 0.224 mW at the same loads, as sign-off's figures of the
-    4.0 tree with LVT cells give, and cost about 15% more insertion delay
-    (about 30 ps at SS), of which the 5% OCV takes 1.5 ps more. Smaller
-    leaf drivers in place of the 31 BUFx16f and 19 BUFx12 at the leaves,
-    and shorter wires on the ungated levels, are expected to save a
-    further 0.1 to 0.2 mW. The trials read the tree's power from the
-    routed layout.
+    buffers and keeps the gates at their small sizes. The what-if with the
+    4.0 tree's buffers and gates in LVT draws 0.273 mW less. The tree
+    sized 32 gates up to ICGx8DC, whose clock pin loads the ungated nets
+    with 5.9 fF against 2.2 fF and draws 1.64 fJ a rising edge against
+    0.65 fJ. With the large gates barred, the tree stage's estimate (the
+    placed tree with sign-off's activities of 4.0) is 0.24 mW lower than
+    with them. The skew limit stays at 4.0's 40 ps, as a limit of 25 ps
+    added buffers on the ungated levels, and every clock net gets twice
+    the layer's spacing, which cuts the coupling share of its wires. The
+    LVT tree is 50 to 75 ps longer at SS than 4.0's (mean 200 ps), which
+    a parent reads in the timing views. The lever is expected at 0.3 to
+    0.35 mW.
 
 Bank gates
-    The tree is built without the bank gates, and each bank row's four
-    gates are then fed from one LVT buffer of their own on the clock port's
-    net, ahead of the root buffer, placed at the gates' centre.
-    The bank clock then leads the registers' mean by about 150 ps at SS and
-    75 ps at FF, against 30 and 17.5 ps in 4.0. A register to bank path
-    meets the SRAM's hold (50 ps times the derate of 1.567, plus 8 ps) with
-    its register's clock to output alone, so the 1,204 buffers in front of
-    the banks are no longer needed (0.121 mW, and the switching of the
-    wires that they load). The register to bank paths give the lead from
-    their 347.7 ps of setup slack, and the bank to register paths gain it
-    on their 39.9 ps. The bank gates' enables are timed at a clock about
-    75 ps earlier than in 4.0, which the first trial's tree stage checks.
+    The tree is built with the bank gates, which it sizes for their banks,
+    and each bank row's four gates are then fed from one LVT buffer of
+    their own on the clock port's net, ahead of the root buffer, placed at
+    the gates' centre. The buffers that fed only a bank gate are removed.
+    The bank clock then leads the registers' mean by 65 to 100 ps at SS and
+    35 to 55 ps at FF, against 30 and 17.5 ps in 4.0. The SRAM's hold at FF
+    needs 50 ps times the derate of 1.567, plus 8 ps, after its clock, so
+    a register to bank path with a short clock to output still needs a
+    buffer, and 146 to 296 of the 1,204 stay. The bank to register paths
+    gain the lead on setup and keep over 100 ps of hold at FF behind the
+    macro's clock to output. The bank gates' enables lose the lead on
+    setup and are timed with the rest at the tree stage. The lever saves
+    about 0.1 mW of hold buffers and their wires.
 
 Hold at the other classes
     Input registers need buffers where they are clocked after the mean
     arrival that the input delays follow, and register pairs where the
-    capture clock is late. Both follow the skew, so a tree with half the
-    skew is expected to need about half of the 1,091 buffers, 0.03 mW
-    less. The hold margins stay as in 4.0 (15 ps after the tree and at
-    global route, 10 ps at the ECO stage).
+    capture clock is late. Both follow the skew and the OCV of the longer
+    tree, so the 1,091 buffers of 4.0 are expected to stay about as many.
+    The hold margins stay as in 4.0 (15 ps after the tree and at global
+    route, 10 ps at the ECO stage).
 
 Threshold recovery
     A stage after the ECO stage (``flow/recover.tcl``) takes every LVT or
     SLVT cell of the logic and the registers, widest setup slack first, and
     gives it its RVT twin, or an SLVT cell its LVT twin, where the worst
-    path through it keeps the setup margin at SS and its hold margin at
-    FF, on the extracted wires of the routed layout. The twins share
-    footprint and pins, so no cell moves and no wire changes. The clock
-    tree, its gates, the spares and the tie cells keep their cells. With
-    14% of about 2.8 mW in cells with over 40 ps of slack, and path depth
-    limiting how many on one path can change, about 0.25 to 0.3 mW is
-    expected.
+    path through it keeps the setup margin at SS and its hold slack over
+    every mode and corner keeps the hold margin. The twins share footprint
+    and pins, so no cell moves and no wire changes. The clock tree, its
+    gates, the spares and the tie cells keep their cells. A swap also loads
+    its driver a little more, so the paths that end under the margin take
+    their cells back, and the stage fails if the design's worst setup or
+    hold ends under its margin, or under the figure it had before. On the
+    4.0 layout the stage swaps 9,687 cells, and the what-if of those swaps
+    draws 0.096 mW less.
+
+Placement priced by the registers' clocks
+    Global placement can price each register's clock pin by its clock and
+    line registers up behind their gates, so that the gated branches and
+    the register outputs get shorter. The router takes this as its own
+    setting, which stands with the tools (``tools/README.rst``). At the
+    tree stage it lowers the estimate of the tree by 0.09 mW and of the
+    register outputs by 0.05 mW.
 
 Others
-    The coefficient broadcast (112 nets, the longest 83.8 um) is no
-    lever of its own. The coefficient unit draws 0.140 mW, and the largest
-    driver of any net outside the tree draws 0.005 mW, so the switching of
-    the logic is spread over many nets. The gate sizes follow the
-    tree (above). The spare flops stay on the ungated clock by the spare
-    rules.
+    The coefficient broadcast (112 nets, the longest 83.8 um) draws little:
+    its 63 row registers and the 58 buffers and inverters behind them draw
+    0.065 mW in all, and the largest driver of any net outside the tree
+    draws 0.005 mW, so the switching of the logic is spread over many nets.
+    The spare flops stay on the ungated clock by the spare rules.
 
 The margins of recovery are 20 ps of setup at SS and 10 ps of hold at FF,
-in the flow's timing with its own extraction. Sign-off read the 4.0 layout
-11 ps better at SS than the flow (+34.6 against +23.6 ps) and the same at
-FF (+12.5 against +12.6 ps), so the stage is expected to end near 30 ps in
-sign-off, clear of the 18 ps (2% of the period) by which sign-off's record
-lets a slack move between runs.
+in the flow's timing with its own extraction. After recovery nearly every
+class ends within 1 ps of 20 ps in the flow, and sign-off's timing of the
+recovered layouts reads +25.0 to +26.2 ps at SS, so the stage ends about
+7 ps clear of the 18 ps (2% of the period) by which sign-off's record lets
+a slack move between runs. Hold at FF read the same in sign-off and the
+flow in 4.0 (+12.5 and +12.6 ps).
 
-======================  ==============  ================  ==================
-Lever                   Recovery (mW)   Setup at SS       Hold at FF
-======================  ==============  ================  ==================
-own netlist             0.15            none expected     none
-LVT tree                0.22            +1.5 ps OCV       insertion +15 ps
-leaf drivers and wires  0.10 to 0.20    none              none
-bank gates              0.12            bank to register  bank pins gain
-                                        gains 120 ps      about 55 ps
-hold at the skew        0.03            none              none
-threshold recovery      0.25 to 0.30    down to 20 ps     down to 10 ps
-sum                     0.87 to 1.02
-======================  ==============  ================  ==================
+======================  ==============  ==================  ==================
+Lever                   Recovery (mW)   Setup at SS         Hold at FF
+======================  ==============  ==================  ==================
+own netlist             0 to 0.05       none                none
+LVT tree                0.27            insertion +50 to    insertion +25 ps,
+                                        75 ps, with OCV     with OCV
+small gates, spacing    0.05 to 0.1     none                none
+bank gates              0.1             bank to register    bank pins gain
+                                        gains 35 to 70 ps   20 to 35 ps
+threshold recovery      0.1             down to 20 ps       down to 10 ps
+placement by clocks     0.1 to 0.15     repair restores     none
+sum                     0.6 to 0.7
+======================  ==============  ==================  ==================
 
-The goal needs 1.21 mW, so these levers fall 0.2 to 0.35 mW short on the
-estimates and give no margin. The reserve is to price the workload's power
-in placement and repair, which shortens the wires of the active nets (the
-logic's 1.6 mW of switching) and lines registers up by their clock gates,
-where the tree's wires are. The tools' notes (``tools/README.rst``) say how
-that is set. The trials measure every lever, and the reserve is taken in
-the first trial that falls short.
-
-The power of the registers' clock pins is the largest share and only the
-RTL can change it. These items stand open for a later release, with their
-figures on the 4.0 layout:
+The layout levers are expected to leave the part near 11.5 mW, short of the
+11.0 mW goal by about 0.5 mW. The three trials ended at 12.081, 11.754 and
+11.699 mW (run 015), so the part stands in the pending list with 11.699 mW,
+and the release goes on from the third trial's layout. What remains is the
+registers' clocking: the
+registers draw 5.8 mW, most of it at their clock pins on every edge that
+their gates pass, and the tree that carries those edges about 2.6 mW. Only
+the RTL changes how often a register is clocked, and these items stand open
+for a later release, with the share of their clock pins that gating by
+their data would save on the 4.0 layout:
 
 * the arbiter's 320 bank data registers take the full clock while their
-  data changes in 4.5% of cycles (0.466 mW);
-* the recon buffer's 160 entry registers are on the full clock (0.245 mW);
+  data changes in 4.5% of cycles (0.466 mW, about 0.44 mW to save);
+* the recon buffer's 160 entry registers are on the full clock
+  (0.245 mW);
 * the output skid's 96 second-stage registers are on the full clock and
-  never change in the workload (0.128 mW);
+  never change in the workload (0.128 mW, nearly all of it to save);
 * the lanes' 1,528 registers are clocked in 71% of cycles (1.96 mW in all).
 
 Trials
 ~~~~~~
 
 Each trial is judged at the clock tree stage for the tree's skew, insertion
-and power, the bank lead, the worst setup path and the hold buffers that
-repair adds, and then on the routed layout with sign-off's power check.
-Detailed routing starts only with no overflow and setup nearly met. The
-first trial takes the own netlist, the tree, the bank gates and the
-recovery stage together, since each acts on its own group of cells and the
-breakdown attributes each group's change. Each trial has a short record.
+and estimated power, the bank lead, the worst setup path and the hold
+buffers that repair adds, and then on the routed layout with sign-off's
+power check and sign-off's timing. Detailed routing starts only with no
+overflow and setup nearly met. The first trial takes the own netlist, the
+LVT tree, the bank gates and the recovery stage, the second the tree built
+for power (small gates, spacing, skew limit), and the third placement
+priced by the registers' clocks. The levers are priced apart by what-ifs
+and tree-stage estimates. If the goal is missed after the three, the part
+stands in the pending list with its best figure and cause, and the release
+goes on from the best routed layout.
 
 Power
 -----
