@@ -330,8 +330,19 @@ Check                     What it does
                           many pins (RSZ-9918), in ``make check-final``
 ``make abstract-check``   the abstract obstructs every routing layer and the implant layer
                           of each threshold voltage in its layout; the 1200 MHz part's
-                          equals the 2.0 abstract but for its SLVT implant lines
-                          (``scripts/check_abstract.py``)
+                          equals the 2.0 abstract but for its SLVT implant lines, and the
+                          compact part's equals 4.0's but for its implant lines, which it
+                          names (``scripts/check_abstract.py``)
+``make reports``          ``power.rpt``: sign-off's standard-cell power of the workload by
+                          group, unit, tree level, hold class and threshold, which must
+                          add up to sign-off's figure within 1% and cover every cell of
+                          the routed netlist (``scripts/power_report.py``);
+                          ``regions.rpt``: cell area and density of each floorplan region
+                          (``scripts/region_density.py``); ``6_final_classes.rpt``: the
+                          worst setup and hold path of each class (``flow/class_paths.tcl``)
+``recover.tcl``           the recovery stage fails if the design's worst setup at SS or
+                          hold ends under the settings' margins or under its figure
+                          before the stage
 ``make parent-check``     the hand-off views read in a parent at SS, TT and FF: abstract,
                           pins against the Liberty, and slack of parent registers on the
                           recon and pred ports
@@ -357,8 +368,13 @@ another group's tie net, which must fail for those two reasons. The floorplan
 check fails on the 3.0 placement held to the compact part's limit (a die of
 22,449.2 um2 over 19,080 um2) and on the compact placement held to the
 frozen outline. ``make abstract-check`` fails on a copy of the abstract
-without the SLVTN obstruction and, for the 1200 MHz part, on a copy with one
-pin edge moved. The parent
+without the SLVTN obstruction and on a copy with one pin edge moved, for
+both parts. ``make power-report-test`` fails on a copy of sign-off's
+instance figures without lane 3, for its 192 missing registers, and
+``make region-density-test`` on a copy of the placed DEF without its banks.
+The recovery stage's check failed on the 4.0 layout before the stage took
+back the swaps of paths that its neighbours' loads pushed under the margin
+(+18.9 ps against 20 ps). The parent
 read-back fails on a copy of the LEF with one pin removed, and the tie check
 on a log whose warning counts one tie more than the layout's groups.
 ``make mask-report-test`` passes the base against itself and a copy with

@@ -286,3 +286,40 @@ not run; the others are sign-off's.
      - 0 (router's check, whole die; deck, 41 of 204 windows)
      - 7,497 (compact part)
      - ``014-release-4.0.rst``
+   * - 015, trial 1
+     - 77f925b, working folder
+     - compact part, own netlist at 909 ps, LVT tree at a 25 ps skew
+       limit, bank branches and threshold recovery: judged at the tree
+       stage, routed (0 markers), sign-off power 12.081 mW of standard
+       cells against 12.212 mW in 4.0
+     - +26.2
+     - 0
+     - +13.5 (FF)
+     - 0
+     - 0 (router's check, whole die)
+     - 7,530 (flow)
+     - ``015-trial-1-lvt-tree.rst``
+   * - 015, trial 2
+     - 1f88692, working folder
+     - compact part, tree built for power (small gates, 40 ps skew limit,
+       twice the spacing on clock nets): four trees judged at the tree
+       stage, one routed (0 markers), 11.754 mW of standard cells
+     - +26.1
+     - 0
+     - +15.1 (FF)
+     - 0
+     - 0 (router's check, whole die)
+     - 7,520 (flow)
+     - ``015-trial-2-tree-for-power.rst``
+   * - 015, trial 3
+     - f628390, working folder
+     - compact part, placement priced by the registers' clocks, with and
+       without random inputs' power: both routed (0 markers), 11.699 and
+       11.737 mW of standard cells; the first is the release layout
+     - +25.0
+     - 0
+     - +12.5 (FF)
+     - 0
+     - 0 (router's check, whole die)
+     - 7,533 (flow)
+     - ``015-trial-3-placement-by-clocks.rst``
