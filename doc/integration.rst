@@ -359,81 +359,106 @@ wired 13 of them on the 2.0 layout. Releases 3.0 and 4.0 are new layouts with th
 Releases
 --------
 
-=======  ========  ===========================================================
-Release  Commit    Content
-=======  ========  ===========================================================
-1.0      4ae19c0   first release
-1.1      d4a4725   smoothing threshold 40, made as a functional ECO on the
-                   routed 1.0 layout
-2.0      90b8c11   new layout on all layers with the 1.1 function and 76
-                   groups of spare cells
-2.1      df47d78   chroma blocks take the smoothing set below
-                   ``20 << (bd - 8)``, made as a metal-only ECO on the spares
-                   of the routed 2.0 layout
-3.0      559afac   the 2.1 function laid out anew for an 833 ps core clock
-                   (1.2 GHz), signed off at 833 and 909 ps, in the 2.0
-                   outline and pins
-3.0.1    cbcdbfc   the 3.0 layout with an abstract that carries the SLVT
-                   implant obstructions; views only
-4.0      cbcdbfc   compact part for the 1.1 GHz grade: the 3.0 function at
-                   909 ps in a die of 163.404 x 116.640 um (19,059 um2), with
-                   its own floorplan, grid, pins and abstract
-=======  ========  ===========================================================
+The repository holds no tags, so each release is named by its commit. Each
+release is rebuilt from a clone of its commit with an empty build folder, by
+the commands in the release table of ``README.md``, and its run record in
+``runs/`` gives the sign-off verdicts and figures of that build.
 
-For an integrator, release 2.0 changes nothing at the ports. Its abstract is
-byte for byte the LEF of 1.0 and 1.1, with the same outline, pins, pin order,
-layers and supply straps, and the Liberty views have the same arcs. Their
-values differ, because the layout is new: at SS the worst clock-to-output
-arc is 452 ps against 512 ps, the worst setup arc 262 ps against 264 ps and
-the worst hold arc 123 ps against 128 ps, each counted from the clock pin,
-so a parent times the block again with the 2.0 views. Chain 7 is now the
-chain of 482 flops. The views were read in a parent at SS, TT and FF
-(``make parent-check``), with positive setup and hold slack at every
-corner on the recon and pred ports.
+=======  ========  ===  ===========================================================
+Release  Commit    Run  Content
+=======  ========  ===  ===========================================================
+1.0      4ae19c0   009  first release
+1.1      d4a4725   010  smoothing threshold 40, made as a functional ECO on the
+                        routed 1.0 layout
+2.0      90b8c11   011  new layout on all layers with the 1.1 function and 76
+                        groups of spare cells
+2.1      df47d78   012  chroma blocks take the smoothing set below
+                        ``20 << (bd - 8)``, made as a metal-only ECO on the
+                        spares of the routed 2.0 layout
+3.0      559afac   013  the 2.1 function laid out anew for an 833 ps core clock
+                        (1.2 GHz), signed off at 833 and 909 ps, in the 2.0
+                        outline and pins
+3.0.1    cbcdbfc   014  the 3.0 layout with an abstract that carries the SLVT
+                        implant obstructions, views only
+4.0      cbcdbfc   014  compact part for the 1.1 GHz grade, the 3.0 function at
+                        909 ps in a die of 163.404 x 116.640 um (19,059 um2),
+                        with its own floorplan, grid, pins and abstract
+4.1      5c463a6   015  compact part laid out anew for power from its own netlist
+                        at 909 ps, in 4.0's die, pins and obstructions; not
+                        signed off, its standard cells at 11.699 mW against the
+                        goal of 11.0 mW
+=======  ========  ===  ===========================================================
 
-Release 2.1 changes the classifier of chroma blocks and nothing at the
-ports. Its cells are those of 2.0, the same masters in the same places, fill
-included, and only M2 to M7 and V1 to V6 change: 30 nets are routed again,
-13 of them new, with 13 spares of groups 16 and 47 wired in. The masks below
-M1 are those of 2.0. The abstract is byte for byte the LEF of 2.0, and the
-Liberty views have the same arcs with values that differ by no more than
-1.8 ps. Chain 2 takes the spare flop that holds ``total[2]`` and grows
-from 481 to 482 flops, so chains 2 and 7 now have 482 flops, chain 15 has
-387 and the other 13 have 481. A parent takes 2.1 in the same footprint
-with the new GDS, netlist, SPEF and timing views. The views were read in a
-parent at SS, TT and FF (``make parent-check``), with positive setup and
-hold slack at every corner on the recon and pred ports.
+Release 4.1
+~~~~~~~~~~~
 
-Release 3.0 changes the core clock and nothing at the pins. Its abstract
-is byte for byte the LEF of 2.0, with the same outline, pins, pin order,
-layers and supply straps, and ``make abstract-check`` compares it by
-checksum. The parent takes new timing views, GDS, netlist and SPEF, and
-clocks the block at 833 ps, or at 909 ps for the 1.1 GHz grade, with the
-same views. The SS view has the same 1,612 arcs as 2.1's, and at the lowest
-slew and load its worst clock-to-output arc is 444.1 ps against 452.1 ps,
-its worst setup arc 223.9 ps against 261.9 ps and its worst hold arc
-79.8 ps against 122.7 ps, each from the clock pin. The views were read in a
-parent at 833 ps at SS, TT and FF (``make parent-check``), with positive
-setup and hold slack at every corner on the recon and pred ports. The
-workload draws 35.7 mW at TT
-at 833 ps, against 32.3 mW in 2.1, and the block's static drop rises to
-2.24% on VSS and 1.92% on VDD, which leaves the parent 0.76% of the supply
-on the worse rail; both are estimates on the SRAM's typical-only model. The
-leakage of the standard cells at TT grows from 21.6 to 51.4 uW with 1,212
-SLVT cells (2.3%) and more LVT cells. The banks are clocked about 44 ps
-ahead of the block's registers at SS, which only the block's own paths see.
+Release 4.1 is a new layout of the compact part on all layers, with the
+function, die, pins, pin order and routing obstructions of 4.0, so that a
+parent takes it in 4.0's place. It is commit 5c463a6, built in run 015
+(``runs/015-release-4.1.rst``). The part is synthesized at its own period
+of 909 ps in ``build/compact/syn``, and its layout has an LVT clock tree
+with small clock gates, the bank gates on branches of their own from the
+clock port, placement priced by the registers' clocks and a recovery stage
+that gives cells with slack their slower threshold twins. Its standard
+cells draw 11.699 mW in the workload at TT against 12.212 mW in 4.0, which
+misses the goal of 11.0 mW, so the part is listed as open and not signed
+off. Every other check of sign-off and of the project passes. The
+1200 MHz part (3.0.1) is built unchanged beside it.
 
-Release 3.0.1 changes only the abstract of 3.0. Its layout, GDS, netlist,
-SPEF and Liberty views are those of 3.0 byte for byte. The LEF now blocks the
-SLVT implant layers (SLVTN, SLVTP) over the whole outline as well, because
-the layout holds SLVT cells, so a parent's implants stay clear of the block
-on every threshold voltage. Its pins, outline, layers and routing
-obstructions are those of 2.0, and ``make abstract-check`` holds it to the
-2.0 file by checksum with those four lines left out.
+A parent that takes 4.1 in place of 4.0 sees these changes:
+
+* The outline, the pins with their layers, positions and order, and the
+  routing obstructions are those of 4.0. The abstract equals 4.0's byte for
+  byte, since the part still uses all three thresholds and their implant
+  obstructions cover the outline. ``make abstract-check`` would name the
+  implant lines if they differed.
+* The clock tree is longer: the registers' mean insertion is 235 ps at SS
+  in sign-off against 185 ps, with less skew (30.5 ps against 41.6 ps) and
+  less skew at the ports (11.5 ps against 20.7 ps). The ``clk`` pin now
+  also drives the two bank rows' branch buffers beside the root buffer.
+* The SS view has 4.0's arcs. At the lowest slew and load its worst
+  clock-to-output arc is 542.0 ps against 531.5 ps, its worst setup arc
+  324.2 ps against 296.4 ps and its worst hold arc 117.2 ps against
+  89.0 ps, each from the clock pin. The views were read in a parent at
+  909 ps at SS, TT and FF with positive setup and hold slack on the recon
+  and pred ports.
+* The workload draws 31.9 mW at TT against 32.4 mW, and the block's drop is
+  2.18% on VDD and 1.98% on VSS (4.0: 2.19% and 2.00%), both estimates on
+  the SRAM's typical-only model.
+* The scan chains keep their lengths, and the part has 76 spare groups
+  against 77.
+
+Release 4.0
+~~~~~~~~~~~
 
 Release 4.0 is a second part for the 1.1 GHz grade, with the ports, function
-and scan chains of 3.0 and the core clock at 909 ps. A parent that takes it
-in place of 3.0 sees these changes:
+and scan chains of 3.0 and the core clock at 909 ps. It is commit cbcdbfc,
+built in run 014 (``runs/014-release-4.0.rst``). One ``make signoff`` on a
+clean checkout of that commit lays out both parts and gives ``SIGNOFF PASS``
+at all three levels (``ipred_1200mhz`` and ``ipred`` for the 1200 MHz part at
+833 and 909 ps, ``ipred_compact`` for this part), and the project's own checks
+pass on both parts. The 3.0 layout comes out of that build byte for byte as
+in run 013. SLVT cells make up 1.7% of the compact part's standard cells
+(845 of 50,649) and 2.3% of the 1200 MHz part's (1,212 of 52,144), against
+the specification's cap of 25%.
+
+The compact part is laid out from the same netlist as the 1200 MHz part, with
+the functional constraints at ``CORE_PERIOD`` 909. Each part's settings are
+held by stage in ``flow/settings/`` (outline rule, channel blockages, feed
+point origin, placement density), and every stage script is shared. The
+floorplan script reads the die area limit from
+``signoff/ipred_compact.limits.toml`` and takes the largest 1.4:1 die in
+whole rows and sites within it, 163.40 x 116.64 um or 85% of the 2.0
+outline. The bank rows, pin channels, pin order and strap pitches are those
+of 2.0, so the band between the bank rows narrows from 34 to 24 um. The part
+is built in ``build/compact/``, so both parts can run side by side. Make
+targets of the compact part carry the prefix ``compact-`` (for example
+``make compact-place``), and ``make signoff``, ``make handoff`` and
+``make parent-check`` cover both parts. The budget of the plan
+(``plan.rst``, Compact part), the trial judged at global route and the
+comparison with 3.0 at 909 ps are given in ``runs/014-release-4.0.rst``.
+
+A parent that takes the compact part in place of 3.0 sees these changes:
 
 * The outline is 163.404 x 116.640 um (19,059.4 um2) against
   177.282 x 126.630 um, still 1.40:1, and the block occupies M1 to M7 and
@@ -457,7 +482,139 @@ in place of 3.0 sees these changes:
 * The scan chains keep their lengths (481 or 482 flops on ``clk``, 387 on
   ``ed_clk``), and the compact part has 77 spare groups against 78.
 
-Release 1.1 was an all-layer ECO on 1.0, which held no spare cells. From
-2.0 on, a fix after masks can be made in the metal layers with the spares,
-and a parent takes it in the same footprint with new GDS, netlist, SPEF
-and timing views.
+Release 3.0.1
+~~~~~~~~~~~~~
+
+Release 3.0.1 changes only the abstract of 3.0. It is the same commit and
+run as 4.0 (cbcdbfc, run 014), and its views are written to
+``build/handoff/``. Its layout, GDS, netlist, SPEF and Liberty views are
+those of 3.0 byte for byte. The LEF now blocks the SLVT implant layers
+(SLVTN, SLVTP) over the whole outline as well, because the layout holds SLVT
+cells, so a parent's implants stay clear of the block on every threshold
+voltage. Its pins, outline, layers and routing obstructions are those of
+2.0. ``make abstract-check`` holds the file to the 2.0 abstract by checksum
+with those four lines left out, and fails on copies without the SLVTN
+obstruction and with a pin edge moved.
+
+Release 3.0
+~~~~~~~~~~~
+
+Release 3.0 is commit 559afac, built in run 013
+(``runs/013-release-3.0.rst``). It changes the core clock and nothing at the
+pins. The sources carry the 2.1 function. ``constraints/ipred_func.sdc``
+takes the core period from ``CORE_PERIOD`` (833 ps when unset), and the 3%
+uncertainty, the scan output budget and the crossing bounds are derived from
+it. The two sign-off configurations share the block's settings in
+``signoff/ipred_block.toml`` and differ in their locked limits and period.
+
+Synthesis reads RVT, LVT and SLVT cells. In the layout, SLVT cells come only
+from synthesis, the clock tree's buffers and the SLVT-by-slack step of the
+repair stages (``flow/slvt.tcl``), each stage up to its own share limit
+(``flow/setup.tcl``). Hold repair and all other sizing use RVT and LVT. After
+the tree is built, each bank's clock gate moves up its own branch, at most to
+the level below the root, so that the banks lead the registers by 44 ps at SS
+(``flow/cts.tcl``). ``make check-targets`` counts the SLVT share on the
+routed DEF, and ``make check-targets-test`` sees it fail on a copy at 26%.
+The floorplan, grid, pin and spare scripts are those of 2.0. The run record
+gives the budget of each path class against the result and compares the
+release with 2.1.
+
+The abstract is byte for byte the LEF of 2.0, with the same outline, pins,
+pin order, layers and supply straps. ``make abstract-check``, part of
+``make handoff``, compared it with the 2.0 LEF by checksum (3.0.1 adds the
+SLVT implant lines). The parent takes new timing views, GDS, netlist and
+SPEF, and clocks the block at 833 ps, or at 909 ps for the 1.1 GHz grade,
+with the same views. The SS view has the same 1,612 arcs as 2.1's, and at
+the lowest slew and load its worst clock-to-output arc is 444.1 ps against
+452.1 ps, its worst setup arc 223.9 ps against 261.9 ps and its worst hold
+arc 79.8 ps against 122.7 ps, each from the clock pin. The views were read
+in a parent at 833 ps at SS, TT and FF (``make parent-check``), with positive
+setup and hold slack at every corner on the recon and pred ports. The
+workload draws 35.7 mW at TT at 833 ps, against 32.3 mW in 2.1, and the
+block's static drop rises to 2.24% on VSS and 1.92% on VDD, which leaves the
+parent 0.76% of the supply on the worse rail. Both are estimates on the
+SRAM's typical-only model. The leakage of the standard cells at TT grows from
+21.6 to 51.4 uW with 1,212 SLVT cells (2.3%) and more LVT cells. The banks
+are clocked about 44 ps ahead of the block's registers at SS, which only the
+block's own paths see.
+
+Release 2.1
+~~~~~~~~~~~
+
+Release 2.1 is commit df47d78, built in run 012
+(``runs/012-release-2.1.rst``). It changes the classifier of chroma blocks
+and nothing at the ports. A chroma block takes the smoothing set when
+``D < 20 << (bd - 8)`` (80 at 10 bits), and a luma block when
+``D < 40 << (bd - 8)`` (``plan.rst``, Classifier). The change was made as a
+metal-only ECO on 13 spares of the routed 2.0 layout, with the patch and
+wiring list in ``eco/`` of its commit. The scripts of that ECO
+(``scripts/spare_eco.py``, ``scripts/hold_wires.py``,
+``flow/metal_eco.tcl``, ``scripts/mask_report.py``) are kept for later ECOs.
+
+Its cells are those of 2.0, the same masters in the same places, fill
+included, and only M2 to M7 and V1 to V6 change. 30 nets are routed again,
+13 of them new, with 13 spares of groups 16 and 47 wired in. The masks below
+M1 are those of 2.0. The abstract is byte for byte the LEF of 2.0, and the
+Liberty views have the same arcs with values that differ by no more than
+1.8 ps. Chain 2 takes the spare flop that holds ``total[2]`` and grows
+from 481 to 482 flops, so chains 2 and 7 now have 482 flops, chain 15 has
+387 and the other 13 have 481. A parent takes 2.1 in the same footprint
+with the new GDS, netlist, SPEF and timing views. The views were read in a
+parent at SS, TT and FF (``make parent-check``), with positive setup and
+hold slack at every corner on the recon and pred ports.
+
+Release 2.0
+~~~~~~~~~~~
+
+Release 2.0 is commit 90b8c11, built in run 011
+(``runs/011-release-2.0.rst``, which compares it with 1.0 in every scene).
+It is a new base on all layers. The classifier takes the smoothing set when
+``D < 40 << (bd - 8)`` (``plan.rst``, Classifier) in the RTL, model and
+bench themselves, and the bench's ``directed`` run has steps for the
+classifier.
+
+Spare cells are inserted by a stage of their own after global placement
+(``flow/spares.tcl``), in 76 groups of 24 cells on a 17.3 x 17.5 um grid,
+with a second grid over the classifier, front end, coefficient broadcast and
+lane control. Each group holds inverters, a buffer, NAND2, NOR2, AND3, two
+AND5, AOI and OAI gates, OA21, MAJ, XOR2, XNOR2, a full adder and a scan
+flop, with every input on the group's own tie cell. ``make reports`` writes
+``spares.rpt``, which fails on a missing or untied spare. On the release
+layout every cell has a spare of each function within 20.4 um, and 95% of
+cells within 13.8 um. The mix, density and cost are derived in ``plan.rst``
+(Spare cells). A candidate at 4c76f37, with 83 groups of 20 cells, also
+signed off. The review of the spare plan then changed the mix and the dense
+sites (``design_review.rst``, rows 29 to 33).
+
+The functional ECO scripts of release 1.1 (``scripts/eco_cones.py``,
+``flow/functional_eco.tcl``) are kept beside the metal-only ECO stage. With a
+patch in ``eco/`` and no wiring list, make lays the changed cones of the
+patch into the routed database as new cells.
+
+For an integrator, release 2.0 changes nothing at the ports. Its abstract is
+byte for byte the LEF of 1.0 and 1.1, with the same outline, pins, pin order,
+layers and supply straps, and the Liberty views have the same arcs. Their
+values differ, because the layout is new. At SS the worst clock-to-output
+arc is 452 ps against 512 ps, the worst setup arc 262 ps against 264 ps and
+the worst hold arc 123 ps against 128 ps, each counted from the clock pin,
+so a parent times the block again with the 2.0 views. Chain 7 is now the
+chain of 482 flops. The views were read in a parent at SS, TT and FF
+(``make parent-check``), with positive setup and hold slack at every
+corner on the recon and pred ports.
+
+Release 1.1
+~~~~~~~~~~~
+
+Release 1.1 is commit d4a4725, built in run 010
+(``runs/010-release-1.1-eco.rst``). It lowers the classifier's smoothing
+threshold to 40 (160 at 10 bits). The change was made as an all-layer
+functional ECO on the routed 1.0 layout, because 1.0 held no spare cells.
+From 2.0 on, a fix after masks can be made in the metal layers with the
+spares, and a parent takes it in the same footprint with new GDS, netlist,
+SPEF and timing views.
+
+Release 1.0
+~~~~~~~~~~~
+
+Release 1.0 is commit 4ae19c0, built in run 009
+(``runs/009-release-1.0.rst``). It is the first release of the block.

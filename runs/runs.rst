@@ -323,3 +323,17 @@ not run; the others are sign-off's.
      - 0 (router's check, whole die)
      - 7,533 (flow)
      - ``015-trial-3-placement-by-clocks.rst``
+   * - 015
+     - 5c463a6, clean clone
+     - release 4.1 and 3.0.1: SIGNOFF PASS on ``ipred_1200mhz`` and
+       ``ipred`` (the 3.0 layout, byte for byte that of runs 013 and 014)
+       and SIGNOFF OPEN on ``ipred_compact``, which meets every check but
+       the standard-cell power goal (11.699 mW against 11.0 mW, pending);
+       views of both parts written and read in a parent at SS, TT and FF
+     - +25.0 (compact part)
+     - 0
+     - +12.5 (FF, compact part)
+     - 0
+     - 0 (router's check, whole die; deck, 41 of 204 windows)
+     - 7,454 (compact part)
+     - ``015-release-4.1.rst``

@@ -31,16 +31,17 @@ ipred_1200mhz,timed_endpoints,31588
 ipred_1200mhz,wire_length_um,386965
 ipred_compact,bench_cycles_8x8,20
 ipred_compact,bench_loop_cycles,12
-ipred_compact,cell_area_um2,7497.02
+ipred_compact,cell_area_um2,7453.59
+ipred_compact,cell_power_mw,11.6991
 ipred_compact,core_area_um2,17868.3
 ipred_compact,die_area_um2,19059.4
 ipred_compact,excepted_endpoints,276
 ipred_compact,exceptions,18
-ipred_compact,hold_slack_ns,0.012476
+ipred_compact,hold_slack_ns,0.012486
 ipred_compact,max_delays_ns,0.909
 ipred_compact,period_ns,0.909
-ipred_compact,power_mw,32.4369
-ipred_compact,setup_slack_ns,0.034584
-ipred_compact,synth_cells,42582
+ipred_compact,power_mw,31.9348
+ipred_compact,setup_slack_ns,0.024988
+ipred_compact,synth_cells,42727
 ipred_compact,timed_endpoints,31588
-ipred_compact,wire_length_um,360332
+ipred_compact,wire_length_um,365948
