@@ -8,8 +8,9 @@ horizontal-class modes, one column) of up to eight predicted samples per cycle
 to the reconstruction adder. It is one hardened level, ``ipred``, laid out flat
 on ASAP7 with the metal stack cut to M1 to M7. One layout in the 2.0 outline
 serves two speed grades, an 833 ps core clock (1.2 GHz) and a 909 ps one
-(1.1 GHz), and a compact part of the same netlist serves the 1.1 GHz grade
-in a smaller die (Compact part).
+(1.1 GHz), and a compact part of the same RTL serves the 1.1 GHz grade in a
+smaller die (Compact part), from release 4.1 with its own netlist
+synthesized at 909 ps (Power recovery of the compact part).
 
 This document is the specification. The port-level behaviour, with every
 record and beat, is in ``interface.rst``. Integration facts are in
@@ -918,8 +919,9 @@ Compact part
 
 Release 4.0 is a second part of the 3.0 function for the 1.1 GHz grade
 (``clk`` at 909 ps, 27.3 ps setup uncertainty), laid out in a die of at most
-19,080 um2, 85% of the 2.0 outline. It is laid out from the same netlist,
-synthesized for 833 ps, with the same RTL, bench and model, and has its own
+19,080 um2, 85% of the 2.0 outline. In 4.0 it is laid out from the same
+netlist, synthesized for 833 ps, and from 4.1 from its own, synthesized at
+909 ps. It has the same RTL, bench and model, and has its own
 floorplan, bank placement, grid, pins and abstract. Everything else is as for
 1.1 GHz: port delays, ``ed_clk``, scan shift, derates, layers, strap shares,
 feed pitch, drop, the SLVT cap, 16 chains, clock gating and the spare rules.
