@@ -595,8 +595,9 @@ $(PNR_DIR)/reports/6_final_classes.rpt: $(call stamp,$(PNR_DIR),flow/class_paths
 	$(run_stage)
 	@grep -v -E '^(class [a-z0-9_]+ setup|classes [0-9]+) ' $@
 
-# standard-cell power of sign-off's workload by group, unit, tree level, hold class and threshold
-POWER_REPORT_ARGS = --netlist $(PNR_DIR)/6_final.v --hold-list $(PNR_DIR)/reports/6_final_hold_buffers_list.rpt
+# standard-cell power of sign-off's workload by group, unit, tree level, hold class, threshold and register group
+POWER_REPORT_ARGS = --netlist $(PNR_DIR)/6_final.v --hold-list $(PNR_DIR)/reports/6_final_hold_buffers_list.rpt \
+  --activity $(SIGNOFF_DIR)/activity/activity.tcl
 POWER_TEST_DIR := $(BUILD)/power_test
 
 .PHONY: power-report-test

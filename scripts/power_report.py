@@ -60,17 +60,39 @@ def unit_of(name):
     return parts[0]
 
 
+def read_activity(path):
+    activity = {}
+    pattern = re.compile(r'^set "::so::activity\((.*)\)" \{(\S+) (\S+)\}$')
+    for number, line in enumerate(path.read_text().splitlines(), 1):
+        if line.startswith("foreach "):
+            break
+        found = pattern.match(line)
+        if not found:
+            fail(f"{path}:{number}: cannot parse {line[:80]!r}")
+        activity[found.group(1).replace("\\", "")] = (float(found.group(2)), float(found.group(3)))
+    if "clk" not in activity or activity["clk"][0] <= 0:
+        fail(f"{path}: no toggle rate of clk")
+    return activity
+
+
+def register_group(name):
+    base = re.sub(r"\$.*$", "", name)
+    base = re.sub(r"(\[\d+\])+$", "", base)
+    return re.sub(r"\[\d+\]", "[*]", base)
+
+
 def main():
-    parser = argparse.ArgumentParser(description="standard-cell power of the workload by group, unit, clock tree level and threshold")
+    parser = argparse.ArgumentParser(description="standard-cell power of the workload by group, unit, clock tree level, threshold and register group")
     parser.add_argument("--results", required=True, type=Path, help="sign-off folder with report.json and power/instances.tsv")
     parser.add_argument("--netlist", required=True, type=Path)
     parser.add_argument("--hold-list", required=True, type=Path, help="hold buffers with their class, one a line")
+    parser.add_argument("--activity", required=True, type=Path, help="sign-off's pin activity of the workload")
     parser.add_argument("--out", required=True, type=Path)
     args = parser.parse_args()
 
     report = args.results / "report.json"
     instances = args.results / "power" / "instances.tsv"
-    for path in (report, instances, args.netlist, args.hold_list):
+    for path in (report, instances, args.netlist, args.hold_list, args.activity):
         if not path.is_file():
             fail(f"missing {path}")
     figures = json.loads(report.read_text()).get("figures", {})
@@ -215,6 +237,55 @@ def main():
             if group == "flops":
                 by_unit[key][2] += cell_total
 
+    # registers by group and clock: share of cycles clocked and with new data, from the workload's pin activity
+    activity = read_activity(args.activity)
+    clock_rate = activity["clk"][0] / 2.0
+    registers = []
+    for name, (master, internal, switching, leakage, cell_total) in power.items():
+        if group_of(name, master) != "flops":
+            continue
+        clock_net = cells[name][1].get("CLK", [None])[0]
+        driver = drivers.get(clock_net)
+        if driver is None:
+            gate = "clock port"
+        elif cells[driver][0].startswith("ICG"):
+            gate = driver
+        else:
+            gate = gate_of.get(driver, "ungated")
+        if gate == "ungated":
+            gate = "clock port"
+        clock_pin = activity.get(f"{name}.CLK")
+        output_pin = activity.get(f"{name}.QN") or activity.get(f"{name}.Q")
+        if clock_pin is None or output_pin is None:
+            fail(f"no activity for register {name}")
+        registers.append((name, gate, clock_pin[0] / 2.0 / clock_rate, output_pin[0] / clock_rate, internal, cell_total))
+    if not registers:
+        fail("no registers found")
+
+    # internal energy of a register: one part for each clock cycle that reaches it, one for each change of its data
+    sxx = sxy = syy = sx = sy = sxz = syz = 0.0
+    for _, _, clocked, changed, internal, _ in registers:
+        sxx += clocked * clocked
+        sxy += clocked * changed
+        syy += changed * changed
+        sxz += clocked * internal
+        syz += changed * internal
+    determinant = sxx * syy - sxy * sxy
+    if determinant <= 0:
+        fail("register activity gives no fit of clock and data energy")
+    clock_part = (sxz * syy - syz * sxy) / determinant
+    data_part = (sxx * syz - sxy * sxz) / determinant
+
+    by_register = collections.defaultdict(lambda: [0, 0.0, 0.0, 0.0, 0.0, set()])
+    for name, gate, clocked, changed, internal, cell_total in registers:
+        entry = by_register[(unit.get(name, "ports and unattributed"), register_group(name))]
+        entry[0] += 1
+        entry[1] += cell_total
+        entry[2] += clocked
+        entry[3] += changed
+        entry[4] += clock_part * clocked
+        entry[5].add(re.sub(r"\[\d+\]", "[*]", gate))
+
     cell_figure = figures["power_mw"] - figures["macro_power_mw"]
     lines = []
     lines.append(f"power from {args.results}")
@@ -246,6 +317,16 @@ def main():
     lines.append(f"{'unit':<36}{'cells':>8}{'total':>9}{'flops':>9}")
     for name, (count, cell_total, flop_total) in sorted(by_unit.items(), key=lambda item: -item[1][1]):
         lines.append(f"unit {name:<36}{count:>8}{cell_total:>9.3f}{flop_total:>9.3f}")
+    lines.append("")
+    lines.append(f"register energy fit: {clock_part * 1000:.3f} uW a register clocked every cycle, "
+                 f"{data_part * 1000:.3f} uW a register whose data changes every cycle")
+    lines.append(f"{'register group':<64}{'regs':>6}{'total':>9}{'clocked':>9}{'changed':>9}{'clock pins':>11}  clock")
+    for (unit_name, group), (count, cell_total, clocked, changed, clock_power, gates) in sorted(by_register.items(), key=lambda item: -item[1][1]):
+        if cell_total < 0.005:
+            continue
+        gate_text = ",".join(sorted(gates)) if len(gates) <= 2 else f"{len(gates)} clocks"
+        lines.append(f"register {group:<64}{count:>6}{cell_total:>9.3f}{100 * clocked / count:>8.1f}%{100 * changed / count:>8.1f}%"
+                     f"{clock_power:>11.3f}  {gate_text}")
     args.out.write_text("\n".join(lines) + "\n")
     print("\n".join(lines))
     if any(line.startswith("FAIL") for line in lines):
