@@ -1401,6 +1401,214 @@ and tree-stage estimates. If the goal is missed after the three, the part
 stands in the pending list with its best figure and cause, and the release
 goes on from the best routed layout.
 
+Register clock gating
+---------------------
+
+Release 5.0 is a new revision of the RTL in which the register groups that
+the power breakdown of 4.1 finds clocked without need are clocked through a
+gate opened by their load condition. The function at the ports stays the
+same cycle for cycle, and no pipeline stage is added. Both parts are laid
+out anew from it: the compact part in 4.0's die, pins and routing
+obstructions, with its standard cells at most 11.0 mW in the workload at TT,
+and the 1200 MHz part in 2.0's outline, pins and obstructions, at 833 and
+909 ps. Every other target of 4.1 and 3.0.1 stands. Each part's abstract may
+differ from its last release's only in implant lines.
+
+Breakdown of 4.1
+~~~~~~~~~~~~~~~~
+
+``make reports`` now lists the registers by group with their clock, from
+sign-off's pin activity of the workload (``power.rpt``, register lines). A
+fit over all 7,610 registers of the 4.1 layout gives 1.275 uW for a
+register that is clocked in every cycle and 1.384 uW for one whose data
+changes in every cycle, so a register's clock pin costs 1.275 uW times the
+share of cycles in which its clock runs. The workload clocks the core in
+36,152 cycles, of which 65.6% carry a predicted beat (``pred_valid``) and
+2.7% start a block (963 records). The output never stalls in it.
+
+=================================  =====  ======  =======  =======  ===========  =================================
+Register group                     Regs   Total   Clocked  Changed  Clock pins   Clock branch
+                                          (mW)                      (mW)
+=================================  =====  ======  =======  =======  ===========  =================================
+lanes, operands (edge 8)           928    1.131   70.9%    12.0%    0.839        lane gate, ``back_enable``
+lanes, pair sums (edge 9)          520    0.633   70.9%    14.5%    0.470        lane gate
+lanes, results (edge 10)           80     0.107   70.9%    16.7%    0.072        lane gate
+arbiter, bank data                 320    0.470   100%     8.9%     0.408        ungated
+arbiter, bank addresses            64     0.097   100%     8.2%     0.082        ungated
+set-up, block registers            233    0.299   100%     0.6%     0.297        ungated
+recon buffer, entry 0              80     0.130   100%     23.6%    0.102        ungated
+recon buffer, entry 1              80     0.114   100%     0%       0.102        ungated
+command queue, two entries         132    0.170   100%     0.5%     0.168        ungated
+output skid, first entry           96     0.150   100%     15.3%    0.122        ungated
+output skid, second entry          96     0.128   100%     0%       0.122        ungated
+set-up, corner samples             80     0.099   100%     0.9%     0.102        ungated
+gather, write selects and block    115    0.152   100%     0.2%     0.146        ungated
+front end, record and check        95     0.122   100%     0.5%     0.121        ungated
+set-up, command slot               65     0.084   100%     0.5%     0.083        ungated
+set-up, extension selects          48     0.063   100%     2.1%     0.061        ungated
+=================================  =====  ======  =======  =======  ===========  =================================
+
+The ungated registers sit on the leaves of the free tree, which draws
+1.461 mW in 114 buffers (Power recovery of the compact part), so each one
+that moves behind a gate also unloads that tree. The lanes are gated
+already, but their one gate opens when any of their three stages holds a
+beat, in 70.9% of cycles, while each stage holds one in 65.6%.
+
+Gates
+~~~~~
+
+Each group below gets gates of its own through the clock gate wrapper
+(``ipred_clock_gate``), as the other gates do, with ``scan_en`` on the
+wrapper's test enable, so that every new gate passes the clock in
+``shift`` and the chains shift through them unchanged. A gate opens for the
+edge that ends the cycle in which its enable is high, and the enable is the
+load condition of that edge. Groups that reset also open their gate while
+their reset is low, so that reset clears them as before.
+
+=========================  =====  ===========================================================  ============
+Group                      Gates  Enable (load condition)                                      Load share
+=========================  =====  ===========================================================  ============
+arbiter, bank data         8      recon write, save with write, or fill request to the bank    about 10%
+arbiter, bank addresses    8      any request to the bank (recon, gather, save, fill, and the  about 15%
+                                  corner request on the left banks)
+lanes, one gate a stage    24     the stage's operands valid and no stall (``stage_valid``     65.6%
+                                  bits 3, 4 and 5)
+set-up, block registers    1      ``state == PREPARE``                                         2.7%
+set-up, corner samples     1      ``corner_arrived``                                           under 2.7%
+recon buffer, each entry   2      the entry's shift or push, or reset                          65.6% and 0%
+command queue, each entry  2      the entry's pop-into or push, or reset                       2.7%
+output skid, each entry    2      the entry's transfer, or reset                               65.6% and 0%
+=========================  =====  ===========================================================  ============
+
+The bank data and addresses take the requests, not the grants, because the
+fill grant depends on every other request of every bank and would put the
+grant logic on the recon write path. A request that is not granted loads
+the register without a bank access, which the bank never sees. The command
+slot (65 registers) is left on the free clock for the same reason: its load
+condition is the slot's own ready, which takes the gather's and the save's
+state. The gather's, the front end's and the extension registers draw
+0.33 mW in all and stay for a later release.
+
+What the registers hold
+    In the recon buffer, the command queue, the output skid and both
+    set-up groups the RTL of 4.1 already held these registers when they
+    did not load, so their contents are the same as 4.1's in every cycle,
+    with any input, valid low or high. The bank data and addresses were
+    loaded in every cycle in 4.1 and now keep the last request's values. A
+    bank reads its address only on an access and its data only on a write,
+    and each access follows the request that loaded them in the cycle
+    before, so no bank and no port sees the difference. The lane stages
+    were loaded in 4.1 whenever any of the three held a beat, so a stage
+    took the previous stage's stale values behind the last beat of a run.
+    Now it keeps its last beat. Its values reach ``out_data`` only through
+    the result stage, and the output skid takes ``out_data`` only while
+    ``out_valid`` is high, which follows the result stage's own load.
+
+Resets
+    A core reset clears the recon buffer, command queue and output skid
+    entries through their gates, which the reset term opens, in the same
+    edges as in 4.1. The entropy-decoder reset clears the command queue
+    through ``active``, which holds its reset term. The set-up, arbiter and
+    lane groups have no reset: in reset their enables are low, since the
+    states, requests and valid flags that make them are reset, and the
+    first load after a reset comes with the first request or beat, in the
+    edge that also sets the matching ``bank_read``, ``bank_write`` or valid
+    flag.
+
+Enable paths
+    Each enable is computed in the cycle before the edge that it opens,
+    from registers and, for the recon buffer and the output skid, from the
+    ports ``recon_valid`` and ``pred_ready``. It ends at the gate's enable
+    pin, whose clock comes 70 to 80 ps before the registers' in both
+    layouts (the lane gates at 118 ps against 188 to 198 ps at SS in 3.0,
+    and at 174 to 190 ps against 251 to 265 ps in 4.1), less the gate's
+    set-up. Each enable is also the select of the hold mux or data mux that
+    it replaces, whose path to the registers is longer by the mux and its
+    fan-out of 40 to 96 bits, about 30 ps. The enable's slack is therefore
+    estimated as the register path's slack, less the gate's lead, plus
+    that mux. The table gives the register paths of the 3.0 layout at
+    833 ps and the estimate at each period (the 4.1 layout's slacks were
+    brought down to 20 ps by its recovery stage and read nothing here).
+
+=======================  =========================  ==============  ============  ============
+Group                    Start of the worst path    Register slack  Enable slack  Enable slack
+                                                    at 833 ps       at 833 ps     at 909 ps
+=======================  =========================  ==============  ============  ============
+arbiter, bank data       recon writer position      73.4 ps         about 28 ps   about 104 ps
+arbiter, bank addresses  fill count                 79.5 ps         about 34 ps   about 110 ps
+recon buffer entries     ``recon_valid`` port       72.6 ps         about 28 ps   about 104 ps
+command queue entries    front end check register   78.8 ps         about 34 ps   about 110 ps
+output skid entries      ``pred_ready`` port        119.8 ps        about 75 ps   about 150 ps
+set-up and lanes         state and valid registers  over 300 ps     over 200 ps   over 280 ps
+=======================  =========================  ==============  ============  ============
+
+The nearest enables leave about 10 ps over the 17 ps margin at 833 ps
+before repair, which repair after the tree can raise by sizing and by
+placing the gate beside its logic. They are judged at the tree stage of
+each trial and listed in the class report (``enables``).
+
+Savings
+    Each group's saving is its clock pins' power times the share of
+    clocked cycles in which it no longer loads. The 40 new gates take
+    about 1.35 uW each on the free clock (the 91 gates of 4.1 draw
+    0.123 mW), and the free tree loses nearly 1,200 leaves, which is
+    estimated at 0.2 to 0.4 mW from its 1.461 mW. The 1200 MHz part's
+    savings are the compact part's times 909/833.
+
+=========================  =====================  ======================
+Group                      Compact part (mW)      1200 MHz part (mW)
+=========================  =====================  ======================
+arbiter, bank data         0.367                  0.400
+arbiter, bank addresses    0.070                  0.076
+set-up, block registers    0.289                  0.315
+set-up, corner samples     0.100                  0.109
+recon buffer               0.137                  0.149
+command queue              0.164                  0.179
+output skid                0.164                  0.179
+lanes                      0.103                  0.112
+new gates                  -0.054                 -0.059
+registers, sum             1.340                  1.462
+free tree                  0.2 to 0.4             0.2 to 0.45
+=========================  =====================  ======================
+
+The compact part is therefore expected at 11.699 mW less 1.54 to 1.74 mW,
+plus the 0.096 mW that its recovery stage saved and that 5.0 gives up
+(below), so at 10.06 to 10.26 mW, 0.74 to 0.94 mW under the goal. The
+1200 MHz part's standard cells drew 13.599 mW at 833 ps and 12.471 mW at
+909 ps in 3.0 (run 015), and are expected near 11.9 mW and 10.9 mW. Neither
+part has a power goal other than the compact part's.
+
+Threshold recovery
+    In 4.1 the recovery stage swapped 11,788 cells for 0.096 mW. In the
+    flow's timing at SS, 32 endpoints lay within 5 ps of its 20 ps margin
+    before it (6 of them under the margin, which it did not touch) and
+    391 after it (4 under), out of 286 and 1,379 endpoints within 60 ps.
+    With the gating the power goal no longer needs the stage, and a layout
+    with twelve times as many endpoints near the margin is more likely to
+    lose the 18 ps that sign-off requires when a small change moves it.
+    The stage is dropped: the compact part ends at the ECO stage, as the
+    1200 MHz part does.
+
+Function at the ports
+    The locked bench runs on the RTL and on both parts' netlists.
+    Beyond it, ``make lockstep`` runs every run of the locked bench on a
+    top that holds the 5.0 and the 4.1 RTL side by side, with the same
+    inputs, and compares every output port of both in every cycle after
+    reset, and ``make unit-equiv`` checks each changed unit against its 4.1
+    copy in a bounded formal run from reset (the arbiter's bank data and
+    addresses when the bank reads them, the datapath's output when valid,
+    every other output in every cycle). Each of both checks is seen to fail
+    on a copy with one enable changed. Both parts' netlists are proved
+    equal to the new RTL.
+
+Trials
+    The compact part goes first: synthesis and gate count at 909 ps, then
+    the layout judged at placement and at the tree for timing, skew, hold
+    buffers and the enable paths, then routed and priced by sign-off's
+    power check. The 1200 MHz part follows at 833 ps with the same checks.
+    The flows and their settings are 4.1's and 3.0's, except for the
+    dropped recovery stage.
+
 Power
 -----
 
