@@ -123,6 +123,7 @@ module ipred (
   ipred_recon_buffer u_recon_buffer (
     .clk         (clk),
     .rst_n       (core_rst_n),
+    .scan_en     (scan_en),
     .recon_valid (recon_valid),
     .recon_data  (recon_data[79:0]),
     .recon_ready (buffer_recon_ready),
@@ -168,6 +169,7 @@ module ipred (
   ipred_output_skid u_output_skid (
     .clk        (clk),
     .rst_n      (core_rst_n),
+    .scan_en    (scan_en),
     .in_valid   (out_valid),
     .in_data    (out_data),
     .stall      (stall),

@@ -26,6 +26,7 @@ module ipred_datapath
   logic [5:1]                         stage_valid;
   logic                               front_enable;
   logic                               back_enable;
+  logic [2:0]                         lane_enable;
   logic                               front_clk;
   logic                               back_clk;
   logic [EDGE_BITS-1:0]               above;
@@ -91,6 +92,7 @@ module ipred_datapath
   // stage clocks, held while stalled
   assign front_enable = !stall && (starting || beat_valid || stage_valid[1] || stage_valid[2]);
   assign back_enable = !stall && (stage_valid[3] || stage_valid[4] || stage_valid[5]);
+  assign lane_enable = stall ? 3'd0 : stage_valid[5:3];
 
   ipred_clock_gate u_front_clock_gate (
     .clk       (clk),
@@ -179,7 +181,7 @@ module ipred_datapath
     ) u_lane (
       .clk         (clk),
       .scan_en     (scan_en),
-      .enable      (back_enable),
+      .enable      (lane_enable),
       .window      (window[lane*SAMPLE_BITS +: 6*SAMPLE_BITS]),
       .row         (row),
       .side        (side),

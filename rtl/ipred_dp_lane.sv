@@ -6,7 +6,7 @@ module ipred_dp_lane
 ) (
   input  logic                        clk,
   input  logic                        scan_en,
-  input  logic                        enable,
+  input  logic [2:0]                  enable,
   input  logic [6*SAMPLE_BITS-1:0]    window,
   input  logic [5:0][8:0]             row,
   input  logic [SAMPLE_BITS-1:0]      side,
@@ -20,7 +20,7 @@ module ipred_dp_lane
   output logic [SAMPLE_BITS-1:0]      result
 );
 
-  logic                         lane_clk;
+  logic [2:0]                   stage_clk;
   logic [7:0]                   column_weight;
   logic [5:0][SAMPLE_BITS-1:0]  next_sample;
   logic [5:0][8:0]              next_coefficient;
@@ -35,12 +35,15 @@ module ipred_dp_lane
   logic signed [21:0]           scaled;
   logic [SAMPLE_BITS-1:0]       maximum;
 
-  ipred_clock_gate u_clock_gate (
-    .clk       (clk),
-    .enable    (enable),
-    .scan_en   (scan_en),
-    .gated_clk (lane_clk)
-  );
+  // one gate a stage, each opened by its own operands' valid flag
+  for (genvar stage = 0; stage < 3; stage++) begin : g_stage
+    ipred_clock_gate u_clock_gate (
+      .clk       (clk),
+      .enable    (enable[stage]),
+      .scan_en   (scan_en),
+      .gated_clk (stage_clk[stage])
+    );
+  end
 
   // column weight w_W[8g + LANE]
   always_comb begin
@@ -71,7 +74,7 @@ module ipred_dp_lane
   end
 
   // edge 8: lane-local copies of the broadcast
-  always_ff @(posedge lane_clk) begin
+  always_ff @(posedge stage_clk[0]) begin
     sample <= next_sample;
     coefficient <= next_coefficient;
     operand_smooth <= mode == MODE_SMOOTH;
@@ -85,7 +88,7 @@ module ipred_dp_lane
   endfunction
 
   // edge 9: products, added in pairs to leave time for the rounding
-  always_ff @(posedge lane_clk) begin
+  always_ff @(posedge stage_clk[1]) begin
     for (int pair = 0; pair < 3; pair++)
       pair_sum[pair] <= 21'(product(sample[2*pair], coefficient[2*pair]))
                       + 21'(product(sample[2*pair+1], coefficient[2*pair+1]));
@@ -99,7 +102,7 @@ module ipred_dp_lane
   assign scaled = sum_smooth ? total >>> 9 : total >>> 7;
   assign maximum = sum_ten_bit ? SAMPLE_BITS'(1023) : SAMPLE_BITS'(255);
 
-  always_ff @(posedge lane_clk) begin
+  always_ff @(posedge stage_clk[2]) begin
     if (scaled < 0)
       result <= '0;
     else if (scaled > 22'(maximum))

@@ -108,6 +108,7 @@ module ipred_edge_store (
   ipred_store_setup u_setup (
     .clk                    (clk),
     .rst_n                  (rst_n),
+    .scan_en                (scan_en),
     .entropy_reset          (entropy_reset_held),
     .command_valid          (command_valid),
     .command                (command),
@@ -266,6 +267,7 @@ module ipred_edge_store (
   ipred_store_arbiter u_arbiter (
     .clk            (clk),
     .rst_n          (rst_n),
+    .scan_en        (scan_en),
     .recon_enable   (recon_enable),
     .recon_address  (recon_address),
     .recon_data     (recon_data),

@@ -1,6 +1,7 @@
 module ipred_fe_command_queue (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
 
   input  logic                push_valid,
   input  ipred_pkg::command_t push_command,
@@ -15,6 +16,10 @@ module ipred_fe_command_queue (
   ipred_pkg::command_t second;
   logic                push;
   logic                pop;
+  logic                command_load;
+  logic                second_load;
+  logic                command_clk;
+  logic                second_clk;
 
   assign push_ready = !second_valid;
   assign push = push_valid && !second_valid;
@@ -25,21 +30,45 @@ module ipred_fe_command_queue (
     if (!rst_n) begin
       command_valid <= 1'b0;
       second_valid <= 1'b0;
-      command <= '0;
-      second <= '0;
     end else begin
       command_valid <= second_valid || push || (command_valid && !pop);
       second_valid <= (second_valid && !pop) || (command_valid && push && !pop);
+    end
+  end
 
-      if (second_valid && pop) begin
-        command <= second;
-      end else if (push && (pop || !command_valid)) begin
-        command <= push_command;
-      end
+  // entries load only on their transfers
+  assign command_load = (second_valid && pop) || (push && (pop || !command_valid));
+  assign second_load = push && command_valid && !pop;
 
-      if (push && command_valid && !pop) begin
-        second <= push_command;
-      end
+  ipred_clock_gate u_command_clock_gate (
+    .clk       (clk),
+    .enable    (command_load || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (command_clk)
+  );
+
+  ipred_clock_gate u_second_clock_gate (
+    .clk       (clk),
+    .enable    (second_load || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (second_clk)
+  );
+
+  always_ff @(posedge command_clk) begin
+    if (!rst_n) begin
+      command <= '0;
+    end else if (second_valid) begin
+      command <= second;
+    end else begin
+      command <= push_command;
+    end
+  end
+
+  always_ff @(posedge second_clk) begin
+    if (!rst_n) begin
+      second <= '0;
+    end else begin
+      second <= push_command;
     end
   end
 

@@ -398,6 +398,7 @@ module ipred_front_end (
   ipred_fe_command_queue u_command_queue (
     .clk           (clk),
     .rst_n         (active),
+    .scan_en       (scan_en),
     .push_valid    (checked_valid && fifo_rst_n),
     .push_command  (decoded),
     .push_ready    (queue_ready),

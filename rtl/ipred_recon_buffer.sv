@@ -1,6 +1,7 @@
 module ipred_recon_buffer (
   input  logic        clk,
   input  logic        rst_n,
+  input  logic        scan_en,
 
   input  logic        recon_valid,
   input  logic [79:0] recon_data,
@@ -49,6 +50,8 @@ module ipred_recon_buffer (
     logic        tail;
     logic        shift;
     logic [79:0] following;
+    logic        load;
+    logic        entry_clk;
 
     if (index == DEPTH - 1) begin : g_last
       assign shift = 1'b0;
@@ -64,12 +67,21 @@ module ipred_recon_buffer (
       assign tail = filled[index - 1] && !filled[index];
     end
 
-    always_ff @(posedge clk) begin
+    assign load = shift || (push && (pop ? filled[index] && !shift : tail));
+
+    ipred_clock_gate u_clock_gate (
+      .clk       (clk),
+      .enable    (load || !rst_n),
+      .scan_en   (scan_en),
+      .gated_clk (entry_clk)
+    );
+
+    always_ff @(posedge entry_clk) begin
       if (!rst_n) begin
         entries[index] <= '0;
       end else if (shift) begin
         entries[index] <= following;
-      end else if (push && (pop ? filled[index] && !shift : tail)) begin
+      end else begin
         entries[index] <= recon_data;
       end
     end

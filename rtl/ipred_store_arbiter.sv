@@ -1,6 +1,7 @@
 module ipred_store_arbiter (
   input  logic              clk,
   input  logic              rst_n,
+  input  logic              scan_en,
 
   input  logic [7:0]        recon_enable,
   input  logic [7:0][7:0]   recon_address,
@@ -45,6 +46,10 @@ module ipred_store_arbiter (
     logic        write;
     logic [7:0]  address;
     logic [39:0] data;
+    logic        address_enable;
+    logic        data_enable;
+    logic        address_clk;
+    logic        data_clk;
 
     always_comb begin
       enable = 1'b1;
@@ -80,9 +85,31 @@ module ipred_store_arbiter (
       end
     end
 
-    // loaded every cycle, because a load enable would put the fill grant on the recon write path
-    always_ff @(posedge clk) begin
+    // the bank reads address and data only on an access, so they load on any request that can become one;
+    // the requests stand in for the grants to keep the fill grant off the recon write path
+    assign address_enable = recon_enable[bank] || gather_enable[bank] || save_enable[bank] || fill_enable[bank]
+                            || (bank >= 4 && corner_request);
+    assign data_enable = recon_enable[bank] || (save_enable[bank] && save_write) || fill_enable[bank];
+
+    ipred_clock_gate u_address_clock_gate (
+      .clk       (clk),
+      .enable    (address_enable),
+      .scan_en   (scan_en),
+      .gated_clk (address_clk)
+    );
+
+    ipred_clock_gate u_data_clock_gate (
+      .clk       (clk),
+      .enable    (data_enable),
+      .scan_en   (scan_en),
+      .gated_clk (data_clk)
+    );
+
+    always_ff @(posedge address_clk) begin
       bank_address[bank] <= address;
+    end
+
+    always_ff @(posedge data_clk) begin
       bank_data[bank] <= data;
     end
   end

@@ -1,6 +1,7 @@
 module ipred_store_setup (
   input  logic                clk,
   input  logic                rst_n,
+  input  logic                scan_en,
   input  logic                entropy_reset,
 
   input  logic                command_valid,
@@ -215,57 +216,64 @@ module ipred_store_setup (
   logic [6:0] span_end;
   logic [6:0] first_group;
   logic [1:0] settle;
+  logic       prepare_clk;
 
-  always_ff @(posedge clk) begin
-    if (state == PREPARE) begin
-      small_block <= small_next;
-      corner_available <= main_line_available && side_line_available;
-      main_start <= slot.horizontal ? left_start : above_start;
-      side_start <= slot.horizontal ? above_start : left_start;
-      main_rotation <= main_bank;
-      side_rotation <= side_bank;
-      for (int index = 0; index < 4; index++) begin
-        for (int bank = 0; bank < 4; bank++) begin
-          main_select[index][bank] <= !slot.horizontal && main_bank + 2'(index) == 2'(bank);
-          main_select[index][4+bank] <= slot.horizontal && main_bank + 2'(index) == 2'(bank);
-          side_select[index][bank] <= slot.horizontal && side_bank + 2'(index) == 2'(bank);
-          side_select[index][4+bank] <= !slot.horizontal && side_bank + 2'(index) == 2'(bank);
-        end
+  // the block's set-up registers load once a block
+  ipred_clock_gate u_prepare_clock_gate (
+    .clk       (clk),
+    .enable    (state == PREPARE),
+    .scan_en   (scan_en),
+    .gated_clk (prepare_clk)
+  );
+
+  always_ff @(posedge prepare_clk) begin
+    small_block <= small_next;
+    corner_available <= main_line_available && side_line_available;
+    main_start <= slot.horizontal ? left_start : above_start;
+    side_start <= slot.horizontal ? above_start : left_start;
+    main_rotation <= main_bank;
+    side_rotation <= side_bank;
+    for (int index = 0; index < 4; index++) begin
+      for (int bank = 0; bank < 4; bank++) begin
+        main_select[index][bank] <= !slot.horizontal && main_bank + 2'(index) == 2'(bank);
+        main_select[index][4+bank] <= slot.horizontal && main_bank + 2'(index) == 2'(bank);
+        side_select[index][bank] <= slot.horizontal && side_bank + 2'(index) == 2'(bank);
+        side_select[index][4+bank] <= !slot.horizontal && side_bank + 2'(index) == 2'(bank);
       end
-      main_words <= main_word_count;
-      side_words <= side_word_count;
-      reads <= main_reads > side_reads ? main_reads : (side_reads != 3'd0 ? side_reads : 3'd1);
-      for (int index = 0; index < 20; index++) begin
-        main_mask[index] <= 5'(index) < main_word_count;
-      end
-      for (int index = 0; index < 16; index++) begin
-        side_mask[index] <= 5'(index) < side_word_count;
-      end
-      main_repeat_read <= main_line_available ? main_last_word[4:2] : 3'd0;
-      side_repeat_read <= side_line_available ? side_last_word[4:2] : 3'd0;
-      if (main_line_available) begin
-        main_repeat_select <= last_sample_select(!slot.horizontal, main_bank + main_last_word[1:0]);
-      end else begin
-        main_repeat_select <= substitute_next;
-      end
-      if (side_line_available) begin
-        side_repeat_select <= last_sample_select(slot.horizontal, side_bank + side_last_word[1:0]);
-      end else begin
-        side_repeat_select <= substitute_next;
-      end
-      substitute_select <= substitute_next;
-      base <= slot.ten_bit ? 10'd512 : 10'd128;
-      side_last <= 7'(slot.line) + frame_height;
-      slope_negative <= slot.step[7];
-      near_vertical <= slot.line == 2'd0 && slot.step < 8'sd32;
-      slope <= 6'(-slot.step);
-      depth_log2 <= slot.horizontal ? slot.log2_width : slot.log2_height;
-      span_end <= span_end_next;
-      first_group <= first_group_next;
-      corner_at_origin <= slot.x0 == 8'd0 && slot.y0 == 8'd0;
-      for (int sample = 0; sample < 4; sample++) begin
-        corner_positions[sample] <= 2'(sample) >= 2'd3 - slot.line;
-      end
+    end
+    main_words <= main_word_count;
+    side_words <= side_word_count;
+    reads <= main_reads > side_reads ? main_reads : (side_reads != 3'd0 ? side_reads : 3'd1);
+    for (int index = 0; index < 20; index++) begin
+      main_mask[index] <= 5'(index) < main_word_count;
+    end
+    for (int index = 0; index < 16; index++) begin
+      side_mask[index] <= 5'(index) < side_word_count;
+    end
+    main_repeat_read <= main_line_available ? main_last_word[4:2] : 3'd0;
+    side_repeat_read <= side_line_available ? side_last_word[4:2] : 3'd0;
+    if (main_line_available) begin
+      main_repeat_select <= last_sample_select(!slot.horizontal, main_bank + main_last_word[1:0]);
+    end else begin
+      main_repeat_select <= substitute_next;
+    end
+    if (side_line_available) begin
+      side_repeat_select <= last_sample_select(slot.horizontal, side_bank + side_last_word[1:0]);
+    end else begin
+      side_repeat_select <= substitute_next;
+    end
+    substitute_select <= substitute_next;
+    base <= slot.ten_bit ? 10'd512 : 10'd128;
+    side_last <= 7'(slot.line) + frame_height;
+    slope_negative <= slot.step[7];
+    near_vertical <= slot.line == 2'd0 && slot.step < 8'sd32;
+    slope <= 6'(-slot.step);
+    depth_log2 <= slot.horizontal ? slot.log2_width : slot.log2_height;
+    span_end <= span_end_next;
+    first_group <= first_group_next;
+    corner_at_origin <= slot.x0 == 8'd0 && slot.y0 == 8'd0;
+    for (int sample = 0; sample < 4; sample++) begin
+      corner_positions[sample] <= 2'(sample) >= 2'd3 - slot.line;
     end
   end
 
@@ -427,11 +435,18 @@ module ipred_store_setup (
     assign corner_column[sample] = left_data[3-sample][10*corner_sample +: 10];
   end
 
-  always_ff @(posedge clk) begin
-    if (corner_arrived) begin
-      corner_main <= slot.horizontal ? corner_column : corner_row;
-      corner_side <= slot.horizontal ? corner_row : corner_column;
-    end
+  logic corner_clk;
+
+  ipred_clock_gate u_corner_clock_gate (
+    .clk       (clk),
+    .enable    (corner_arrived),
+    .scan_en   (scan_en),
+    .gated_clk (corner_clk)
+  );
+
+  always_ff @(posedge corner_clk) begin
+    corner_main <= slot.horizontal ? corner_column : corner_row;
+    corner_side <= slot.horizontal ? corner_row : corner_column;
   end
 
   // hand-over to the gather
