@@ -14,18 +14,16 @@ SYN_VT := RVT LVT SLVT
 SIGNOFF_LEVELS := ipred_1200mhz ipred
 SIGNOFF_INCLUDES := signoff/ipred_1200mhz.limits.toml signoff/ipred_block.toml signoff/ipred_outline.toml
 AREA_LIMITS :=
-FINISH_INPUT := 5_eco.odb
 else ifeq ($(FLOW_PART),ipred_compact)
 CORE_PERIOD := 909
 SYN_VT := RVT LVT SLVT
 SIGNOFF_LEVELS := ipred_compact
 SIGNOFF_INCLUDES := signoff/ipred_compact.limits.toml signoff/ipred_block.toml
 AREA_LIMITS := signoff/ipred_compact.limits.toml
-FINISH_INPUT := 5_recover.odb
 else
 $(error unknown part $(FLOW_PART))
 endif
-export FLOW_PART CORE_PERIOD FINISH_INPUT
+export FLOW_PART CORE_PERIOD
 
 # the routed base, and the layout of an ECO on it: a functional ECO builds the stages from repair on with PNR_DIR set
 # to it, and a metal-only ECO, which a wiring list of spares in eco/ selects, writes the final layout in one stage
@@ -189,15 +187,10 @@ $(PNR_DIR)/5_eco.odb: $(call stamp,$(PNR_DIR),flow/eco.tcl $(PNR_DIR)/5_route.od
 
 $(PNR_DIR)/reports/5_eco_changes.rpt: $(PNR_DIR)/5_eco.odb ;
 
-# thresholds raised on paths with slack, down to the margins in the part's settings; no cell moves
-$(PNR_DIR)/5_recover.odb: $(call stamp,$(PNR_DIR),flow/recover.tcl $(PNR_DIR)/5_eco.odb $(TIMING_SETUP))
-	$(run_stage)
-	@grep -E '^recover' $(PNR_DIR)/logs/5_recover.log
-
 FINAL := $(addprefix $(PNR_DIR)/6_final.,odb def v)
 
 ifneq ($(PNR_DIR),$(METAL_ECO_PNR))
-$(FINAL) &: $(call stamp,$(PNR_DIR),flow/finish.tcl $(PNR_DIR)/$(FINISH_INPUT) $(PNR_SETUP))
+$(FINAL) &: $(call stamp,$(PNR_DIR),flow/finish.tcl $(PNR_DIR)/5_eco.odb $(PNR_SETUP))
 	$(run_stage)
 endif
 

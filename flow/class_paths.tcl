@@ -156,6 +156,14 @@ class dc_sum "DC sum" -to [checked u_datapath.u_dc_sum.*]
 class front_end "front end" -to [checked u_front_end.*]
 class crossing "crossing into clk" -from [all_registers -clock ed_clk -cells] -to [all_registers -clock clk -data_pins]
 class mode_input "mode stream to register" -from [ports input mode_*] -to $all_pins
+class enables "register gate enables" -to [checked {
+  u_edge_store.u_arbiter.g_bank*.u_*_clock_gate.u_icg
+  u_edge_store.u_setup.u_*_clock_gate.u_icg
+  u_recon_buffer.g_entry*.u_clock_gate.u_icg
+  u_front_end.u_command_queue.u_*_clock_gate.u_icg
+  u_output_skid.u_*_clock_gate.u_icg
+  u_datapath.g_lane*.u_lane.g_stage*.u_clock_gate.u_icg
+}]
 
 # the crossing is bounded by its max delay, not by the period of either clock
 if {![[lindex [dict get $classes crossing] 1] is_path_delay]} {

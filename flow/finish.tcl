@@ -1,4 +1,4 @@
-set input $::env(FINISH_INPUT)
+set input 5_eco.odb
 source [file dirname [info script]]/setup.tcl
 
 # every row filled, as the rule deck wants, with fillers of each threshold so that the implant layers stay whole

@@ -27,7 +27,3 @@ set clock_net_spacing *2
 # bank gates on a branch of each bank row from the clock port, ahead of the whole tree
 set bank_clock_source port
 set bank_clock_buffer BUFx8_ASAP7_75t_L
-
-# recovery after the eco stage: thresholds raised on paths with slack down to these margins, in ps
-set recover_setup_margin 20.0
-set recover_hold_margin 10.0
