@@ -31,7 +31,16 @@ limits and that section alone. It recomputed each lever from the
 breakdown, and worked setup and hold after each lever at SS and FF, the
 equivalence of a netlist synthesized differently, the scan chains and spare
 groups, the drop and the abstract against 4.0's. The breakdown's sums, the
-bank paths' setup, the SLVT share and the drop held.
+bank paths' setup, the SLVT share and the drop held. Rows 79 on are the
+review of the register clock gating of release 5.0 (``plan.rst``, Register
+clock gating), made against the specification and that section alone. It
+worked each enable through back-to-back blocks, a store-only block, a stall
+of one and of many cycles, either reset in mid-traffic and the first cycle
+after it, the values that unloaded registers keep, scan shift and capture
+through the new gates, each enable path at 833 ps, and each group's saving.
+The traffic and reset cases, the values seen at the ports, the register
+counts, the savings and their sum against the goal, and the decision on the
+recovery stage held.
 
 .. list-table::
    :header-rows: 1
@@ -806,3 +815,109 @@ bank paths' setup, the SLVT share and the drop held.
      - The 0.75 fJ figure is dropped. The items give the clock pins' share
        that gating the registers by their data would save.
      - plan, open items
+   * - 79
+     - At 833 ps the recon buffer's and bank data's enables end near 12 ps at
+       a gate lead of 91 ps, under the 17 ps margin, and the estimate left
+       out the gate's set-up.
+     - major
+     - The section gives the lead as 61 to 91 ps with the set-up on top, and
+       says that the flow times every enable with the built tree from the
+       tree stage on, so repair sizes and places the gates with the real
+       lead. The class report lists the enables.
+     - class report (``enables``) at the tree stage and routed, sign-off
+       ``slack``, run 016
+   * - 80
+     - The 909 ps column does not describe the compact part, whose own
+       netlist and tree differ from 3.0's, and 909 ps adds 73.7 ps, not 76
+       ps.
+     - major
+     - The column adds 73.7 ps to 3.0's paths and is marked a guide. The
+       compact part's enables are judged on its own layout.
+     - class report of the compact part, run 016
+   * - 81
+     - The corner samples' saving (0.100 mW) exceeds the group's whole power
+       (0.099 mW).
+     - minor
+     - Where the fit exceeds a group's power, the whole is taken: 0.097 mW
+       saved on the compact part, 0.106 mW on the 1200 MHz part.
+     - plan, Savings
+   * - 82
+     - The free tree is said to draw 1.461 mW in 114 buffers, while the 4.0
+       breakdown gives 1.712 mW for 114 cells.
+     - minor
+     - The figure is 4.1's, for the 114 cells ahead of any gate
+       (``power.rpt``), and says so.
+     - ``make reports``
+   * - 83
+     - The recovery stage's 0.096 mW was priced on 4.0's 9,687 swaps, not
+       4.1's 11,788, and the 18 ps is called sign-off's rule.
+     - minor
+     - The section gives about 0.1 mW, and the 18 ps as the 2% margin that
+       the release requires in sign-off's figures.
+     - plan, Threshold recovery
+   * - 84
+     - The gate table lists 48 gates while the text counts 40 new ones.
+     - minor
+     - The lanes' eight gates give way to 24, so the 48 are 40 more than
+       4.1's 91, 131 in all.
+     - synthesis gate count, run 016
+   * - 85
+     - The bank data change in 8.9% of cycles here against 4.5% in the 4.1
+       list.
+     - minor
+     - The section defines the change share as the mean of output changes a
+       cycle over the group's registers, by which the bank data change in
+       8.9% of cycles.
+     - ``make reports``
+   * - 86
+     - Read as a beat arriving from the datapath, the output skid's enable
+       misses the move from the second entry: with ``pred_ready`` low for one
+       cycle the next beat goes to the second entry, and when the first
+       leaves during a stall the first entry must load it.
+     - minor
+     - Each entry's enable is 4.1's load select of that entry (the move from
+       the second entry included), or reset.
+     - ``make lockstep`` (``stalls`` runs), ``make unit-equiv``
+   * - 87
+     - The command queue's enable has no term for a pop that empties the head
+       entry, which would issue a lone record twice if the valid flags were
+       gated.
+     - minor
+     - The valid flags stay on the free clock, and each entry's enable is
+       4.1's load select of the entry, or reset.
+     - ``make lockstep``, ``make unit-equiv``
+   * - 88
+     - A unit check compared in every cycle from reset fails falsely on
+       registers without reset (233 block registers, 80 corner samples).
+     - minor
+     - The bounded checks start both copies from equal values and compare the
+       outputs that are defined, as the section lists.
+     - ``make unit-equiv``
+   * - 89
+     - The chains do not shift through the new gates unchanged: gates of 8 to
+       10 flops add about 40 crossings between gated branches, each needing
+       hold buffers in shift.
+     - minor
+     - The section says that the chains cross more gated branches and that
+       hold repair in ``shift`` covers their skew.
+     - scan shift simulation, sign-off ``slack`` in ``shift``, run 016
+   * - 90
+     - Release 3.0.1, whose targets stand, is not defined in the
+       specification.
+     - minor
+     - The section defines it as the 3.0 layout with the SLVT implant
+       obstructions in its abstract.
+     - plan
+   * - 91
+     - The list of clock gates under Clocks, resets and modes misses the new
+       groups.
+     - minor
+     - The list names the new groups.
+     - plan
+   * - 92
+     - The interface says both that at most one beat waits and that at most
+       two beats wait in the recon input buffer.
+     - minor
+     - One beat waits for a block that does not take beats yet, and the
+       buffer holds at most two beats in all, as the interface now says.
+     - interface

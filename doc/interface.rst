@@ -259,7 +259,7 @@ The fill source and the adder follow the entropy decoder's reset. From the
 first ``clk`` edge at which it sees ``ed_rst_n`` low, the fill source sends
 no first beat of a fill and withdraws one that it offers, and the adder sends
 no further beat of a store-only block and withdraws one that it offers. The
-adder keeps returning a beat for every pred beat. At most two beats wait in
+adder keeps returning a beat for every pred beat. At most two beats are held in
 the recon input buffer, and the reset lasts at least seven ``clk`` cycles on
 the core side, so every stray beat is dropped before the reset ends there.
 

@@ -555,8 +555,11 @@ The modes are ``func`` and ``shift``. In ``shift``, ``scan_en`` and
 chains 0 to 14 on ``clk`` and chain 15 on ``ed_clk``, so no chain crosses a
 domain. The reset synchronizer flops and the spare flops (Spare cells) are
 the only flops outside the chains. Clock
-gates sit on the pipeline stages, the lanes, the FIFO entries, the
-configuration registers and each SRAM, and ``scan_en`` opens them.
+gates sit on the pipeline stages, each lane stage, the FIFO entries, the
+configuration registers, each SRAM, and from release 5.0 the arbiter's bank
+registers, the set-up's block and corner registers and the entries of the
+recon buffer, command queue and output skid (Register clock gating), and
+``scan_en`` opens them.
 
 Floorplan
 ---------
@@ -1411,7 +1414,8 @@ same cycle for cycle, and no pipeline stage is added. Both parts are laid
 out anew from it: the compact part in 4.0's die, pins and routing
 obstructions, with its standard cells at most 11.0 mW in the workload at TT,
 and the 1200 MHz part in 2.0's outline, pins and obstructions, at 833 and
-909 ps. Every other target of 4.1 and 3.0.1 stands. Each part's abstract may
+909 ps. Every other target of 4.1 and of 3.0.1 (the 3.0 layout with the
+SLVT implant obstructions in its abstract) stands. Each part's abstract may
 differ from its last release's only in implant lines.
 
 Breakdown of 4.1
@@ -1422,7 +1426,10 @@ sign-off's pin activity of the workload (``power.rpt``, register lines). A
 fit over all 7,610 registers of the 4.1 layout gives 1.275 uW for a
 register that is clocked in every cycle and 1.384 uW for one whose data
 changes in every cycle, so a register's clock pin costs 1.275 uW times the
-share of cycles in which its clock runs. The workload clocks the core in
+share of cycles in which its clock runs. Where the fit gives more than a
+group's whole power, as for the corner samples, the whole is taken. The
+change share is the mean over the group's registers of output changes a
+cycle, so the bank data change in 8.9% of cycles by this measure. The workload clocks the core in
 36,152 cycles, of which 65.6% carry a predicted beat (``pred_valid``) and
 2.7% start a block (963 records). The output never stalls in it.
 
@@ -1441,15 +1448,15 @@ recon buffer, entry 1              80     0.114   100%     0%       0.102       
 command queue, two entries         132    0.170   100%     0.5%     0.168        ungated
 output skid, first entry           96     0.150   100%     15.3%    0.122        ungated
 output skid, second entry          96     0.128   100%     0%       0.122        ungated
-set-up, corner samples             80     0.099   100%     0.9%     0.102        ungated
+set-up, corner samples             80     0.099   100%     0.9%     0.099        ungated
 gather, write selects and block    115    0.152   100%     0.2%     0.146        ungated
 front end, record and check        95     0.122   100%     0.5%     0.121        ungated
 set-up, command slot               65     0.084   100%     0.5%     0.083        ungated
 set-up, extension selects          48     0.063   100%     2.1%     0.061        ungated
 =================================  =====  ======  =======  =======  ===========  =================================
 
-The ungated registers sit on the leaves of the free tree, which draws
-1.461 mW in 114 buffers (Power recovery of the compact part), so each one
+The ungated registers sit on the leaves of the free tree, whose 114 cells
+ahead of any gate draw 1.461 mW in 4.1 (``power.rpt``), so each one
 that moves behind a gate also unloads that tree. The lanes are gated
 already, but their one gate opens when any of their three stages holds a
 beat, in 70.9% of cycles, while each stage holds one in 65.6%.
@@ -1460,7 +1467,10 @@ Gates
 Each group below gets gates of its own through the clock gate wrapper
 (``ipred_clock_gate``), as the other gates do, with ``scan_en`` on the
 wrapper's test enable, so that every new gate passes the clock in
-``shift`` and the chains shift through them unchanged. A gate opens for the
+``shift``. The chains are stitched by location as before and now cross
+more gated branches, whose skew hold repair in ``shift`` covers. The lanes'
+eight gates give way to 24, so 48 gates in the table are 40 more than in
+4.1, 131 in all. A gate opens for the
 edge that ends the cycle in which its enable is high, and the enable is the
 load condition of that edge. Groups that reset also open their gate while
 their reset is low, so that reset clears them as before.
@@ -1475,9 +1485,9 @@ lanes, one gate a stage    24     the stage's operands valid and no stall (``sta
                                   bits 3, 4 and 5)
 set-up, block registers    1      ``state == PREPARE``                                         2.7%
 set-up, corner samples     1      ``corner_arrived``                                           under 2.7%
-recon buffer, each entry   2      the entry's shift or push, or reset                          65.6% and 0%
-command queue, each entry  2      the entry's pop-into or push, or reset                       2.7%
-output skid, each entry    2      the entry's transfer, or reset                               65.6% and 0%
+recon buffer, each entry   2      4.1's load select of the entry, or reset                       65.6% and 0%
+command queue, each entry  2      4.1's load select of the entry, or reset                       2.7%
+output skid, each entry    2      4.1's load select of the entry, or reset                       65.6% and 0%
 =========================  =====  ===========================================================  ============
 
 The bank data and addresses take the requests, not the grants, because the
@@ -1519,33 +1529,37 @@ Enable paths
     Each enable is computed in the cycle before the edge that it opens,
     from registers and, for the recon buffer and the output skid, from the
     ports ``recon_valid`` and ``pred_ready``. It ends at the gate's enable
-    pin, whose clock comes 70 to 80 ps before the registers' in both
-    layouts (the lane gates at 118 ps against 188 to 198 ps at SS in 3.0,
-    and at 174 to 190 ps against 251 to 265 ps in 4.1), less the gate's
-    set-up. Each enable is also the select of the hold mux or data mux that
-    it replaces, whose path to the registers is longer by the mux and its
+    pin, whose clock comes 61 to 91 ps before the registers' (the lane
+    gates at 118 ps against 188 to 198 ps at SS in 3.0, and at 174 to
+    190 ps against 251 to 265 ps in 4.1), and the gate's set-up comes on
+    top. Each enable is also the select of the hold mux or data mux that it
+    replaces, whose path to the registers is longer by the mux and its
     fan-out of 40 to 96 bits, about 30 ps. The enable's slack is therefore
-    estimated as the register path's slack, less the gate's lead, plus
-    that mux. The table gives the register paths of the 3.0 layout at
-    833 ps and the estimate at each period (the 4.1 layout's slacks were
-    brought down to 20 ps by its recovery stage and read nothing here).
+    estimated as the register path's slack, less the gate's lead of 75 ps,
+    plus that mux. The table gives the register paths of the 3.0 layout at
+    833 ps and the estimate at each period, 909 ps adding 73.7 ps to 3.0's
+    paths (the 4.1 layout's slacks were brought down to 20 ps by its
+    recovery stage and read nothing here). The compact part's own netlist
+    and tree differ from 3.0's, so its column is a guide only.
 
 =======================  =========================  ==============  ============  ============
 Group                    Start of the worst path    Register slack  Enable slack  Enable slack
                                                     at 833 ps       at 833 ps     at 909 ps
 =======================  =========================  ==============  ============  ============
-arbiter, bank data       recon writer position      73.4 ps         about 28 ps   about 104 ps
-arbiter, bank addresses  fill count                 79.5 ps         about 34 ps   about 110 ps
-recon buffer entries     ``recon_valid`` port       72.6 ps         about 28 ps   about 104 ps
-command queue entries    front end check register   78.8 ps         about 34 ps   about 110 ps
-output skid entries      ``pred_ready`` port        119.8 ps        about 75 ps   about 150 ps
+arbiter, bank data       recon writer position      73.4 ps         about 28 ps   about 102 ps
+arbiter, bank addresses  fill count                 79.5 ps         about 34 ps   about 108 ps
+recon buffer entries     ``recon_valid`` port       72.6 ps         about 28 ps   about 102 ps
+command queue entries    front end check register   78.8 ps         about 34 ps   about 108 ps
+output skid entries      ``pred_ready`` port        119.8 ps        about 75 ps   about 149 ps
 set-up and lanes         state and valid registers  over 300 ps     over 200 ps   over 280 ps
 =======================  =========================  ==============  ============  ============
 
-The nearest enables leave about 10 ps over the 17 ps margin at 833 ps
-before repair, which repair after the tree can raise by sizing and by
-placing the gate beside its logic. They are judged at the tree stage of
-each trial and listed in the class report (``enables``).
+At a lead of 91 ps the recon buffer's and the bank data's enables end
+near 12 ps at 833 ps, under the 17 ps margin, before repair. The flow times
+every enable pin with the built tree from the tree stage on, so repair sizes
+and places each gate beside its logic with the real lead. The enables are
+judged at the tree stage of each trial and listed in the class report
+(``enables``), and sign-off's slack times them in every scene.
 
 Savings
     Each group's saving is its clock pins' power times the share of
@@ -1561,18 +1575,18 @@ Group                      Compact part (mW)      1200 MHz part (mW)
 arbiter, bank data         0.367                  0.400
 arbiter, bank addresses    0.070                  0.076
 set-up, block registers    0.289                  0.315
-set-up, corner samples     0.100                  0.109
+set-up, corner samples     0.097                  0.106
 recon buffer               0.137                  0.149
 command queue              0.164                  0.179
 output skid                0.164                  0.179
 lanes                      0.103                  0.112
 new gates                  -0.054                 -0.059
-registers, sum             1.340                  1.462
+registers, sum             1.337                  1.459
 free tree                  0.2 to 0.4             0.2 to 0.45
 =========================  =====================  ======================
 
 The compact part is therefore expected at 11.699 mW less 1.54 to 1.74 mW,
-plus the 0.096 mW that its recovery stage saved and that 5.0 gives up
+plus about 0.1 mW that its recovery stage saved and that 5.0 gives up
 (below), so at 10.06 to 10.26 mW, 0.74 to 0.94 mW under the goal. The
 1200 MHz part's standard cells drew 13.599 mW at 833 ps and 12.471 mW at
 909 ps in 3.0 (run 015), and are expected near 11.9 mW and 10.9 mW. Neither
@@ -1585,7 +1599,8 @@ Threshold recovery
     391 after it (4 under), out of 286 and 1,379 endpoints within 60 ps.
     With the gating the power goal no longer needs the stage, and a layout
     with twelve times as many endpoints near the margin is more likely to
-    lose the 18 ps that sign-off requires when a small change moves it.
+    lose the 18 ps (2% of the period) that this release requires in
+    sign-off's figures when a small change moves it.
     The stage is dropped: the compact part ends at the ECO stage, as the
     1200 MHz part does.
 
