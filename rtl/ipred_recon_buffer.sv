@@ -52,6 +52,7 @@ module ipred_recon_buffer (
     logic [79:0] following;
     logic        load;
     logic        entry_clk;
+    logic [79:0] entry;
 
     if (index == DEPTH - 1) begin : g_last
       assign shift = 1'b0;
@@ -76,15 +77,18 @@ module ipred_recon_buffer (
       .gated_clk (entry_clk)
     );
 
+    // a register of its own in each entry, because an array written on two gated clocks is taken for a memory
     always_ff @(posedge entry_clk) begin
       if (!rst_n) begin
-        entries[index] <= '0;
+        entry <= '0;
       end else if (shift) begin
-        entries[index] <= following;
+        entry <= following;
       end else begin
-        entries[index] <= recon_data;
+        entry <= recon_data;
       end
     end
+
+    assign entries[index] = entry;
   end
 
   assign beat_valid = filled[0];
