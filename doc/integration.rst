@@ -387,7 +387,53 @@ Release  Commit    Run  Content
                         at 909 ps, in 4.0's die, pins and obstructions; not
                         signed off, its standard cells at 11.699 mW against the
                         goal of 11.0 mW
+5.0      109d1be   016  new RTL revision with registers gated by their load
+                        condition, both parts laid out anew in the outlines,
+                        pins and obstructions of 2.0 and 4.0; the compact
+                        part's standard cells at 9.992 mW
 =======  ========  ===  ===========================================================
+
+Release 5.0
+~~~~~~~~~~~
+
+Release 5.0 is a new revision of the RTL with the same function at the ports,
+cycle for cycle, in which the arbiter's bank registers, the set-up's block
+and corner registers, the entries of the recon buffer, command queue and
+output skid and each lane stage are clocked only when they load
+(``plan.rst``, Register clock gating). It is commit 109d1be, built in run
+016 (``runs/016-release-5.0.rst``), where one ``make signoff`` on a clean
+clone gives ``SIGNOFF PASS`` at all three levels and the project's checks
+pass on both parts. Both parts are new layouts. The compact part's standard
+cells draw 9.992 mW in the workload at TT, within the goal of 11.0 mW, and
+the 1200 MHz part's 11.837 mW at 833 ps (3.0.1: 13.599 mW). A parent that
+takes 5.0 in place of 3.0.1 or 4.1 sees these changes:
+
+* The outline, the pins with their layers, positions and order, and the
+  routing obstructions are those of 2.0 for the 1200 MHz part and of 4.0 for
+  the compact part. The abstract check holds each to that abstract but for
+  its implant lines, and both still carry all three thresholds' implant
+  obstructions.
+* The ports, their timing budgets and the protocol are unchanged. The block
+  has 131 clock gates in place of 91, all opened by ``scan_en``, so a parent
+  that drives ``scan_en`` sees no change in shift.
+* The clock tree of the 1200 MHz part has a mean insertion of 195.6 ps at SS
+  in the flow, against 196.9 ps, with 35.3 ps of skew against 26.3 ps. The
+  compact part's is 266.0 ps against 251.9 ps, with 30.7 ps of skew against
+  33.9 ps. The port registers' clocks at SS have a mean of 181.4 ps (skew
+  15.0 ps) and 249.7 ps (skew 10.0 ps) in sign-off.
+* At SS, reading the first entry of each table, the compact view's worst
+  clock-to-output arc is 525.8 ps (4.1: 542.0 ps), its worst setup arc
+  193.7 ps (324.2 ps) and its worst hold arc 112.8 ps (105.7 ps). The
+  1200 MHz view's are 451.1 ps (3.0.1: 441.3 ps), 190.9 ps (217.9 ps) and
+  74.0 ps (75.9 ps). The views were read in a parent at SS, TT and FF with
+  positive setup and hold on the recon and pred ports.
+* The Liberty views carry no power groups, as before. The workload draws
+  30.2 mW at TT in the compact part (4.1: 31.9 mW) and 33.9 mW in the
+  1200 MHz part at 833 ps (3.0.1: 35.7 mW). The block's drop is 2.18% on
+  VDD and 1.95% on VSS in the compact part, and 1.81% and 2.15% in the
+  1200 MHz part, all estimates on the SRAM's typical-only model.
+* The scan chains keep their count and clocks, and the parts have 69 and
+  64 spare groups against 76 and 78.
 
 Release 4.1
 ~~~~~~~~~~~

@@ -337,3 +337,40 @@ not run; the others are sign-off's.
      - 0 (router's check, whole die; deck, 41 of 204 windows)
      - 7,454 (compact part)
      - ``015-release-4.1.rst``
+   * - 016, trial 1
+     - 52d8b16, working folder and a clone
+     - both parts from the 5.0 RTL with the register gates: judged at the
+       tree stage, routed (0 markers) and priced by sign-off's power and
+       slack; compact part 10.000 mW of standard cells at +26.9 ps, 1200 MHz
+       part +24.0 ps at 833 ps
+     - +24.0 (1200 MHz part)
+     - 0
+     - +11.5 (FF, compact part)
+     - 0
+     - 0 (router's check, whole die)
+     - 7,370 (compact part, flow)
+     - ``016-trial-1-register-gates.rst``
+   * - 016, first run
+     - 57609d4, clean clone
+     - release 5.0: sign-off's RTL check failed on the 1200 MHz part, which
+       read the recon buffer's entries as a memory; the run was stopped
+     - +24.0 (1200 MHz part, the trial's layout)
+     - 0
+     - +12.7 (FF, 1200 MHz part)
+     - 0
+     - 0 (router's check, whole die)
+     - not recorded
+     - ``016-release-5.0.rst``
+   * - 016
+     - 109d1be, clean clone
+     - release 5.0: SIGNOFF PASS on ``ipred_1200mhz``, ``ipred`` and
+       ``ipred_compact``, whose standard cells draw 9.992 mW against the
+       11.0 mW goal; views of both parts written and read in a parent at SS,
+       TT and FF
+     - +22.9 (1200 MHz part at 833 ps)
+     - 0
+     - +10.9 (FF, compact part)
+     - 0
+     - 0 (router's check, whole die; deck, 47 of 234 and 41 of 204 windows)
+     - 7,244 (compact part)
+     - ``016-release-5.0.rst``

@@ -9,43 +9,43 @@ whose reconstructed edges it stores as well. It covers 129 directional
 angles with wide-angle remapping, four reference lines, DC and smooth,
 4:2:0 at 8 or 10 bits. It is one hardened block on ASAP7 with the metal
 stack cut to M1 to M7, delivered as two parts of one RTL. The 1200 MHz
-part (releases 3.0 and 3.0.1) keeps the outline and pins of release 2.0 and
-is signed off at 833 ps (`ipred_1200mhz`) and 909 ps (`ipred`). The compact
-part (`ipred_compact`, `doc/plan.rst`, Compact part) serves the 1.1 GHz
-grade at 909 ps in a die of 163.40 x 116.64 um. Release 4.1, pictured, is a
-power recovery of the compact part with the die, pins and obstructions of
-4.0. Its standard cells draw 11.699 mW in the workload against the goal of
-11.0 mW, so 4.1 is not signed off (Open). The SRAMs have a typical-only
-Liberty (`doc/plan.rst`, Edge store), so every SRAM timing, power and drop
-figure is an estimate.
+part keeps the outline and pins of release 2.0 and is signed off at 833 ps
+(`ipred_1200mhz`) and 909 ps (`ipred`). The compact part (`ipred_compact`,
+`doc/plan.rst`, Compact part) serves the 1.1 GHz grade at 909 ps in a die
+of 163.40 x 116.64 um. Release 5.0, pictured, clocks the registers only when
+they load (`doc/plan.rst`, Register clock gating), with both parts laid out
+anew in the outlines, pins and obstructions of 2.0 and 4.0. One `make
+signoff` gives SIGNOFF PASS at all three levels, and the compact part's
+standard cells draw 9.992 mW in the workload against the goal of 11.0 mW,
+so 5.0 is signed off. The SRAMs have a typical-only Liberty (`doc/plan.rst`,
+Edge store), so every SRAM timing, power and drop figure is an estimate.
 
 ![routed compact part](runs/layout_compact.png)
 
-## Targets and results of releases 3.0.1 and 4.1
+## Targets and results of release 5.0
 
-Figures of run 015 (commit 5c463a6), from sign-off of each layout at each
+Figures of run 016 (commit 109d1be), from sign-off of each layout at each
 clock where sign-off measures them, and from the project's checks otherwise.
-The 1200 MHz part's layout is that of runs 013 and 014, byte for byte.
 
-| Target | Required | 1200 MHz part at 833 ps | 1200 MHz part at 909 ps | Compact part (4.1) at 909 ps | Run, commit |
+| Target | Required | 1200 MHz part at 833 ps | 1200 MHz part at 909 ps | Compact part at 909 ps | Run, commit |
 |---|---|---|---|---|---|
-| Core clock, setup at SS with OCV | 833 ps / 909 ps | +23.7 ps slack | +97.4 ps slack | +25.0 ps slack | run 015, 5c463a6 |
-| Hold at SS and FF | no violation | +33.1 ps (SS), +10.9 ps (FF) | the same | +37.0 ps (SS), +12.5 ps (FF) | run 015, 5c463a6 |
-| Standard-cell power of the workload at TT | at most 11.0 mW (compact part) | not required | not required | 11.699 mW, not met (4.0: 12.212 mW); open | run 015, 5c463a6 |
-| Loop latency, blocks up to 8 x 8 | at most 13 cycles | 12 cycles (`bench_loop_cycles`, workload); 13 after a store-only block (`store_only` run) | the same | the same RTL and bench | run 015, 5c463a6 |
-| Back-to-back 8 x 8 luma | at most 21 cycles | 20 cycles (`bench_cycles_8x8`) | the same | the same | run 015, 5c463a6 |
-| SLVT share | at most 25% of the standard cells | 2.3% (1,212 of 52,144) | the same layout | 0.3% (152 of 50,457) | run 015, 5c463a6 |
-| Size | about 50,000 instances (`doc/plan.rst`, Floorplan) | 42,582 standard cells + 8 SRAMs synthesized at 833 ps, 52,144 placed, 1,872 of them spares | the same layout | 42,727 synthesized at 909 ps, 50,457 placed, 1,824 of them spares | run 015, 5c463a6 |
-| Utilization at the floorplan | 56% (1200 MHz part) | 55.47% with the outline held since the freeze (63.3% routed) | the same layout | 65.6% in the smaller die (73.6% routed) | run 015, 5c463a6 |
-| Die, 1.4:1 | at most 22,450 um2 (frozen) / at most 19,080 um2 (compact) | 177.28 x 126.63 um, 22,449.2 um2, 1.400; pins, outline and routing obstructions of the LEF are the 2.0 file's, checked by checksum | the same layout | 163.40 x 116.64 um, 19,059.4 um2, 1.401; the abstract is 4.0's, checked by checksum | run 015, 5c463a6 |
-| M6 / M7 strap track share | at most 20% / 30% | 13.9% / 17.1% | the same layout | 13.9% / 17.2% | run 015, 5c463a6 |
-| Feed points on the M7 straps | 40 um pitch | 40 um, 15 per rail | the same layout | 40 um, 12 per rail, centred | run 015, 5c463a6 |
-| Static IR drop, each SRAM at its Liberty power plus 2.2 mW / 2 mW | 3% per rail | 2.24% on VSS, 1.92% on VDD (estimates) | 2.05% on VSS, 1.76% on VDD (estimates) | 1.98% on VSS, 2.18% on VDD (estimates) | run 015, 5c463a6 |
-| Layers | M1 to M7 only | no shape on M8, M9, V7, V8 in the GDS | the same layout | the same | run 015, 5c463a6 |
-| DRC | clean | 0 markers in the router's rule check over the whole die; 0 violations in sign-off's deck over 47 of the die's 234 windows | the same layout | 0 markers over the whole die; 0 violations over 41 of 204 windows | run 015, 5c463a6 |
-| Scan | 16 chains, full scan | 16 chains of 387 to 482 flops, shift simulated | the same layout | 16 chains of 387 to 482 flops, shift simulated | run 015, 5c463a6 |
-| Coverage | 90% of lines and branches | 99.7% / 99.8% | the same | the same | run 015, 5c463a6 |
-| Spare cells (`doc/plan.rst`) | the plan's grids and dense boxes | 78 groups, 1,872 cells, all unused | the same layout | 76 groups, 1,824 cells, all unused | run 015, 5c463a6 |
+| Core clock, setup at SS with OCV | 833 ps / 909 ps, 2% of the period to spare | +22.9 ps slack | +96.6 ps slack | +28.8 ps slack | run 016, 109d1be |
+| Hold at SS and FF | no violation, 10 ps to spare at FF | +35.5 ps (SS), +13.1 ps (FF) | the same | +29.9 ps (SS), +10.9 ps (FF) | run 016, 109d1be |
+| Standard-cell power of the workload at TT | at most 11.0 mW (compact part) | 11.837 mW, not required (3.0.1: 13.599 mW) | 10.859 mW, not required | 9.992 mW (4.1: 11.699 mW) | run 016, 109d1be |
+| Loop latency, blocks up to 8 x 8 | at most 13 cycles | 12 cycles (`bench_loop_cycles`, workload); 13 after a store-only block (`store_only` run) | the same | the same RTL and bench | run 016, 109d1be |
+| Back-to-back 8 x 8 luma | at most 21 cycles | 20 cycles (`bench_cycles_8x8`) | the same | the same | run 016, 109d1be |
+| SLVT share | at most 25% of the standard cells | 2.6% (1,323 of 51,156) | the same layout | 1.6% (784 of 47,634) | run 016, 109d1be |
+| Size | about 50,000 instances (`doc/plan.rst`, Floorplan) | 42,227 standard cells + 8 SRAMs synthesized at 833 ps, 51,156 placed, 1,536 of them spares | the same layout | 40,442 synthesized at 909 ps, 47,634 placed, 1,656 of them spares | run 016, 109d1be |
+| Utilization at the floorplan | 56% (1200 MHz part) | 55.39% with the outline held since the freeze (63% routed) | the same layout | 64.80% in the smaller die (72% routed) | run 016, 109d1be |
+| Die, 1.4:1 | at most 22,450 um2 (frozen) / at most 19,080 um2 (compact) | 177.28 x 126.63 um, 22,449.2 um2, 1.400; pins, outline and routing obstructions of the LEF are the 2.0 file's, checked by checksum | the same layout | 163.40 x 116.64 um, 19,059.4 um2, 1.401; the abstract is 4.0's but for implant lines, checked by checksum | run 016, 109d1be |
+| M6 / M7 strap track share | at most 20% / 30% | 13.9% / 17.1% | the same layout | 13.9% / 17.2% | run 016, 109d1be |
+| Feed points on the M7 straps | 40 um pitch | 40 um, 15 per rail | the same layout | 40 um, 12 per rail, centred | run 016, 109d1be |
+| Static IR drop, each SRAM at its Liberty power plus 2.2 mW / 2 mW | 3% per rail | 2.15% on VSS, 1.81% on VDD (estimates) | 1.97% on VSS, 1.66% on VDD (estimates) | 1.95% on VSS, 2.18% on VDD (estimates) | run 016, 109d1be |
+| Layers | M1 to M7 only | no shape on M8, M9, V7, V8 in the GDS | the same layout | the same | run 016, 109d1be |
+| DRC | clean | 0 markers in the router's rule check over the whole die; 0 violations in sign-off's deck over 47 of the die's 234 windows | the same layout | 0 markers over the whole die; 0 violations over 41 of 204 windows | run 016, 109d1be |
+| Scan | 16 chains, full scan | 16 chains of 387 to 482 flops, shift simulated | the same layout | 16 chains of 387 to 482 flops, shift simulated | run 016, 109d1be |
+| Coverage | 90% of lines and branches | 99.7% / 99.8% | the same | the same | run 016, 109d1be |
+| Spare cells (`doc/plan.rst`) | the plan's grids and dense boxes | 64 groups, 1,536 cells, all unused | the same layout | 69 groups, 1,656 cells, all unused | run 016, 109d1be |
 
 ## Releases
 
@@ -64,29 +64,19 @@ sees of it, is described in
 | 3.0.1 | cbcdbfc | 014 (`runs/014-release-4.0.rst`) | the 3.0 layout unchanged, with the SLVT implant obstructions in its abstract; views only | `make signoff`, then `make handoff parent-check` (views in `build/handoff/`) |
 | 4.0 | cbcdbfc | 014 (`runs/014-release-4.0.rst`) | compact part: the 3.0 function at 909 ps (1.1 GHz) in a die of 19,059 um2, with its own floorplan, grid, pins and abstract | `make signoff` (both parts), then `make handoff parent-check` (views in `build/compact/handoff/`) |
 | 4.1 | 5c463a6 | 015 (`runs/015-release-4.1.rst`) | compact part laid out anew for power from its own 909 ps netlist, in 4.0's die, pins and obstructions; standard cells at 11.699 mW against 12.212 mW, the goal of 11.0 mW not met, so not signed off | `make signoff` (both parts), then `make handoff parent-check` (views in `build/compact/handoff/`) |
+| 5.0 | 109d1be | 016 (`runs/016-release-5.0.rst`) | new RTL revision with the registers clocked only when they load, both parts laid out anew in the outlines, pins and obstructions of 2.0 and 4.0; the compact part's standard cells at 9.992 mW, signed off | `make signoff` (both parts), then `make handoff parent-check` |
 
 ## Open
 
-- Hold at FF of the 1200 MHz part has 10.9 ps of margin (2.1: 11.7 ps), and
-  the SRAM pins' hold checks rest on the SRAM's typical-only model.
-- The banks lead the registers by 44 ps at SS, not the specification's
-  90 ps, because a bank's clock gate stops below the root net. The read path
-  meets timing with this lead (`runs/013-release-3.0.rst`).
-- Release 4.1 is not signed off. The compact part's standard cells draw
-  11.699 mW in the workload at TT against the goal of 11.0 mW, after three
-  different attempts (`runs/015-release-4.1.rst`), and the goal stands in
-  `tb/pending`. The registers' clocking (5.7 mW) and the tree that carries
-  it (2.5 mW) follow the RTL's clock gating; the RTL items that would
-  recover it are listed in `doc/plan.rst` (Power recovery of the compact
-  part) for a later release.
-- The compact part's clock tree is 50 ps longer at SS than 4.0's (235 ps
-  against 185 ps in sign-off), which its timing views give a parent, and
-  its worst lane path ends at +17.3 ps in the flow, under the recovery
-  margin of 20 ps (sign-off: +25.0 ps).
-- The compact part's hold at FF has 12.5 ps of margin, with 1,239 hold
-  buffers (4.0: 2,295), 287 of them in front of the banks.
-- One control mutant survives and cannot be seen at the ports, and one
-  sequencer branch is unreachable by a legal input (`doc/verification.rst`).
+- Hold at FF of the compact part has 10.9 ps of margin (in the shift mode),
+  0.9 ps over the 10 ps that the release asks for, and the SRAM pins' hold
+  checks rest on the SRAM's typical-only model.
+- The banks lead the registers by 47 ps at SS in the 1200 MHz part, not the
+  specification's 90 ps, because a bank's clock gate stops below the root
+  net. The read path meets timing with this lead (`runs/013-release-3.0.rst`).
+- Four mutants of sign-off's draw survive the bench, none in logic that 5.0
+  changes and none visible at the ports, and one sequencer branch is
+  unreachable by a legal input (`doc/verification.rst`).
 - Sign-off's DRC deck draws 47 of the 1200 MHz part's 234 windows and 41 of
   the compact part's 204, and does not judge 12 or 13 rules that stock
   blocks break too. Windows over or across the SRAM banks, which have no
@@ -98,6 +88,10 @@ sees of it, is described in
 - The views of both parts were read in a parent at SS, TT and FF
   (`make parent-check`), but no parent has routed to the pins or connected
   the supplies.
+- The register groups left on the free clock (the gather's write selects
+  and block registers, the front end's record and check, the command slot
+  and the extension selects, about 0.4 mW in the compact part) are listed
+  in `doc/plan.rst` (Register clock gating).
 - The locked limits give a planned size of 100,000 cells, which sign-off's
   size check uses. The specification plans about 50,000 instances
   (`doc/plan.rst`, Floorplan), the figure in the targets table.
