@@ -1389,6 +1389,8 @@ their data would save on the 4.0 layout:
   never change in the workload (0.128 mW, nearly all of it to save);
 * the lanes' 1,528 registers are clocked in 71% of cycles (1.96 mW in all).
 
+Release 5.0 takes these items up (Register clock gating).
+
 Trials
 ~~~~~~
 
@@ -1587,7 +1589,8 @@ free tree                  0.2 to 0.4             0.2 to 0.45
 
 The compact part is therefore expected at 11.699 mW less 1.54 to 1.74 mW,
 plus about 0.1 mW that its recovery stage saved and that 5.0 gives up
-(below), so at 10.06 to 10.26 mW, 0.74 to 0.94 mW under the goal. The
+(below), so at 10.06 to 10.26 mW, 0.74 to 0.94 mW under the goal. Run 016
+reached 9.992 mW. The
 1200 MHz part's standard cells drew 13.599 mW at 833 ps and 12.471 mW at
 909 ps in 3.0 (run 015), and are expected near 11.9 mW and 10.9 mW. Neither
 part has a power goal other than the compact part's.
@@ -1602,7 +1605,8 @@ Threshold recovery
     lose the 18 ps (2% of the period) that this release requires in
     sign-off's figures when a small change moves it.
     The stage is dropped: the compact part ends at the ECO stage, as the
-    1200 MHz part does.
+    1200 MHz part does, and its script leaves the flow (4.1 rebuilds from
+    its own commit).
 
 Function at the ports
     The locked bench runs on the RTL and on both parts' netlists.
