@@ -499,6 +499,7 @@ eco-equiv: $(addprefix $(ECO_EQUIV)/,$(if $(ECO_WIRING),bridge.pass wired.pass,s
 
 # scan shift and reset of a netlist in the simulator, see tools/
 include tools/sim.mk
+include tests/lockstep.mk
 
 SIM_NETLIST ?= $(EQUIV_INPUTS)/2_place.v
 SIM_NAME := $(basename $(notdir $(SIM_NETLIST)))

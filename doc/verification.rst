@@ -305,6 +305,86 @@ simulation only proposes the patch: sign-off's ``equiv`` proves the ECO
 layout equal to the patched netlist. The script fails on two netlists that
 do not differ, and on a register that the change would remove (both seen).
 
+Register clock gating
+---------------------
+
+Release 5.0 clocks the registers that 4.1's breakdown found clocked without
+need through gates opened by their load condition (``plan.rst``, Register
+clock gating). The locked bench passes all 12 runs on the new RTL with the
+same figures as 4.1: ``bench_loop_cycles`` 12, ``bench_cycles_8x8`` 20, and
+13 cycles in the ``store_only`` run. It covers 99.7% of lines (953 of 956)
+and 99.8% of branches (513 of 514), the sequencer branch above again
+unreached. Sign-off's draw of mutants changed with the edited expressions,
+and the bench catches 29 of 30 over all modules and 17 of 20 in control
+logic. Sign-off's proofs that would set a survivor aside did not run on
+this RTL or on 4.1's: the SRAM model is a memory that its prover cannot
+model, so each survivor was worked through by hand.
+
+=============================================  ===========================================
+Mutant                                         Why it survives sign-off's bench
+=============================================  ===========================================
+``scan_en`` stuck at 0 on the test enable of   It matters only while ``scan_en`` is high,
+a bank's clock gate (``ipred_clock_gate.sv``)  which no functional run drives. The scan
+                                               shift simulation of each netlist shifts
+                                               through every gate.
+``!write_rst_n`` stuck at 0 in the enable of   A write reset then leaves the entry's old
+mode FIFO entry 1 (``ipred_mode_fifo.sv``)     word, and the read side counts no entry
+                                               before the write side has written it
+                                               after the reset, so the word is never read.
+``write_en`` stuck at 1 in an SRAM bank's      The bank's clock then runs on every edge,
+gate enable (``ipred_sram.sv``)                which changes no port. Caught by
+                                               ``make bank-clock``.
+``line_end`` stuck at 1 in the recon writer's  The assembly then also loads the beats
+assembly load (``ipred_store_recon_writer``)   inside a line, and the line's last beat
+                                               writes the same position again before the
+                                               word is used, so the word is unchanged.
+=============================================  ===========================================
+
+Each survivor changes only the clock of registers whose value no port
+reads, or a test pin, so no bench at the ports can catch it. None of the
+four is in logic that 5.0 changes.
+
+Beyond the bench, two checks compare 5.0 with 4.1 (5c463a6), whose RTL they
+take from the repository's history. ``make lockstep`` builds a top that
+holds both, with their modules renamed, drives both from the locked bench's
+inputs and compares every output port of both in every cycle after both
+resets, in each of the bench's 12 runs. ``make unit-equiv`` checks each
+changed unit against its 4.1 copy in a bounded formal run from reset.
+Both pass on 109d1be:
+
+=====================  ==========================================================  =========  ======
+Check                  What runs                                                   Result     Time
+=====================  ==========================================================  =========  ======
+``make lockstep``      the 12 runs of the locked bench at 833 ps, ``mode_ready``   12 passed  98 s
+                       compared on ``ed_clk`` and every other output on ``clk``
+``make unit-equiv``    output skid, command queue and lanes, 30 cycles from        6 passed   286 s
+                       reset (the gates as the cell's latch and AND, ``clk``
+                       toggling on every solver step); recon buffer and arbiter
+                       the same with another engine; set-up, 25 cycles with the
+                       gates turned into load enables, from a start at zero
+=====================  ==========================================================  =========  ======
+
+Each miter resets both copies in the first cycle and leaves the reset free
+after it, ties ``scan_en`` low, and compares the arbiter's bank addresses
+only when that bank reads or writes and its bank data only when it writes,
+the lane's result whenever the datapath's ``out_valid`` follows it, and
+every other output in every cycle. The lane's job also compares each stage's
+registers under that stage's valid flag, and lets the 5.0 multipliers reuse
+the 4.1 products when their operands are equal and take a free value
+otherwise, because the solver did not finish the bare products in 15
+minutes. Both checks fail on broken copies. ``make lockstep-test`` inverts
+the output skid's second-entry load, which the ``stalls`` run catches at
+222 ns (``pred_data`` differs), and ``make unit-equiv-test`` breaks four
+units at once (the skid's second-entry load, the lane's result clocked by
+the operand stage's gate, the fill request left out of the bank data's
+enable, the set-up gate opened in WORK), each caught by its own job within
+9 steps. Neither runs in CI: ``make lockstep`` takes 4.1's sources from the
+repository's history, which a clone without it lacks, and the bounded jobs
+take nearly five minutes. The bounded checks cover 25 or 30 cycles from
+reset, the set-up's only from registers at zero, and the datapath's wiring
+of the lane enables only through ``make lockstep``, which is as strong as
+the bench's stimulus.
+
 Netlist checks of the project
 -----------------------------
 
@@ -372,9 +452,7 @@ without the SLVTN obstruction and on a copy with one pin edge moved, for
 both parts. ``make power-report-test`` fails on a copy of sign-off's
 instance figures without lane 3, for its 192 missing registers, and
 ``make region-density-test`` on a copy of the placed DEF without its banks.
-The recovery stage's check failed on the 4.0 layout before the stage took
-back the swaps of paths that its neighbours' loads pushed under the margin
-(+18.9 ps against 20 ps). The parent
+The parent
 read-back fails on a copy of the LEF with one pin removed, and the tie check
 on a log whose warning counts one tie more than the layout's groups.
 ``make mask-report-test`` passes the base against itself and a copy with

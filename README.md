@@ -113,6 +113,8 @@ make equiv      # placed netlist proved equal to the RTL
 make gds final  # clock trees, repair, routing, ECO stage, rule check, GDS and reports
 make units-picture  # the placed block with its units in colour
 make bank-clock # SRAM bank clock gating at the unit's pins, on the RTL and on a copy with the gate held open
+make lockstep   # the bench's runs on the RTL and release 4.1's side by side, every output compared (make lockstep-test: a broken copy)
+make unit-equiv # each unit that 5.0 changed against its 4.1 copy, bounded from reset (make unit-equiv-test: broken copies)
 make signoff    # both parts: the project's checks, then sign-off at 833 and 909 ps (ipred_1200mhz, ipred) and of the compact part (ipred_compact)
 make reports    # IR-drop, strap track-share, spare, class path, region density, hold buffer and power reports, and the spare picture
 make handoff    # views of both parts: GDS, LEF (checked), Liberty per corner, netlist, SPEF and SDC per mode
@@ -136,9 +138,9 @@ sources, the scan shift and reset simulations and the SRAM bank clock-gating
 test (`make bank-clock`). It then runs the compact part's synthesis at
 909 ps and its flow through placement with its checks, targets and region
 tests, the equivalence proof of its own placed netlist and its early check.
-It took 12.7 minutes (`ci: 19 passed, 0 failed`) on a clean clone of
-5c463a6 with an empty HOME, beside the release build's sign-off on the same
-machine.
+It took 13 minutes (`ci: 19 passed, 0 failed`) on a clean clone of 4030b2a
+with an empty HOME. `make lockstep` and `make unit-equiv` run outside CI
+(`doc/verification.rst`, Register clock gating).
 
 ## Tools
 
@@ -153,7 +155,7 @@ runs each step.
 | `doc/` | specification (`plan.rst`), interface, integration notes, design review, verification |
 | `rtl/` | SystemVerilog, one module per file |
 | `model/`, `tb/` | reference model and top-level bench |
-| `tests/` | scan shift and reset simulations of the netlist, SRAM bank clock-gating test, the parent netlist of the view read-back |
+| `tests/` | scan shift and reset simulations of the netlist, SRAM bank clock-gating test, the parent netlist of the view read-back, the lockstep comparison with release 4.1 and the bounded unit checks |
 | `scripts/` | kit derivation, table generator, layout, target, abstract and spare checks, GDS merge, ECO cone comparison, spare wiring, held-wire routing, mask report, SLVT test copy |
 | `constraints/` | SDC for the `func` and `shift` modes |
 | `flow/` | layout scripts, one per stage, each part's settings by stage (`flow/settings/`), the spare-cell mix, the view read-back |
