@@ -500,6 +500,7 @@ eco-equiv: $(addprefix $(ECO_EQUIV)/,$(if $(ECO_WIRING),bridge.pass wired.pass,s
 # scan shift and reset of a netlist in the simulator, see tools/
 include tools/sim.mk
 include tests/lockstep.mk
+include tools/unit_proof.mk
 
 SIM_NETLIST ?= $(EQUIV_INPUTS)/2_place.v
 SIM_NAME := $(basename $(notdir $(SIM_NETLIST)))

@@ -1613,12 +1613,14 @@ Function at the ports
     Beyond it, ``make lockstep`` runs every run of the locked bench on a
     top that holds the 5.0 and the 4.1 RTL side by side, with the same
     inputs, and compares every output port of both in every cycle after
-    reset, and ``make unit-equiv`` checks each changed unit against its 4.1
-    copy in a bounded formal run from reset (the arbiter's bank data and
-    addresses when the bank reads them, the datapath's output when valid,
-    every other output in every cycle). Each of both checks is seen to fail
-    on a copy with one enable changed. Both parts' netlists are proved
-    equal to the new RTL.
+    reset. ``make unit-proof`` proves each changed unit whose registers hold
+    4.1's values in every cycle equal to its 4.1 RTL after synthesis, and
+    ``make unit-equiv`` checks the arbiter and the lanes, whose registers
+    differ while they do not load, against their 4.1 copies in a bounded
+    formal run from reset (the bank data and addresses when the bank reads
+    them, the lane's result when valid). Each check is seen to fail on a
+    copy with one enable changed. Both parts' netlists are proved equal to
+    the new RTL.
 
 Trials
     The compact part goes first: synthesis and gate count at 909 ps, then

@@ -344,46 +344,50 @@ Each survivor changes only the clock of registers whose value no port
 reads, or a test pin, so no bench at the ports can catch it. None of the
 four is in logic that 5.0 changes.
 
-Beyond the bench, two checks compare 5.0 with 4.1 (5c463a6), whose RTL they
-take from the repository's history. ``make lockstep`` builds a top that
-holds both, with their modules renamed, drives both from the locked bench's
-inputs and compares every output port of both in every cycle after both
-resets, in each of the bench's 12 runs. ``make unit-equiv`` checks each
-changed unit against its 4.1 copy in a bounded formal run from reset.
-Both pass on 109d1be:
+Beyond the bench, three checks compare 5.0 with 4.1 (5c463a6), whose RTL
+they take from the repository's history. ``make lockstep`` builds a top
+that holds both, with their modules renamed, drives both from the locked
+bench's inputs and compares every output port of both on every falling edge
+of its clock after both resets, in each of the bench's 12 runs.
+``make unit-proof`` synthesizes each unit whose registers hold 4.1's values
+in every cycle and proves it equal to its 4.1 RTL with the equivalence
+checker, ``scan_en`` held at 0. The arbiter's bank registers and the lane
+stages hold other values while they do not load, so the checker finds them
+different (the arbiter at ``bank_data[121]`` in the second frame), and
+``make unit-equiv`` runs a bounded formal check of each against its 4.1 copy
+from reset instead.
 
-=====================  ==========================================================  =========  ======
-Check                  What runs                                                   Result     Time
-=====================  ==========================================================  =========  ======
-``make lockstep``      the 12 runs of the locked bench at 833 ps, ``mode_ready``   12 passed  98 s
+=====================  ==========================================================  ============  ======
+Check                  What runs                                                   Result        Time
+=====================  ==========================================================  ============  ======
+``make lockstep``      the 12 runs of the locked bench at 833 ps, ``mode_ready``   12 passed     7 s
                        compared on ``ed_clk`` and every other output on ``clk``
-``make unit-equiv``    output skid, command queue and lanes, 30 cycles from        6 passed   286 s
-                       reset (the gates as the cell's latch and AND, ``clk``
-                       toggling on every solver step); recon buffer and arbiter
-                       the same with another engine; set-up, 25 cycles with the
-                       gates turned into load enables, from a start at zero
-=====================  ==========================================================  =========  ======
+``make unit-proof``    recon buffer, command queue, output skid and set-up,        4 equivalent  21 s
+                       each synthesized, against 4.1's RTL, registers free
+``make unit-equiv``    arbiter and lane, 30 cycles from reset, the gates as the    2 passed      211 s
+                       cell's latch and AND with ``clk`` toggling on every
+                       solver step
+=====================  ==========================================================  ============  ======
 
-Each miter resets both copies in the first cycle and leaves the reset free
-after it, ties ``scan_en`` low, and compares the arbiter's bank addresses
-only when that bank reads or writes and its bank data only when it writes,
-the lane's result whenever the datapath's ``out_valid`` follows it, and
-every other output in every cycle. The lane's job also compares each stage's
-registers under that stage's valid flag, and lets the 5.0 multipliers reuse
-the 4.1 products when their operands are equal and take a free value
-otherwise, because the solver did not finish the bare products in 15
-minutes. Both checks fail on broken copies. ``make lockstep-test`` inverts
-the output skid's second-entry load, which the ``stalls`` run catches at
-222 ns (``pred_data`` differs), and ``make unit-equiv-test`` breaks four
-units at once (the skid's second-entry load, the lane's result clocked by
-the operand stage's gate, the fill request left out of the bank data's
-enable, the set-up gate opened in WORK), each caught by its own job within
-9 steps. Neither runs in CI: ``make lockstep`` takes 4.1's sources from the
-repository's history, which a clone without it lacks, and the bounded jobs
-take nearly five minutes. The bounded checks cover 25 or 30 cycles from
-reset, the set-up's only from registers at zero, and the datapath's wiring
-of the lane enables only through ``make lockstep``, which is as strong as
-the bench's stimulus.
+Each bounded miter resets both copies in the first cycle and leaves the
+reset free after it, ties ``scan_en`` low, and compares the arbiter's bank
+addresses only when that bank reads or writes and its bank data only when it
+writes, and the lane's result whenever the datapath's ``out_valid`` follows
+it. The lane's job also compares each stage's registers under that stage's
+valid flag, and lets the 5.0 multipliers reuse the 4.1 products when their
+operands are equal and take a free value otherwise, because the solver did
+not finish the bare products in 15 minutes. Each check fails on a broken
+copy. ``make lockstep-test`` and ``make unit-proof-test`` invert the output
+skid's second-entry load, which the ``stalls`` run catches at 221.6 ns
+(``pred_data`` differs) and the checker finds at ``pred_data[0]`` in the
+eighth frame. ``make unit-equiv-test`` clocks the lane's result by the
+operand stage's gate and leaves the fill request out of the bank data's
+enable, which their jobs catch at steps 7 and 5. None of them runs in CI,
+because they take 4.1's sources from the repository's history, which a
+clone without it lacks. The proofs hold with the checker's free start of
+the 4.1 registers, the bounded checks cover 30 cycles from reset, and the
+datapath's wiring of the lane enables is covered only by ``make lockstep``,
+which is as strong as the bench's stimulus.
 
 Netlist checks of the project
 -----------------------------

@@ -2,9 +2,9 @@
 import argparse
 import concurrent.futures
 import json
-import os
 import pathlib
 import re
+import shlex
 import shutil
 import subprocess
 import sys
@@ -104,44 +104,14 @@ def check_harness(rtl):
         fail(f"ports of {HARNESS.relative_to(ROOT)} differ from {rtl}/ipred.sv: {sorted(set(top) ^ set(harness))}")
 
 
-def verilate(work, sources):
-    bench = json.loads((ROOT / "design.json").read_text())["bench"]
-    build = work / "obj"
-    if build.exists():
-        shutil.rmtree(build)
-    command = ["verilator", "--binary", "--timing", "-Wno-fatal", "-Wno-lint", "-Wno-style",
-               "--timescale", bench.get("timescale") or "1ns/1ps", "--top-module", bench["top"],
-               "-j", str(THREADS), "--Mdir", str(build), "-o", "bench"]
-
-    # compile without optimization: the bench's main process becomes one C++ coroutine of about 150,000 lines,
-    # which took minutes at the default -Os and saves only seconds of run time
-    command += ["-MAKEFLAGS", "OPT_FAST=-O0 OPT_SLOW=-O0 OPT_GLOBAL=-O0"]
-    command += [str(path) for path in sources]
-    command += [str(ROOT / name) for name in bench["files"]]
-    (work / "command.txt").write_text(" ".join(command) + "\n")
-    log = work / "verilator.log"
-    started = time.monotonic()
-
-    # the C++ build runs its own make, which must not inherit the options of the make that called this script
-    inherited = ("MAKEFLAGS", "MFLAGS", "MAKELEVEL")
-    environment = {name: value for name, value in os.environ.items() if name not in inherited}
-    with open(log, "w") as stream:
-        result = subprocess.run(command, cwd=ROOT, env=environment, stdout=stream, stderr=subprocess.STDOUT)
-    if result.returncode != 0 or not (build / "bench").is_file():
-        print("\n".join(line[:300] for line in log.read_text().splitlines()[-30:]))
-        fail(f"verilator exited {result.returncode}, see {log}")
-    print(f"lockstep: bench built in {time.monotonic() - started:.0f} s")
-    return build / "bench"
-
-
 def run_name(plusargs):
     return ",".join(argument.lstrip("+") for argument in plusargs.split())
 
 
-def run(binary, work, plusargs, timeout):
+def run(simulate, sources, work, plusargs, timeout):
     name = run_name(plusargs)
     log = work / "runs" / f"{name}.log"
-    command = [str(binary)] + plusargs.split() + [PERIOD]
+    command = simulate + [str(path) for path in sources] + plusargs.split() + [PERIOD]
     started = time.monotonic()
     try:
         result = subprocess.run(command, cwd=ROOT, capture_output=True, text=True, timeout=timeout)
@@ -169,8 +139,6 @@ def run(binary, work, plusargs, timeout):
         problems.append(f"last line '{lines[-1] if lines else ''}'")
     if "BENCH FAIL" in everything and not mismatch:
         problems.append("bench failed")
-    if "%Error" in everything and not mismatch:
-        problems.append("simulator error")
     if not counted or int(counted.group(1)) == 0 or int(counted.group(2)) == 0:
         problems.append("no comparison count")
     edges = f"{counted.group(1)} clk and {counted.group(2)} ed_clk edges" if counted else "no edges"
@@ -184,6 +152,7 @@ def main():
     parser.add_argument("--runs", nargs="*", help="plusargs entries to run, all of the bench's by default")
     parser.add_argument("--expect-mismatch", action="store_true")
     parser.add_argument("--timeout", type=int, default=600)
+    parser.add_argument("--simulate", required=True, help="simulator command that compiles and runs a bench, ending in its top option")
     args = parser.parse_args()
     rtl = args.rtl.resolve()
     work = args.work.resolve()
@@ -200,9 +169,11 @@ def main():
     # the bench imports the unrenamed packages
     packages = [rtl / pathlib.Path(name).name for name in json.loads((ROOT / "design.json").read_text())["files"]
                 if re.search(r"^\s*package\s", (rtl / pathlib.Path(name).name).read_text(), re.M)]
-    binary = verilate(work, packages + reference + revision + CELL_MODELS + [HARNESS])
+    bench = json.loads((ROOT / "design.json").read_text())["bench"]
+    simulate = shlex.split(args.simulate) + [bench["top"]]
+    sources = CELL_MODELS + packages + reference + revision + [HARNESS] + [ROOT / name for name in bench["files"]]
 
-    plusargs = json.loads((ROOT / "design.json").read_text())["bench"]["plusargs"]
+    plusargs = bench["plusargs"]
     selected = args.runs if args.runs else plusargs
     unknown = [entry for entry in selected if entry not in plusargs]
     if unknown:
@@ -212,7 +183,7 @@ def main():
         old.unlink()
 
     with concurrent.futures.ThreadPoolExecutor(max_workers=THREADS) as pool:
-        results = list(pool.map(lambda entry: run(binary, work, entry, args.timeout), selected))
+        results = list(pool.map(lambda entry: run(simulate, sources, work, entry, args.timeout), selected))
 
     passed = 0
     for name, seconds, problems, mismatch, edges in results:

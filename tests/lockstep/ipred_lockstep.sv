@@ -91,8 +91,9 @@ module ipred (
     end
   endfunction
 
-  // outputs in their own clocks' cycles
-  always @(posedge clk)
+  // every output is a register, so it is compared on the falling edge, before the bench can stop on the
+  // same difference at the next rising edge
+  always @(negedge clk)
     if (released) begin
       clk_edges++;
       compare("fill_ready", 160'(fill_ready), 160'(reference_fill_ready));
@@ -102,7 +103,7 @@ module ipred (
       compare("scan_out", 160'(scan_out), 160'(reference_scan_out));
     end
 
-  always @(posedge ed_clk)
+  always @(negedge ed_clk)
     if (released) begin
       ed_clk_edges++;
       compare("mode_ready", 160'(mode_ready), 160'(reference_mode_ready));

@@ -10,8 +10,7 @@ module unit_clock (
   always_ff @(posedge global_clock)
     previous <= clk;
 
-  // clk is a port held to toggle on every solver step: jobs with multiclock on need that waveform, and jobs that
-  // make the clock gates into load enables need clk to be a port and drop this assumption
+  // clk toggles on every solver step, the waveform that multiclock on needs for the gates' latches
   always_comb
     clk_toggles: assume (clk != previous);
 
