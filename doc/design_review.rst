@@ -877,7 +877,7 @@ recovery stage held.
      - minor
      - Each entry's enable is 4.1's load select of that entry (the move from
        the second entry included), or reset.
-     - ``make lockstep`` (``stalls`` runs), ``make unit-equiv``
+     - ``make lockstep`` (``stalls`` runs), ``make unit-proof``
    * - 87
      - The command queue's enable has no term for a pop that empties the head
        entry, which would issue a lone record twice if the valid flags were
@@ -885,14 +885,15 @@ recovery stage held.
      - minor
      - The valid flags stay on the free clock, and each entry's enable is
        4.1's load select of the entry, or reset.
-     - ``make lockstep``, ``make unit-equiv``
+     - ``make lockstep``, ``make unit-proof``
    * - 88
      - A unit check compared in every cycle from reset fails falsely on
        registers without reset (233 block registers, 80 corner samples).
      - minor
-     - The bounded checks start both copies from equal values and compare the
+     - The set-up is proved with its registers free (``make unit-proof``),
+       and the bounded checks of the arbiter and the lanes compare only the
        outputs that are defined, as the section lists.
-     - ``make unit-equiv``
+     - ``make unit-proof``, ``make unit-equiv``
    * - 89
      - The chains do not shift through the new gates unchanged: gates of 8 to
        10 flops add about 40 crossings between gated branches, each needing
