@@ -139,7 +139,7 @@ sources, the scan shift and reset simulations and the SRAM bank clock-gating
 test (`make bank-clock`). It then runs the compact part's synthesis at
 909 ps and its flow through placement with its checks, targets and region
 tests, the equivalence proof of its own placed netlist and its early check.
-It took 13 minutes (`ci: 19 passed, 0 failed`) on a clean clone of 4030b2a
+It took 9 minutes (`ci: 19 passed, 0 failed`) on a clean clone of 7cad4f7
 with an empty HOME. `make lockstep`, `make unit-proof` and `make unit-equiv` run outside CI
 (`doc/verification.rst`, Register clock gating).
 
