@@ -21,8 +21,9 @@ the block except the write side of the mode FIFO, and the line-buffer fill
 source and the reconstruction adder run on it as well. ``ed_clk`` is the
 entropy decoder's own clock and reaches only the write side of the mode
 FIFO. The two clocks are asynchronous. The FIFO carries the only crossing,
-and the block times it itself. In scan shift the tester drives both clocks at
-100 MHz.
+and the block times it itself. ``ed_clk`` may stop outside a reset. The core
+side goes on with the records that it holds. In scan shift the tester drives
+both clocks at 100 MHz.
 
 =============  ======  ========  ==================  =================
 Clock          Mode    Period    Setup uncertainty   Hold uncertainty
@@ -97,7 +98,10 @@ fill              ``fill_valid``, ``fill_data``         in         clk       450
 fill              ``fill_ready``                        out        clk       450 ps
 mode stream       ``mode_valid``, ``mode_data``         in         ed_clk    750 ps
 mode stream       ``mode_ready``                        out        ed_clk    750 ps
-scan              ``scan_out[14:0]``                    out        clk       272.7 ps
+scan              ``scan_out[14:0]``                    out        clk       30% of the core
+                                                                             period (249.9 ps
+                                                                             at 833 ps, 272.7 ps
+                                                                             at 909 ps)
 scan              ``scan_out[15]``                      out        ed_clk    500.1 ps
 ================  ====================================  =========  ========  ==========
 
@@ -197,8 +201,9 @@ are in ``interface.rst`` (Predicted and reconstructed beats).
 
 The adder may hold ``pred_ready`` low at any time. The beat on ``pred_data``
 then holds, the pipeline stops within two beats and nothing is lost or
-repeated. The loop of 13 cycles holds when the adder returns a beat one cycle
-after it takes it, and each extra cycle in the adder adds one cycle to each
+repeated. The loop bound counts from a block's last recon beat, under the
+conditions given in ``interface.rst`` (Throughput and latency), so each cycle
+that the adder takes beyond one to return a beat adds one cycle to each
 block.
 
 Power

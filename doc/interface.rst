@@ -69,7 +69,7 @@ Bits       Field                            Legal values
 
 The picture width gives the number of superblocks in a row,
 ``ceil(width / 256)``, which decides whether a superblock's fill carries an
-extension. A configuration packet takes effect for the blocks after it.
+extension. A configuration packet takes effect for the records after it.
 
 Superblock start
 ~~~~~~~~~~~~~~~~
@@ -106,8 +106,9 @@ Bits       Field                            Legal values
            units                            predicted)
 22:20      below-left count, 4-sample       0 to 4 (checked only when
            units                            predicted)
-19         save right                       any
-18         save lower                       any
+19         save right                       any, but the last block of a
+                                            superblock carries no save bit
+18         save lower                       as save right
 17:0       reserved                         ignored
 =========  ===============================  =====================================
 
@@ -193,10 +194,13 @@ Throughput and latency
 
 Counting transfer edges, the first pred beat of a block up to 8 x 8 transfers
 at most 13 edges after the last recon beat of the block before it, predicted
-or store-only, when
-``pred_ready`` is high, the records are in the FIFO and the fill needed is
-present. Back-to-back 8 x 8 blocks take 20 cycles each with an adder that
-returns each beat one cycle after it transfers.
+or store-only, when ``pred_ready`` is high, the block's record has transferred
+at least 10 ``clk`` cycles before the last recon beat of the block before it,
+and the fill source offers each fill beat as soon as ``fill_ready`` allows it.
+Under the same conditions, a larger block sends its first pred beat at most
+83 edges after the last recon beat of the block before it. Back-to-back 8 x 8
+blocks take 20 cycles each with an adder that returns each beat one cycle
+after it transfers.
 
 Where requests meet
 -------------------

@@ -254,7 +254,8 @@ Pipeline and reconstruction loop
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 Cycle 0 is the edge on which the last recon beat of block N transfers. The
-first pred beat of block N+1 must transfer by edge 13.
+first pred beat of block N+1 must transfer by edge 13 under the conditions of
+``interface.rst`` (Throughput and latency).
 
 ======  ================================================================================
 Edge    Stage
@@ -284,8 +285,9 @@ meets a read whose data are still at the bank outputs.
 One cycle of the 13 is spare. With an adder that returns each row one cycle
 after it transfers, back-to-back 8 x 8 blocks take 8 + 12 = 20 cycles, or
 3.52 G samples/s at 1.1 GHz. A block larger than 8 x 8 gathers its main and
-side words four at a time and builds its extension one sample a cycle, up to
-70 cycles, before its first line.
+side words four at a time and builds its extension one sample a cycle before
+its first line, so its first pred beat has the longer bound given in
+``interface.rst`` (Throughput and latency).
 
 The set-up of a block up to 8 x 8 (its corner read and the sources of its
 inverse-angle extension, two a cycle) overlaps the block before it. After a
@@ -294,8 +296,9 @@ about seven cycles, and the first pred beat of the next block then transfers
 13 edges after the last recon beat, at the bound. A superblock start between
 the two therefore costs the set-up no cycle: it is taken and opened on the
 edge on which such a store-only block frees the slot, as long as that block
-has no saves, which the last block of a superblock never has. Taken in a
-cycle of its own, it had cost 14 and 15 edges at a superblock boundary.
+has no saves, and the last block of a superblock carries none (Corner
+table). Taken in a cycle of its own, it had cost 14 and 15 edges at a
+superblock boundary.
 
 Edge store
 ----------
@@ -421,7 +424,9 @@ inside the superblock, the 4 x 4 unit above it has been decoded (or
 ``(x0, y0 + H)`` lies inside the superblock, the unit left of it has been
 decoded (or ``x0 = 0``) and the unit at it has not. These are the inner corners
 of the decoded region, which have distinct columns, so no entry is needed by
-two blocks at once. A save whose point lies outside the superblock is ignored.
+two blocks at once. The last block of a superblock carries no save bit,
+because no later block of its superblock reads such an entry. A save whose
+point lies outside the superblock is ignored.
 
 Fill
 ~~~~
@@ -779,11 +784,12 @@ in the outline and pins of 2.0, so that the abstract is the 2.0 LEF byte for
 byte and a parent changes only the Liberty. It is a new layout on every
 layer. The same layout is signed off at both clocks, ``signoff/ipred_1200mhz.toml``
 at 833 ps and ``signoff/ipred.toml`` at 909 ps, so one part serves both
-grades. Everything except the period and its 3% setup uncertainty (25 ps) is
-as for 1.1 GHz: port delays in ps, ``ed_clk``, scan shift, derates, layers,
-straps, feed points, chains and spare groups. The loop keeps its cycle
-counts (13 and 21), so no stage is added and every fix below works inside
-the existing stages.
+grades. The period changes, and with it the 3% setup uncertainty (25 ps), the
+scan output budget and the crossing bounds (``integration.rst``, Clocks).
+Everything else is as for 1.1 GHz: the other port delays in ps, ``ed_clk``,
+scan shift, derates, layers, straps, feed points, chains and spare groups.
+The loop keeps its cycle counts (13 and 21), so no stage is added and every
+fix below works inside the existing stages.
 
 SLVT may take at most 25% of the standard cells, fill and tap cells left
 out, spares and hold buffers counted. ``scripts/check_targets.py`` counts
