@@ -294,11 +294,8 @@ inverse-angle extension, two a cycle) overlaps the block before it. After a
 store-only block of 4 x 4 whose beats were all waiting, that overlap is only
 about seven cycles, and the first pred beat of the next block then transfers
 13 edges after the last recon beat, at the bound. A superblock start between
-the two therefore costs the set-up no cycle: it is taken and opened on the
-edge on which such a store-only block frees the slot, as long as that block
-has no saves, and the last block of a superblock carries none (Corner
-table). Taken in a cycle of its own, it had cost 14 and 15 edges at a
-superblock boundary.
+the two costs the set-up no cycle, because it is taken ahead of the blocks
+that wait before it (Fill).
 
 Edge store
 ----------
@@ -447,14 +444,34 @@ superblock (line ``r`` in samples ``4r`` to ``4r+3``) in this order:
 That is 131 beats for a superblock inside a row, 259 for the first of a row,
 3 for the last, and 131 for one that is both first and last. The interleaving
 lets the first luma and chroma blocks of a row start within the loop budget.
+
+A superblock start is taken and its fill opened once the previous
+superblock's fill is complete and no save is in progress. It does not wait
+for the blocks before it to start: it is taken past the block that waits in
+the set-up's slot and, when it is second in the command queue, past the
+block at the queue's head as well. Each block passed must have no
+corner entry of column 0 still to read or save, because the new fill's corner
+beats write those entries: it is store-only or does not start in column 0,
+and it has no save lower in column 0 and no save right that ends at the
+superblock's right edge. A block passed keeps the half of its own superblock
+for its reads, saves and recon writes, and its fill watermark is met, since
+the fill that it needed is complete. Otherwise the start waits in the slot
+until the blocks before it have begun their gathers, and is taken on the edge
+on which a store-only block without saves begins its own. A row start's
+corner beats and own groups are thus taken while the last short blocks of
+the superblock before it still finish, and its first blocks meet the loop.
+
 The corner beats are taken once the previous block has made its saves. Own
 groups of a row start go to the half that the previous superblock used only as
 an unfilled extension, so they are taken at once. Extension groups go to the
 half that the previous superblock used for its own columns, so they are taken
-only after that superblock's last recon write. After a restart there is no
+only after the last recon write of every block of that superblock: the one
+writing when the start is taken, one that begins its gather on that edge,
+and those that the start was taken past. After a restart there is no
 previous block or superblock, and these gates are open, except that the recon
 writes and saves of a block that was still finishing when an entropy-decoder
-reset arrived are still waited for.
+reset arrived are still waited for. A block passed that an entropy-decoder
+reset drops is no longer waited for.
 
 Every block waits until the fill has written the own groups of its columns,
 so that no late fill beat overwrites its bottom rows (this matters only in a
