@@ -41,6 +41,11 @@ module ipred (
   logic                command_valid;
   ipred_pkg::command_t command;
   logic                command_ready;
+  logic                command_older;
+  logic                next_superblock;
+  logic                next_row_start;
+  logic                next_last_in_row;
+  logic                next_take;
 
   logic                recon_beat_valid;
   logic [79:0]         recon_beat_data;
@@ -107,16 +112,21 @@ module ipred (
   );
 
   ipred_front_end u_front_end (
-    .clk           (clk),
-    .rst_n         (core_rst_n),
-    .fifo_rst_n    (fifo_read_rst_n),
-    .scan_en       (scan_en),
-    .record_valid  (record_valid),
-    .record_data   (record_data),
-    .record_ready  (record_ready),
-    .command_valid (command_valid),
-    .command       (command),
-    .command_ready (command_ready)
+    .clk              (clk),
+    .rst_n            (core_rst_n),
+    .fifo_rst_n       (fifo_read_rst_n),
+    .scan_en          (scan_en),
+    .record_valid     (record_valid),
+    .record_data      (record_data),
+    .record_ready     (record_ready),
+    .command_valid    (command_valid),
+    .command          (command),
+    .command_ready    (command_ready),
+    .command_older    (command_older),
+    .next_superblock  (next_superblock),
+    .next_row_start   (next_row_start),
+    .next_last_in_row (next_last_in_row),
+    .next_take        (next_take)
   );
 
   // reference and prediction
@@ -143,6 +153,11 @@ module ipred (
     .command_valid    (command_valid),
     .command          (command),
     .command_ready    (command_ready),
+    .command_older    (command_older),
+    .next_superblock  (next_superblock),
+    .next_row_start   (next_row_start),
+    .next_last_in_row (next_last_in_row),
+    .next_take        (next_take),
     .idle             (store_idle),
     .recon_beat_valid (recon_beat_valid),
     .recon_beat_data  (recon_beat_data),

@@ -11,6 +11,11 @@ module ipred_edge_store (
   input  logic                command_valid,
   input  ipred_pkg::command_t command,
   output logic                command_ready,
+  input  logic                command_older,
+  input  logic                next_superblock,
+  input  logic                next_row_start,
+  input  logic                next_last_in_row,
+  output logic                next_take,
   output logic                idle,
 
   input  logic                recon_beat_valid,
@@ -43,8 +48,9 @@ module ipred_edge_store (
   logic                superblock_row_start;
   logic                superblock_last_in_row;
   logic                half;
-  logic                writing;
-  logic                writing_half;
+  logic                block_half;
+  logic                older_writing;
+  logic                older_half;
 
   logic                corner_request;
   logic [7:0]          corner_address;
@@ -113,6 +119,11 @@ module ipred_edge_store (
     .command_valid          (command_valid),
     .command                (command),
     .command_ready          (command_ready),
+    .command_older          (command_older),
+    .next_superblock        (next_superblock),
+    .next_row_start         (next_row_start),
+    .next_last_in_row       (next_last_in_row),
+    .next_take              (next_take),
     .save_busy              (save_busy),
     .block_done             (block_done),
     .gather_finish          (gather_finish),
@@ -123,8 +134,9 @@ module ipred_edge_store (
     .superblock_row_start   (superblock_row_start),
     .superblock_last_in_row (superblock_last_in_row),
     .half                   (half),
-    .writing                (writing),
-    .writing_half           (writing_half),
+    .block_half             (block_half),
+    .older_writing          (older_writing),
+    .older_half             (older_half),
     .corner_request         (corner_request),
     .corner_address         (corner_address),
     .corner_grant           (corner_grant),
@@ -211,7 +223,7 @@ module ipred_edge_store (
     .rst_n           (rst_n),
     .start           (gather_start),
     .command         (slot),
-    .half            (half),
+    .half            (block_half),
     .gather_reading  (gather_reading),
     .busy            (save_busy),
     .request_enable  (save_enable),
@@ -229,7 +241,7 @@ module ipred_edge_store (
     .entropy_reset (entropy_reset_held),
     .arm           (gather_finish || store_start),
     .command       (slot),
-    .half          (half),
+    .half          (block_half),
     .save_busy     (save_busy),
     .beat_valid    (recon_beat_valid),
     .beat_data     (recon_beat_data),
@@ -252,9 +264,8 @@ module ipred_edge_store (
     .open_row_start   (superblock_row_start),
     .open_last_in_row (superblock_last_in_row),
     .half             (half),
-    .writing          (writing),
-    .writing_half     (writing_half),
-    .block_done       (block_done),
+    .older_writing    (older_writing),
+    .older_half       (older_half),
     .write_enable     (fill_enable),
     .write_address    (fill_address),
     .write_data       (fill_bank_data),

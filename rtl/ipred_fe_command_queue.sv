@@ -9,7 +9,13 @@ module ipred_fe_command_queue (
 
   output logic                command_valid,
   output ipred_pkg::command_t command,
-  input  logic                command_ready
+  input  logic                command_ready,
+  output logic                command_older,
+
+  output logic                next_superblock,
+  output logic                next_row_start,
+  output logic                next_last_in_row,
+  input  logic                next_take
 );
 
   logic                second_valid;
@@ -25,14 +31,26 @@ module ipred_fe_command_queue (
   assign push = push_valid && !second_valid;
   assign pop = command_valid && command_ready;
 
+  // a superblock start in the second entry can be taken past the head, which then belongs to the superblock
+  // before it
+  assign next_superblock = second_valid && second.superblock;
+  assign next_row_start = second.row_start;
+  assign next_last_in_row = second.last_in_row;
+
   // head entry drives the edge store from flops
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       command_valid <= 1'b0;
       second_valid <= 1'b0;
+      command_older <= 1'b0;
     end else begin
       command_valid <= second_valid || push || (command_valid && !pop);
-      second_valid <= (second_valid && !pop) || (command_valid && push && !pop);
+      second_valid <= (second_valid && !pop && !next_take) || (command_valid && push && !pop);
+      if (pop) begin
+        command_older <= 1'b0;
+      end else if (next_take) begin
+        command_older <= 1'b1;
+      end
     end
   end
 

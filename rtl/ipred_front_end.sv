@@ -13,7 +13,12 @@ module ipred_front_end (
 
   output logic                command_valid,
   output ipred_pkg::command_t command,
-  input  logic                command_ready
+  input  logic                command_ready,
+  output logic                command_older,
+  output logic                next_superblock,
+  output logic                next_row_start,
+  output logic                next_last_in_row,
+  input  logic                next_take
 );
 
   import ipred_pkg::*;
@@ -402,9 +407,14 @@ module ipred_front_end (
     .push_valid    (checked_valid && fifo_rst_n),
     .push_command  (decoded),
     .push_ready    (queue_ready),
-    .command_valid (command_valid),
-    .command       (command),
-    .command_ready (command_ready)
+    .command_valid    (command_valid),
+    .command          (command),
+    .command_ready    (command_ready),
+    .command_older    (command_older),
+    .next_superblock  (next_superblock),
+    .next_row_start   (next_row_start),
+    .next_last_in_row (next_last_in_row),
+    .next_take        (next_take)
   );
 
 endmodule

@@ -12,9 +12,8 @@ module ipred_store_fill (
   input  logic              open_row_start,
   input  logic              open_last_in_row,
   input  logic              half,
-  input  logic              writing,
-  input  logic              writing_half,
-  input  logic              block_done,
+  input  logic              older_writing,
+  input  logic              older_half,
 
   output logic [7:0]        write_enable,
   output logic [7:0][7:0]   write_address,
@@ -152,28 +151,10 @@ module ipred_store_fill (
 
   assign target_half = half ^ extension;
 
-  // hold groups bound for the half that a block of an earlier superblock still writes
-  logic earlier_writing;
-  logic earlier_half;
+  // hold groups bound for the half that a block of an earlier superblock still reads or writes
   logic allowed;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      earlier_writing <= 1'b0;
-    end else if (open) begin
-      earlier_writing <= writing && !block_done;
-    end else if (block_done) begin
-      earlier_writing <= 1'b0;
-    end
-  end
-
-  always_ff @(posedge clk) begin
-    if (open) begin
-      earlier_half <= writing_half;
-    end
-  end
-
-  assign allowed = !earlier_writing || earlier_half != target_half;
+  assign allowed = !older_writing || older_half != target_half;
 
   // above-group word of the group
   logic [6:0] word;

@@ -7,6 +7,11 @@ module ipred_store_setup (
   input  logic                command_valid,
   input  ipred_pkg::command_t command,
   output logic                command_ready,
+  input  logic                command_older,
+  input  logic                next_superblock,
+  input  logic                next_row_start,
+  input  logic                next_last_in_row,
+  output logic                next_take,
 
   input  logic                save_busy,
   input  logic                block_done,
@@ -19,8 +24,9 @@ module ipred_store_setup (
   output logic                superblock_row_start,
   output logic                superblock_last_in_row,
   output logic                half,
-  output logic                writing,
-  output logic                writing_half,
+  output logic                block_half,
+  output logic                older_writing,
+  output logic                older_half,
 
   output logic                corner_request,
   output logic [7:0]          corner_address,
@@ -75,13 +81,47 @@ module ipred_store_setup (
   // a superblock start is also taken, and opened, on the edge on which a store-only block without saves
   // frees the slot, so that the set-up spends no cycle of the loop on it
   logic superblock_early;
+  logic superblock_ahead;
+  logic slot_older;
+  logic slot_load;
 
   assign superblock_early = state == WORK && gather_start && store_only && !slot.save_right && !slot.save_lower
-                            && command_valid && command.superblock && !save_busy && fill_complete;
-  assign command_ready = (state == IDLE || superblock_early) && !entropy_reset;
+                            && !slot_older && command_valid && command.superblock && !save_busy && fill_complete;
+
+  // A superblock start is taken past the waiting block in the slot, and past the block at the head of the
+  // queue as well, when neither has still to read or save a corner entry that the fill writes (the entries
+  // of column 0), so that a row start's fill is not held back by the last short blocks of the superblock
+  // before it.
+  function automatic logic corner_clear(ipred_pkg::command_t block);
+    return block.mode == ipred_pkg::MODE_STORE || (block.component == 2'd0 ? block.x0[7:2] != 6'd0
+                                                                            : block.x0[6:2] != 5'd0);
+  endfunction
+
+  function automatic logic save_clear(ipred_pkg::command_t block);
+    logic [5:0] right_group;
+    logic       lower_first;
+    logic       right_first;
+    right_group = block.x0[7:2] + 6'((7'd1 << block.log2_width) >> 2);
+    lower_first = block.component == 2'd0 ? block.x0[7:2] == 6'd0 : block.x0[6:2] == 5'd0;
+    right_first = block.component == 2'd0 ? right_group == 6'd0 : right_group[4:0] == 5'd0;
+    return !(block.save_lower && lower_first) && !(block.save_right && right_first);
+  endfunction
+
+  logic slot_passable;
+  logic head_passable;
+
+  assign slot_passable = state == WORK && !gather_start && !slot_older && save_clear(slot)
+                         && (corner_done || corner_arrived || corner_clear(slot)) && !save_busy && fill_complete
+                         && !entropy_reset;
+  assign head_passable = command_valid && !command.superblock && !command_older && save_clear(command)
+                         && corner_clear(command);
+  assign superblock_ahead = slot_passable && command_valid && command.superblock;
+  assign next_take = slot_passable && head_passable && next_superblock;
+  assign command_ready = (state == IDLE || superblock_early || superblock_ahead) && !entropy_reset;
+  assign slot_load = command_valid && command_ready && !superblock_ahead;
 
   always_ff @(posedge clk) begin
-    if (command_valid && command_ready) begin
+    if (slot_load) begin
       slot <= command;
     end
   end
@@ -96,9 +136,10 @@ module ipred_store_setup (
 
   assign superblock_taken = state == IDLE && command_valid && command.superblock;
   assign superblock_open = ((state == SUPERBLOCK || superblock_taken) && !save_busy && fill_complete && !entropy_reset)
-                           || superblock_early;
-  assign superblock_row_start = state == SUPERBLOCK ? slot.row_start : command.row_start;
-  assign superblock_last_in_row = state == SUPERBLOCK ? slot.last_in_row : command.last_in_row;
+                           || superblock_early || superblock_ahead || next_take;
+  assign superblock_row_start = state == SUPERBLOCK ? slot.row_start : next_take ? next_row_start : command.row_start;
+  assign superblock_last_in_row = state == SUPERBLOCK ? slot.last_in_row
+                                : next_take ? next_last_in_row : command.last_in_row;
 
   // undo the toggle of a closed fill to keep the restart superblock's own columns off the half that a
   // finishing block still writes
@@ -117,6 +158,23 @@ module ipred_store_setup (
       end
     end
   end
+
+  // a block that a superblock start was taken past keeps the half of its own superblock; a closed fill
+  // toggles the half back, which ends that
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      slot_older <= 1'b0;
+    end else if (superblock_ahead || next_take) begin
+      slot_older <= 1'b1;
+    end else if (slot_load) begin
+      slot_older <= command_older;
+    end else if (fill_closed || (state == PREPARE && entropy_reset) || (state == WORK && gather_start && store_only)
+                 || (state == WORK && entropy_reset) || (state == GATHER && gather_finish)) begin
+      slot_older <= 1'b0;
+    end
+  end
+
+  assign block_half = half ^ slot_older;
 
   // frame geometry
   logic [6:0] block_width;
@@ -154,7 +212,7 @@ module ipred_store_setup (
   logic [6:0] above_start;
   logic [6:0] left_start;
 
-  assign above_start = {1'b0, slot.x0[7:2]} + (slot.component == 2'd0 ? {half, 6'd0} : {1'b0, half, 5'd0});
+  assign above_start = {1'b0, slot.x0[7:2]} + (slot.component == 2'd0 ? {block_half, 6'd0} : {1'b0, block_half, 5'd0});
   assign left_start = {1'b0, slot.y0[7:2]};
 
   // bank that holds the first word of each line
@@ -335,7 +393,7 @@ module ipred_store_setup (
   logic        engine_pair;
 
   // the slot's own fields once it is loaded
-  assign engine_start = command_valid && command_ready;
+  assign engine_start = slot_load;
   assign engine_inverse = engine_start ? command.inverse : slot.inverse;
   assign engine_line = engine_start ? command.line : slot.line;
   assign engine_side_last = engine_start ? 4'(command.line) + (command.horizontal ? 4'(5'd1 << command.log2_width)
@@ -402,7 +460,7 @@ module ipred_store_setup (
   // because its own save lower goes to the same entry
   logic corner_filled;
 
-  assign corner_filled = !corner_at_origin || fill_count > {7'd0, slot.component};
+  assign corner_filled = !corner_at_origin || slot_older || fill_count > {7'd0, slot.component};
   assign corner_address = {1'b1, corner_entry};
   assign corner_request = state == WORK && !corner_done && !corner_issued && !corner_arrived && !save_busy
                        && corner_filled;
@@ -455,7 +513,7 @@ module ipred_store_setup (
   // a discarded block writes nothing, so it waits for no fill
   assign watermark_ok = fill_count >= required;
   assign gather_start = state == WORK && settle == 2'd2 && !engine_running && (corner_done || corner_arrived)
-                     && (slot.discard || (corner_filled && watermark_ok)) && (!outstanding || block_done)
+                     && (slot.discard || slot_older || (corner_filled && watermark_ok)) && (!outstanding || block_done)
                      && !entropy_reset;
 
   always_ff @(posedge clk) begin
@@ -468,13 +526,29 @@ module ipred_store_setup (
     end
   end
 
+  // blocks of the superblock before the open one, which the fill's extension groups wait for: the one that
+  // begins its gather on the opening edge or still writes, and those that the start was taken past
+  logic older_outstanding;
+
   always_ff @(posedge clk) begin
-    if (gather_start) begin
-      writing_half <= half;
+    if (!rst_n) begin
+      older_outstanding <= 1'b0;
+    end else if (superblock_open) begin
+      older_outstanding <= gather_start || (outstanding && !block_done);
+    end else if (gather_start && slot_older) begin
+      older_outstanding <= 1'b1;
+    end else if (block_done) begin
+      older_outstanding <= 1'b0;
     end
   end
 
-  assign writing = outstanding;
+  assign older_writing = older_outstanding || slot_older || command_older;
+
+  always_ff @(posedge clk) begin
+    if (superblock_open) begin
+      older_half <= half;
+    end
+  end
   assign idle = state == IDLE && !outstanding;
 
   always_ff @(posedge clk) begin
