@@ -77,7 +77,7 @@ directed            column tags of every component at both ends of the superbloc
                     line 3, step 32 and wide angles up to step 96 on line 3 with
                     samples past ``M[Kend]`` unlike the repeat, and ``pred_ready`` low
                     from every offset of 0 to 20 cycles after the record of 42 large
-                    blocks while the next fill waits
+                    blocks while the next fill waits, then the row starts below
 ==================  ==================================================================
 
 Runs of ``store_only`` with seeds 1 to 40 found the loop at 14 and 15 edges
@@ -108,6 +108,44 @@ measured at most 5.
 A recon transfer in the first cycle of ``recon_ready`` after a core reset is
 not tested. No store-only beat may come before its record, and no record can
 transfer before ``mode_ready`` rises, which is later than ``recon_ready``.
+
+Row starts
+~~~~~~~~~~
+
+The ``directed`` run ends with six row starts in a picture 256 samples wide,
+at 10 bits with every enable on. Each follows a superblock of store-only
+blocks, luma, then Cb, then Cr, whose beats wait in the recon input buffer
+as the interface allows. The first luma block of the row start is 8 x 8 at
+angle 100, above available and left unavailable, with both save bits, and the
+Cb and Cr 4 x 4 blocks of the same coding block follow it. The fill source
+offers the row start's fill from the cycle after its superblock start
+transfers and never holds a beat back. Each of the three blocks is judged
+on the 13-edge bound from the last recon beat before it, however many fill
+beats the unit has taken by then, and the bench stops on a bound missed.
+``+test=row_start`` runs these cases alone.
+
+=====================  =====================  ==========  ============  ==========
+Last block before      Luma above-right       Luma, 5.0   Cb, 5.0      Cr, 5.0
+the row start          count                  (edges)     (edges)      (edges)
+=====================  =====================  ==========  ============  ==========
+store-only Cr 4 x 4    2                      17          12           12
+store-only Cr 4 x 4    0                      14          12           12
+store-only Cr 8 x 8    2                      16          12           12
+store-only Cr 8 x 8    0                      13          12           12
+predicted Cr 4 x 4     2                      13          12           12
+predicted Cr 4 x 4     0                      12          12           12
+=====================  =====================  ==========  ============  ==========
+
+Release 5.0 takes the superblock start only when the store-only Cr block
+begins, so the luma block waits for fill beat 7, its above-right words. The
+run fails on 5.0 at 833 ps and at 909 ps with the first case, a listed miss
+until the RTL is mended::
+
+    block 434 (component 0 superblock (0,2) at (0,0) 8x8 mode 0 angle 100 ... counts 2/0 saves 1/1 ...)
+    took 17 edges from the last recon beat of store-only block 433 (component 2 superblock (0,1) at
+    (124,124) 4x4 mode 3 ... saves 0/0 ...) to its first pred beat, with its fill offered from the
+    superblock start (fill beats 0 to 7 on edges -3 -2 -1 0 1 3 4 5)
+    BENCH FAIL
 
 Coverage and mutants
 --------------------

@@ -234,6 +234,9 @@ module ipred_tb;
   int          far_reach_blocks = 0;
   int          deep_reach_blocks = 0;
 
+  // blocks whose loop is judged whatever the fill has delivered, by origin, with the edges measured
+  int          loop_watch[longint];
+
   // classifier steps by block origin, each with the sum its edges were built for
   int          step_sums[longint];
   int          steps_checked = 0;
@@ -269,6 +272,8 @@ module ipred_tb;
   int        fills_dropped = 0;
   int        fills_finished = 0;
   int        finishing_fill_id = -1;
+  longint    fill_taken[$];
+  bit        fill_stalled[int];
 
   // cycle counts and figures
   longint cycle = 0;
@@ -698,10 +703,7 @@ module ipred_tb;
 
   // whether every fill beat that the block waits for has been taken
   function automatic bit fill_present(block_t block, int fill_id);
-    frame_t frame = frame_of(block);
     int position = -1;
-    int needed = -1;
-    fill_job_t job;
     foreach (fill_jobs[i])
       if (fill_jobs[i].id == fill_id)
         position = i;
@@ -709,7 +711,13 @@ module ipred_tb;
       return 1;
     if (position > 0)
       return 0;
-    job = fill_jobs[0];
+    return fill_index > fill_needed(block, fill_jobs[0]);
+  endfunction
+
+  // index of the last beat of a fill that the block waits for, or -1
+  function automatic int fill_needed(block_t block, fill_job_t job);
+    frame_t frame = frame_of(block);
+    int needed = -1;
 
     // corner beat of the component
     if (block.x0 == 0)
@@ -729,7 +737,7 @@ module ipred_tb;
       for (int group = block.x0 / 4; group <= last_column / 4; group++)
         needed = max_of(needed, fill_index_of(job, block.component, group));
     end
-    return fill_index > needed;
+    return needed;
   endfunction
 
   function automatic int max_of(int a, int b);
@@ -845,6 +853,48 @@ module ipred_tb;
                        active.serial - 1));
     end
     bounded_serial = -1;
+    judge_watched();
+  endfunction
+
+  function automatic longint block_key(block_t block);
+    int size = superblock_size(block.component);
+    return sample_key(block.component, block.sb_x * size + block.x0, block.sb_y * size + block.y0);
+  endfunction
+
+  // transfer edges of the open fill's beats up to the last that the block waits for, counted from an edge
+  function automatic string fill_edges(block_t block, int fill_id, longint from);
+    string text = "";
+    int needed;
+    if (fill_jobs.size() == 0 || fill_jobs[0].id != fill_id)
+      return "its fill complete";
+    needed = fill_needed(block, fill_jobs[0]);
+    for (int i = 0; i <= needed && i < fill_taken.size(); i++)
+      text = {text, $sformatf(" %0d", fill_taken[i] - from)};
+    return $sformatf("fill beats 0 to %0d on edges%s", needed, text);
+  endfunction
+
+  // A watched block is judged on the 13-edge bound from the last recon beat before it, with its record queued and
+  // its fill offered by the source without a stall, however many fill beats the unit had taken by then.
+  function automatic void judge_watched();
+    longint key = block_key(active.block);
+    int loop = int'(cycle - last_recon_cycle);
+    string preceding;
+    if (!loop_watch.exists(key))
+      return;
+    if (last_recon_serial != active.serial - 1 || last_recon_cycle - active.accepted_cycle < 16
+        || fill_stalled.exists(active.fill_id) || pred_ready_mode != READY_HIGH) begin
+      fail($sformatf("bench error: block %0d (%s) is watched, but its record, the fill or pred_ready held it back",
+                     active.serial, describe(active.block)));
+      return;
+    end
+    loop_watch[key] = loop;
+    preceding = (last_store_serial == active.serial - 1)
+             ? $sformatf("store-only block %0d (%s)", last_store_serial, describe(last_store))
+             : $sformatf("block %0d", active.serial - 1);
+    if (loop > 13)
+      fail($sformatf("block %0d (%s) took %0d edges from the last recon beat of %s to its first pred beat, with its fill offered from the superblock start (%s)",
+                     active.serial, describe(active.block), loop, preceding,
+                     fill_edges(active.block, active.fill_id, last_recon_cycle)));
   endfunction
 
   // blocks whose windows reach past M[Kend] onto samples that differ from it, or far into negative indices
@@ -1271,12 +1321,14 @@ module ipred_tb;
       if (fill_fire) begin
         fill_index++;
         fill_beats_done++;
+        fill_taken.push_back(cycle);
         last_progress = cycle;
         if (fill_index == fill_total(fill_jobs[0])) begin
           if (fill_jobs[0].id == finishing_fill_id)
             fills_finished++;
           void'(fill_jobs.pop_front());
           fill_index = 0;
+          fill_taken.delete();
         end
         if (fill_delay_percent > 0 && port_random.chance(fill_delay_percent))
           fill_gap = port_random.range(1, fill_delay_max);
@@ -1357,6 +1409,7 @@ module ipred_tb;
         finishing_fill_id = fill_jobs[0].id;
       else begin
         fill_index = 0;
+        fill_taken.delete();
         fill_gap = 0;
         fill_valid <= 1'b0;
       end
@@ -1394,6 +1447,7 @@ module ipred_tb;
       if (!fill_valid || fill_fire) begin
         bit ready;
         logic [159:0] beat;
+        ready = 0;
         if (fill_gap > 0) begin
           fill_gap--;
           fill_valid <= 1'b0;
@@ -1407,6 +1461,9 @@ module ipred_tb;
         end else begin
           fill_valid <= 1'b0;
         end
+        // a beat held back by the source
+        if (fill_jobs.size() > 0 && !ready)
+          fill_stalled[fill_jobs[0].id] = 1;
       end
 
       if (!recon_valid || recon_fire) begin
@@ -1484,11 +1541,14 @@ module ipred_tb;
   endtask
 
   task automatic send_block(block_t block, bit prompt = 0, int pause_at = -1, int pause = 0, bit hold = 0,
-                            bit watched = 0);
+                            bit watched = 0, bit as_given = 0);
     item_t item;
-    map.place(block, outside_saves, random);
+    block_t placed = block;
+    map.place(placed, outside_saves, random);
+    if (!as_given)
+      block = placed;
     // fields that a store-only block ignores
-    if (block.mode == MODE_STORE_ONLY) begin
+    if (block.mode == MODE_STORE_ONLY && !as_given) begin
       block.angle = random.range(0, 255);
       block.line = random.range(0, 3);
       block.above_available = random.chance(50);
@@ -1879,6 +1939,7 @@ module ipred_tb;
     recon_queue.delete();
     fill_jobs.delete();
     fill_index = 0;
+    fill_taken.delete();
     fill_gap = 0;
     record_queue.delete();
     mode_flush = 1;
@@ -3187,6 +3248,79 @@ module ipred_tb;
     $display("stalls from offsets 0 to 20 on 42 large blocks, %0d of them with the next fill waiting", fill_waits);
     if (fill_waits == 0)
       fail("bench error: no large block was predicted with the next superblock's fill waiting");
+
+    row_start_cases();
+  endtask
+
+  // Store-only blocks over one component of a superblock in z-order, 64 x 64 where they fit. The square of side skip
+  // at the origin is left out, and the far corner ends in a block of side last, predicted when asked.
+  task automatic send_cover(int component, int sb_y, int x, int y, int side, int skip, int last, bit last_predicted);
+    bit origin = x == 0 && y == 0 && skip > 0;
+    bit corner = x + side == superblock_size(component) && y + side == superblock_size(component);
+    block_t block;
+    if (origin && side == skip)
+      return;
+    if (origin || (corner && side > last) || side > 64) begin
+      for (int i = 0; i < 4; i++)
+        send_cover(component, sb_y, x + side / 2 * (i % 2), y + side / 2 * (i / 2), side / 2, skip, last,
+                   last_predicted);
+      return;
+    end
+    block = new_block(component, 0, sb_y, '{x, y, side, side});
+    if (corner && side == last && last_predicted)
+      block.angle = 100;
+    else
+      block.mode = MODE_STORE_ONLY;
+    send_block(block, 1);
+  endtask
+
+  // One superblock a row. Each row start follows a superblock of store-only blocks, luma, Cb and then Cr, that ends
+  // in a Cr block at its far corner: store-only 4 x 4 or 8 x 8 without saves, or a predicted 4 x 4. The row start's
+  // fill is offered from its first cycle. Its first luma block, 8 x 8 at step 4 with an above-right count of 2 or
+  // 0, and the Cb and Cr 4 x 4 blocks after it are each judged on the 13-edge bound.
+  task automatic row_start_cases();
+    int last_sizes[6] = '{4, 4, 8, 8, 4, 4};
+    bit last_predicted[6] = '{0, 0, 0, 0, 1, 1};
+    int counts[6] = '{2, 0, 2, 0, 2, 0};
+    longint keys[6][3];
+    new_picture(256, 8 * 256, 1023, seed + 300);
+    mark_row_decoded(0);
+    send_config(base_config(256, 1));
+    for (int sb_y = 1; sb_y < 8; sb_y++) begin
+      int skip = (sb_y > 1) ? 8 : 0;
+      send_superblock(0, sb_y, 0);
+      if (sb_y > 1) begin
+        int index = sb_y - 2;
+        for (int component = 0; component < 3; component++) begin
+          block_t block = new_block(component, 0, sb_y, '{0, 0, component == 0 ? 8 : 4, component == 0 ? 8 : 4});
+          block.angle = 100;
+          block.above_available = 1;
+          block.above_right = (component == 0) ? counts[index] : 0;
+          block.save_right = 1;
+          block.save_lower = 1;
+          keys[index][component] = block_key(block);
+          loop_watch[keys[index][component]] = -1;
+          send_block(block, 0, -1, 0, 0, 0, 1);
+        end
+      end
+      if (sb_y < 7)
+        for (int component = 0; component < 3; component++)
+          send_cover(component, sb_y, 0, 0, superblock_size(component), component == 0 ? skip : skip / 2,
+                     component == 2 ? last_sizes[sb_y - 1] : 64, last_predicted[sb_y - 1]);
+    end
+    wait_idle();
+    foreach (keys[index]) begin
+      $display("row start after a %s %0dx%0d Cr block, luma above-right count %0d: %0d, %0d and %0d edges from the last recon beat before luma, Cb and Cr to their first pred beats",
+               last_predicted[index] ? "predicted" : "store-only", last_sizes[index], last_sizes[index], counts[index],
+               loop_watch[keys[index][0]], loop_watch[keys[index][1]], loop_watch[keys[index][2]]);
+      for (int component = 0; component < 3; component++)
+        if (loop_watch[keys[index][component]] < 0)
+          fail("bench error: a row-start block was not judged");
+    end
+  endtask
+
+  task automatic run_row_start();
+    row_start_cases();
   endtask
 
   initial begin
@@ -3202,6 +3336,7 @@ module ipred_tb;
       "resets": seed = 8;
       "store_only": seed = 11;
       "directed": seed = 12;
+      "row_start": seed = 13;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     void'($value$plusargs("seed=%d", seed));
@@ -3233,6 +3368,7 @@ module ipred_tb;
       "config": run_config();
       "store_only": run_store_only();
       "directed": run_directed();
+      "row_start": run_row_start();
       default: run_resets();
     endcase
 
