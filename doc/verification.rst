@@ -77,7 +77,8 @@ directed            column tags of every component at both ends of the superbloc
                     line 3, step 32 and wide angles up to step 96 on line 3 with
                     samples past ``M[Kend]`` unlike the repeat, and ``pred_ready`` low
                     from every offset of 0 to 20 cycles after the record of 42 large
-                    blocks while the next fill waits, then the row starts below
+                    blocks while the next fill waits, then the row starts and the
+                    extension reads below
 ==================  ==================================================================
 
 Runs of ``store_only`` with seeds 1 to 40 found the loop at 14 and 15 edges
@@ -146,6 +147,45 @@ until the RTL is mended::
     (124,124) 4x4 mode 3 ... saves 0/0 ...) to its first pred beat, with its fill offered from the
     superblock start (fill beats 0 to 7 on edges -3 -2 -1 0 1 3 4 5)
     BENCH FAIL
+
+Extension reads
+~~~~~~~~~~~~~~~
+
+After the row starts, the ``directed`` run builds two pictures 768 samples
+wide, three superblocks a row, at 10 bits with every enable on. The first two
+superblocks of the row are covered by store-only 64 x 64 coding blocks in
+Z-order, each a luma block followed by its Cb and Cr 32 x 32 blocks, with the
+save bits of the decoded region. The third is covered in the same way up to
+the coding block at (192,0). The adder sends store-only beats as soon as the
+interface allows, and the fill source holds no beat back. The second
+superblock's fill carries the third superblock's columns as its extension,
+into the half whose words the first superblock's last block writes with its
+bottom rows.
+
+======================  ============================  ==============================
+First superblock ends   Reader in the third           5.0
+with                    superblock
+======================  ============================  ==============================
+Cr (96,96) 32 x 32      Cr (96,0) 32 x 32, angle 110  44 of 128 pred beats wrong
+luma (192,192) 64 x 64  luma (192,0) 64 x 64,         512 of 512 pred beats wrong
+(chroma before luma)    angle 110
+======================  ============================  ==============================
+
+Each reader is predicted from the row above with above and left available
+and counts of 0. The bench checks every beat of a reader before it stops, and
+names the wrong beats. ``+test=extension`` runs both cases alone. On 5.0 the
+extension beats are written before the first superblock's last recon writes,
+which then overwrite them, so the reader predicts from the first superblock's
+bottom rows. The run fails at 833 ps and at 909 ps with::
+
+    block 113 (component 2 superblock (2,1) at (96,0) 32x32 mode 0 angle 110 line 0 (r 0, vertical,
+    step 14) above 1 left 1 counts 0/0 saves 0/0 ten_bit 1 classifier 1) has 44 of its 128 pred beats
+    wrong: beats 0 to 1, 4 to 5, 8 to 9, ... 48 to 49, 52, 56, ... 116, 120
+    first mismatch in block 113 (...), beat 0 of 128
+    BENCH FAIL
+
+The second case, run alone on 5.0, fails with all 512 beats of the luma
+reader wrong.
 
 Coverage and mutants
 --------------------

@@ -237,6 +237,11 @@ module ipred_tb;
   // blocks whose loop is judged whatever the fill has delivered, by origin, with the edges measured
   int          loop_watch[longint];
 
+  // blocks checked to their last beat before a mismatch stops the run, by origin, and the wrong beats of the active one
+  bit          tally_watch[longint];
+  int          wrong_beats[$];
+  string       first_wrong;
+
   // classifier steps by block origin, each with the sum its edges were built for
   int          step_sums[longint];
   int          steps_checked = 0;
@@ -1029,11 +1034,18 @@ module ipred_tb;
     check_tag(active.block, beat_index, pred_data[95:80]);
     if (pred_data !== expected_beat) begin
       string lanes = "";
+      string message;
       for (int lane = 0; lane < 8; lane++)
         lanes = {lanes, $sformatf(" %0d/%0d", expected_beat[10 * lane +: 10], pred_data[10 * lane +: 10])};
-      fail($sformatf("mismatch in block %0d (%s), beat %0d of %0d\n  expected %h\n  got      %h\n  tag expected %h got %h, samples expected/got:%s\n%s",
-                     active.serial, describe(active.block), beat_index, active_beats.size(), expected_beat, pred_data,
-                     expected_beat[95:80], pred_data[95:80], lanes, describe_references(picture, active.block)));
+      message = $sformatf("mismatch in block %0d (%s), beat %0d of %0d\n  expected %h\n  got      %h\n  tag expected %h got %h, samples expected/got:%s\n%s",
+                          active.serial, describe(active.block), beat_index, active_beats.size(), expected_beat,
+                          pred_data, expected_beat[95:80], pred_data[95:80], lanes,
+                          describe_references(picture, active.block));
+      if (!tally_watch.exists(block_key(active.block)))
+        fail(message);
+      if (wrong_beats.size() == 0)
+        first_wrong = message;
+      wrong_beats.push_back(beat_index);
     end
 
     // residual, clip and write-back where the tag points
@@ -1076,7 +1088,28 @@ module ipred_tb;
       blocks_done++;
       previous_serial = active.serial;
       previous_block = active.block;
+      if (wrong_beats.size() > 0)
+        fail($sformatf("block %0d (%s) has %0d of its %0d pred beats wrong: %s\nfirst %s", active.serial,
+                       describe(active.block), wrong_beats.size(), active_beats.size(), beat_ranges(wrong_beats),
+                       first_wrong));
     end
+  endfunction
+
+  // beat numbers as runs, "0 to 3, 8, 12 to 15"
+  function automatic string beat_ranges(int beats[$]);
+    string text = "";
+    int first = 0;
+    for (int i = 1; i <= beats.size(); i++)
+      if (i == beats.size() || beats[i] != beats[i - 1] + 1) begin
+        if (text != "")
+          text = {text, ", "};
+        if (i - 1 == first)
+          text = {text, $sformatf("%0d", beats[first])};
+        else
+          text = {text, $sformatf("%0d to %0d", beats[first], beats[i - 1])};
+        first = i;
+      end
+    return {"beats ", text};
   endfunction
 
   function automatic string store_tag_note(logic [15:0] tag);
@@ -3250,6 +3283,7 @@ module ipred_tb;
       fail("bench error: no large block was predicted with the next superblock's fill waiting");
 
     row_start_cases();
+    extension_cases();
   endtask
 
   // Store-only blocks over one component of a superblock in z-order, 64 x 64 where they fit. The square of side skip
@@ -3323,6 +3357,62 @@ module ipred_tb;
     row_start_cases();
   endtask
 
+  // One 64 x 64 coding block, luma and then Cb and Cr, store-only, or chroma first when luma_last is set
+  task automatic send_coding_block(int sb_x, int sb_y, int x, int y, bit luma_last);
+    for (int i = 0; i < 3; i++) begin
+      int component = luma_last ? (i + 1) % 3 : i;
+      int side = (component == 0) ? 64 : 32;
+      int scale = (component == 0) ? 1 : 2;
+      block_t block = new_block(component, sb_x, sb_y, '{x / scale, y / scale, side, side});
+      block.mode = MODE_STORE_ONLY;
+      send_block(block, 1);
+    end
+  endtask
+
+  // Three superblocks a row. The first two are covered by store-only 64 x 64 coding blocks in z-order, and the third
+  // by the same up to (192,0), where a 32 x 32 Cr block at (96,0), or in the second case the 64 x 64 luma block, is
+  // predicted from the row above at step 14. The second superblock's fill carries the third's columns as its
+  // extension, into the words that the first superblock's last block, Cr (96,96) or luma (192,192), writes with its
+  // bottom rows. Every beat of the reader is checked before a mismatch stops the run.
+  task automatic extension_cases();
+    for (int luma_last = 0; luma_last < 2; luma_last++) begin
+      block_t reader;
+      new_picture(768, 512, 1023, seed + 400 + luma_last);
+      mark_row_decoded(0);
+      send_config(base_config(768, 1));
+      for (int sb_x = 0; sb_x < 3; sb_x++) begin
+        send_superblock(sb_x, 1, sb_x > 0);
+        for (int node = 0; node < ((sb_x < 2) ? 16 : 6); node++) begin
+          int x = 64 * ((node % 2) + 2 * ((node / 4) % 2));
+          int y = 64 * (((node / 2) % 2) + 2 * (node / 8));
+          if (node < 5 || sb_x < 2)
+            send_coding_block(sb_x, 1, x, y, luma_last && node == 15);
+        end
+      end
+      reader = new_block(luma_last ? 0 : 2, 2, 1, luma_last ? '{192, 0, 64, 64} : '{96, 0, 32, 32});
+      reader.angle = 110;
+      reader.above_available = 1;
+      reader.left_available = 1;
+      tally_watch[block_key(reader)] = 1;
+      if (!luma_last) begin
+        block_t block = new_block(0, 2, 1, '{192, 0, 64, 64});
+        block.mode = MODE_STORE_ONLY;
+        send_block(block, 1);
+        block = new_block(1, 2, 1, '{96, 0, 32, 32});
+        block.mode = MODE_STORE_ONLY;
+        send_block(block, 1);
+      end
+      send_block(reader, 0, -1, 0, 0, 0, 1);
+      wait_idle();
+      $display("extension of superblock 1 read by the %s block at (%0d,0) of superblock 2 after a superblock that ends in %s: every beat as predicted",
+               luma_last ? "luma 64x64" : "Cr 32x32", reader.x0, luma_last ? "luma (192,192)" : "Cr (96,96)");
+    end
+  endtask
+
+  task automatic run_extension();
+    extension_cases();
+  endtask
+
   initial begin
     void'($value$plusargs("test=%s", test_name));
     case (test_name)
@@ -3337,6 +3427,7 @@ module ipred_tb;
       "store_only": seed = 11;
       "directed": seed = 12;
       "row_start": seed = 13;
+      "extension": seed = 14;
       default: fail($sformatf("unknown test %s", test_name));
     endcase
     void'($value$plusargs("seed=%d", seed));
@@ -3369,6 +3460,7 @@ module ipred_tb;
       "store_only": run_store_only();
       "directed": run_directed();
       "row_start": run_row_start();
+      "extension": run_extension();
       default: run_resets();
     endcase
 
