@@ -94,6 +94,57 @@ checks the 13-edge loop bound on blocks up to 8 x 8 whose inputs were ready,
 after predicted and store-only blocks alike, checks that no transfer happens
 while its side is in reset, and stops on a watchdog.
 
+A block's inputs are ready when ``pred_ready`` stays high from the last recon
+beat before it, its record transferred at least 16 ``clk`` edges before that
+beat, and the fill is ready as the table below gives. A fill beat is held
+back when the source leaves ``fill_valid`` low while the fill has beats
+left, because of a gap, a pause or a line-buffer word not yet final.
+
+============================  ====================================================
+Block                         Fill ready when
+============================  ====================================================
+any block                     every fill beat that the block waits for has been
+                              taken by the last recon beat before it
+a block at (0,0) of a row     its fill is the first still open, and the source
+start, in any component       has held back no beat of it; a beat held back later,
+                              before the block's last needed beat transfers,
+                              takes the block off the bound
+============================  ====================================================
+
+The second row counts the first luma block of a row start and the Cb and Cr
+blocks at (0,0) after it, which the fill's interleaving serves within the
+bound. A block further into a row start needs more own groups than the fill
+can bring in 13 edges and is judged only by the first row. When the bound
+fails on a block whose fill was still coming, the message gives the
+transfer edges of its fill beats, counted from the last recon beat. The
+``workload`` run's ``FIGURE loop_cycles`` is the longest loop over the blocks
+that the bound judges and the blocks after a predicted block whose recon
+beats each came one cycle after their pred beats. Every run prints how many
+blocks the bound judged while their fill was still coming.
+
+On 5.0 the wider count adds no block in the existing runs, whose row starts
+have their fill taken by the last recon beat before the first block, so
+their figures are unchanged at 833 ps and at 909 ps. Only the row starts of
+the ``directed`` run below add blocks (three of them judged while their fill
+was still coming).
+
+==========================  =======================  =======================
+Run                         Bound judged, longest    ``loop_cycles``,
+                            (833 ps / 909 ps)        ``cycles_8x8``
+==========================  =======================  =======================
+workload                    923, 12 / 923, 12        12, 20.00
+angles                      3843, 12 / 3843, 12
+partitions                  10279, 12 / 10279, 12
+partitions, seed 9          10415, 12 / 10415, 12
+large, stalls (x2)          none
+dc_smooth                   288, 12 / 288, 12
+config                      2724, 12 / 2724, 12
+resets                      2565, 12 / 2702, 12
+store_only, seed 18         5471, 13 / 5510, 13
+directed, up to its row     169, 12 / 169, 12
+starts
+==========================  =======================  =======================
+
 A block may start while beats of a discarded store-only record before it are
 still to come, because such a record owns no stored edge. The loop bound is
 not checked across one.
@@ -144,9 +195,14 @@ until the RTL is mended::
 
     block 434 (component 0 superblock (0,2) at (0,0) 8x8 mode 0 angle 100 ... counts 2/0 saves 1/1 ...)
     took 17 edges from the last recon beat of store-only block 433 (component 2 superblock (0,1) at
-    (124,124) 4x4 mode 3 ... saves 0/0 ...) to its first pred beat, with its fill offered from the
-    superblock start (fill beats 0 to 7 on edges -3 -2 -1 0 1 3 4 5)
+    (124,124) 4x4 mode 3 ... saves 0/0 ..., beats sent early) to its first pred beat, with its fill
+    offered from the superblock start (fill beats 0 to 7 on edges -3 -2 -1 0 1 3 4 5)
     BENCH FAIL
+
+The general bound judges these blocks (the second row of the table above).
+The run also judges each of them directly and fails with a bench error if a
+case was not judged, so that a change of the record or fill timing cannot
+leave a case unchecked.
 
 Extension reads
 ~~~~~~~~~~~~~~~

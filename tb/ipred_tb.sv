@@ -236,6 +236,7 @@ module ipred_tb;
 
   // blocks whose loop is judged whatever the fill has delivered, by origin, with the edges measured
   int          loop_watch[longint];
+  bit          bound_judged[longint];
 
   // blocks checked to their last beat before a mismatch stops the run, by origin, and the wrong beats of the active one
   bit          tally_watch[longint];
@@ -310,6 +311,11 @@ module ipred_tb;
   int     bounded_worst = 0;
   bit     bounded_after_store = 0;
   bit     bounded_after_early = 0;
+  bit     bounded_fill_waiting = 0;
+  int     bounded_fill_id = -1;
+  int     bounded_fill_needed = -1;
+  int     fill_waiting_count = 0;
+  int     fill_waiting_worst = 0;
   int     store_bounded_count = 0;
   int     store_bounded_early = 0;
   int     store_bounded_worst = 0;
@@ -783,6 +789,7 @@ module ipred_tb;
   function automatic void start_block();
     frame_t frame;
     int smoothing_before;
+    bit measured = 0;
     if (expected[0].block.mode == MODE_STORE_ONLY)
       fail($sformatf("pred beat %h for store-only block %0d (%s)", pred_data, expected[0].serial,
                      describe(expected[0].block)));
@@ -812,17 +819,8 @@ module ipred_tb;
     // loop latency and sustained rate
     if (measure_loop && previous_serial == active.serial - 1 && previous_prompt && last_recon_serial == previous_serial
         && active.block.log2_width <= 3 && active.block.log2_height <= 3) begin
-      int loop = int'(cycle - last_recon_cycle);
-      loop_count++;
-      if (loop > loop_cycles)
-        loop_cycles = loop;
-      if (active.block.x0 == 0 && active.block.y0 == 0 && loop > boundary_loop)
-        boundary_loop = loop;
-      if (active.row_start && active.block.component != 0) begin
-        chroma_start_count++;
-        if (loop > chroma_start_loop)
-          chroma_start_loop = loop;
-      end
+      measure(int'(cycle - last_recon_cycle));
+      measured = 1;
     end
     if (measure_loop && previous_serial == active.serial - 1 && active.block.component == 0
         && previous_block.component == 0 && active.block.log2_width == 3 && active.block.log2_height == 3
@@ -839,26 +837,60 @@ module ipred_tb;
     // store-only blocks alike
     if (bounded_serial == active.serial && !ready_dropped) begin
       int loop = int'(cycle - bounded_start);
+      string fill_note = "";
       bounded_count++;
       if (loop > bounded_worst)
         bounded_worst = loop;
+      if (measure_loop && !measured)
+        measure(loop);
+      if (loop_watch.exists(block_key(active.block)))
+        bound_judged[block_key(active.block)] = 1;
       if (bounded_after_store) begin
         store_bounded_count++;
         store_bounded_early += bounded_after_early;
         if (loop > store_bounded_worst)
           store_bounded_worst = loop;
       end
+      if (bounded_fill_waiting) begin
+        fill_waiting_count++;
+        if (loop > fill_waiting_worst)
+          fill_waiting_worst = loop;
+        fill_note = $sformatf(", with its fill offered from the superblock start (%s)",
+                              fill_edges(active.block, active.fill_id, bounded_start));
+      end
       if (loop > 13 && bounded_after_store && last_store_serial == active.serial - 1)
-        fail($sformatf("block %0d (%s) took %0d edges from the last recon beat of store-only block %0d (%s, beats sent %s) to its first pred beat",
+        fail($sformatf("block %0d (%s) took %0d edges from the last recon beat of store-only block %0d (%s, beats sent %s) to its first pred beat%s",
                        active.serial, describe(active.block), loop, last_store_serial, describe(last_store),
-                       bounded_after_early ? "early" : "late"));
+                       bounded_after_early ? "early" : "late", fill_note));
       else if (loop > 13)
-        fail($sformatf("block %0d (%s) took %0d edges from the last recon beat of %sblock %0d to its first pred beat",
+        fail($sformatf("block %0d (%s) took %0d edges from the last recon beat of %sblock %0d to its first pred beat%s",
                        active.serial, describe(active.block), loop, bounded_after_store ? "store-only " : "",
-                       active.serial - 1));
+                       active.serial - 1, fill_note));
     end
     bounded_serial = -1;
     judge_watched();
+  endfunction
+
+  // loop figures of the workload
+  function automatic void measure(int loop);
+    loop_count++;
+    if (loop > loop_cycles)
+      loop_cycles = loop;
+    if (active.block.x0 == 0 && active.block.y0 == 0 && loop > boundary_loop)
+      boundary_loop = loop;
+    if (active.row_start && active.block.component != 0) begin
+      chroma_start_count++;
+      if (loop > chroma_start_loop)
+        chroma_start_loop = loop;
+    end
+  endfunction
+
+  // A row start's blocks at the origin are held to the bound while their fill is still on its way, as long as the
+  // source has offered every beat of it as soon as the unit could take it: the fill is first in line and no beat of
+  // it has been held back. Blocks further in need more own groups than the fill can bring in 13 edges.
+  function automatic bit fill_offered(expected_t entry);
+    return entry.row_start && entry.block.x0 == 0 && entry.block.y0 == 0 && fill_jobs.size() > 0
+           && fill_jobs[0].id == entry.fill_id && !fill_jobs[0].unclaimed && !fill_stalled.exists(entry.fill_id);
   endfunction
 
   function automatic longint block_key(block_t block);
@@ -1413,11 +1445,15 @@ module ipred_tb;
             if (eligible && !block_active && expected.size() > 0 && expected[0].serial == recon_current.serial + 1
                 && expected[0].block.mode != MODE_STORE_ONLY
                 && expected[0].block.log2_width <= 3 && expected[0].block.log2_height <= 3
-                && cycle - expected[0].accepted_cycle >= 16 && fill_present(expected[0].block, expected[0].fill_id)) begin
+                && cycle - expected[0].accepted_cycle >= 16
+                && (fill_present(expected[0].block, expected[0].fill_id) || fill_offered(expected[0]))) begin
               bounded_serial = expected[0].serial;
               bounded_start = cycle;
               bounded_after_store = recon_current.store_only;
               bounded_after_early = recon_current.store_only && !recon_current.late;
+              bounded_fill_waiting = !fill_present(expected[0].block, expected[0].fill_id);
+              bounded_fill_id = expected[0].fill_id;
+              bounded_fill_needed = bounded_fill_waiting ? fill_needed(expected[0].block, fill_jobs[0]) : -1;
               ready_dropped = 0;
             end
           end
@@ -1494,9 +1530,13 @@ module ipred_tb;
         end else begin
           fill_valid <= 1'b0;
         end
-        // a beat held back by the source
-        if (fill_jobs.size() > 0 && !ready)
+        // A beat held back by the source. A block waiting for it is no longer held to the bound.
+        if (fill_jobs.size() > 0 && !ready) begin
           fill_stalled[fill_jobs[0].id] = 1;
+          if (bounded_serial >= 0 && bounded_fill_waiting && bounded_fill_id == fill_jobs[0].id
+              && fill_index <= bounded_fill_needed)
+            bounded_serial = -1;
+        end
       end
 
       if (!recon_valid || recon_fire) begin
@@ -3348,8 +3388,8 @@ module ipred_tb;
                last_predicted[index] ? "predicted" : "store-only", last_sizes[index], last_sizes[index], counts[index],
                loop_watch[keys[index][0]], loop_watch[keys[index][1]], loop_watch[keys[index][2]]);
       for (int component = 0; component < 3; component++)
-        if (loop_watch[keys[index][component]] < 0)
-          fail("bench error: a row-start block was not judged");
+        if (loop_watch[keys[index][component]] < 0 || !bound_judged.exists(keys[index][component]))
+          fail("bench error: a row-start block was not judged by the loop bound");
     end
   endtask
 
@@ -3485,6 +3525,8 @@ module ipred_tb;
              store_beats_taken, store_late);
     $display("loop bound after store-only blocks checked on %0d (%0d sent early, %0d late), longest %0d edges",
              store_bounded_count, store_bounded_early, store_bounded_count - store_bounded_early, store_bounded_worst);
+    $display("loop bound checked on %0d blocks whose fill was still offered at the last recon beat before them, longest %0d edges",
+             fill_waiting_count, fill_waiting_worst);
     $display("discarded store-only records %0d, beats %0d sent and %0d taken; %0d first beats offered at the edge of their record",
              dropped_blocks, dropped_beats_queued, dropped_beats_taken, prompt_offers);
     if (reopen_count > 0)
