@@ -229,7 +229,9 @@ luma (192,192) 64 x 64  luma (192,0) 64 x 64,         512 of 512 pred beats wron
 
 Each reader is predicted from the row above with above and left available
 and counts of 0. The bench checks every beat of a reader before it stops, and
-names the wrong beats. ``+test=extension`` runs both cases alone. On 5.0 the
+names the wrong beats. ``+test=extension`` runs both cases alone. Neither
+``row_start`` nor ``extension`` is a run of its own in ``design.json``,
+because sign-off takes at most 12 runs. On 5.0 the
 extension beats are written before the first superblock's last recon writes,
 which then overwrite them, so the reader predicts from the first superblock's
 bottom rows. The run fails at 833 ps and at 909 ps with::
