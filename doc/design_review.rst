@@ -40,7 +40,13 @@ after it, the values that unloaded registers keep, scan shift and capture
 through the new gates, each enable path at 833 ps, and each group's saving.
 The traffic and reset cases, the values seen at the ports, the register
 counts, the savings and their sum against the goal, and the decision on the
-recovery stage held.
+recovery stage held. Rows 93 on are the review of release 5.1's superblock
+start taken past waiting blocks (``plan.rst``, Fill), made against the plan
+and the interface alone. It worked the halves, corner entries 0, 64 and 96,
+extension groups and watermarks through row starts, tile starts, a width of
+256 and a narrow last superblock, saves in column 0 and at the right edge,
+discarded records, and each reset alone with the fill closed or draining.
+The halves, corner entries, watermarks, bank order and the 8 x 8 rate held.
 
 .. list-table::
    :header-rows: 1
@@ -921,4 +927,76 @@ recovery stage held.
      - minor
      - One beat waits for a block that does not take beats yet, and the
        buffer holds at most two beats in all, as the interface now says.
+     - interface
+   * - 93
+     - An entropy-decoder reset drops the store-only block that was writing
+       when a start was taken past two others, after the fill has taken its
+       corner beats. If only blocks passed are no longer waited for, the
+       extension gate waits for the dropped block's last write forever and the
+       restart start never opens.
+     - critical
+     - Every block that the reset drops is no longer waited for, as the plan
+       now says. The dropped store-only block ends its writing at once and
+       each passed block clears its own mark.
+     - bench ``directed`` (reset cases of release 5.1)
+   * - 94
+     - After an entropy-decoder reset, a restart start could be read as free
+       to open while the previous fill still drains, and would take that
+       fill's beats as its own.
+     - critical if built so
+     - A fill that has taken a beat is always completed before the next start
+       is taken, after a restart too, as the plan now says.
+     - bench ``directed`` (reset cases of release 5.1)
+   * - 95
+     - "The corner beats are taken once the previous block has made its saves"
+       reads two ways once a start can pass blocks. Read as the last block
+       before the start, a row start waits as it did in 5.0 and misses the
+       loop.
+     - major
+     - The corner beats wait for the saves of the block that last began its
+       gather. Blocks passed have no saves into the fill's corner entries.
+     - bench ``directed`` (row starts after store-only blocks, 13 edges)
+   * - 96
+     - "The one writing when the start is taken" can be read as a block that
+       has begun its recon writes, which leaves out a block that has gathered
+       and not yet written, whose bottom rows would then overwrite the
+       extension.
+     - major if built so
+     - The gate holds every block that has begun its gather and not made its
+       last recon write.
+     - bench ``directed`` (extension reads after a store-only superblock)
+   * - 97
+     - A mid-row superblock of store-only blocks four rows high, whose beats
+       come at one a cycle, holds its own fill back, because fill writes yield
+       to recon writes and need all four above banks. The next start cannot be
+       taken and the first block after it misses the loop by tens of cycles
+       with a prompt fill source. The cause is older than 5.1.
+     - major
+     - None in 5.1. The interface states the case as a condition of the bound,
+       and the plan says why. A fill queue of two starts or writes bank by
+       bank would remove it.
+     - not covered; listed as open in the README
+   * - 98
+     - "The first block at (0, 0) waits for its component's corner beat" could
+       make a store-only block at (0, 0) that a start passed wait for the new
+       fill's corner beat, while that fill waits for its saves.
+     - major if built so
+     - The wait is for the corner beat of the block's own superblock, and a
+       passed block's own fill is complete.
+     - bench ``directed`` (reset and narrow-superblock cases of release 5.1)
+   * - 99
+     - In a picture one superblock wide a row start's own groups are the
+       bottom rows of the superblock before it, whose last blocks may still be
+       unreconstructed when its fill opens early. Nothing said the source
+       waits for them.
+     - minor
+     - The interface says that the source offers a beat only once its samples
+       are reconstructed.
+     - interface
+   * - 100
+     - The interface's row on late fill beats named only top-row blocks, while
+       the plan also holds a row start's blocks for their own groups and the
+       block at (0, 0) for its corner beat.
+     - minor
+     - The row names all three waits.
      - interface

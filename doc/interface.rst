@@ -149,8 +149,11 @@ Fill beats
 ``fill_data[10n+9:10n]`` is sample ``n``. Samples ``4r`` to ``4r+3`` are
 columns ``4g`` to ``4g+3`` of the row ``r + 1`` above the superblock. The beat
 order after each superblock start is given in ``plan.rst`` (Fill). Values of 8-bit
-video are in the low bits. ``fill_ready`` is low while no fill is open, until
-the unit can write the next beat, and during a core reset.
+video are in the low bits. The source offers a beat only once all its samples
+are reconstructed. ``fill_ready`` is low while no fill is open, until the unit
+can write the next beat, and during a core reset. A superblock start's fill
+can open before the blocks ahead of its record have begun (``plan.rst``,
+Fill).
 
 Predicted and reconstructed beats
 ---------------------------------
@@ -197,7 +200,12 @@ at most 13 edges after the last recon beat of the block before it, predicted
 or store-only, when ``pred_ready`` is high, the block's record has transferred
 at least 10 ``clk`` cycles before the last recon beat of the block before it,
 and the fill source offers each fill beat as soon as ``fill_ready`` allows it.
-Under the same conditions, a larger block sends its first pred beat at most
+The fill brings at most one beat a cycle, and its writes yield to recon
+writes, so two kinds of block also wait for the fill's progress: a block of a
+row start other than the first luma, Cb and Cr blocks at ``(0, 0)``, until the
+fill has written its own columns, and the first block after a long run of
+store-only blocks four rows high, which can hold the fill of the superblock
+before it back (``plan.rst``, Fill). Under the same conditions, a larger block sends its first pred beat at most
 83 edges after the last recon beat of the block before it. Back-to-back 8 x 8
 blocks take 20 cycles each with an adder that returns each beat one cycle
 after it transfers.
@@ -225,8 +233,10 @@ recon beats of a store-only block early     the first waits in the recon input b
                                             ``recon_ready`` is low until the blocks before it have
                                             taken their beats and its saves are made
 store-only record discarded, legal size     its beats are taken in record order and dropped
-fill beats late                             only a block at the superblock's top row that reads an
-                                            unfilled word waits
+fill beats late                             a block waits for the above-group words that its gather
+                                            reads, in a row start for the own groups of its columns,
+                                            and at ``(0, 0)`` for its component's corner beat; no
+                                            other block waits
 ==========================================  ============================================================
 
 Resets

@@ -461,27 +461,35 @@ on which a store-only block without saves begins its own. A row start's
 corner beats and own groups are thus taken while the last short blocks of
 the superblock before it still finish, and its first blocks meet the loop.
 
-The corner beats are taken once the previous block has made its saves. Own
+The corner beats are taken once the block that last began its gather has
+made its saves. Own
 groups of a row start go to the half that the previous superblock used only as
 an unfilled extension, so they are taken at once. Extension groups go to the
 half that the previous superblock used for its own columns, so they are taken
-only after the last recon write of every block of that superblock: the one
-writing when the start is taken, one that begins its gather on that edge,
-and those that the start was taken past. After a restart there is no
-previous block or superblock, and these gates are open, except that the recon
-writes and saves of a block that was still finishing when an entropy-decoder
-reset arrived are still waited for. A block passed that an entropy-decoder
-reset drops is no longer waited for.
+only after the last recon write of every block of that superblock: each
+that has begun its gather and not made its last recon write when the start is
+taken, one that begins its gather on that edge, and those that the start was
+taken past. After a restart there is no previous block or superblock, and
+these gates are open, except that the recon writes and saves of a block that
+was still finishing when an entropy-decoder reset arrived are still waited
+for. A block that an entropy-decoder reset drops is no longer waited for. A
+fill that has taken a beat is always completed before the next superblock
+start is taken, after a restart too.
 
 Every block waits until the fill has written the own groups of its columns,
 so that no late fill beat overwrites its bottom rows (this matters only in a
 row start, whose own groups come in its fill). A block at the superblock's top
 row also waits until every above-group word that its gather reads has been
 filled. The first block at ``(0, 0)`` waits for its component's corner beat
-in every case, because its own save lower writes the same corner entry and a
-later corner beat would overwrite it. A superblock start waits until the previous
-superblock's fill is complete. Fill writes yield to recon writes and to gather,
-save and corner reads.
+of its own superblock's fill in every case, because its own save lower writes
+the same corner entry and a later corner beat would overwrite it. A block
+that a start was taken past has its own fill complete and does not wait. A
+superblock start waits until the previous superblock's fill is complete. Fill
+writes yield to recon writes and to gather, save and corner reads, and a
+column beat needs all four above banks at once. A long run of store-only
+blocks four rows high, whose every beat writes the above group, can therefore
+hold a fill back, and the next superblock start and the loop of its first
+block then wait for it.
 
 Bank access order
 ~~~~~~~~~~~~~~~~~
