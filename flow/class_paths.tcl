@@ -10,6 +10,7 @@ file delete $report_file
 
 # parasitics as the final report extracted them
 read_spef $pnr/6_final.spef
+read_modes
 set_mode func
 
 # registers and checked pins by instance name, the enables of the clock gates among them

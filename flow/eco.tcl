@@ -16,14 +16,12 @@ proc print_figures {name} {
     [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
 }
 
-# the port delays follow the mean clock arrival at the time the constraints are read, so they are read again on the extracted clock wires
 proc extracted_summary {name} {
   global platform pnr
   extract_parasitics -ext_model_file $platform/rcx_patterns.rules
   write_spef $pnr/5_eco_$name.spef
   read_spef $pnr/5_eco_$name.spef
-  read_sdc -mode func $::env(FUNC_SDC)
-  read_sdc -mode shift $::env(SHIFT_SDC)
+  read_modes
   print_figures $name
 }
 

@@ -12,6 +12,7 @@ set micron [$block getDbUnitsPerMicron]
 extract_parasitics -ext_model_file $platform/rcx_patterns.rules
 write_spef $pnr/6_final.spef
 read_spef $pnr/6_final.spef
+read_modes
 
 # timing
 report_checks -path_delay max -group_path_count 10 -fields {slew capacitance fanout} > $reports/6_final_setup.rpt

@@ -22,8 +22,10 @@ read_liberty $platform/lib/NLDM/fakeram_256x64.lib
 # routed block with its extracted wires
 read_db $pnr/6_final.odb
 set clock_tree_built 1
-read_sdc $::env(HANDOFF_SDC)
+# the constraints follow the wires, because the port budgets count from a register chosen on the extracted
+# clock arrivals
 read_spef $::env(HANDOFF_SPEF)
+read_sdc $::env(HANDOFF_SDC)
 
 # the abstract carries an obstruction over the whole block on every layer that the layout occupies, implants
 # included

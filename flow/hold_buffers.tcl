@@ -8,6 +8,7 @@ file mkdir $reports
 set block [ord::get_db_block]
 
 read_spef $pnr/6_final.spef
+read_modes
 
 # hold repair names its cells hold<n>
 set buffers {}

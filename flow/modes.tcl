@@ -9,9 +9,15 @@ foreach library [get_libs *] {
   }
 }
 
+# the port budgets count from the register nearest the mean clock arrival, which is chosen when the
+# constraints are read, so every script reads them again after read_spef
+proc read_modes {} {
+  read_sdc -mode func $::env(FUNC_SDC)
+  read_sdc -mode shift $::env(SHIFT_SDC)
+}
+
 set_mode func
-read_sdc -mode func $::env(FUNC_SDC)
-read_sdc -mode shift $::env(SHIFT_SDC)
+read_modes
 foreach corner {ss ff} {
   define_scene shift_$corner -mode shift -liberty [concat [dict get $corner_libraries $corner] fakeram_256x64]
 }
@@ -25,6 +31,5 @@ proc repair_design_with_held_nets {} {
   }
   set_mode func
   repair_design
-  read_sdc -mode func $::env(FUNC_SDC)
-  read_sdc -mode shift $::env(SHIFT_SDC)
+  read_modes
 }

@@ -8,6 +8,7 @@ file mkdir $reports
 
 # parasitics as the final report extracted them
 read_spef $pnr/6_final.spef
+read_modes
 
 # registers, banks and ports
 set bank_master fakeram_256x64
