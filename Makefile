@@ -499,8 +499,19 @@ eco-equiv: $(addprefix $(ECO_EQUIV)/,$(if $(ECO_WIRING),bridge.pass wired.pass,s
 
 # scan shift and reset of a netlist in the simulator, see tools/
 include tools/sim.mk
-include tests/lockstep.mk
-include tools/unit_proof.mk
+
+# Release 5.0's checks against release 4.1 (lockstep bench, unit proofs, bounded unit checks) compare the 5.0
+# sources and bench, so they run in a clone at the commit that holds them, with its own build folder.
+RELEASE_50_CHECKS := 7cad4f7
+RELEASE_50_DIR := $(BUILD)/release-5.0
+
+.PHONY: release-5.0-checks
+
+release-5.0-checks:
+	rm -rf $(RELEASE_50_DIR)
+	git clone -q --no-checkout . $(RELEASE_50_DIR)
+	git -C $(RELEASE_50_DIR) checkout -q $(RELEASE_50_CHECKS)
+	$(MAKE) -C $(RELEASE_50_DIR) lockstep lockstep-test unit-proof unit-proof-test unit-equiv unit-equiv-test
 
 SIM_NETLIST ?= $(EQUIV_INPUTS)/2_place.v
 SIM_NAME := $(basename $(notdir $(SIM_NETLIST)))

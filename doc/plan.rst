@@ -1651,7 +1651,8 @@ Function at the ports
     formal run from reset (the bank data and addresses when the bank reads
     them, the lane's result when valid). Each check is seen to fail on a
     copy with one enable changed. Both parts' netlists are proved equal to
-    the new RTL.
+    the new RTL. These three checks compare 5.0's own sources, so
+    ``make release-5.0-checks`` runs them in a clone at commit 7cad4f7.
 
 Trials
     The compact part goes first: synthesis and gate count at 909 ps, then

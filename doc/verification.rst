@@ -481,7 +481,10 @@ reads, or a test pin, so no bench at the ports can catch it. None of the
 four is in logic that 5.0 changes.
 
 Beyond the bench, three checks compare 5.0 with 4.1 (5c463a6), whose RTL
-they take from the repository's history. ``make lockstep`` builds a top
+they take from the repository's history. They compare 5.0's sources under
+5.0's bench, so ``make release-5.0-checks`` runs all three, and their tests
+on broken copies, in a clone at commit 7cad4f7, where each passed again as
+below. ``make lockstep`` builds a top
 that holds both, with their modules renamed, drives both from the locked
 bench's inputs and compares every output port of both on every falling edge
 of its clock after both resets, in each of the bench's 12 runs.

@@ -113,9 +113,7 @@ make equiv      # placed netlist proved equal to the RTL
 make gds final  # clock trees, repair, routing, ECO stage, rule check, GDS and reports
 make units-picture  # the placed block with its units in colour
 make bank-clock # SRAM bank clock gating at the unit's pins, on the RTL and on a copy with the gate held open
-make lockstep   # the bench's runs on the RTL and release 4.1's side by side, every output compared (make lockstep-test: a broken copy)
-make unit-proof # recon buffer, command queue, output skid and set-up proved equal to their 4.1 RTL (make unit-proof-test: a broken copy)
-make unit-equiv # arbiter and lane against their 4.1 copies, bounded from reset (make unit-equiv-test: broken copies)
+make release-5.0-checks  # release 5.0 against 4.1 in a clone at 7cad4f7: lockstep bench, unit proofs, bounded unit checks
 make signoff    # both parts: the project's checks, then sign-off at 833 and 909 ps (ipred_1200mhz, ipred) and of the compact part (ipred_compact)
 make reports    # IR-drop, strap track-share, spare, class path, region density, hold buffer and power reports, and the spare picture
 make handoff    # views of both parts: GDS, LEF (checked), Liberty per corner, netlist, SPEF and SDC per mode
@@ -140,7 +138,7 @@ test (`make bank-clock`). It then runs the compact part's synthesis at
 909 ps and its flow through placement with its checks, targets and region
 tests, the equivalence proof of its own placed netlist and its early check.
 It took 9 minutes (`ci: 19 passed, 0 failed`) on a clean clone of 7cad4f7
-with an empty HOME. `make lockstep`, `make unit-proof` and `make unit-equiv` run outside CI
+with an empty HOME. `make release-5.0-checks` runs outside CI
 (`doc/verification.rst`, Register clock gating).
 
 ## Tools
