@@ -176,28 +176,31 @@ on the 13-edge bound from the last recon beat before it, however many fill
 beats the unit has taken by then, and the bench stops on a bound missed.
 ``+test=row_start`` runs these cases alone.
 
-=====================  =====================  ==========  ============  ==========
-Last block before      Luma above-right       Luma, 5.0   Cb, 5.0      Cr, 5.0
-the row start          count                  (edges)     (edges)      (edges)
-=====================  =====================  ==========  ============  ==========
-store-only Cr 4 x 4    2                      17          12           12
-store-only Cr 4 x 4    0                      14          12           12
-store-only Cr 8 x 8    2                      16          12           12
-store-only Cr 8 x 8    0                      13          12           12
-predicted Cr 4 x 4     2                      13          12           12
-predicted Cr 4 x 4     0                      12          12           12
-=====================  =====================  ==========  ============  ==========
+=====================  ===========  ===========  ===========  ===========
+Last block before the  Luma         Luma, 5.0    Luma, 5.1    Cb and Cr,
+row start              above-right  (edges)      (edges)      5.0 and 5.1
+                       count
+=====================  ===========  ===========  ===========  ===========
+store-only Cr 4 x 4    2            17           13           12
+store-only Cr 4 x 4    0            14           13           12
+store-only Cr 8 x 8    2            16           12           12
+store-only Cr 8 x 8    0            13           12           12
+predicted Cr 4 x 4     2            13           12           12
+predicted Cr 4 x 4     0            12           12           12
+=====================  ===========  ===========  ===========  ===========
 
 Release 5.0 takes the superblock start only when the store-only Cr block
 begins, so the luma block waits for fill beat 7, its above-right words. The
-run fails on 5.0 at 833 ps and at 909 ps with the first case, a listed miss
-until the RTL is mended::
+run fails on 5.0 at 833 ps and at 909 ps with the first case::
 
     block 434 (component 0 superblock (0,2) at (0,0) 8x8 mode 0 angle 100 ... counts 2/0 saves 1/1 ...)
     took 17 edges from the last recon beat of store-only block 433 (component 2 superblock (0,1) at
     (124,124) 4x4 mode 3 ... saves 0/0 ..., beats sent early) to its first pred beat, with its fill
     offered from the superblock start (fill beats 0 to 7 on edges -3 -2 -1 0 1 3 4 5)
     BENCH FAIL
+
+Release 5.1 takes the start past the blocks that wait before it (``plan.rst``,
+Fill), and every case meets the bound at both periods.
 
 The general bound judges these blocks (the second row of the table above).
 The run also judges each of them directly and fails with a bench error if a
