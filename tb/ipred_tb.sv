@@ -3328,24 +3328,40 @@ module ipred_tb;
 
   // Store-only blocks over one component of a superblock in z-order, 64 x 64 where they fit. The square of side skip
   // at the origin is left out, and the far corner ends in a block of side last, predicted when asked.
-  task automatic send_cover(int component, int sb_y, int x, int y, int side, int skip, int last, bit last_predicted);
-    bit origin = x == 0 && y == 0 && skip > 0;
-    bit corner = x + side == superblock_size(component) && y + side == superblock_size(component);
-    block_t block;
-    if (origin && side == skip)
-      return;
-    if (origin || (corner && side > last) || side > 64) begin
-      for (int i = 0; i < 4; i++)
-        send_cover(component, sb_y, x + side / 2 * (i % 2), y + side / 2 * (i / 2), side / 2, skip, last,
-                   last_predicted);
-      return;
+  // The quadtree is walked with an explicit stack, because the simulator used at sign-off cannot compile a task with
+  // timing that calls itself.
+  function automatic void list_cover(int component, int sb_y, int skip, int last, bit last_predicted,
+                                     ref block_t blocks[$]);
+    leaf_t stack[$];
+    int size = superblock_size(component);
+    stack.push_back('{0, 0, size, size});
+    while (stack.size() > 0) begin
+      leaf_t node = stack.pop_back();
+      bit origin = node.x == 0 && node.y == 0 && skip > 0;
+      bit corner = node.x + node.width == size && node.y + node.height == size;
+      int half = node.width / 2;
+      block_t block;
+      if (origin && node.width == skip)
+        continue;
+      if (origin || (corner && node.width > last) || node.width > 64) begin
+        for (int i = 3; i >= 0; i--)
+          stack.push_back('{node.x + half * (i % 2), node.y + half * (i / 2), half, half});
+        continue;
+      end
+      block = new_block(component, 0, sb_y, node);
+      if (corner && node.width == last && last_predicted)
+        block.angle = 100;
+      else
+        block.mode = MODE_STORE_ONLY;
+      blocks.push_back(block);
     end
-    block = new_block(component, 0, sb_y, '{x, y, side, side});
-    if (corner && side == last && last_predicted)
-      block.angle = 100;
-    else
-      block.mode = MODE_STORE_ONLY;
-    send_block(block, 1);
+  endfunction
+
+  task automatic send_cover(int component, int sb_y, int skip, int last, bit last_predicted);
+    block_t blocks[$];
+    list_cover(component, sb_y, skip, last, last_predicted, blocks);
+    foreach (blocks[i])
+      send_block(blocks[i], 1);
   endtask
 
   // One superblock a row. Each row start follows a superblock of store-only blocks, luma, Cb and then Cr, that ends
@@ -3379,8 +3395,8 @@ module ipred_tb;
       end
       if (sb_y < 7)
         for (int component = 0; component < 3; component++)
-          send_cover(component, sb_y, 0, 0, superblock_size(component), component == 0 ? skip : skip / 2,
-                     component == 2 ? last_sizes[sb_y - 1] : 64, last_predicted[sb_y - 1]);
+          send_cover(component, sb_y, component == 0 ? skip : skip / 2, component == 2 ? last_sizes[sb_y - 1] : 64,
+                     last_predicted[sb_y - 1]);
     end
     wait_idle();
     foreach (keys[index]) begin
