@@ -77,8 +77,8 @@ directed            column tags of every component at both ends of the superbloc
                     line 3, step 32 and wide angles up to step 96 on line 3 with
                     samples past ``M[Kend]`` unlike the repeat, and ``pred_ready`` low
                     from every offset of 0 to 20 cycles after the record of 42 large
-                    blocks while the next fill waits, then the row starts and the
-                    extension reads below
+                    blocks while the next fill waits, then the row starts, the
+                    extension reads and the superblock starts taken early below
 ==================  ==================================================================
 
 Runs of ``store_only`` with seeds 1 to 40 found the loop at 14 and 15 edges
@@ -247,6 +247,80 @@ bottom rows. The run fails at 833 ps and at 909 ps with::
 
 The second case, run alone on 5.0, fails with all 512 beats of the luma
 reader wrong.
+
+Superblock starts taken early
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Release 5.1 takes a superblock start past the block in the set-up's slot and
+the block at the head of the command queue. The ``directed`` run ends with
+cases that reset the unit in that state, or that give it blocks it must not
+pass. Every case uses 10 bits with every enable on, and every pred beat is
+checked against the model. Store-only blocks cover each superblock in
+Z-order, 64 x 64 where they fit, with the save bits of the decoded region,
+and their beats are prompt unless the table says otherwise. The first blocks
+of a row start are a luma 8 x 8 and the Cb and Cr 4 x 4 at its origin, at
+angle 100 with the row above available, so each reads its corner beat.
+``+test=row_start`` runs the reset, narrow-row and tile-start cases after
+the row starts, and ``+test=extension`` runs the late bottom row after the
+extension reads.
+
+The reset cases use a picture 512 samples wide. Superblock (1,1) ends in four
+Cr 4 x 4 blocks at its far corner, and the third of them holds its first beat
+back for 300 cycles, so the start of row 2 is taken while the last one waits.
+The bench waits for ``fill_ready`` to rise for the row start while a block
+ahead of it still owes recon beats, and fails if the fill opens only after
+those blocks are complete. For the passed predicted block the reset is
+asserted half a cycle after the fourth edge from the last recon beat of the
+block before it. After each reset the stream restarts with a configuration
+packet, a discarded block and the start of row 2 with left available 0,
+followed by six blocks at its origin. The core reset is held for five
+``ed_clk`` edges, and the port checks of the Bench section apply throughout.
+
+==============================  ============================  ================================
+State at the reset              After ``ed_rst_n``            After ``rst_n``
+==============================  ============================  ================================
+row start's fill open, held     the fill is dropped and       every block and the fill lost,
+by the source before beat 0     ``fill_ready`` stays low      restart predicted
+row start's fill at beat 40,    the fill runs to its end      as above
+Cr blocks still to finish       past the dropped blocks
+passed predicted Cr 4 x 4 at    the block finishes with its   as above
+(124,124) in its gather         pred beats, the fill runs
+                                to its end after its writes
+==============================  ============================  ================================
+
+In the narrow-row cases the picture is 264 or 320 samples wide, so the
+second superblock of a row is 8 or 64 luma columns wide and its blocks are
+strips at column 0. Its Cr strip ends in three blocks. A store-only block at
+(0,96) with save lower holds its beats back for 300 cycles. A predicted block
+at (0,112), 8 rows high, has save lower from the decoded region and save
+right set at the picture's right edge. A predicted block at (0,120) ends the
+superblock. Both predicted blocks read corner entries of column 0, which the
+next row start's corner beat would overwrite, so they must not be passed.
+The bench fails if they no longer wait when the row start's record is
+taken. Row 2 then starts with its origin blocks.
+
+The tile-start case uses a picture 768 samples wide. Superblock (0,1) ends in
+store-only Cr 4 x 4 blocks, superblock (1,1) starts with left available 0
+and its origin blocks, and superblock 2 holds a Cr 32 x 32 reader at (96,0)
+at angle 110, predicted from the tile start's extension. The late bottom-row
+case has the same layout with superblock (1,1) inside the row. Its first
+superblock's last block, a store-only Cr 4 x 4 at (124,124), holds its
+fourth beat, the bottom row, back for 60 cycles, and the reader predicts
+from the words that this row and the extension fill share. Every beat of
+both readers is checked before the run stops.
+
+Every case passes on 5.1 at 833 ps and at 909 ps, so none is a listed miss.
+The ``directed`` run grows from 176,652 to 410,186 cycles at 833 ps. At
+sign-off it takes 13.2 s in place of 4.3 s, and the 12 runs take 41.0 s in
+place of 36.0 s, past the 40 s above which sign-off warns that its gate-level
+and mutant checks slow down. Building the bench there takes about 8 minutes
+in place of 1.
+
+The save rule of the corner table sets save right at a narrow superblock's
+right edge only on its top row, because the unit above that point lies
+outside the picture. The block at (0,112) therefore carries a save right
+that the rule would not set, which the interface allows. A save right that
+ends at the 256-column edge lies outside the superblock and is never set.
 
 Coverage and mutants
 --------------------

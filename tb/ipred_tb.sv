@@ -248,6 +248,9 @@ module ipred_tb;
   int          steps_checked = 0;
   int          steps_smoothing = 0;
 
+  // serial of the first block after the latest superblock start taken
+  int          start_serial = 0;
+
   // blocks kept through an entropy-decoder reset, which have serials below reset_serial
   int          reset_serial = -1;
   bit          reopen_pending = 0;
@@ -450,6 +453,7 @@ module ipred_tb;
         job.unclaimed = 0;
         current_fill_id = job.id;
         current_row_start = job.row_start;
+        start_serial = next_serial;
         fill_jobs.push_back(job);
       end
       default: begin
@@ -3324,13 +3328,15 @@ module ipred_tb;
 
     row_start_cases();
     extension_cases();
+    early_start_cases();
+    late_bottom_case();
   endtask
 
   // Store-only blocks over one component of a superblock in z-order, 64 x 64 where they fit. The square of side skip
   // at the origin is left out, and the far corner ends in a block of side last, predicted when asked.
   // The quadtree is walked with an explicit stack, because the simulator used at sign-off cannot compile a task with
   // timing that calls itself.
-  function automatic void list_cover(int component, int sb_y, int skip, int last, bit last_predicted,
+  function automatic void list_cover(int component, int sb_x, int sb_y, int skip, int last, bit last_predicted,
                                      ref block_t blocks[$]);
     leaf_t stack[$];
     int size = superblock_size(component);
@@ -3348,7 +3354,7 @@ module ipred_tb;
           stack.push_back('{node.x + half * (i % 2), node.y + half * (i / 2), half, half});
         continue;
       end
-      block = new_block(component, 0, sb_y, node);
+      block = new_block(component, sb_x, sb_y, node);
       if (corner && node.width == last && last_predicted)
         block.angle = 100;
       else
@@ -3359,7 +3365,7 @@ module ipred_tb;
 
   task automatic send_cover(int component, int sb_y, int skip, int last, bit last_predicted);
     block_t blocks[$];
-    list_cover(component, sb_y, skip, last, last_predicted, blocks);
+    list_cover(component, 0, sb_y, skip, last, last_predicted, blocks);
     foreach (blocks[i])
       send_block(blocks[i], 1);
   endtask
@@ -3407,10 +3413,15 @@ module ipred_tb;
         if (loop_watch[keys[index][component]] < 0 || !bound_judged.exists(keys[index][component]))
           fail("bench error: a row-start block was not judged by the loop bound");
     end
+
+    // later cases place blocks at the same origins
+    loop_watch.delete();
+    bound_judged.delete();
   endtask
 
   task automatic run_row_start();
     row_start_cases();
+    early_start_cases();
   endtask
 
   // One 64 x 64 coding block, luma and then Cb and Cr, store-only, or chroma first when luma_last is set
@@ -3465,8 +3476,264 @@ module ipred_tb;
     end
   endtask
 
+  // store-only cover of each component of a superblock, the Cr cover ending in a block of side last. The Cr block
+  // held_from_end places from the end holds its recon beats back for pause cycles before beat pause_at.
+  task automatic cover_superblock(int sb_x, int sb_y, int skip, int last, bit last_predicted, int held_from_end = 0,
+                                  int pause_at = 0, int pause = 0);
+    for (int component = 0; component < 3; component++) begin
+      block_t blocks[$];
+      list_cover(component, sb_x, sb_y, component == 0 ? skip : skip / 2, component == 2 ? last : 64,
+                 component == 2 && last_predicted, blocks);
+      foreach (blocks[i]) begin
+        bit held = component == 2 && held_from_end > 0 && i == blocks.size() - held_from_end;
+        send_block(blocks[i], 1, held ? pause_at : -1, held ? pause : 0);
+      end
+    end
+  endtask
+
+  // first luma 8 x 8 and chroma 4 x 4 blocks at the origin of a superblock, predicted from the row above
+  task automatic send_origin_blocks(int sb_x, int sb_y);
+    for (int component = 0; component < 3; component++) begin
+      int side = (component == 0) ? 8 : 4;
+      block_t block = new_block(component, sb_x, sb_y, '{0, 0, side, side});
+      block.angle = 100;
+      send_block(block);
+    end
+  endtask
+
+  // some block with a serial below limit still owes recon beats
+  function automatic bit owed_before(int limit);
+    if (block_active && active.serial < limit)
+      return 1;
+    foreach (expected[i])
+      if (expected[i].serial < limit)
+        return 1;
+    foreach (recon_queue[i])
+      if (!recon_queue[i].junk && recon_queue[i].serial < limit)
+        return 1;
+    return 0;
+  endfunction
+
+  // Returns once the fill of superblock (sb_x, sb_y) is open with at least beats beats taken while blocks ahead of
+  // its start still owe recon beats, 100 ps after a clk edge.
+  task automatic wait_early_fill(int sb_x, int sb_y, int beats);
+    forever begin
+      @(posedge clk);
+      #0.1;
+      if (fill_jobs.size() > 0 && fill_jobs[0].sb_x == sb_x && fill_jobs[0].sb_y == sb_y && !fill_jobs[0].unclaimed
+          && fill_ready && fill_index >= beats) begin
+        if (!owed_before(start_serial))
+          fail($sformatf("superblock start (%0d,%0d) was not taken before the blocks ahead of it had their last recon beats (fill at beat %0d)",
+                         sb_x, sb_y, fill_index));
+        return;
+      end
+    end
+  endtask
+
+  // blocks ahead of the start of superblock (sb_x, sb_y) still owing recon beats when its record is taken
+  task automatic count_waiting(int sb_x, int sb_y, output int store_only, output int predicted);
+    bit taken = 0;
+    store_only = 0;
+    predicted = 0;
+    while (!taken) begin
+      @(posedge clk);
+      #0.1;
+      foreach (fill_jobs[i])
+        if (fill_jobs[i].sb_x == sb_x && fill_jobs[i].sb_y == sb_y)
+          taken = 1;
+    end
+    foreach (expected[i])
+      if (expected[i].serial < start_serial) begin
+        if (expected[i].block.mode == MODE_STORE_ONLY)
+          store_only++;
+        else
+          predicted++;
+      end
+    if (block_active && active.serial < start_serial)
+      predicted++;
+  endtask
+
+  // restart at a row start, its first blocks at the origin
+  task automatic restart_row_start(config_t settings, int sb_y);
+    map.clear_superblock(0, sb_y);
+    map.clear_superblock(1, sb_y);
+    clear_plan();
+    head_push(0, 0, 0, 8, 8, MODE_DIRECTIONAL, 100, 0);
+    head_push(1, 0, 0, 4, 4, MODE_DIRECTIONAL, 100, 1);
+    head_push(2, 0, 0, 4, 4, MODE_DIRECTIONAL, 100, 2);
+    head_push(0, 8, 0, 8, 8);
+    head_push(0, 0, 8, 8, 8);
+    head_push(0, 8, 8, 8, 8);
+    restart(settings, 0, 0, sb_y, 1);
+  endtask
+
+  // A reset while the start of row 2 has been taken past the last short store-only blocks of superblock (1,1):
+  // with the row start's fill held before its first beat (state 0), after 40 beats of its own groups (state 1), or
+  // with the passed predicted Cr 4 x 4 at the far corner gathering (state 2). The Cr block before the last holds
+  // its beats back so that the state lasts.
+  task automatic early_start_reset(int state, bit core);
+    config_t settings = base_config(512, 1);
+    string names[3] = '{"its fill open with no beat taken", "its fill at beat 40", "a passed predicted block gathering"};
+    int finished_before = blocks_done;
+    int dropped_before = fills_dropped;
+    int fills_before = fills_finished;
+    int kept_before = kept_blocks;
+    int target = -1;
+    int fill_beats;
+    new_picture(512, 768, 1023, seed + 500 + 2 * state + core);
+    mark_row_decoded(0);
+    send_config(settings);
+    fork
+      begin
+        send_superblock(0, 1, 0);
+        cover_superblock(0, 1, 0, 64, 0);
+        send_superblock(1, 1, 1);
+        cover_superblock(1, 1, 0, 4, state == 2, 2, 0, 300);
+        if (state == 0) begin
+          next_pause_at = 0;
+          next_pause = 3000;
+        end
+        send_superblock(0, 2, 0);
+        send_origin_blocks(0, 2);
+      end
+    join_none
+    wait_early_fill(0, 2, state == 1 ? 40 : 0);
+    if (state == 2) begin
+      foreach (expected[i])
+        if (expected[i].serial < start_serial && expected[i].block.mode != MODE_STORE_ONLY)
+          target = expected[i].serial;
+      if (target < 0)
+        fail("bench error: the predicted Cr block was not passed by the row start");
+      while (last_recon_serial != target - 1)
+        @(posedge clk);
+      wait_cycles(4);
+      #(clk_ps / 2000.0);
+    end
+    fill_beats = fill_index;
+    disable fork;
+
+    if (core) begin
+      core_reset_now();
+      repeat (5) @(posedge ed_clk);
+      core_reset_release(3);
+    end else begin
+      ed_reset_now();
+      repeat (5) @(posedge ed_clk);
+      ed_reset_release(0);
+      drain_after_ed_reset(finished_before);
+      if (state == 0 && fills_dropped != dropped_before + 1)
+        fail("the row start's fill that had taken no beat was not dropped at the entropy-decoder reset");
+      if (state == 1 && fills_finished != fills_before + 1)
+        fail("the row start's fill that had begun did not run to its end after the entropy-decoder reset");
+      if (state == 2 && kept_blocks != kept_before + 1)
+        fail($sformatf("passed predicted block %0d, gathering at the entropy-decoder reset, did not finish", target));
+    end
+    restart_row_start(settings, 2);
+    $display("%s with the row start taken past waiting blocks, %s (fill beat %0d): restart predicted as expected",
+             core ? "core reset" : "entropy-decoder reset", names[state], fill_beats);
+  endtask
+
+  // The last superblock of a row is narrow, so its blocks lie in column 0. The Cr blocks that wait when the next
+  // row's start arrives are a store-only block with save lower, a predicted block with save lower and save right,
+  // whose right edge is the picture's, and a predicted last block, both reading their corners. The first blocks of
+  // the next row read the row start's corner beats.
+  task automatic narrow_row_case(int width);
+    int strip[3];
+    int store_only;
+    int predicted;
+    block_t block;
+    new_picture(width, 768, 1023, seed + 600 + width);
+    mark_row_decoded(0);
+    send_config(base_config(width, 1));
+    send_superblock(0, 1, 0);
+    cover_superblock(0, 1, 0, 64, 0);
+    send_superblock(1, 1, 1);
+    for (int component = 0; component < 3; component++) begin
+      int size = superblock_size(component);
+      int columns = (component == 0) ? width - 256 : (width - 256) / 2;
+      int rows = (4 * columns < 32) ? 4 * columns : 32;
+      for (int y = 0; y < ((component == 2) ? 96 : size); y += rows) begin
+        block = new_block(component, 1, 1, '{0, y, columns, rows});
+        block.mode = MODE_STORE_ONLY;
+        send_block(block, 1);
+      end
+      strip[component] = columns;
+    end
+    block = new_block(2, 1, 1, '{0, 96, strip[2], 16});
+    block.mode = MODE_STORE_ONLY;
+    send_block(block, 1, 0, 300);
+    block = new_block(2, 1, 1, '{0, 112, strip[2], 8});
+    block.angle = 100;
+    map.place(block, 0, random);
+    block.save_right = 1;
+    send_block(block, 0, -1, 0, 0, 0, 1);
+    block = new_block(2, 1, 1, '{0, 120, strip[2], 8});
+    block.angle = 60;
+    send_block(block);
+    send_superblock(0, 2, 0);
+    send_origin_blocks(0, 2);
+    count_waiting(0, 2, store_only, predicted);
+    if (predicted < 2)
+      fail("bench error: the predicted Cr blocks in column 0 did not wait when the row start was taken");
+    wait_idle();
+    $display("row start after a narrow superblock %0d columns wide, taken with %0d store-only and %0d predicted Cr blocks in column 0 waiting: every beat as predicted",
+             width - 256, store_only, predicted);
+  endtask
+
+  // Short store-only blocks end superblock (0,1), then a tile start at (1,1) whose first blocks read its corner and
+  // own groups, then a Cr 32 x 32 reader at the top of superblock 2 predicted from the tile start's extension
+  task automatic tile_start_case();
+    block_t reader;
+    new_picture(768, 512, 1023, seed + 800);
+    mark_row_decoded(0);
+    send_config(base_config(768, 1));
+    send_superblock(0, 1, 0);
+    cover_superblock(0, 1, 0, 4, 0);
+    send_superblock(1, 1, 0);
+    send_origin_blocks(1, 1);
+    cover_superblock(1, 1, 8, 64, 0);
+    send_superblock(2, 1, 1);
+    reader = new_block(2, 2, 1, '{96, 0, 32, 32});
+    reader.angle = 110;
+    tally_watch[block_key(reader)] = 1;
+    send_block(reader);
+    wait_idle();
+    $display("tile start at superblock 1 after short store-only blocks, its extension read at the top of superblock 2: every beat as predicted");
+  endtask
+
+  task automatic early_start_cases();
+    for (int core = 0; core < 2; core++)
+      for (int state = 0; state < 3; state++)
+        early_start_reset(state, core);
+    narrow_row_case(264);
+    narrow_row_case(320);
+    tile_start_case();
+  endtask
+
+  // The last block of superblock (0,1) is a store-only Cr 4 x 4 at the far corner whose bottom row comes 60 cycles
+  // late. Superblock 1 follows, and a Cr 32 x 32 at the top of superblock 2 reads the words that its extension fill
+  // shares with that bottom row.
+  task automatic late_bottom_case();
+    block_t reader;
+    new_picture(768, 512, 1023, seed + 700);
+    mark_row_decoded(0);
+    send_config(base_config(768, 1));
+    send_superblock(0, 1, 0);
+    cover_superblock(0, 1, 0, 4, 0, 1, 3, 60);
+    send_superblock(1, 1, 1);
+    cover_superblock(1, 1, 0, 64, 0);
+    send_superblock(2, 1, 1);
+    reader = new_block(2, 2, 1, '{96, 0, 32, 32});
+    reader.angle = 110;
+    tally_watch[block_key(reader)] = 1;
+    send_block(reader);
+    wait_idle();
+    $display("extension of superblock 1 read at the top of superblock 2 after a Cr 4x4 whose bottom row came late: every beat as predicted");
+  endtask
+
   task automatic run_extension();
     extension_cases();
+    late_bottom_case();
   endtask
 
   initial begin
