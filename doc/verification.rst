@@ -313,8 +313,9 @@ Every case passes on 5.1 at 833 ps and at 909 ps, so none is a listed miss.
 The ``directed`` run grows from 176,652 to 410,186 cycles at 833 ps. At
 sign-off it takes 13.2 s in place of 4.3 s, and the 12 runs take 41.0 s in
 place of 36.0 s, past the 40 s above which sign-off warns that its gate-level
-and mutant checks slow down. Building the bench there takes about 8 minutes
-in place of 1.
+and mutant checks slow down. Building the bench there takes about 40 s,
+because the bench keeps its stimulus helpers in classes, whose methods that
+simulator compiles once instead of copying them into every call.
 
 The save rule of the corner table sets save right at a narrow superblock's
 right edge only on its top row, because the unit above that point lies

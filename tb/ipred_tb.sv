@@ -382,24 +382,6 @@ module ipred_tb;
     end
   end
 
-  function automatic bit near_edge(longint now_ps, int first_ps, int period_ps);
-    longint phase;
-    if (now_ps + 10 < first_ps)
-      return 0;
-    phase = (now_ps - first_ps + period_ps) % period_ps;
-    return phase <= 10 || phase >= period_ps - 10;
-  endfunction
-
-  // reset inputs stay 10 ps clear of both clocks' rising edges, where a port check would race them
-  task automatic clear_of_edges();
-    forever begin
-      longint now_ps = longint'($realtime * 1000.0 + 0.5);
-      if (!near_edge(now_ps, clk_ps - clk_ps / 2, clk_ps) && !near_edge(now_ps, ED_FIRST_PS, ED_PERIOD_PS))
-        return;
-      #0.007;
-    end
-  endtask
-
   // mode-stream driver and front-end model
 
   function automatic void accept_record(item_t item);
@@ -1587,98 +1569,6 @@ module ipred_tb;
 
   // stream generation
 
-  task automatic push_item(item_t item);
-    while (record_queue.size() >= 16)
-      @(posedge ed_clk);
-    record_queue.push_back(item);
-  endtask
-
-  task automatic send_config(config_t settings);
-    item_t item;
-    stream_config = settings;
-    item.data = config_record(settings, random_reserved ? 41'(random.next()) : '0);
-    item.legal = 1;
-    item.pause_at = -1;
-    item.unclaimed = 0;
-    push_item(item);
-  endtask
-
-  task automatic send_superblock(int sb_x, int sb_y, bit left_available);
-    item_t item;
-    map.set_tile_left(sb_x, sb_y, !left_available);
-    item.data = superblock_record(sb_x, left_available, random_reserved ? 55'(random.next()) : '0);
-    item.legal = 1;
-    item.sb_y = sb_y;
-    item.pause_at = next_pause_at;
-    item.pause = next_pause;
-    item.unclaimed = 0;
-    next_pause_at = -1;
-    next_pause = 0;
-    push_item(item);
-  endtask
-
-  task automatic send_block(block_t block, bit prompt = 0, int pause_at = -1, int pause = 0, bit hold = 0,
-                            bit watched = 0, bit as_given = 0);
-    item_t item;
-    block_t placed = block;
-    map.place(placed, outside_saves, random);
-    if (!as_given)
-      block = placed;
-    // fields that a store-only block ignores
-    if (block.mode == MODE_STORE_ONLY && !as_given) begin
-      block.angle = random.range(0, 255);
-      block.line = random.range(0, 3);
-      block.above_available = random.chance(50);
-      block.left_available = random.chance(50);
-      block.above_right = random.range(0, 7);
-      block.below_left = random.range(0, 7);
-    end
-    item.block = block;
-    item.data = block_record(block, random_reserved ? 18'(random.next()) : '0);
-    item.legal = 1;
-    item.sb_y = block.sb_y;
-    item.residual = pick_residual();
-    item.pause_at = pause_at;
-    item.pause = pause;
-    item.unclaimed = 0;
-    item.prompt = prompt || store_prompt;
-    item.hold = hold;
-    item.watched = watched;
-    push_item(item);
-  endtask
-
-  task automatic send_raw(logic [63:0] data, bit legal, bit prompt = 0);
-    item_t item;
-    item.data = data;
-    item.legal = legal;
-    item.pause_at = -1;
-    item.unclaimed = 0;
-    item.prompt = prompt || store_prompt;
-    push_item(item);
-  endtask
-
-  function automatic block_t new_block(int component, int sb_x, int sb_y, leaf_t leaf);
-    block_t block;
-    block.component = component;
-    block.sb_x = sb_x;
-    block.sb_y = sb_y;
-    block.x0 = leaf.x;
-    block.y0 = leaf.y;
-    block.log2_width = log2_of(leaf.width);
-    block.log2_height = log2_of(leaf.height);
-    block.mode = MODE_DIRECTIONAL;
-    block.angle = 96;
-    block.line = 0;
-    block.above_available = 0;
-    block.left_available = 0;
-    block.above_right = 0;
-    block.below_left = 0;
-    block.save_right = 0;
-    block.save_lower = 0;
-    block.settings = stream_config;
-    return block;
-  endfunction
-
   // zone-2 angles of either class
   function automatic int zone2_angle(bit horizontal);
     return horizontal ? random.range(33, 63) : random.range(64, 95);
@@ -1743,86 +1633,6 @@ module ipred_tb;
     endcase
   endfunction
 
-  // one superblock, components interleaved
-  task automatic decode_superblock(int sb_x, int sb_y, bit left_available, int config_percent = 0,
-                                   int illegal_percent = 0);
-    send_superblock(sb_x, sb_y, left_available);
-    while (plan_head.size() > 0) begin
-      planned_t planned = plan_head.pop_front();
-      if (planned.component < 0) begin
-        config_t settings = stream_config;
-        settings.ten_bit = !settings.ten_bit;
-        send_config(settings);
-      end else begin
-        block_t block = new_block(planned.component, sb_x, sb_y, planned.leaf);
-        choose_mode(block);
-        if (planned.mode >= 0) begin
-          block.mode = planned.mode;
-          block.angle = planned.angle;
-          block.line = planned.line;
-        end
-        send_block(block, planned.prompt, planned.pause_at, planned.pause, 0, planned.watched);
-      end
-    end
-    while (plan_luma.size() + plan_cb.size() + plan_cr.size() > 0) begin
-      int component;
-      block_t block;
-      int pick = random.range(0, 3 * plan_luma.size() + plan_cb.size() + plan_cr.size() - 1);
-      if (pick < 3 * plan_luma.size())
-        component = 0;
-      else if (pick < 3 * plan_luma.size() + plan_cb.size())
-        component = 1;
-      else
-        component = 2;
-      if (config_percent > 0 && random.chance(config_percent))
-        change_config();
-      if (illegal_percent > 0 && random.chance(illegal_percent))
-        send_illegal(random.range(0, 16), sb_x);
-      block = new_block(component, sb_x, sb_y, plan_pop(component));
-      choose_mode(block);
-      send_block(block);
-    end
-  endtask
-
-  function automatic void clear_plan();
-    plan_luma.delete();
-    plan_cb.delete();
-    plan_cr.delete();
-    plan_head.delete();
-  endfunction
-
-  // blocks sent first, in this order
-  function automatic void head_push(int component, int x, int y, int width, int height, int mode = -1, int angle = 0,
-                                    int line = 0, int pause_at = -1, int pause = 0, bit prompt = 0,
-                                    bit watched = 0);
-    planned_t planned;
-    planned.component = component;
-    planned.leaf = '{x, y, width, height};
-    planned.mode = mode;
-    planned.angle = angle;
-    planned.line = line;
-    planned.prompt = prompt;
-    planned.pause_at = pause_at;
-    planned.pause = pause;
-    planned.watched = watched;
-    plan_head.push_back(planned);
-  endfunction
-
-  // the first luma leaf becomes a store-only block whose beats go out as soon as its record has transferred
-  function automatic void prompt_store_head();
-    planned_t planned;
-    planned.component = 0;
-    planned.leaf = plan_luma.pop_front();
-    planned.mode = MODE_STORE_ONLY;
-    planned.angle = 0;
-    planned.line = 0;
-    planned.prompt = 1;
-    planned.pause_at = -1;
-    planned.pause = 0;
-    planned.watched = 0;
-    plan_head.push_front(planned);
-  endfunction
-
   function automatic void arm_early();
     early_state = EARLY_ARMED;
     early_serial = -1;
@@ -1849,38 +1659,6 @@ module ipred_tb;
     early_state = EARLY_OFF;
   endfunction
 
-  function automatic void plan_push(int component, leaf_t leaf);
-    case (component)
-      0: plan_luma.push_back(leaf);
-      1: plan_cb.push_back(leaf);
-      default: plan_cr.push_back(leaf);
-    endcase
-  endfunction
-
-  function automatic leaf_t plan_pop(int component);
-    case (component)
-      0: return plan_luma.pop_front();
-      1: return plan_cb.pop_front();
-      default: return plan_cr.pop_front();
-    endcase
-  endfunction
-
-  // z-order prefix of a random tree
-  function automatic void plan_tree(int component, policy_t policy, int percent, int limit_x = 1 << 16);
-    partition_t partition = new(random, policy, limit_x);
-    leaf_queue_t leaves;
-    int size = superblock_size(component);
-    int area = 0;
-    int covered = 0;
-    partition.tree(0, 0, size, size, leaves);
-    foreach (leaves[i]) begin
-      if (covered * 100 >= percent * size * size)
-        break;
-      covered += leaves[i].width * leaves[i].height;
-      plan_push(component, leaves[i]);
-    end
-  endfunction
-
   function automatic policy_t make_policy(int leaf4, int leaf8, int leaf16, int leaf32, int leaf64, int quad,
                                           int binary, int four_way);
     policy_t policy;
@@ -1890,20 +1668,6 @@ module ipred_tb;
     policy.four_way_weight = four_way;
     return policy;
   endfunction
-
-  // the row above the first decoded superblock row stands for content decoded before a restart
-  task automatic mark_row_decoded(int sb_y);
-    for (int c = 0; c < 3; c++) begin
-      int size = superblock_size(c);
-      map.mark(c, 0, sb_y * size, component_width(c, map.picture_width), size, 1);
-    end
-  endtask
-
-  task automatic new_picture(int width, int height, int sample_max, int content = -1);
-    picture = new(width, height, sample_max, content < 0 ? seed : content);
-    map = new(width, height);
-    forced.delete();
-  endtask
 
   function automatic config_t base_config(int width, bit ten_bit);
     config_t settings;
@@ -1915,75 +1679,493 @@ module ipred_tb;
     return settings;
   endfunction
 
-  task automatic change_config();
-    config_t settings = stream_config;
-    case (random.range(0, 3))
-      0: settings.multiple_lines = !settings.multiple_lines;
-      1: settings.classifier = !settings.classifier;
-      2: settings.wide_angles = !settings.wide_angles;
-      default: settings.ten_bit = !settings.ten_bit;
-    endcase
-    send_config(settings);
-  endtask
+  // Records, plans and restarts are handled by the methods of stream_t. The simulator used at sign-off copies a
+  // module's function or task into each call and compiles the whole stimulus process as one function, so helpers that
+  // the runs call hundreds of times are kept in classes, whose methods it compiles once.
+  class stream_t;
+    // queue and records
 
-  // block or configuration record with one illegal field. No illegal superblock start is sent, because its fill
-  // would be left unclaimed.
-  task automatic send_illegal(int kind, int sb_x);
-    logic [63:0] record;
-    block_t block;
-    leaf_t leaf = '{8, 8, 8, 8};
-    block = new_block(random.range(0, 2), sb_x, 0, leaf);
-    block.angle = random.range(0, 128);
-    record = block_record(block, 18'(random.next()));
-    case (kind)
-      0: record = {2'd3, 62'(random.next())};
-      1: record = config_record(stream_config) | (64'd2 << 46);
-      2: record = config_record(stream_config) | (64'd3 << 46);
-      3: begin
-        record = config_record(stream_config);
-        record[45:44] = random.chance(50) ? 2'd0 : 2'(random.range(2, 3));
+    task push_item(item_t item);
+      while (record_queue.size() >= 16)
+        @(posedge ed_clk);
+      record_queue.push_back(item);
+    endtask
+
+    task send_config(config_t settings);
+      item_t item;
+      stream_config = settings;
+      item.data = config_record(settings, random_reserved ? 41'(random.next()) : '0);
+      item.legal = 1;
+      item.pause_at = -1;
+      item.unclaimed = 0;
+      push_item(item);
+    endtask
+
+    task send_superblock(int sb_x, int sb_y, bit left_available);
+      item_t item;
+      map.set_tile_left(sb_x, sb_y, !left_available);
+      item.data = superblock_record(sb_x, left_available, random_reserved ? 55'(random.next()) : '0);
+      item.legal = 1;
+      item.sb_y = sb_y;
+      item.pause_at = next_pause_at;
+      item.pause = next_pause;
+      item.unclaimed = 0;
+      next_pause_at = -1;
+      next_pause = 0;
+      push_item(item);
+    endtask
+
+    task send_block(block_t block, bit prompt = 0, int pause_at = -1, int pause = 0, bit hold = 0,
+                    bit watched = 0, bit as_given = 0);
+      item_t item;
+      block_t placed = block;
+      map.place(placed, outside_saves, random);
+      if (!as_given)
+        block = placed;
+      // fields that a store-only block ignores
+      if (block.mode == MODE_STORE_ONLY && !as_given) begin
+        block.angle = random.range(0, 255);
+        block.line = random.range(0, 3);
+        block.above_available = random.chance(50);
+        block.left_available = random.chance(50);
+        block.above_right = random.range(0, 7);
+        block.below_left = random.range(0, 7);
       end
-      4: record[61:60] = 2'd3;
-      5: record[53:52] = 2'(random.range(1, 3));
-      6: begin
-        record[42:40] = 3'd3;
-        record[59:52] = 8'(superblock_size(int'(record[61:60])) - 16);
+      item.block = block;
+      item.data = block_record(block, random_reserved ? 18'(random.next()) : '0);
+      item.legal = 1;
+      item.sb_y = block.sb_y;
+      item.residual = pick_residual();
+      item.pause_at = pause_at;
+      item.pause = pause;
+      item.unclaimed = 0;
+      item.prompt = prompt || store_prompt;
+      item.hold = hold;
+      item.watched = watched;
+      push_item(item);
+    endtask
+
+    task send_raw(logic [63:0] data, bit legal, bit prompt = 0);
+      item_t item;
+      item.data = data;
+      item.legal = legal;
+      item.pause_at = -1;
+      item.unclaimed = 0;
+      item.prompt = prompt || store_prompt;
+      push_item(item);
+    endtask
+
+    task change_config();
+      config_t settings = stream_config;
+      case (random.range(0, 3))
+        0: settings.multiple_lines = !settings.multiple_lines;
+        1: settings.classifier = !settings.classifier;
+        2: settings.wide_angles = !settings.wide_angles;
+        default: settings.ten_bit = !settings.ten_bit;
+      endcase
+      send_config(settings);
+    endtask
+
+    // block or configuration record with one illegal field. No illegal superblock start is sent, because its fill
+    // would be left unclaimed.
+    task send_illegal(int kind, int sb_x);
+      logic [63:0] record;
+      block_t block;
+      leaf_t leaf = '{8, 8, 8, 8};
+      block = new_block(random.range(0, 2), sb_x, 0, leaf);
+      block.angle = random.range(0, 128);
+      record = block_record(block, 18'(random.next()));
+      case (kind)
+        0: record = {2'd3, 62'(random.next())};
+        1: record = config_record(stream_config) | (64'd2 << 46);
+        2: record = config_record(stream_config) | (64'd3 << 46);
+        3: begin
+          record = config_record(stream_config);
+          record[45:44] = random.chance(50) ? 2'd0 : 2'(random.range(2, 3));
+        end
+        4: record[61:60] = 2'd3;
+        5: record[53:52] = 2'(random.range(1, 3));
+        6: begin
+          record[42:40] = 3'd3;
+          record[59:52] = 8'(superblock_size(int'(record[61:60])) - 16);
+        end
+        7: begin
+          record[45:43] = 3'd2;
+          record[51:46] = 6'(superblock_size(int'(record[61:60])) / 4 - 2);
+        end
+        8: record[45:43] = 3'(random.range(5, 7));
+        9: record[42:40] = 3'(random.range(5, 7));
+        10: begin
+          record[45:43] = 3'd4;
+          record[42:40] = 3'(random.range(0, 1));
+          record[51:46] = 6'd0;
+        end
+        11: begin
+          record[39:38] = 2'd3;
+          record[42:40] = 3'd3;
+          record[59:52] = 8'(superblock_size(int'(record[61:60])) - 16);
+        end
+        12: begin
+          record[39:38] = 2'd0;
+          record[37:30] = 8'(random.range(129, 255));
+        end
+        13: record[25:23] = 3'(random.range(5, 7));
+        14: record[22:20] = 3'(random.range(5, 7));
+        15: begin
+          record[61:60] = 2'(random.range(1, 2));
+          record[42:40] = 3'd2;
+          record[59:52] = 8'(random.range(31, 60) * 4);
+        end
+        default: begin
+          record[61:60] = 2'(random.range(1, 2));
+          record[45:43] = 3'd2;
+          record[51:46] = 6'(random.range(29, 63));
+        end
+      endcase
+      send_raw(record, 0);
+    endtask
+
+    function block_t new_block(int component, int sb_x, int sb_y, leaf_t leaf);
+      block_t block;
+      block.component = component;
+      block.sb_x = sb_x;
+      block.sb_y = sb_y;
+      block.x0 = leaf.x;
+      block.y0 = leaf.y;
+      block.log2_width = log2_of(leaf.width);
+      block.log2_height = log2_of(leaf.height);
+      block.mode = MODE_DIRECTIONAL;
+      block.angle = 96;
+      block.line = 0;
+      block.above_available = 0;
+      block.left_available = 0;
+      block.above_right = 0;
+      block.below_left = 0;
+      block.save_right = 0;
+      block.save_lower = 0;
+      block.settings = stream_config;
+      return block;
+    endfunction
+
+    // one superblock, components interleaved
+    task decode_superblock(int sb_x, int sb_y, bit left_available, int config_percent = 0,
+                           int illegal_percent = 0);
+      send_superblock(sb_x, sb_y, left_available);
+      while (plan_head.size() > 0) begin
+        planned_t planned = plan_head.pop_front();
+        if (planned.component < 0) begin
+          config_t settings = stream_config;
+          settings.ten_bit = !settings.ten_bit;
+          send_config(settings);
+        end else begin
+          block_t block = new_block(planned.component, sb_x, sb_y, planned.leaf);
+          choose_mode(block);
+          if (planned.mode >= 0) begin
+            block.mode = planned.mode;
+            block.angle = planned.angle;
+            block.line = planned.line;
+          end
+          send_block(block, planned.prompt, planned.pause_at, planned.pause, 0, planned.watched);
+        end
       end
-      7: begin
-        record[45:43] = 3'd2;
-        record[51:46] = 6'(superblock_size(int'(record[61:60])) / 4 - 2);
+      while (plan_luma.size() + plan_cb.size() + plan_cr.size() > 0) begin
+        int component;
+        block_t block;
+        int pick = random.range(0, 3 * plan_luma.size() + plan_cb.size() + plan_cr.size() - 1);
+        if (pick < 3 * plan_luma.size())
+          component = 0;
+        else if (pick < 3 * plan_luma.size() + plan_cb.size())
+          component = 1;
+        else
+          component = 2;
+        if (config_percent > 0 && random.chance(config_percent))
+          change_config();
+        if (illegal_percent > 0 && random.chance(illegal_percent))
+          send_illegal(random.range(0, 16), sb_x);
+        block = new_block(component, sb_x, sb_y, plan_pop(component));
+        choose_mode(block);
+        send_block(block);
       end
-      8: record[45:43] = 3'(random.range(5, 7));
-      9: record[42:40] = 3'(random.range(5, 7));
-      10: begin
-        record[45:43] = 3'd4;
-        record[42:40] = 3'(random.range(0, 1));
-        record[51:46] = 6'd0;
+    endtask
+
+    // restarts
+
+    task send_unclaimed(int sb_x, bit left_available);
+      item_t item;
+      item.data = superblock_record(sb_x, left_available);
+      item.legal = record_legal(item.data, stream_config.picture_width);
+      item.sb_y = 1;
+      item.pause_at = -1;
+      item.unclaimed = 1;
+      push_item(item);
+    endtask
+
+    // a legal block record that the front end discards because it comes before the restart point
+    task send_early_block(int sb_x, int sb_y);
+      leaf_t leaf = '{0, 0, 8, 8};
+      send_raw(block_record(new_block(0, sb_x, sb_y, leaf)), 1);
+    endtask
+
+    // a store-only record of legal size that is discarded, with the fields that it ignores out of range
+    task send_early_store(int component, int x, int y, int width, int height, bit prompt);
+      block_t block = new_block(component, 0, 1, '{x, y, width, height});
+      logic [63:0] record;
+      block.mode = MODE_STORE_ONLY;
+      block.angle = random.range(129, 255);
+      block.above_right = random.range(5, 7);
+      block.below_left = random.range(5, 7);
+      record = block_record(block, 18'(random.next()));
+      send_raw(record, record_legal(record, stream_config.picture_width), prompt);
+    endtask
+
+    // fresh plan after a restart
+    task restart_superblock(int sb_x, int sb_y, int percent);
+      policy_t policy = make_policy(40, 40, 40, 40, 40, 5, 3, 2);
+      map.clear_superblock(sb_x, sb_y);
+      clear_plan();
+      plan_tree(0, policy, percent);
+      plan_tree(1, policy, percent);
+      plan_tree(2, policy, percent);
+    endtask
+
+    // a planned restart keeps the plan made while the unit was in reset
+    task restart(config_t settings, int sb_x, int percent, int sb_y = 1, bit planned = 0);
+      send_config(settings);
+      send_early_block(sb_x, sb_y);
+      if (!planned)
+        restart_superblock(sb_x, sb_y, percent);
+      decode_superblock(sb_x, sb_y, 0);
+      wait_idle();
+    endtask
+
+    // plan
+
+    function void clear_plan();
+      plan_luma.delete();
+      plan_cb.delete();
+      plan_cr.delete();
+      plan_head.delete();
+    endfunction
+
+    // blocks sent first, in this order
+    function void head_push(int component, int x, int y, int width, int height, int mode = -1, int angle = 0,
+                            int line = 0, int pause_at = -1, int pause = 0, bit prompt = 0,
+                            bit watched = 0);
+      planned_t planned;
+      planned.component = component;
+      planned.leaf = '{x, y, width, height};
+      planned.mode = mode;
+      planned.angle = angle;
+      planned.line = line;
+      planned.prompt = prompt;
+      planned.pause_at = pause_at;
+      planned.pause = pause;
+      planned.watched = watched;
+      plan_head.push_back(planned);
+    endfunction
+
+    // the first luma leaf becomes a store-only block whose beats go out as soon as its record has transferred
+    function void prompt_store_head();
+      planned_t planned;
+      planned.component = 0;
+      planned.leaf = plan_luma.pop_front();
+      planned.mode = MODE_STORE_ONLY;
+      planned.angle = 0;
+      planned.line = 0;
+      planned.prompt = 1;
+      planned.pause_at = -1;
+      planned.pause = 0;
+      planned.watched = 0;
+      plan_head.push_front(planned);
+    endfunction
+
+    function void plan_push(int component, leaf_t leaf);
+      case (component)
+        0: plan_luma.push_back(leaf);
+        1: plan_cb.push_back(leaf);
+        default: plan_cr.push_back(leaf);
+      endcase
+    endfunction
+
+    function leaf_t plan_pop(int component);
+      case (component)
+        0: return plan_luma.pop_front();
+        1: return plan_cb.pop_front();
+        default: return plan_cr.pop_front();
+      endcase
+    endfunction
+
+    // z-order prefix of a random tree
+    function void plan_tree(int component, policy_t policy, int percent, int limit_x = 1 << 16);
+      partition_t partition = new(random, policy, limit_x);
+      leaf_queue_t leaves;
+      int size = superblock_size(component);
+      int area = 0;
+      int covered = 0;
+      partition.tree(0, 0, size, size, leaves);
+      foreach (leaves[i]) begin
+        if (covered * 100 >= percent * size * size)
+          break;
+        covered += leaves[i].width * leaves[i].height;
+        plan_push(component, leaves[i]);
       end
-      11: begin
-        record[39:38] = 2'd3;
-        record[42:40] = 3'd3;
-        record[59:52] = 8'(superblock_size(int'(record[61:60])) - 16);
+    endfunction
+
+    // a row start's first luma blocks, then chroma blocks up to 8x8 at its corner
+    function void plan_corner_chroma();
+      leaf_t leaf;
+      for (int i = 0; i < 8; i++) begin
+        leaf = plan_luma.pop_front();
+        head_push(0, leaf.x, leaf.y, leaf.width, leaf.height);
+        if (i == 3) begin
+          head_push(1, 0, 0, 8, 8);
+          head_push(2, 0, 0, 8, 8);
+        end
+        if (i == 5)
+          for (int c = 1; c < 3; c++) begin
+            head_push(c, 8, 0, 4, 4);
+            head_push(c, 12, 0, 4, 4);
+            head_push(c, 8, 4, 8, 4);
+          end
       end
-      12: begin
-        record[39:38] = 2'd0;
-        record[37:30] = 8'(random.range(129, 255));
+      for (int c = 1; c < 3; c++) begin
+        head_push(c, 0, 8, 8, 8);
+        head_push(c, 8, 8, 4, 8);
+        head_push(c, 12, 8, 4, 8);
       end
-      13: record[25:23] = 3'(random.range(5, 7));
-      14: record[22:20] = 3'(random.range(5, 7));
-      15: begin
-        record[61:60] = 2'(random.range(1, 2));
-        record[42:40] = 3'd2;
-        record[59:52] = 8'(random.range(31, 60) * 4);
+    endfunction
+
+    // blocks of 16 to 64 samples a side
+    function void plan_large(int component, int nodes, int limit_x = 256);
+      int size = superblock_size(component);
+      for (int node = 0; node < nodes; node++) begin
+        int x = (size == 256) ? 64 * ((node % 2) + 2 * ((node / 4) % 2)) : 64 * (node % 2);
+        int y = (size == 256) ? 64 * (((node / 2) % 2) + 2 * (node / 8)) : 64 * (node / 2);
+        if (x >= limit_x)
+          continue;
+        case (random.range(0, 4))
+          0: plan_push(component, '{x, y, 64, 64});
+          1: begin
+            plan_push(component, '{x, y, 64, 32});
+            plan_push(component, '{x, y + 32, 64, 32});
+          end
+          2: begin
+            plan_push(component, '{x, y, 32, 64});
+            plan_push(component, '{x + 32, y, 32, 64});
+          end
+          3: quad_fill(component, x, y, 64, 16);
+          default:
+            for (int quarter = 0; quarter < 4; quarter++) begin
+              int qx = x + 32 * (quarter % 2);
+              int qy = y + 32 * (quarter / 2);
+              case (random.range(0, 3))
+                0: plan_push(component, '{qx, qy, 32, 32});
+                1: begin
+                  plan_push(component, '{qx, qy, 32, 16});
+                  plan_push(component, '{qx, qy + 16, 32, 16});
+                end
+                2: begin
+                  plan_push(component, '{qx, qy, 16, 32});
+                  plan_push(component, '{qx + 16, qy, 16, 32});
+                end
+                default: quad_fill(component, qx, qy, 32, 16);
+              endcase
+            end
+        endcase
       end
-      default: begin
-        record[61:60] = 2'(random.range(1, 2));
-        record[45:43] = 3'd2;
-        record[51:46] = 6'(random.range(29, 63));
+    endfunction
+
+    function void quad_fill(int component, int x, int y, int size, int leaf_size);
+      tile(component, x, y, size, size, leaf_size, leaf_size);
+    endfunction
+
+    // quads first, then halves
+    function void tile(int component, int x, int y, int width, int height, int leaf_width, int leaf_height);
+      leaf_t stack[$];
+      stack.push_back('{x, y, width, height});
+      while (stack.size() > 0) begin
+        leaf_t node = stack.pop_back();
+        int half_width = node.width / 2;
+        int half_height = node.height / 2;
+        if (node.width == leaf_width && node.height == leaf_height) begin
+          plan_push(component, node);
+        end else if (node.width > leaf_width && node.height > leaf_height) begin
+          stack.push_back('{node.x + half_width, node.y + half_height, half_width, half_height});
+          stack.push_back('{node.x, node.y + half_height, half_width, half_height});
+          stack.push_back('{node.x + half_width, node.y, half_width, half_height});
+          stack.push_back('{node.x, node.y, half_width, half_height});
+        end else if (node.width > leaf_width) begin
+          stack.push_back('{node.x + half_width, node.y, half_width, node.height});
+          stack.push_back('{node.x, node.y, half_width, node.height});
+        end else begin
+          stack.push_back('{node.x, node.y + half_height, node.width, half_height});
+          stack.push_back('{node.x, node.y, node.width, half_height});
+        end
       end
-    endcase
-    send_raw(record, 0);
-  endtask
+    endfunction
+
+    // z-order remainder of a superblock whose first square at (0,0) is planned already
+    function void plan_remainder(int component, int size, policy_t policy);
+      partition_t partition = new(random, policy);
+      leaf_queue_t leaves;
+      for (int side = size; side < superblock_size(component); side *= 2) begin
+        partition.tree(side, 0, side, side, leaves);
+        partition.tree(0, side, side, side, leaves);
+        partition.tree(side, side, side, side, leaves);
+      end
+      foreach (leaves[i])
+        plan_push(component, leaves[i]);
+    endfunction
+
+    // Store-only blocks over one component of a superblock in z-order, 64 x 64 where they fit. The square of side skip
+    // at the origin is left out, and the far corner ends in a block of side last, predicted when asked.
+    // The quadtree is walked with an explicit stack, because the simulator used at sign-off cannot compile a task with
+    // timing that calls itself.
+    function void list_cover(int component, int sb_x, int sb_y, int skip, int last, bit last_predicted,
+                             ref block_t blocks[$]);
+      leaf_t stack[$];
+      int size = superblock_size(component);
+      stack.push_back('{0, 0, size, size});
+      while (stack.size() > 0) begin
+        leaf_t node = stack.pop_back();
+        bit origin = node.x == 0 && node.y == 0 && skip > 0;
+        bit corner = node.x + node.width == size && node.y + node.height == size;
+        int half = node.width / 2;
+        block_t block;
+        if (origin && node.width == skip)
+          continue;
+        if (origin || (corner && node.width > last) || node.width > 64) begin
+          for (int i = 3; i >= 0; i--)
+            stack.push_back('{node.x + half * (i % 2), node.y + half * (i / 2), half, half});
+          continue;
+        end
+        block = new_block(component, sb_x, sb_y, node);
+        if (corner && node.width == last && last_predicted)
+          block.angle = 100;
+        else
+          block.mode = MODE_STORE_ONLY;
+        blocks.push_back(block);
+      end
+    endfunction
+
+    // pictures
+
+    // the row above the first decoded superblock row stands for content decoded before a restart
+    task mark_row_decoded(int sb_y);
+      for (int c = 0; c < 3; c++) begin
+        int size = superblock_size(c);
+        map.mark(c, 0, sb_y * size, component_width(c, map.picture_width), size, 1);
+      end
+    endtask
+
+    task new_picture(int width, int height, int sample_max, int content = -1);
+      picture = new(width, height, sample_max, content < 0 ? seed : content);
+      map = new(width, height);
+      forced.delete();
+    endtask
+  endclass
+
+  stream_t stream = new;
 
   // waits
 
@@ -2008,126 +2190,149 @@ module ipred_tb;
 
   // resets
 
-  task automatic core_reset_now();
-    clear_of_edges();
-    rst_n = 1'b0;
-    expected.delete();
-    block_active = 0;
-    recon_queue.delete();
-    fill_jobs.delete();
-    fill_index = 0;
-    fill_taken.delete();
-    fill_gap = 0;
-    record_queue.delete();
-    mode_flush = 1;
-    frontend_state = WAIT_CONFIG;
-    previous_serial = -1;
-    bounded_serial = -1;
-    stray_pending = 0;
-    reopen_pending = 0;
-    lost_blocks.delete();
-  endtask
+  // the reset drivers are kept in a class for the same reason as stream_t
+  class resets_t;
+    function bit near_edge(longint now_ps, int first_ps, int period_ps);
+      longint phase;
+      if (now_ps + 10 < first_ps)
+        return 0;
+      phase = (now_ps - first_ps + period_ps) % period_ps;
+      return phase <= 10 || phase >= period_ps - 10;
+    endfunction
 
-  task automatic core_reset_assert();
-    @(posedge clk);
-    #(port_random.range(50, 800) / 1000.0);
-    core_reset_now();
-    repeat (5) @(posedge ed_clk);
-  endtask
+    // reset inputs stay 10 ps clear of both clocks' rising edges, where a port check would race them
+    task clear_of_edges();
+      forever begin
+        longint now_ps = longint'($realtime * 1000.0 + 0.5);
+        if (!near_edge(now_ps, clk_ps - clk_ps / 2, clk_ps) && !near_edge(now_ps, ED_FIRST_PS, ED_PERIOD_PS))
+          return;
+        #0.007;
+      end
+    endtask
 
-  task automatic core_reset_release(int length);
-    wait_cycles(length);
-    #(port_random.range(50, 800) / 1000.0);
-    clear_of_edges();
-    rst_n = 1'b1;
-  endtask
+    task core_reset_now();
+      clear_of_edges();
+      rst_n = 1'b0;
+      expected.delete();
+      block_active = 0;
+      recon_queue.delete();
+      fill_jobs.delete();
+      fill_index = 0;
+      fill_taken.delete();
+      fill_gap = 0;
+      record_queue.delete();
+      mode_flush = 1;
+      frontend_state = WAIT_CONFIG;
+      previous_serial = -1;
+      bounded_serial = -1;
+      stray_pending = 0;
+      reopen_pending = 0;
+      lost_blocks.delete();
+    endtask
 
-  task automatic ed_reset_now();
-    clear_of_edges();
-    ed_rst_n = 1'b0;
-    record_queue.delete();
-    mode_flush = 1;
-    frontend_state = WAIT_CONFIG;
-    foreach (expected[i])
-      expected[i].uncertain = 1;
-    if (block_active)
-      active.uncertain = 1;
-    reset_serial = next_serial;
-    reopen_pending = rst_n;
-    reopen_from = -1;
-    lost_blocks.delete();
-  endtask
+    task core_reset_assert();
+      @(posedge clk);
+      #(port_random.range(50, 800) / 1000.0);
+      core_reset_now();
+      repeat (5) @(posedge ed_clk);
+    endtask
 
-  // held for five ed_clk edges, at least four cycles
-  task automatic ed_reset_assert();
-    @(posedge ed_clk);
-    #(port_random.range(50, 1500) / 1000.0);
-    ed_reset_now();
-    repeat (5) @(posedge ed_clk);
-  endtask
+    task core_reset_release(int length);
+      wait_cycles(length);
+      #(port_random.range(50, 800) / 1000.0);
+      clear_of_edges();
+      rst_n = 1'b1;
+    endtask
 
-  task automatic ed_reset_release(int length);
-    repeat (length) @(posedge ed_clk);
-    #(port_random.range(50, 1500) / 1000.0);
-    clear_of_edges();
-    ed_rst_n = 1'b1;
-  endtask
+    task ed_reset_now();
+      clear_of_edges();
+      ed_rst_n = 1'b0;
+      record_queue.delete();
+      mode_flush = 1;
+      frontend_state = WAIT_CONFIG;
+      foreach (expected[i])
+        expected[i].uncertain = 1;
+      if (block_active)
+        active.uncertain = 1;
+      reset_serial = next_serial;
+      reopen_pending = rst_n;
+      reopen_from = -1;
+      lost_blocks.delete();
+    endtask
 
-  // returns 40 ps before an edge of the port's clock at which its valid and ready are both high
-  task automatic wait_transfer_ahead(int port);
-    forever begin
-      if (port == PORT_MODE) begin
-        @(posedge ed_clk);
-        #((ED_PERIOD_PS - 40) / 1000.0);
-      end else begin
+    // held for five ed_clk edges, at least four cycles
+    task ed_reset_assert();
+      @(posedge ed_clk);
+      #(port_random.range(50, 1500) / 1000.0);
+      ed_reset_now();
+      repeat (5) @(posedge ed_clk);
+    endtask
+
+    task ed_reset_release(int length);
+      repeat (length) @(posedge ed_clk);
+      #(port_random.range(50, 1500) / 1000.0);
+      clear_of_edges();
+      ed_rst_n = 1'b1;
+    endtask
+
+    // returns 40 ps before an edge of the port's clock at which its valid and ready are both high
+    task wait_transfer_ahead(int port);
+      forever begin
+        if (port == PORT_MODE) begin
+          @(posedge ed_clk);
+          #((ED_PERIOD_PS - 40) / 1000.0);
+        end else begin
+          @(posedge clk);
+          #((clk_ps - 40) / 1000.0);
+        end
+        case (port)
+          PORT_MODE: if (mode_valid && mode_ready) return;
+          PORT_FILL: if (fill_valid && fill_ready) return;
+          PORT_RECON: if (recon_valid && recon_ready) return;
+          PORT_PRED: if (pred_valid && pred_ready) return;
+          default: fail($sformatf("bench error: no port %0d", port));
+        endcase
+      end
+    endtask
+
+    // returns 40 ps before a clk edge at which the first beat of a fill would transfer
+    task wait_first_fill_ahead();
+      forever begin
         @(posedge clk);
         #((clk_ps - 40) / 1000.0);
+        if (fill_valid && fill_ready && fill_index == 0 && fill_jobs.size() > 0 && !fill_jobs[0].unclaimed)
+          return;
       end
-      case (port)
-        PORT_MODE: if (mode_valid && mode_ready) return;
-        PORT_FILL: if (fill_valid && fill_ready) return;
-        PORT_RECON: if (recon_valid && recon_ready) return;
-        PORT_PRED: if (pred_valid && pred_ready) return;
-        default: fail($sformatf("bench error: no port %0d", port));
-      endcase
-    end
-  endtask
+    endtask
 
-  // returns 40 ps before a clk edge at which the first beat of a fill would transfer
-  task automatic wait_first_fill_ahead();
-    forever begin
-      @(posedge clk);
-      #((clk_ps - 40) / 1000.0);
-      if (fill_valid && fill_ready && fill_index == 0 && fill_jobs.size() > 0 && !fill_jobs[0].unclaimed)
-        return;
-    end
-  endtask
+    // the block held by the edge store may finish after an entropy-decoder reset, and so may the fill in progress
+    task drain_after_ed_reset(int finished_before);
+      longint quiet_since = cycle;
+      while (cycle - quiet_since < 400) begin
+        @(posedge clk);
+        if (block_active || recon_queue.size() > 0 || pred_valid || fill_jobs.size() > 0)
+          quiet_since = cycle;
+      end
+      foreach (expected[i])
+        if (!expected[i].uncertain)
+          fail("bench error: a block sent after the reset is still expected");
+      $display("entropy-decoder reset: %0d blocks finished, %0d lost; %0d fills dropped and %0d finished so far",
+               blocks_done - finished_before, lost_at_reset + expected.size(), fills_dropped, fills_finished);
+      lost_at_reset = 0;
+      expected.delete();
+      previous_serial = -1;
+    endtask
+  endclass
 
-  // the block held by the edge store may finish after an entropy-decoder reset, and so may the fill in progress
-  task automatic drain_after_ed_reset(int finished_before);
-    longint quiet_since = cycle;
-    while (cycle - quiet_since < 400) begin
-      @(posedge clk);
-      if (block_active || recon_queue.size() > 0 || pred_valid || fill_jobs.size() > 0)
-        quiet_since = cycle;
-    end
-    foreach (expected[i])
-      if (!expected[i].uncertain)
-        fail("bench error: a block sent after the reset is still expected");
-    $display("entropy-decoder reset: %0d blocks finished, %0d lost; %0d fills dropped and %0d finished so far",
-             blocks_done - finished_before, lost_at_reset + expected.size(), fills_dropped, fills_finished);
-    lost_at_reset = 0;
-    expected.delete();
-    previous_serial = -1;
-  endtask
+  resets_t resets = new;
 
   // runs
 
   task automatic run_workload();
     measure_loop = 1;
     residual_weight = '{5, 45, 45, 5};
-    new_picture(768, 512, 1023);
-    send_config(base_config(768, 1));
+    stream.new_picture(768, 512, 1023);
+    stream.send_config(base_config(768, 1));
     for (int sb_y = 0; sb_y < 2; sb_y++) begin
       // chroma above the second row stands for content decoded earlier, so its corner blocks read the fill
       if (sb_y > 0)
@@ -2135,46 +2340,22 @@ module ipred_tb;
           map.mark(c, 0, 0, component_width(c, map.picture_width), 128, 1);
       for (int sb_x = 0; sb_x < 3; sb_x++) begin
         int nodes = (sb_x == 0 && sb_y == 0) ? 16 : 6;
-        clear_plan();
+        stream.clear_plan();
         // 8x8 blocks in the corner nodes
         for (int node = 0; node < nodes; node++) begin
           int x = 64 * ((node % 2) + 2 * ((node / 4) % 2));
           int y = 64 * (((node / 2) % 2) + 2 * (node / 8));
           if (node == 0 || node == 5 || node == 10 || node == 15)
-            quad_fill(0, x, y, 64, 8);
+            stream.quad_fill(0, x, y, 64, 8);
           else
-            plan_push(0, '{x, y, 64, 64});
+            stream.plan_push(0, '{x, y, 64, 64});
         end
         if (sb_x == 0)
-          plan_corner_chroma();
-        decode_superblock(sb_x, sb_y, sb_x > 0);
+          stream.plan_corner_chroma();
+        stream.decode_superblock(sb_x, sb_y, sb_x > 0);
       end
     end
   endtask
-
-  // a row start's first luma blocks, then chroma blocks up to 8x8 at its corner
-  function automatic void plan_corner_chroma();
-    leaf_t leaf;
-    for (int i = 0; i < 8; i++) begin
-      leaf = plan_luma.pop_front();
-      head_push(0, leaf.x, leaf.y, leaf.width, leaf.height);
-      if (i == 3) begin
-        head_push(1, 0, 0, 8, 8);
-        head_push(2, 0, 0, 8, 8);
-      end
-      if (i == 5)
-        for (int c = 1; c < 3; c++) begin
-          head_push(c, 8, 0, 4, 4);
-          head_push(c, 12, 0, 4, 4);
-          head_push(c, 8, 4, 8, 4);
-        end
-    end
-    for (int c = 1; c < 3; c++) begin
-      head_push(c, 0, 8, 8, 8);
-      head_push(c, 8, 8, 4, 8);
-      head_push(c, 12, 8, 4, 8);
-    end
-  endfunction
 
   // angles still to try per size
   int next_angle[25] = '{default: 0};
@@ -2212,12 +2393,12 @@ module ipred_tb;
     int cursor = 0;
     bit pending = 1;
     residual_weight = '{30, 30, 30, 10};
-    new_picture(1280, 1536, 1023);
-    mark_row_decoded(0);
-    send_config(base_config(1280, 1));
+    stream.new_picture(1280, 1536, 1023);
+    stream.mark_row_decoded(0);
+    stream.send_config(base_config(1280, 1));
     for (int sb_y = 1; sb_y < 6 && pending; sb_y++) begin
       for (int sb_x = 0; sb_x < 5 && pending; sb_x++) begin
-        clear_plan();
+        stream.clear_plan();
         luma_angles.delete();
         for (int node = 0; node < 16; node++) begin
           int x = 64 * ((node % 2) + 2 * ((node / 4) % 2));
@@ -2233,13 +2414,13 @@ module ipred_tb;
           end
           cursor = size + 1;
           first = plan_luma.size();
-          tile(0, x, y, 64, 64, 4 << (size / 5), 4 << (size % 5));
+          stream.tile(0, x, y, 64, 64, 4 << (size / 5), 4 << (size % 5));
           for (int leaf = first; leaf < plan_luma.size(); leaf++)
             luma_angles.push_back(take_angle(size));
         end
-        plan_tree(1, make_policy(30, 30, 40, 60, 50, 5, 3, 2), 100);
-        plan_tree(2, make_policy(30, 30, 40, 60, 50, 5, 3, 2), 100);
-        decode_superblock(sb_x, sb_y, sb_x > 0);
+        stream.plan_tree(1, make_policy(30, 30, 40, 60, 50, 5, 3, 2), 100);
+        stream.plan_tree(2, make_policy(30, 30, 40, 60, 50, 5, 3, 2), 100);
+        stream.decode_superblock(sb_x, sb_y, sb_x > 0);
       end
     end
   endtask
@@ -2266,88 +2447,48 @@ module ipred_tb;
 
   task automatic run_partitions();
     residual_weight = '{10, 30, 40, 20};
-    new_picture(768, 768, 1023);
-    mark_row_decoded(0);
-    send_config(base_config(768, 1));
+    stream.new_picture(768, 768, 1023);
+    stream.mark_row_decoded(0);
+    stream.send_config(base_config(768, 1));
     for (int sb_y = 1; sb_y < 3; sb_y++) begin
       for (int sb_x = 0; sb_x < 3; sb_x++) begin
         policy_t policy = make_policy(60, 30, 20, 10, 10, 5, 3, 2);
         int percent = (sb_y == 1) ? 100 : (sb_x == 0) ? 30 : 0;
         if (percent == 0)
           break;
-        clear_plan();
-        plan_tree(0, policy, percent);
-        plan_tree(1, policy, percent);
-        plan_tree(2, policy, percent);
-        decode_superblock(sb_x, sb_y, sb_x > 0);
+        stream.clear_plan();
+        stream.plan_tree(0, policy, percent);
+        stream.plan_tree(1, policy, percent);
+        stream.plan_tree(2, policy, percent);
+        stream.decode_superblock(sb_x, sb_y, sb_x > 0);
       end
     end
   endtask
 
-  // blocks of 16 to 64 samples a side
-  function automatic void plan_large(int component, int nodes, int limit_x = 256);
-    int size = superblock_size(component);
-    for (int node = 0; node < nodes; node++) begin
-      int x = (size == 256) ? 64 * ((node % 2) + 2 * ((node / 4) % 2)) : 64 * (node % 2);
-      int y = (size == 256) ? 64 * (((node / 2) % 2) + 2 * (node / 8)) : 64 * (node / 2);
-      if (x >= limit_x)
-        continue;
-      case (random.range(0, 4))
-        0: plan_push(component, '{x, y, 64, 64});
-        1: begin
-          plan_push(component, '{x, y, 64, 32});
-          plan_push(component, '{x, y + 32, 64, 32});
-        end
-        2: begin
-          plan_push(component, '{x, y, 32, 64});
-          plan_push(component, '{x + 32, y, 32, 64});
-        end
-        3: quad_fill(component, x, y, 64, 16);
-        default:
-          for (int quarter = 0; quarter < 4; quarter++) begin
-            int qx = x + 32 * (quarter % 2);
-            int qy = y + 32 * (quarter / 2);
-            case (random.range(0, 3))
-              0: plan_push(component, '{qx, qy, 32, 32});
-              1: begin
-                plan_push(component, '{qx, qy, 32, 16});
-                plan_push(component, '{qx, qy + 16, 32, 16});
-              end
-              2: begin
-                plan_push(component, '{qx, qy, 16, 32});
-                plan_push(component, '{qx + 16, qy, 16, 32});
-              end
-              default: quad_fill(component, qx, qy, 32, 16);
-            endcase
-          end
-      endcase
-    end
-  endfunction
-
   task automatic run_large();
     residual_weight = '{10, 30, 40, 20};
-    new_picture(768, 512, 1023);
-    mark_row_decoded(0);
-    send_config(base_config(768, 1));
+    stream.new_picture(768, 512, 1023);
+    stream.mark_row_decoded(0);
+    stream.send_config(base_config(768, 1));
     for (int sb_x = 0; sb_x < 3; sb_x++) begin
-      clear_plan();
-      plan_large(0, 5);
-      plan_large(sb_x == 1 ? 1 : 2, 2);
-      decode_superblock(sb_x, 1, sb_x > 0);
+      stream.clear_plan();
+      stream.plan_large(0, 5);
+      stream.plan_large(sb_x == 1 ? 1 : 2, 2);
+      stream.decode_superblock(sb_x, 1, sb_x > 0);
     end
     wait_idle();
 
     // far end of a row of 63 superblocks, the last one cut to 128 columns
-    new_picture(16000, 512, 1023);
-    mark_row_decoded(0);
-    send_config(base_config(16000, 1));
+    stream.new_picture(16000, 512, 1023);
+    stream.mark_row_decoded(0);
+    stream.send_config(base_config(16000, 1));
     for (int index = 0; index < 3; index++) begin
       int sb_x = (index == 2) ? 62 : 40 + index;
-      clear_plan();
-      plan_large(0, 4, sb_x == 62 ? 128 : 256);
-      plan_large(1, 2, sb_x == 62 ? 64 : 128);
-      plan_large(2, 1);
-      decode_superblock(sb_x, 1, index == 1);
+      stream.clear_plan();
+      stream.plan_large(0, 4, sb_x == 62 ? 128 : 256);
+      stream.plan_large(1, 2, sb_x == 62 ? 64 : 128);
+      stream.plan_large(2, 1);
+      stream.decode_superblock(sb_x, 1, index == 1);
     end
   endtask
 
@@ -2366,14 +2507,14 @@ module ipred_tb;
     int sizes[20][2] = '{'{6, 6}, '{6, 6}, '{6, 5}, '{5, 6}, '{6, 4}, '{4, 6}, '{5, 5}, '{2, 2}, '{2, 3}, '{2, 4},
                          '{3, 2}, '{3, 3}, '{3, 4}, '{3, 5}, '{4, 2}, '{4, 3}, '{4, 4}, '{4, 5}, '{5, 3}, '{5, 4}};
     residual_weight = '{10, 40, 40, 10};
-    new_picture(512, 512, 1023);
-    mark_row_decoded(0);
+    stream.new_picture(512, 512, 1023);
+    stream.mark_row_decoded(0);
     for (int sb_x = 0; sb_x < 2; sb_x++) begin
       int node = 0;
       if (sb_x == 1)
         limit_content(256 - 8);
-      send_config(base_config(512, sb_x == 0));
-      clear_plan();
+      stream.send_config(base_config(512, sb_x == 0));
+      stream.clear_plan();
       for (int index = 0; index < 20; index++) begin
         int width = 1 << sizes[index][0];
         int height = 1 << sizes[index][1];
@@ -2381,42 +2522,13 @@ module ipred_tb;
         // 64x64 nodes in raster order, from four-way splits
         int x = 64 * ((node / 4) % 4) + 32 * (node % 2);
         int y = 64 * (node / 16) + 32 * ((node / 2) % 2);
-        tile(0, x, y, span, span, width, height);
+        stream.tile(0, x, y, span, span, width, height);
         node += (span == 64) ? 4 : 1;
       end
-      decode_superblock(sb_x, 1, 0);
+      stream.decode_superblock(sb_x, 1, 0);
       wait_idle();
     end
   endtask
-
-  function automatic void quad_fill(int component, int x, int y, int size, int leaf_size);
-    tile(component, x, y, size, size, leaf_size, leaf_size);
-  endfunction
-
-  // quads first, then halves
-  function automatic void tile(int component, int x, int y, int width, int height, int leaf_width, int leaf_height);
-    leaf_t stack[$];
-    stack.push_back('{x, y, width, height});
-    while (stack.size() > 0) begin
-      leaf_t node = stack.pop_back();
-      int half_width = node.width / 2;
-      int half_height = node.height / 2;
-      if (node.width == leaf_width && node.height == leaf_height) begin
-        plan_push(component, node);
-      end else if (node.width > leaf_width && node.height > leaf_height) begin
-        stack.push_back('{node.x + half_width, node.y + half_height, half_width, half_height});
-        stack.push_back('{node.x, node.y + half_height, half_width, half_height});
-        stack.push_back('{node.x + half_width, node.y, half_width, half_height});
-        stack.push_back('{node.x, node.y, half_width, half_height});
-      end else if (node.width > leaf_width) begin
-        stack.push_back('{node.x + half_width, node.y, half_width, node.height});
-        stack.push_back('{node.x, node.y, half_width, node.height});
-      end else begin
-        stack.push_back('{node.x, node.y + half_height, node.width, half_height});
-        stack.push_back('{node.x, node.y, node.width, half_height});
-      end
-    end
-  endfunction
 
   task automatic run_stalls();
     pred_ready_mode = READY_STRETCHES;
@@ -2426,18 +2538,18 @@ module ipred_tb;
     fill_delay_max = 20;
     mode_gap_percent = 20;
     mode_gap_max = 8;
-    new_picture(768, 512, 1023);
-    mark_row_decoded(0);
-    send_config(base_config(768, 1));
+    stream.new_picture(768, 512, 1023);
+    stream.mark_row_decoded(0);
+    stream.send_config(base_config(768, 1));
     for (int sb_x = 0; sb_x < 3; sb_x++) begin
       policy_t policy = make_policy(40, 40, 40, 40, 50, 5, 3, 2);
-      clear_plan();
-      plan_tree(0, policy, 15);
-      plan_tree(1, policy, 15);
-      plan_tree(2, policy, 15);
+      stream.clear_plan();
+      stream.plan_tree(0, policy, 15);
+      stream.plan_tree(1, policy, 15);
+      stream.plan_tree(2, policy, 15);
       if (sb_x == 1)
         pred_ready_mode = READY_RANDOM;
-      decode_superblock(sb_x, 1, sb_x > 0);
+      stream.decode_superblock(sb_x, 1, sb_x > 0);
     end
   endtask
 
@@ -2448,105 +2560,57 @@ module ipred_tb;
     outside_saves = 1;
     random_reserved = 1;
     residual_weight = '{10, 40, 40, 10};
-    new_picture(600, 512, 255);
+    stream.new_picture(600, 512, 255);
     settings.multiple_lines = 0;
-    send_config(settings);
+    stream.send_config(settings);
     for (int sb_y = 0; sb_y < 2; sb_y++) begin
       for (int sb_x = 0; sb_x < 3; sb_x++) begin
-        clear_plan();
+        stream.clear_plan();
         // the last superblock of a row is cut by the picture's right edge
-        plan_tree(0, policy, sb_x == 2 ? 100 : 20, sb_x == 2 ? 600 - 512 : 256);
-        plan_tree(1, policy, sb_x == 2 ? 100 : 20, sb_x == 2 ? 300 - 256 : 128);
-        plan_tree(2, policy, sb_x == 2 ? 100 : 20, sb_x == 2 ? 300 - 256 : 128);
+        stream.plan_tree(0, policy, sb_x == 2 ? 100 : 20, sb_x == 2 ? 600 - 512 : 256);
+        stream.plan_tree(1, policy, sb_x == 2 ? 100 : 20, sb_x == 2 ? 300 - 256 : 128);
+        stream.plan_tree(2, policy, sb_x == 2 ? 100 : 20, sb_x == 2 ? 300 - 256 : 128);
         if (sb_y == 0 && sb_x == 0)
           for (int kind = 0; kind <= 16; kind++)
-            send_illegal(kind, 0);
-        decode_superblock(sb_x, sb_y, sb_x > 0, 8, 6);
+            stream.send_illegal(kind, 0);
+        stream.decode_superblock(sb_x, sb_y, sb_x > 0, 8, 6);
       end
     end
     wait_idle();
 
     // a picture one superblock wide, with fills of 131 beats. The top superblock holds its fill back after the corner
     // beats, and the blocks below its first chroma and luma blocks would read a late fill beat over their bottom rows.
-    new_picture(200, 512, 255);
+    stream.new_picture(200, 512, 255);
     settings = base_config(200, 0);
-    send_config(settings);
-    clear_plan();
+    stream.send_config(settings);
+    stream.clear_plan();
     for (int c = 1; c < 3; c++) begin
-      head_push(c, 0, 0, 4, 16);
-      head_push(c, 0, 16, 4, 4);
+      stream.head_push(c, 0, 0, 4, 16);
+      stream.head_push(c, 0, 16, 4, 4);
     end
-    head_push(0, 0, 0, 8, 32);
-    head_push(0, 0, 32, 8, 8);
+    stream.head_push(0, 0, 0, 8, 32);
+    stream.head_push(0, 0, 32, 8, 8);
 
     // blocks with neither neighbour, back to back and of alternate bit depths
-    head_push(0, 64, 0, 8, 8);
-    head_push(-1, 0, 0, 0, 0);
-    head_push(1, 32, 0, 4, 4);
-    head_push(-1, 0, 0, 0, 0);
-    head_push(0, 128, 0, 4, 8);
-    head_push(-1, 0, 0, 0, 0);
-    head_push(2, 32, 0, 8, 8);
-    head_push(-1, 0, 0, 0, 0);
-    head_push(0, 160, 0, 16, 16);
+    stream.head_push(0, 64, 0, 8, 8);
+    stream.head_push(-1, 0, 0, 0, 0);
+    stream.head_push(1, 32, 0, 4, 4);
+    stream.head_push(-1, 0, 0, 0, 0);
+    stream.head_push(0, 128, 0, 4, 8);
+    stream.head_push(-1, 0, 0, 0, 0);
+    stream.head_push(2, 32, 0, 8, 8);
+    stream.head_push(-1, 0, 0, 0, 0);
+    stream.head_push(0, 160, 0, 16, 16);
     next_pause_at = 3;
     next_pause = 300;
-    decode_superblock(0, 0, 0);
+    stream.decode_superblock(0, 0, 0);
 
-    mark_row_decoded(0);
-    clear_plan();
-    plan_tree(0, policy, 100, 200);
-    plan_tree(1, policy, 100, 100);
-    plan_tree(2, policy, 100, 100);
-    decode_superblock(0, 1, 0, 8, 6);
-  endtask
-
-  // fresh plan after a restart
-  task automatic restart_superblock(int sb_x, int sb_y, int percent);
-    policy_t policy = make_policy(40, 40, 40, 40, 40, 5, 3, 2);
-    map.clear_superblock(sb_x, sb_y);
-    clear_plan();
-    plan_tree(0, policy, percent);
-    plan_tree(1, policy, percent);
-    plan_tree(2, policy, percent);
-  endtask
-
-  task automatic send_unclaimed(int sb_x, bit left_available);
-    item_t item;
-    item.data = superblock_record(sb_x, left_available);
-    item.legal = record_legal(item.data, stream_config.picture_width);
-    item.sb_y = 1;
-    item.pause_at = -1;
-    item.unclaimed = 1;
-    push_item(item);
-  endtask
-
-  // a legal block record that the front end discards because it comes before the restart point
-  task automatic send_early_block(int sb_x, int sb_y);
-    leaf_t leaf = '{0, 0, 8, 8};
-    send_raw(block_record(new_block(0, sb_x, sb_y, leaf)), 1);
-  endtask
-
-  // a store-only record of legal size that is discarded, with the fields that it ignores out of range
-  task automatic send_early_store(int component, int x, int y, int width, int height, bit prompt);
-    block_t block = new_block(component, 0, 1, '{x, y, width, height});
-    logic [63:0] record;
-    block.mode = MODE_STORE_ONLY;
-    block.angle = random.range(129, 255);
-    block.above_right = random.range(5, 7);
-    block.below_left = random.range(5, 7);
-    record = block_record(block, 18'(random.next()));
-    send_raw(record, record_legal(record, stream_config.picture_width), prompt);
-  endtask
-
-  // a planned restart keeps the plan made while the unit was in reset
-  task automatic restart(config_t settings, int sb_x, int percent, int sb_y = 1, bit planned = 0);
-    send_config(settings);
-    send_early_block(sb_x, sb_y);
-    if (!planned)
-      restart_superblock(sb_x, sb_y, percent);
-    decode_superblock(sb_x, sb_y, 0);
-    wait_idle();
+    stream.mark_row_decoded(0);
+    stream.clear_plan();
+    stream.plan_tree(0, policy, 100, 200);
+    stream.plan_tree(1, policy, 100, 100);
+    stream.plan_tree(2, policy, 100, 100);
+    stream.decode_superblock(0, 1, 0, 8, 6);
   endtask
 
   task automatic run_resets();
@@ -2554,14 +2618,14 @@ module ipred_tb;
     int finished_before;
     int dropped_before;
     int beats;
-    new_picture(512, 512, 1023);
-    mark_row_decoded(0);
-    send_config(settings);
+    stream.new_picture(512, 512, 1023);
+    stream.mark_row_decoded(0);
+    stream.send_config(settings);
 
     // core reset in mid-superblock, with the mode FIFO partly full
-    restart_superblock(0, 1, 40);
+    stream.restart_superblock(0, 1, 40);
     fork
-      decode_superblock(0, 1, 0);
+      stream.decode_superblock(0, 1, 0);
     join_none
     while (blocks_done < 12)
       @(posedge clk);
@@ -2569,25 +2633,25 @@ module ipred_tb;
     wait_cycles(80);
     disable fork;
     $display("core reset with %0d records sent and %0d blocks expected", records_sent, expected.size());
-    core_reset_assert();
+    resets.core_reset_assert();
     pred_ready_mode = READY_HIGH;
 
     // Blocks before the configuration packet and between it and the restart superblock start are discarded. The
     // store-only ones among them keep their beats, which the unit takes in order and drops. The first block after
     // the restart is store-only with its beats sent as early as its record allows.
-    restart_superblock(0, 1, 30);
-    prompt_store_head();
+    stream.restart_superblock(0, 1, 30);
+    stream.prompt_store_head();
     beats = dropped_beats_queued;
-    send_early_store(0, 0, 0, 8, 8, 0);
-    send_early_block(0, 1);
-    send_early_store(1, 4, 8, 4, 16, 1);
-    send_config(settings);
-    send_early_store(0, 16, 0, 16, 8, 1);
-    send_early_block(0, 1);
-    send_early_store(0, 252, 0, 8, 4, 0);
-    send_early_block(1, 1);
-    core_reset_release(12);
-    decode_superblock(0, 1, 0);
+    stream.send_early_store(0, 0, 0, 8, 8, 0);
+    stream.send_early_block(0, 1);
+    stream.send_early_store(1, 4, 8, 4, 16, 1);
+    stream.send_config(settings);
+    stream.send_early_store(0, 16, 0, 16, 8, 1);
+    stream.send_early_block(0, 1);
+    stream.send_early_store(0, 252, 0, 8, 4, 0);
+    stream.send_early_block(1, 1);
+    resets.core_reset_release(12);
+    stream.decode_superblock(0, 1, 0);
     wait_idle();
     $display("discarded store-only records before the restart point: %0d beats dropped", dropped_beats_queued - beats);
     if (dropped_beats_queued - beats != 8 + 16 + 16 + 4 || dropped_beats_taken != dropped_beats_queued)
@@ -2597,42 +2661,42 @@ module ipred_tb;
       fail("no record transfer in the first cycle that mode_ready rose after the core reset");
 
     // entropy-decoder reset while a row start's fill is held after 40 beats, which must still run to its end
-    restart_superblock(0, 1, 40);
+    stream.restart_superblock(0, 1, 40);
     finished_before = blocks_done;
     next_pause_at = 40;
     next_pause = 700;
     fork
-      decode_superblock(0, 1, 0);
+      stream.decode_superblock(0, 1, 0);
     join_none
     while (!(fill_jobs.size() == 1 && fill_index == 40 && fill_jobs[0].pause < 600))
       @(posedge clk);
     disable fork;
     $display("entropy-decoder reset with %0d blocks expected, fill at beat %0d", expected.size(), fill_index);
-    ed_reset_assert();
-    send_early_block(1, 1);
-    ed_reset_release(0);
-    drain_after_ed_reset(finished_before);
+    resets.ed_reset_assert();
+    stream.send_early_block(1, 1);
+    resets.ed_reset_release(0);
+    resets.drain_after_ed_reset(finished_before);
     if (fills_finished != 1)
       fail("the fill in progress at the entropy-decoder reset did not run to its end");
-    restart(settings, 1, 30);
+    stream.restart(settings, 1, 30);
 
     // entropy-decoder reset with the next superblock start still in the mode FIFO, whose fill is dropped
     map.clear_superblock(0, 1);
-    clear_plan();
+    stream.clear_plan();
     for (int i = 0; i < 4; i++)
-      head_push(0, 8 * (i % 2), 8 * (i / 2), 8, 8);
-    head_push(1, 0, 0, 8, 8);
-    head_push(2, 0, 0, 8, 8);
-    head_push(0, 16, 0, 8, 8);
-    head_push(0, 24, 0, 8, 8);
+      stream.head_push(0, 8 * (i % 2), 8 * (i / 2), 8, 8);
+    stream.head_push(1, 0, 0, 8, 8);
+    stream.head_push(2, 0, 0, 8, 8);
+    stream.head_push(0, 16, 0, 8, 8);
+    stream.head_push(0, 24, 0, 8, 8);
     finished_before = blocks_done;
     dropped_before = fills_dropped;
     pred_ready_mode = READY_LOW;
     fork
       begin
-        decode_superblock(0, 1, 0);
-        restart_superblock(1, 1, 10);
-        decode_superblock(1, 1, 1);
+        stream.decode_superblock(0, 1, 0);
+        stream.restart_superblock(1, 1, 10);
+        stream.decode_superblock(1, 1, 1);
       end
     join_none
     while (!(fill_jobs.size() == 1 && fill_jobs[0].sb_x == 1 && fill_index == 0 && mode_valid && !mode_ready))
@@ -2640,64 +2704,64 @@ module ipred_tb;
     wait_cycles(50);
     disable fork;
     $display("entropy-decoder reset with %0d blocks expected and the next fill not begun", expected.size());
-    ed_reset_assert();
+    resets.ed_reset_assert();
     pred_ready_mode = READY_HIGH;
-    ed_reset_release(0);
-    drain_after_ed_reset(finished_before);
+    resets.ed_reset_release(0);
+    resets.drain_after_ed_reset(finished_before);
     if (fills_dropped != dropped_before + 1)
       fail("the fill of the superblock start lost in the mode FIFO was not dropped");
-    restart(settings, 1, 30);
+    stream.restart(settings, 1, 30);
 
     // entropy-decoder reset while the first block waits on a fill that has taken no beat
-    restart_superblock(0, 1, 20);
+    stream.restart_superblock(0, 1, 20);
     finished_before = blocks_done;
     dropped_before = fills_dropped;
     next_pause_at = 0;
     next_pause = 5000;
     fork
-      decode_superblock(0, 1, 0);
+      stream.decode_superblock(0, 1, 0);
     join_none
     while (expected.size() < 6)
       @(posedge clk);
     wait_cycles(100);
     disable fork;
     $display("entropy-decoder reset with %0d blocks expected and their fill not begun", expected.size());
-    ed_reset_assert();
-    ed_reset_release(0);
-    drain_after_ed_reset(finished_before);
+    resets.ed_reset_assert();
+    resets.ed_reset_release(0);
+    resets.drain_after_ed_reset(finished_before);
     if (blocks_done != finished_before || fills_dropped != dropped_before + 1)
       fail("a block waiting on a fill with no beat finished, or that fill was not dropped");
-    restart(settings, 0, 20);
+    stream.restart(settings, 0, 20);
 
     // stray beats offered while an entropy-decoder reset lasts, with no predicted block finishing, are dropped
     finished_before = blocks_done;
     stray_pending = 2;
-    ed_reset_assert();
+    resets.ed_reset_assert();
     if (stray_pending > 0)
       fail($sformatf("%0d stray recon beats not taken while the entropy-decoder reset lasted", stray_pending));
-    ed_reset_release(0);
-    drain_after_ed_reset(finished_before);
-    restart(settings, 1, 10);
+    resets.ed_reset_release(0);
+    resets.drain_after_ed_reset(finished_before);
+    stream.restart(settings, 1, 10);
 
     // short resets in both orders, each followed by a restart. The adder offers the first store-only beat only once
     // the entropy-decoder reset has ended.
     for (int order = 0; order < 2; order++) begin
       if (order == 0) begin
-        core_reset_assert();
-        core_reset_release(1);
+        resets.core_reset_assert();
+        resets.core_reset_release(1);
         #(port_random.range(0, 3000) / 1000.0);
-        ed_reset_assert();
-        ed_reset_release(0);
-        restart(settings, order, 10);
+        resets.ed_reset_assert();
+        resets.ed_reset_release(0);
+        stream.restart(settings, order, 10);
       end else begin
-        ed_reset_assert();
+        resets.ed_reset_assert();
         #(port_random.range(0, 1000) / 1000.0);
-        core_reset_assert();
-        ed_reset_release(0);
-        restart_superblock(order, 1, 10);
-        prompt_store_head();
-        core_reset_release(2);
-        restart(settings, order, 10, 1, 1);
+        resets.core_reset_assert();
+        resets.ed_reset_release(0);
+        stream.restart_superblock(order, 1, 10);
+        stream.prompt_store_head();
+        resets.core_reset_release(2);
+        stream.restart(settings, order, 10, 1, 1);
       end
     end
 
@@ -2705,74 +2769,74 @@ module ipred_tb;
     // one past the end of the row, and a legal one before the restart point
     for (int kind = 0; kind < 3; kind++) begin
       if (kind == 2) begin
-        core_reset_assert();
-        core_reset_release(2);
-        send_config(settings);
+        resets.core_reset_assert();
+        resets.core_reset_release(2);
+        stream.send_config(settings);
       end
-      send_unclaimed(kind == 0 ? 0 : (kind == 1 ? port_random.range(2, 63) : 1), kind != 1 || port_random.chance(50));
+      stream.send_unclaimed(kind == 0 ? 0 : (kind == 1 ? port_random.range(2, 63) : 1), kind != 1 || port_random.chance(50));
       wait_cycles(300);
       if (fill_jobs.size() != 1 || fill_index != 0)
         fail("bench error: no unclaimed fill was offered");
-      core_reset_assert();
-      core_reset_release(2);
-      restart(settings, 1, 10);
+      resets.core_reset_assert();
+      resets.core_reset_release(2);
+      stream.restart(settings, 1, 10);
     end
 
     // A reset asserted 40 ps before an edge at which a port would transfer, for every port, then the entropy-decoder
     // reset before a mode transfer and before the first beat of an open fill. That beat transfers at the edge, so
     // the fill has begun and runs to its end.
     for (int port = 0; port < 6; port++) begin
-      restart_superblock(0, 1, 20);
+      stream.restart_superblock(0, 1, 20);
       finished_before = blocks_done;
       dropped_before = fills_finished;
       fork
-        decode_superblock(0, 1, 0);
+        stream.decode_superblock(0, 1, 0);
       join_none
       if (port == 5)
-        wait_first_fill_ahead();
+        resets.wait_first_fill_ahead();
       else
-        wait_transfer_ahead(port % 4);
+        resets.wait_transfer_ahead(port % 4);
       if (port >= 4)
-        ed_reset_now();
+        resets.ed_reset_now();
       else
-        core_reset_now();
+        resets.core_reset_now();
       late_resets++;
       disable fork;
       if (port == PORT_RECON) begin
-        restart_superblock(port % 2, 1, 10);
-        prompt_store_head();
+        stream.restart_superblock(port % 2, 1, 10);
+        stream.prompt_store_head();
       end
       repeat (5) @(posedge ed_clk);
       if (port >= 4) begin
-        ed_reset_release(0);
-        drain_after_ed_reset(finished_before);
+        resets.ed_reset_release(0);
+        resets.drain_after_ed_reset(finished_before);
       end else begin
-        core_reset_release(3);
+        resets.core_reset_release(3);
       end
       if (port == 5) begin
         $display("first fill beat offered at the edge of an entropy-decoder reset: %0d fill finished", fills_finished - dropped_before);
         if (fills_finished != dropped_before + 1)
           fail("the fill whose first beat transferred at the entropy-decoder reset did not run to its end");
       end
-      restart(settings, port % 2, 10, 1, port == PORT_RECON);
+      stream.restart(settings, port % 2, 10, 1, port == PORT_RECON);
     end
 
     // An entropy-decoder reset from 2 to 6 cycles after the last recon beat of the first of five 8 x 8 blocks, so
     // that one lands in the single set-up cycle of the third block, right after the edge store has taken its record
-    new_picture(256, 512, 1023);
-    mark_row_decoded(0);
+    stream.new_picture(256, 512, 1023);
+    stream.mark_row_decoded(0);
     settings = base_config(256, 1);
     for (int delay = 2; delay <= 6; delay++) begin
       int first;
-      send_config(settings);
+      stream.send_config(settings);
       map.clear_superblock(0, 1);
-      clear_plan();
+      stream.clear_plan();
       for (int i = 0; i < 5; i++)
-        head_push(0, 8 * (i % 2) + 16 * (i / 4), 8 * ((i / 2) % 2), 8, 8);
+        stream.head_push(0, 8 * (i % 2) + 16 * (i / 4), 8 * ((i / 2) % 2), 8, 8);
       first = next_serial;
       finished_before = blocks_done;
       fork
-        decode_superblock(0, 1, 0);
+        stream.decode_superblock(0, 1, 0);
       join_none
       while (last_recon_serial != first)
         @(posedge clk);
@@ -2780,33 +2844,33 @@ module ipred_tb;
         @(posedge clk);
       #(clk_ps / 2000.0);
       disable fork;
-      ed_reset_now();
+      resets.ed_reset_now();
       repeat (5) @(posedge ed_clk);
-      ed_reset_release(0);
-      drain_after_ed_reset(finished_before);
+      resets.ed_reset_release(0);
+      resets.drain_after_ed_reset(finished_before);
     end
 
     // Entropy-decoder reset while superblock 5 is decoded, superblock 6's start waits in the mode FIFO and the fill
     // source offers its first beat. The restart brings a new picture, whose fill must begin with its own corner beat.
-    new_picture(2048, 512, 1023);
-    mark_row_decoded(0);
+    stream.new_picture(2048, 512, 1023);
+    stream.mark_row_decoded(0);
     settings = base_config(2048, 1);
-    send_config(settings);
-    restart_superblock(4, 1, 20);
-    decode_superblock(4, 1, 0);
+    stream.send_config(settings);
+    stream.restart_superblock(4, 1, 20);
+    stream.decode_superblock(4, 1, 0);
     wait_idle();
     map.clear_superblock(5, 1);
-    clear_plan();
+    stream.clear_plan();
     for (int i = 0; i < 8; i++)
-      head_push(0, 8 * (i % 4), 8 * (i / 4), 8, 8);
+      stream.head_push(0, 8 * (i % 4), 8 * (i / 4), 8, 8);
     finished_before = blocks_done;
     dropped_before = fills_dropped;
     pred_ready_mode = READY_LOW;
     fork
       begin
-        decode_superblock(5, 1, 1);
-        restart_superblock(6, 1, 10);
-        decode_superblock(6, 1, 1);
+        stream.decode_superblock(5, 1, 1);
+        stream.restart_superblock(6, 1, 10);
+        stream.decode_superblock(6, 1, 1);
       end
     join_none
     while (!(fill_jobs.size() == 1 && fill_jobs[0].sb_x == 6 && fill_index == 0 && fill_valid && !fill_ready))
@@ -2818,15 +2882,15 @@ module ipred_tb;
     disable fork;
     $display("entropy-decoder reset with %0d blocks expected and superblock 6's first fill beat offered",
              expected.size());
-    ed_reset_assert();
+    resets.ed_reset_assert();
     pred_ready_mode = READY_HIGH;
-    ed_reset_release(0);
-    drain_after_ed_reset(finished_before);
+    resets.ed_reset_release(0);
+    resets.drain_after_ed_reset(finished_before);
     if (fills_dropped != dropped_before + 1)
       fail("the fill of superblock 6 was not dropped");
-    new_picture(1024, 512, 1023, seed + 100);
-    mark_row_decoded(0);
-    restart(base_config(1024, 1), 0, 40);
+    stream.new_picture(1024, 512, 1023, seed + 100);
+    stream.mark_row_decoded(0);
+    stream.restart(base_config(1024, 1), 0, 40);
 
     $display("first-cycle transfers after resets: mode %0d, fill %0d; %0d resets just before a transfer",
              first_cycle_mode, first_cycle_fill, late_resets);
@@ -2834,19 +2898,6 @@ module ipred_tb;
     if (first_cycle_fill == 0)
       fail("no fill beat was taken in the first cycle that fill_ready rose");
   endtask
-
-  // z-order remainder of a superblock whose first square at (0,0) is planned already
-  function automatic void plan_remainder(int component, int size, policy_t policy);
-    partition_t partition = new(random, policy);
-    leaf_queue_t leaves;
-    for (int side = size; side < superblock_size(component); side *= 2) begin
-      partition.tree(side, 0, side, side, leaves);
-      partition.tree(0, side, side, side, leaves);
-      partition.tree(side, side, side, side, leaves);
-    end
-    foreach (leaves[i])
-      plan_push(component, leaves[i]);
-  endfunction
 
   task automatic run_store_only();
     config_t settings = base_config(768, 1);
@@ -2859,39 +2910,39 @@ module ipred_tb;
     residual_weight = '{10, 30, 40, 20};
     store_late_percent = 25;
     store_late_max = 40;
-    new_picture(768, 768, 1023);
-    mark_row_decoded(0);
-    send_config(settings);
+    stream.new_picture(768, 768, 1023);
+    stream.mark_row_decoded(0);
+    stream.send_config(settings);
 
     // inter block A, then B predicted across from A's right columns and C down from its bottom rows, on each line
-    clear_plan();
+    stream.clear_plan();
     for (int quad = 0; quad < 4; quad++) begin
       int x = 16 * (quad % 2);
       int y = 16 * (quad / 2);
-      head_push(0, x, y, 8, 8, MODE_STORE_ONLY);
-      head_push(0, x + 8, y, 8, 8, MODE_DIRECTIONAL, across[quad], quad);
-      head_push(0, x, y + 8, 8, 8, MODE_DIRECTIONAL, down[quad], quad);
-      head_push(0, x + 8, y + 8, 8, 8, MODE_DIRECTIONAL, zone2_angle(quad % 2 == 1), 3 - quad);
+      stream.head_push(0, x, y, 8, 8, MODE_STORE_ONLY);
+      stream.head_push(0, x + 8, y, 8, 8, MODE_DIRECTIONAL, across[quad], quad);
+      stream.head_push(0, x, y + 8, 8, 8, MODE_DIRECTIONAL, down[quad], quad);
+      stream.head_push(0, x + 8, y + 8, 8, 8, MODE_DIRECTIONAL, zone2_angle(quad % 2 == 1), 3 - quad);
     end
-    plan_remainder(0, 32, policy);
-    plan_tree(1, policy, 100);
-    plan_tree(2, policy, 100);
-    decode_superblock(0, 1, 0);
+    stream.plan_remainder(0, 32, policy);
+    stream.plan_tree(1, policy, 100);
+    stream.plan_tree(2, policy, 100);
+    stream.decode_superblock(0, 1, 0);
 
     // Random trees with about a third of the blocks store-only. In the second superblock the records come with gaps,
     // and each store-only block's first beat goes out right after the edge on which its record transfers whenever
     // the blocks before it have all their beats.
     for (int sb_x = 1; sb_x < 3; sb_x++) begin
-      clear_plan();
-      plan_tree(0, policy, sb_x == 1 ? 100 : 50);
-      plan_tree(1, policy, sb_x == 1 ? 100 : 50);
-      plan_tree(2, policy, sb_x == 1 ? 100 : 50);
+      stream.clear_plan();
+      stream.plan_tree(0, policy, sb_x == 1 ? 100 : 50);
+      stream.plan_tree(1, policy, sb_x == 1 ? 100 : 50);
+      stream.plan_tree(2, policy, sb_x == 1 ? 100 : 50);
       if (sb_x == 2) begin
         store_prompt = 1;
         mode_gap_percent = 50;
         mode_gap_max = 40;
       end
-      decode_superblock(sb_x, 1, 1);
+      stream.decode_superblock(sb_x, 1, 1);
     end
     wait_idle();
     store_prompt = 0;
@@ -2899,17 +2950,17 @@ module ipred_tb;
 
     // Entropy-decoder reset while a store-only block has taken six beats and holds back the rest. The four blocks
     // before it take random modes and can be store-only themselves, so the paused block is marked in its plan entry.
-    restart_superblock(0, 2, 0);
+    stream.restart_superblock(0, 2, 0);
     for (int i = 0; i < 4; i++)
-      head_push(0, 8 * (i % 2), 8 * (i / 2), 8, 8);
-    head_push(0, 16, 0, 16, 16, MODE_STORE_ONLY, 0, 0, 6, 100000, 0, 1);
-    head_push(0, 32, 0, 8, 8, MODE_DIRECTIONAL, 70, 1);
-    head_push(0, 40, 0, 8, 8, MODE_DIRECTIONAL, 40, 2);
+      stream.head_push(0, 8 * (i % 2), 8 * (i / 2), 8, 8);
+    stream.head_push(0, 16, 0, 16, 16, MODE_STORE_ONLY, 0, 0, 6, 100000, 0, 1);
+    stream.head_push(0, 32, 0, 8, 8, MODE_DIRECTIONAL, 70, 1);
+    stream.head_push(0, 40, 0, 8, 8, MODE_DIRECTIONAL, 40, 2);
     finished_before = blocks_done;
     withdrawn_before = store_withdrawn;
     watch_serial = -1;
     fork
-      decode_superblock(0, 2, 0);
+      stream.decode_superblock(0, 2, 0);
     join_none
     while (!(watch_serial >= 0 && watch_taken >= 6))
       @(posedge clk);
@@ -2918,31 +2969,31 @@ module ipred_tb;
     if (watch_taken != 6)
       fail($sformatf("bench error: store-only block %0d sent %0d beats before its pause", watch_serial, watch_taken));
     $display("entropy-decoder reset with store-only block %0d holding 6 of its 32 beats", watch_serial);
-    ed_reset_assert();
-    ed_reset_release(0);
-    drain_after_ed_reset(finished_before);
+    resets.ed_reset_assert();
+    resets.ed_reset_release(0);
+    resets.drain_after_ed_reset(finished_before);
     if (store_withdrawn == withdrawn_before)
       fail("bench error: no store-only beat was withdrawn");
-    restart(settings, 0, 30, 2);
+    stream.restart(settings, 0, 30, 2);
 
     // a store-only block at the superblock origin waits for its corner beat with one beat in the recon input buffer,
     // then takes the rest
-    restart_superblock(0, 2, 0);
-    head_push(0, 0, 0, 8, 8, MODE_STORE_ONLY, 0, 0, -1, 0, 1, 1);
-    head_push(0, 8, 0, 8, 8, MODE_DIRECTIONAL, 20, 0);
+    stream.restart_superblock(0, 2, 0);
+    stream.head_push(0, 0, 0, 8, 8, MODE_STORE_ONLY, 0, 0, -1, 0, 1, 1);
+    stream.head_push(0, 8, 0, 8, 8, MODE_DIRECTIONAL, 20, 0);
     watch_serial = -1;
     arm_early();
     next_pause_at = 0;
     next_pause = 300;
-    decode_superblock(0, 2, 0);
+    stream.decode_superblock(0, 2, 0);
     wait_idle();
     check_early_done("store-only block at the superblock origin");
 
     // The same with an entropy-decoder reset while it waits, with one beat in the recon input buffer and the next
     // offered. The fill has taken no beat and is dropped.
-    restart_superblock(0, 2, 0);
-    head_push(0, 0, 0, 8, 8, MODE_STORE_ONLY, 0, 0, -1, 0, 0, 1);
-    head_push(0, 8, 0, 8, 8, MODE_DIRECTIONAL, 20, 0);
+    stream.restart_superblock(0, 2, 0);
+    stream.head_push(0, 0, 0, 8, 8, MODE_STORE_ONLY, 0, 0, -1, 0, 0, 1);
+    stream.head_push(0, 8, 0, 8, 8, MODE_DIRECTIONAL, 20, 0);
     finished_before = blocks_done;
     dropped_before = fills_dropped;
     withdrawn_before = offered_withdrawn;
@@ -2951,7 +3002,7 @@ module ipred_tb;
     next_pause_at = 0;
     next_pause = 5000;
     fork
-      decode_superblock(0, 2, 0);
+      stream.decode_superblock(0, 2, 0);
     join_none
     for (int count = 0; count < 3000; count++) begin
       if (watch_serial >= 0 && watch_taken >= 1 && recon_valid && !recon_ready)
@@ -2965,12 +3016,12 @@ module ipred_tb;
                      watch_serial, watch_taken, recon_ready));
     $display("store-only block %0d holds 1 of its %0d beats while it waits for the corner beat, recon_ready %b",
              watch_serial, early_beats, recon_ready);
-    ed_reset_assert();
-    ed_reset_release(0);
-    drain_after_ed_reset(finished_before);
+    resets.ed_reset_assert();
+    resets.ed_reset_release(0);
+    resets.drain_after_ed_reset(finished_before);
     if (offered_withdrawn == withdrawn_before || fills_dropped != dropped_before + 1)
       fail("bench error: no offered store-only beat was withdrawn, or the fill was not dropped");
-    restart(settings, 0, 30, 2);
+    stream.restart(settings, 0, 30, 2);
 
     store_fields();
     kept_through_reset(settings);
@@ -2983,38 +3034,38 @@ module ipred_tb;
     block_t block;
     int beats = dropped_beats_taken;
     map.clear_superblock(0, 2);
-    send_superblock(0, 2, 0);
-    block = new_block(0, 0, 2, '{0, 0, 8, 8});
+    stream.send_superblock(0, 2, 0);
+    block = stream.new_block(0, 0, 2, '{0, 0, 8, 8});
     block.angle = 70;
-    send_block(block);
-    block = new_block(0, 0, 2, '{8, 0, 8, 8});
+    stream.send_block(block);
+    block = stream.new_block(0, 0, 2, '{8, 0, 8, 8});
     block.mode = MODE_STORE_ONLY;
     send_store_as_is(block, 7, 1);
-    block = new_block(0, 0, 2, '{16, 0, 8, 8});
+    block = stream.new_block(0, 0, 2, '{16, 0, 8, 8});
     block.mode = MODE_DC;
-    send_block(block);
-    block = new_block(0, 0, 2, '{0, 8, 8, 8});
+    stream.send_block(block);
+    block = stream.new_block(0, 0, 2, '{0, 8, 8, 8});
     block.angle = 40;
     block.line = 2;
-    send_block(block);
-    block = new_block(0, 0, 2, '{8, 8, 8, 8});
+    stream.send_block(block);
+    block = stream.new_block(0, 0, 2, '{8, 8, 8, 8});
     block.mode = MODE_DC;
-    send_block(block);
-    block = new_block(0, 0, 2, '{252, 0, 8, 8});
+    stream.send_block(block);
+    block = stream.new_block(0, 0, 2, '{252, 0, 8, 8});
     block.mode = MODE_STORE_ONLY;
-    send_raw(block_record(block), 0, 1);
-    block = new_block(0, 0, 2, '{0, 0, 8, 4});
+    stream.send_raw(block_record(block), 0, 1);
+    block = stream.new_block(0, 0, 2, '{0, 0, 8, 4});
     block.mode = MODE_STORE_ONLY;
     block.component = 3;
-    send_raw(block_record(block), 0, 1);
-    block = new_block(0, 0, 2, '{24, 0, 8, 8});
+    stream.send_raw(block_record(block), 0, 1);
+    block = stream.new_block(0, 0, 2, '{24, 0, 8, 8});
     block.angle = 20;
     block.line = 1;
-    send_block(block);
-    block = new_block(0, 0, 2, '{16, 8, 8, 8});
+    stream.send_block(block);
+    block = stream.new_block(0, 0, 2, '{16, 8, 8, 8});
     block.angle = 60;
     block.line = 3;
-    send_block(block);
+    stream.send_block(block);
     wait_idle();
     if (dropped_beats_taken - beats != 12)
       fail($sformatf("%0d beats of discarded store-only records taken, expected 12", dropped_beats_taken - beats));
@@ -3041,7 +3092,7 @@ module ipred_tb;
     item.prompt = prompt;
     item.hold = 0;
     item.watched = 0;
-    push_item(item);
+    stream.push_item(item);
   endtask
 
   // A 32 x 32 block P at step -8 is kept through an entropy-decoder reset that comes four cycles into its gather,
@@ -3055,14 +3106,14 @@ module ipred_tb;
     int beats_before;
     longint gather_cycle;
     map.clear_superblock(0, 2);
-    clear_plan();
-    head_push(0, 0, 0, 64, 64, MODE_DC);
-    head_push(0, 64, 0, 32, 32, MODE_DIRECTIONAL, 88, 0);
-    head_push(0, 96, 0, 32, 32, MODE_DIRECTIONAL, 70, 1);
-    head_push(0, 64, 32, 32, 32, MODE_DIRECTIONAL, 30, 0);
+    stream.clear_plan();
+    stream.head_push(0, 0, 0, 64, 64, MODE_DC);
+    stream.head_push(0, 64, 0, 32, 32, MODE_DIRECTIONAL, 88, 0);
+    stream.head_push(0, 96, 0, 32, 32, MODE_DIRECTIONAL, 70, 1);
+    stream.head_push(0, 64, 32, 32, 32, MODE_DIRECTIONAL, 30, 0);
     kept_serial = next_serial + 1;
     fork
-      decode_superblock(0, 2, 0);
+      stream.decode_superblock(0, 2, 0);
     join_none
     while (!(last_recon_serial == kept_serial - 1 && !block_active && recon_queue.size() == 0))
       @(posedge clk);
@@ -3073,22 +3124,22 @@ module ipred_tb;
       @(posedge clk);
     #(clk_ps / 2000.0);
     disable fork;
-    ed_reset_now();
+    resets.ed_reset_now();
     beats_before = beats_done;
     #(4 * ED_PERIOD_PS / 1000.0 + 0.05);
-    clear_of_edges();
+    resets.clear_of_edges();
     ed_rst_n = 1'b1;
 
-    send_config(settings);
+    stream.send_config(settings);
     map.clear_superblock(0, 2);
     map.mark(0, 64, 512, 32, 32, 1);
-    clear_plan();
-    head_push(0, 0, 0, 8, 8, MODE_STORE_ONLY, 0, 0, -1, 0, 1);
-    head_push(0, 8, 0, 8, 8, MODE_DIRECTIONAL, 50, 1);
-    head_push(0, 0, 8, 8, 8, MODE_DIRECTIONAL, 100, 2);
-    head_push(0, 96, 16, 8, 8, MODE_DIRECTIONAL, 40, 2);
-    head_push(0, 96, 24, 8, 8, MODE_DIRECTIONAL, 70, 3);
-    decode_superblock(0, 2, 0);
+    stream.clear_plan();
+    stream.head_push(0, 0, 0, 8, 8, MODE_STORE_ONLY, 0, 0, -1, 0, 1);
+    stream.head_push(0, 8, 0, 8, 8, MODE_DIRECTIONAL, 50, 1);
+    stream.head_push(0, 0, 8, 8, 8, MODE_DIRECTIONAL, 100, 2);
+    stream.head_push(0, 96, 16, 8, 8, MODE_DIRECTIONAL, 40, 2);
+    stream.head_push(0, 96, 24, 8, 8, MODE_DIRECTIONAL, 70, 3);
+    stream.decode_superblock(0, 2, 0);
     wait_idle();
     $display("block %0d kept through the entropy-decoder reset with %0d pred beats after it; mode_ready rose %0d ed_clk edges after its last recon beat",
              kept_serial, beats_done - beats_before - 8 * 4, reopen_last);
@@ -3146,8 +3197,8 @@ module ipred_tb;
     int angles[4] = '{100, 88, 40, 24};
     // a sum below 24 lies on the above row alone, the main edge of vertical-class angles only
     int chroma_angles[4] = '{100, 88, 72, 112};
-    new_picture(256, 512, 255, seed + 200);
-    mark_row_decoded(0);
+    stream.new_picture(256, 512, 255, seed + 200);
+    stream.mark_row_decoded(0);
 
     // edges are forced before the superblock start, whose fill carries the above edges of the top row
     for (int row = 0; row < 5; row++)
@@ -3163,19 +3214,19 @@ module ipred_tb;
       config_t settings = base_config(256, row >= 2);
       block_t block;
       settings.classifier = row % 2 == 0;
-      send_config(settings);
+      stream.send_config(settings);
       if (row == 0)
-        send_superblock(0, 1, 0);
+        stream.send_superblock(0, 1, 0);
       for (int component = 0; component < 3; component++) begin
-        block = new_block(component, 0, 1, '{0, 8 * row, 8, 8});
+        block = stream.new_block(component, 0, 1, '{0, 8 * row, 8, 8});
         block.mode = MODE_DC;
-        send_block(block);
+        stream.send_block(block);
       end
       for (int step = 0; step < 10; step++)
         for (int component = 0; component < 3; component++) begin
-          block = new_block(component, 0, 1, '{8 + 8 * step, 8 * row, 8, 8});
+          block = stream.new_block(component, 0, 1, '{8 + 8 * step, 8 * row, 8, 8});
           block.angle = (component == 0) ? angles[step % 4] : chroma_angles[step % 4];
-          send_block(block);
+          stream.send_block(block);
         end
     end
 
@@ -3185,16 +3236,16 @@ module ipred_tb;
     for (int component = 1; component < 3; component++) begin
       config_t settings = base_config(256, 1);
       block_t block;
-      send_config(settings);
-      block = new_block(component, 0, 1, '{0, 32, 8, 8});
+      stream.send_config(settings);
+      block = stream.new_block(component, 0, 1, '{0, 32, 8, 8});
       block.mode = MODE_DC;
-      send_block(block);
+      stream.send_block(block);
       for (int step = 0; step < 10; step++) begin
         settings.ten_bit = step % 2 == 1;
-        send_config(settings);
-        block = new_block(component, 0, 1, '{8 + 8 * step, 32, 8, 8});
+        stream.send_config(settings);
+        block = stream.new_block(component, 0, 1, '{8 + 8 * step, 32, 8, 8});
         block.angle = chroma_angles[step % 4];
-        send_block(block);
+        stream.send_block(block);
       end
     end
     wait_idle();
@@ -3208,8 +3259,8 @@ module ipred_tb;
     config_t settings = base_config(1024, 1);
     int fill_waits = 0;
     residual_weight = '{10, 30, 40, 20};
-    new_picture(1024, 768, 1023);
-    mark_row_decoded(0);
+    stream.new_picture(1024, 768, 1023);
+    stream.mark_row_decoded(0);
 
     // line 3 of the fill row of superblock 2 and of the left column that superblock 1 leaves, every sample distinct, so
     // that a read past M[Kend] shows
@@ -3220,53 +3271,53 @@ module ipred_tb;
         force_sample(c, x, 124, (x * 389 + 77 + c) % 1021);
     for (int y = 256; y < 320; y++)
       force_sample(0, 508, y, (y * 389 + 201) % 1021);
-    send_config(settings);
+    stream.send_config(settings);
 
     // column beats of each component near the superblock origin and at its far end
-    clear_plan();
-    head_push(0, 0, 0, 8, 8, MODE_DIRECTIONAL, 20, 0);
-    head_push(1, 0, 0, 8, 8, MODE_DIRECTIONAL, 40, 1);
-    head_push(2, 0, 0, 8, 8, MODE_DIRECTIONAL, 10, 2);
-    head_push(0, 8, 0, 8, 8, MODE_DIRECTIONAL, 50, 3);
-    head_push(0, 0, 8, 8, 8, MODE_DIRECTIONAL, 32, 1);
-    head_push(0, 8, 8, 8, 8, MODE_DIRECTIONAL, 63, 2);
-    head_push(1, 8, 0, 4, 8, MODE_DIRECTIONAL, 121, 0);
-    head_push(2, 0, 8, 8, 8, MODE_DIRECTIONAL, 0, 3);
-    head_push(0, 16, 0, 16, 16, MODE_DIRECTIONAL, 25, 0);
-    head_push(0, 248, 248, 8, 8, MODE_DIRECTIONAL, 20, 0);
-    head_push(0, 252, 128, 4, 16, MODE_DIRECTIONAL, 60, 1);
-    head_push(1, 120, 120, 8, 8, MODE_DIRECTIONAL, 44, 2);
-    head_push(2, 124, 64, 4, 8, MODE_DIRECTIONAL, 127, 3);
-    decode_superblock(0, 1, 0);
+    stream.clear_plan();
+    stream.head_push(0, 0, 0, 8, 8, MODE_DIRECTIONAL, 20, 0);
+    stream.head_push(1, 0, 0, 8, 8, MODE_DIRECTIONAL, 40, 1);
+    stream.head_push(2, 0, 0, 8, 8, MODE_DIRECTIONAL, 10, 2);
+    stream.head_push(0, 8, 0, 8, 8, MODE_DIRECTIONAL, 50, 3);
+    stream.head_push(0, 0, 8, 8, 8, MODE_DIRECTIONAL, 32, 1);
+    stream.head_push(0, 8, 8, 8, 8, MODE_DIRECTIONAL, 63, 2);
+    stream.head_push(1, 8, 0, 4, 8, MODE_DIRECTIONAL, 121, 0);
+    stream.head_push(2, 0, 8, 8, 8, MODE_DIRECTIONAL, 0, 3);
+    stream.head_push(0, 16, 0, 16, 16, MODE_DIRECTIONAL, 25, 0);
+    stream.head_push(0, 248, 248, 8, 8, MODE_DIRECTIONAL, 20, 0);
+    stream.head_push(0, 252, 128, 4, 16, MODE_DIRECTIONAL, 60, 1);
+    stream.head_push(1, 120, 120, 8, 8, MODE_DIRECTIONAL, 44, 2);
+    stream.head_push(2, 124, 64, 4, 8, MODE_DIRECTIONAL, 127, 3);
+    stream.decode_superblock(0, 1, 0);
 
     // steepest negative steps of both classes on 64 x 64 blocks at line 3, and step -8 on 32 x 32 blocks at line 0
-    clear_plan();
-    head_push(0, 0, 0, 64, 64);
-    head_push(0, 64, 0, 64, 64, MODE_DIRECTIONAL, 64, 3);
-    head_push(0, 0, 64, 64, 64);
-    head_push(0, 64, 64, 64, 64, MODE_DIRECTIONAL, 63, 3);
-    head_push(0, 128, 0, 64, 64, MODE_DIRECTIONAL, 65, 3);
-    head_push(0, 192, 0, 64, 64, MODE_DIRECTIONAL, 62, 3);
-    head_push(0, 128, 64, 32, 32);
-    head_push(0, 160, 64, 32, 32, MODE_DIRECTIONAL, 88, 0);
-    head_push(0, 128, 96, 32, 32, MODE_DIRECTIONAL, 40, 0);
-    head_push(0, 160, 96, 32, 32, MODE_DIRECTIONAL, 88, 0);
-    head_push(0, 192, 64, 64, 64, MODE_DIRECTIONAL, 64, 3);
-    decode_superblock(1, 1, 1);
+    stream.clear_plan();
+    stream.head_push(0, 0, 0, 64, 64);
+    stream.head_push(0, 64, 0, 64, 64, MODE_DIRECTIONAL, 64, 3);
+    stream.head_push(0, 0, 64, 64, 64);
+    stream.head_push(0, 64, 64, 64, 64, MODE_DIRECTIONAL, 63, 3);
+    stream.head_push(0, 128, 0, 64, 64, MODE_DIRECTIONAL, 65, 3);
+    stream.head_push(0, 192, 0, 64, 64, MODE_DIRECTIONAL, 62, 3);
+    stream.head_push(0, 128, 64, 32, 32);
+    stream.head_push(0, 160, 64, 32, 32, MODE_DIRECTIONAL, 88, 0);
+    stream.head_push(0, 128, 96, 32, 32, MODE_DIRECTIONAL, 40, 0);
+    stream.head_push(0, 160, 96, 32, 32, MODE_DIRECTIONAL, 88, 0);
+    stream.head_push(0, 192, 64, 64, 64, MODE_DIRECTIONAL, 64, 3);
+    stream.decode_superblock(1, 1, 1);
 
     // far positive reach on line 3: step 32 with four units above-right, and wide angles up to step 96
-    clear_plan();
-    head_push(0, 0, 0, 4, 8, MODE_DIRECTIONAL, 121, 3);
-    head_push(0, 4, 0, 4, 8, MODE_DIRECTIONAL, 128, 3);
-    head_push(0, 8, 0, 8, 8, MODE_DIRECTIONAL, 128, 3);
-    head_push(0, 16, 0, 8, 4, MODE_DIRECTIONAL, 7, 3);
-    head_push(0, 24, 0, 8, 4, MODE_DIRECTIONAL, 0, 3);
-    head_push(0, 32, 0, 16, 4, MODE_DIRECTIONAL, 15, 3);
-    head_push(0, 48, 0, 16, 4, MODE_DIRECTIONAL, 8, 3);
-    head_push(0, 0, 8, 4, 16, MODE_DIRECTIONAL, 113, 3);
-    head_push(1, 0, 0, 8, 4, MODE_DIRECTIONAL, 7, 3);
-    head_push(2, 0, 0, 16, 4, MODE_DIRECTIONAL, 15, 3);
-    decode_superblock(2, 1, 1);
+    stream.clear_plan();
+    stream.head_push(0, 0, 0, 4, 8, MODE_DIRECTIONAL, 121, 3);
+    stream.head_push(0, 4, 0, 4, 8, MODE_DIRECTIONAL, 128, 3);
+    stream.head_push(0, 8, 0, 8, 8, MODE_DIRECTIONAL, 128, 3);
+    stream.head_push(0, 16, 0, 8, 4, MODE_DIRECTIONAL, 7, 3);
+    stream.head_push(0, 24, 0, 8, 4, MODE_DIRECTIONAL, 0, 3);
+    stream.head_push(0, 32, 0, 16, 4, MODE_DIRECTIONAL, 15, 3);
+    stream.head_push(0, 48, 0, 16, 4, MODE_DIRECTIONAL, 8, 3);
+    stream.head_push(0, 0, 8, 4, 16, MODE_DIRECTIONAL, 113, 3);
+    stream.head_push(1, 0, 0, 8, 4, MODE_DIRECTIONAL, 7, 3);
+    stream.head_push(2, 0, 0, 16, 4, MODE_DIRECTIONAL, 15, 3);
+    stream.decode_superblock(2, 1, 1);
     wait_idle();
     $display("reach past M[Kend] onto differing samples on %0d blocks, below M[-8] on %0d blocks", far_reach_blocks,
              deep_reach_blocks);
@@ -3277,11 +3328,11 @@ module ipred_tb;
 
     // Stalls from every offset of 0 to 20 cycles after a 32 x 32 or 64 x 64 block's record is taken, while the last
     // beats of the block before it are still returned and the next superblock's fill waits for its extension.
-    new_picture(43 * 256, 512, 1023, seed + 100);
-    mark_row_decoded(0);
-    send_config(base_config(43 * 256, 1));
+    stream.new_picture(43 * 256, 512, 1023, seed + 100);
+    stream.mark_row_decoded(0);
+    stream.send_config(base_config(43 * 256, 1));
     pred_ready_mode = READY_SCRIPT;
-    send_superblock(0, 1, 0);
+    stream.send_superblock(0, 1, 0);
     for (int index = 0; index < 42; index++) begin
       int side = (index % 2 == 0) ? 32 : 64;
       int quarter = side / 2;
@@ -3290,18 +3341,18 @@ module ipred_tb;
       block_t block;
       held_beats = port_random.range(0, 4);
       for (int leaf = 0; leaf < 4; leaf++) begin
-        block = new_block(0, index, 1, '{quarter * (leaf % 2), quarter * (leaf / 2), quarter, quarter});
+        block = stream.new_block(0, index, 1, '{quarter * (leaf % 2), quarter * (leaf / 2), quarter, quarter});
         choose_mode(block);
-        send_block(block, 0, -1, 0, leaf == 3);
+        stream.send_block(block, 0, -1, 0, leaf == 3);
       end
       while (!(record_queue.size() == 0 && !mode_valid && expected.size() == 0 && !block_active))
         @(posedge clk);
-      block = new_block(0, index, 1, '{side, 0, side, side});
+      block = stream.new_block(0, index, 1, '{side, 0, side, side});
       choose_mode(block);
       watch_serial = -1;
       stall_offset = index / 2;
-      send_block(block, 0, -1, 0, 0, 1);
-      send_superblock(index + 1, 1, 1);
+      stream.send_block(block, 0, -1, 0, 0, 1);
+      stream.send_superblock(index + 1, 1, 1);
       while (watch_serial < 0)
         @(posedge clk);
       release_at = watch_cycle + 1 + port_random.range(0, 8);
@@ -3325,49 +3376,13 @@ module ipred_tb;
     $display("stalls from offsets 0 to 20 on 42 large blocks, %0d of them with the next fill waiting", fill_waits);
     if (fill_waits == 0)
       fail("bench error: no large block was predicted with the next superblock's fill waiting");
-
-    row_start_cases();
-    extension_cases();
-    early_start_cases();
-    late_bottom_case();
   endtask
-
-  // Store-only blocks over one component of a superblock in z-order, 64 x 64 where they fit. The square of side skip
-  // at the origin is left out, and the far corner ends in a block of side last, predicted when asked.
-  // The quadtree is walked with an explicit stack, because the simulator used at sign-off cannot compile a task with
-  // timing that calls itself.
-  function automatic void list_cover(int component, int sb_x, int sb_y, int skip, int last, bit last_predicted,
-                                     ref block_t blocks[$]);
-    leaf_t stack[$];
-    int size = superblock_size(component);
-    stack.push_back('{0, 0, size, size});
-    while (stack.size() > 0) begin
-      leaf_t node = stack.pop_back();
-      bit origin = node.x == 0 && node.y == 0 && skip > 0;
-      bit corner = node.x + node.width == size && node.y + node.height == size;
-      int half = node.width / 2;
-      block_t block;
-      if (origin && node.width == skip)
-        continue;
-      if (origin || (corner && node.width > last) || node.width > 64) begin
-        for (int i = 3; i >= 0; i--)
-          stack.push_back('{node.x + half * (i % 2), node.y + half * (i / 2), half, half});
-        continue;
-      end
-      block = new_block(component, sb_x, sb_y, node);
-      if (corner && node.width == last && last_predicted)
-        block.angle = 100;
-      else
-        block.mode = MODE_STORE_ONLY;
-      blocks.push_back(block);
-    end
-  endfunction
 
   task automatic send_cover(int component, int sb_y, int skip, int last, bit last_predicted);
     block_t blocks[$];
-    list_cover(component, 0, sb_y, skip, last, last_predicted, blocks);
+    stream.list_cover(component, 0, sb_y, skip, last, last_predicted, blocks);
     foreach (blocks[i])
-      send_block(blocks[i], 1);
+      stream.send_block(blocks[i], 1);
   endtask
 
   // One superblock a row. Each row start follows a superblock of store-only blocks, luma, Cb and then Cr, that ends
@@ -3379,16 +3394,16 @@ module ipred_tb;
     bit last_predicted[6] = '{0, 0, 0, 0, 1, 1};
     int counts[6] = '{2, 0, 2, 0, 2, 0};
     longint keys[6][3];
-    new_picture(256, 8 * 256, 1023, seed + 300);
-    mark_row_decoded(0);
-    send_config(base_config(256, 1));
+    stream.new_picture(256, 8 * 256, 1023, seed + 300);
+    stream.mark_row_decoded(0);
+    stream.send_config(base_config(256, 1));
     for (int sb_y = 1; sb_y < 8; sb_y++) begin
       int skip = (sb_y > 1) ? 8 : 0;
-      send_superblock(0, sb_y, 0);
+      stream.send_superblock(0, sb_y, 0);
       if (sb_y > 1) begin
         int index = sb_y - 2;
         for (int component = 0; component < 3; component++) begin
-          block_t block = new_block(component, 0, sb_y, '{0, 0, component == 0 ? 8 : 4, component == 0 ? 8 : 4});
+          block_t block = stream.new_block(component, 0, sb_y, '{0, 0, component == 0 ? 8 : 4, component == 0 ? 8 : 4});
           block.angle = 100;
           block.above_available = 1;
           block.above_right = (component == 0) ? counts[index] : 0;
@@ -3396,7 +3411,7 @@ module ipred_tb;
           block.save_lower = 1;
           keys[index][component] = block_key(block);
           loop_watch[keys[index][component]] = -1;
-          send_block(block, 0, -1, 0, 0, 0, 1);
+          stream.send_block(block, 0, -1, 0, 0, 0, 1);
         end
       end
       if (sb_y < 7)
@@ -3419,20 +3434,15 @@ module ipred_tb;
     bound_judged.delete();
   endtask
 
-  task automatic run_row_start();
-    row_start_cases();
-    early_start_cases();
-  endtask
-
   // One 64 x 64 coding block, luma and then Cb and Cr, store-only, or chroma first when luma_last is set
   task automatic send_coding_block(int sb_x, int sb_y, int x, int y, bit luma_last);
     for (int i = 0; i < 3; i++) begin
       int component = luma_last ? (i + 1) % 3 : i;
       int side = (component == 0) ? 64 : 32;
       int scale = (component == 0) ? 1 : 2;
-      block_t block = new_block(component, sb_x, sb_y, '{x / scale, y / scale, side, side});
+      block_t block = stream.new_block(component, sb_x, sb_y, '{x / scale, y / scale, side, side});
       block.mode = MODE_STORE_ONLY;
-      send_block(block, 1);
+      stream.send_block(block, 1);
     end
   endtask
 
@@ -3444,11 +3454,11 @@ module ipred_tb;
   task automatic extension_cases();
     for (int luma_last = 0; luma_last < 2; luma_last++) begin
       block_t reader;
-      new_picture(768, 512, 1023, seed + 400 + luma_last);
-      mark_row_decoded(0);
-      send_config(base_config(768, 1));
+      stream.new_picture(768, 512, 1023, seed + 400 + luma_last);
+      stream.mark_row_decoded(0);
+      stream.send_config(base_config(768, 1));
       for (int sb_x = 0; sb_x < 3; sb_x++) begin
-        send_superblock(sb_x, 1, sb_x > 0);
+        stream.send_superblock(sb_x, 1, sb_x > 0);
         for (int node = 0; node < ((sb_x < 2) ? 16 : 6); node++) begin
           int x = 64 * ((node % 2) + 2 * ((node / 4) % 2));
           int y = 64 * (((node / 2) % 2) + 2 * (node / 8));
@@ -3456,20 +3466,20 @@ module ipred_tb;
             send_coding_block(sb_x, 1, x, y, luma_last && node == 15);
         end
       end
-      reader = new_block(luma_last ? 0 : 2, 2, 1, luma_last ? '{192, 0, 64, 64} : '{96, 0, 32, 32});
+      reader = stream.new_block(luma_last ? 0 : 2, 2, 1, luma_last ? '{192, 0, 64, 64} : '{96, 0, 32, 32});
       reader.angle = 110;
       reader.above_available = 1;
       reader.left_available = 1;
       tally_watch[block_key(reader)] = 1;
       if (!luma_last) begin
-        block_t block = new_block(0, 2, 1, '{192, 0, 64, 64});
+        block_t block = stream.new_block(0, 2, 1, '{192, 0, 64, 64});
         block.mode = MODE_STORE_ONLY;
-        send_block(block, 1);
-        block = new_block(1, 2, 1, '{96, 0, 32, 32});
+        stream.send_block(block, 1);
+        block = stream.new_block(1, 2, 1, '{96, 0, 32, 32});
         block.mode = MODE_STORE_ONLY;
-        send_block(block, 1);
+        stream.send_block(block, 1);
       end
-      send_block(reader, 0, -1, 0, 0, 0, 1);
+      stream.send_block(reader, 0, -1, 0, 0, 0, 1);
       wait_idle();
       $display("extension of superblock 1 read by the %s block at (%0d,0) of superblock 2 after a superblock that ends in %s: every beat as predicted",
                luma_last ? "luma 64x64" : "Cr 32x32", reader.x0, luma_last ? "luma (192,192)" : "Cr (96,96)");
@@ -3482,11 +3492,11 @@ module ipred_tb;
                                   int pause_at = 0, int pause = 0);
     for (int component = 0; component < 3; component++) begin
       block_t blocks[$];
-      list_cover(component, sb_x, sb_y, component == 0 ? skip : skip / 2, component == 2 ? last : 64,
+      stream.list_cover(component, sb_x, sb_y, component == 0 ? skip : skip / 2, component == 2 ? last : 64,
                  component == 2 && last_predicted, blocks);
       foreach (blocks[i]) begin
         bit held = component == 2 && held_from_end > 0 && i == blocks.size() - held_from_end;
-        send_block(blocks[i], 1, held ? pause_at : -1, held ? pause : 0);
+        stream.send_block(blocks[i], 1, held ? pause_at : -1, held ? pause : 0);
       end
     end
   endtask
@@ -3495,9 +3505,9 @@ module ipred_tb;
   task automatic send_origin_blocks(int sb_x, int sb_y);
     for (int component = 0; component < 3; component++) begin
       int side = (component == 0) ? 8 : 4;
-      block_t block = new_block(component, sb_x, sb_y, '{0, 0, side, side});
+      block_t block = stream.new_block(component, sb_x, sb_y, '{0, 0, side, side});
       block.angle = 100;
-      send_block(block);
+      stream.send_block(block);
     end
   endtask
 
@@ -3557,14 +3567,14 @@ module ipred_tb;
   task automatic restart_row_start(config_t settings, int sb_y);
     map.clear_superblock(0, sb_y);
     map.clear_superblock(1, sb_y);
-    clear_plan();
-    head_push(0, 0, 0, 8, 8, MODE_DIRECTIONAL, 100, 0);
-    head_push(1, 0, 0, 4, 4, MODE_DIRECTIONAL, 100, 1);
-    head_push(2, 0, 0, 4, 4, MODE_DIRECTIONAL, 100, 2);
-    head_push(0, 8, 0, 8, 8);
-    head_push(0, 0, 8, 8, 8);
-    head_push(0, 8, 8, 8, 8);
-    restart(settings, 0, 0, sb_y, 1);
+    stream.clear_plan();
+    stream.head_push(0, 0, 0, 8, 8, MODE_DIRECTIONAL, 100, 0);
+    stream.head_push(1, 0, 0, 4, 4, MODE_DIRECTIONAL, 100, 1);
+    stream.head_push(2, 0, 0, 4, 4, MODE_DIRECTIONAL, 100, 2);
+    stream.head_push(0, 8, 0, 8, 8);
+    stream.head_push(0, 0, 8, 8, 8);
+    stream.head_push(0, 8, 8, 8, 8);
+    stream.restart(settings, 0, 0, sb_y, 1);
   endtask
 
   // A reset while the start of row 2 has been taken past the last short store-only blocks of superblock (1,1):
@@ -3580,20 +3590,20 @@ module ipred_tb;
     int kept_before = kept_blocks;
     int target = -1;
     int fill_beats;
-    new_picture(512, 768, 1023, seed + 500 + 2 * state + core);
-    mark_row_decoded(0);
-    send_config(settings);
+    stream.new_picture(512, 768, 1023, seed + 500 + 2 * state + core);
+    stream.mark_row_decoded(0);
+    stream.send_config(settings);
     fork
       begin
-        send_superblock(0, 1, 0);
+        stream.send_superblock(0, 1, 0);
         cover_superblock(0, 1, 0, 64, 0);
-        send_superblock(1, 1, 1);
+        stream.send_superblock(1, 1, 1);
         cover_superblock(1, 1, 0, 4, state == 2, 2, 0, 300);
         if (state == 0) begin
           next_pause_at = 0;
           next_pause = 3000;
         end
-        send_superblock(0, 2, 0);
+        stream.send_superblock(0, 2, 0);
         send_origin_blocks(0, 2);
       end
     join_none
@@ -3613,14 +3623,14 @@ module ipred_tb;
     disable fork;
 
     if (core) begin
-      core_reset_now();
+      resets.core_reset_now();
       repeat (5) @(posedge ed_clk);
-      core_reset_release(3);
+      resets.core_reset_release(3);
     end else begin
-      ed_reset_now();
+      resets.ed_reset_now();
       repeat (5) @(posedge ed_clk);
-      ed_reset_release(0);
-      drain_after_ed_reset(finished_before);
+      resets.ed_reset_release(0);
+      resets.drain_after_ed_reset(finished_before);
       if (state == 0 && fills_dropped != dropped_before + 1)
         fail("the row start's fill that had taken no beat was not dropped at the entropy-decoder reset");
       if (state == 1 && fills_finished != fills_before + 1)
@@ -3642,35 +3652,35 @@ module ipred_tb;
     int store_only;
     int predicted;
     block_t block;
-    new_picture(width, 768, 1023, seed + 600 + width);
-    mark_row_decoded(0);
-    send_config(base_config(width, 1));
-    send_superblock(0, 1, 0);
+    stream.new_picture(width, 768, 1023, seed + 600 + width);
+    stream.mark_row_decoded(0);
+    stream.send_config(base_config(width, 1));
+    stream.send_superblock(0, 1, 0);
     cover_superblock(0, 1, 0, 64, 0);
-    send_superblock(1, 1, 1);
+    stream.send_superblock(1, 1, 1);
     for (int component = 0; component < 3; component++) begin
       int size = superblock_size(component);
       int columns = (component == 0) ? width - 256 : (width - 256) / 2;
       int rows = (4 * columns < 32) ? 4 * columns : 32;
       for (int y = 0; y < ((component == 2) ? 96 : size); y += rows) begin
-        block = new_block(component, 1, 1, '{0, y, columns, rows});
+        block = stream.new_block(component, 1, 1, '{0, y, columns, rows});
         block.mode = MODE_STORE_ONLY;
-        send_block(block, 1);
+        stream.send_block(block, 1);
       end
       strip[component] = columns;
     end
-    block = new_block(2, 1, 1, '{0, 96, strip[2], 16});
+    block = stream.new_block(2, 1, 1, '{0, 96, strip[2], 16});
     block.mode = MODE_STORE_ONLY;
-    send_block(block, 1, 0, 300);
-    block = new_block(2, 1, 1, '{0, 112, strip[2], 8});
+    stream.send_block(block, 1, 0, 300);
+    block = stream.new_block(2, 1, 1, '{0, 112, strip[2], 8});
     block.angle = 100;
     map.place(block, 0, random);
     block.save_right = 1;
-    send_block(block, 0, -1, 0, 0, 0, 1);
-    block = new_block(2, 1, 1, '{0, 120, strip[2], 8});
+    stream.send_block(block, 0, -1, 0, 0, 0, 1);
+    block = stream.new_block(2, 1, 1, '{0, 120, strip[2], 8});
     block.angle = 60;
-    send_block(block);
-    send_superblock(0, 2, 0);
+    stream.send_block(block);
+    stream.send_superblock(0, 2, 0);
     send_origin_blocks(0, 2);
     count_waiting(0, 2, store_only, predicted);
     if (predicted < 2)
@@ -3684,19 +3694,19 @@ module ipred_tb;
   // own groups, then a Cr 32 x 32 reader at the top of superblock 2 predicted from the tile start's extension
   task automatic tile_start_case();
     block_t reader;
-    new_picture(768, 512, 1023, seed + 800);
-    mark_row_decoded(0);
-    send_config(base_config(768, 1));
-    send_superblock(0, 1, 0);
+    stream.new_picture(768, 512, 1023, seed + 800);
+    stream.mark_row_decoded(0);
+    stream.send_config(base_config(768, 1));
+    stream.send_superblock(0, 1, 0);
     cover_superblock(0, 1, 0, 4, 0);
-    send_superblock(1, 1, 0);
+    stream.send_superblock(1, 1, 0);
     send_origin_blocks(1, 1);
     cover_superblock(1, 1, 8, 64, 0);
-    send_superblock(2, 1, 1);
-    reader = new_block(2, 2, 1, '{96, 0, 32, 32});
+    stream.send_superblock(2, 1, 1);
+    reader = stream.new_block(2, 2, 1, '{96, 0, 32, 32});
     reader.angle = 110;
     tally_watch[block_key(reader)] = 1;
-    send_block(reader);
+    stream.send_block(reader);
     wait_idle();
     $display("tile start at superblock 1 after short store-only blocks, its extension read at the top of superblock 2: every beat as predicted");
   endtask
@@ -3715,25 +3725,35 @@ module ipred_tb;
   // shares with that bottom row.
   task automatic late_bottom_case();
     block_t reader;
-    new_picture(768, 512, 1023, seed + 700);
-    mark_row_decoded(0);
-    send_config(base_config(768, 1));
-    send_superblock(0, 1, 0);
+    stream.new_picture(768, 512, 1023, seed + 700);
+    stream.mark_row_decoded(0);
+    stream.send_config(base_config(768, 1));
+    stream.send_superblock(0, 1, 0);
     cover_superblock(0, 1, 0, 4, 0, 1, 3, 60);
-    send_superblock(1, 1, 1);
+    stream.send_superblock(1, 1, 1);
     cover_superblock(1, 1, 0, 64, 0);
-    send_superblock(2, 1, 1);
-    reader = new_block(2, 2, 1, '{96, 0, 32, 32});
+    stream.send_superblock(2, 1, 1);
+    reader = stream.new_block(2, 2, 1, '{96, 0, 32, 32});
     reader.angle = 110;
     tally_watch[block_key(reader)] = 1;
-    send_block(reader);
+    stream.send_block(reader);
     wait_idle();
     $display("extension of superblock 1 read at the top of superblock 2 after a Cr 4x4 whose bottom row came late: every beat as predicted");
   endtask
 
-  task automatic run_extension();
-    extension_cases();
-    late_bottom_case();
+  // The row-start and extension cases end the directed run and also run alone. They are called from one place, so
+  // that the simulator used at sign-off compiles them once.
+  task automatic run_row_start_and_extension();
+    bit row_start = test_name != "extension";
+    bit extension = test_name != "row_start";
+    if (row_start)
+      row_start_cases();
+    if (extension)
+      extension_cases();
+    if (row_start)
+      early_start_cases();
+    if (extension)
+      late_bottom_case();
   endtask
 
   initial begin
@@ -3766,7 +3786,7 @@ module ipred_tb;
     #20.3;
     ed_rst_n = 1'b1;
     #7.1;
-    clear_of_edges();
+    resets.clear_of_edges();
     rst_n = 1'b1;
     released_once = 1;
     pred_ready <= 1'b1;
@@ -3781,9 +3801,11 @@ module ipred_tb;
       "stalls": run_stalls();
       "config": run_config();
       "store_only": run_store_only();
-      "directed": run_directed();
-      "row_start": run_row_start();
-      "extension": run_extension();
+      "directed", "row_start", "extension": begin
+        if (test_name == "directed")
+          run_directed();
+        run_row_start_and_extension();
+      end
       default: run_resets();
     endcase
 
