@@ -264,7 +264,10 @@ angle 100 with the row above available, so each reads its corner beat.
 the row starts, and ``+test=extension`` runs the late bottom row after the
 extension reads.
 
-The reset cases use a picture 512 samples wide. Superblock (1,1) ends in four
+The reset cases use a picture 512 samples wide. Their stream starts at
+superblock (1,1) with left available 0, and superblock (0,1) stands, like
+row 0, for content decoded earlier, because only the blocks ahead of the row
+start take part in the state at the reset. Superblock (1,1) ends in four
 Cr 4 x 4 blocks at its far corner, and the third of them holds its first beat
 back for 300 cycles, so the start of row 2 is taken while the last one waits.
 The bench waits for ``fill_ready`` to rise for the row start while a block
@@ -310,10 +313,10 @@ from the words that this row and the extension fill share. Every beat of
 both readers is checked before the run stops.
 
 Every case passes on 5.1 at 833 ps and at 909 ps, so none is a listed miss.
-The ``directed`` run grows from 176,652 to 410,186 cycles at 833 ps. At
-sign-off it takes 13.2 s in place of 4.3 s, and the 12 runs take 41.0 s in
-place of 36.0 s, past the 40 s above which sign-off warns that its gate-level
-and mutant checks slow down. Building the bench there takes about 40 s,
+With these cases the ``directed`` run covers 335,832 cycles at 833 ps
+(176,652 before them). At sign-off it takes 6.6 s, and the 12 runs take
+33.2 s, under the 40 s above which sign-off warns that its gate-level and
+mutant checks slow down. Building the bench there takes about 45 s,
 because the bench keeps its stimulus helpers in classes, whose methods that
 simulator compiles once instead of copying them into every call.
 

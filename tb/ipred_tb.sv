@@ -3580,7 +3580,8 @@ module ipred_tb;
   // A reset while the start of row 2 has been taken past the last short store-only blocks of superblock (1,1):
   // with the row start's fill held before its first beat (state 0), after 40 beats of its own groups (state 1), or
   // with the passed predicted Cr 4 x 4 at the far corner gathering (state 2). The Cr block before the last holds
-  // its beats back so that the state lasts.
+  // its beats back so that the state lasts. The stream starts at superblock (1,1) as a tile start, with superblock
+  // (0,1) standing for content decoded earlier, because the state involves only the blocks ahead of the row start.
   task automatic early_start_reset(int state, bit core);
     config_t settings = base_config(512, 1);
     string names[3] = '{"its fill open with no beat taken", "its fill at beat 40", "a passed predicted block gathering"};
@@ -3592,12 +3593,11 @@ module ipred_tb;
     int fill_beats;
     stream.new_picture(512, 768, 1023, seed + 500 + 2 * state + core);
     stream.mark_row_decoded(0);
+    map.mark_superblock(0, 1);
     stream.send_config(settings);
     fork
       begin
-        stream.send_superblock(0, 1, 0);
-        cover_superblock(0, 1, 0, 64, 0);
-        stream.send_superblock(1, 1, 1);
+        stream.send_superblock(1, 1, 0);
         cover_superblock(1, 1, 0, 4, state == 2, 2, 0, 300);
         if (state == 0) begin
           next_pause_at = 0;

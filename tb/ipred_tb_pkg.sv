@@ -207,6 +207,13 @@ package ipred_tb_pkg;
       end
     endfunction
 
+    function void mark_superblock(int sb_x, int sb_y);
+      for (int c = 0; c < 3; c++) begin
+        int size = superblock_size(c);
+        mark(c, sb_x * size, sb_y * size, size, size, 1);
+      end
+    endfunction
+
     function void set_tile_left(int sb_x, int sb_y, bit value);
       tile_left[sb_y * 64 + sb_x] = value;
     endfunction
