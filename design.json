@@ -65,7 +65,7 @@
     ],
     "inc": [],
     "data": null,
-    "seconds": 21,
+    "seconds": 34,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
