@@ -396,7 +396,47 @@ Release  Commit    Run  Content
                         condition, both parts laid out anew in the outlines,
                         pins and obstructions of 2.0 and 4.0; the compact
                         part's standard cells at 9.992 mW
+5.1      f261354   017  RTL mends at superblock boundaries, both parts laid out
+                        anew in the same outlines, pins and obstructions; the
+                        compact part's standard cells at 10.379 mW
 =======  ========  ===  ===========================================================
+
+Release 5.1
+~~~~~~~~~~~
+
+Release 5.1 is a new revision of the RTL that mends two faults of 5.0 at
+superblock boundaries (``plan.rst``, Fill). A superblock's extension is no
+longer written under the last store-only block of the superblock before it,
+which had given wrong samples to a block at the top of the superblock after.
+A superblock start is taken past the blocks that wait before it, so the
+first blocks of a row start meet the 13-cycle loop after a store-only block.
+It is commit f261354, built in run 017 (``runs/017-release-5.1.rst``), where
+one ``make signoff`` on a clean clone gives ``SIGNOFF PASS`` at all three
+levels and the project's checks pass on both parts. The compact part's
+standard cells draw 10.379 mW in the workload at TT, within the goal of
+11.0 mW. A parent that takes 5.1 in place of 5.0 sees these changes:
+
+* The outline, the pins with their layers, positions and order, and the
+  routing obstructions are those of 2.0 for the 1200 MHz part and of 4.0 for
+  the compact part, held by the same abstract checks.
+* The ports, their timing budgets and the protocol are unchanged.
+  ``fill_ready`` can rise for a superblock start before the blocks ahead of
+  its record have begun, and the fill source must offer a beat only once its
+  samples are reconstructed (``interface.rst``, Fill beats).
+* Sign-off's clock latency at SS is 188.8 ps with 47.6 ps of skew in the
+  1200 MHz part and 236.8 ps with 40.9 ps in the compact part, and the port
+  registers' skew 29.1 and 22.6 ps. At SS the
+  1200 MHz view's largest clock-to-output, setup and hold values are
+  407.9, 207.6 and 91.0 ps, the compact view's 425.1, 193.4 and 92.1 ps,
+  each the largest first entry of its tables. The views were read in a
+  parent at SS, TT and FF with positive setup and hold on the recon and
+  pred ports.
+* The workload draws 30.6 mW at TT in the compact part (5.0: 30.2 mW) and
+  34.0 mW in the 1200 MHz part at 833 ps (33.9 mW). The block's drop is
+  2.18% on VDD and 1.95% on VSS in the compact part, and 1.82% and 2.17% in
+  the 1200 MHz part, all estimates on the SRAM's typical-only model.
+* The scan chains keep their count, lengths and clocks. The 1200 MHz part
+  has 66 spare groups (5.0: 64) and the compact part 67 (5.0: 69).
 
 Release 5.0
 ~~~~~~~~~~~

@@ -98,7 +98,10 @@ A block's inputs are ready when ``pred_ready`` stays high from the last recon
 beat before it, its record transferred at least 16 ``clk`` edges before that
 beat, and the fill is ready as the table below gives. A fill beat is held
 back when the source leaves ``fill_valid`` low while the fill has beats
-left, because of a gap, a pause or a line-buffer word not yet final.
+left, because of a gap, a pause or a line-buffer word not yet final. The
+interface's bound asks for the record 10 cycles ahead (``interface.rst``,
+Throughput and latency), so a block whose record transfers 10 to 15 edges
+ahead is not judged by the bench.
 
 ============================  ====================================================
 Block                         Fill ready when
@@ -313,6 +316,12 @@ from the words that this row and the extension fill share. Every beat of
 both readers is checked before the run stops.
 
 Every case passes on 5.1 at 833 ps and at 909 ps, so none is a listed miss.
+On 5.1 the bench covers 99.7% of lines and 99.8% of branches, and catches
+every mutant of sign-off's draw, 30 of 30 over all modules and 20 of 20 in
+control logic (run 017). Sign-off set two aside by rule (the test enable of
+a bank's clock gate, and an SRAM's write enable in its gate) and proved two
+equivalent (the write reset term in a mode FIFO entry's gate, and the recon
+writer's assembly load), the mutants of 5.0's table below.
 With these cases the ``directed`` run covers 335,832 cycles at 833 ps
 (176,652 before them). At sign-off it takes 6.6 s, and the 12 runs take
 33.2 s, under the 40 s above which sign-off warns that its gate-level and

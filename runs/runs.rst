@@ -374,3 +374,28 @@ not run; the others are sign-off's.
      - 0 (router's check, whole die; deck, 47 of 234 and 41 of 204 windows)
      - 7,244 (compact part)
      - ``016-release-5.0.rst``
+   * - 017, trial
+     - d6d5a92 to 5845b08, working folder
+     - both parts from the 5.1 RTL with the flow's reports timed after the
+       parasitics: routed (0 markers) and timed by sign-off's slack check
+       only; 1200 MHz part +21.0 ps at 833 ps, compact part +19.9 ps
+     - +19.9 (compact part)
+     - 0
+     - +11.1 (FF, 1200 MHz part)
+     - 0
+     - 0 (router's check, whole die)
+     - 7,523 (compact part)
+     - ``017-release-5.1.rst``
+   * - 017
+     - f261354, clean clone
+     - release 5.1: SIGNOFF PASS on ``ipred_1200mhz``, ``ipred`` and
+       ``ipred_compact``, whose standard cells draw 10.379 mW against the
+       11.0 mW goal; views of both parts written and read in a parent at SS,
+       TT and FF
+     - +19.9 (compact part at 909 ps)
+     - 0
+     - +11.1 (FF, 1200 MHz part)
+     - 0
+     - 0 (router's check, whole die; deck, 47 of 234 and 41 of 204 windows)
+     - 7,523 (compact part)
+     - ``017-release-5.1.rst``

@@ -12,40 +12,44 @@ stack cut to M1 to M7, delivered as two parts of one RTL. The 1200 MHz
 part keeps the outline and pins of release 2.0 and is signed off at 833 ps
 (`ipred_1200mhz`) and 909 ps (`ipred`). The compact part (`ipred_compact`,
 `doc/plan.rst`, Compact part) serves the 1.1 GHz grade at 909 ps in a die
-of 163.40 x 116.64 um. Release 5.0, pictured, clocks the registers only when
-they load (`doc/plan.rst`, Register clock gating), with both parts laid out
-anew in the outlines, pins and obstructions of 2.0 and 4.0. One `make
+of 163.40 x 116.64 um. Release 5.1, pictured, mends two faults of 5.0 at
+superblock boundaries: a superblock's extension is no longer written under
+the last store-only block of the superblock before it, and a superblock
+start is taken past the blocks that wait before it, so the first blocks of
+a row start meet the 13-cycle loop (`doc/plan.rst`, Fill). Both parts are
+laid out anew in the outlines, pins and obstructions of 2.0 and 4.0, and
+the registers stay clocked only when they load, as in 5.0. One `make
 signoff` gives SIGNOFF PASS at all three levels, and the compact part's
-standard cells draw 9.992 mW in the workload against the goal of 11.0 mW,
-so 5.0 is signed off. The SRAMs have a typical-only Liberty (`doc/plan.rst`,
+standard cells draw 10.379 mW in the workload against the goal of 11.0 mW,
+so 5.1 is signed off. The SRAMs have a typical-only Liberty (`doc/plan.rst`,
 Edge store), so every SRAM timing, power and drop figure is an estimate.
 
 ![routed compact part](runs/layout_compact.png)
 
-## Targets and results of release 5.0
+## Targets and results of release 5.1
 
-Figures of run 016 (commit 109d1be), from sign-off of each layout at each
+Figures of run 017 (commit f261354), from sign-off of each layout at each
 clock where sign-off measures them, and from the project's checks otherwise.
 
 | Target | Required | 1200 MHz part at 833 ps | 1200 MHz part at 909 ps | Compact part at 909 ps | Run, commit |
 |---|---|---|---|---|---|
-| Core clock, setup at SS with OCV | 833 ps / 909 ps, 2% of the period to spare | +22.9 ps slack | +96.6 ps slack | +28.8 ps slack | run 016, 109d1be |
-| Hold at SS and FF | no violation, 10 ps to spare at FF | +35.5 ps (SS), +13.1 ps (FF) | the same | +29.9 ps (SS), +10.9 ps (FF) | run 016, 109d1be |
-| Standard-cell power of the workload at TT | at most 11.0 mW (compact part) | 11.837 mW, not required (3.0.1: 13.599 mW) | 10.859 mW, not required | 9.992 mW (4.1: 11.699 mW) | run 016, 109d1be |
-| Loop latency, blocks up to 8 x 8 | at most 13 cycles | 12 cycles (`bench_loop_cycles`, workload); 13 after a store-only block (`store_only` run) | the same | the same RTL and bench | run 016, 109d1be |
-| Back-to-back 8 x 8 luma | at most 21 cycles | 20 cycles (`bench_cycles_8x8`) | the same | the same | run 016, 109d1be |
-| SLVT share | at most 25% of the standard cells | 2.6% (1,323 of 51,156) | the same layout | 1.6% (784 of 47,634) | run 016, 109d1be |
-| Size | about 50,000 instances (`doc/plan.rst`, Floorplan) | 42,227 standard cells + 8 SRAMs synthesized at 833 ps, 51,156 placed, 1,536 of them spares | the same layout | 40,442 synthesized at 909 ps, 47,634 placed, 1,656 of them spares | run 016, 109d1be |
-| Utilization at the floorplan | 56% (1200 MHz part) | 55.39% with the outline held since the freeze (63% routed) | the same layout | 64.80% in the smaller die (72% routed) | run 016, 109d1be |
-| Die, 1.4:1 | at most 22,450 um2 (frozen) / at most 19,080 um2 (compact) | 177.28 x 126.63 um, 22,449.2 um2, 1.400; pins, outline and routing obstructions of the LEF are the 2.0 file's, checked by checksum | the same layout | 163.40 x 116.64 um, 19,059.4 um2, 1.401; the abstract is 4.0's but for implant lines, checked by checksum | run 016, 109d1be |
-| M6 / M7 strap track share | at most 20% / 30% | 13.9% / 17.1% | the same layout | 13.9% / 17.2% | run 016, 109d1be |
-| Feed points on the M7 straps | 40 um pitch | 40 um, 15 per rail | the same layout | 40 um, 12 per rail, centred | run 016, 109d1be |
-| Static IR drop, each SRAM at its Liberty power plus 2.2 mW / 2 mW | 3% per rail | 2.15% on VSS, 1.81% on VDD (estimates) | 1.97% on VSS, 1.66% on VDD (estimates) | 1.95% on VSS, 2.18% on VDD (estimates) | run 016, 109d1be |
-| Layers | M1 to M7 only | no shape on M8, M9, V7, V8 in the GDS | the same layout | the same | run 016, 109d1be |
-| DRC | clean | 0 markers in the router's rule check over the whole die; 0 violations in sign-off's deck over 47 of the die's 234 windows | the same layout | 0 markers over the whole die; 0 violations over 41 of 204 windows | run 016, 109d1be |
-| Scan | 16 chains, full scan | 16 chains of 387 to 482 flops, shift simulated | the same layout | 16 chains of 387 to 482 flops, shift simulated | run 016, 109d1be |
-| Coverage | 90% of lines and branches | 99.7% / 99.8% | the same | the same | run 016, 109d1be |
-| Spare cells (`doc/plan.rst`) | the plan's grids and dense boxes | 64 groups, 1,536 cells, all unused | the same layout | 69 groups, 1,656 cells, all unused | run 016, 109d1be |
+| Core clock, setup at SS with OCV | 833 ps / 909 ps, 2% of the period to spare | +21.0 ps slack | +94.7 ps slack | +19.9 ps slack | run 017, f261354 |
+| Hold at SS and FF | no violation, 10 ps to spare at FF | +32.9 ps (SS), +11.1 ps (FF, shift mode; +12.7 ps in func) | the same | +36.5 ps (SS), +14.9 ps (FF) | run 017, f261354 |
+| Standard-cell power of the workload at TT | at most 11.0 mW (compact part) | 11.897 mW, not required (5.0: 11.837 mW) | 10.912 mW, not required | 10.379 mW (5.0: 9.992 mW) | run 017, f261354 |
+| Loop latency, blocks up to 8 x 8 | at most 13 cycles | 12 cycles (`bench_loop_cycles`, workload); 13 after a store-only block (`store_only` run) and at the first luma block of a row start after a store-only Cr 4 x 4 (`directed` run; 5.0: 17) | the same | the same RTL and bench | run 017, f261354 |
+| Back-to-back 8 x 8 luma | at most 21 cycles | 20 cycles (`bench_cycles_8x8`) | the same | the same | run 017, f261354 |
+| SLVT share | at most 25% of the standard cells | 3.0% (1,549 of 51,084) | the same layout | 0.6% (317 of 50,595) | run 017, f261354 |
+| Size | about 50,000 instances (`doc/plan.rst`, Floorplan) | 42,242 standard cells + 8 SRAMs synthesized at 833 ps, 51,084 placed, 1,584 of them spares | the same layout | 40,597 synthesized at 909 ps, 50,595 placed, 1,608 of them spares | run 017, f261354 |
+| Utilization at the floorplan | 56% (1200 MHz part) | 55.38% with the outline held since the freeze (63% routed) | the same layout | 64.86% in the smaller die (74% routed) | run 017, f261354 |
+| Die, 1.4:1 | at most 22,450 um2 (frozen) / at most 19,080 um2 (compact) | 177.28 x 126.63 um, 22,449.2 um2, 1.400; pins, outline and routing obstructions of the LEF are the 2.0 file's, checked by checksum | the same layout | 163.40 x 116.64 um, 19,059.4 um2, 1.401; the abstract is 4.0's but for implant lines, checked by checksum | run 017, f261354 |
+| M6 / M7 strap track share | at most 20% / 30% | 13.9% / 17.1% | the same layout | 13.9% / 17.2% | run 017, f261354 |
+| Feed points on the M7 straps | 40 um pitch | 40 um, 15 per rail | the same layout | 40 um, 12 per rail, centred | run 017, f261354 |
+| Static IR drop, each SRAM at its Liberty power plus 2.2 mW / 2 mW | 3% per rail | 2.17% on VSS, 1.82% on VDD (estimates) | at most 1.99% (estimate) | 1.95% on VSS, 2.18% on VDD (estimates) | run 017, f261354 |
+| Layers | M1 to M7 only | no shape on M8, M9, V7, V8 in the GDS | the same layout | the same | run 017, f261354 |
+| DRC | clean | 0 markers in the router's rule check over the whole die; 0 violations in sign-off's deck over 47 of the die's 234 windows | the same layout | 0 markers over the whole die; 0 violations over 41 of 204 windows | run 017, f261354 |
+| Scan | 16 chains, full scan | 16 chains of 387 to 482 flops, shift simulated | the same layout | 16 chains of 387 to 482 flops, shift simulated | run 017, f261354 |
+| Coverage | 90% of lines and branches | 99.7% / 99.8% | the same | the same | run 017, f261354 |
+| Spare cells (`doc/plan.rst`) | the plan's grids and dense boxes | 66 groups, 1,584 cells, all unused | the same layout | 67 groups, 1,608 cells, all unused | run 017, f261354 |
 
 ## Releases
 
@@ -65,26 +69,44 @@ sees of it, is described in
 | 4.0 | cbcdbfc | 014 (`runs/014-release-4.0.rst`) | compact part: the 3.0 function at 909 ps (1.1 GHz) in a die of 19,059 um2, with its own floorplan, grid, pins and abstract | `make signoff` (both parts), then `make handoff parent-check` (views in `build/compact/handoff/`) |
 | 4.1 | 5c463a6 | 015 (`runs/015-release-4.1.rst`) | compact part laid out anew for power from its own 909 ps netlist, in 4.0's die, pins and obstructions; standard cells at 11.699 mW against 12.212 mW, the goal of 11.0 mW not met, so not signed off | `make signoff` (both parts), then `make handoff parent-check` (views in `build/compact/handoff/`) |
 | 5.0 | 109d1be | 016 (`runs/016-release-5.0.rst`) | new RTL revision with the registers clocked only when they load, both parts laid out anew in the outlines, pins and obstructions of 2.0 and 4.0; the compact part's standard cells at 9.992 mW, signed off | `make signoff` (both parts), then `make handoff parent-check` |
+| 5.1 | f261354 | 017 (`runs/017-release-5.1.rst`) | RTL mends at superblock boundaries (extension written under a last store-only block; loop of a row start's first blocks), flow reports timed after the parasitics, both parts laid out anew in the same outlines, pins and obstructions; the compact part's standard cells at 10.379 mW, signed off | `make signoff` (both parts), then `make handoff parent-check` |
 
 ## Open
 
-- Hold at FF of the compact part has 10.9 ps of margin (in the shift mode),
-  0.9 ps over the 10 ps that the release asks for, and the SRAM pins' hold
-  checks rest on the SRAM's typical-only model.
+- The margins over the release's own are thin: hold at FF of the 1200 MHz
+  part has 11.1 ps in the shift mode (10 ps asked), and setup at SS has
+  21.0 ps at 833 ps (16.7 ps asked) and, in the compact part, 19.9 ps at
+  909 ps (18.2 ps asked). The SRAM pins' hold checks rest on the SRAM's
+  typical-only model.
+- The compact part placed 50,595 cells against 47,634 in 5.0. Its repair
+  after the clock tree started from -92 ps at the set-up's inverse-angle
+  engine, whose start now also follows the conditions for taking a
+  superblock start past waiting blocks, and added 1,484 buffers net against
+  721. The part meets every target with them (`runs/017-release-5.1.rst`).
+- The loop bound with a prompt fill source holds for the first luma, Cb and
+  Cr blocks of a row start. A later block of a row start can wait for its
+  own columns of the fill (on 5.0 the bench saw 20 edges at (96,16) of a
+  row start just after a restart; 5.1 was not measured there), and a long run of store-only blocks four rows high can
+  hold a fill back (`doc/design_review.rst`, row 97; not run), as
+  `doc/interface.rst` (Throughput and latency) states. The bench judges the
+  bound for records that transferred at least 16 edges ahead, not from the
+  10 cycles that the interface gives.
 - The banks lead the registers by 47 ps at SS in the 1200 MHz part, not the
   specification's 90 ps, because a bank's clock gate stops below the root
   net. The read path meets timing with this lead (`runs/013-release-3.0.rst`).
-- Four mutants of sign-off's draw survive the bench, none in logic that 5.0
-  changes and none visible at the ports, and one sequencer branch is
-  unreachable by a legal input (`doc/verification.rst`).
+- Sign-off's draw of mutants for 5.1 is caught in full (30 of 30, 20 of 20
+  in control logic), with two set aside by rule and two found equivalent;
+  one sequencer branch is unreachable by a legal input
+  (`doc/verification.rst`).
 - Sign-off's DRC deck draws 47 of the 1200 MHz part's 234 windows and 41 of
   the compact part's 204, and does not judge 12 or 13 rules that stock
   blocks break too. Windows over or across the SRAM banks, which have no
   layout in the kit, are judged only by the router's rule check over the
   whole die (`flow/drc.tcl`, a stage of every routed build that fails on any
   marker).
-- The loop after a 4 x 4 store-only block whose beats were waiting reaches
-  the 13-cycle bound with no cycle spare.
+- The loop after a 4 x 4 store-only block whose beats were waiting, and at
+  the first luma block of a row start after one, reaches the 13-cycle bound
+  with no cycle spare.
 - The views of both parts were read in a parent at SS, TT and FF
   (`make parent-check`), but no parent has routed to the pins or connected
   the supplies.
@@ -137,8 +159,8 @@ sources, the scan shift and reset simulations and the SRAM bank clock-gating
 test (`make bank-clock`). It then runs the compact part's synthesis at
 909 ps and its flow through placement with its checks, targets and region
 tests, the equivalence proof of its own placed netlist and its early check.
-It took 9 minutes (`ci: 19 passed, 0 failed`) on a clean clone of 7cad4f7
-with an empty HOME. `make release-5.0-checks` runs outside CI
+It took 19 minutes (`ci: 19 passed, 0 failed`) on a clean clone of f261354
+with an empty HOME, beside the release run of the same commit. `make release-5.0-checks` runs outside CI
 (`doc/verification.rst`, Register clock gating).
 
 ## Tools
@@ -161,3 +183,12 @@ runs each step.
 | `signoff/` | sign-off configurations of both parts and grades, the block's shared settings, the 1200 MHz part's outline and feed points, and the locked limits |
 | `runs/` | run table, run records, sign-off figures, layout and spare pictures |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions |
+
+The scripts of the earlier ECOs (`flow/functional_eco.tcl`,
+`flow/metal_eco.tcl`, `scripts/eco_cones.py`, `scripts/eco_design.py`,
+`scripts/spare_eco.py`, `scripts/hold_wires.py`, `tools/eco.mk`) stay in the
+tree, outside the build and CI, which the present layout does not need.
+They run at the commits of the releases they made, with the patch in `eco/`
+that each commit holds: d4a4725 (1.1, functional) and df47d78 (2.1, metal
+only). The checks of release 5.0 against 4.1 run at 7cad4f7
+(`make release-5.0-checks`).
