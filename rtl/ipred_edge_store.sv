@@ -98,7 +98,7 @@ module ipred_edge_store (
   logic [7:0]          fill_enable;
   logic [7:0][7:0]     fill_address;
   logic [7:0][39:0]    fill_bank_data;
-  logic                fill_grant;
+  logic [7:0]          fill_grant;
 
   // asserted asynchronously, so it is registered once for setup and fill to see it in the same cycle
   logic entropy_reset_held;

@@ -22,7 +22,7 @@ module ipred_store_arbiter (
   input  logic [7:0]        fill_enable,
   input  logic [7:0][7:0]   fill_address,
   input  logic [7:0][39:0]  fill_data,
-  output logic              fill_grant,
+  output logic [7:0]        fill_grant,
 
   output logic [7:0]        bank_read,
   output logic [7:0]        bank_write,
@@ -33,13 +33,13 @@ module ipred_store_arbiter (
   // recon write, gather read, save or corner access, fill write
   logic [7:0] taken;
   logic [7:0] corner_enable;
-  logic [7:0] fill_granted;
 
   assign taken = recon_enable | gather_enable | save_enable;
   assign corner_grant = corner_request && taken[7:4] == 4'd0;
   assign corner_enable = {{4{corner_grant}}, 4'd0};
-  assign fill_grant = fill_enable != 8'd0 && ((taken | corner_enable) & fill_enable) == 8'd0;
-  assign fill_granted = fill_grant ? fill_enable : 8'd0;
+
+  // a fill beat is written bank by bank into the banks that no other request takes
+  assign fill_grant = fill_enable & ~(taken | corner_enable);
 
   for (genvar bank = 0; bank < 8; bank++) begin : g_bank
     logic        enable;
@@ -68,7 +68,7 @@ module ipred_store_arbiter (
         data = save_data[bank%4];
       end else if (corner_enable[bank]) begin
         address = corner_address;
-      end else if (fill_granted[bank]) begin
+      end else if (fill_grant[bank]) begin
         write = 1'b1;
       end else begin
         enable = 1'b0;

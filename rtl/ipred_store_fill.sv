@@ -18,7 +18,7 @@ module ipred_store_fill (
   output logic [7:0]        write_enable,
   output logic [7:0][7:0]   write_address,
   output logic [7:0][39:0]  write_data,
-  input  logic              grant,
+  input  logic [7:0]        grant,
 
   output logic [8:0]        count,
   output logic              complete,
@@ -32,6 +32,8 @@ module ipred_store_fill (
   logic              read_pointer;
   logic              transfer;
   logic [159:0]      head;
+  logic [7:0]        written;
+  logic              written_all;
 
   assign transfer = fill_valid && fill_ready;
   assign head = entries[read_pointer];
@@ -74,7 +76,7 @@ module ipred_store_fill (
   assign open_total = 9'd3 + (open_row_start ? 9'd128 : 9'd0) + (open_last_in_row ? 9'd0 : 9'd128);
   assign accepted_base = open ? 9'd0 : accepted;
   assign total_next = open ? open_total : (closed ? 9'd0 : total);
-  assign held_base = held - {1'b0, grant};
+  assign held_base = held - {1'b0, written_all};
 
   // fill_valid arrives late, so it only selects between the two precomputed outcomes
   assign ready_after_transfer = accepted_base + 9'd1 != total_next && held_base != 2'd1;
@@ -95,14 +97,14 @@ module ipred_store_fill (
       if (transfer) begin
         write_pointer <= !write_pointer;
       end
-      if (grant) begin
+      if (written_all) begin
         read_pointer <= !read_pointer;
       end
       accepted <= transfer ? accepted_base + 9'd1 : accepted_base;
       total <= total_next;
       if (open) begin
         count <= 9'd0;
-      end else if (grant) begin
+      end else if (written_all) begin
         count <= count + 9'd1;
       end
       fill_ready <= transfer ? ready_after_transfer : ready_after_idle;
@@ -139,7 +141,7 @@ module ipred_store_fill (
       extension <= !open_row_start;
       position <= 7'd0;
       component <= 2'd0;
-    end else if (grant) begin
+    end else if (written_all) begin
       corner <= corner_next;
       position <= position_next;
       component <= beat_component(corner_next, position_next[1:0]);
@@ -174,7 +176,7 @@ module ipred_store_fill (
     logic [1:0] line;
 
     assign line = 2'(bank) - word[1:0];
-    assign write_enable[bank] = held != 2'd0 && allowed && !corner;
+    assign write_enable[bank] = held != 2'd0 && allowed && !corner && !written[bank];
     assign write_data[bank] = head[40*line +: 40];
 
     ipred_store_address u_address (
@@ -188,9 +190,29 @@ module ipred_store_fill (
 
   // corner word j is the row j+1 above the superblock
   for (genvar bank = 0; bank < 4; bank++) begin : g_left
-    assign write_enable[4+bank] = held != 2'd0 && corner;
+    assign write_enable[4+bank] = held != 2'd0 && corner && !written[4+bank];
     assign write_address[4+bank] = {1'b1, corner_entry};
     assign write_data[4+bank] = head[40*bank +: 40];
+  end
+
+  // banks of the head beat written so far; the beat is done when its last banks are granted
+  assign written_all = write_enable != 8'd0 && (write_enable & ~grant) == 8'd0;
+
+  logic written_clk;
+
+  ipred_clock_gate u_written_clock_gate (
+    .clk       (clk),
+    .enable    ((write_enable & grant) != 8'd0 || !rst_n),
+    .scan_en   (scan_en),
+    .gated_clk (written_clk)
+  );
+
+  always_ff @(posedge written_clk) begin
+    if (!rst_n || written_all) begin
+      written <= 8'd0;
+    end else begin
+      written <= written | (write_enable & grant);
+    end
   end
 
 endmodule
