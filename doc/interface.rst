@@ -200,12 +200,9 @@ at most 13 edges after the last recon beat of the block before it, predicted
 or store-only, when ``pred_ready`` is high, the block's record has transferred
 at least 10 ``clk`` cycles before the last recon beat of the block before it,
 and the fill source offers each fill beat as soon as ``fill_ready`` allows it.
-The fill brings at most one beat a cycle, and its writes yield to recon
-writes, so two kinds of block also wait for the fill's progress: a block of a
-row start other than the first luma, Cb and Cr blocks at ``(0, 0)``, until the
-fill has written its own columns, and the first block after a long run of
-store-only blocks four rows high, which can hold the fill of the superblock
-before it back (``plan.rst``, Fill). Under the same conditions, a larger block sends its first pred beat at most
+The fill brings at most one beat a cycle, so a block of a row start other
+than the first luma, Cb and Cr blocks at ``(0, 0)`` also waits until the fill
+has written its own columns. Under the same conditions, a larger block sends its first pred beat at most
 83 edges after the last recon beat of the block before it. Back-to-back 8 x 8
 blocks take 20 cycles each with an adder that returns each beat one cycle
 after it transfers.
@@ -218,8 +215,10 @@ Case                                        Outcome
 ==========================================  ============================================================
 recon write and a gather read of one bank   cannot occur: a block gathers only after the previous
                                             block's last recon write
-recon write and a fill write of one bank    recon write first; the fill beat waits (``fill_ready`` low)
-gather, save or corner read and a fill      the read first; the fill beat waits
+recon write and a fill write of one bank    recon write first; the fill beat's word for that bank waits,
+                                            its words for free banks are written, and ``fill_ready`` is
+                                            low while two beats are held
+gather, save or corner read and a fill      the read first; the fill beat's word for that bank waits
 write of one bank
 save of an entry and corner read of the     the save comes after the block's own corner read; the next
 same entry                                  block's corner read comes after the save

@@ -484,12 +484,18 @@ filled. The first block at ``(0, 0)`` waits for its component's corner beat
 of its own superblock's fill in every case, because its own save lower writes
 the same corner entry and a later corner beat would overwrite it. A block
 that a start was taken past has its own fill complete and does not wait. A
-superblock start waits until the previous superblock's fill is complete. Fill
-writes yield to recon writes and to gather, save and corner reads, and a
-column beat needs all four above banks at once. A long run of store-only
-blocks four rows high, whose every beat writes the above group, can therefore
-hold a fill back, and the next superblock start and the loop of its first
-block then wait for it.
+superblock start waits until the previous superblock's fill is complete.
+
+Fill writes yield to recon writes and to gather, save and corner reads, bank
+by bank. A beat writes its four words (one in each above bank, or one in each
+left bank for a corner beat) into the banks that no other request takes in
+the cycle, and the rest in later cycles. It counts as written, and the fill's
+count and watermark move on, once its last word is written. A row beat of a
+store-only block writes at most two words of the above group, so the fill
+keeps writing while the last short blocks of a superblock send their beats
+one a cycle. A row start's first beats are thus written before its first
+blocks begin their gathers, also after short store-only blocks four rows
+high.
 
 Bank access order
 ~~~~~~~~~~~~~~~~~
@@ -499,7 +505,8 @@ words that an earlier block has still to write. This holds for store-only
 blocks too, whose empty gather marks the point after which their saves and
 writes may start. In a cycle where several
 requests want one bank, the order is: recon write, gather read, save or corner
-access, fill write. A block's corner entry is read after the previous block's
+access, fill write. The order holds for each bank alone, so a fill beat's
+words can be written in different cycles. A block's corner entry is read after the previous block's
 saves and before its own gather.
 
 Front end and restart
@@ -589,7 +596,8 @@ gates sit on the pipeline stages, each lane stage, the FIFO entries, the
 configuration registers, each SRAM, and from release 5.0 the arbiter's bank
 registers, the set-up's block and corner registers and the entries of the
 recon buffer, command queue and output skid (Register clock gating), and
-``scan_en`` opens them.
+from the revision after 5.1 the fill's register of the banks written for its
+current beat, and ``scan_en`` opens them.
 
 Floorplan
 ---------
