@@ -47,6 +47,15 @@ extension groups and watermarks through row starts, tile starts, a width of
 256 and a narrow last superblock, saves in column 0 and at the right edge,
 discarded records, and each reset alone with the fill closed or draining.
 The halves, corner entries, watermarks, bank order and the 8 x 8 rate held.
+Rows 101 on are the review of the fill writes made bank by bank after
+release 5.1 (``plan.rst``, Fill), made against the plan and the interface
+alone. It worked split own-group and corner beats while blocks of the
+superblock before still write, read or save, the half shared with the
+superblock two back, a start taken past waiting blocks, extension groups,
+either reset with a beat held, a horizontal-class block's writes across the
+above group, and watermarks. No fault was shown. The gates on taking a beat
+only get later, and the gates on using one count a beat once its last word
+is written. The loop arithmetic was not part of the review.
 
 .. list-table::
    :header-rows: 1
@@ -972,10 +981,11 @@ The halves, corner entries, watermarks, bank order and the 8 x 8 rate held.
        taken and the first block after it misses the loop by tens of cycles
        with a prompt fill source. The cause is older than 5.1.
      - major
-     - None in 5.1. The interface states the case as a condition of the bound,
-       and the plan says why. A fill queue of two starts or writes bank by
-       bank would remove it.
-     - not covered; listed as open in the README
+     - From the revision after 5.1 fill beats are written bank by bank, so a
+       row beat of a store-only block, which takes at most two above banks,
+       no longer holds the fill back. The interface drops the condition.
+     - bench ``directed`` (a mid-row superblock of store-only blocks four
+       rows high before a predicted first block)
    * - 98
      - "The first block at (0, 0) waits for its component's corner beat" could
        make a store-only block at (0, 0) that a start passed wait for the new
@@ -999,4 +1009,25 @@ The halves, corner entries, watermarks, bank order and the 8 x 8 rate held.
        block at (0, 0) for its corner beat.
      - minor
      - The row names all three waits.
+     - interface
+   * - 101
+     - "Complete" kept its old meaning (last beat taken), so a fill's last
+       word could still be unwritten when the next start is taken.
+     - minor
+     - A beat counts as written, and the fill as complete, once its last word
+       is written.
+     - plan
+   * - 102
+     - Two held beats could finish out of order if the second were written
+       into banks that the first still waits for, and a count of finished
+       beats would then claim the first.
+     - minor if built so
+     - The next beat begins only after the last word of the one before.
+     - plan
+   * - 103
+     - The interface said ``fill_ready`` stays low until the unit can write
+       the next beat, and its table named the held-beat limit only for recon
+       writes.
+     - minor
+     - ``fill_ready`` is low while two beats wait to be written.
      - interface

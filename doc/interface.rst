@@ -150,9 +150,9 @@ Fill beats
 columns ``4g`` to ``4g+3`` of the row ``r + 1`` above the superblock. The beat
 order after each superblock start is given in ``plan.rst`` (Fill). Values of 8-bit
 video are in the low bits. The source offers a beat only once all its samples
-are reconstructed. ``fill_ready`` is low while no fill is open, until the unit
-can write the next beat, and during a core reset. A superblock start's fill
-can open before the blocks ahead of its record have begun (``plan.rst``,
+are reconstructed. ``fill_ready`` is low while no fill is open, while the
+unit holds two beats that it has not yet written, and during a core reset. A
+superblock start's fill can open before the blocks ahead of its record have begun (``plan.rst``,
 Fill).
 
 Predicted and reconstructed beats
@@ -216,10 +216,9 @@ Case                                        Outcome
 recon write and a gather read of one bank   cannot occur: a block gathers only after the previous
                                             block's last recon write
 recon write and a fill write of one bank    recon write first; the fill beat's word for that bank waits,
-                                            its words for free banks are written, and ``fill_ready`` is
-                                            low while two beats are held
-gather, save or corner read and a fill      the read first; the fill beat's word for that bank waits
-write of one bank
+                                            and its words for free banks are written
+gather read, save or corner access and a    the other access first; the fill beat's word for that bank
+fill write of one bank                      waits
 save of an entry and corner read of the     the save comes after the block's own corner read; the next
 same entry                                  block's corner read comes after the save
 FIFO full                                   ``mode_ready`` low; the record waits

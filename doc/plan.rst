@@ -489,8 +489,11 @@ superblock start waits until the previous superblock's fill is complete.
 Fill writes yield to recon writes and to gather, save and corner reads, bank
 by bank. A beat writes its four words (one in each above bank, or one in each
 left bank for a corner beat) into the banks that no other request takes in
-the cycle, and the rest in later cycles. It counts as written, and the fill's
-count and watermark move on, once its last word is written. A row beat of a
+the cycle, and the rest in later cycles. The next beat begins only after
+that. A beat counts as written, and the fill's count, watermark and completion
+move on, once its last word is written, and a block that waits for a beat
+reads nothing of it before then. A beat that has been taken is written even
+through an entropy-decoder reset, and only a core reset drops it. A row beat of a
 store-only block writes at most two words of the above group, so the fill
 keeps writing while the last short blocks of a superblock send their beats
 one a cycle. A row start's first beats are thus written before its first
