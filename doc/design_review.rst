@@ -984,8 +984,7 @@ is written. The loop arithmetic was not part of the review.
      - From the revision after 5.1 fill beats are written bank by bank, so a
        row beat of a store-only block, which takes at most two above banks,
        no longer holds the fill back. The interface drops the condition.
-     - bench ``directed`` (a mid-row superblock of store-only blocks four
-       rows high before a predicted first block)
+     - not covered yet: no bench case runs such a superblock
    * - 98
      - "The first block at (0, 0) waits for its component's corner beat" could
        make a store-only block at (0, 0) that a start passed wait for the new

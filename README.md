@@ -73,6 +73,19 @@ sees of it, is described in
 
 ## Open
 
+- The main branch holds an RTL revision after 5.1 that is not signed off
+  and not released. Fill beats are written bank by bank, so that a row
+  start's fill goes on while the last short store-only blocks of the
+  superblock before it write their beats (`doc/plan.rst`, Fill). Every run of
+  the bench passes on it, but no bench case yet runs a row start after a
+  last coding block of two 8 x 4 or four 4 x 4 store-only luma blocks, on
+  which 5.1 takes 15 edges to the first luma block, or a mid-row superblock
+  of store-only blocks four rows high. Both parts were laid out from it once
+  in a working folder and timed by sign-off's slack check only: the 1200 MHz
+  part +18.8 ps of setup at 833 ps (16.7 ps asked) and +13.5 ps of hold, the
+  compact part +24.6 ps at 909 ps and +12.7 ps of hold, with 30.6 mW in all
+  (sign-off's power check; the standard-cell share was not read). No `make
+  signoff` has run on it.
 - The margins over the release's own are thin: hold at FF of the 1200 MHz
   part has 11.1 ps in the shift mode (10 ps asked), and setup at SS has
   21.0 ps at 833 ps (16.7 ps asked) and, in the compact part, 19.9 ps at
