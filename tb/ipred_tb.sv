@@ -234,9 +234,15 @@ module ipred_tb;
   int          far_reach_blocks = 0;
   int          deep_reach_blocks = 0;
 
-  // blocks whose loop is judged whatever the fill has delivered, by origin, with the edges measured
+  // blocks whose loop is judged whatever the fill has delivered, by origin, with the edges measured and the cycle of
+  // the last recon beat before each
   int          loop_watch[longint];
   bit          bound_judged[longint];
+  longint      watch_recon[longint];
+
+  // watched blocks whose misses are listed at the end of the run instead of stopping it
+  bit          loop_defer[longint];
+  string       loop_misses[$];
 
   // blocks checked to their last beat before a mismatch stops the run, by origin, and the wrong beats of the active one
   bit          tally_watch[longint];
@@ -823,6 +829,7 @@ module ipred_tb;
     // store-only blocks alike
     if (bounded_serial == active.serial && !ready_dropped) begin
       int loop = int'(cycle - bounded_start);
+      bit deferred = loop_defer.exists(block_key(active.block));
       string fill_note = "";
       bounded_count++;
       if (loop > bounded_worst)
@@ -844,11 +851,12 @@ module ipred_tb;
         fill_note = $sformatf(", with its fill offered from the superblock start (%s)",
                               fill_edges(active.block, active.fill_id, bounded_start));
       end
-      if (loop > 13 && bounded_after_store && last_store_serial == active.serial - 1)
+      // a deferred block's miss is listed by judge_watched
+      if (loop > 13 && !deferred && bounded_after_store && last_store_serial == active.serial - 1)
         fail($sformatf("block %0d (%s) took %0d edges from the last recon beat of store-only block %0d (%s, beats sent %s) to its first pred beat%s",
                        active.serial, describe(active.block), loop, last_store_serial, describe(last_store),
                        bounded_after_early ? "early" : "late", fill_note));
-      else if (loop > 13)
+      else if (loop > 13 && !deferred)
         fail($sformatf("block %0d (%s) took %0d edges from the last recon beat of %sblock %0d to its first pred beat%s",
                        active.serial, describe(active.block), loop, bounded_after_store ? "store-only " : "",
                        active.serial - 1, fill_note));
@@ -888,6 +896,9 @@ module ipred_tb;
   function automatic string fill_edges(block_t block, int fill_id, longint from);
     string text = "";
     int needed;
+    foreach (fill_jobs[i])
+      if (i > 0 && fill_jobs[i].id == fill_id)
+        return $sformatf("the fill ahead of its own at beat %0d of %0d", fill_index, fill_total(fill_jobs[0]));
     if (fill_jobs.size() == 0 || fill_jobs[0].id != fill_id)
       return "its fill complete";
     needed = fill_needed(block, fill_jobs[0]);
@@ -911,13 +922,19 @@ module ipred_tb;
       return;
     end
     loop_watch[key] = loop;
+    watch_recon[key] = last_recon_cycle;
     preceding = (last_store_serial == active.serial - 1)
              ? $sformatf("store-only block %0d (%s)", last_store_serial, describe(last_store))
              : $sformatf("block %0d", active.serial - 1);
-    if (loop > 13)
-      fail($sformatf("block %0d (%s) took %0d edges from the last recon beat of %s to its first pred beat, with its fill offered from the superblock start (%s)",
-                     active.serial, describe(active.block), loop, preceding,
-                     fill_edges(active.block, active.fill_id, last_recon_cycle)));
+    if (loop > 13) begin
+      string message = $sformatf("block %0d (%s) took %0d edges from the last recon beat of %s to its first pred beat, with its fill offered from the superblock start (%s)",
+                                 active.serial, describe(active.block), loop, preceding,
+                                 fill_edges(active.block, active.fill_id, last_recon_cycle));
+      if (loop_defer.exists(key))
+        loop_misses.push_back(message);
+      else
+        fail(message);
+    end
   endfunction
 
   // blocks whose windows reach past M[Kend] onto samples that differ from it, or far into negative indices
@@ -2147,6 +2164,39 @@ module ipred_tb;
         blocks.push_back(block);
       end
     endfunction
+
+    // Coding blocks of a superblock in z-order, 64 x 64 where they fit, split down to 8 x 8 towards the origin and
+    // towards the far corner
+    function void list_coding_blocks(ref leaf_t nodes[$]);
+      leaf_t stack[$];
+      stack.push_back('{0, 0, 256, 256});
+      while (stack.size() > 0) begin
+        leaf_t node = stack.pop_back();
+        int half = node.width / 2;
+        bit origin = node.x == 0 && node.y == 0;
+        bit corner = node.x + node.width == 256 && node.y + node.height == 256;
+        if (node.width > 64 || ((origin || corner) && node.width > 8)) begin
+          for (int i = 3; i >= 0; i--)
+            stack.push_back('{node.x + half * (i % 2), node.y + half * (i / 2), half, half});
+          continue;
+        end
+        nodes.push_back(node);
+      end
+    endfunction
+
+    // one coding block of luma leaves, then Cb and Cr of half its side, all store-only
+    task send_store_coding_block(int sb_x, int sb_y, leaf_t node, leaf_t luma[$]);
+      foreach (luma[i]) begin
+        block_t block = new_block(0, sb_x, sb_y, luma[i]);
+        block.mode = MODE_STORE_ONLY;
+        send_block(block, 1);
+      end
+      for (int component = 1; component < 3; component++) begin
+        block_t block = new_block(component, sb_x, sb_y, '{node.x / 2, node.y / 2, node.width / 2, node.height / 2});
+        block.mode = MODE_STORE_ONLY;
+        send_block(block, 1);
+      end
+    endtask
 
     // pictures
 
@@ -3741,6 +3791,164 @@ module ipred_tb;
     $display("extension of superblock 1 read at the top of superblock 2 after a Cr 4x4 whose bottom row came late: every beat as predicted");
   endtask
 
+  // Predicted coding block at the origin of a superblock, luma 8 x 8 and Cb and Cr 4 x 4 at step 4, with the
+  // decoder's flags. When watched, each block is judged on the 13-edge bound and a miss is listed at the end of the run.
+  task automatic send_origin_coding_block(int sb_x, int sb_y, bit watched, output longint keys[3]);
+    for (int component = 0; component < 3; component++) begin
+      int side = (component == 0) ? 8 : 4;
+      block_t block = stream.new_block(component, sb_x, sb_y, '{0, 0, side, side});
+      block.angle = 100;
+      map.place(block, 0, random);
+      if (component == 0 && (!block.above_available || block.left_available != (sb_x > 0) || block.above_right != 4
+                             || !block.save_right || !block.save_lower))
+        fail($sformatf("bench error: origin block (%s) does not have the flags of the case", describe(block)));
+      keys[component] = block_key(block);
+      if (watched) begin
+        loop_watch[keys[component]] = -1;
+        loop_defer[keys[component]] = 1;
+      end
+      stream.send_block(block, 0, -1, 0, 0, 0, 1);
+    end
+  endtask
+
+  // The last coding block (248,248) of a superblock: its luma as two 8 x 4, four 4 x 4, one 8 x 8 or two 4 x 8
+  // store-only blocks, then Cb and Cr 4 x 4 store-only, or all three predicted (variant 4).
+  task automatic send_last_coding_block(int sb_y, int variant);
+    leaf_t node = '{248, 248, 8, 8};
+    leaf_t luma[$];
+    case (variant)
+      0: luma = '{'{248, 248, 8, 4}, '{248, 252, 8, 4}};
+      1: luma = '{'{248, 248, 4, 4}, '{252, 248, 4, 4}, '{248, 252, 4, 4}, '{252, 252, 4, 4}};
+      2: luma = '{node};
+      3: luma = '{'{248, 248, 4, 8}, '{252, 248, 4, 8}};
+      default: begin
+        for (int component = 0; component < 3; component++) begin
+          block_t block = stream.new_block(component, 0, sb_y, (component == 0) ? node : '{124, 124, 4, 4});
+          block.angle = 100;
+          stream.send_block(block);
+        end
+        return;
+      end
+    endcase
+    stream.send_store_coding_block(0, sb_y, node, luma);
+  endtask
+
+  // One superblock a row, sent as coding blocks in z-order, each luma and then Cb and Cr. Every superblock starts
+  // with a predicted coding block at the origin, and the rest is store-only with prompt beats, 64 x 64 coding blocks
+  // split down to 8 x 8 towards the origin and the far corner. The last coding block of each row is one of five
+  // variants, and the three origin blocks of the next row start are judged on the 13-edge bound from the last recon
+  // beat before each.
+  task automatic last_coding_block_cases();
+    string shapes[5] = '{"two store-only 8x4 luma blocks", "four store-only 4x4 luma blocks",
+                         "one store-only 8x8 luma block", "two store-only 4x8 luma blocks",
+                         "predicted luma 8x8, Cb and Cr 4x4 blocks"};
+    leaf_t nodes[$];
+    longint keys[5][3];
+    longint unused[3];
+    stream.new_picture(256, 7 * 256, 1023, seed + 900);
+    stream.mark_row_decoded(0);
+    stream.send_config(base_config(256, 1));
+    stream.list_coding_blocks(nodes);
+    for (int sb_y = 1; sb_y < 7; sb_y++) begin
+      stream.send_superblock(0, sb_y, 0);
+      if (sb_y > 1)
+        send_origin_coding_block(0, sb_y, 1, keys[sb_y - 2]);
+      else
+        send_origin_coding_block(0, sb_y, 0, unused);
+      if (sb_y == 6)
+        break;
+      foreach (nodes[i]) begin
+        leaf_t luma[$];
+        if (nodes[i].x == 0 && nodes[i].y == 0)
+          continue;
+        if (nodes[i].x == 248 && nodes[i].y == 248) begin
+          send_last_coding_block(sb_y, sb_y - 1);
+          continue;
+        end
+        luma.delete();
+        luma.push_back(nodes[i]);
+        stream.send_store_coding_block(0, sb_y, nodes[i], luma);
+      end
+    end
+    wait_idle();
+    foreach (keys[variant]) begin
+      $display("row start after a last coding block (248,248) of %s: %0d, %0d and %0d edges from the last recon beat before luma, Cb and Cr to their first pred beats",
+               shapes[variant], loop_watch[keys[variant][0]], loop_watch[keys[variant][1]],
+               loop_watch[keys[variant][2]]);
+      for (int component = 0; component < 3; component++)
+        if (loop_watch[keys[variant][component]] < 0 || !bound_judged.exists(keys[variant][component]))
+          fail("bench error: a row-start block after a last coding block was not judged by the loop bound");
+    end
+    loop_watch.delete();
+    bound_judged.delete();
+    loop_defer.delete();
+  endtask
+
+  // Three superblocks a row. Superblock (1,1) is covered by 8 x 8 coding blocks of four store-only luma 4 x 4 blocks
+  // and Cb and Cr 4 x 4, with prompt beats, while its fill of 131 beats runs. The origin blocks of superblock (2,1)
+  // are then judged on the 13-edge bound, and the case reports whether the fill of superblock 1 was still open at
+  // the last recon beat before the luma block.
+  task automatic four_row_cover_case();
+    longint keys[3];
+    longint fill_done = -1;
+    longint fill_first = -1;
+    stream.new_picture(768, 512, 1023, seed + 950);
+    stream.mark_row_decoded(0);
+    stream.send_config(base_config(768, 1));
+    fork
+      begin
+        stream.send_superblock(0, 1, 0);
+        cover_superblock(0, 1, 0, 64, 0);
+        stream.send_superblock(1, 1, 1);
+        for (int index = 0; index < 1024; index++) begin
+          leaf_t node;
+          leaf_t luma[$];
+          node = '{0, 0, 8, 8};
+          for (int bit_index = 0; bit_index < 5; bit_index++) begin
+            node.x += ((index >> (2 * bit_index)) & 1) << (bit_index + 3);
+            node.y += ((index >> (2 * bit_index + 1)) & 1) << (bit_index + 3);
+          end
+          for (int quarter = 0; quarter < 4; quarter++)
+            luma.push_back('{node.x + 4 * (quarter % 2), node.y + 4 * (quarter / 2), 4, 4});
+          stream.send_store_coding_block(1, 1, node, luma);
+        end
+        stream.send_superblock(2, 1, 1);
+        send_origin_coding_block(2, 1, 1, keys);
+        wait_idle();
+      end
+      begin
+        bit seen = 0;
+        while (fill_done < 0) begin
+          bit present = 0;
+          @(posedge clk);
+          #0.1;
+          foreach (fill_jobs[i])
+            if (fill_jobs[i].sb_x == 1 && fill_jobs[i].sb_y == 1 && !fill_jobs[i].unclaimed) begin
+              present = 1;
+              if (i == 0 && fill_index > 0 && fill_first < 0)
+                fill_first = cycle;
+            end
+          if (present)
+            seen = 1;
+          else if (seen)
+            fill_done = cycle;
+        end
+      end
+    join
+    $display("superblock (2,1) after superblock (1,1) in four-row store-only blocks: %0d, %0d and %0d edges from the last recon beat before luma, Cb and Cr to their first pred beats",
+             loop_watch[keys[0]], loop_watch[keys[1]], loop_watch[keys[2]]);
+    foreach (keys[component])
+      if (loop_watch[keys[component]] < 0)
+        fail("bench error: an origin block after four-row store-only blocks was not judged");
+    $display("fill of superblock (1,1) taken from edge %0d to edge %0d, counted from the last recon beat before luma, so %s there; %0d of the 3 blocks had every fill beat they wait for taken by the last recon beat before them",
+             fill_first - watch_recon[keys[0]], fill_done - watch_recon[keys[0]],
+             (fill_done > watch_recon[keys[0]]) ? "still open" : "complete",
+             bound_judged.exists(keys[0]) + bound_judged.exists(keys[1]) + bound_judged.exists(keys[2]));
+    loop_watch.delete();
+    bound_judged.delete();
+    loop_defer.delete();
+  endtask
+
   // The row-start and extension cases end the directed run and also run alone. They are called from one place, so
   // that the simulator used at sign-off compiles them once.
   task automatic run_row_start_and_extension();
@@ -3754,6 +3962,10 @@ module ipred_tb;
       early_start_cases();
     if (extension)
       late_bottom_case();
+    if (row_start) begin
+      last_coding_block_cases();
+      four_row_cover_case();
+    end
   endtask
 
   initial begin
@@ -3848,6 +4060,14 @@ module ipred_tb;
       $display("FIGURE loop_cycles %0d", loop_cycles);
       $display("FIGURE cycles_8x8 %0.2f", real'(pair_cycles) / pair_count);
     end
+    // misses of deferred blocks
+    if (loop_misses.size() > 0) begin
+      $display("loop bound missed on %0d watched blocks:", loop_misses.size());
+      foreach (loop_misses[i])
+        $display("  %s", loop_misses[i]);
+      fail($sformatf("%0d watched blocks missed the 13-edge bound", loop_misses.size()));
+    end
+
     // the simulator runs on past a $finish called from fail() until the next wait
     if (!failed) begin
       $display("BENCH PASS");
