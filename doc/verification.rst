@@ -78,7 +78,8 @@ directed            column tags of every component at both ends of the superbloc
                     samples past ``M[Kend]`` unlike the repeat, and ``pred_ready`` low
                     from every offset of 0 to 20 cycles after the record of 42 large
                     blocks while the next fill waits, then the row starts, the
-                    extension reads and the superblock starts taken early below
+                    extension reads, the superblock starts taken early and the
+                    row starts after short last coding blocks below
 ==================  ==================================================================
 
 Runs of ``store_only`` with seeds 1 to 40 found the loop at 14 and 15 edges
@@ -334,6 +335,82 @@ right edge only on its top row, because the unit above that point lies
 outside the picture. The block at (0,112) therefore carries a save right
 that the rule would not set, which the interface allows. A save right that
 ends at the 256-column edge lies outside the superblock and is never set.
+
+Row starts after short last coding blocks
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+These cases end the ``directed`` run and ``+test=row_start``, after the
+cases above, and run at 833 ps and at 909 ps. The picture is 256 samples
+wide, one superblock a row, at 10 bits with every enable on. Each superblock
+is sent as coding blocks in Z-order, each sending its luma block or blocks
+and then its Cb and Cr blocks, with the availability, counts and save bits of
+the decoded region (``plan.rst``, Corner table). The first coding block,
+(0,0) 8 x 8, is predicted: a luma 8 x 8 and the Cb and Cr 4 x 4 blocks at
+angle 100, with the row above available, left unavailable and an above-right
+count of 4, so that the luma block carries save right and save lower. The
+rest of the superblock is store-only, in 64 x 64 coding blocks (luma
+64 x 64, Cb and Cr 32 x 32) split down to 8 x 8 coding blocks towards (0,0)
+and towards (248,248). The adder offers the beats of store-only blocks as
+soon as the interface allows and returns each pred beat one cycle after it
+transfers, and the fill source offers every beat from the cycle after its
+superblock start transfers and holds none back.
+
+The last coding block, (248,248), is different in each row. It ends with
+Cb and Cr (124,124) 4 x 4, and the Cr block carries no save bit. The origin
+luma, Cb and Cr blocks of the next row start are each judged on the 13-edge
+bound, counted from the last recon beat of the block before it. Each case is
+a row start of its own in one picture. The figures are the same at 833 ps
+and at 909 ps.
+
+=======================================  ===============  ===============
+Last coding block (248,248)              5.1 (edges:      Revision after
+                                         luma, Cb, Cr)    5.1 (edges)
+=======================================  ===============  ===============
+luma two 8 x 4 store-only, the first     15, 12, 12       13, 12, 12
+with save lower
+luma four 4 x 4 store-only               15, 12, 12       13, 12, 12
+luma one 8 x 8 store-only                13, 12, 12       13, 12, 12
+luma two 4 x 8 store-only                13, 12, 12       13, 12, 12
+luma 8 x 8, Cb and Cr 4 x 4 predicted    12, 12, 12       12, 12, 12
+=======================================  ===============  ===============
+
+A miss in these cases does not stop the run. The bench runs every case,
+lists the misses at the end and then fails. It stops with a bench error if
+a block of these row starts was not judged both directly and by the general
+bound with its fill offered (Bench), or a block of the last case below was
+not judged directly. The ``directed`` and ``row_start`` runs therefore fail
+on 5.1 at both periods, after all their cases, with::
+
+    loop bound missed on 2 watched blocks:
+      block 1627 (component 0 superblock (0,2) at (0,0) 8x8 mode 0 angle 100 ... counts 4/0 saves 1/1 ...)
+      took 15 edges from the last recon beat of store-only block 1626 (component 2 superblock (0,1) at
+      (124,124) 4x4 mode 3 ... saves 0/0 ...) to its first pred beat, with its fill offered from the
+      superblock start (fill beats 0 to 7 on edges -12 -11 -9 -8 -7 -3 -2 3)
+      block 1732 (component 0 superblock (0,3) at (0,0) 8x8 ...) took 15 edges ...
+    2 watched blocks missed the 13-edge bound
+    BENCH FAIL
+
+The last case uses a picture 768 samples wide. Superblock (0,1) is covered by
+store-only 64 x 64 blocks of each component in turn. Superblock (1,1), inside
+the row, is covered completely by 8 x 8 coding blocks, each of four
+store-only luma 4 x 4 blocks and store-only Cb and Cr 4 x 4 blocks, 6,144
+blocks in all, whose beats are offered as soon as the unit takes them. The
+predicted coding block at (0,0) of superblock (2,1) follows, as above but
+with left available, and its three blocks are judged on the 13-edge bound in
+the same way. They take 13, 12 and 12 edges on 5.1 and on the revision after
+5.1, at both periods.
+
+This case does not hold a fill back at the judged blocks. The 131 beats of
+superblock 1's fill are all taken within 1,811 cycles of its first beat on
+5.1 and within 1,724 on the revision after 5.1, about 53,000 cycles before
+the last recon beat ahead of the luma block, and each judged block has every
+fill beat that it waits for by then. The case therefore checks the loop
+after a long run of four-row store-only blocks, and not a fill held back by
+such a run.
+
+With these cases the ``directed`` run covers 465,712 cycles at 833 ps on the
+revision after 5.1 (335,748 without them) and ``row_start`` 340,197
+(210,233). Their time at sign-off has not been measured.
 
 Coverage and mutants
 --------------------
