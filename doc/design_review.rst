@@ -981,10 +981,12 @@ is written. The loop arithmetic was not part of the review.
        taken and the first block after it misses the loop by tens of cycles
        with a prompt fill source. The cause is older than 5.1.
      - major
-     - From the revision after 5.1 fill beats are written bank by bank, so a
+     - From release 5.2 fill beats are written bank by bank, so a
        row beat of a store-only block, which takes at most two above banks,
        no longer holds the fill back. The interface drops the condition.
-     - not covered yet: no bench case runs such a superblock
+     - bench ``directed`` (superblock after four-row store-only blocks, 13
+       edges), which does not hold a fill back at the judged block, so the
+       row is not shown closed by a test
    * - 98
      - "The first block at (0, 0) waits for its component's corner beat" could
        make a store-only block at (0, 0) that a start passed wait for the new

@@ -599,7 +599,7 @@ gates sit on the pipeline stages, each lane stage, the FIFO entries, the
 configuration registers, each SRAM, and from release 5.0 the arbiter's bank
 registers, the set-up's block and corner registers and the entries of the
 recon buffer, command queue and output skid (Register clock gating), and
-from the revision after 5.1 the fill's register of the banks written for its
+from release 5.2 the fill's register of the banks written for its
 current beat, and ``scan_en`` opens them.
 
 Floorplan

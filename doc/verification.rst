@@ -363,8 +363,8 @@ a row start of its own in one picture. The figures are the same at 833 ps
 and at 909 ps.
 
 =======================================  ===============  ===============
-Last coding block (248,248)              5.1 (edges:      Revision after
-                                         luma, Cb, Cr)    5.1 (edges)
+Last coding block (248,248)              5.1 (edges:      5.2 (edges)
+                                         luma, Cb, Cr)
 =======================================  ===============  ===============
 luma two 8 x 4 store-only, the first     15, 12, 12       13, 12, 12
 with save lower
@@ -397,20 +397,19 @@ store-only luma 4 x 4 blocks and store-only Cb and Cr 4 x 4 blocks, 6,144
 blocks in all, whose beats are offered as soon as the unit takes them. The
 predicted coding block at (0,0) of superblock (2,1) follows, as above but
 with left available, and its three blocks are judged on the 13-edge bound in
-the same way. They take 13, 12 and 12 edges on 5.1 and on the revision after
-5.1, at both periods.
+the same way. They take 13, 12 and 12 edges on 5.1 and on 5.2, at
+both periods.
 
 This case does not hold a fill back at the judged blocks. The 131 beats of
 superblock 1's fill are all taken within 1,811 cycles of its first beat on
-5.1 and within 1,724 on the revision after 5.1, about 53,000 cycles before
+5.1 and within 1,724 on 5.2, about 53,000 cycles before
 the last recon beat ahead of the luma block, and each judged block has every
 fill beat that it waits for by then. The case therefore checks the loop
 after a long run of four-row store-only blocks, and not a fill held back by
 such a run.
 
-With these cases the ``directed`` run covers 465,712 cycles at 833 ps on the
-revision after 5.1 (335,748 without them) and ``row_start`` 340,197
-(210,233). Their time at sign-off has not been measured.
+With these cases the ``directed`` run covers 465,712 cycles at 833 ps on 5.2
+(335,748 without them) and ``row_start`` 340,197 (210,233).
 
 Coverage and mutants
 --------------------
