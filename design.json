@@ -65,7 +65,7 @@
     ],
     "inc": [],
     "data": null,
-    "seconds": 34,
+    "seconds": 38,
     "timescale": "1ns/1ps",
     "plusargs": [
       "+test=workload",
