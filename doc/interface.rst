@@ -202,10 +202,10 @@ at least 10 ``clk`` cycles before the last recon beat of the block before it,
 and the fill source offers each fill beat as soon as ``fill_ready`` allows it.
 The fill brings at most one beat a cycle, so a block of a row start other
 than the first luma, Cb and Cr blocks at ``(0, 0)`` also waits until the fill
-has written its own columns. Under the same conditions, a larger block sends its first pred beat at most
-83 edges after the last recon beat of the block before it. Back-to-back 8 x 8
-blocks take 20 cycles each with an adder that returns each beat one cycle
-after it transfers.
+has written its own columns. Under the same conditions, a larger block sends
+its first pred beat at most 83 edges after the last recon beat of the block
+before it. Back-to-back 8 x 8 blocks take 20 cycles each with an adder that
+returns each beat one cycle after it transfers.
 
 Where requests meet
 -------------------

@@ -316,19 +316,21 @@ fourth beat, the bottom row, back for 60 cycles, and the reader predicts
 from the words that this row and the extension fill share. Every beat of
 both readers is checked before the run stops.
 
-Every case passes on 5.1 at 833 ps and at 909 ps, so none is a listed miss.
-On 5.1 the bench covers 99.7% of lines and 99.8% of branches, and catches
+Every case passes on 5.2 at 833 ps and at 909 ps, so none is a listed miss.
+On 5.2 the bench covers 99.7% of lines and 99.8% of branches, and catches
 every mutant of sign-off's draw, 30 of 30 over all modules and 20 of 20 in
-control logic (run 017). Sign-off set two aside by rule (the test enable of
+control logic (run 018). Sign-off set two aside by rule (the test enable of
 a bank's clock gate, and an SRAM's write enable in its gate) and proved two
 equivalent (the write reset term in a mode FIFO entry's gate, and the recon
 writer's assembly load), the mutants of 5.0's table below.
-With these cases the ``directed`` run covers 335,832 cycles at 833 ps
-(176,652 before them). At sign-off it takes 6.6 s, and the 12 runs take
-33.2 s, under the 40 s above which sign-off warns that its gate-level and
-mutant checks slow down. Building the bench there takes about 45 s,
-because the bench keeps its stimulus helpers in classes, whose methods that
-simulator compiles once instead of copying them into every call.
+With the cases up to the superblock starts taken early, the ``directed`` run
+covers 335,832 cycles at 833 ps (176,652 before them), and with the row
+starts after short last coding blocks below 465,712. In run 018 it took
+4.3 s at sign-off, and the 12 runs 16.3 s, under the 40 s above which
+sign-off warns that its gate-level and mutant checks slow down. The bench
+keeps its stimulus helpers in classes, whose methods that simulator
+compiles once instead of copying them into every call, so its build there
+stays short.
 
 The save rule of the corner table sets save right at a narrow superblock's
 right edge only on its top row, because the unit above that point lies
@@ -408,8 +410,8 @@ fill beat that it waits for by then. The case therefore checks the loop
 after a long run of four-row store-only blocks, and not a fill held back by
 such a run.
 
-With these cases the ``directed`` run covers 465,712 cycles at 833 ps on 5.2
-(335,748 without them) and ``row_start`` 340,197 (210,233).
+With these cases ``row_start`` covers 340,197 cycles at 833 ps (210,233
+without them).
 
 Coverage and mutants
 --------------------
