@@ -399,7 +399,46 @@ Release  Commit    Run  Content
 5.1      f261354   017  RTL mends at superblock boundaries, both parts laid out
                         anew in the same outlines, pins and obstructions; the
                         compact part's standard cells at 10.379 mW
+5.2      d2b83c2   018  fill beats written bank by bank, both parts laid out anew
+                        in the same outlines, pins and obstructions; the
+                        compact part's standard cells at 10.360 mW
 =======  ========  ===  ===========================================================
+
+Release 5.2
+~~~~~~~~~~~
+
+Release 5.2 is a new revision of the RTL in which the fill writes each beat
+bank by bank, in the cycles that recon writes, gather reads and saves leave
+each bank free (``plan.rst``, Fill). The first luma, Cb and Cr blocks of a
+row start thus meet the 13-cycle loop also after a last coding block of two
+8 x 4 or four 4 x 4 store-only luma blocks, where 5.1 took 15 cycles. It is
+commit d2b83c2, built in run 018 (``runs/018-release-5.2.rst``), where one
+``make signoff`` on a clean clone gives ``SIGNOFF PASS`` at all three levels
+and the project's checks pass on both parts. The compact part's standard
+cells draw 10.360 mW in the workload at TT, within the goal of 11.0 mW. A
+parent that takes 5.2 in place of 5.1 sees these changes:
+
+* The outline, the pins with their layers, positions and order, and the
+  routing obstructions are those of 2.0 for the 1200 MHz part and of 4.0 for
+  the compact part, held by the same abstract checks.
+* The ports, their timing budgets and the protocol are unchanged. The loop
+  bound of the interface no longer names a run of store-only blocks four
+  rows high as a condition (``interface.rst``, Throughput and latency).
+* Sign-off's clock latency at SS is 182.7 ps with 33.0 ps of skew in the
+  1200 MHz part and 258.1 ps with 25.2 ps in the compact part, and the port
+  registers' skew 19.3 and 9.7 ps. At SS the 1200 MHz view's largest
+  clock-to-output, setup and hold values are 426.8 ps (``recon_ready``),
+  203.1 ps and 102.5 ps, the compact view's 520.1 ps (``recon_ready``),
+  185.9 ps and 129.6 ps, each the largest first entry of its tables. The
+  views were read in a parent at SS, TT and FF with positive setup and hold
+  on the recon and pred ports, at FF at least +81.7 ps of hold in the
+  1200 MHz part and +78.5 ps in the compact part.
+* The workload draws 30.6 mW at TT in the compact part (5.1: 30.6 mW) and
+  33.9 mW in the 1200 MHz part at 833 ps (34.0 mW). The block's drop is
+  2.18% on VDD and 1.95% on VSS in the compact part, and 1.81% and 2.16% in
+  the 1200 MHz part, all estimates on the SRAM's typical-only model.
+* The scan chains keep their count, lengths and clocks. Both parts have 65
+  spare groups of 1,560 cells (5.1: 66 and 67).
 
 Release 5.1
 ~~~~~~~~~~~

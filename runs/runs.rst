@@ -399,3 +399,28 @@ not run; the others are sign-off's.
      - 0 (router's check, whole die; deck, 47 of 234 and 41 of 204 windows)
      - 7,523 (compact part)
      - ``017-release-5.1.rst``
+   * - 018, trial
+     - c4b2fc5, clean clone
+     - the 5.2 RTL with the bench before the row-start cases after short
+       last coding blocks: SIGNOFF PASS on ``ipred_1200mhz``, ``ipred`` and
+       ``ipred_compact``, with the layout figures of the release
+     - +18.8 (1200 MHz part at 833 ps)
+     - 0
+     - +12.7 (FF, compact part)
+     - 0
+     - 0 (router's check, whole die; deck, 47 of 234 and 41 of 204 windows)
+     - 7,467 (compact part)
+     - ``018-release-5.2.rst``
+   * - 018
+     - d2b83c2, clean clone
+     - release 5.2: SIGNOFF PASS on ``ipred_1200mhz``, ``ipred`` and
+       ``ipred_compact``, whose standard cells draw 10.360 mW against the
+       11.0 mW goal; views of both parts written and read in a parent at SS,
+       TT and FF
+     - +18.8 (1200 MHz part at 833 ps)
+     - 0
+     - +12.7 (FF, compact part)
+     - 0
+     - 0 (router's check, whole die; deck, 47 of 234 and 41 of 204 windows)
+     - 7,467 (compact part)
+     - ``018-release-5.2.rst``

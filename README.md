@@ -12,44 +12,42 @@ stack cut to M1 to M7, delivered as two parts of one RTL. The 1200 MHz
 part keeps the outline and pins of release 2.0 and is signed off at 833 ps
 (`ipred_1200mhz`) and 909 ps (`ipred`). The compact part (`ipred_compact`,
 `doc/plan.rst`, Compact part) serves the 1.1 GHz grade at 909 ps in a die
-of 163.40 x 116.64 um. Release 5.1, pictured, mends two faults of 5.0 at
-superblock boundaries: a superblock's extension is no longer written under
-the last store-only block of the superblock before it, and a superblock
-start is taken past the blocks that wait before it, so the first blocks of
-a row start meet the 13-cycle loop (`doc/plan.rst`, Fill). Both parts are
-laid out anew in the outlines, pins and obstructions of 2.0 and 4.0, and
-the registers stay clocked only when they load, as in 5.0. One `make
-signoff` gives SIGNOFF PASS at all three levels, and the compact part's
-standard cells draw 10.379 mW in the workload against the goal of 11.0 mW,
-so 5.1 is signed off. The SRAMs have a typical-only Liberty (`doc/plan.rst`,
+of 163.40 x 116.64 um. Release 5.2, pictured, writes fill beats bank by
+bank, so the first blocks of a row start meet the 13-cycle loop also after
+a last coding block of short store-only luma blocks (`doc/plan.rst`, Fill).
+Both parts are laid out anew in the outlines, pins and obstructions of 2.0
+and 4.0, and the registers stay clocked only when they load, as since 5.0.
+One `make signoff` gives SIGNOFF PASS at all three levels, and the compact
+part's standard cells draw 10.360 mW in the workload against the goal of
+11.0 mW, so 5.2 is signed off. The SRAMs have a typical-only Liberty (`doc/plan.rst`,
 Edge store), so every SRAM timing, power and drop figure is an estimate.
 
 ![routed compact part](runs/layout_compact.png)
 
-## Targets and results of release 5.1
+## Targets and results of release 5.2
 
-Figures of run 017 (commit f261354), from sign-off of each layout at each
+Figures of run 018 (commit d2b83c2), from sign-off of each layout at each
 clock where sign-off measures them, and from the project's checks otherwise.
 
 | Target | Required | 1200 MHz part at 833 ps | 1200 MHz part at 909 ps | Compact part at 909 ps | Run, commit |
 |---|---|---|---|---|---|
-| Core clock, setup at SS with OCV | 833 ps / 909 ps, 2% of the period to spare | +21.0 ps slack | +94.7 ps slack | +19.9 ps slack | run 017, f261354 |
-| Hold at SS and FF | no violation, 10 ps to spare at FF | +32.9 ps (SS), +11.1 ps (FF, shift mode; +12.7 ps in func) | the same | +36.5 ps (SS), +14.9 ps (FF) | run 017, f261354 |
-| Standard-cell power of the workload at TT | at most 11.0 mW (compact part) | 11.897 mW, not required (5.0: 11.837 mW) | 10.912 mW, not required | 10.379 mW (5.0: 9.992 mW) | run 017, f261354 |
-| Loop latency, blocks up to 8 x 8 | at most 13 cycles | 12 cycles (`bench_loop_cycles`, workload); 13 after a store-only block (`store_only` run) and at the first luma block of a row start after a store-only Cr 4 x 4 (`directed` run; 5.0: 17) | the same | the same RTL and bench | run 017, f261354 |
-| Back-to-back 8 x 8 luma | at most 21 cycles | 20 cycles (`bench_cycles_8x8`) | the same | the same | run 017, f261354 |
-| SLVT share | at most 25% of the standard cells | 3.0% (1,549 of 51,084) | the same layout | 0.6% (317 of 50,595) | run 017, f261354 |
-| Size | about 50,000 instances (`doc/plan.rst`, Floorplan) | 42,242 standard cells + 8 SRAMs synthesized at 833 ps, 51,084 placed, 1,584 of them spares | the same layout | 40,597 synthesized at 909 ps, 50,595 placed, 1,608 of them spares | run 017, f261354 |
-| Utilization at the floorplan | 56% (1200 MHz part) | 55.38% with the outline held since the freeze (63% routed) | the same layout | 64.86% in the smaller die (74% routed) | run 017, f261354 |
-| Die, 1.4:1 | at most 22,450 um2 (frozen) / at most 19,080 um2 (compact) | 177.28 x 126.63 um, 22,449.2 um2, 1.400; pins, outline and routing obstructions of the LEF are the 2.0 file's, checked by checksum | the same layout | 163.40 x 116.64 um, 19,059.4 um2, 1.401; the abstract is 4.0's but for implant lines, checked by checksum | run 017, f261354 |
-| M6 / M7 strap track share | at most 20% / 30% | 13.9% / 17.1% | the same layout | 13.9% / 17.2% | run 017, f261354 |
-| Feed points on the M7 straps | 40 um pitch | 40 um, 15 per rail | the same layout | 40 um, 12 per rail, centred | run 017, f261354 |
-| Static IR drop, each SRAM at its Liberty power plus 2.2 mW / 2 mW | 3% per rail | 2.17% on VSS, 1.82% on VDD (estimates) | at most 1.99% (estimate) | 1.95% on VSS, 2.18% on VDD (estimates) | run 017, f261354 |
-| Layers | M1 to M7 only | no shape on M8, M9, V7, V8 in the GDS | the same layout | the same | run 017, f261354 |
-| DRC | clean | 0 markers in the router's rule check over the whole die; 0 violations in sign-off's deck over 47 of the die's 234 windows | the same layout | 0 markers over the whole die; 0 violations over 41 of 204 windows | run 017, f261354 |
-| Scan | 16 chains, full scan | 16 chains of 387 to 482 flops, shift simulated | the same layout | 16 chains of 387 to 482 flops, shift simulated | run 017, f261354 |
-| Coverage | 90% of lines and branches | 99.7% / 99.8% | the same | the same | run 017, f261354 |
-| Spare cells (`doc/plan.rst`) | the plan's grids and dense boxes | 66 groups, 1,584 cells, all unused | the same layout | 67 groups, 1,608 cells, all unused | run 017, f261354 |
+| Core clock, setup at SS with OCV | 833 ps / 909 ps, 2% of the period to spare | +18.8 ps slack | +92.5 ps slack | +24.6 ps slack | run 018, d2b83c2 |
+| Hold at SS and FF | no violation, 10 ps to spare at FF | +36.4 ps (SS), +13.5 ps (FF, func and shift) | the same | +36.7 ps (SS), +12.7 ps (FF) | run 018, d2b83c2 |
+| Standard-cell power of the workload at TT | at most 11.0 mW (compact part) | 11.750 mW, not required (5.1: 11.897 mW) | 10.779 mW, not required | 10.360 mW (5.1: 10.379 mW) | run 018, d2b83c2 |
+| Loop latency, blocks up to 8 x 8 | at most 13 cycles | 12 cycles (`bench_loop_cycles`, workload); 13 after a store-only block (`store_only` run) and at the first luma block of a row start after a last coding block of store-only luma blocks of any size (`directed` run; 5.1: 15 after two 8 x 4 or four 4 x 4) | the same | the same RTL and bench | run 018, d2b83c2 |
+| Back-to-back 8 x 8 luma | at most 21 cycles | 20 cycles (`bench_cycles_8x8`) | the same | the same | run 018, d2b83c2 |
+| SLVT share | at most 25% of the standard cells | 3.1% (1,574 of 50,968) | the same layout | 0.4% (209 of 50,223) | run 018, d2b83c2 |
+| Size | about 50,000 instances (`doc/plan.rst`, Floorplan) | 42,272 standard cells + 8 SRAMs synthesized at 833 ps, 50,968 placed, 1,560 of them spares | the same layout | 40,834 synthesized at 909 ps, 50,223 placed, 1,560 of them spares | run 018, d2b83c2 |
+| Utilization at the floorplan | 56% (1200 MHz part) | 55.40% with the outline held since the freeze (63% routed) | the same layout | 64.95% in the smaller die (74% routed) | run 018, d2b83c2 |
+| Die, 1.4:1 | at most 22,450 um2 (frozen) / at most 19,080 um2 (compact) | 177.28 x 126.63 um, 22,449.2 um2, 1.400; pins, outline and routing obstructions of the LEF are the 2.0 file's, checked by checksum | the same layout | 163.40 x 116.64 um, 19,059.4 um2, 1.401; the abstract is 4.0's but for implant lines, checked by checksum | run 018, d2b83c2 |
+| M6 / M7 strap track share | at most 20% / 30% | 13.9% / 17.1% | the same layout | 13.9% / 17.2% | run 018, d2b83c2 |
+| Feed points on the M7 straps | 40 um pitch | 40 um, 15 per rail | the same layout | 40 um, 12 per rail, centred | run 018, d2b83c2 |
+| Static IR drop, each SRAM at its Liberty power plus 2.2 mW / 2 mW | 3% per rail | 2.16% on VSS, 1.81% on VDD (estimates) | at most 1.97% (estimate) | 1.95% on VSS, 2.18% on VDD (estimates) | run 018, d2b83c2 |
+| Layers | M1 to M7 only | no shape on M8, M9, V7, V8 in the GDS | the same layout | the same | run 018, d2b83c2 |
+| DRC | clean | 0 markers in the router's rule check over the whole die; 0 violations in sign-off's deck over 47 of the die's 234 windows | the same layout | 0 markers over the whole die; 0 violations over 41 of 204 windows | run 018, d2b83c2 |
+| Scan | 16 chains, full scan | 16 chains of 387 to 482 flops, shift simulated | the same layout | 16 chains of 387 to 482 flops, shift simulated | run 018, d2b83c2 |
+| Coverage | 90% of lines and branches | 99.7% / 99.8% | the same | the same | run 018, d2b83c2 |
+| Spare cells (`doc/plan.rst`) | the plan's grids and dense boxes | 65 groups, 1,560 cells, all unused | the same layout | 65 groups, 1,560 cells, all unused | run 018, d2b83c2 |
 
 ## Releases
 
@@ -70,44 +68,31 @@ sees of it, is described in
 | 4.1 | 5c463a6 | 015 (`runs/015-release-4.1.rst`) | compact part laid out anew for power from its own 909 ps netlist, in 4.0's die, pins and obstructions; standard cells at 11.699 mW against 12.212 mW, the goal of 11.0 mW not met, so not signed off | `make signoff` (both parts), then `make handoff parent-check` (views in `build/compact/handoff/`) |
 | 5.0 | 109d1be | 016 (`runs/016-release-5.0.rst`) | new RTL revision with the registers clocked only when they load, both parts laid out anew in the outlines, pins and obstructions of 2.0 and 4.0; the compact part's standard cells at 9.992 mW, signed off | `make signoff` (both parts), then `make handoff parent-check` |
 | 5.1 | f261354 | 017 (`runs/017-release-5.1.rst`) | RTL mends at superblock boundaries (extension written under a last store-only block; loop of a row start's first blocks), flow reports timed after the parasitics, both parts laid out anew in the same outlines, pins and obstructions; the compact part's standard cells at 10.379 mW, signed off | `make signoff` (both parts), then `make handoff parent-check` |
+| 5.2 | d2b83c2 | 018 (`runs/018-release-5.2.rst`) | fill beats written bank by bank, so a row start meets the loop after short store-only luma blocks; both parts laid out anew in the same outlines, pins and obstructions; the compact part's standard cells at 10.360 mW, signed off | `make signoff` (both parts), then `make handoff parent-check` |
 
 ## Open
 
-- The main branch holds an RTL revision after 5.1 that is not signed off
-  and not released. Fill beats are written bank by bank, so that a row
-  start's fill goes on while the last short store-only blocks of the
-  superblock before it write their beats (`doc/plan.rst`, Fill). Every run of
-  the bench passes on it, but no bench case yet runs a row start after a
-  last coding block of two 8 x 4 or four 4 x 4 store-only luma blocks, on
-  which 5.1 takes 15 edges to the first luma block, or a mid-row superblock
-  of store-only blocks four rows high. Both parts were laid out from it once
-  in a working folder and timed by sign-off's slack check only: the 1200 MHz
-  part +18.8 ps of setup at 833 ps (16.7 ps asked) and +13.5 ps of hold, the
-  compact part +24.6 ps at 909 ps and +12.7 ps of hold, with 30.6 mW in all
-  (sign-off's power check; the standard-cell share was not read). No `make
-  signoff` has run on it.
-- The margins over the release's own are thin: hold at FF of the 1200 MHz
-  part has 11.1 ps in the shift mode (10 ps asked), and setup at SS has
-  21.0 ps at 833 ps (16.7 ps asked) and, in the compact part, 19.9 ps at
-  909 ps (18.2 ps asked). The SRAM pins' hold checks rest on the SRAM's
-  typical-only model.
-- The compact part placed 50,595 cells against 47,634 in 5.0. Its repair
-  after the clock tree started from -92 ps at the set-up's inverse-angle
-  engine, whose start now also follows the conditions for taking a
-  superblock start past waiting blocks, and added 1,484 buffers net against
-  721. The part meets every target with them (`runs/017-release-5.1.rst`).
+- The margins over the release's own are thin: setup at SS has 18.8 ps at
+  833 ps in the 1200 MHz part (16.7 ps asked) and 24.6 ps at 909 ps in the
+  compact part (18.2 ps asked), and hold at FF has 13.5 and 12.7 ps (10 ps
+  asked). The SRAM pins' hold checks rest on the SRAM's typical-only model.
 - The loop bound with a prompt fill source holds for the first luma, Cb and
   Cr blocks of a row start. A later block of a row start can wait for its
   own columns of the fill (on 5.0 the bench saw 20 edges at (96,16) of a
-  row start just after a restart; 5.1 was not measured there), and a long run of store-only blocks four rows high can
-  hold a fill back (`doc/design_review.rst`, row 97; not run), as
+  row start just after a restart; 5.2 was not measured there), as
   `doc/interface.rst` (Throughput and latency) states. The bench judges the
   bound for records that transferred at least 16 edges ahead, not from the
-  10 cycles that the interface gives.
+  10 cycles that the interface gives. The row-start cases after short last
+  coding blocks run in a picture one superblock wide, so a row start whose
+  fill also carries an extension, and a tile start, are not run after them.
+- The bench's superblock after one covered by four-row store-only blocks
+  meets the loop, but its fill is complete long before the judged blocks, so
+  no case shows such blocks holding a fill back (`doc/design_review.rst`,
+  row 97).
 - The banks lead the registers by 47 ps at SS in the 1200 MHz part, not the
   specification's 90 ps, because a bank's clock gate stops below the root
   net. The read path meets timing with this lead (`runs/013-release-3.0.rst`).
-- Sign-off's draw of mutants for 5.1 is caught in full (30 of 30, 20 of 20
+- Sign-off's draw of mutants for 5.2 is caught in full (30 of 30, 20 of 20
   in control logic), with two set aside by rule and two found equivalent;
   one sequencer branch is unreachable by a legal input
   (`doc/verification.rst`).
@@ -118,8 +103,8 @@ sees of it, is described in
   whole die (`flow/drc.tcl`, a stage of every routed build that fails on any
   marker).
 - The loop after a 4 x 4 store-only block whose beats were waiting, and at
-  the first luma block of a row start after one, reaches the 13-cycle bound
-  with no cycle spare.
+  the first luma block of a row start after a last coding block of
+  store-only luma blocks, reaches the 13-cycle bound with no cycle spare.
 - The views of both parts were read in a parent at SS, TT and FF
   (`make parent-check`), but no parent has routed to the pins or connected
   the supplies.
@@ -172,7 +157,7 @@ sources, the scan shift and reset simulations and the SRAM bank clock-gating
 test (`make bank-clock`). It then runs the compact part's synthesis at
 909 ps and its flow through placement with its checks, targets and region
 tests, the equivalence proof of its own placed netlist and its early check.
-It took 19 minutes (`ci: 19 passed, 0 failed`) on a clean clone of f261354
+It took 10 minutes (`ci: 19 passed, 0 failed`) on a clean clone of d2b83c2
 with an empty HOME, beside the release run of the same commit. `make release-5.0-checks` runs outside CI
 (`doc/verification.rst`, Register clock gating).
 
