@@ -135,6 +135,9 @@ What failed or was not checked
 * A row start whose fill also carries an extension (a picture wider than
   one superblock) was not run with these last coding blocks, and the bench
   judges the bound for records sent at least 16 edges ahead, not 10.
+* The bench budget of the design description, 38 s for the 12 runs, was
+  set from two of sign-off's bench checks beside other runs, 17.0 s before
+  the new cases and 18.8 s after. The release run measured 16.3 s.
 * The same change serves a tile start, whose fill opens the same way, but
   no bench case runs a tile start after these last coding blocks.
 * A trial of the same RTL with the bench before these cases (c4b2fc5, a
