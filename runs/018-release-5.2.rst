@@ -46,8 +46,8 @@ Fill). The fill thus goes on while the short store-only blocks write their
 row beats, and the first luma block finds its beats written. No pipeline
 stage was added, 8 x 8 luma blocks still follow each other every 20 cycles,
 and the extension fill still waits for every block of the superblock before
-it. Every run of the bench printed the same loop figures before and after
-the change.
+it. The bench's earlier runs and cases printed the same loop figures on
+5.1 and 5.2.
 
 Edges from the last recon beat of the block before to the first pred beat
 of the row start's luma, Cb and Cr blocks at (0,0), the same at 833 and
